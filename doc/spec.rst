@@ -1,0 +1,923 @@
+=======================
+Wezen-LL specification
+=======================
+
+Design
+======
+
+Wezen-LL is the 4x InfiniBand link layer of one port of a 36-port switch. It is built on the ASAP7
+PDK as one flat level named ``wezen_ll``, with its core clock at 1.0625 GHz. The SerDes and PCS
+macro lies to its south and delivers four lanes of 32-bit words, each lane on its own recovered
+clock. The switch crossbar lies to its north and exchanges 128-bit packet streams with the block on
+the core clock.
+
+On receive, four lane aligners lock to the training sequence and write elastic deskew FIFOs. The
+core pops one word from each lane together, reassembles the byte-striped stream into 128-bit words,
+delineates frames, checks the link CRCs and writes packets into a receive buffer of eight
+register-file macros, partitioned in 64-byte credits across the eight data VLs and VL15. Per-VL
+credit accounting drives a flow-control generator, and the buffer is read out to the crossbar.
+
+On transmit, the crossbar requests a grant for the head packet of each class. Per-VL credit
+tracking decides which VLs are eligible, and a VL arbiter walks the high- and low-priority tables,
+held in two single-port macros. Granted packets are framed by a striper, which also inserts
+flow-control frames, training sequences, alignment markers and idles, spreads the stream over
+four lanes and hands it to the transmit clock through elastic FIFOs. Configuration packets arrive
+in-band on the crossbar stream and write the tables, partitions and limits.
+
+The link protocol is InfiniBand's link layer: virtual lanes, credit flow control with FCTBS and
+FCCL, VL arbitration tables and the VCRC. The framing on the lanes is the block's own, because the
+lanes carry no control flag. The reference model follows three published mechanisms of a
+comparable multilane link. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mechanism
+     - source
+   * - lane demultiplexing
+     - "Analysis of the SpaceFibre technology for the high-bandwidth onboard networks" (Suvorova,
+       Stepanov, Olenev), section 1 on multilane transmission, figure 2 (structure of a multilane
+       protocol)
+   * - priority arbitration
+     - "Development, analysis and modeling of STP-ISS transport protocol for SpaceWire onboard
+       networks" (Sheynin, Olenev, Lavrovskaya, Dymov, Kochura), section on STP-ISS-13, quality of
+       service with priority
+   * - periodic credit resynchronization
+     - the same paper, section on STP-ISS-14, flow control mechanism (credit synchronization)
+
+Only the mechanisms are borrowed. Every format and rule below is InfiniBand's or this
+specification's own.
+
+Every port, register and format seen from outside the block is listed in the companion document
+"Wezen-LL interface". This document gives the behaviour behind them.
+
+Units and pipeline
+==================
+
+The block consists of the units below. The core units run on ``core_clk`` and the lane units on
+their own clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - clock
+     - function
+   * - lane aligner (x4)
+     - rx_clkN
+     - locks to the training sequence, checks the lane number, flags alignment markers, writes
+       the deskew FIFO
+   * - deskew FIFO (x4)
+     - rx_clkN to core
+     - ``DESKEW_DEPTH`` entries of 33 bits (32 data bits and a marker flag), Gray pointers through
+       two-stage synchronizers
+   * - deskew control
+     - core
+     - discards words ahead of the marker on each lane, then pops all four lanes together,
+       detects skew beyond the depth
+   * - destriper
+     - core
+     - byte de-interleave into 128-bit words, frame delineation at dword granularity,
+       realignment so that every packet starts at byte 0 of a word
+   * - receive CRC
+     - core
+     - checks the VCRC of data frames and the LPCRC of flow-control frames, decodes flow-control
+       packets, passes the ICRC through unchecked
+   * - link control
+     - core
+     - training, link up, link-down flush, error threshold
+   * - receive buffer control
+     - core
+     - per-VL circular partitions, admission, commit on a good VCRC, rewind on a bad one, read
+       scheduler, credit release
+   * - receive credit accounting
+     - core
+     - per-VL ABR and FCCL, resynchronized by each received FCTBS
+   * - flow-control generator
+     - core
+     - per-VL flow-control requests, on initialization, on freed credits and periodically
+   * - crossbar output port
+     - core
+     - valid/ready skid buffer toward the crossbar, register-read responses
+   * - crossbar input port
+     - core
+     - request/grant handshake, input stream, separation of configuration packets, abort
+   * - configuration decoder
+     - core
+     - registers, counters, table row writes and row bitmaps, read responses
+   * - transmit credit tracking
+     - core
+     - per-VL granted count, received FCCL and initialization flag, eligibility of the head
+       packet
+   * - VL arbiter
+     - core
+     - class priority, table walk, weight counts, limit of high priority, round robin before the
+       tables are valid
+   * - striper
+     - core
+     - framing, flow-control insertion, training sequences, alignment markers, idles, FCTBS,
+       striping over four lanes
+   * - transmit CRC
+     - core
+     - regenerates the VCRC, generates the LPCRC
+   * - transmit lane FIFO (x4)
+     - core to tx_clk
+     - ``TX_FIFO_DEPTH`` (8) entries of 32 bits, Gray pointers
+   * - lane output
+     - tx_clk
+     - the PCS gearbox gap and the output registers
+
+Synchronizers, the reset synchronizer, the test clock mux, the clock gate and both macros are
+instantiated only through their wrappers. Clock gates serve the deskew and transmit FIFO entries
+and the configuration registers, with their test enable on ``scan_en``.
+
+Receive pipeline
+----------------
+
+A lane aligner registers its input word, compares it with the training and marker values, and
+writes the deskew FIFO in the next ``rx_clkN`` cycle. The core side of the receive path has one
+register stage per step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - stage
+     - step
+     - work
+   * - 1
+     - pop
+     - deskew control pops one word from every lane into the read register (one stripe)
+   * - 2
+     - de-interleave and delineation
+     - the stripe is reordered into four stream dwords, frame start dwords are checked and each
+       dword is marked as frame start, payload, VCRC, idle or flow-control content
+   * - 3
+     - realignment
+     - packet dwords are shifted so that the LRH starts at byte 0 of a 128-bit word
+   * - 4
+     - CRC check and decode
+     - VCRC and LPCRC are checked, flow-control packets are decoded, the word is offered to the
+       receive buffer control
+   * - 5
+     - buffer write, FCCL
+     - the word is written into its bank (falling-edge macro input registers), a flow-control
+       packet updates FCCL in the transmit credit tracking
+   * - 6
+     - eligibility
+     - the eligibility register of every data VL is recomputed
+
+Transmit pipeline
+-----------------
+
+The arbiter grants in one cycle from registered eligibility. The crossbar input port registers
+each accepted word. The striper takes one packet word per cycle, inserts the frame start dword,
+shifts the packet by one dword, adds the VCRC dword from the transmit CRC and writes one stripe per
+cycle into all four transmit lane FIFOs together. It stalls only while the FIFOs are full. The
+lane output reads one entry per lane in every valid ``tx_clk`` cycle and registers it onto the
+pins.
+
+Memories
+========
+
+Receive buffer
+--------------
+
+The receive buffer is built from eight ``fakeregfile_128x64`` macros (one read port and one write
+port each, registered read). Two macros side by side form one 128-bit bank of 128 words, so the
+four banks hold 512 words. A word address has 9 bits, ``{bank[1:0], row[6:0]}``. A credit is 64
+bytes, four words, and credit c is words 4c to 4c+3, so the buffer holds 128 credits.
+
+Every data VL and VL15 owns a partition, a contiguous range of credits given by a base credit
+(7 bits) and a size in credits (8 bits, 0 to 128). Each partition is a circular buffer of credits.
+A packet occupies B = ceil(PktLen / 16) credits starting at a credit boundary, where PktLen is the
+packet length in dwords from LRH to ICRC. Packets leave each VL in arrival order.
+
+After reset VL0 owns credits 0 to 121, VL15 owns credits 122 to 127 and the other data VLs own
+none, so only VL0 carries data, as in InfiniBand. The 6 credits of VL15 hold one 256-byte
+management packet with a GRH. Configuration can then, for example, give 15 credits to each of
+the eight data VLs and keep VL15 at 6, which leaves 2 credits spare.
+
+Admission is decided at the frame start. A packet for a VL whose partition size is 0, or whose
+partition has fewer free credits than B, is dropped and counted (``VL15_DROPS`` for VL15,
+``OVERFLOW_DROPS`` for a data VL). An admitted packet is written from the partition's write
+pointer. At its last word a good VCRC commits it and a bad VCRC rewinds the write pointer to the
+commit point and counts ``VCRC_ERRORS``. The open write counts as occupied until it is committed
+or rewound.
+
+The read scheduler serves VL15 first and then the data VLs in round robin among those with a
+committed packet. A packet is read to its end before another starts. Its credits are released
+when its last word has been read from the macros.
+
+Each macro has separate read and write ports, so a bank can be read and written in the same
+cycle. The interface document lists the outcome of every such meeting (section Contention and
+ordering).
+
+Arbitration tables
+------------------
+
+The high- and low-priority tables each use one ``fakeram7_64x28`` macro (single port, registered
+read). A row holds two 14-bit entries, so one read advances the walk by up to two entries. Rows 0
+to 31 are used, which gives InfiniBand's 64 entries. Rows 32 to 63 are never addressed.
+
+.. list-table:: Table row format
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [27:14]
+     - entry 1
+   * - [13:0]
+     - entry 0
+
+.. list-table:: Table entry format
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [13]
+     - parity, even over bits [12:0], computed by the configuration decoder
+   * - [12]
+     - end flag, the table ends after this entry
+   * - [11:8]
+     - VL
+   * - [7:0]
+     - weight in 64-byte credits
+
+The macros have no reset. Each table therefore has a valid flag, which core reset clears and the
+configuration decoder sets when it writes a row with an end flag. The arbiter never addresses a
+table whose flag is clear. The flag is cleared only by core reset.
+
+The configuration decoder and the arbiter share each table's single port, and a configuration
+row write goes ahead of the arbiter's prefetch.
+
+The decoder also keeps a row bitmap per table, 8 VLs by 32 rows, in flops. Bit [v][r] is set when
+row r holds an entry for data VL v with a nonzero weight. It is updated with every row write. Entry
+1 of a row whose entry 0 carries the end flag is left out, and the walk ignores the rows after the
+end row.
+
+Every register that drives a macro input (address, data, enables) is clocked on the falling edge
+of ``core_clk`` and fed from a rising-edge register over a short path. Read data arrives about
+218 ps after the rising edge and is captured by a rising-edge register. The 218 ps is an estimate
+from the macro's abstract timing model.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 14 34
+
+   * - clock
+     - source
+     - period (ns)
+     - domain
+   * - ``core_clk``
+     - chip PLL, 1.0625 GHz
+     - 0.941
+     - all packet processing, both buffers' control, all macros
+   * - ``tx_clk``
+     - SerDes transmit PLL, 805.66 MHz
+     - 1.241
+     - read side of the transmit lane FIFOs, lane output registers
+   * - ``rx_clk0`` to ``rx_clk3``
+     - one lane CDR each, 805.66 MHz +-100 ppm
+     - 1.241
+     - one lane aligner and the write side of its deskew FIFO
+   * - ``test_clk``
+     - tester, 200 MHz
+     - 5.0
+     - every register in shift mode
+
+The periods are rounded down to the picosecond, so 1.241 ns also covers a recovered clock at
++100 ppm. The six functional clocks are asynchronous to each other. No generated clock is needed.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - the six functional clocks
+   * - shift
+     - 1
+     - 1
+     - ``test_clk`` on all six trees
+
+Each functional clock passes through a test clock mux placed beside its pin on the west edge, and
+``test_mode`` selects ``test_clk`` for all six trees. ``test_clk`` reaches the transmit and lane
+muxes through a delay line, sized from the latency of the built core tree so that all six trees
+arrive within the skew limit in shift mode too. The delay line sits only on the test input of the
+mux, so functional insertion delay is unchanged.
+
+Resets
+------
+
+Each domain has its own active-low asynchronous reset pin (``core_rst_n``, ``tx_rst_n``,
+``rx_rst_n0`` to ``rx_rst_n3``), synchronized in its domain with asynchronous assertion and
+release after two clock edges. In test mode every synchronized reset is held released. Control
+registers take the synchronized reset. Datapath registers (FIFO entries, pipeline data, CRC state
+loaded at packet start) have none.
+
+A FIFO between two domains is cleared when either domain is in reset. Each side takes the OR of
+its own reset and the other side's reset, brought across by a synchronizer, so the two pointers
+never disagree.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - domain
+     - effect
+   * - core
+     - Every core register returns to its reset value: link state, configuration registers and
+       partitions, counters, table valid flags, credit state and the receive buffer control.
+       Packets in the receive buffer are lost. All deskew and transmit FIFOs are cleared and held.
+       No crossbar port accepts a transfer and ``xbar_tx_abort`` is high. The table macros keep
+       their contents, but the valid flags hide them until a row with an end flag is written
+       again.
+   * - transmit
+     - The transmit lane FIFOs are cleared and held, ``tx_valid0`` to ``tx_valid3`` are low, and
+       the core sees the transmitter in reset, so the link goes down through the link-down flush.
+       Configuration, counters and committed packets are kept.
+   * - lane N
+     - Lane N's input is ignored and its deskew FIFO is cleared and held. The lane drops lock, so
+       the link goes down through the link-down flush. The other lanes keep their lock.
+       Configuration, counters and committed packets are kept.
+
+A core reset also loses the record of grants that the crossbar still holds. ``xbar_tx_abort``
+therefore stays high through the reset and shortly after it, and the crossbar drops every grant
+and any partly sent packet, so no word reaches the block for a grant it has forgotten.
+
+After any reset the link trains again once every domain has left reset and the link is not
+disabled.
+
+Link-down flush
+---------------
+
+The link leaves UP on any of these events: a reset of any domain, lane loss (a lane drops lock),
+skew overflow, a frame error, the error threshold, or setting the link-disable bit. Leaving UP is
+a synchronous flush of one cycle in the core:
+
+* Deskew control is cleared and hunts for markers again, and the destriper, realigner and
+  receive CRC are cleared.
+* The open receive-buffer write is rewound to its commit point.
+* Pending flow-control requests are cancelled, and the frame in progress on the transmit lanes
+  is abandoned.
+* The granted counts, FCTBS, the received FCCL, ABR and the initialization flags restart at 0.
+* No data or VL15 grant is given while the link is not UP, and granted data and VL15 packets
+  still to come from the crossbar are accepted and discarded (``xbar_tx_ready`` high).
+
+Configuration packets are never discarded. They are granted and decoded in every link state,
+because the packet that clears the link-disable bit must reach the decoder while the link is down.
+Packets already committed in the receive buffer are still delivered.
+
+Training and link state
+=======================
+
+The link control has three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - lanes carry
+   * - DISABLED
+     - TS1 stripes. The state is held while the link-disable bit is set.
+   * - TRAINING
+     - TS1 stripes while the local receiver is not aligned, TS2 stripes once all four lanes are
+       locked and deskewed.
+   * - UP
+     - frames and idle dwords. Flow-control initialization packets (op 1) are sent first, one for
+       every data VL with a nonzero partition, VL0 first.
+
+The link goes UP when the receiver is aligned, it has received 8 consecutive TS2 stripes, the
+transmitter is not in reset, and at least 16 TS2 stripes have been sent since alignment. A TS1
+stripe restarts the count of received TS2 stripes. A training word carries its lane number, and a
+TS1 or TS2 stripe has lanes 0 to 3 in lane order. A stripe that arrives while the link is UP stands
+where a frame start or idle is expected, so it is a frame error and takes the link down.
+
+Lane lock
+---------
+
+Each lane aligner starts in HUNT. It counts consecutive TS1 or TS2 words carrying its own lane
+number, and 8 in a row lock the lane. The first alignment marker after lock is written into the
+deskew FIFO with its marker flag set, and from then on every valid lane word is written with its
+flag. Every 1024th word after that marker must be a marker again. Otherwise the lane drops lock
+and hunts again. A lane also drops lock when ``rx_validN`` is low for 64 consecutive ``rx_clkN``
+cycles (lane loss) and when its FIFO is full at a write (overflow).
+
+Alignment
+---------
+
+While the receiver is not aligned, deskew control pops and discards the words of each lane until
+its head is a marker, and then holds that lane. When all four heads are markers the receiver is
+aligned and the marker stripe is popped and dropped. A held lane whose FIFO reaches
+``DESKEW_DEPTH`` - 2 entries drops its marker and hunts on, because the skew is beyond the depth.
+
+Once aligned, deskew control pops all four lanes together whenever all four are non-empty. A
+stripe with all four marker flags is dropped. A stripe with mixed flags, or a lane that reaches
+``DESKEW_DEPTH`` - 2 entries, is a skew overflow, which takes the link down.
+
+Framing
+=======
+
+Lane words and stripes
+----------------------
+
+The link stream is spread over the lanes byte by byte, so that 16 consecutive stream bytes form
+one stripe, one word on each lane in the same cycle. On every 128-bit bus of the block byte 0 is
+bits [127:120] and dword j is bits [127-32j -: 32]. The byte order on the lanes and the values of
+every control word and dword are tabled in the interface document (section Lane formats).
+
+Training words and alignment markers are whole lane words and are never striped. Between marker
+stripes the lanes carry a dword stream of frames and idle dwords.
+
+Alignment markers
+-----------------
+
+The striper writes a marker stripe (the marker word on every lane) into every 1024th stripe slot,
+in every link state, so exactly 1023 valid lane words lie between two markers on a lane. A
+marker stripe belongs to no frame, and a frame in progress continues in the next stripe. The
+spacing is not kept across a clear of the transmit lane FIFOs, which always comes with a
+link-down, and the far end then locks again during training.
+
+The receiver accepts a marker only at its exact count after lock. A word equal to the marker value
+anywhere else is data, and a missing marker at the count is a lane error.
+
+Frame start dword
+-----------------
+
+Every frame starts with a frame start dword, which carries a start byte, the frame type, the
+number of dwords that follow and a check byte over the first three bytes. A data frame holds the
+packet from LRH to ICRC and then a dword with its VCRC. A flow-control frame holds the
+flow-control packet and then a dword with its LPCRC.
+
+A stripe holds at most one frame start. A frame may start in the stripe in which the previous
+frame ends, at any dword, provided that no other frame started in that stripe. The only frame that
+can start and end in one stripe is a flow-control frame at dword 0, and the dword after it is then
+idle. Frames are otherwise packed without gaps.
+
+Where the receiver expects a frame start or an idle dword, any other dword is a frame error. This
+covers an unknown first byte, a bad check byte, a bad type, a length outside the range of its type,
+a second frame start in one stripe, and a non-idle dword after a frame that started in the same
+stripe has ended there. A frame error takes the link
+down. The receiver never searches through payload for a frame start. A data frame whose length
+differs from the LRH PktLen plus 1 is dropped and counted as a VCRC error.
+
+Fill
+----
+
+When the crossbar's data for a granted packet stops before its end (see the interface's rule on
+``xbar_tx_valid``), the striper completes the frame to its announced length with fill dwords and
+sends the inverse of the VCRC computed over the frame as sent, so the far end drops the frame. The
+event is counted in ``XBAR_GAP_ERRORS`` and the rest of that packet is discarded when it arrives.
+
+CRCs
+====
+
+The VCRC is a CRC-16 with polynomial x^16 + x^12 + x^3 + x + 1 (``16'h100B``), the polynomial of
+InfiniBand's VCRC. The register is preset to ``16'hFFFF``, bytes are taken in stream order with
+each byte's most significant bit first, nothing is reflected, and the final value is inverted.
+The VCRC covers LRH to ICRC. The CRC of the ASCII bytes "123456789" is ``16'h4591``.
+
+The LPCRC is the same CRC over the four bytes ``{op, FCTBS, VL, FCCL}`` of a flow-control packet.
+For example, op 1, FCTBS 0, VL0 and FCCL 122 (``32'h1000007A``) give an LPCRC of ``16'hA1EE``.
+
+The crossbar never carries the VCRC. The receive side checks and strips it, and the transmit side
+regenerates it. The ICRC is passed through unchecked. Flow-control packets with a bad LPCRC are
+discarded and counted in ``LPCRC_ERRORS``.
+
+The error threshold is a leaky count of VCRC and LPCRC errors while the link is UP. It rises by 1
+per error and falls by 1 every 4096 core cycles, never below 0. When it reaches ``ERR_THRESHOLD``
+the link goes down and the count is cleared.
+
+Flow control
+============
+
+Transmit side
+-------------
+
+Each data VL v has a granted count, FCTBS, the received FCCL and an initialization flag, all reset
+to 0 and restarted at 0 by the link-down flush. The counts are 12 bits wide and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - state
+     - update
+   * - granted[v]
+     - adds B at each grant of a packet of B credits
+   * - FCTBS[v]
+     - adds B when the striper emits the frame start of that packet
+   * - FCCL[v]
+     - set from every good flow-control packet received for v
+   * - init[v]
+     - set by every good flow-control packet received for v (op 0 or op 1)
+
+A packet of B credits on VL v is eligible when init[v] is set and
+(FCCL[v] - (granted[v] + B)) mod 4096 is at most 2048.
+
+Eligibility uses the granted count, while flow-control packets carry FCTBS. A flow-control packet
+inserted between a grant and its data frame therefore never counts a packet that is still behind
+it on the lanes. Each flow-control packet carries FCTBS as it stands in the cycle the striper
+takes the request into a frame.
+
+Receive side
+------------
+
+Each data VL v has an ABR count (12 bits). It adds B for every data frame received on v, whether
+its VCRC is good or bad, except a frame dropped for lack of credits or for a length mismatch. Every
+good flow-control packet received for v sets ABR[v] to its FCTBS. The advertised limit is
+FCCL[v] = (ABR[v] + free[v]) mod 4096, where free[v] is the partition size less the occupied
+credits, the open write included.
+
+Resynchronization through FCTBS recovers credits lost with a dropped or corrupted data frame. The
+far end then counted the frame in its FCTBS, and the next flow-control packet sets ABR to that
+value, so FCCL again covers every free credit.
+
+Flow-control generator
+----------------------
+
+The generator keeps a pending bit per data VL and builds the packet
+``{op, FCTBS[v], v, FCCL[v]}`` when the striper takes the request. A pending bit is set:
+
+* after the link goes UP, with op 1, for every data VL whose partition is not empty,
+* when the credits freed on that VL since its last flow-control packet, by reads and by rewinds,
+  reach ``FC_THRESHOLD``, with op 0,
+* every 2048 core cycles while the link is UP, with op 0, for every data VL whose partition is
+  not empty.
+
+Pending VLs are served from VL0 to VL7, lowest first, and only while the link is UP. Sending a
+flow-control packet restarts the VL's count of freed credits. The striper inserts a flow-control
+frame only between data frames, never inside one, and a pending flow-control frame goes ahead of
+the next data frame.
+
+VL15 is not flow-controlled. It never has a flow-control packet, a granted count or a credit
+check. A VL15 packet that arrives at a full VL15 partition is dropped and counted.
+
+Arbitration
+===========
+
+Classes
+-------
+
+The crossbar requests up to ten classes: data VLs 0 to 7, VL15 (class 8) and configuration
+(class 9). Classes are served in this order of priority:
+
+#. VL15,
+#. configuration,
+#. the high-priority table,
+#. the low-priority table.
+
+VL15 and configuration are granted whenever requested, with no credit check. Data VLs and VL15 are
+granted only while the link is UP. Configuration is granted in every link state. A class that was
+just granted is masked until its request has refreshed across the registered boundary, and the
+number of outstanding grants is bounded. The interface document gives both figures and the timing
+(section Crossbar transmit stream).
+
+Table walk
+----------
+
+Before the low-priority table is valid the arbiter serves the eligible data VLs in plain round
+robin. With only the low-priority table valid it walks that table. With both valid it walks the
+high-priority table, bounded by the limit of high priority, and the low-priority table.
+
+Each table walk keeps a current entry and its remaining weight in credits. When the current
+entry's VL is eligible it is granted and its remaining weight drops by B. When the remaining weight
+is 0 or less, the walk moves to the next entry and loads its weight. When the current entry's VL is
+not eligible, the walk moves at once to the next entry that names an eligible VL. Entries with
+weight 0, entries for a VL above 7 and entries with bad parity are skipped, and each bad parity
+read is counted in ``TABLE_PARITY_ERRORS``. After the entry that carries the end flag the walk
+returns to entry 0 of row 0.
+
+The walk finds the next useful row from the row bitmap in the same cycle, by masking the bitmap
+with the eligible VLs and picking the first row at or after the current one. It then reads exactly
+that row. The walk therefore never reads rows that hold no eligible VL, and with one eligible VL
+in a 32-row table it still reaches that VL's next entry with a single read.
+
+The grant, the weight count and the eligibility update form a loop of one core cycle. A grant in
+cycle g is reflected in the eligibility used in cycle g+1.
+
+Limit of high priority
+----------------------
+
+The arbiter counts the credits granted from the high-priority table since the last grant from the
+low-priority table. ``HIGH_LIMIT`` is in units of 4 KB, 64 credits. When the count is nonzero and
+at least ``HIGH_LIMIT`` x 64 credits and a low-table VL is eligible, the next data grant comes from
+the low-priority table. A limit of 0 therefore lets one high-table packet through between low-table
+grants, as in InfiniBand. ``HIGH_LIMIT`` 255 means no limit. The count is cleared at every
+low-table grant and whenever no high-table VL is eligible.
+
+Configuration
+=============
+
+Configuration packets are class 9 on the crossbar transmit stream. Each 128-bit word is one
+command: no-op, register write, high table row write, low table row write or register read. Read
+responses return on the receive stream as one-word packets. The command format, the register map
+with reset values, and the rule that decides each write are given in the interface document.
+
+Partition and MTU rules
+-----------------------
+
+A data VL partition must hold the largest packet of the configured MTU, which is the MTU plus 128
+bytes of headers and CRCs, rounded up to whole credits (10 credits at the reset MTU of 512 bytes).
+A VL15 partition must hold one management packet. The decoder refuses a partition write or an MTU
+write that breaks this, and a partition that overlaps another or runs past the last credit.
+
+A partition write is accepted only while the link is not UP and the receive buffer is idle, which
+means it holds no packet and no read is in progress. The idle state is visible on
+``xbar_rx_idle``. A partition is therefore never moved under a packet that is still waiting to be
+read. The interface document lists every condition of acceptance (section Register map).
+
+Link-disable bit
+----------------
+
+The link-disable bit of ``LINK_CTRL`` holds the link in DISABLED. Partitions are changed by setting
+the bit, waiting for ``xbar_rx_idle``, writing them and clearing the bit. The partitions survive
+the link-down, and training restarts when the bit is cleared.
+
+VL15
+----
+
+VL15 packets have the highest priority in both directions. They are granted without a credit
+check and read from the receive buffer before any data VL. Because the far end has no credit for
+them, a VL15 packet that finds its partition full is dropped and counted in ``VL15_DROPS``. The
+crossbar is expected to send VL15 sparsely, one management packet in flight at a time.
+
+Sizes and margins
+=================
+
+Deskew depth
+------------
+
+One lane word lasts 1.241 ns, so each deskew entry buys about 1.2 ns of lane-to-lane skew. Part of
+the depth is not available for skew. Deskew control reports an overflow at ``DESKEW_DEPTH`` - 2
+entries, and the write pointer reaches the core through a source register and a two-stage
+synchronizer (about 1.241 + 3 x 0.941 = 4.1 ns), which keeps about 3 entries in flight that the
+core does not yet see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DESKEW_DEPTH
+     - entries for skew
+     - skew tolerated (ns)
+   * - 8 (smallest accepted)
+     - 8 - 2 - 3 = 3
+     - 3.7
+   * - 16 (planned)
+     - 16 - 2 - 3 = 11
+     - 13.6
+   * - 32 (largest accepted)
+     - 32 - 2 - 3 = 27
+     - 33.5
+
+The core pops faster (0.941 ns) than any lane writes (1.241 ns, minus one cycle in 33), so once
+aligned the FIFOs run near empty apart from the skew. Skew beyond the depth ends in a skew overflow
+or a lane overflow, both of which take the link down, never in silent loss.
+
+Transmit FIFO depth
+-------------------
+
+The lane output must find a word in every valid ``tx_clk`` cycle while the link is UP. The
+striper sees a freed entry after the read pointer crosses to the core (one ``tx_clk`` register and
+two core synchronizer stages, 1.241 + 2 x 0.941 = 3.1 ns), writes it in the next core cycle
+(0.941 ns), and the lane output sees the new word after the write pointer crosses back (one core
+register and two ``tx_clk`` stages, 0.941 + 2 x 1.241 = 3.4 ns). The round trip is about 7.5 ns,
+or 6 ``tx_clk`` cycles, so 8 entries keep the lane output supplied with 2 entries to spare. The
+striper needs 32 stripes in every 33 ``tx_clk`` cycles, which is 781.25 M stripes/s or 73.5% of
+the core cycles, and fills idle slots with idle dwords.
+
+Flow-control latency
+--------------------
+
+A received flow-control packet must change the arbiter's view of its VL's credit within 8 core
+cycles after the stripe holding its LPCRC dword is popped from the deskew FIFOs. The path uses the
+receive pipeline above and takes 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register loaded
+   * - 1
+     - pop into the deskew read register
+   * - 2
+     - de-interleave and delineation
+   * - 3
+     - realignment
+   * - 4
+     - LPCRC check and flow-control decode
+   * - 5
+     - FCCL register
+   * - 6
+     - eligibility register, used by the arbiter in cycle 7
+
+That leaves 2 cycles of margin. The far end's partitions are sized with the full 8 cycles.
+
+Partitions and the credit round trip
+------------------------------------
+
+At 100 Gb/s one 64-byte credit lasts 5.12 ns on the lanes. The fixed part of the credit round trip
+(transmit pipeline, both PCS paths and the link, the far receive pipeline, the flow-control frame's
+return and the 8-cycle flow-control latency) is about 50 ns, or 10 credits. To that come the times
+that scale with the packet, here at the reset MTU of 512 bytes (largest packet 10 credits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part of the loop
+     - time (ns)
+     - credits
+   * - fixed round trip
+     - 50
+     - 10
+   * - arrival of the packet before its commit (10 credits)
+     - 51
+     - 10
+   * - read-out to the crossbar (40 words)
+     - 38
+     - 7
+   * - freed credits below ``FC_THRESHOLD`` (up to 7)
+     - 36
+     - 7
+   * - flow-control frame waiting behind a data frame (10 credits)
+     - 51
+     - 10
+   * - total
+     - 226
+     - 44
+
+One VL at full line rate therefore needs about 44 credits. VL0's 122 credits after reset cover
+that with a factor of 2.8. A 15-credit partition holds one largest packet and caps one VL at
+roughly 46 Gb/s, which is why VL0 alone keeps the large reset partition. With eight data VLs of
+15 credits each, every VL holds at least one largest packet and the eight together hold 120
+credits, so the link stays busy whenever several VLs have traffic.
+
+A VL also stalls until the next periodic flow-control packet (2048 cycles, 1.93 us) when its
+unreported freed credits are below ``FC_THRESHOLD`` but too many to leave room for the next
+packet. This cannot happen when ``FC_THRESHOLD`` is at most P - B + 1 for a partition of P credits
+and packets of up to B credits. The reset value of 8 meets this for VL0 (122 credits). Eight VLs of
+15 credits at MTU 512 need ``FC_THRESHOLD`` of 6 or less, so that configuration also writes
+``FC_THRESHOLD``.
+
+Throughput budget
+-----------------
+
+The lanes carry 4 x 32 bits x 805.66 MHz x 32/33 = 100.0 Gb/s. The core side moves one 128-bit
+word per cycle each way, 136 Gb/s, so the crossbar streams need about three cycles in four.
+Framing, alignment markers and flow-control frames may take at most 5% of the lanes, so the goal
+is at least 95 Gb/s of data packets, measured over every byte from LRH to VCRC on the data VLs.
+
+The overheads are these:
+
+* A data frame adds its frame start dword and the VCRC dword, of which the VCRC's two bytes are
+  counted as data, so 6 bytes per packet.
+* A flow-control frame is 3 dwords (12 bytes). One that starts at dword 0 of a stripe is followed
+  by an idle dword, which adds 1 byte on average.
+* Markers take 1 stripe in 1024 (0.1%).
+* The periodic flow-control packets take 8 frames of 13 bytes in 2048 core cycles with eight VLs
+  enabled (about 0.3%), and one with VL0 alone.
+
+With eight VLs of 15 credits each, every VL holds at most one or two packets of the MTU, so about
+one flow-control frame follows each packet.
+
+.. list-table:: Rate with one flow-control frame per packet (no GRH)
+   :header-rows: 1
+
+   * - payload (bytes)
+     - PktLen (dwords)
+     - B
+     - lane bytes per packet
+     - data bytes per packet
+     - rate (Gb/s)
+   * - 256
+     - 70
+     - 5
+     - 288 + 13
+     - 282
+     - 93.7
+   * - 384
+     - 102
+     - 7
+     - 416 + 13
+     - 410
+     - 95.6
+   * - 512
+     - 134
+     - 9
+     - 544 + 13
+     - 538
+     - 96.6
+
+The rates include the markers and leave out the periodic packets (about 0.3 Gb/s more with eight
+VLs). The budget is met over the workload's mix of payloads, whose mean is near 384 bytes, with
+little margin. A stream of only 256-byte packets on eight VLs of 15 credits would fall below the
+goal, because the flow-control frames then cost almost as much as the framing. With VL0 alone and
+its 122 credits, ``FC_THRESHOLD`` can be raised to 16 and the flow-control frames take about a
+third as much.
+
+Floorplan
+=========
+
+The outline is 4:1 with the long edges north and south. It is sized so that the standard cells of
+the scan-inserted netlist and the ten macros fill 54% of the core at the floorplan. The
+utilization after routing grows with the clock trees and repair and is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells (about 9,000 scan flops at 0.36 um2 and 40,000 gates)
+     - 6,500
+   * - 8 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 2,247
+   * - 2 x ``fakeram7_64x28`` (14.63 x 6.0 um)
+     - 176
+   * - core at 54%
+     - 16,500, first core 256 x 64 um
+
+The core size is recomputed from the first synthesis.
+
+Pins are placed by interface. Clocks, resets and test pins are on the west edge. The lanes are on
+the south edge in the PCS's lane order, lane 0 westmost, with each lane's transmit pins beside its
+receive pins. The crossbar pins are on the north edge.
+
+The south band holds the four lane slices in lane order, each about 64 um wide under its own pins.
+A slice holds the lane aligner, the deskew FIFO with its core-side read register, the transmit
+lane FIFO and the lane output registers. Each lane clock tree stays inside its slice.
+
+The middle band holds the destriper, receive CRC, striper, transmit CRC and flow-control logic
+across the width.
+
+The receive buffer macros stand flush against the north edge in the centre as four pairs, one
+pair per bank. The two macros of a pair are mirrored (FN and N) so that both macros' pins face a
+channel of about 10 um between them, which holds the bank's falling-edge registers and its hold
+fixes. A pair is about 26.7 um wide. The crossbar output port is placed beside the buffer pairs
+near the north pins. The crossbar input port, configuration decoder, arbiter and both table macros
+are placed in the north-east.
+
+Signal routing uses M1 to M7. Macro obstructions stop at M4, so routes pass over the macros on
+M5 to M7. M8 and M9 belong to the top level's power.
+
+Clock trees and scan
+====================
+
+Every clock tree starts at its pin and test clock mux on the west edge.
+
+* The core clock runs on an M6 and M7 trunk with a non-default rule to the centre of the block and
+  then as a balanced tree across it. The macros' clock pins hang on this balanced tree rather than
+  on a separate macro tree, to keep them within the skew limit at every corner.
+* Each lane clock runs on a trunk to its own slice.
+* The transmit clock runs along the south band.
+
+Every domain meets 80 ps of skew and 350 ps of insertion delay in both modes.
+
+The macro inputs need 50 ps of hold, or 55 ps with the derate of a view that is typical only, at
+every corner. The registers that drive macro inputs launch on the falling edge of ``core_clk``,
+half a cycle (470 ps) after the rising edge at which the macro checks hold and half a cycle before
+the edge at which it captures. After 55 ps of macro hold and 10 ps of hold uncertainty this leaves
+about 400 ps of hold margin at every corner, and the setup path is a half cycle over a short
+wire. Hold buffers are budgeted only for a macro input that cannot take
+this.
+
+Eight scan chains are stitched by location within each domain after a first global placement. A
+chain changes domain only through a lockup latch, because in shift mode the trees may still
+differ by up to 80 ps. Falling-edge flops head their chain segments. No chain ends on the first
+stage of a synchronizer.
+
+Hold fixes of all modes and corners together must stay under 8% of standard-cell area, about
+520 um2. The estimate is 145 to 180 um2 for scan hops (about 0.28 buffers per flop), 40 um2 for
+inputs with a minimum input delay of 0, and little for the macro inputs behind falling-edge
+registers. Flops and clock buffers are LVT, and SLVT stays below 35% of the cells.
+
+Power
+=====
+
+The power grid uses M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7 vertical straps
+that are the block's supply pins. The top level feeds them where its M8 straps cross. Macros get
+M5 straps across their M4 supply pins.
+
+Static IR drop must stay within 3% of the supply on each rail. The analysis takes 1.8 mW for each
+receive buffer macro and 0.4 mW for each table macro, 15.2 mW for the ten, and the standard-cell
+power from the workload's activity. In a hierarchy the 3% is shared between the levels, since
+their drops add.
+
+Model checking
+==============
+
+The results of the Murphi models of the credit protocol and of the core pipeline from deskew pop
+to grant are recorded here.
+
+.. include:: model_checking.rst
