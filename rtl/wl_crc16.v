@@ -6,30 +6,50 @@ module wl_crc16 (
 );
 
     // polynomial x^16 + x^12 + x^3 + x + 1, bytes in order, each byte msb first.
-    // dwords is the count of leading dwords of data to take, minus one.
-    reg [15:0] crc_one;
-    reg [15:0] crc_two;
-    reg [15:0] crc_three;
-    reg [15:0] crc_four;
-    reg [15:0] state;
-    reg        feedback;
-    integer    bit_index;
-
-    always @(*) begin
-        state = crc_in;
-        crc_one = 16'h0000;
-        crc_two = 16'h0000;
-        crc_three = 16'h0000;
-        crc_four = 16'h0000;
-        for (bit_index = 127; bit_index >= 0; bit_index = bit_index - 1) begin
-            feedback = state[15] ^ data[bit_index];
-            state = {state[14:0], 1'b0} ^ ({16{feedback}} & 16'h100B);
-            if (bit_index == 96) crc_one = state;
-            if (bit_index == 64) crc_two = state;
-            if (bit_index == 32) crc_three = state;
-            if (bit_index == 0) crc_four = state;
+    // dwords is the count of leading dwords of data to take, minus one. Each output bit is the
+    // parity of a constant mask over {crc_in, data}, worked out at elaboration, because a
+    // bit-serial loop came out of synthesis as a long xor chain.
+    function [143:0] column_mask;
+        input integer output_bit;
+        input integer dword_count;
+        integer column;
+        integer bit_index;
+        reg [143:0] unit;
+        reg [15:0] state;
+        reg feedback;
+        begin
+            for (column = 0; column < 144; column = column + 1) begin
+                unit = 144'd1 << column;
+                state = unit[143:128];
+                for (bit_index = 127; bit_index >= 128 - 32 * dword_count; bit_index = bit_index - 1) begin
+                    feedback = state[15] ^ unit[bit_index];
+                    state = {state[14:0], 1'b0} ^ ({16{feedback}} & 16'h100B);
+                end
+                column_mask[column] = state[output_bit];
+            end
         end
-    end
+    endfunction
+
+    wire [143:0] terms = {crc_in, data};
+    wire [15:0] crc_one;
+    wire [15:0] crc_two;
+    wire [15:0] crc_three;
+    wire [15:0] crc_four;
+
+    genvar output_bit;
+    generate
+        for (output_bit = 0; output_bit < 16; output_bit = output_bit + 1) begin : g_bit
+            localparam [143:0] MASK_ONE = column_mask(output_bit, 1);
+            localparam [143:0] MASK_TWO = column_mask(output_bit, 2);
+            localparam [143:0] MASK_THREE = column_mask(output_bit, 3);
+            localparam [143:0] MASK_FOUR = column_mask(output_bit, 4);
+
+            assign crc_one[output_bit] = ^(terms & MASK_ONE);
+            assign crc_two[output_bit] = ^(terms & MASK_TWO);
+            assign crc_three[output_bit] = ^(terms & MASK_THREE);
+            assign crc_four[output_bit] = ^(terms & MASK_FOUR);
+        end
+    endgenerate
 
     assign crc_out = (dwords == 2'd0) ? crc_one :
                      (dwords == 2'd1) ? crc_two :
