@@ -14,7 +14,7 @@ behaviour behind the ports, and the clock periods, are given in the Wezen-LL spe
      - default
      - meaning
    * - ``DESKEW_DEPTH``
-     - 16
+     - 32
      - entries per deskew FIFO, 8, 16 or 32
 
 Ports
@@ -315,7 +315,9 @@ VL15 are granted only while ``xbar_link_up`` is high, and configuration in every
 
 For a grant in cycle g the crossbar must present, from cycle g+2 on, the request and credits of
 that class as they stand after the grant: the next head packet, or the request low. The block
-never grants the same class in cycles g+1 and g+2, so a stale request is never granted.
+never grants the same class in cycles g+1 to g+4, so a stale request is never granted. The hold-off
+is longer than the refresh because the block registers both the request and the eligibility, and it
+limits one class to one grant in 5 cycles, which packets of 5 words or more never notice.
 
 A grant is outstanding from its grant cycle until the eop word of its packet is accepted. At most
 two grants are outstanding. The block gives no grant while ``xbar_tx_abort`` is high.

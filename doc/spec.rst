@@ -399,10 +399,16 @@ The link control has three states.
        every data VL with a nonzero partition, VL0 first.
 
 The link goes UP when the receiver is aligned, it has received 8 consecutive TS2 stripes, the
-transmitter is not in reset, and at least 16 TS2 stripes have been sent since alignment. A TS1
+transmitter is not in reset, and at least 16 TS2 stripes have been sent since the first TS2
+stripe was received. Counting the sent stripes only from then on makes sure that the far end, which
+is aligned once it sends TS2, receives enough of them before this end stops sending them. A TS1
 stripe restarts the count of received TS2 stripes. A training word carries its lane number, and a
-TS1 or TS2 stripe has lanes 0 to 3 in lane order. A stripe that arrives while the link is UP stands
-where a frame start or idle is expected, so it is a frame error and takes the link down.
+TS1 or TS2 stripe has lanes 0 to 3 in lane order. While the link is UP, a TS2 stripe between frames
+is skipped, because the far end sends them until it comes up too. A TS1 stripe while UP stands
+where a frame start or idle is expected, so it is a frame error and takes the link down. While the
+link is down, frames are delineated without delivery, so that delineation is in step when the link
+comes up in the middle of the far end's traffic; a frame that started while the link was down is
+never delivered.
 
 Lane lock
 ---------
@@ -539,6 +545,13 @@ its VCRC is good or bad, except a frame dropped for lack of credits or for a len
 good flow-control packet received for v sets ABR[v] to its FCTBS. The advertised limit is
 FCCL[v] = (ABR[v] + free[v]) mod 4096, where free[v] is the partition size less the occupied
 credits, the open write included.
+
+A received FCTBS is applied to ABR 8 core cycles after the flow-control packet is decoded. The eop
+of the data frame just ahead of the flow-control frame reaches the receive buffer up to about four
+cycles after the decode, and the FCTBS already counts that frame, so the resynchronization must
+come after its increment or FCCL would be overstated. A data frame behind the flow-control frame
+that ends inside the 8 cycles (only a frame of fewer than about four stripes can) leaves ABR low by
+its credits until the next flow-control packet, which errs on the safe side.
 
 Resynchronization through FCTBS recovers credits lost with a dropped or corrupted data frame. The
 far end then counted the frame in its FCTBS, and the next flow-control packet sets ABR to that
@@ -677,9 +690,14 @@ core does not yet see.
    * - 16 (planned)
      - 16 - 2 - 3 = 11
      - 13.6
-   * - 32 (largest accepted)
+   * - 32 (largest accepted, chosen)
      - 32 - 2 - 3 = 27
      - 33.5
+
+The first synthesis of the full design gave 36,518 cells (11,095 registers) at the planned depth of
+16, and 42,758 cells (13,637 registers) at 32, against about 50,000 planned. The depth is therefore
+set to 32, the value nearest the planned size, and the block tolerates about 33 ns of lane-to-lane
+skew.
 
 The core pops faster (0.941 ns) than any lane writes (1.241 ns, minus one cycle in 33), so once
 aligned the FIFOs run near empty apart from the skew. Skew beyond the depth ends in a skew overflow

@@ -1,5 +1,5 @@
 module wezen_ll #(
-    parameter integer DESKEW_DEPTH = 16
+    parameter integer DESKEW_DEPTH = 32
 ) (
     // clocks and resets
     input  wire         core_clk,
@@ -236,6 +236,10 @@ module wezen_ll #(
     wire [62:0] partition_base;
     wire [71:0] partition_size;
 
+    // a flow-control packet decoded while the link is not up belongs to the far end's old
+    // initialization and would restore credits after the counters restarted
+    wire fc_live = fc_valid & link_up;
+
     wl_link_control u_link_control (
         .clk(core_clock),
         .rst_n(core_reset_n),
@@ -309,7 +313,7 @@ module wezen_ll #(
         .rxp_credits(rxp_credits),
         .rxp_vl(rxp_vl),
         .rxp_good(rxp_good),
-        .fc_valid(fc_valid),
+        .fc_valid(fc_live),
         .fc_op(fc_op),
         .fc_vl(fc_vl),
         .fc_fctbs(fc_fctbs),
@@ -354,7 +358,7 @@ module wezen_ll #(
         .xbar_tx_sop(xbar_tx_sop),
         .xbar_tx_eop(xbar_tx_eop),
         .xbar_tx_dwords(xbar_tx_dwords),
-        .fc_valid(fc_valid),
+        .fc_valid(fc_live),
         .fc_op(fc_op),
         .fc_vl(fc_vl),
         .fc_fccl(fc_fccl),
