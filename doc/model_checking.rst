@@ -124,13 +124,13 @@ alone takes about 35 s.
      - 103-bit state
      - 256,448
      - 1,456,848
-     - 4 s
+     - 3 to 4 s
      - no error
    * - pipeline
      - 1 data VL and VL15, partition 2
      - 373,834
      - 7,868,479
-     - 190 to 200 s
+     - 185 to 200 s
      - no error
 
 .. list-table::
@@ -148,6 +148,9 @@ alone takes about 35 s.
    * - no periodic flow-control packet
      - deadlock
      - 2 steps
+   * - resync applied ahead of the data frame before it
+     - receive buffer overflow
+     - 13 steps
    * - mask of 2 cycles after a grant
      - head packet granted twice
      - 6 cycles
@@ -167,6 +170,10 @@ specification.
 #. A flow-control packet carries FCTBS as it stands when the striper inserts
    it, so an FCTBS received is never behind the receiver's ABR, and the
    receiver sets ABR to it without any comparison.
+#. The receiver applies the credits of every data frame to ABR before it
+   applies the FCTBS of a flow-control frame that follows it on the lanes. That
+   FCTBS already counts the frame, so the reverse order counts the frame twice,
+   and the FCCL that follows overstates the free space.
 #. FCCL at the receiver never decreases, because a read, a bad VCRC and a
    resynchronization can only raise ABR plus free credits. The transmitter takes
    every good FCCL as it comes.
@@ -214,6 +221,14 @@ Each counterexample is turned into a directed test of the testbench.
        granted packet's first word back while flow-control packets fall due on
        the period and the threshold, then sends it. The far end's
        OVERFLOW_DROPS stays 0 and every packet is delivered.
+   * - Resync ahead of data: a 2-credit frame and the flow-control frame
+       right behind it reach ABR in the wrong order, ABR ends 2 credits high,
+       and the next grant overruns the partition
+     - ``workload``
+     - minimum-length packets back to back on one data VL with the flow-control
+       threshold at 1 credit, so that flow-control frames follow data frames in
+       the next stripe. OVERFLOW_DROPS stays 0, and at the end of the run the far
+       end's ABR equals this end's FCTBS.
    * - No period: the first flow-control packet is lost on a bad LPCRC and
        nothing replaces it
      - ``crc_errors``
@@ -238,7 +253,10 @@ Limits of the models
 --------------------
 
 The message model has no link-down, no VL15 and a single data VL. A frame
-arrives whole, so admission and commit happen in one step. Flow-control
+arrives whole, so admission and commit happen in one step, and the receiver
+takes frames in link order. The delay of the receive pipeline between a data
+frame's ABR update and the resync by a later flow-control frame is not
+modeled, and the ordering rule above stands for it. Flow-control
 packets may be sent at any time, which covers every period and threshold. The
 pipeline model holds one data VL and VL15 and leaves out the configuration
 class, the arbitration tables and the limit of high priority, which only

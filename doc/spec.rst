@@ -193,7 +193,7 @@ bytes, four words, and credit c is words 4c to 4c+3, so the buffer holds 128 cre
 Every data VL and VL15 owns a partition, a contiguous range of credits given by a base credit
 (7 bits) and a size in credits (8 bits, 0 to 128). Each partition is a circular buffer of credits.
 A packet occupies B = ceil(PktLen / 16) credits starting at a credit boundary, where PktLen is the
-packet length in dwords from LRH to ICRC. Packets leave each VL in arrival order.
+packet length in dwords from LRH to ICRC, as the LRH carries it (bits [10:0] of bytes 4 and 5). Packets leave each VL in arrival order.
 
 After reset VL0 owns credits 0 to 121, VL15 owns credits 122 to 127 and the other data VLs own
 none, so only VL0 carries data, as in InfiniBand. The 6 credits of VL15 hold one 256-byte

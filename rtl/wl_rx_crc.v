@@ -114,7 +114,7 @@ module wl_rx_crc (
 
     always @(posedge clk) begin
         if (word_valid && word_sop) begin
-            length_good <= (word_data[106:96] == word_pktlen);
+            length_good <= (word_data[90:80] == word_pktlen);
         end
     end
 

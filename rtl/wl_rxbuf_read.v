@@ -248,7 +248,7 @@ module wl_rxbuf_read (
         endcase
     end
 
-    wire [10:0] packet_length = read_data[106:96];
+    wire [10:0] packet_length = read_data[90:80];
     wire        word_wanted = (capture_index <= last_word);
     wire        last = ~tag_first & (capture_index == last_word);
 

@@ -50,7 +50,7 @@ module wl_tx_input (
 
     wire load = ~out_valid | out_ready;
 
-    wire [10:0] packet_length = source_data[106:96];
+    wire [10:0] packet_length = source_data[90:80];
     wire start = ~in_packet & source_valid & source_sop & link_up;
 
     // dwords still owed by the packet, this word included

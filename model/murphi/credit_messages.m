@@ -18,6 +18,9 @@ const
   -- off, the broken variant runs on past the earlier checks to the overflow itself
   EARLY_CHECKS: true;
 
+  -- the receiver may apply a resync before the ABR update of the data frame ahead of it
+  RESYNC_OVERTAKES: false;
+
 type
   count_t: 0..MODULUS-1;
   credits_t: 1..MAX_CREDITS;
@@ -291,6 +294,22 @@ begin
   assert !EARLY_CHECKS | distance(forward[0].fctbs, abr) <= WINDOW "FCTBS behind ABR";
   abr := forward[0].fctbs;
   pop_forward();
+end;
+
+rule "resync ABR ahead of the data frame before it"
+  RESYNC_OVERTAKES & forward_count > 1 & forward[0].kind = DATA & forward[1].kind = FLOW
+==>
+begin
+  abr := forward[1].fctbs;
+  for i: 1..FORWARD_DEPTH-2 do
+    if i + 1 < forward_count then
+      forward[i] := forward[i+1];
+    else
+      undefine forward[i];
+    end;
+  end;
+  forward_count := forward_count - 1;
+  undefine forward[FORWARD_DEPTH-1];
 end;
 
 rule "lose flow-control packet on the data side, bad LPCRC"

@@ -86,6 +86,9 @@ run credit_messages_fctbs_at_grant_early credit_messages 'credits owned once' \
     's/FCTBS_AT_GRANT: false;/FCTBS_AT_GRANT: true;/'
 run credit_messages_no_period credit_messages 'deadlock' \
     's/PERIODIC_FC: true;/PERIODIC_FC: false;/'
+run credit_messages_resync_overtakes credit_messages 'receive buffer overflow' \
+    's/RESYNC_OVERTAKES: false;/RESYNC_OVERTAKES: true;/' \
+    's/EARLY_CHECKS: true;/EARLY_CHECKS: false;/'
 
 run credit_pipeline credit_pipeline pass
 run credit_pipeline_mask_2 credit_pipeline 'head packet granted twice' \
