@@ -131,6 +131,8 @@ module wl_destriper (
 
     wire [1:0] fc_start_position = first + 2'd1;
 
+    // the link drops a cycle after frame_error, and the payload behind a bad frame start
+    // would raise a second error in that cycle, so the cycle after an error is not reported
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             body_valid <= 1'b0;
@@ -145,7 +147,7 @@ module wl_destriper (
             vcrc_valid <= deliver && vcrc_next;
             fc_end_valid <= deliver && fc_end_next;
             fc_start_valid <= deliver && fc_start_next;
-            frame_error <= link_up && !flush && bad_frame;
+            frame_error <= link_up && !flush && bad_frame && !frame_error;
         end
     end
 

@@ -112,6 +112,7 @@ module wl_xbar_input (
     reg [127:0] buffer_data [0:1];
     reg [1:0]   buffer_dwords [0:1];
     reg [1:0]   buffer_eop;
+    reg [1:0]   buffer_gap;
     reg         write_pointer;
     reg         read_pointer;
     reg [1:0]   buffer_count;
@@ -119,11 +120,29 @@ module wl_xbar_input (
     wire        buffer_pop;
     wire [1:0]  buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
 
+    // a valid gap inside a packet is seen here, at the port, because the buffers
+    // behind can hide a short one from the striper
+    reg port_in_packet;
+    reg port_gap;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_in_packet <= 1'b0;
+            port_gap <= 1'b0;
+        end else if (buffer_push) begin
+            port_in_packet <= ~xbar_tx_eop;
+            port_gap <= 1'b0;
+        end else if (port_in_packet && !xbar_tx_valid) begin
+            port_gap <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         if (buffer_push) begin
             buffer_data[write_pointer] <= xbar_tx_data;
             buffer_dwords[write_pointer] <= xbar_tx_dwords;
             buffer_eop[write_pointer] <= xbar_tx_eop;
+            buffer_gap[write_pointer] <= port_gap;
         end
     end
 
@@ -150,6 +169,7 @@ module wl_xbar_input (
     wire [127:0] head_data = buffer_data[read_pointer];
     wire [1:0]   head_dwords = buffer_dwords[read_pointer];
     wire         head_eop = buffer_eop[read_pointer];
+    wire         head_gap = buffer_gap[read_pointer];
     wire         queue_empty = queue_count == 2'd0;
     reg          in_packet;
     reg  [1:0]   packet_route;
@@ -170,8 +190,10 @@ module wl_xbar_input (
         end
     end
 
-    // a packet cut by a link-down is drained
-    wire [1:0] middle_route = (link_lost && packet_route == ROUTE_STRIPER) ? ROUTE_DROP : packet_route;
+    // a packet cut by a link-down or by a valid gap is drained, and the striper
+    // completes its frame with fill
+    wire       striper_cut = link_lost | (head_valid & head_gap);
+    wire [1:0] middle_route = (striper_cut && packet_route == ROUTE_STRIPER) ? ROUTE_DROP : packet_route;
 
     assign head_route = in_packet ? middle_route : first_route;
     assign head_take = (head_route == ROUTE_DROP) |
