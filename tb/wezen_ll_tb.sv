@@ -1,0 +1,2496 @@
+`timescale 1ns/1ps
+
+module wezen_ll_tb;
+
+  localparam int MAX_PKT = 65536;
+  localparam logic [31:0] MARKER = 32'hC3A5_5A3C;
+  localparam logic [31:0] IDLE = 32'h0707_0707;
+
+  // register map
+  localparam int REG_LINK_CTRL = 12'h000;
+  localparam int REG_MTU = 12'h001;
+  localparam int REG_HIGH_LIMIT = 12'h002;
+  localparam int REG_FC_THRESHOLD = 12'h003;
+  localparam int REG_ERR_THRESHOLD = 12'h004;
+  localparam int REG_PARTITION = 12'h010;
+  localparam int REG_PARTITION_VL15 = 12'h01F;
+  localparam int CNT_VCRC = 12'h100;
+  localparam int CNT_LPCRC = 12'h101;
+  localparam int CNT_FRAME = 12'h102;
+  localparam int CNT_VL15_DROPS = 12'h103;
+  localparam int CNT_OVERFLOW = 12'h104;
+  localparam int CNT_XBAR_GAP = 12'h105;
+  localparam int CNT_REFUSED = 12'h106;
+  localparam int CNT_LINK_DOWNS = 12'h107;
+  localparam int CNT_PARITY = 12'h108;
+  localparam int REG_STATUS = 12'h110;
+
+  // flow-control bound at the ports, from the last lane word of an FC frame on rx_dataN to the
+  // grant it enables: 2.5 lane cycles for the input register, the deskew write and the pointer
+  // source register, then 3 core cycles through the synchronizer to the pop, the specification's
+  // 8 cycles from the pop to the arbiter's view, the grant register, and half a cycle to the
+  // bench's sampling edge
+  localparam real FC_BOUND_LANE_CYCLES = 2.5;
+  localparam real FC_BOUND_CORE_CYCLES = 3.0 + 8.0 + 1.0 + 0.5;
+  // a valid table adds the read of the row that the walk picks
+  localparam real FC_BOUND_TABLE_CYCLES = 2.0;
+  // skew tolerated at the default depth of 32: 27 entries, 33.5 ns
+  localparam int SKEW_TOLERANCE_WORDS = 27;
+  localparam int SKEW_BEYOND_WORDS = 8;
+  // a grant in cycle g is refreshed on the pins from cycle g+2 on
+  localparam int REFRESH_CYCLES = 2;
+
+  // clocks, resets and test pins
+  real core_period_ns = 0.941;
+  real tx_period_ns = 1.241;
+  real test_period_ns = 5.0;
+  real rx_period_ns = 1.241;
+
+  logic core_clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic test_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = 4'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+
+  wire [31:0] tx_data [4];
+  wire [3:0] tx_valid;
+
+  // crossbar receive stream
+  wire xbar_rx_valid;
+  logic xbar_rx_ready = 1'b0;
+  wire [127:0] xbar_rx_data;
+  wire [3:0] xbar_rx_vl;
+  wire xbar_rx_sop;
+  wire xbar_rx_eop;
+  wire [1:0] xbar_rx_dwords;
+  wire xbar_rx_idle;
+
+  // crossbar transmit stream
+  logic [9:0] xbar_tx_req = 10'h000;
+  logic [69:0] xbar_tx_req_credits = 70'h0;
+  wire xbar_tx_grant;
+  wire [3:0] xbar_tx_grant_class;
+  wire xbar_tx_abort;
+  logic xbar_tx_valid = 1'b0;
+  wire xbar_tx_ready;
+  logic [127:0] xbar_tx_data = 128'h0;
+  logic [3:0] xbar_tx_vl = 4'h0;
+  logic xbar_tx_sop = 1'b0;
+  logic xbar_tx_eop = 1'b0;
+  logic [1:0] xbar_tx_dwords = 2'd3;
+  wire xbar_link_up;
+
+  // lane model outputs
+  wire [3:0] rx_clk;
+  wire [31:0] rx_data [4];
+  wire [3:0] rx_valid;
+
+  wezen_ll dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .rx_clk0(rx_clk[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_data0(rx_data[0]),
+    .rx_valid0(rx_valid[0]),
+    .rx_data1(rx_data[1]),
+    .rx_valid1(rx_valid[1]),
+    .rx_data2(rx_data[2]),
+    .rx_valid2(rx_valid[2]),
+    .rx_data3(rx_data[3]),
+    .rx_valid3(rx_valid[3]),
+    .tx_data0(tx_data[0]),
+    .tx_valid0(tx_valid[0]),
+    .tx_data1(tx_data[1]),
+    .tx_valid1(tx_valid[1]),
+    .tx_data2(tx_data[2]),
+    .tx_valid2(tx_valid[2]),
+    .tx_data3(tx_data[3]),
+    .tx_valid3(tx_valid[3]),
+    .xbar_rx_valid(xbar_rx_valid),
+    .xbar_rx_ready(xbar_rx_ready),
+    .xbar_rx_data(xbar_rx_data),
+    .xbar_rx_vl(xbar_rx_vl),
+    .xbar_rx_sop(xbar_rx_sop),
+    .xbar_rx_eop(xbar_rx_eop),
+    .xbar_rx_dwords(xbar_rx_dwords),
+    .xbar_rx_idle(xbar_rx_idle),
+    .xbar_tx_req(xbar_tx_req),
+    .xbar_tx_req_credits(xbar_tx_req_credits),
+    .xbar_tx_grant(xbar_tx_grant),
+    .xbar_tx_grant_class(xbar_tx_grant_class),
+    .xbar_tx_abort(xbar_tx_abort),
+    .xbar_tx_valid(xbar_tx_valid),
+    .xbar_tx_ready(xbar_tx_ready),
+    .xbar_tx_data(xbar_tx_data),
+    .xbar_tx_vl(xbar_tx_vl),
+    .xbar_tx_sop(xbar_tx_sop),
+    .xbar_tx_eop(xbar_tx_eop),
+    .xbar_tx_dwords(xbar_tx_dwords),
+    .xbar_link_up(xbar_link_up)
+  );
+
+  // errors and reporting
+
+  int error_count = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) $display("%t ns  BENCH ERROR: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t ns  %s", $realtime, message);
+  endfunction
+
+  // clock generators
+
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  initial begin
+    longint period_ps;
+    longint high_ps;
+    forever begin
+      period_ps = to_ps(core_period_ns);
+      high_ps = period_ps / 2;
+      #((period_ps - high_ps) / 1000.0) core_clk = 1'b1;
+      #(high_ps / 1000.0) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    longint period_ps;
+    longint high_ps;
+    forever begin
+      period_ps = to_ps(tx_period_ns);
+      high_ps = period_ps / 2;
+      #((period_ps - high_ps) / 1000.0) tx_clk = 1'b1;
+      #(high_ps / 1000.0) tx_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever #(test_period_ns / 2.0) test_clk = ~test_clk;
+  end
+
+  // packet store
+
+  int pk_count = 0;
+  int pk_class [MAX_PKT];
+  int pk_len [MAX_PKT];
+  bit pk_grh [MAX_PKT];
+  logic [127:0] pk_cfg [MAX_PKT];
+  int pk_state [MAX_PKT];
+  bit pk_may_drop [MAX_PKT];
+  bit pk_must_drop [MAX_PKT];
+  bit pk_gap [MAX_PKT];
+  real pk_rx_done [MAX_PKT];
+  real pk_grant_time [MAX_PKT];
+  int pk_base [MAX_PKT];
+  int pk_word_count [MAX_PKT];
+  int pk_hold [MAX_PKT];
+  logic [127:0] case_words [$];
+
+  localparam int ST_QUEUED = 0;
+  localparam int ST_GRANTED = 1;
+  localparam int ST_SENT = 2;
+  localparam int ST_DELIVERED = 3;
+
+  function automatic logic [31:0] mix32(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB_352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int pk_vl(int id);
+    return pk_class[id] == 8 ? 15 : pk_class[id];
+  endfunction
+
+  function automatic int pk_credits(int id);
+    return (pk_len[id] + 15) / 16;
+  endfunction
+
+  function automatic int pk_words(int id);
+    if (pk_base[id] >= 0) return pk_word_count[id];
+    return pk_class[id] == 9 ? 1 : (pk_len[id] + 3) / 4;
+  endfunction
+
+  // LRH: VL in byte 0, LNH in byte 1, DLID, packet length in bytes 4-5, SLID; the packet number rides in dword 2
+  function automatic logic [31:0] pk_dword(int id, int index);
+    logic [3:0] vl;
+    vl = 4'(pk_vl(id));
+    if (index == 0) return {vl, 4'h0, 4'h0, 2'b00, pk_grh[id] ? 2'b11 : 2'b10, 16'h0001};
+    if (index == 1) return {5'b0, 11'(pk_len[id]), 16'h0002};
+    // marker-valued bytes in the payload of every fourth packet, so that some stripes equal a marker stripe
+    if (id % 4 == 1 && index >= 8 && index < 24) begin
+      case (index % 4)
+        0: return 32'hC3C3_C3C3;
+        1: return 32'hA5A5_A5A5;
+        2: return 32'h5A5A_5A5A;
+        default: return 32'h3C3C_3C3C;
+      endcase
+    end
+    if (index == 2) return 32'(id);
+    return mix32(32'(id) * 32'd1000003 + 32'(index));
+  endfunction
+
+  function automatic logic [127:0] pk_word(int id, int index);
+    logic [127:0] word;
+    if (pk_base[id] >= 0) return case_words[pk_base[id] + index];
+    if (pk_class[id] == 9) return pk_cfg[id];
+    word = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (4 * index + j < pk_len[id]) word[127 - 32 * j -: 32] = pk_dword(id, 4 * index + j);
+    end
+    return word;
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(logic [15:0] crc, logic [7:0] data);
+    logic [15:0] c;
+    logic feedback;
+    c = crc;
+    for (int i = 7; i >= 0; i--) begin
+      feedback = c[15] ^ data[i];
+      c = {c[14:0], 1'b0};
+      if (feedback) c = c ^ 16'h100B;
+    end
+    return c;
+  endfunction
+
+  function automatic logic [15:0] crc16_dword(logic [15:0] crc, logic [31:0] data);
+    logic [15:0] c;
+    c = crc;
+    for (int b = 0; b < 4; b++) c = crc16_byte(c, data[31 - 8 * b -: 8]);
+    return c;
+  endfunction
+
+  function automatic logic [15:0] pk_vcrc(int id);
+    logic [15:0] c;
+    c = 16'hFFFF;
+    for (int d = 0; d < pk_len[id]; d++) c = crc16_dword(c, pk_dword(id, d));
+    return ~c;
+  endfunction
+
+  // queues shared between processes
+
+  class int_queue;
+    int items [$];
+  endclass
+
+  // a stripe ends at most two frames: one at dword 0 and a flow-control frame in dwords 1 to 3
+  typedef struct {
+    logic [31:0] word;
+    bit valid;
+    int tag_kind [2];
+    int tag_id [2];
+    int seq;
+  } lane_entry_t;
+
+  class lane_queue;
+    lane_entry_t items [$];
+  endclass
+
+  typedef struct {
+    int kind;
+    int id;
+    real time_ns;
+  } lane_event_t;
+
+  class event_queue;
+    lane_event_t items [$];
+    int pops [int];
+  endclass
+
+  int_queue class_queue [10];
+  int_queue delivered_order [16];
+  lane_queue lane_fifo [4];
+  event_queue lane_events;
+
+  initial begin
+    for (int c = 0; c < 10; c++) class_queue[c] = new();
+    for (int v = 0; v < 16; v++) delivered_order[v] = new();
+    for (int l = 0; l < 4; l++) lane_fifo[l] = new();
+    lane_events = new();
+  end
+
+  // queue access through a local handle (element methods on an array of handles do not persist in the simulator)
+  function automatic void cq_push_back(int c, int id);
+    int_queue q;
+    q = class_queue[c];
+    q.items.push_back(id);
+  endfunction
+
+  function automatic void cq_push_front(int c, int id);
+    int_queue q;
+    q = class_queue[c];
+    q.items.push_front(id);
+  endfunction
+
+  function automatic int cq_pop_front(int c);
+    int_queue q;
+    q = class_queue[c];
+    return q.items.pop_front();
+  endfunction
+
+  function automatic void dq_push_back(int v, int id);
+    int_queue q;
+    q = delivered_order[v];
+    q.items.push_back(id);
+  endfunction
+
+  function automatic int dq_pop_front(int v);
+    int_queue q;
+    q = delivered_order[v];
+    return q.items.pop_front();
+  endfunction
+
+  function automatic void dq_delete(int v);
+    int_queue q;
+    q = delivered_order[v];
+    q.items.delete();
+  endfunction
+
+  function automatic void q_push(int_queue q, int value);
+    q.items.push_back(value);
+  endfunction
+
+  function automatic int q_pop(int_queue q);
+    return q.items.pop_front();
+  endfunction
+
+  function automatic void lq_push_back(int l, lane_entry_t entry);
+    lane_queue q;
+    q = lane_fifo[l];
+    q.items.push_back(entry);
+  endfunction
+
+  function automatic lane_entry_t lq_pop_front(int l);
+    lane_queue q;
+    q = lane_fifo[l];
+    return q.items.pop_front();
+  endfunction
+
+  // reset tracking
+
+  real last_reset_ns = 0.0;
+  bit any_reset;
+  assign any_reset = !core_rst_n || !tx_rst_n || (rx_rst_n != 4'hF);
+
+  always @(negedge core_clk) if (any_reset) last_reset_ns = $realtime;
+  always @(negedge tx_clk) if (any_reset) last_reset_ns = $realtime;
+
+  // reference cases: crossbar traffic, expected receive stream and expected lane frames
+
+  localparam int CASE_RECORDS = 4096;
+  logic [143:0] case_tx [CASE_RECORDS];
+  logic [135:0] case_rx [CASE_RECORDS];
+  logic [31:0] case_frames [4 * CASE_RECORDS];
+  bit case_mode = 1'b0;
+  int_queue case_rx_expected [16];
+  int_queue case_frame_expected [16];
+  int case_rx_left = 0;
+  int case_frames_left = 0;
+  int case_fc_corrupt = 0;
+  int case_fc_count = 0;
+  int case_offsets [9];
+
+  initial begin
+    for (int v = 0; v < 16; v++) begin
+      case_rx_expected[v] = new();
+      case_frame_expected[v] = new();
+    end
+    for (int i = 0; i < 9; i++) case_offsets[i] = 0;
+  end
+
+  // a lane frame against the model's frame: tag, frame start, packet dwords, VCRC
+  function automatic void case_check_frame(logic [31:0] start, int vl);
+    int index;
+    int length;
+    int_queue q;
+    q = case_frame_expected[vl];
+    if (q.items.size() == 0) begin
+      fail($sformatf("data frame on VL %0d that the reference case does not hold", vl));
+      return;
+    end
+    index = q_pop(q);
+    case_frames_left--;
+    length = fr_length;
+    if (case_frames[index + 1] != start) begin
+      fail($sformatf("frame start %h on the lanes, the reference case has %h", start, case_frames[index + 1]));
+      return;
+    end
+    for (int d = 0; d < length; d++) begin
+      if (fr_dwords[d] != case_frames[index + 2 + d]) begin
+        fail($sformatf("VL %0d frame of case packet %0d: dword %0d is %h on the lanes, %h in the reference case", vl,
+                       case_frames[index][15:0], d, fr_dwords[d], case_frames[index + 2 + d]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit case_frame_corrupted(int vl);
+    int_queue q;
+    q = case_frame_expected[vl];
+    if (q.items.size() == 0) return 1'b0;
+    return case_frames[q.items[0]][23:16] == 8'd1;
+  endfunction
+
+  // transmit lane decoder and channel model
+
+  // channel settings
+  int lane_delay [4] = '{3, 3, 3, 3};
+  int lane_phase_ps [4] = '{150, 400, 700, 950};
+  int lane_hold [4] = '{0, 0, 0, 0};
+  int lane_stop [4] = '{0, 0, 0, 0};
+  int lane_drop [4] = '{0, 0, 0, 0};
+  bit lane_elastic = 1'b0;
+  int elastic_adds = 0;
+  int elastic_drops = 0;
+
+  // armed corruption of the next matching frame
+  localparam int MUT_NONE = 0;
+  localparam int MUT_PAYLOAD = 1;
+  localparam int MUT_FC = 2;
+  localparam int MUT_FSD = 3;
+  localparam int MUT_MARKER = 4;
+  localparam int MUT_LENGTH = 5;
+  int mut_kind = MUT_NONE;
+  int mut_vl = -1;
+  int mut_lane = 0;
+  int mut_done = 0;
+  int mut_last_id = -1;
+  int mut_dword = -1;
+
+  // decoder state
+  int tx_stripe_seq = 0;
+  int tx_run = 0;
+  int tx_gap = 0;
+  bit tx_run_clean = 1'b0;
+  int tx_marker_slot = -1;
+  bit tx_training = 1'b1;
+  bit fr_active = 1'b0;
+  int fr_type = 0;
+  int fr_length = 0;
+  int fr_mutate = 0;
+  bit fr_corrupted = 1'b0;
+  logic [31:0] fr_dwords [$];
+  real fr_start_ns = 0.0;
+  logic [31:0] fr_start_dword;
+  bit fr_length_changed = 1'b0;
+  logic [15:0] fr_out_crc;
+  int fctbs_model [8];
+  int fc_seen_count = 0;
+  int fc_after_training = 0;
+  int core_reset_tx_cycles = 0;
+  int ts1_in_lane_reset = 0;
+  int data_frames_seen = 0;
+  int bad_vcrc_frames = 0;
+  longint lane_count [5];
+
+  // flow-control frames seen on the lanes
+  int fc_vl [$];
+  int fc_fccl [$];
+  int fc_fctbs [$];
+  bit fc_corrupt [$];
+
+  // lane-side data-packet log for the rate figure
+  real lane_log_time [$];
+  int lane_log_bytes [$];
+
+  function automatic logic [31:0] ts_word(int kind, int lane);
+    return {8'hBC, 8'(kind), 8'(lane), 8'h4A};
+  endfunction
+
+  function automatic logic [31:0] fsd_word(int kind, int length);
+    logic [7:0] second;
+    second = {4'(kind), 4'(length >> 8)};
+    return {8'hFB, second, 8'(length), 8'hFB ^ second ^ 8'(length) ^ 8'h5A};
+  endfunction
+
+  function automatic bit fsd_ok(logic [31:0] d);
+    return d[31:24] == 8'hFB && d[7:0] == (8'hFB ^ d[23:16] ^ d[15:8] ^ 8'h5A);
+  endfunction
+
+  function automatic void finish_data_frame(output int tag_id);
+    int id;
+    int length;
+    int vl;
+    logic [15:0] crc;
+    bit content_ok;
+    length = fr_length - 1;
+    vl = fr_dwords[0][31:28];
+    id = fr_dwords[2];
+    tag_id = -1;
+    if (case_mode) begin
+      vl = fr_dwords[0][31:28];
+      case_check_frame(fr_start_dword, vl);
+      data_frames_seen++;
+      if (vl <= 7) begin
+        lane_log_time.push_back(fr_start_ns);
+        lane_log_bytes.push_back(4 * length + 2);
+      end
+      return;
+    end
+    crc = 16'hFFFF;
+    for (int d = 0; d < length; d++) crc = crc16_dword(crc, fr_dwords[d]);
+    crc = ~crc;
+    data_frames_seen++;
+    if (fr_dwords[1][26:16] != 11'(length)) fail($sformatf("lane frame length %0d but LRH packet length %0d", length, fr_dwords[1][26:16]));
+    if (id < 0 || id >= pk_count || pk_class[id] == 9) begin
+      fail($sformatf("lane frame carries unknown packet number %0d", id));
+      return;
+    end
+    tag_id = id;
+    if (pk_vl(id) != vl) fail($sformatf("packet %0d sent on VL %0d, LRH says %0d", id, pk_vl(id), vl));
+    if (pk_gap[id]) begin
+      if (fr_dwords[length] != {~crc, 16'h0}) fail($sformatf("packet %0d: frame after a crossbar gap lacks the inverted VCRC", id));
+      bad_vcrc_frames++;
+      return;
+    end
+    if (fr_dwords[length] != {crc, 16'h0}) begin
+      fail($sformatf("packet %0d: VCRC on the lanes %h, expected %h", id, fr_dwords[length], {crc, 16'h0}));
+      bad_vcrc_frames++;
+    end
+    content_ok = (length == pk_len[id]);
+    for (int d = 0; d < length && content_ok; d++) content_ok = (fr_dwords[d] == pk_dword(id, d));
+    if (!content_ok) fail($sformatf("packet %0d differs on the lanes from what the crossbar sent", id));
+    if (vl <= 7) begin
+      lane_log_time.push_back(fr_start_ns);
+      lane_log_bytes.push_back(4 * length + 2);
+    end
+  endfunction
+
+  function automatic void finish_fc_frame(output int tag_id);
+    logic [31:0] body;
+    logic [15:0] crc;
+    int vl;
+    body = fr_dwords[0];
+    crc = ~crc16_dword(16'hFFFF, body);
+    vl = body[15:12];
+    fc_seen_count++;
+    if (fr_dwords[1] != {crc, 16'h0}) fail($sformatf("FC frame LPCRC %h, expected %h", fr_dwords[1], {crc, 16'h0}));
+    if (vl > 7) fail($sformatf("FC frame for VL %0d", vl));
+    if (body[31:28] > 1) fail($sformatf("FC frame op %0d", body[31:28]));
+    if (fc_after_training == 0 && body[31:28] != 1) fail("first FC frame after training is not an initialization");
+    fc_after_training++;
+    if (vl <= 7 && body[27:16] != 12'(fctbs_model[vl]))
+      fail($sformatf("FC frame VL %0d carries FCTBS %0d, the lanes carried %0d credits", vl, body[27:16], fctbs_model[vl] % 4096));
+    fc_vl.push_back(vl);
+    fc_fccl.push_back(body[11:0]);
+    fc_fctbs.push_back(body[27:16]);
+    fc_corrupt.push_back(fr_corrupted);
+    tag_id = fc_vl.size() - 1;
+  endfunction
+
+  logic [31:0] stripe_in [4];
+  logic [31:0] stripe_out [4];
+
+  always @(negedge tx_clk) begin
+    bit all_valid;
+    bit none_valid;
+    int tag_kind [2];
+    int tag_id [2];
+    int tags;
+    int frame_id;
+    all_valid = (tx_valid == 4'hF);
+    none_valid = (tx_valid == 4'h0);
+    tag_kind = '{0, 0};
+    tag_id = '{-1, -1};
+    tags = 0;
+    for (int l = 0; l < 4; l++) begin
+      stripe_in[l] = tx_data[l];
+      stripe_out[l] = tx_data[l];
+    end
+
+    if (!all_valid && !none_valid) fail($sformatf("tx_valid differs between lanes (%b)", tx_valid));
+    if (!tx_rst_n && !none_valid) fail("tx_valid high during transmit reset");
+    // the transmit FIFOs are held once the core reset has crossed the synchronizer
+    core_reset_tx_cycles = core_rst_n ? 0 : core_reset_tx_cycles + 1;
+    if (core_reset_tx_cycles > 4 && !none_valid) fail("tx_valid high during core reset");
+
+    // gearbox gap pattern
+    if (!all_valid) lane_count[4]++;
+    if (all_valid) begin
+      if (tx_gap > 0) begin
+        if (tx_gap > 1 && ($realtime - last_reset_ns) > 500.0) fail($sformatf("tx_valid low for %0d cycles", tx_gap));
+        tx_run_clean = (tx_gap == 1);
+        tx_gap = 0;
+        tx_run = 0;
+      end
+      tx_run++;
+      if (tx_run > 32 && ($realtime - last_reset_ns) > 500.0) fail("tx_valid high for more than 32 cycles");
+    end else begin
+      if (tx_gap == 0 && tx_run_clean && tx_run != 32 && ($realtime - last_reset_ns) > 500.0)
+        fail($sformatf("tx_valid run of %0d cycles between gaps", tx_run));
+      tx_gap++;
+    end
+
+    // the marker phase restarts with a reset of either side of the transmit FIFOs
+    if (any_reset) tx_marker_slot = -1;
+    if (!tx_rst_n) begin
+      tx_marker_slot = -1;
+      tx_training = 1'b1;
+      fr_active = 1'b0;
+    end else if (all_valid) begin
+      bit is_marker;
+      bit is_ts1;
+      bit is_ts2;
+      bit any_ts;
+      is_marker = 1'b1;
+      is_ts1 = 1'b1;
+      is_ts2 = 1'b1;
+      any_ts = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        if (stripe_in[l] != MARKER) is_marker = 1'b0;
+        if (tx_marker_slot >= 0 && tx_marker_slot != 1023) is_marker = 1'b0;
+        if (stripe_in[l] != ts_word(1, l)) is_ts1 = 1'b0;
+        if (stripe_in[l] != ts_word(2, l)) is_ts2 = 1'b0;
+        if (stripe_in[l][31:24] == 8'hBC && stripe_in[l][7:0] == 8'h4A && stripe_in[l][23:16] inside {8'h01, 8'h02}) any_ts = 1'b1;
+      end
+      if (tx_marker_slot >= 0) tx_marker_slot++;
+
+      if (is_marker) begin
+        lane_count[3] += 4;
+        if (tx_marker_slot >= 0 && tx_marker_slot != 1024) fail($sformatf("alignment marker after %0d stripes", tx_marker_slot));
+        tx_marker_slot = 0;
+        if (mut_kind == MUT_MARKER) begin
+          stripe_out[mut_lane] = IDLE;
+          mut_kind = MUT_NONE;
+          mut_done++;
+        end
+      end else begin
+        if (tx_marker_slot == 1024) fail("alignment marker missing on the transmit lanes");
+        if (is_ts1 && rx_rst_n != 4'hF) ts1_in_lane_reset++;
+        if (is_ts1 || is_ts2) begin
+          fr_active = 1'b0;
+          tx_training = 1'b1;
+          fc_after_training = 0;
+          for (int v = 0; v < 8; v++) fctbs_model[v] = 0;
+        end else if (any_ts && tx_training) begin
+          fail("training stripe with mixed or wrong lane words");
+        end else begin
+          bit frame_ended;
+          bit fsd_seen;
+          logic [31:0] flip [4];
+          frame_ended = 1'b0;
+          fsd_seen = 1'b0;
+          tx_training = 1'b0;
+          for (int j = 0; j < 4; j++) begin
+            logic [31:0] d;
+            flip[j] = 32'h0;
+            d = {stripe_in[0][31 - 8 * j -: 8], stripe_in[1][31 - 8 * j -: 8], stripe_in[2][31 - 8 * j -: 8], stripe_in[3][31 - 8 * j -: 8]};
+            if (fr_active) lane_count[fr_type == 1 ? 1 : 2]++;
+            else if (d == IDLE) lane_count[0]++;
+            else lane_count[fr_type == 1 ? 1 : 2]++;
+            if (!fr_active) begin
+              if (d == IDLE) begin
+              end else if (fsd_ok(d)) begin
+                int length;
+                int kind;
+                kind = d[23:20];
+                length = d[19:8];
+                if (fsd_seen) fail("two frame starts in one stripe");
+                fsd_seen = 1'b1;
+                if (kind == 1 && (length < 7 || length > 1057)) fail($sformatf("data frame length %0d", length));
+                else if (kind == 2 && length != 2) fail($sformatf("FC frame length %0d", length));
+                else if (kind != 1 && kind != 2) fail($sformatf("frame type %0d", kind));
+                else begin
+                  fr_active = 1'b1;
+                  fr_type = kind;
+                  fr_length = length;
+                  fr_dwords.delete();
+                  fr_start_ns = $realtime;
+                  fr_start_dword = d;
+                  fr_corrupted = 1'b0;
+                  if (kind == 1 && mut_kind == MUT_FSD) begin
+                    flip[j] = 32'h0000_0001;
+                    mut_dword = j;
+                    mut_kind = MUT_NONE;
+                    mut_done++;
+                    fr_corrupted = 1'b1;
+                  end
+                end
+              end else begin
+                fail($sformatf("dword %h where a frame start or idle belongs", d));
+              end
+            end else begin
+              fr_dwords.push_back(d);
+              // a packet length that no longer matches the frame, under a VCRC made good again
+              if (fr_type == 1 && fr_dwords.size() == 1) begin
+                fr_length_changed = 1'b0;
+                fr_out_crc = 16'hFFFF;
+              end
+              if (fr_type == 1 && fr_dwords.size() == 2) begin
+                if (mut_kind == MUT_LENGTH && (mut_vl < 0 || mut_vl == fr_dwords[0][31:28])) begin
+                  flip[j] = 32'h0001_0000;
+                  mut_kind = MUT_NONE;
+                  mut_done++;
+                  fr_corrupted = 1'b1;
+                  fr_length_changed = 1'b1;
+                end
+              end
+              if (fr_type == 1 && fr_dwords.size() < fr_length) fr_out_crc = crc16_dword(fr_out_crc, d ^ flip[j]);
+              if (fr_type == 1 && fr_dwords.size() == fr_length && fr_length_changed) flip[j] = d ^ {~fr_out_crc, 16'h0};
+              // corrupt a payload dword or the FCCL field of a chosen frame
+              if (case_mode && fr_type == 1 && fr_dwords.size() == 4 && case_frame_corrupted(fr_dwords[0][31:28])) begin
+                flip[j] = 32'h0001_0000;
+                fr_corrupted = 1'b1;
+              end
+              if (case_mode && fr_type == 2 && fr_dwords.size() == 1) begin
+                case_fc_count++;
+                if (case_fc_count == case_fc_corrupt) begin
+                  flip[j] = 32'h0000_0400;
+                  fr_corrupted = 1'b1;
+                end
+              end
+              if (fr_type == 1 && fr_dwords.size() == 4 && mut_kind == MUT_PAYLOAD && (mut_vl < 0 || mut_vl == fr_dwords[0][31:28])) begin
+                flip[j] = 32'h0001_0000;
+                mut_kind = MUT_NONE;
+                mut_done++;
+                mut_last_id = fr_dwords[2];
+                fr_corrupted = 1'b1;
+              end
+              if (fr_type == 2 && fr_dwords.size() == 1 && mut_kind == MUT_FC && (mut_vl < 0 || mut_vl == d[15:12])) begin
+                flip[j] = 32'h0000_0400;
+                mut_kind = MUT_NONE;
+                mut_done++;
+                fr_corrupted = 1'b1;
+              end
+              if (fr_type == 1 && fr_dwords.size() == 1 && d[31:28] <= 7) begin
+                fctbs_model[d[31:28]] = (fctbs_model[d[31:28]] + (fr_length - 1 + 15) / 16) % 4096;
+              end
+              if (fr_dwords.size() == fr_length) begin
+                fr_active = 1'b0;
+                frame_ended = 1'b1;
+                if (fr_type == 1) begin
+                  finish_data_frame(frame_id);
+                  if (fr_corrupted && frame_id >= 0 && !case_mode) pk_must_drop[frame_id] = 1'b1;
+                end else begin
+                  finish_fc_frame(frame_id);
+                end
+                if (tags < 2) begin
+                  tag_kind[tags] = fr_type == 1 ? 2 : 1;
+                  tag_id[tags] = frame_id;
+                end
+                tags++;
+              end
+            end
+          end
+          if (tags > 2) fail("more than two frames end in one stripe");
+          for (int j = 0; j < 4; j++) begin
+            for (int l = 0; l < 4; l++) stripe_out[l][31 - 8 * j -: 8] = stripe_out[l][31 - 8 * j -: 8] ^ flip[j][31 - 8 * l -: 8];
+          end
+        end
+      end
+    end
+
+    // into the lane queues
+    for (int l = 0; l < 4; l++) begin
+      lane_entry_t entry;
+      entry.word = stripe_out[l];
+      entry.valid = tx_valid[l];
+      entry.tag_kind = tag_kind;
+      entry.tag_id = tag_id;
+      entry.seq = tx_stripe_seq;
+      lq_push_back(l, entry);
+    end
+    tx_stripe_seq++;
+  end
+
+  // receive lanes: each clock is the transmit clock delayed by its phase, or off by a ppm figure
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic clock = 1'b0;
+    logic [31:0] word = 32'h0;
+    logic valid = 1'b0;
+    bit started = 1'b0;
+
+    assign rx_clk[lane] = clock;
+    assign rx_data[lane] = word;
+    assign rx_valid[lane] = valid;
+
+    initial begin
+      real edge_ps;
+      longint last_ps;
+      longint next_ps;
+      // the runs set the phases at time 0
+      #0.001;
+      #((lane_phase_ps[lane] - 1) / 1000.0);
+      edge_ps = 0.0;
+      last_ps = 0;
+      forever begin
+        edge_ps = edge_ps + rx_period_ns * 500.0;
+        next_ps = longint'(edge_ps);
+        #((next_ps - last_ps) / 1000.0);
+        last_ps = next_ps;
+        clock = ~clock;
+      end
+    end
+
+    always @(negedge clock) begin
+      lane_entry_t entry;
+      bit have;
+      have = 1'b0;
+      if (!started && lane_fifo[lane].items.size() >= lane_delay[lane]) started = 1'b1;
+      if (started) begin
+        if (lane_drop[lane] > 0) begin
+          while (lane_drop[lane] > 0 && lane_fifo[lane].items.size() > 0) begin
+            void'(lq_pop_front(lane));
+            lane_drop[lane]--;
+          end
+          lane_drop[lane] = 0;
+        end
+        if (lane_hold[lane] > 0) begin
+          lane_hold[lane]--;
+        end else if (lane_stop[lane] > 0) begin
+          lane_stop[lane]--;
+          if (lane_fifo[lane].items.size() > 0) void'(lq_pop_front(lane));
+        end else if (lane_elastic && lane_fifo[lane].items.size() < lane_delay[lane]) begin
+          // clock faster than the far end: add a gap
+          elastic_adds++;
+        end else begin
+          if (lane_elastic && lane_fifo[lane].items.size() > lane_delay[lane] && !lane_fifo[lane].items[0].valid) begin
+            void'(lq_pop_front(lane));
+            elastic_drops++;
+          end
+          if (lane_fifo[lane].items.size() > 0) begin
+            entry = lq_pop_front(lane);
+            have = 1'b1;
+          end
+        end
+      end
+      if (have) begin
+        word <= entry.word;
+        valid <= entry.valid;
+        if (entry.valid && entry.tag_kind[0] != 0) begin
+          if (lane_events.pops.exists(entry.seq)) lane_events.pops[entry.seq]++;
+          else lane_events.pops[entry.seq] = 1;
+          if (lane_events.pops[entry.seq] == 4) begin
+            lane_event_t event_item;
+            for (int t = 0; t < 2; t++) begin
+              if (entry.tag_kind[t] != 0) begin
+                event_item.kind = entry.tag_kind[t];
+                event_item.id = entry.tag_id[t];
+                event_item.time_ns = $realtime;
+                lane_events.items.push_back(event_item);
+              end
+            end
+            lane_events.pops.delete(entry.seq);
+          end
+        end
+      end else begin
+        valid <= 1'b0;
+      end
+    end
+  end
+
+  // crossbar transmit model
+
+  int cycle = 0;
+  int pins_head [10];
+  int refresh_wait [10];
+  int refill_wait [10];
+  int granted_list [$];
+  real granted_ready_ns [$];
+  int send_id = -1;
+  int send_word = 0;
+  int hold_min = 0;
+  int hold_max = 0;
+  int refresh_cycles = REFRESH_CYCLES;
+  bit single_queue = 1'b0;
+  int refill_max = 4;
+  int gap_target = -1;
+  int gap_after_word = 3;
+  int gap_cycles = 40;
+  int gap_left = 0;
+  int grants_total = 0;
+  int grants_class [10];
+  int credits_class [10];
+  int abort_run = 0;
+  int abort_cycles_after_reset = 0;
+  bit core_reset_seen = 1'b0;
+  int since_core_release = -1;
+
+  // credit view built from the lanes
+  int granted_credits [8];
+  int fccl_view [8];
+  bit fccl_known [8];
+  int fc_checks = 0;
+  int fc_armed_vl = -1;
+  real fc_armed_time = 0.0;
+  real fc_bound_ns;
+  bit table_in_use = 1'b0;
+  real fc_worst_ns = 0.0;
+
+  // traffic generation
+  int gen_depth [10];
+  int gen_min_len [10];
+  int gen_max_len [10];
+  bit gen_vl15_sparse = 1'b0;
+  real gen_vl15_interval_ns = 4000.0;
+  real gen_vl15_last_ns = 0.0;
+  int vl15_in_flight = 0;
+  bit gen_vl15_droppable = 1'b0;
+  bit gen_grh = 1'b0;
+
+  function automatic int new_packet(int cls, int length, bit grh);
+    int id;
+    id = pk_count;
+    if (pk_count >= MAX_PKT - 1) begin
+      fail("packet store full");
+      return 0;
+    end
+    pk_count++;
+    pk_class[id] = cls;
+    pk_len[id] = length;
+    pk_grh[id] = grh;
+    pk_cfg[id] = '0;
+    pk_state[id] = ST_QUEUED;
+    pk_may_drop[id] = 1'b0;
+    pk_must_drop[id] = 1'b0;
+    pk_gap[id] = 1'b0;
+    pk_rx_done[id] = -1.0;
+    pk_grant_time[id] = -1.0;
+    pk_base[id] = -1;
+    pk_word_count[id] = 0;
+    pk_hold[id] = -1;
+    if (cls == 8) vl15_in_flight++;
+    if (cls == 8 && gen_vl15_droppable) pk_may_drop[id] = 1'b1;
+    cq_push_back(cls, id);
+    return id;
+  endfunction
+
+  // packet lengths from a payload of 256 bytes to the MTU, with and without a GRH
+  function automatic int random_length(int cls);
+    int payload;
+    bit grh;
+    gen_grh = 1'b0;
+    if (gen_min_len[cls] > 0) return $urandom_range(gen_max_len[cls], gen_min_len[cls]);
+    payload = 256 + 4 * $urandom_range(64, 0);
+    grh = ($urandom_range(3, 0) == 0);
+    gen_grh = grh;
+    return (8 + (grh ? 40 : 0) + 12 + payload + 4) / 4;
+  endfunction
+
+  function automatic int new_config(int command, int address, logic [31:0] data);
+    int id;
+    id = new_packet(9, 4, 1'b0);
+    pk_cfg[id] = {4'(command), 12'(address), 80'h0, data};
+    return id;
+  endfunction
+
+  function automatic void requeue_granted();
+    int id;
+    for (int i = granted_list.size() - 1; i >= 0; i--) begin
+      id = granted_list[i];
+      pk_state[id] = ST_QUEUED;
+      pk_may_drop[id] = 1'b0;
+      cq_push_front(pk_class[id], id);
+    end
+    granted_list.delete();
+    granted_ready_ns.delete();
+    send_id = -1;
+    send_word = 0;
+  endfunction
+
+  function automatic int outstanding_grants();
+    return granted_list.size();
+  endfunction
+
+  function automatic bit eligible_view(int vl, int credits);
+    if (!fccl_known[vl]) return 1'b0;
+    return ((fccl_view[vl] - (granted_credits[vl] + credits)) & 12'hFFF) <= 2048;
+  endfunction
+
+  // crossbar receive model and scoreboard
+
+  int rx_ready_mode = 0;
+  int rx_ready_percent = 100;
+  int rx_collect_id = -1;
+  int rx_collect_vl = 0;
+  logic [31:0] rx_collect_dwords [$];
+  bit rx_prev_stall = 1'b0;
+  logic [135:0] rx_prev_beat;
+  int delivered_total = 0;
+  int delivered_vl [16];
+  int credits_delivered [16];
+  real xbar_log_time [$];
+  int xbar_log_bytes [$];
+  real rx_packet_start = 0.0;
+  int resp_address [$];
+  logic [31:0] resp_value [$];
+
+  function automatic void case_deliver(int vl, logic [31:0] dwords [$]);
+    int_queue q;
+    int record;
+    int total;
+    q = case_rx_expected[vl];
+    if (vl == 15 && vl15_in_flight > 0) vl15_in_flight--;
+    if (q.items.size() == 0) begin
+      fail($sformatf("packet on VL %0d that the reference case does not expect", vl));
+      return;
+    end
+    record = q_pop(q);
+    case_rx_left--;
+    total = 0;
+    for (int r = record; r < CASE_RECORDS; r++) begin
+      for (int j = 0; j <= (case_rx[r][130] ? int'(case_rx[r][129:128]) : 3); j++) begin
+        if (total >= dwords.size() || dwords[total] != case_rx[r][127 - 32 * j -: 32]) begin
+          fail($sformatf("VL %0d packet differs from the reference case at dword %0d", vl, total));
+          return;
+        end
+        total++;
+      end
+      if (case_rx[r][130]) break;
+    end
+    if (total != dwords.size()) fail($sformatf("VL %0d packet of %0d dwords, the reference case has %0d", vl, dwords.size(), total));
+  endfunction
+
+  function automatic void deliver(int vl, logic [31:0] dwords [$], int count_dwords);
+    int id;
+    int expected;
+    bit found;
+    if (case_mode) begin
+      case_deliver(vl, dwords);
+      if (vl <= 7) begin
+        xbar_log_time.push_back(rx_packet_start);
+        xbar_log_bytes.push_back(4 * count_dwords + 2);
+      end
+      return;
+    end
+    if (count_dwords < 6) begin
+      fail($sformatf("packet of %0d dwords delivered on VL %0d", count_dwords, vl));
+      return;
+    end
+    id = dwords[2];
+    if (id < 0 || id >= pk_count || pk_class[id] == 9) begin
+      fail($sformatf("delivered packet with unknown number %0d on VL %0d", id, vl));
+      return;
+    end
+    if (pk_vl(id) != vl) fail($sformatf("packet %0d delivered on VL %0d, sent on %0d", id, vl, pk_vl(id)));
+    if (count_dwords != pk_len[id]) fail($sformatf("packet %0d delivered with %0d dwords, sent with %0d", id, count_dwords, pk_len[id]));
+    else begin
+      for (int d = 0; d < count_dwords; d++) begin
+        if (dwords[d] != pk_dword(id, d)) begin
+          fail($sformatf("packet %0d corrupted at dword %0d: %h, expected %h", id, d, dwords[d], pk_dword(id, d)));
+          break;
+        end
+      end
+    end
+    if (pk_must_drop[id]) fail($sformatf("packet %0d was corrupted on the lanes and still delivered", id));
+    if (pk_gap[id]) fail($sformatf("packet %0d had a crossbar gap and still delivered", id));
+    // order per VL, with losses only where the bench allows them
+    found = 1'b0;
+    while (delivered_order[pk_vl(id)].items.size() > 0) begin
+      expected = dq_pop_front(pk_vl(id));
+      if (expected == id) begin
+        found = 1'b1;
+        break;
+      end
+      if (!pk_may_drop[expected] && !pk_must_drop[expected] && !pk_gap[expected])
+        fail($sformatf("packet %0d on VL %0d lost (packet %0d delivered after it)", expected, pk_vl(expected), id));
+    end
+    if (!found) fail($sformatf("packet %0d delivered out of order, twice or before it was sent", id));
+    pk_state[id] = ST_DELIVERED;
+    delivered_total++;
+    delivered_vl[vl]++;
+    credits_delivered[vl] += pk_credits(id);
+    if (pk_class[id] == 8 && vl15_in_flight > 0) vl15_in_flight--;
+    if (vl <= 7) begin
+      xbar_log_time.push_back(rx_packet_start);
+      xbar_log_bytes.push_back(4 * count_dwords + 2);
+    end
+  endfunction
+
+  // link state tracking
+
+  bit link_prev = 1'b0;
+  bit link_stable = 1'b0;
+  real risk_from_ns = -1.0;
+  int link_down_cycles = 0;
+
+  // every packet on its way that could not have reached the far buffer before the disruption
+  function automatic void mark_at_risk(real from_ns);
+    for (int id = 0; id < pk_count; id++) begin
+      if (pk_class[id] <= 8 && (pk_state[id] == ST_GRANTED || pk_state[id] == ST_SENT)) begin
+        if (pk_rx_done[id] < 0.0 || pk_rx_done[id] > from_ns) pk_may_drop[id] = 1'b1;
+      end
+    end
+  endfunction
+
+  // the core-clock process: crossbar model, monitors and checks
+
+  always @(negedge core_clk) begin
+    bit grant;
+    int grant_class;
+    cycle++;
+    grant = xbar_tx_grant === 1'b1;
+    grant_class = xbar_tx_grant_class;
+
+    // core reset and abort
+    if (!core_rst_n) begin
+      if (!core_reset_seen) begin
+        // the receive buffer is cleared, so nothing sent before can be counted on
+        for (int v = 0; v < 16; v++) begin
+          int_queue q;
+          q = delivered_order[v];
+          for (int i = 0; i < q.items.size(); i++) pk_may_drop[q.items[i]] = 1'b1;
+        end
+      end
+      core_reset_seen = 1'b1;
+      since_core_release = 0;
+      for (int i = 0; i < 9; i++) case_offsets[i] = 0;
+      table_in_use = 1'b0;
+      if (xbar_tx_ready !== 1'b0) fail("xbar_tx_ready high during core reset");
+      if (xbar_rx_valid !== 1'b0) fail("xbar_rx_valid high during core reset");
+      if (xbar_tx_grant !== 1'b0) fail("xbar_tx_grant high during core reset");
+      if (xbar_tx_abort !== 1'b1) fail("xbar_tx_abort low during core reset");
+      if (xbar_link_up !== 1'b0) fail("xbar_link_up high during core reset");
+    end else if (core_reset_seen) begin
+      since_core_release++;
+      if (xbar_tx_abort === 1'b1) begin
+        if (since_core_release > 12) fail("xbar_tx_abort still high 12 cycles after core reset");
+      end else begin
+        if (since_core_release < 3) fail($sformatf("xbar_tx_abort low %0d cycles after core reset ends", since_core_release));
+        abort_cycles_after_reset = since_core_release;
+        core_reset_seen = 1'b0;
+      end
+    end
+    if (xbar_tx_abort === 1'b1) begin
+      abort_run++;
+      if (grant) fail("grant while xbar_tx_abort is high");
+      grant = 1'b0;
+      if (granted_list.size() > 0) requeue_granted();
+    end else begin
+      abort_run = 0;
+    end
+
+    // lane events: frames that reached the receive pins
+    while (lane_events.items.size() > 0) begin
+      lane_event_t event_item;
+      event_item = lane_events.items.pop_front();
+      if (event_item.kind == 2 && event_item.id >= 0) begin
+        pk_rx_done[event_item.id] = event_item.time_ns;
+      end else if (event_item.kind == 1 && event_item.id >= 0 && !fc_corrupt[event_item.id] && xbar_link_up === 1'b1) begin
+        int vl;
+        int head;
+        bit was_eligible;
+        vl = fc_vl[event_item.id];
+        head = pins_head[vl];
+        was_eligible = head >= 0 && eligible_view(vl, pk_credits(head));
+        fccl_view[vl] = fc_fccl[event_item.id];
+        fccl_known[vl] = 1'b1;
+        // a credit-blocked VL freed by this FC packet, with nothing else asking
+        if (head >= 0 && !was_eligible && eligible_view(vl, pk_credits(head)) && refresh_wait[vl] == 0
+            && (xbar_tx_req & ~(10'(1) << vl)) == 10'h0 && outstanding_grants() < 2 && fc_armed_vl < 0) begin
+          fc_armed_vl = vl;
+          fc_armed_time = event_item.time_ns;
+        end
+      end
+    end
+
+    if (fc_armed_vl >= 0) begin
+      if ((xbar_tx_req & ~(10'(1) << fc_armed_vl)) != 10'h0 || outstanding_grants() >= 2) fc_armed_vl = -1;
+      else if ($realtime - fc_armed_time > fc_bound_ns + (table_in_use ? FC_BOUND_TABLE_CYCLES * core_period_ns : 0.0)) begin
+        fail($sformatf("VL %0d freed by an FC packet at %.3f ns and not granted within %.3f ns", fc_armed_vl, fc_armed_time,
+                       fc_bound_ns + (table_in_use ? FC_BOUND_TABLE_CYCLES * core_period_ns : 0.0)));
+        fc_armed_vl = -1;
+      end
+    end
+
+    // grants
+    if (grant) begin
+      int id;
+      grants_total++;
+      if (grant_class > 9) begin
+        fail($sformatf("grant of class %0d", grant_class));
+      end else if (refresh_wait[grant_class] > 0) begin
+        fail($sformatf("class %0d granted again before its request was refreshed", grant_class));
+      end else if (class_queue[grant_class].items.size() == 0 || pins_head[grant_class] < 0) begin
+        fail($sformatf("class %0d granted with no packet requested", grant_class));
+      end else begin
+        id = cq_pop_front(grant_class);
+        if (id != pins_head[grant_class]) fail("grant taken on a head that the request did not show");
+        if (grant_class <= 8 && xbar_link_up !== 1'b1 && link_down_cycles > 2) fail($sformatf("class %0d granted while the link is down", grant_class));
+        if (grant_class <= 7) begin
+          if (!eligible_view(grant_class, pk_credits(id)))
+            fail($sformatf("VL %0d granted %0d credits beyond its limit (granted %0d, FCCL %0d, known %0d)", grant_class,
+                           pk_credits(id), granted_credits[grant_class], fccl_view[grant_class], fccl_known[grant_class]));
+          granted_credits[grant_class] = (granted_credits[grant_class] + pk_credits(id)) % 4096;
+          if (fc_armed_vl == grant_class) begin
+            fc_checks++;
+            if ($realtime - fc_armed_time > fc_worst_ns) fc_worst_ns = $realtime - fc_armed_time;
+            fc_armed_vl = -1;
+          end
+        end
+        grants_class[grant_class]++;
+        credits_class[grant_class] += pk_credits(id);
+        pk_state[id] = ST_GRANTED;
+        pk_grant_time[id] = $realtime;
+        granted_list.push_back(id);
+        granted_ready_ns.push_back($realtime + core_period_ns * (pk_hold[id] >= 0 ? pk_hold[id] : hold_min + $urandom_range(hold_max - hold_min, 0)) + 0.1);
+        if (granted_list.size() > 2) fail($sformatf("%0d grants outstanding", granted_list.size()));
+        // the head stays on the pins through cycle g + refresh_cycles - 1
+        refresh_wait[grant_class] = refresh_cycles + 1;
+        if (single_queue) refill_wait[grant_class] = refresh_cycles + 1 + $urandom_range(refill_max, 0);
+      end
+    end
+
+    // link state, after the grants of this cycle were judged on the old state
+    if (xbar_link_up !== link_prev) begin
+      if (xbar_link_up === 1'b1) begin
+        for (int v = 0; v < 8; v++) begin
+          granted_credits[v] = 0;
+          fccl_known[v] = 1'b0;
+        end
+        if (risk_from_ns >= 0.0) mark_at_risk(risk_from_ns);
+        risk_from_ns = -1.0;
+        note("link up");
+      end else begin
+        if (link_stable) fail("link went down unexpectedly");
+        if (risk_from_ns < 0.0) risk_from_ns = $realtime - 60.0;
+        for (int v = 0; v < 8; v++) fccl_known[v] = 1'b0;
+        fc_armed_vl = -1;
+        note("link down");
+      end
+      link_prev = xbar_link_up;
+    end
+
+    // transmit stream: the current word, held until taken
+    if (xbar_tx_abort === 1'b1 || !core_rst_n) begin
+      xbar_tx_valid <= 1'b0;
+      send_id = -1;
+      gap_left = 0;
+    end else begin
+      if (send_id < 0 && granted_list.size() > 0 && $realtime >= granted_ready_ns[0] && (pk_grant_time[granted_list[0]] < $realtime - 0.2)) begin
+        send_id = granted_list[0];
+        send_word = 0;
+      end
+      if (send_id >= 0 && gap_left == 0 && send_id == gap_target && send_word == gap_after_word) begin
+        gap_left = gap_cycles;
+        gap_target = -1;
+        pk_gap[send_id] = 1'b1;
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+        xbar_tx_valid <= 1'b0;
+      end else if (send_id >= 0) begin
+        xbar_tx_valid <= 1'b1;
+        xbar_tx_data <= pk_word(send_id, send_word);
+        xbar_tx_vl <= pk_class[send_id] == 9 ? 4'h0 : 4'(pk_vl(send_id));
+        xbar_tx_sop <= send_word == 0;
+        xbar_tx_eop <= send_word == pk_words(send_id) - 1;
+        xbar_tx_dwords <= (send_word == pk_words(send_id) - 1 && pk_class[send_id] != 9) ? 2'((pk_len[send_id] - 1) % 4) : 2'd3;
+        if (xbar_tx_ready === 1'b1) begin
+          if (pk_class[send_id] == 9) begin
+            logic [127:0] command;
+            command = pk_word(send_id, send_word);
+            if (command[127:124] inside {4'd2, 4'd3} && command[123:112] < 32 && (command[12] || command[26])) table_in_use = 1'b1;
+          end
+          send_word++;
+          if (send_word == pk_words(send_id)) begin
+            pk_state[send_id] = ST_SENT;
+            if (pk_class[send_id] <= 8 && pk_base[send_id] < 0) dq_push_back(pk_vl(send_id), send_id);
+            void'(granted_list.pop_front());
+            void'(granted_ready_ns.pop_front());
+            send_id = -1;
+          end
+        end
+      end else begin
+        xbar_tx_valid <= 1'b0;
+      end
+    end
+
+    // requests, refreshed a fixed time after each grant
+    for (int c = 0; c < 10; c++) begin
+      if (refresh_wait[c] > 0) refresh_wait[c]--;
+      if (refill_wait[c] > 0) refill_wait[c]--;
+      if (refresh_wait[c] == 0) pins_head[c] = class_queue[c].items.size() > 0 ? class_queue[c].items[0] : -1;
+      if (xbar_tx_abort === 1'b1 || !core_rst_n) pins_head[c] = -1;
+    end
+    for (int c = 0; c < 10; c++) begin
+      xbar_tx_req[c] <= pins_head[c] >= 0;
+      xbar_tx_req_credits[7 * c +: 7] <= pins_head[c] >= 0 ? 7'(pk_class[pins_head[c]] == 9 ? 1 : pk_credits(pins_head[c])) : 7'd0;
+    end
+
+    // traffic generation
+    for (int c = 0; c <= 8; c++) begin
+      while (class_queue[c].items.size() < gen_depth[c] && !(single_queue && (refill_wait[c] > 0 || refresh_wait[c] > 0))) begin
+        int length;
+        length = random_length(c);
+        void'(new_packet(c, length, gen_grh));
+        if (single_queue) break;
+      end
+    end
+    if (gen_vl15_sparse && vl15_in_flight == 0 && class_queue[8].items.size() == 0 && $realtime - gen_vl15_last_ns > gen_vl15_interval_ns) begin
+      bit grh;
+      grh = $urandom_range(1, 0);
+      void'(new_packet(8, grh ? 80 : 70, grh));
+      gen_vl15_last_ns = $realtime;
+    end
+
+    // receive stream
+    begin
+      bit ready;
+      logic [135:0] beat;
+      case (rx_ready_mode)
+        0: ready = 1'b1;
+        1: ready = $urandom_range(99, 0) < rx_ready_percent;
+        default: ready = 1'b0;
+      endcase
+      xbar_rx_ready <= ready;
+      beat = {xbar_rx_data, xbar_rx_vl, xbar_rx_sop, xbar_rx_eop, xbar_rx_dwords};
+      if (core_rst_n && rx_prev_stall) begin
+        if (xbar_rx_valid !== 1'b1) fail("xbar_rx_valid dropped before the word was taken");
+        else if (beat !== rx_prev_beat) fail("receive word changed before it was taken");
+      end
+      rx_prev_stall = core_rst_n && xbar_rx_valid === 1'b1 && !ready;
+      rx_prev_beat = beat;
+      if (!core_rst_n) begin
+        rx_collect_id = -1;
+      end else if (xbar_rx_valid === 1'b1 && ready) begin
+        if (xbar_rx_vl == 4'hE) begin
+          if (!(xbar_rx_sop && xbar_rx_eop)) fail("register read response is not a one-word packet");
+          if (xbar_rx_data[127:112] != 16'hC5E0 || xbar_rx_data[111:108] != 4'h0 || xbar_rx_data[95:32] != 64'h0)
+            fail($sformatf("register read response %h", xbar_rx_data));
+          if (rx_collect_id >= 0) fail("register read response inside a packet");
+          resp_address.push_back(xbar_rx_data[107:96]);
+          resp_value.push_back(xbar_rx_data[31:0]);
+        end else begin
+          if (xbar_rx_sop) begin
+            if (rx_collect_id >= 0) fail("start of packet inside a packet on the receive stream");
+            rx_collect_id = 1;
+            rx_collect_vl = xbar_rx_vl;
+            rx_collect_dwords.delete();
+            rx_packet_start = $realtime;
+          end
+          if (rx_collect_id < 0) begin
+            fail("receive word outside a packet");
+          end else begin
+            if (xbar_rx_vl != 4'(rx_collect_vl)) fail("xbar_rx_vl changed inside a packet");
+            if (!xbar_rx_eop && xbar_rx_dwords != 2'd3) fail("xbar_rx_dwords below 3 before the end of a packet");
+            for (int j = 0; j <= (xbar_rx_eop ? int'(xbar_rx_dwords) : 3); j++) rx_collect_dwords.push_back(xbar_rx_data[127 - 32 * j -: 32]);
+            if (xbar_rx_eop) begin
+              deliver(rx_collect_vl, rx_collect_dwords, rx_collect_dwords.size());
+              rx_collect_id = -1;
+            end
+          end
+        end
+      end
+    end
+
+    if (xbar_link_up === 1'b1) link_down_cycles = 0;
+    else link_down_cycles++;
+  end
+
+  // helper tasks
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ns(real duration);
+    real deadline;
+    deadline = $realtime + duration;
+    while ($realtime < deadline) @(negedge core_clk);
+  endtask
+
+  task automatic wait_link(bit up, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (xbar_link_up !== up && $realtime < deadline) @(negedge core_clk);
+    if (xbar_link_up !== up) fail($sformatf("link not %s within %.0f ns (%s)", up ? "up" : "down", timeout_ns, what));
+    if (up) cycles(4);
+  endtask
+
+  function automatic logic [13:0] table_entry(bit last, int vl, int weight);
+    return {1'b0, last, 4'(vl), 8'(weight)};
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int c = 0; c < 10; c++) gen_depth[c] = 0;
+    gen_vl15_sparse = 1'b0;
+  endfunction
+
+  function automatic void start_traffic(int vl_mask, bit vl15_sparse, int depth);
+    for (int c = 0; c < 8; c++) gen_depth[c] = vl_mask[c] ? depth : 0;
+    gen_vl15_sparse = vl15_sparse;
+  endfunction
+
+  function automatic bit all_queues_empty();
+    for (int c = 0; c < 10; c++) if (class_queue[c].items.size() > 0) return 1'b0;
+    return granted_list.size() == 0;
+  endfunction
+
+  function automatic int undelivered(bit show);
+    int count;
+    int_queue q;
+    count = 0;
+    for (int v = 0; v < 16; v++) begin
+      q = delivered_order[v];
+      for (int i = 0; i < q.items.size(); i++) begin
+        int id;
+        id = q.items[i];
+        if (!pk_may_drop[id] && !pk_must_drop[id] && !pk_gap[id]) begin
+          count++;
+          if (show && count <= 6) note($sformatf("  missing packet %0d VL %0d length %0d, through the lanes at %.1f ns", id, v, pk_len[id], pk_rx_done[id]));
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void clear_queues();
+    if (undelivered(1'b1) > 0) fail("packets never delivered");
+    for (int v = 0; v < 16; v++) dq_delete(v);
+  endfunction
+
+  // data-packet rate in Gb/s over the packets that start inside a window
+  function automatic real log_rate(ref real times [$], ref int bytes [$], input real from_ns, input real to_ns);
+    int first;
+    int last;
+    longint total;
+    first = -1;
+    last = -1;
+    total = 0;
+    for (int i = 0; i < times.size(); i++) begin
+      if (times[i] >= from_ns && times[i] < to_ns) begin
+        if (first < 0) first = i;
+        else total += bytes[last];
+        last = i;
+      end
+    end
+    if (first < 0 || last <= first) return 0.0;
+    return 8.0 * total / (times[last] - times[first]);
+  endfunction
+
+  // a disruption of the link: packets not yet through the lanes may be lost
+  function automatic void disrupt();
+    risk_from_ns = $realtime - 60.0;
+    link_stable = 1'b0;
+  endfunction
+
+  // service process: register access, draining and partition changes run here once,
+  // so that the runs stay small after the simulator inlines them
+  localparam int OP_COMMAND = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_EXPECT = 3;
+  localparam int OP_AT_LEAST = 4;
+  localparam int OP_DRAIN = 5;
+  localparam int OP_PARTITIONS = 6;
+  localparam int OP_COUNTERS = 7;
+  localparam int OP_CASE = 8;
+  localparam int OP_WRITE_READ = 9;
+
+  int svc_op = 0;
+  int svc_arg [3];
+  string svc_name;
+  bit svc_busy = 1'b0;
+  logic [31:0] svc_result;
+  int part_base [9];
+  int part_size [9];
+  int counter_expect [7];
+  string names_of_case [3] = '{".tx.hex", ".rx.hex", ".frames.hex"};
+
+  task automatic svc(int op, int arg0, int arg1, int arg2, string name);
+    svc_op = op;
+    svc_arg[0] = arg0;
+    svc_arg[1] = arg1;
+    svc_arg[2] = arg2;
+    svc_name = name;
+    svc_busy = 1'b1;
+    while (svc_busy) @(negedge core_clk);
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] data);
+    svc(OP_COMMAND, 1, address, data, "");
+  endtask
+
+  task automatic table_write(bit high, int row, logic [13:0] entry0, logic [13:0] entry1);
+    svc(OP_COMMAND, high ? 2 : 3, row, {4'h0, entry1, entry0}, "");
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] value);
+    svc(OP_READ, 0, address, 0, "");
+    value = svc_result;
+  endtask
+
+  task automatic expect_reg(int address, logic [31:0] expected, string name);
+    svc(OP_EXPECT, 0, address, expected, name);
+  endtask
+
+  task automatic expect_reg_at_least(int address, int minimum, string name);
+    svc(OP_AT_LEAST, 0, address, minimum, name);
+  endtask
+
+  task automatic play_case(string name);
+    svc(OP_CASE, 0, 0, 0, name);
+  endtask
+
+  task automatic drain(real timeout_ns, string what);
+    svc(OP_DRAIN, int'(timeout_ns), 0, 0, what);
+  endtask
+
+  task automatic set_partitions(int base [9], int size [9]);
+    part_base = base;
+    part_size = size;
+    svc(OP_PARTITIONS, 0, 0, 0, "");
+  endtask
+
+  task automatic equal_partitions(int count, int size);
+    for (int v = 0; v < 8; v++) begin
+      part_base[v] = v < count ? v * size : 0;
+      part_size[v] = v < count ? size : 0;
+    end
+    part_base[8] = 122;
+    part_size[8] = 6;
+    svc(OP_PARTITIONS, 0, 0, 0, "");
+  endtask
+
+  // counters in address order from VCRC_ERRORS; a negative value is not checked
+  task automatic check_counters(int vcrc, int lpcrc, int frame, int vl15, int overflow, int gap, int refused);
+    counter_expect = '{vcrc, lpcrc, frame, vl15, overflow, gap, refused};
+    svc(OP_COUNTERS, 0, 0, 0, "");
+  endtask
+
+  task automatic do_command(int command, int address, logic [31:0] data);
+    int id;
+    real deadline;
+    id = new_config(command, address, data);
+    deadline = $realtime + 3000.0;
+    while (pk_state[id] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+    if (pk_state[id] < ST_SENT) fail($sformatf("configuration command %0d to %h not taken", command, address));
+    cycles(6);
+  endtask
+
+  task automatic do_read(int address);
+    resp_address.delete();
+    resp_value.delete();
+    void'(new_config(4, address, 32'h0));
+    do_response(address);
+  endtask
+
+  // a write and a read of the same register in one configuration packet
+  task automatic do_write_read(int address, logic [31:0] data);
+    int base;
+    resp_address.delete();
+    resp_value.delete();
+    base = case_words.size();
+    case_words.push_back({4'd1, 12'(address), 80'h0, data});
+    case_words.push_back({4'd4, 12'(address), 80'h0, 32'h0});
+    cq_push_back(9, new_case_packet(9, base, 2, 8, -1));
+    do_response(address);
+  endtask
+
+  task automatic do_response(int address);
+    real deadline;
+    bit found;
+    svc_result = 32'hDEAD_BEEF;
+    deadline = $realtime + 4000.0;
+    found = 1'b0;
+    while (!found && $realtime < deadline) begin
+      @(negedge core_clk);
+      while (resp_address.size() > 0) begin
+        int response_address;
+        logic [31:0] response_value;
+        response_address = resp_address.pop_front();
+        response_value = resp_value.pop_front();
+        if (response_address == address) begin
+          svc_result = response_value;
+          found = 1'b1;
+        end else begin
+          fail($sformatf("read response for address %h while reading %h", response_address, address));
+        end
+      end
+    end
+    if (!found) fail($sformatf("no response to the read of address %h", address));
+  endtask
+
+  task automatic do_expect(int address, logic [31:0] expected_value, bit at_least, string name);
+    logic [31:0] expected;
+    expected = expected_value;
+    if (address >= CNT_VCRC && address <= CNT_PARITY) expected += case_offsets[address - CNT_VCRC];
+    do_read(address);
+    if (at_least ? int'(svc_result) < int'(expected) : svc_result !== expected)
+      fail($sformatf("%s reads %0d (%h), expected %s%0d", name, svc_result, svc_result, at_least ? "at least " : "", expected));
+    else note($sformatf("%s = %0d", name, svc_result));
+  endtask
+
+  task automatic do_drain(real timeout_ns, string what);
+    real deadline;
+    stop_traffic();
+    deadline = $realtime + timeout_ns;
+    while ((!all_queues_empty() || undelivered(1'b0) > 0) && $realtime < deadline) @(negedge core_clk);
+    if (!all_queues_empty()) fail($sformatf("crossbar queues not empty after %.0f ns (%s)", timeout_ns, what));
+    if (undelivered(1'b1) > 0) fail($sformatf("%0d packets not delivered (%s)", undelivered(1'b0), what));
+    cycles(20);
+  endtask
+
+  // partitions change only with the link held down and the receive buffer idle
+  task automatic do_partitions();
+    real deadline;
+    do_command(1, REG_LINK_CTRL, 32'h1);
+    deadline = $realtime + 2000.0;
+    while (xbar_link_up !== 1'b0 && $realtime < deadline) @(negedge core_clk);
+    if (xbar_link_up !== 1'b0) fail("link still up after link disable");
+    deadline = $realtime + 5000.0;
+    while (xbar_rx_idle !== 1'b1 && $realtime < deadline) @(negedge core_clk);
+    if (xbar_rx_idle !== 1'b1) fail("receive buffer not idle after link disable");
+    // every data partition is emptied first, so that no write overlaps a partition still in force
+    for (int v = 0; v < 8; v++) do_command(1, REG_PARTITION + v, 32'h0);
+    for (int v = 0; v < 9; v++) begin
+      if (part_size[v] != 0) do_command(1, v == 8 ? REG_PARTITION_VL15 : REG_PARTITION + v, {16'h0, 8'(part_size[v]), 1'b0, 7'(part_base[v])});
+    end
+    for (int v = 0; v < 9; v++) begin
+      do_expect(v == 8 ? REG_PARTITION_VL15 : REG_PARTITION + v, {16'h0, 8'(part_size[v]), 1'b0, 7'(part_base[v])}, 1'b0,
+                $sformatf("PARTITION %0d", v == 8 ? 15 : v));
+    end
+    do_command(1, REG_LINK_CTRL, 32'h0);
+  endtask
+
+  function automatic int new_case_packet(int cls, int base, int words, int length, int hold);
+    int id;
+    id = pk_count;
+    pk_count++;
+    pk_class[id] = cls;
+    pk_len[id] = length;
+    pk_grh[id] = 1'b0;
+    pk_cfg[id] = '0;
+    pk_state[id] = ST_QUEUED;
+    pk_may_drop[id] = 1'b0;
+    pk_must_drop[id] = 1'b0;
+    pk_gap[id] = 1'b0;
+    pk_rx_done[id] = -1.0;
+    pk_grant_time[id] = -1.0;
+    pk_base[id] = base;
+    pk_word_count[id] = words;
+    pk_hold[id] = hold;
+    return id;
+  endfunction
+
+  task automatic do_case(string name);
+    string path;
+    int fd;
+    int count;
+    int index;
+    int vcrc_errors;
+    int gap_errors;
+    int config_ids [$];
+    int data_ids [$];
+    int vl15_ids [$];
+    int gap_id;
+    int gap_word;
+    int counts_before [7];
+    int increments [7];
+    real deadline;
+    path = {"tests/cases/", name};
+    foreach (names_of_case[i]) begin
+      fd = $fopen({path, names_of_case[i]}, "r");
+      if (fd == 0) begin
+        fail($sformatf("reference file %s%s missing", path, names_of_case[i]));
+        return;
+      end
+      $fclose(fd);
+    end
+    for (int i = 0; i < CASE_RECORDS; i++) begin
+      case_tx[i] = '0;
+      case_rx[i] = '0;
+    end
+    $readmemh({path, ".tx.hex"}, case_tx);
+    $readmemh({path, ".rx.hex"}, case_rx);
+    $readmemh({path, ".frames.hex"}, case_frames);
+
+    // expected lane frames, per VL in case order
+    count = case_frames[0][15:0];
+    case_fc_corrupt = case_frames[0][31:16];
+    case_fc_count = 0;
+    case_frames_left = count;
+    vcrc_errors = 0;
+    gap_errors = 0;
+    index = 1;
+    for (int k = 0; k < count; k++) begin
+      q_push(case_frame_expected[case_frames[index + 2][31:28]], index);
+      if (case_frames[index][23:16] != 0) vcrc_errors++;
+      if (case_frames[index][23:16] == 2) gap_errors++;
+      index += 2 + case_frames[index + 1][19:8];
+    end
+
+    // expected receive packets, per VL
+    case_rx_left = 0;
+    for (int r = 1; r <= case_rx[0]; r++) begin
+      if (case_rx[r][131]) begin
+        q_push(case_rx_expected[case_rx[r][135:132]], r);
+        case_rx_left++;
+      end
+    end
+
+    // crossbar packets, with their holds and gaps
+    gap_id = -1;
+    gap_word = 0;
+    count = case_tx[0];
+    index = 1;
+    while (index <= count) begin
+      int first;
+      int words;
+      int id;
+      first = index;
+      while (index <= count && !case_tx[index][130]) index++;
+      words = index - first + 1;
+      for (int r = first; r <= index; r++) case_words.push_back(case_tx[r][127:0]);
+      id = new_case_packet(case_tx[first][135:132], case_words.size() - words, words,
+                           4 * (words - 1) + case_tx[index][129:128] + 1,
+                           case_tx[first][143:136] == 8'hFF ? 0 : case_tx[first][143:136]);
+      for (int r = first + 1; r <= index; r++) begin
+        if (case_tx[r][143:136] == 8'hFF) begin
+          gap_id = id;
+          gap_word = r - first;
+        end
+      end
+      if (pk_class[id] == 9) config_ids.push_back(id);
+      else if (pk_class[id] == 8) vl15_ids.push_back(id);
+      else data_ids.push_back(id);
+      index++;
+    end
+    for (int i = 0; i < 7; i++) begin
+      do_read(CNT_VCRC + i);
+      counts_before[i] = svc_result;
+    end
+    note($sformatf("case %s: %0d configuration, %0d data and %0d VL15 packets, %0d delivered, %0d frames expected",
+                   name, config_ids.size(), data_ids.size(), vl15_ids.size(), case_rx_left, case_frames_left));
+
+    // settings first, with the link held down while they change
+    if (config_ids.size() > 0) begin
+      link_stable = 1'b0;
+      foreach (config_ids[i]) cq_push_back(9, config_ids[i]);
+      deadline = $realtime + 5000.0;
+      while (pk_state[config_ids[config_ids.size() - 1]] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+      deadline = $realtime + 2000.0;
+      while (xbar_link_up === 1'b1 && $realtime < deadline) @(negedge core_clk);
+      if (xbar_link_up === 1'b1) fail("link stayed up through the case's configuration");
+      else case_offsets[CNT_LINK_DOWNS - CNT_VCRC]++;
+      deadline = $realtime + 15000.0;
+      while (xbar_link_up !== 1'b1 && $realtime < deadline) @(negedge core_clk);
+      if (xbar_link_up !== 1'b1) fail("link not up after the case's configuration");
+      cycles(4);
+      link_stable = 1'b1;
+    end
+
+    case_mode = 1'b1;
+    foreach (data_ids[i]) cq_push_back(pk_class[data_ids[i]], data_ids[i]);
+    if (gap_id >= 0) begin
+      gap_target = gap_id;
+      gap_after_word = gap_word;
+      gap_cycles = 40;
+    end
+    deadline = $realtime + 30000.0;
+    while ((case_rx_left > 0 || case_frames_left > 0 || vl15_ids.size() > 0) && $realtime < deadline) begin
+      // one VL15 packet in flight at a time
+      if (vl15_ids.size() > 0 && vl15_in_flight == 0) begin
+        vl15_in_flight++;
+        cq_push_back(8, vl15_ids.pop_front());
+      end
+      @(negedge core_clk);
+    end
+    if (case_rx_left > 0) fail($sformatf("case %s: %0d packets not delivered", name, case_rx_left));
+    if (case_frames_left > 0) fail($sformatf("case %s: %0d data frames not seen on the lanes", name, case_frames_left));
+    cycles(20);
+    case_mode = 1'b0;
+    vl15_in_flight = 0;
+    for (int v = 0; v < 16; v++) begin
+      int_queue q;
+      q = case_rx_expected[v];
+      q.items.delete();
+      q = case_frame_expected[v];
+      q.items.delete();
+    end
+
+    // counters against their values before the case
+    case_offsets[0] += vcrc_errors;
+    case_offsets[CNT_XBAR_GAP - CNT_VCRC] += gap_errors;
+    if (case_fc_corrupt != 0) case_offsets[1]++;
+    increments = '{vcrc_errors, case_fc_corrupt != 0, 0, 0, 0, gap_errors, 0};
+    for (int i = 0; i < 7; i++) begin
+      do_read(CNT_VCRC + i);
+      if (svc_result != counts_before[i] + increments[i])
+        fail($sformatf("counter %h moved from %0d to %0d in case %s, expected %0d more", CNT_VCRC + i, counts_before[i], svc_result, name, increments[i]));
+    end
+    note($sformatf("case %s done", name));
+  endtask
+
+  initial begin
+    string names [7];
+    names = '{"VCRC_ERRORS", "LPCRC_ERRORS", "FRAME_ERRORS", "VL15_DROPS", "OVERFLOW_DROPS", "XBAR_GAP_ERRORS", "CONFIG_REFUSED"};
+    forever begin
+      @(negedge core_clk);
+      if (svc_busy) begin
+        case (svc_op)
+          OP_COMMAND: do_command(svc_arg[0], svc_arg[1], svc_arg[2]);
+          OP_READ: do_read(svc_arg[1]);
+          OP_EXPECT: do_expect(svc_arg[1], svc_arg[2], 1'b0, svc_name);
+          OP_AT_LEAST: do_expect(svc_arg[1], svc_arg[2], 1'b1, svc_name);
+          OP_DRAIN: do_drain(svc_arg[0], svc_name);
+          OP_PARTITIONS: do_partitions();
+          OP_CASE: do_case(svc_name);
+          OP_WRITE_READ: do_write_read(svc_arg[1], svc_arg[2]);
+          OP_COUNTERS: begin
+            for (int i = 0; i < 7; i++) if (counter_expect[i] >= 0) do_expect(CNT_VCRC + i, counter_expect[i], 1'b0, names[i]);
+          end
+          default: fail("unknown service request");
+        endcase
+        svc_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic reset_pulse(int which, real duration_ns);
+    // which: 0 core, 1 transmit, 2 to 5 receive lane 0 to 3
+    #(0.37);
+    case (which)
+      0: core_rst_n = 1'b0;
+      1: tx_rst_n = 1'b0;
+      default: rx_rst_n[which - 2] = 1'b0;
+    endcase
+    #(duration_ns);
+    case (which)
+      0: core_rst_n = 1'b1;
+      1: tx_rst_n = 1'b1;
+      default: rx_rst_n[which - 2] = 1'b1;
+    endcase
+  endtask
+
+  task automatic bring_up();
+    #(3.1);
+    rx_rst_n = 4'hF;
+    #(2.3);
+    tx_rst_n = 1'b1;
+    #(1.7);
+    core_rst_n = 1'b1;
+    wait_link(1'b1, 12000.0, "first training");
+    link_stable = 1'b1;
+  endtask
+
+  // runs
+
+  real figure_gbps = 1000.0;
+
+  task automatic measure(string phase, real warmup_ns, real window_ns);
+    real start;
+    real lane_rate;
+    real xbar_rate;
+    longint counts_start [5];
+    longint counts [5];
+    wait_ns(warmup_ns);
+    start = $realtime;
+    counts_start = lane_count;
+    wait_ns(window_ns);
+    for (int i = 0; i < 5; i++) counts[i] = lane_count[i] - counts_start[i];
+    note($sformatf("%s: lane dwords %0d idle, %0d data frames, %0d FC frames, %0d markers; %0d gap cycles", phase,
+                   counts[0], counts[1], counts[2], counts[3], counts[4]));
+    lane_rate = log_rate(lane_log_time, lane_log_bytes, start, $realtime);
+    xbar_rate = log_rate(xbar_log_time, xbar_log_bytes, start, $realtime);
+    note($sformatf("%s: lanes %.2f Gb/s, crossbar %.2f Gb/s", phase, lane_rate, xbar_rate));
+    if (lane_rate < figure_gbps) figure_gbps = lane_rate;
+    if (xbar_rate < figure_gbps) figure_gbps = xbar_rate;
+  endtask
+
+  task automatic test_workload();
+    bring_up();
+    play_case("single_vl");
+    start_traffic(8'h01, 1'b1, 4);
+    measure("VL0 alone", 2000.0, 8000.0);
+    drain(6000.0, "VL0 phase");
+    link_stable = 1'b0;
+    equal_partitions(8, 15);
+    reg_write(REG_FC_THRESHOLD, 6);
+    wait_link(1'b1, 12000.0, "eight partitions");
+    link_stable = 1'b1;
+    start_traffic(8'hFF, 1'b1, 3);
+    measure("eight VLs", 2000.0, 8000.0);
+    drain(6000.0, "eight-VL phase");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 1, "LINK_DOWNS");
+    if (delivered_vl[15] == 0) fail("no VL15 packet delivered");
+    $display("FIGURE gbps %.1f", figure_gbps);
+  endtask
+
+  task automatic test_resets();
+    string names [6];
+    int grants_before;
+    int ts_before;
+    names = '{"core", "transmit", "receive lane 0", "receive lane 1", "receive lane 2", "receive lane 3"};
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    wait_ns(1500.0);
+    for (int which = 0; which < 6; which++) begin
+      logic [31:0] status;
+      note($sformatf("%s reset", names[which]));
+      disrupt();
+      ts_before = ts1_in_lane_reset;
+      reset_pulse(which, which >= 2 ? 80.0 + which : 25.0 + which);
+      if (which >= 2 && ts1_in_lane_reset == ts_before) fail($sformatf("no TS1 stripe on the transmit lanes during the %s reset", names[which]));
+      // a register read right after the reset, requested as soon as abort is low
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b0) fail($sformatf("STATUS shows the link up right after the %s reset", names[which]));
+      wait_link(1'b0, 2000.0, names[which]);
+      grants_before = grants_class[0];
+      wait_link(1'b1, 15000.0, names[which]);
+      link_stable = 1'b1;
+      wait_ns(400.0);
+      if (grants_class[0] == grants_before) fail($sformatf("no VL0 grant within 400 ns of the link coming back after the %s reset", names[which]));
+      wait_ns(1200.0);
+    end
+    drain(6000.0, "resets");
+    check_counters(-1, -1, -1, 0, 0, 0, 0);
+    expect_reg_at_least(CNT_LINK_DOWNS, 5, "LINK_DOWNS");
+  endtask
+
+  task automatic test_lane_errors();
+    logic [31:0] value;
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    wait_ns(1500.0);
+
+    note("lane 2 stops");
+    disrupt();
+    lane_stop[2] = 120;
+    wait_link(1'b0, 1000.0, "lane loss");
+    wait_link(1'b1, 15000.0, "after lane loss");
+    link_stable = 1'b1;
+    wait_ns(1200.0);
+    expect_reg(CNT_FRAME, 0, "FRAME_ERRORS");
+    expect_reg(CNT_LINK_DOWNS, 1, "LINK_DOWNS");
+
+    note("marker missing on lane 1");
+    disrupt();
+    mut_lane = 1;
+    mut_kind = MUT_MARKER;
+    wait_link(1'b0, 3000.0, "missing marker");
+    wait_link(1'b1, 15000.0, "after missing marker");
+    link_stable = 1'b1;
+    wait_ns(1200.0);
+    expect_reg(CNT_FRAME, 0, "FRAME_ERRORS");
+    expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
+
+    note("bad frame start");
+    disrupt();
+    mut_kind = MUT_FSD;
+    wait_link(1'b0, 1000.0, "bad frame start");
+    note($sformatf("the bad frame start stood at dword %0d of its stripe", mut_dword));
+    wait_ns(100.0);
+    expect_reg(CNT_FRAME, 1, "FRAME_ERRORS");
+    wait_link(1'b1, 15000.0, "after bad frame start");
+    link_stable = 1'b1;
+    wait_ns(1200.0);
+    drain(6000.0, "lane errors");
+    check_counters(0, 0, 1, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 3, "LINK_DOWNS");
+  endtask
+
+  task automatic test_crc_errors();
+    int done;
+    bring_up();
+    play_case("bad_vcrc");
+    link_stable = 1'b0;
+    equal_partitions(8, 15);
+    reg_write(REG_FC_THRESHOLD, 6);
+    wait_link(1'b1, 12000.0, "eight partitions");
+    link_stable = 1'b1;
+    start_traffic(8'h0F, 1'b1, 3);
+    wait_ns(1000.0);
+    for (int i = 0; i < 3; i++) begin
+      done = mut_done;
+      mut_vl = 1;
+      mut_kind = MUT_PAYLOAD;
+      while (mut_done == done) @(negedge core_clk);
+      note($sformatf("payload of packet %0d corrupted on the lanes", mut_last_id));
+      wait_ns(700.0);
+    end
+    for (int i = 0; i < 2; i++) begin
+      done = mut_done;
+      mut_vl = -1;
+      mut_kind = MUT_FC;
+      while (mut_done == done) @(negedge core_clk);
+      note("FC packet corrupted on the lanes");
+      wait_ns(700.0);
+    end
+    done = mut_done;
+    mut_vl = 2;
+    mut_kind = MUT_LENGTH;
+    while (mut_done == done) @(negedge core_clk);
+    note("LRH packet length changed on the lanes, VCRC good");
+    wait_ns(2000.0);
+    check_counters(4, 2, 0, 0, 0, 0, 0);
+
+    // error threshold
+    // the leaky count may already stand at the new threshold, so the link may drop at the write
+    note("error threshold of 3");
+    disrupt();
+    reg_write(REG_ERR_THRESHOLD, 3);
+    expect_reg(REG_ERR_THRESHOLD, 3, "ERR_THRESHOLD");
+    for (int i = 0; i < 3 && xbar_link_up === 1'b1; i++) begin
+      done = mut_done;
+      mut_vl = 2;
+      mut_kind = MUT_PAYLOAD;
+      while (mut_done == done) @(negedge core_clk);
+      wait_ns(150.0);
+    end
+    mut_kind = MUT_NONE;
+    wait_link(1'b0, 500.0, "error threshold");
+    wait_link(1'b1, 15000.0, "after error threshold");
+    link_stable = 1'b1;
+    wait_ns(1500.0);
+    drain(6000.0, "crc errors");
+    expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
+    check_counters(-1, 2, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_skew();
+    // lane 3 arrives 27 words less 0.3 ns after lane 0, 33.2 ns, inside the 33.5 ns tolerated
+    lane_phase_ps = '{600, 100, 900, 300};
+    lane_delay = '{3, 3 + SKEW_TOLERANCE_WORDS / 2, 3, 3 + SKEW_TOLERANCE_WORDS};
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    wait_ns(4000.0);
+    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
+
+    note($sformatf("lane 3 delayed by %0d more words", SKEW_BEYOND_WORDS));
+    disrupt();
+    lane_hold[3] = SKEW_BEYOND_WORDS;
+    wait_link(1'b0, 1000.0, "skew beyond the deskew depth");
+    wait_ns(4000.0);
+    if (xbar_link_up === 1'b1) fail("link came up with skew beyond the deskew depth");
+    expect_reg(CNT_LINK_DOWNS, 1, "LINK_DOWNS");
+
+    note("lane 3 back in line");
+    disrupt();
+    lane_drop[3] = SKEW_BEYOND_WORDS;
+    wait_ns(500.0);
+    wait_link(1'b1, 15000.0, "skew restored");
+    link_stable = 1'b1;
+    wait_ns(2000.0);
+    drain(6000.0, "skew");
+    check_counters(0, 0, -1, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_ppm();
+    lane_elastic = 1'b1;
+    rx_period_ns = tx_period_ns / 1.0001;
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    // a word of drift takes 12.4 us at 100 ppm
+    wait_ns(12500.0);
+    note($sformatf("far end 100 ppm fast: %0d gaps added", elastic_adds));
+    if (elastic_adds == 0) fail("the receive clocks ran 100 ppm fast without a gap added");
+    rx_period_ns = tx_period_ns / 0.9999;
+    wait_ns(12500.0);
+    note($sformatf("far end 100 ppm slow: %0d gaps taken out", elastic_drops));
+    if (elastic_drops == 0) fail("the receive clocks ran 100 ppm slow without a gap taken out");
+    drain(6000.0, "ppm");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    int refused;
+    real deadline;
+    int base [9];
+    int size [9];
+    bring_up();
+    start_traffic(8'h01, 1'b0, 2);
+    expect_reg(REG_LINK_CTRL, 0, "LINK_CTRL");
+    expect_reg(REG_MTU, 2, "MTU");
+    expect_reg(REG_HIGH_LIMIT, 0, "HIGH_LIMIT");
+    expect_reg(REG_FC_THRESHOLD, 8, "FC_THRESHOLD");
+    expect_reg(REG_ERR_THRESHOLD, 16, "ERR_THRESHOLD");
+    expect_reg(REG_PARTITION, {16'h0, 8'd122, 8'd0}, "PARTITION 0");
+    expect_reg(REG_PARTITION + 1, 0, "PARTITION 1");
+    expect_reg(REG_PARTITION_VL15, {16'h0, 8'd6, 8'd122}, "PARTITION 15");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1 || value[4] !== 1'b1 || value[3:2] !== 2'b00) fail($sformatf("STATUS %h with the link up and no table", value));
+
+    // refused while the link is up or out of range
+    refused = 0;
+    reg_write(REG_PARTITION, {16'h0, 8'd60, 8'd0});
+    refused++;
+    reg_write(REG_FC_THRESHOLD, 0);
+    refused++;
+    reg_write(REG_ERR_THRESHOLD, 0);
+    refused++;
+    reg_write(12'h050, 1);
+    refused++;
+    reg_write(REG_MTU, 0);
+    refused++;
+    reg_write(REG_MTU, 6);
+    refused++;
+    table_write(1'b0, 32, table_entry(1'b1, 0, 10), table_entry(1'b1, 0, 10));
+    refused++;
+    svc(OP_COMMAND, 5, REG_FC_THRESHOLD, 3, "");
+    refused++;
+    reg_read(12'h050, value);
+    refused++;
+    if (value !== 32'h0) fail($sformatf("read outside the register map returns %h", value));
+    expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
+    svc(OP_WRITE_READ, 0, REG_ERR_THRESHOLD, 12, "");
+    if (svc_result !== 32'd12) fail($sformatf("read after a write in one packet returns %0d, expected 12", svc_result));
+    reg_write(REG_ERR_THRESHOLD, 16);
+    expect_reg(REG_PARTITION, {16'h0, 8'd122, 8'd0}, "PARTITION 0");
+    expect_reg(REG_FC_THRESHOLD, 8, "FC_THRESHOLD");
+    expect_reg(REG_MTU, 2, "MTU");
+    reg_write(REG_FC_THRESHOLD, 6);
+    expect_reg(REG_FC_THRESHOLD, 6, "FC_THRESHOLD");
+    reg_write(REG_HIGH_LIMIT, 1);
+    expect_reg(REG_HIGH_LIMIT, 1, "HIGH_LIMIT");
+
+    // packets held in the receive buffer while the link goes down
+    rx_ready_mode = 2;
+    wait_ns(800.0);
+    disrupt();
+    reg_write(REG_LINK_CTRL, 1);
+    wait_link(1'b0, 2000.0, "link disable");
+    if (xbar_rx_idle !== 1'b0) fail("receive buffer idle although the crossbar took nothing");
+    reg_write(REG_PARTITION, {16'h0, 8'd60, 8'd0});
+    refused++;
+    rx_ready_mode = 0;
+    deadline = $realtime + 5000.0;
+    while (xbar_rx_idle !== 1'b1 && $realtime < deadline) @(negedge core_clk);
+    if (xbar_rx_idle !== 1'b1) fail("receive buffer not idle");
+    expect_reg(REG_LINK_CTRL, 1, "LINK_CTRL");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0 || value[1] !== 1'b1) fail($sformatf("STATUS %h with the link disabled", value));
+
+    // partition rules with the link down
+    reg_write(REG_PARTITION, {16'h0, 8'd9, 8'd0});
+    refused++;
+    reg_write(REG_PARTITION, {16'h0, 8'd60, 8'd0});
+    reg_write(REG_PARTITION + 1, {16'h0, 8'd70, 8'd60});
+    refused++;
+    reg_write(REG_PARTITION + 1, {16'h0, 8'd30, 8'd50});
+    refused++;
+    reg_write(REG_PARTITION + 1, {16'h0, 8'd40, 8'd60});
+    reg_write(REG_PARTITION_VL15, {16'h0, 8'd5, 8'd122});
+    refused++;
+    reg_write(REG_MTU, 5);
+    refused++;
+    reg_write(REG_MTU, 4);
+    expect_reg(REG_MTU, 4, "MTU");
+    reg_write(REG_PARTITION + 2, {16'h0, 8'd20, 8'd100});
+    refused++;
+    reg_write(REG_MTU, 2);
+    reg_write(REG_PARTITION + 2, {16'h0, 8'd20, 8'd100});
+    expect_reg(REG_PARTITION, {16'h0, 8'd60, 8'd0}, "PARTITION 0");
+    expect_reg(REG_PARTITION + 1, {16'h0, 8'd40, 8'd60}, "PARTITION 1");
+    expect_reg(REG_PARTITION + 2, {16'h0, 8'd20, 8'd100}, "PARTITION 2");
+    expect_reg(REG_PARTITION_VL15, {16'h0, 8'd6, 8'd122}, "PARTITION 15");
+    expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
+    reg_write(REG_LINK_CTRL, 0);
+    wait_link(1'b1, 15000.0, "link enable");
+    link_stable = 1'b1;
+
+    // traffic on the new partitions, then both tables and the limit of high priority
+    start_traffic(8'h07, 1'b0, 3);
+    wait_ns(2500.0);
+    if (delivered_vl[1] == 0 || delivered_vl[2] == 0) fail("no traffic on the new partitions");
+    table_write(1'b1, 0, table_entry(1'b0, 0, 64), table_entry(1'b1, 0, 64));
+    table_write(1'b0, 0, table_entry(1'b0, 1, 16), table_entry(1'b1, 2, 16));
+    reg_read(REG_STATUS, value);
+    if (value[3:2] !== 2'b11) fail($sformatf("STATUS %h after both tables were written", value));
+    begin
+      int credits_start [3];
+      int total;
+      real share;
+      for (int v = 0; v < 3; v++) credits_start[v] = credits_class[v];
+      wait_ns(5000.0);
+      total = 0;
+      for (int v = 0; v < 3; v++) total += credits_class[v] - credits_start[v];
+      share = 100.0 * (total - (credits_class[0] - credits_start[0])) / total;
+      note($sformatf("low-table share with a limit of 64 credits: %.1f%%", share));
+      if (share < 5.0 || share > 20.0) fail($sformatf("low-table share %.1f%% with a limit of 64 credits", share));
+    end
+    drain(6000.0, "config");
+    expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
+    check_counters(0, 0, 0, 0, 0, 0, -1);
+    play_case("multi_vl");
+  endtask
+
+  task automatic test_vl15();
+    int sent;
+    int delivered;
+    bring_up();
+    play_case("vl15");
+    start_traffic(8'h01, 1'b0, 2);
+    wait_ns(800.0);
+    for (int pass = 0; pass < 2; pass++) begin
+      // the crossbar stops reading in the first pass, so the VL15 partition fills at once
+      rx_ready_mode = pass == 0 ? 2 : 0;
+      gen_vl15_droppable = 1'b1;
+      gen_depth[8] = 3;
+      wait_ns(1500.0);
+      gen_depth[8] = 0;
+      wait_ns(300.0);
+      if (class_queue[8].items.size() > 0) fail("VL15 packets still queued at the crossbar");
+      rx_ready_mode = 0;
+      wait_ns(1500.0);
+    end
+    sent = 0;
+    delivered = 0;
+    for (int id = 0; id < pk_count; id++) begin
+      if (pk_class[id] == 8 && pk_base[id] < 0 && pk_state[id] >= ST_SENT) sent++;
+      if (pk_class[id] == 8 && pk_base[id] < 0 && pk_state[id] == ST_DELIVERED) delivered++;
+    end
+    note($sformatf("VL15: %0d sent, %0d delivered", sent, delivered));
+    if (delivered == 0 || delivered == sent) fail("VL15 run without both deliveries and drops");
+    drain(6000.0, "vl15");
+    expect_reg(CNT_VL15_DROPS, sent - delivered, "VL15_DROPS");
+    check_counters(0, 0, 0, -1, 0, 0, 0);
+  endtask
+
+  task automatic test_xbar_gap();
+    int target;
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    wait_ns(1500.0);
+    for (int i = 0; i < 2; i++) begin
+      while (class_queue[0].items.size() < 2) @(negedge core_clk);
+      target = class_queue[0].items[1];
+      gap_after_word = 3 + 5 * i;
+      gap_cycles = i == 0 ? 40 : 12;
+      gap_target = target;
+      note($sformatf("crossbar gap of %0d cycles inside packet %0d", gap_cycles, target));
+      while (pk_state[target] < ST_SENT) @(negedge core_clk);
+      wait_ns(1500.0);
+    end
+    drain(6000.0, "xbar gap");
+    if (bad_vcrc_frames != 2) fail($sformatf("%0d frames with a bad VCRC on the lanes, expected 2", bad_vcrc_frames));
+    check_counters(2, 0, 0, 0, 0, 2, 0);
+  endtask
+
+  task automatic test_grants();
+    bring_up();
+    play_case("credit_wait");
+    link_stable = 1'b0;
+    equal_partitions(8, 15);
+    reg_write(REG_FC_THRESHOLD, 6);
+    wait_link(1'b1, 12000.0, "eight partitions");
+    link_stable = 1'b1;
+
+    // single-packet queues, lengths of 1 to 9 credits, data held after the grant
+    single_queue = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      gen_min_len[c] = 6;
+      gen_max_len[c] = 144;
+    end
+    hold_min = 0;
+    hold_max = 40;
+    start_traffic(8'hFF, 1'b1, 1);
+    wait_ns(8000.0);
+    drain(6000.0, "single-packet queues");
+    single_queue = 1'b0;
+    hold_max = 0;
+
+    // a VL blocked for credit and freed by an FC packet
+    for (int i = 0; i < 3; i++) begin
+      rx_ready_mode = 2;
+      gen_depth[3] = 3;
+      wait_ns(1200.0);
+      rx_ready_mode = 0;
+      wait_ns(1500.0);
+    end
+    drain(6000.0, "credit block");
+    if (fc_checks == 0) fail("no FC packet freed a blocked VL, so the FC bound went unchecked");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_tables();
+    int base [9];
+    int size [9];
+    int credits_start [4];
+    int total;
+    int weights [4];
+    bring_up();
+    link_stable = 1'b0;
+    base = '{0, 62, 82, 102, 0, 0, 0, 0, 122};
+    size = '{62, 20, 20, 20, 0, 0, 0, 0, 6};
+    set_partitions(base, size);
+    wait_link(1'b1, 12000.0, "four partitions");
+    link_stable = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      gen_min_len[c] = 80;
+      gen_max_len[c] = 80;
+    end
+
+    // round robin before any table is written
+    start_traffic(8'h0F, 1'b0, 3);
+    wait_ns(1500.0);
+    for (int v = 0; v < 4; v++) credits_start[v] = credits_class[v];
+    wait_ns(4000.0);
+    total = 0;
+    for (int v = 0; v < 4; v++) total += credits_class[v] - credits_start[v];
+    for (int v = 0; v < 4; v++) begin
+      real share;
+      share = 100.0 * (credits_class[v] - credits_start[v]) / total;
+      note($sformatf("no table: VL %0d share %.1f%%", v, share));
+      if (share < 18.0 || share > 32.0) fail($sformatf("VL %0d share %.1f%% without a table", v, share));
+    end
+
+    // weights 32, 16, 8, 8 in 5-credit packets give 7, 4, 2 and 2 packets a turn
+    weights = '{32, 16, 8, 8};
+    table_write(1'b0, 0, table_entry(1'b0, 0, weights[0]), table_entry(1'b0, 1, weights[1]));
+    table_write(1'b0, 1, table_entry(1'b0, 2, weights[2]), table_entry(1'b1, 3, weights[3]));
+    wait_ns(1000.0);
+    for (int v = 0; v < 4; v++) credits_start[v] = credits_class[v];
+    wait_ns(5000.0);
+    total = 0;
+    for (int v = 0; v < 4; v++) total += credits_class[v] - credits_start[v];
+    for (int v = 0; v < 4; v++) begin
+      real share;
+      real expected;
+      share = 100.0 * (credits_class[v] - credits_start[v]) / total;
+      expected = 100.0 * ((weights[v] + 4) / 5) / 15.0;
+      note($sformatf("low table: VL %0d share %.1f%%, expected %.1f%%", v, share, expected));
+      if (share < expected - 6.0 || share > expected + 6.0) fail($sformatf("VL %0d share %.1f%% against %.1f%% from the weights", v, share, expected));
+    end
+    drain(6000.0, "weights");
+
+    // a full table that names VL0 once, with only VL0 busy
+    for (int row = 0; row < 32; row++) begin
+      if (row == 0) table_write(1'b0, row, table_entry(1'b0, 0, 1), table_entry(1'b0, 1, 255));
+      else table_write(1'b0, row, table_entry(1'b0, 1 + row % 3, 255), table_entry(row == 31, 1 + (row + 1) % 3, 255));
+    end
+    gen_min_len[0] = 0;
+    start_traffic(8'h01, 1'b0, 4);
+    begin
+      real saved_figure;
+      saved_figure = figure_gbps;
+      figure_gbps = 1000.0;
+      measure("VL0 through a 32-row table", 1500.0, 5000.0);
+      if (figure_gbps < 90.0) fail($sformatf("VL0 alone through a 32-row table reaches only %.1f Gb/s", figure_gbps));
+      figure_gbps = saved_figure;
+    end
+    drain(6000.0, "32-row table");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_PARITY, 0, "TABLE_PARITY_ERRORS");
+  endtask
+
+  task automatic test_abort();
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    wait_ns(1500.0);
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] status;
+      wait_ns(200.0 + 150.0 * i);
+      note($sformatf("core reset with %0d grants outstanding", granted_list.size()));
+      disrupt();
+      reset_pulse(0, 12.0 + 7.0 * i);
+      reg_read(REG_STATUS, status);
+      note($sformatf("abort held %0d cycles after the core reset pin", abort_cycles_after_reset));
+      wait_link(1'b1, 15000.0, "after core reset");
+      link_stable = 1'b1;
+      wait_ns(1500.0);
+    end
+    drain(6000.0, "abort");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "lane_errors": test_lane_errors();
+      "crc_errors": test_crc_errors();
+      "skew": test_skew();
+      "ppm": test_ppm();
+      "config": test_config();
+      "vl15": test_vl15();
+      "xbar_gap": test_xbar_gap();
+      "grants": test_grants();
+      "tables": test_tables();
+      "abort": test_abort();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // main
+
+  real watchdog_ns = 150000.0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    void'($value$plusargs("test=%s", test_name));
+    fc_bound_ns = FC_BOUND_LANE_CYCLES * tx_period_ns + FC_BOUND_CORE_CYCLES * core_period_ns;
+    for (int c = 0; c < 10; c++) begin
+      pins_head[c] = -1;
+      refresh_wait[c] = 0;
+      refill_wait[c] = 0;
+      gen_depth[c] = 0;
+      gen_min_len[c] = 0;
+      gen_max_len[c] = 0;
+      grants_class[c] = 0;
+      credits_class[c] = 0;
+    end
+    for (int v = 0; v < 16; v++) begin
+      delivered_vl[v] = 0;
+      credits_delivered[v] = 0;
+    end
+    for (int v = 0; v < 8; v++) begin
+      granted_credits[v] = 0;
+      fccl_known[v] = 1'b0;
+      fctbs_model[v] = 0;
+    end
+    $timeformat(-9, 3, "", 12);
+    note($sformatf("test %s, core clock %.3f ns", test_name, core_period_ns));
+
+    // the bench's own formats against the specification's examples
+    begin
+      logic [15:0] crc;
+      string digits;
+      digits = "123456789";
+      crc = 16'hFFFF;
+      for (int i = 0; i < 9; i++) crc = crc16_byte(crc, digits[i]);
+      if (~crc != 16'h4591) fail($sformatf("bench CRC of 123456789 is %h", ~crc));
+      if (~crc16_dword(16'hFFFF, 32'h1000_007A) != 16'hA1EE) fail("bench LPCRC example differs");
+      if (fsd_word(1, 71) != 32'hFB10_47F6 || fsd_word(2, 2) != 32'hFB20_0283) fail("bench frame start examples differ");
+    end
+    run_test();
+    clear_queues();
+    note($sformatf("packets created %0d, delivered %0d, grants %0d, FC frames %0d, FC bound checks %0d (worst %.2f ns of %.2f)",
+                   pk_count, delivered_total, grants_total, fc_seen_count, fc_checks, fc_worst_ns, fc_bound_ns));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule
