@@ -8,7 +8,7 @@ module wl_lane_aligner #(
     input  wire        fifo_full,
     output reg         write_enable,
     output reg  [32:0] write_data,
-    output wire        locked
+    output reg         locked
 );
 
     localparam [1:0] HUNT = 2'd0;
@@ -116,6 +116,13 @@ module wl_lane_aligner #(
         write_data <= {marker_flag, data_in};
     end
 
-    assign locked = (state == RUN);
+    // lock flag for the core, from a register so that the synchronizer never sees a decode glitch
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            locked <= 1'b0;
+        end else begin
+            locked <= (state == RUN) && !lane_error;
+        end
+    end
 
 endmodule

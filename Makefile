@@ -1,0 +1,33 @@
+# wezen_ll: RTL to placement, checks and models
+SHELL := /bin/bash
+SIGNOFF_CONFIG = signoff/wezen_ll.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test function four-state four-state-bad docs
+
+all: place
+
+include flow/flow.mk
+-include model/model.mk
+
+# the test command of the README and of CI
+test: function flow-ci
+
+# bench, design rules and mutants of the sign-off command, on the RTL alone
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# no control output unknown after reset, in a four-state simulation
+four-state:
+	tools/four_state.sh
+
+# the same check must fail on a register that loses its reset
+four-state-bad:
+	rm -rf build/four_state_bad && mkdir -p build/four_state_bad && cp -r rtl build/four_state_bad/rtl
+	patch -s -p1 -d build/four_state_bad < tests/cases/four_state_bad.patch
+	! tools/four_state.sh build/four_state_bad/rtl
+
+docs:
+	python3 -m docutils --halt=warning doc/spec.rst build/spec.html
+	python3 -m docutils --halt=warning doc/interface.rst build/interface.html
+	python3 -m docutils --halt=warning doc/design_review.rst build/design_review.html

@@ -1,0 +1,142 @@
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_WORK = $(abspath $(FLOW_BUILD))
+STAMPS = $(FLOW_WORK)/stamps
+SYNTH_DIR = $(FLOW_WORK)/synth
+RESULTS = $(FLOW_WORK)/results/asap7/wezen_ll/base
+REPORTS = $(FLOW_WORK)/reports/asap7/wezen_ll/base
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC = constraints/wezen_ll_func.sdc
+SIGNOFF_SDC_DIR = /opt/signoff
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+MACRO_LIB_FILES = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x28.lib
+SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*))) \
+	$(MACRO_LIB_FILES)
+SYNTH_NETLIST = $(SYNTH_DIR)/wezen_ll.v
+PLACED_NETLIST = $(RESULTS)/3_place_noscan.v
+
+include tools/tools.mk
+
+# the stock flow with this design's settings. DONT_USE_CELLS is given here because the platform
+# overwrites it, and it keeps flops LVT and leaves out those without a scan twin.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) \
+	NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOL_VARS) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFF*_SL DHL*_SL DLL*_SL"
+FLOW_SCRIPT = $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit
+
+# a stage is redone when the content of its inputs changes. Each stamp holds the hash of its
+# inputs and is rewritten only when that hash moves, so its date follows content.
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@:.md5=)): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(STAMPS)/synth.md5: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) FORCE
+	$(content_stamp)
+
+$(SYNTH_NETLIST) $(SYNTH_REFERENCE): $(STAMPS)/synth.done ;
+
+# stock flow steps, each from its own hashed inputs: the settings, the step's hooks and the step before
+FLOW_SETTINGS = $(filter-out flow/flow.mk,$(wildcard flow/*.mk))
+hooks = $(shell sed -n -E 's@^export +($(1)) *:?= *[$$][(]FLOW_DIR[)]/([^ ]+).*@flow/\2@p' $(FLOW_SETTINGS))
+
+define flow_step
+$(STAMPS)/$(1).md5: $(2) $(call hooks,$(3)) $(FLOW_SETTINGS) FORCE
+	$$(content_stamp)
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).md5
+	$$(ORFS) $(4)
+endef
+
+$(eval $(call flow_step,1_synth,$(SYNTH_NETLIST) $(FUNC_SDC),PRE_SYNTH_TCL|POST_SYNTH_TCL,do-yosys do-1_synth))
+$(eval $(call flow_step,2_1_floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/scan_swap.tcl flow/lookup.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|FOOTPRINT_TCL,do-2_1_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_step,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb flow/lookup.tcl,PRE_MACRO_PLACE_TCL|POST_MACRO_PLACE_TCL|MACRO_PLACEMENT_TCL,do-2_2_floorplan_macro))
+$(eval $(call flow_step,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,PRE_TAPCELL_TCL|POST_TAPCELL_TCL|TAPCELL_TCL,do-2_3_floorplan_tapcell))
+$(eval $(call flow_step,2_floorplan,$(RESULTS)/2_3_floorplan_tapcell.odb,PRE_PDN_TCL|POST_PDN_TCL|PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan))
+$(eval $(call flow_step,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_SKIP_IO_TCL|POST_GLOBAL_PLACE_SKIP_IO_TCL,do-3_1_place_gp_skip_io))
+$(eval $(call flow_step,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/2_floorplan.sdc,PRE_IO_PLACEMENT_TCL|POST_IO_PLACEMENT_TCL,do-3_2_place_iop))
+$(eval $(call flow_step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL,do-3_3_place_gp))
+$(eval $(call flow_step,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PRE_RESIZE_TCL|POST_RESIZE_TCL,do-3_4_place_resized))
+$(eval $(call flow_step,3_place,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc,PRE_DETAIL_PLACE_TCL|POST_DETAIL_PLACE_TCL,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+$(RESULTS)/1_synth.sdc: $(RESULTS)/1_synth.odb ;
+$(RESULTS)/2_floorplan.sdc: $(RESULTS)/2_1_floorplan.odb ;
+
+# views of each stage for the sign-off command and the checks
+define stage_views
+$(RESULTS)/$(1).def $(RESULTS)/$(1).v $(RESULTS)/$(1)_noscan.v &: $(RESULTS)/$(1).odb flow/write_views.tcl
+	STAGE=$(1) RESULTS_DIR=$(RESULTS) $$(FLOW_SCRIPT) flow/write_views.tcl > $(RESULTS)/$(1).views.log 2>&1 \
+		|| { tail -20 $(RESULTS)/$(1).views.log; exit 1; }
+endef
+
+$(eval $(call stage_views,2_floorplan))
+$(eval $(call stage_views,3_place))
+
+# checks after placement: constraints, macros, supplies and the timing report
+CHECK_PLACE = PLATFORM_DIR=$(ASAP7_DIR) REPORTS_DIR=$(REPORTS) SLOW_LIBERTY="$(SLOW_LIBERTY)" \
+	$(FLOW_SCRIPT) flow/check_place.tcl
+$(STAMPS)/place_check.md5: $(RESULTS)/3_place.odb $(FUNC_SDC) flow/check_place.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/place_check.done: $(STAMPS)/place_check.md5
+	mkdir -p $(REPORTS)
+	PLACED_ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) $(CHECK_PLACE) > $(REPORTS)/place_check.log 2>&1; \
+		status=$$?; grep -h '^check\|^timing' $(REPORTS)/place_check.log; test $$status -eq 0
+	! grep -h 'WARNING STA.* not found' $(REPORTS)/place_check.log
+	touch $@
+
+# the same checks must refuse a damaged layout and constraints
+place-check-bad: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) BAD_ODB=$(RESULTS)/3_place_bad.odb $(FLOW_SCRIPT) tests/cases/floorplan_bad_layout.tcl > $(REPORTS)/place_bad.log 2>&1
+	! PLACED_ODB=$(RESULTS)/3_place_bad.odb SDC=tests/cases/floorplan_bad_layout.sdc $(CHECK_PLACE) >> $(REPORTS)/place_bad.log 2>&1
+	grep '^check FAIL' $(REPORTS)/place_bad.log
+
+# equivalence inputs
+$(STAMPS)/equiv.md5: $(PLACED_NETLIST) $(SYNTH_REFERENCE) FORCE
+	$(content_stamp)
+
+# floorplan and scan targets, checked in the open tool from the DEFs
+LEF_FILES = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	$(ASAP7_DIR)/lef/fakeram7_64x28.lef
+CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def scripts/check_floorplan.tcl flow/config.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/floorplan_check.done: $(STAMPS)/floorplan_check.md5
+	mkdir -p $(REPORTS)
+	FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_check.log 2>&1; \
+		status=$$?; grep '^pass\|^FAIL\|check' $(REPORTS)/floorplan_check.log; test $$status -eq 0
+	touch $@
+
+# the same check must refuse settings that break the targets
+floorplan-check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+	mkdir -p $(REPORTS)
+	! FLOW_CONFIG=tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_bad.log 2>&1
+	grep '^FAIL' $(REPORTS)/floorplan_bad.log
+
+.PHONY: synth floorplan place place-check floorplan-check floorplan-check-bad place-check-bad equiv early-signoff flow-ci
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def
+place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(PLACED_NETLIST)
+place-check: $(STAMPS)/place_check.done
+floorplan-check: $(STAMPS)/floorplan_check.done
+equiv: $(STAMPS)/equiv.done
+
+SIGNOFF_CONFIG ?= signoff/wezen_ll.toml
+
+early-signoff: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(FLOW_THREADS) --early $(RESULTS)/3_place.def
+
+flow-ci: place place-check floorplan-check place-check-bad floorplan-check-bad equiv early-signoff
