@@ -8,10 +8,12 @@ SIGNOFF_JOBS ?= 8
 all: place
 
 include flow/flow.mk
+-include flow/backend_flow.mk
+-include scripts/checks.mk
 -include model/model.mk
 
 # the test command of the README and of CI
-test: function flow-ci
+test: function four-state four-state-bad cases-check flow-ci
 
 # bench, design rules and mutants of the sign-off command, on the RTL alone
 function:
