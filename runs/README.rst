@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack figures are at the slow
+corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
+ideal clocks and estimated wires. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - r01 synthesis, DESKEW_DEPTH 16
+     - working tree before 1e1376b
+     - synthesis
+     - -175 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 36,518
+     - 8,550 with macros
+     - `cell count and depth <r01-r03-depth.rst>`_
+   * - r02 placement, DESKEW_DEPTH 16
+     - working tree before 1e1376b
+     - global placement
+     - core -32, lanes and tx positive
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - `cell count and depth <r01-r03-depth.rst>`_
+   * - r03 synthesis, DESKEW_DEPTH 32
+     - working tree before dc11d74
+     - synthesis
+     - -40 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,758
+     - 9,796 with macros
+     - `cell count and depth <r01-r03-depth.rst>`_
+   * - r04 CI flow
+     - RTL 09a2501, flow 0097108
+     - global placement
+     - core +100.7, tx 0.0, rx +454.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 45,921 placed (42,891 synthesized)
+     - 8,388
+     - `first placement <r04-first-placement.rst>`_
