@@ -204,6 +204,7 @@ module wezen_ll_tb;
   bit pk_may_drop [MAX_PKT];
   bit pk_must_drop [MAX_PKT];
   bit pk_gap [MAX_PKT];
+  bit pk_lookalike [MAX_PKT];
   real pk_rx_done [MAX_PKT];
   real pk_grant_time [MAX_PKT];
   int pk_base [MAX_PKT];
@@ -240,12 +241,32 @@ module wezen_ll_tb;
     return pk_class[id] == 9 ? 1 : (pk_len[id] + 3) / 4;
   endfunction
 
+  // payload that looks like control words, with frame starts that pass the check byte, an idle
+  // dword and marker-valued dwords. The four dwords that put the marker on every lane are repeated
+  // at each dword offset, so that one group fills a whole stripe wherever the frame starts.
+  function automatic logic [31:0] lookalike_dword(int id, int index);
+    if (index >= 3 && index < 7) return fsd_word(index == 4 ? 2 : 1, index == 4 ? 2 : index == 5 ? 1057 : 71 + index);
+    if (index == 7) return IDLE;
+    if (index >= 8 && index < 28 && (index - 8) % 5 != 4) begin
+      case ((index - 8) % 5)
+        0: return 32'hC3C3_C3C3;
+        1: return 32'hA5A5_A5A5;
+        2: return 32'h5A5A_5A5A;
+        default: return 32'h3C3C_3C3C;
+      endcase
+    end
+    if (index >= 28 && index < 35) return MARKER;
+    if (index >= 35 && index < 39) return fsd_word(index == 36 ? 2 : 1, index == 36 ? 2 : 7 + index);
+    return mix32(32'(id) * 32'd1000003 + 32'(index));
+  endfunction
+
   // LRH: VL in byte 0, LNH in byte 1, DLID, packet length in bytes 4-5, SLID; the packet number rides in dword 2
   function automatic logic [31:0] pk_dword(int id, int index);
     logic [3:0] vl;
     vl = 4'(pk_vl(id));
     if (index == 0) return {vl, 4'h0, 4'h0, 2'b00, pk_grh[id] ? 2'b11 : 2'b10, 16'h0001};
     if (index == 1) return {5'b0, 11'(pk_len[id]), 16'h0002};
+    if (pk_lookalike[id] && index >= 3) return lookalike_dword(id, index);
     // marker-valued bytes in the payload of every fourth packet, so that some stripes equal a marker stripe
     if (id % 4 == 1 && index >= 8 && index < 24) begin
       case (index % 4)
@@ -479,12 +500,26 @@ module wezen_ll_tb;
   localparam int MUT_FSD = 3;
   localparam int MUT_MARKER = 4;
   localparam int MUT_LENGTH = 5;
+  localparam int MUT_FC_LIMIT = 6;
   int mut_kind = MUT_NONE;
   int mut_vl = -1;
   int mut_lane = 0;
   int mut_done = 0;
   int mut_last_id = -1;
   int mut_dword = -1;
+  // FCCL that the next FC frame of mut_vl carries instead of its own, under a good LPCRC
+  int mut_fccl = 0;
+  logic [31:0] mut_body;
+  bit mut_rewrite = 1'b0;
+
+  // TS2 stripes sent since the last TS1 stripe, and their least and greatest count before a link-up
+  int ts2_run = 0;
+  int ts2_least = 1000000;
+  int ts2_most = 0;
+
+  // control-word lookalikes seen inside data frames on the transmit lanes
+  int marker_lookalikes = 0;
+  int fsd_lookalikes = 0;
 
   // decoder state
   int tx_stripe_seq = 0;
@@ -514,6 +549,7 @@ module wezen_ll_tb;
 
   // flow-control frames seen on the lanes
   int fc_vl [$];
+  real fc_time [$];
   int fc_fccl [$];
   int fc_fctbs [$];
   bit fc_corrupt [$];
@@ -601,6 +637,7 @@ module wezen_ll_tb;
     if (vl <= 7 && body[27:16] != 12'(fctbs_model[vl]))
       fail($sformatf("FC frame VL %0d carries FCTBS %0d, the lanes carried %0d credits", vl, body[27:16], fctbs_model[vl] % 4096));
     fc_vl.push_back(vl);
+    fc_time.push_back($realtime);
     fc_fccl.push_back(body[11:0]);
     fc_fctbs.push_back(body[27:16]);
     fc_corrupt.push_back(fr_corrupted);
@@ -672,6 +709,8 @@ module wezen_ll_tb;
         if (stripe_in[l] != ts_word(2, l)) is_ts2 = 1'b0;
         if (stripe_in[l][31:24] == 8'hBC && stripe_in[l][7:0] == 8'h4A && stripe_in[l][23:16] inside {8'h01, 8'h02}) any_ts = 1'b1;
       end
+      if (!is_marker && fr_active && stripe_in[0] == MARKER && stripe_in[1] == MARKER && stripe_in[2] == MARKER && stripe_in[3] == MARKER)
+        marker_lookalikes++;
       if (tx_marker_slot >= 0) tx_marker_slot++;
 
       if (is_marker) begin
@@ -686,6 +725,8 @@ module wezen_ll_tb;
       end else begin
         if (tx_marker_slot == 1024) fail("alignment marker missing on the transmit lanes");
         if (is_ts1 && rx_rst_n != 4'hF) ts1_in_lane_reset++;
+        if (is_ts1) ts2_run = 0;
+        if (is_ts2) ts2_run++;
         if (is_ts1 || is_ts2) begin
           fr_active = 1'b0;
           tx_training = 1'b1;
@@ -699,6 +740,13 @@ module wezen_ll_tb;
           logic [31:0] flip [4];
           frame_ended = 1'b0;
           fsd_seen = 1'b0;
+          if (tx_training) begin
+            // at least 16 TS2 stripes go out before the first frame
+            if (ts2_run < 16) fail($sformatf("link up after %0d TS2 stripes", ts2_run));
+            if (ts2_run < ts2_least) ts2_least = ts2_run;
+            if (ts2_run > ts2_most) ts2_most = ts2_run;
+            ts2_run = 0;
+          end
           tx_training = 1'b0;
           for (int j = 0; j < 4; j++) begin
             logic [31:0] d;
@@ -740,6 +788,7 @@ module wezen_ll_tb;
               end
             end else begin
               fr_dwords.push_back(d);
+              if (fr_type == 1 && fsd_ok(d)) fsd_lookalikes++;
               // a packet length that no longer matches the frame, under a VCRC made good again
               if (fr_type == 1 && fr_dwords.size() == 1) begin
                 fr_length_changed = 1'b0;
@@ -780,6 +829,19 @@ module wezen_ll_tb;
                 mut_kind = MUT_NONE;
                 mut_done++;
                 fr_corrupted = 1'b1;
+              end
+              if (fr_type == 2 && fr_dwords.size() == 1 && mut_kind == MUT_FC_LIMIT && mut_vl == d[15:12]) begin
+                mut_body = {d[31:12], 12'(mut_fccl)};
+                flip[j] = d ^ mut_body;
+                fr_dwords[0] = mut_body;
+                mut_rewrite = 1'b1;
+              end
+              if (fr_type == 2 && fr_dwords.size() == 2 && mut_kind == MUT_FC_LIMIT && mut_rewrite) begin
+                flip[j] = d ^ {~crc16_dword(16'hFFFF, mut_body), 16'h0};
+                fr_dwords[1] = {~crc16_dword(16'hFFFF, mut_body), 16'h0};
+                mut_rewrite = 1'b0;
+                mut_kind = MUT_NONE;
+                mut_done++;
               end
               if (fr_type == 1 && fr_dwords.size() == 1 && d[31:28] <= 7) begin
                 fctbs_model[d[31:28]] = (fctbs_model[d[31:28]] + (fr_length - 1 + 15) / 16) % 4096;
@@ -939,6 +1001,9 @@ module wezen_ll_tb;
   int granted_credits [8];
   int fccl_view [8];
   bit fccl_known [8];
+  // the limit before the last FC packet, which the arbiter may still use within the FC bound
+  int fccl_previous [8];
+  real fccl_previous_until [8] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
   int fc_checks = 0;
   int fc_armed_vl = -1;
   real fc_armed_time = 0.0;
@@ -978,6 +1043,7 @@ module wezen_ll_tb;
     pk_base[id] = -1;
     pk_word_count[id] = 0;
     pk_hold[id] = -1;
+    pk_lookalike[id] = 1'b0;
     if (cls == 8) vl15_in_flight++;
     if (cls == 8 && gen_vl15_droppable) pk_may_drop[id] = 1'b1;
     cq_push_back(cls, id);
@@ -1024,6 +1090,14 @@ module wezen_ll_tb;
   function automatic bit eligible_view(int vl, int credits);
     if (!fccl_known[vl]) return 1'b0;
     return ((fccl_view[vl] - (granted_credits[vl] + credits)) & 12'hFFF) <= 2048;
+  endfunction
+
+  // an FC packet sent while a frame of its VL is still arriving can lower the limit, because the
+  // open write already counts as occupied and ABR counts the frame only at its end
+  function automatic bit grant_allowed(int vl, int credits);
+    if (eligible_view(vl, credits)) return 1'b1;
+    if ($realtime > fccl_previous_until[vl]) return 1'b0;
+    return ((fccl_previous[vl] - (granted_credits[vl] + credits)) & 12'hFFF) <= 2048;
   endfunction
 
   // crossbar receive model and scoreboard
@@ -1131,6 +1205,7 @@ module wezen_ll_tb;
   bit link_prev = 1'b0;
   bit link_stable = 1'b0;
   real risk_from_ns = -1.0;
+  real link_down_ns = -1.0;
   int link_down_cycles = 0;
 
   // every packet on its way that could not have reached the far buffer before the disruption
@@ -1169,6 +1244,7 @@ module wezen_ll_tb;
       if (xbar_rx_valid !== 1'b0) fail("xbar_rx_valid high during core reset");
       if (xbar_tx_grant !== 1'b0) fail("xbar_tx_grant high during core reset");
       if (xbar_tx_abort !== 1'b1) fail("xbar_tx_abort low during core reset");
+      if (xbar_rx_idle !== 1'b0) fail("xbar_rx_idle high during core reset");
       if (xbar_link_up !== 1'b0) fail("xbar_link_up high during core reset");
     end else if (core_reset_seen) begin
       since_core_release++;
@@ -1202,6 +1278,10 @@ module wezen_ll_tb;
         vl = fc_vl[event_item.id];
         head = pins_head[vl];
         was_eligible = head >= 0 && eligible_view(vl, pk_credits(head));
+        if (fccl_known[vl]) begin
+          fccl_previous[vl] = fccl_view[vl];
+          fccl_previous_until[vl] = event_item.time_ns + fc_bound_ns + (table_in_use ? FC_BOUND_TABLE_CYCLES * core_period_ns : 0.0);
+        end
         fccl_view[vl] = fc_fccl[event_item.id];
         fccl_known[vl] = 1'b1;
         // a credit-blocked VL freed by this FC packet, with nothing else asking
@@ -1237,7 +1317,7 @@ module wezen_ll_tb;
         if (id != pins_head[grant_class]) fail("grant taken on a head that the request did not show");
         if (grant_class <= 8 && xbar_link_up !== 1'b1 && link_down_cycles > 2) fail($sformatf("class %0d granted while the link is down", grant_class));
         if (grant_class <= 7) begin
-          if (!eligible_view(grant_class, pk_credits(id)))
+          if (!grant_allowed(grant_class, pk_credits(id)))
             fail($sformatf("VL %0d granted %0d credits beyond its limit (granted %0d, FCCL %0d, known %0d)", grant_class,
                            pk_credits(id), granted_credits[grant_class], fccl_view[grant_class], fccl_known[grant_class]));
           granted_credits[grant_class] = (granted_credits[grant_class] + pk_credits(id)) % 4096;
@@ -1266,6 +1346,7 @@ module wezen_ll_tb;
         for (int v = 0; v < 8; v++) begin
           granted_credits[v] = 0;
           fccl_known[v] = 1'b0;
+          fccl_previous_until[v] = -1.0;
         end
         if (risk_from_ns >= 0.0) mark_at_risk(risk_from_ns);
         risk_from_ns = -1.0;
@@ -1273,7 +1354,11 @@ module wezen_ll_tb;
       end else begin
         if (link_stable) fail("link went down unexpectedly");
         if (risk_from_ns < 0.0) risk_from_ns = $realtime - 60.0;
-        for (int v = 0; v < 8; v++) fccl_known[v] = 1'b0;
+        link_down_ns = $realtime;
+        for (int v = 0; v < 8; v++) begin
+          fccl_known[v] = 1'b0;
+          fccl_previous_until[v] = -1.0;
+        end
         fc_armed_vl = -1;
         note("link down");
       end
@@ -1368,6 +1453,8 @@ module wezen_ll_tb;
         if (xbar_rx_valid !== 1'b1) fail("xbar_rx_valid dropped before the word was taken");
         else if (beat !== rx_prev_beat) fail("receive word changed before it was taken");
       end
+      if (core_rst_n && xbar_rx_valid === 1'b1 && xbar_rx_vl != 4'hE && xbar_rx_eop !== 1'b1 && xbar_rx_idle !== 1'b0)
+        fail("xbar_rx_idle high while a packet is read from the receive buffer");
       rx_prev_stall = core_rst_n && xbar_rx_valid === 1'b1 && !ready;
       rx_prev_beat = beat;
       if (!core_rst_n) begin
@@ -1489,8 +1576,10 @@ module wezen_ll_tb;
   endfunction
 
   // a disruption of the link: packets not yet through the lanes may be lost
+  // a window still open from an earlier disruption is kept, because its packets stay at risk
+  // until the link is up again
   function automatic void disrupt();
-    risk_from_ns = $realtime - 60.0;
+    if (risk_from_ns < 0.0) risk_from_ns = $realtime - 60.0;
     link_stable = 1'b0;
   endfunction
 
@@ -1689,6 +1778,7 @@ module wezen_ll_tb;
     pk_base[id] = base;
     pk_word_count[id] = words;
     pk_hold[id] = hold;
+    pk_lookalike[id] = 1'b0;
     return id;
   endfunction
 
@@ -1970,7 +2060,28 @@ module wezen_ll_tb;
 
   task automatic test_lane_errors();
     logic [31:0] value;
+    int lookalike_ids [$];
+    real deadline;
     bring_up();
+
+    note("payload that looks like markers and frame starts");
+    for (int i = 0; i < 8; i++) begin
+      int id;
+      id = new_packet(0, 60 + i, 1'b0);
+      pk_lookalike[id] = 1'b1;
+      lookalike_ids.push_back(id);
+    end
+    deadline = $realtime + 4000.0;
+    while (pk_state[lookalike_ids[7]] != ST_DELIVERED && $realtime < deadline) @(negedge core_clk);
+    foreach (lookalike_ids[i]) begin
+      if (pk_state[lookalike_ids[i]] != ST_DELIVERED) fail($sformatf("packet %0d with lookalike payload not delivered", lookalike_ids[i]));
+    end
+    note($sformatf("%0d marker stripes and %0d frame start dwords inside data frames", marker_lookalikes, fsd_lookalikes));
+    if (marker_lookalikes < 8) fail($sformatf("%0d marker-valued stripes inside frames, expected 8", marker_lookalikes));
+    if (fsd_lookalikes < 64) fail($sformatf("%0d frame start dwords inside frames, expected 64", fsd_lookalikes));
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
+
     start_traffic(8'h01, 1'b1, 3);
     wait_ns(1500.0);
 
@@ -2063,6 +2174,18 @@ module wezen_ll_tb;
     wait_link(1'b1, 15000.0, "after error threshold");
     link_stable = 1'b1;
     wait_ns(1500.0);
+
+    // the count leaks one every 4096 cycles, so a third error after such a wait stays below 3
+    note("errors spread over a leak period");
+    for (int i = 0; i < 3; i++) begin
+      if (i == 2) wait_ns(4200.0 * core_period_ns);
+      done = mut_done;
+      mut_vl = 2;
+      mut_kind = MUT_PAYLOAD;
+      while (mut_done == done) @(negedge core_clk);
+      wait_ns(150.0);
+    end
+    wait_ns(300.0);
     drain(6000.0, "crc errors");
     expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
     check_counters(-1, 2, 0, 0, 0, 0, 0);
@@ -2092,6 +2215,21 @@ module wezen_ll_tb;
     wait_link(1'b1, 15000.0, "skew restored");
     link_stable = 1'b1;
     wait_ns(2000.0);
+
+    // the others fall behind in steps until lane 3 leads by the same skew, so that its FIFO holds the most
+    note("lane 3 ahead of the others");
+    begin
+      int left [3];
+      left = '{2 * SKEW_TOLERANCE_WORDS, SKEW_TOLERANCE_WORDS, 2 * SKEW_TOLERANCE_WORDS};
+      while (left[0] > 0 || left[1] > 0) begin
+        for (int l = 0; l < 3; l++) begin
+          lane_hold[l] = left[l] < 7 ? left[l] : 7;
+          left[l] -= lane_hold[l];
+        end
+        wait_ns(300.0);
+      end
+    end
+    wait_ns(2000.0);
     drain(6000.0, "skew");
     check_counters(0, 0, -1, 0, 0, 0, 0);
   endtask
@@ -2118,6 +2256,9 @@ module wezen_ll_tb;
     logic [31:0] value;
     int refused;
     real deadline;
+    int held [$];
+    int disable_id;
+    int partition_id;
     int base [9];
     int size [9];
     bring_up();
@@ -2151,10 +2292,39 @@ module wezen_ll_tb;
     refused++;
     svc(OP_COMMAND, 5, REG_FC_THRESHOLD, 3, "");
     refused++;
+    // a no-op carrying a link disable must leave the link up
+    svc(OP_COMMAND, 0, REG_LINK_CTRL, 1, "");
     reg_read(12'h050, value);
     refused++;
     if (value !== 32'h0) fail($sformatf("read outside the register map returns %h", value));
     expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
+    // three reads in one packet with the receive stream stalled, so the third waits for the first response
+    begin
+      int base;
+      int id;
+      resp_address.delete();
+      resp_value.delete();
+      base = case_words.size();
+      case_words.push_back({4'd4, 12'(REG_MTU), 80'h0, 32'h0});
+      case_words.push_back({4'd4, 12'(REG_FC_THRESHOLD), 80'h0, 32'h0});
+      case_words.push_back({4'd4, 12'(REG_ERR_THRESHOLD), 80'h0, 32'h0});
+      rx_ready_mode = 2;
+      id = new_case_packet(9, base, 3, 12, -1);
+      cq_push_back(9, id);
+      deadline = $realtime + 2000.0;
+      while (pk_state[id] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+      cycles(30);
+      rx_ready_mode = 0;
+      deadline = $realtime + 2000.0;
+      while (resp_address.size() < 3 && $realtime < deadline) @(negedge core_clk);
+      if (resp_address.size() != 3) fail($sformatf("%0d responses to a packet of three reads", resp_address.size()));
+      else if (resp_address[0] != REG_MTU || resp_value[0] != 2 || resp_address[1] != REG_FC_THRESHOLD || resp_value[1] != 8
+               || resp_address[2] != REG_ERR_THRESHOLD || resp_value[2] != 16)
+        fail($sformatf("three reads in one packet return %h = %0d, %h = %0d and %h = %0d", resp_address[0], resp_value[0],
+                       resp_address[1], resp_value[1], resp_address[2], resp_value[2]));
+      resp_address.delete();
+      resp_value.delete();
+    end
     svc(OP_WRITE_READ, 0, REG_ERR_THRESHOLD, 12, "");
     if (svc_result !== 32'd12) fail($sformatf("read after a write in one packet returns %0d, expected 12", svc_result));
     reg_write(REG_ERR_THRESHOLD, 16);
@@ -2172,13 +2342,26 @@ module wezen_ll_tb;
     disrupt();
     reg_write(REG_LINK_CTRL, 1);
     wait_link(1'b0, 2000.0, "link disable");
+    cycles(1);
     if (xbar_rx_idle !== 1'b0) fail("receive buffer idle although the crossbar took nothing");
+    if (xbar_rx_valid !== 1'b1) fail("no packet offered on the receive stream with the crossbar stalled");
+    held.delete();
+    for (int id = 0; id < pk_count; id++) begin
+      if (pk_class[id] <= 7 && pk_state[id] == ST_SENT && pk_rx_done[id] >= 0.0 && pk_rx_done[id] < link_down_ns - 100.0) held.push_back(id);
+    end
+    note($sformatf("%0d packets held in the receive buffer", held.size()));
+    if (held.size() == 0) fail("no committed packet held in the receive buffer at the partition write");
     reg_write(REG_PARTITION, {16'h0, 8'd60, 8'd0});
     refused++;
     rx_ready_mode = 0;
     deadline = $realtime + 5000.0;
     while (xbar_rx_idle !== 1'b1 && $realtime < deadline) @(negedge core_clk);
     if (xbar_rx_idle !== 1'b1) fail("receive buffer not idle");
+    foreach (held[i]) begin
+      if (pk_state[held[i]] != ST_DELIVERED) fail($sformatf("packet %0d held at the refused partition write never delivered", held[i]));
+    end
+    expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
+    expect_reg(REG_PARTITION, {16'h0, 8'd122, 8'd0}, "PARTITION 0");
     expect_reg(REG_LINK_CTRL, 1, "LINK_CTRL");
     reg_read(REG_STATUS, value);
     if (value[0] !== 1'b0 || value[1] !== 1'b1) fail($sformatf("STATUS %h with the link disabled", value));
@@ -2231,9 +2414,42 @@ module wezen_ll_tb;
       note($sformatf("low-table share with a limit of 64 credits: %.1f%%", share));
       if (share < 5.0 || share > 20.0) fail($sformatf("low-table share %.1f%% with a limit of 64 credits", share));
     end
+
+    // with the low-table VLs idle, the limit must not hold back the high table
+    drain(6000.0, "both tables");
+    start_traffic(8'h01, 1'b0, 3);
+    wait_ns(300.0);
+    begin
+      int credits_start;
+      credits_start = credits_class[0];
+      wait_ns(1500.0);
+      note($sformatf("VL0 alone from the high table: %0d credits in 1500 ns", credits_class[0] - credits_start));
+      if (credits_class[0] - credits_start < 150) fail($sformatf("VL0 alone from the high table granted only %0d credits in 1500 ns", credits_class[0] - credits_start));
+    end
     drain(6000.0, "config");
     expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
     check_counters(0, 0, 0, 0, 0, 0, -1);
+
+    // a partition write granted together with the link disable that precedes it
+    note("link disable and a partition write in two packets granted together");
+    deadline = $realtime + 5000.0;
+    while (xbar_rx_idle !== 1'b1 && $realtime < deadline) @(negedge core_clk);
+    disrupt();
+    disable_id = new_config(1, REG_LINK_CTRL, 32'h1);
+    partition_id = new_config(1, REG_PARTITION + 2, {16'h0, 8'd12, 8'd100});
+    deadline = $realtime + 3000.0;
+    while (pk_state[partition_id] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+    wait_link(1'b0, 2000.0, "link disable with a partition write behind it");
+    cycles(1);
+    note($sformatf("grants at %.3f and %.3f ns, link down at %.3f ns", pk_grant_time[disable_id], pk_grant_time[partition_id], link_down_ns));
+    if (pk_grant_time[partition_id] < 0.0 || pk_grant_time[partition_id] >= link_down_ns)
+      fail("the partition write was not granted before the link disable took the link down");
+    expect_reg(REG_PARTITION + 2, {16'h0, 8'd12, 8'd100}, "PARTITION 2");
+    expect_reg(CNT_REFUSED, refused, "CONFIG_REFUSED");
+    reg_write(REG_PARTITION + 2, {16'h0, 8'd20, 8'd100});
+    reg_write(REG_LINK_CTRL, 0);
+    wait_link(1'b1, 15000.0, "link enable after the paired packets");
+    link_stable = 1'b1;
     play_case("multi_vl");
   endtask
 
@@ -2287,6 +2503,27 @@ module wezen_ll_tb;
     drain(6000.0, "xbar gap");
     if (bad_vcrc_frames != 2) fail($sformatf("%0d frames with a bad VCRC on the lanes, expected 2", bad_vcrc_frames));
     check_counters(2, 0, 0, 0, 0, 2, 0);
+
+    // with no traffic only the FC period sends, for VL0 alone since it holds the only data partition
+    begin
+      real start;
+      int count [8];
+      int seen;
+      real deadline;
+      // the window starts half a period after an FC frame, clear of the jitter of the frames at its edges
+      wait_ns(500.0);
+      seen = fc_vl.size();
+      deadline = $realtime + 2500.0;
+      while ((fc_vl.size() == seen || fc_vl[fc_vl.size() - 1] != 0) && $realtime < deadline) @(negedge core_clk);
+      wait_ns(1024.0 * core_period_ns);
+      start = $realtime;
+      wait_ns(3.0 * 2048.0 * core_period_ns);
+      count = '{0, 0, 0, 0, 0, 0, 0, 0};
+      for (int i = 0; i < fc_vl.size(); i++) if (fc_time[i] >= start && fc_vl[i] < 8) count[fc_vl[i]]++;
+      note($sformatf("FC frames for VL0 in three FC periods without traffic: %0d", count[0]));
+      if (count[0] != 3) fail($sformatf("%0d FC frames for VL0 in three FC periods without traffic", count[0]));
+      for (int v = 1; v < 8; v++) if (count[v] != 0) fail($sformatf("%0d FC frames for VL %0d, which has no partition", count[v], v));
+    end
   endtask
 
   task automatic test_grants();
@@ -2312,11 +2549,56 @@ module wezen_ll_tb;
     single_queue = 1'b0;
     hold_max = 0;
 
+    // one VL alone in a 15-credit partition, held back by the credit round trip of about 226 ns, so
+    // about 34 Gb/s. The bound is half of that, to leave room for the random packet lengths.
+    for (int c = 0; c < 8; c++) gen_min_len[c] = 0;
+    start_traffic(8'h02, 1'b0, 3);
+    begin
+      real saved_figure;
+      saved_figure = figure_gbps;
+      figure_gbps = 1000.0;
+      measure("VL1 alone in 15 credits", 800.0, 3000.0);
+      if (figure_gbps < 0.5 * 15.0 * 512.0 / 226.0) fail($sformatf("VL1 alone in a 15-credit partition reaches only %.1f Gb/s", figure_gbps));
+      figure_gbps = saved_figure;
+    end
+    drain(6000.0, "one VL");
+
+    // a crossbar that takes a quarter of the words, so that packets queue up and wrap in every partition
+    rx_ready_mode = 1;
+    rx_ready_percent = 25;
+    start_traffic(8'hFF, 1'b1, 2);
+    wait_ns(4000.0);
+    drain(8000.0, "slow crossbar");
+    rx_ready_mode = 0;
+
     // a VL blocked for credit and freed by an FC packet
     for (int i = 0; i < 3; i++) begin
       rx_ready_mode = 2;
       gen_depth[3] = 3;
+      gen_depth[0] = i == 0 ? 3 : 0;
       wait_ns(1200.0);
+      // the first time, VL0 receives an FC packet whose limit lies 2112 credits behind its head
+      // packet, which must keep it blocked (the margin is at most 2048 for a grant)
+      if (i == 0 && pins_head[0] >= 0 && !eligible_view(0, pk_credits(pins_head[0]))) begin
+        int done;
+        int granted_before;
+        real deadline;
+        done = mut_done;
+        granted_before = granted_credits[0];
+        mut_fccl = (granted_credits[0] + pk_credits(pins_head[0]) + 12'h840) % 4096;
+        mut_vl = 0;
+        mut_kind = MUT_FC_LIMIT;
+        deadline = $realtime + 2500.0;
+        while (mut_done == done && $realtime < deadline) @(negedge core_clk);
+        if (mut_done == done) fail("no FC frame for VL 0 within an FC period");
+        mut_kind = MUT_NONE;
+        wait_ns(300.0);
+        note($sformatf("FC packet with FCCL %0d for VL 0, granted %0d", mut_fccl, granted_credits[0]));
+        if (granted_credits[0] != granted_before) fail("VL 0 granted with its limit 2112 credits behind");
+      end else if (i == 0) begin
+        fail("VL 0 not blocked for credit with the crossbar stalled");
+      end
+      gen_depth[0] = 0;
       rx_ready_mode = 0;
       wait_ns(1500.0);
     end
@@ -2354,7 +2636,8 @@ module wezen_ll_tb;
       real share;
       share = 100.0 * (credits_class[v] - credits_start[v]) / total;
       note($sformatf("no table: VL %0d share %.1f%%", v, share));
-      if (share < 18.0 || share > 32.0) fail($sformatf("VL %0d share %.1f%% without a table", v, share));
+      // equal packets in round robin, each VL with room for four of them
+      if (share < 22.0 || share > 28.0) fail($sformatf("VL %0d share %.1f%% without a table", v, share));
     end
 
     // weights 32, 16, 8, 8 in 5-credit packets give 7, 4, 2 and 2 packets a turn
@@ -2440,7 +2723,9 @@ module wezen_ll_tb;
 
   initial begin
     real period;
+    int seed;
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     fc_bound_ns = FC_BOUND_LANE_CYCLES * tx_period_ns + FC_BOUND_CORE_CYCLES * core_period_ns;
     for (int c = 0; c < 10; c++) begin
@@ -2480,6 +2765,7 @@ module wezen_ll_tb;
     clear_queues();
     note($sformatf("packets created %0d, delivered %0d, grants %0d, FC frames %0d, FC bound checks %0d (worst %.2f ns of %.2f)",
                    pk_count, delivered_total, grants_total, fc_seen_count, fc_checks, fc_worst_ns, fc_bound_ns));
+    note($sformatf("TS2 stripes before a link-up: %0d to %0d", ts2_least, ts2_most));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
