@@ -1,0 +1,98 @@
+=============
+Hold-fix area
+=============
+
+Hold in ``wezen_ll`` is closed by hold repair, which inserts buffers on short paths at every mode
+and corner. The specification limits these cells, over all modes and corners together, to under
+8% of the standard-cell area. This page gives their area by cause, as measured on a layout by
+``scripts/hold_breakdown.tcl``::
+
+    make -f scripts/checks.mk hold-breakdown ODB=<database>
+
+Hold cells
+==========
+
+A hold cell is an instance named ``hold<n>``, the name that hold repair gives the cells that it
+inserts, whose master is a buffer, or any instance of a delay cell (``HB*``), which nothing else
+uses. An instance named ``hold<n>`` with another master stops the script, because the rule would
+no longer hold. The standard-cell area is that of every cell with signal pins, hold cells
+included, and leaves out macros, taps and fillers.
+
+Causes
+======
+
+Each hold cell is attributed through the timing graph. The startpoints of its fan-in cone and the
+endpoints of its fan-out cone (all delay arcs, whatever the mode's case analysis) give the paths
+that run through it, and the cell goes to the first cause in the table that one of those paths
+shows. A register's clock domain is the functional clock at its clock pin in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cause
+     - a path through the cell
+   * - cross-domain
+     - starts and ends at registers of different clock domains (lockup latches, synchronizer
+       inputs, deskew and transmit FIFO entries read across), which only the shift mode times
+   * - macro
+     - ends at a macro input
+   * - scan
+     - ends at a scan input (``SI``) or at ``scan_out``, or starts at ``scan_in``
+   * - ports
+     - starts at a data input or ends at an output, whose minimum delay is 0
+   * - other
+     - none of the above, mostly logic-free paths within a domain
+
+Breakdown
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area (um2)
+     - share of standard-cell area (%)
+     - share of hold-fix area (%)
+   * - cross-domain
+     - 213
+     - 17.03
+     - 0.19
+     - 3.7
+   * - macro
+     - 0
+     - 0.00
+     - 0.00
+     - 0.0
+   * - scan
+     - 4,776
+     - 338.65
+     - 3.72
+     - 74.4
+   * - ports
+     - 1,088
+     - 95.91
+     - 1.05
+     - 21.1
+   * - other
+     - 53
+     - 3.78
+     - 0.04
+     - 0.8
+   * - total
+     - 6,130
+     - 455.36
+     - 5.01 (limit under 8)
+     - 100.0
+
+The figures come from the routed database (``6_final.odb``) of the third full run of the flow,
+whose tree and hold repair cover both modes at the slow and fast corners. It holds 9,096 um2 of
+standard cells, 10,047 scan flops and 12 latches, and its parasitics are extracted. The same
+database meets 80 ps of skew and 350 ps of insertion delay in every domain at SS, TT and FF.
+
+Scan hops take three quarters of the hold-fix area, about 0.48 cells per scan flop against the
+0.28 of the estimate. Inputs and outputs with a minimum delay of 0 take 96 um2, more than twice
+the estimate of 40 um2. No macro input needed a fix, because the registers that drive them launch
+on the falling edge of ``core_clk``. Crossings need fixes only in shift mode, where one test clock
+drives every tree.

@@ -1,0 +1,71 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := own-checks
+
+ifndef PNR_EXE
+include tools/tools.mk
+endif
+
+CHECKS_BUILD ?= build/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+FUNC_SDC ?= constraints/wezen_ll_func.sdc
+SHIFT_SDC ?= constraints/wezen_ll_shift.sdc
+FLOORPLAN_ODB ?= $(dir $(ODB))2_floorplan.odb
+SPEF ?=
+
+CHECK_ENV = ODB=$(ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) SPEF=$(SPEF) PNR_EXE=$(PNR_EXE) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+CHECK_RUN = $(PNR_EXE) -no_init -threads 4 -exit
+
+# each check prints its table and keeps the whole log
+define run_check
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_ENV) $(CHECK_RUN) scripts/$(1).tcl > $(CHECKS_BUILD)/$(1).log 2>&1; \
+		status=$$?; grep -v '^read \|^\[\|^generated-by\|^  [A-Za-z0-9]*_ASAP7_75t_[A-Z]*$$' $(CHECKS_BUILD)/$(1).log; exit $$status
+endef
+
+.PHONY: clock-report hold-breakdown cell-mix own-checks
+clock-report:
+	$(call run_check,clock_report)
+
+hold-breakdown:
+	$(call run_check,hold_breakdown)
+
+cell-mix:
+	$(call run_check,cell_mix)
+
+# all three run, and any failure fails the target
+own-checks:
+	@status=0; \
+	for check in clock-report hold-breakdown cell-mix; do \
+		$(MAKE) --no-print-directory -f scripts/checks.mk $$check || status=1; \
+	done; \
+	exit $$status
+
+# each check must refuse a damaged copy of the same database
+SLOW_LIBERTY_FILES = $(foreach vt,LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*))))) \
+	$(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+BAD = $(CHECKS_BUILD)/bad
+
+define refuse
+	@mkdir -p $(BAD)
+	$(2) ODB=$(ODB) BAD_ODB=$(BAD)/$(1).odb $(CHECK_RUN) tests/cases/$(1).tcl > $(BAD)/$(1).log 2>&1 \
+		|| { tail -5 $(BAD)/$(1).log; exit 1; }
+	grep -h '^[A-Za-z ]*: ' $(BAD)/$(1).log | grep -v '^read \|^Error'
+	! $(MAKE) --no-print-directory -f scripts/checks.mk $(3) ODB=$(BAD)/$(1).odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+		CHECKS_BUILD=$(BAD)/$(1) > $(BAD)/$(1).check.log 2>&1
+	grep -q missed $(BAD)/$(1).check.log && grep 'missed\|FAIL' $(BAD)/$(1).check.log
+endef
+
+.PHONY: clock-report-bad hold-breakdown-bad cell-mix-bad own-checks-bad
+clock-report-bad:
+	$(call refuse,clock_report_unbalanced,LIBERTY="$(SLOW_LIBERTY_FILES)" FUNC_SDC=$(FUNC_SDC),clock-report)
+
+hold-breakdown-bad:
+	$(call refuse,hold_breakdown_padded,,hold-breakdown)
+
+cell-mix-bad:
+	$(call refuse,cell_mix_all_slvt,,cell-mix)
+
+own-checks-bad: clock-report-bad hold-breakdown-bad cell-mix-bad
