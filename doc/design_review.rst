@@ -96,14 +96,15 @@ review of the revised plan. Every fix is part of the specification.
      - Macro clock pins stay on the balanced core tree, and the registers that drive macro inputs
        use the falling edge, about 400 ps of hold margin.
      - Hold at FF and SS on every macro input after the clock tree, and the macro line of the
-       hold-fix breakdown. Not run yet.
+       hold-fix breakdown. Run r05: hold met at every corner, no hold cell on a macro input.
    * - 11
      - In shift mode one clock drives all six trees, and the lane trees near the west pin arrived
        about 200 ps before the far leaves of the core tree.
      - serious
      - ``test_clk`` reaches the transmit and lane muxes through a delay line sized from the built
        core tree's latency.
-     - The skew and insertion script in shift mode, all six trees as one domain. Not run yet.
+     - The skew and insertion script in shift mode, all six trees as one domain. Run r05: 39 ps
+       of skew and 330 ps of insertion at SS.
    * - 12
      - The outline was sized on the scan netlist, and cell area grows 8 to 24% up to routing, so
        54% read as a routed figure would show 58 to 64%.
@@ -150,4 +151,7 @@ review of the revised plan. Every fix is part of the specification.
        eligible VL directly.
      - Bench run tables.
 
-Rows 10 and 11 are not run yet, because they need the clock tree of the first full layout pass.
+Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
+covered by directed checks inside the named runs: a payload of marker values and frame start
+dwords in lane_errors, a partition write granted behind a link-disable write and a partition
+write refused while packets are held in config.

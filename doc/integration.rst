@@ -68,8 +68,10 @@ scan flops have no reset. ``test_mode`` also holds every synchronized reset rele
 Power
 =====
 
-The block's supply pins are its M7 straps. The top's M8 straps must cross them, and the block was
-checked for static IR drop with feed points where the M8 straps cross. The specification's drop
+The block's supply pins are its M7 straps. The top's M8 straps must cross them at a pitch of
+10.8 um per net or less, because the block was checked for static IR drop with feed points where
+such straps cross (2.3% on VDD and 2.6% on VSS). At a pitch of 21.6 um the drop read 3.1% and 3.5%,
+worst near the table macros. The specification's drop
 limit of 3% per rail covers the block alone. At the chip the limit is shared between the levels,
 because their drops add, so the top's own grid must keep its part of the budget. M8 and M9 over the
 block are free for the top's power.

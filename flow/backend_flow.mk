@@ -58,5 +58,12 @@ gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 views: $(VIEWS)/wezen_ll_slow.lib $(VIEWS)/wezen_ll_typical.lib $(VIEWS)/wezen_ll_fast.lib $(VIEWS)/wezen_ll.lef
 picture: $(PICTURE)
 
+# the sign-off command, then the project's own checks of what it does not measure; every part
+# runs, and any failure fails the target
 signoff: gds views scan-shift scan-shift-bad
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+		CHECKS_BUILD=$(FLOW_WORK)/checks || status=1; \
+	tools/four_state.sh || status=1; \
+	exit $$status

@@ -64,3 +64,14 @@ ideal clocks and estimated wires. Area is the standard-cell area without taps an
      - 45,921 placed (42,891 synthesized)
      - 8,388
      - `first placement <r04-first-placement.rst>`_
+   * - r05 routed layout, whole sign-off
+     - RTL of about 06:45, layout scripts bbfbfab
+     - routed, GDS, SIGNOFF FAIL (23 passed, 6 failed)
+     - 0.0 (lockup latch), every mode and corner
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 53,915 placed (43,701 synthesized)
+     - 9,096
+     - `first sign-off <r05-first-signoff.rst>`_
