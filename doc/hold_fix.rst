@@ -56,43 +56,44 @@ Breakdown
      - share of standard-cell area (%)
      - share of hold-fix area (%)
    * - cross-domain
-     - 213
-     - 17.03
-     - 0.19
-     - 3.7
+     - 249
+     - 21.24
+     - 0.23
+     - 4.6
    * - macro
      - 0
      - 0.00
      - 0.00
      - 0.0
    * - scan
-     - 4,776
-     - 338.65
-     - 3.72
-     - 74.4
+     - 4,794
+     - 341.39
+     - 3.75
+     - 73.4
    * - ports
-     - 1,088
-     - 95.91
-     - 1.05
-     - 21.1
+     - 1,129
+     - 97.07
+     - 1.07
+     - 20.9
    * - other
-     - 53
-     - 3.78
-     - 0.04
-     - 0.8
+     - 78
+     - 5.51
+     - 0.06
+     - 1.2
    * - total
-     - 6,130
-     - 455.36
-     - 5.01 (limit under 8)
+     - 6,250
+     - 465.22
+     - 5.10 (limit under 8)
      - 100.0
 
-The figures come from the routed database (``6_final.odb``) of the third full run of the flow,
-whose tree and hold repair cover both modes at the slow and fast corners. It holds 9,096 um2 of
-standard cells, 10,047 scan flops and 12 latches, and its parasitics are extracted. The same
-database meets 80 ps of skew and 350 ps of insertion delay in every domain at SS, TT and FF.
+The figures come from the routed database (``6_final.odb``) of run r06, which ``make`` built
+from the committed files, with its extracted parasitics. Its tree and hold repair cover both modes
+at the slow and fast corners. It holds 9,113 um2 of standard cells, 10,047 scan flops and 12
+latches. The same database meets 80 ps of skew and 350 ps of insertion delay in every domain at SS,
+TT and FF (52 ps and 336 ps at worst, in shift mode at SS).
 
 Scan hops take three quarters of the hold-fix area, about 0.48 cells per scan flop against the
-0.28 of the estimate. Inputs and outputs with a minimum delay of 0 take 96 um2, more than twice
+0.28 of the estimate. Inputs and outputs with a minimum delay of 0 take 97 um2, more than twice
 the estimate of 40 um2. No macro input needed a fix, because the registers that drive them launch
 on the falling edge of ``core_clk``. Crossings need fixes only in shift mode, where one test clock
 drives every tree.

@@ -2,7 +2,8 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slack figures are at the slow
+Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
+figures of the last whole sign-off run, written by ``signoff run --record``. Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill.
 
@@ -75,3 +76,14 @@ ideal clocks and estimated wires. Area is the standard-cell area without taps an
      - 53,915 placed (43,701 synthesized)
      - 9,096
      - `first sign-off <r05-first-signoff.rst>`_
+   * - r06 layout from make, whole sign-off
+     - db83d1c (RTL 8797f40)
+     - routed, GDS, SIGNOFF FAIL (27 passed, slack and record failed)
+     - 0.0 (lockup latch), every mode and corner
+     - 0
+     - -5.4 (1 endpoint, shift SS)
+     - 0
+     - 0
+     - 53,758 placed (43,550 synthesized)
+     - 9,113
+     - `layout from make <r06-make-signoff.rst>`_
