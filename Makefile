@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 -include flow/backend_flow.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include model/model.mk
 

@@ -60,10 +60,10 @@ picture: $(PICTURE)
 
 # the sign-off command, then the project's own checks of what it does not measure; every part
 # runs, and any failure fails the target
-signoff: gds views scan-shift scan-shift-bad
+signoff: gds views scan-shift scan-shift-bad eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff || status=1; \
-	$(MAKE) --no-print-directory own-checks ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	$(MAKE) --no-print-directory own-checks ODB=$(RESULTS)/7_eco.odb SPEF=$(RESULTS)/6_final.spef \
 		CHECKS_BUILD=$(FLOW_WORK)/checks || status=1; \
 	tools/four_state.sh || status=1; \
 	exit $$status

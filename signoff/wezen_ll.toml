@@ -6,8 +6,8 @@ work = "build/flow"
 
 [files]
 synth = "$work/results/asap7/wezen_ll/base/1_2_yosys.v"
-def = "$work/results/asap7/wezen_ll/base/6_final.def"
-gds = "$work/results/asap7/wezen_ll/base/6_final.gds"
+def = "$work/results/asap7/wezen_ll/base/7_eco.def"
+gds = "$work/results/asap7/wezen_ll/base/7_eco.gds"
 
 [[mode]]
 name = "func"
