@@ -90,7 +90,9 @@ The figures come from the routed database (``6_final.odb``) of run r06, which ``
 from the committed files, with its extracted parasitics. Its tree and hold repair cover both modes
 at the slow and fast corners. It holds 9,113 um2 of standard cells, 10,047 scan flops and 12
 latches. The same database meets 80 ps of skew and 350 ps of insertion delay in every domain at SS,
-TT and FF (52 ps and 336 ps at worst, in shift mode at SS).
+TT and FF (52 ps and 336 ps at worst, in shift mode at SS). The hold ECO of run r07 adds one
+BUFx2 (0.09 um2) in front of one lane input's register, which the script does not count because
+the ECO names it, and which does not move the share.
 
 Scan hops take three quarters of the hold-fix area, about 0.48 cells per scan flop against the
 0.28 of the estimate. Inputs and outputs with a minimum delay of 0 take 97 um2, more than twice

@@ -87,3 +87,14 @@ ideal clocks and estimated wires. Area is the standard-cell area without taps an
      - 53,758 placed (43,550 synthesized)
      - 9,113
      - `layout from make <r06-make-signoff.rst>`_
+   * - r07 hold ECO on r06, whole sign-off
+     - f4583cb (RTL 8797f40)
+     - routed, ECO, GDS, SIGNOFF PASS (28 passed)
+     - 0.0 (lockup latch), every mode and corner
+     - 0
+     - +0.65 (shift SS)
+     - 0
+     - 0
+     - 53,759 placed (43,550 synthesized)
+     - 9,113
+     - `hold ECO and sign-off pass <r07-eco-signoff.rst>`_
