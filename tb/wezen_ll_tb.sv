@@ -1494,7 +1494,7 @@ module wezen_ll_tb;
     else link_down_cycles++;
   end
 
-  // helper tasks
+  // support tasks
 
   task automatic cycles(int count);
     repeat (count) @(negedge core_clk);
