@@ -84,3 +84,9 @@ macro_mw.fakeram7_64x28 = 0.4
 [[goal]]
 figure = "bench_gbps"
 min = 95.0
+
+# outline at RTL freeze: 4:1 at 54% utilization of the frozen design's cells, each flop counted
+# as a scan cell (reset flops with their scan multiplexer), plus the ten macros
+[[goal]]
+figure = "die_area_um2"
+max = 21700.0
