@@ -21,33 +21,17 @@ export GDS_ALLOW_EMPTY = fake.*
 # synthesis, done outside the stock flow
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/wezen_ll.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/wezen_ll_func.sdc
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/wezen_ll_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/wezen_ll_shift.sdc
 
-# floorplan
-export FLOORPLAN_UTILIZATION = 0.54
-export FLOORPLAN_ASPECT = 4
-export FLOORPLAN_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_final.tcl
+# every stage
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-
-# macros
-export BUFFER_CHANNEL = 10
-export MACRO_HALO = 1.0
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = $(MACRO_HALO)
-export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
-
-# taps and power grid
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-
-# placement
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# clock tree, routing and finishing
--include $(FLOW_DIR)/backend.mk
+# The settings of each stage stand in a file of their own, so that a change reruns the layout
+# from that stage on.
+include $(FLOW_DIR)/settings_floorplan.mk
+include $(FLOW_DIR)/settings_place.mk
+include $(FLOW_DIR)/settings_cts.mk
+include $(FLOW_DIR)/settings_route.mk

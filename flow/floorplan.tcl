@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/lookup.tcl
 # the stock step repairs timing at the floorplan without the flow's list of barred cells
 set_dont_use $::env(DONT_USE_CELLS)
 
-# die and core for the planned utilization, with every flop counted as its scan twin
+# die and core for the planned utilization, with every flop counted as its scan twin, or with its
+# scan multiplexer where it has a set or reset
 proc planned_outline {} {
     set db [ord::get_db]
     set cell_area 0.0
@@ -15,6 +16,10 @@ proc planned_outline {} {
             set master [$db findMaster $twin]
         }
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[string match DFFASRHQN* [$master getName]] && [[ord::get_db_block] findInst "[$inst getName]_scan_mux"] eq "NULL"} {
+            set mux [$db findMaster [scan_mux_master]]
+            set area [expr {$area + [ord::dbu_to_microns [$mux getWidth]] * [ord::dbu_to_microns [$mux getHeight]]}]
+        }
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
         } else {

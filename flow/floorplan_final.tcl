@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scan_swap.tcl
 
-# The repair at the floorplan resizes cells, so the outline is drawn again on the scan netlist as it now stands.
-lassign [planned_outline] die_area core_area
-initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
+# The outline stays the one drawn from the synthesized netlist with its scan cells. The tie cells
+# and the repair at the floorplan then add about 2% inside it.
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 source $::env(FLOW_DIR)/pins.tcl

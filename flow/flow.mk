@@ -44,28 +44,35 @@ $(STAMPS)/synth.md5: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) FOR
 
 $(SYNTH_NETLIST) $(SYNTH_REFERENCE): $(STAMPS)/synth.done ;
 
-# stock flow steps, each from its own hashed inputs: the settings, the step's hooks and the step before
-FLOW_SETTINGS = $(filter-out flow/flow.mk,$(wildcard flow/*.mk))
+# Stock flow steps, each from its own hashed inputs: the step before, the step's hooks and the
+# settings up to its own stage. A setting that a stage reads stands in that stage's file or an
+# earlier one, so a changed setting reruns the layout from its stage on.
+SETTINGS_SYNTH = flow/config.mk
+SETTINGS_FLOORPLAN = $(SETTINGS_SYNTH) flow/settings_floorplan.mk
+SETTINGS_PLACE = $(SETTINGS_FLOORPLAN) flow/settings_place.mk
+SETTINGS_CTS = $(SETTINGS_PLACE) flow/settings_cts.mk
+SETTINGS_ROUTE = $(SETTINGS_CTS) flow/settings_route.mk
+FLOW_SETTINGS = $(SETTINGS_ROUTE)
 hooks = $(shell sed -n -E 's@^export +($(1)) *:?= *[$$][(]FLOW_DIR[)]/([^ ]+).*@flow/\2@p' $(FLOW_SETTINGS))
 
 define flow_step
-$(STAMPS)/$(1).md5: $(2) $(call hooks,$(3)) $(FLOW_SETTINGS) FORCE
+$(STAMPS)/$(1).md5: $(2) $(call hooks,$(3)) $(5) FORCE
 	$$(content_stamp)
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).md5
 	$$(ORFS) $(4)
 endef
 
-$(eval $(call flow_step,1_synth,$(SYNTH_NETLIST) $(FUNC_SDC),PRE_SYNTH_TCL|POST_SYNTH_TCL,do-yosys do-1_synth))
-$(eval $(call flow_step,2_1_floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/scan_swap.tcl flow/lookup.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|FOOTPRINT_TCL,do-2_1_floorplan do-2_floorplan.sdc))
-$(eval $(call flow_step,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb flow/lookup.tcl,PRE_MACRO_PLACE_TCL|POST_MACRO_PLACE_TCL|MACRO_PLACEMENT_TCL,do-2_2_floorplan_macro))
-$(eval $(call flow_step,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,PRE_TAPCELL_TCL|POST_TAPCELL_TCL|TAPCELL_TCL,do-2_3_floorplan_tapcell))
-$(eval $(call flow_step,2_floorplan,$(RESULTS)/2_3_floorplan_tapcell.odb,PRE_PDN_TCL|POST_PDN_TCL|PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan))
-$(eval $(call flow_step,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_SKIP_IO_TCL|POST_GLOBAL_PLACE_SKIP_IO_TCL,do-3_1_place_gp_skip_io))
-$(eval $(call flow_step,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/2_floorplan.sdc,PRE_IO_PLACEMENT_TCL|POST_IO_PLACEMENT_TCL,do-3_2_place_iop))
-$(eval $(call flow_step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL,do-3_3_place_gp))
-$(eval $(call flow_step,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PRE_RESIZE_TCL|POST_RESIZE_TCL,do-3_4_place_resized))
-$(eval $(call flow_step,3_place,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc,PRE_DETAIL_PLACE_TCL|POST_DETAIL_PLACE_TCL,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_step,1_synth,$(SYNTH_NETLIST) $(FUNC_SDC),PRE_SYNTH_TCL|POST_SYNTH_TCL,do-yosys do-1_synth,$(SETTINGS_SYNTH)))
+$(eval $(call flow_step,2_1_floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/scan_swap.tcl flow/lookup.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|FOOTPRINT_TCL,do-2_1_floorplan do-2_floorplan.sdc,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_step,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb flow/lookup.tcl,PRE_MACRO_PLACE_TCL|POST_MACRO_PLACE_TCL|MACRO_PLACEMENT_TCL,do-2_2_floorplan_macro,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_step,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,PRE_TAPCELL_TCL|POST_TAPCELL_TCL|TAPCELL_TCL,do-2_3_floorplan_tapcell,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_step,2_floorplan,$(RESULTS)/2_3_floorplan_tapcell.odb,PRE_PDN_TCL|POST_PDN_TCL|PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan,$(SETTINGS_FLOORPLAN)))
+$(eval $(call flow_step,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_SKIP_IO_TCL|POST_GLOBAL_PLACE_SKIP_IO_TCL,do-3_1_place_gp_skip_io,$(SETTINGS_PLACE)))
+$(eval $(call flow_step,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/2_floorplan.sdc,PRE_IO_PLACEMENT_TCL|POST_IO_PLACEMENT_TCL,do-3_2_place_iop,$(SETTINGS_PLACE)))
+$(eval $(call flow_step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL,do-3_3_place_gp,$(SETTINGS_PLACE)))
+$(eval $(call flow_step,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PRE_RESIZE_TCL|POST_RESIZE_TCL,do-3_4_place_resized,$(SETTINGS_PLACE)))
+$(eval $(call flow_step,3_place,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc,PRE_DETAIL_PLACE_TCL|POST_DETAIL_PLACE_TCL,do-3_5_place_dp do-3_place do-3_place.sdc,$(SETTINGS_PLACE)))
 
 $(RESULTS)/1_synth.sdc: $(RESULTS)/1_synth.odb ;
 $(RESULTS)/2_floorplan.sdc: $(RESULTS)/2_1_floorplan.odb ;
@@ -108,23 +115,30 @@ $(STAMPS)/equiv.md5: $(PLACED_NETLIST) $(SYNTH_REFERENCE) FORCE
 LEF_FILES = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
 	$(ASAP7_DIR)/lef/fakeram7_64x28.lef
-CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
+SCAN_CHAINS = $(REPORTS)/scan_chains.rpt
+FLOORPLAN_SETTINGS = flow/config.mk flow/settings_floorplan.mk
+CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(SCAN_CHAINS) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
+$(SCAN_CHAINS): $(RESULTS)/3_3_place_gp.odb ;
 
-$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def scripts/check_floorplan.tcl flow/config.mk FORCE
+$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CHAINS) scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/floorplan_check.done: $(STAMPS)/floorplan_check.md5
 	mkdir -p $(REPORTS)
-	FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_check.log 2>&1; \
+	FLOW_CONFIG="$(FLOORPLAN_SETTINGS)" PLACED_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_check.log 2>&1; \
 		status=$$?; grep '^pass\|^FAIL\|check' $(REPORTS)/floorplan_check.log; test $$status -eq 0
 	touch $@
 
-# the same check must refuse settings that break the targets
-floorplan-check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+# the same check must refuse settings that break the targets, and a flop taken off its chain
+floorplan-check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CHAINS)
 	mkdir -p $(REPORTS)
-	! FLOW_CONFIG=tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_bad.log 2>&1
+	! FLOW_CONFIG=tests/cases/floorplan_bad.mk PLACED_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_bad.log 2>&1
 	grep '^FAIL' $(REPORTS)/floorplan_bad.log
+	RESULTS_DIR=$(RESULTS) BAD_DEF=$(RESULTS)/3_place_scan_bad.def $(FLOW_SCRIPT) tests/cases/scan_bad_chain.tcl \
+		> $(REPORTS)/scan_bad.log 2>&1 || { tail -5 $(REPORTS)/scan_bad.log; exit 1; }
+	! FLOW_CONFIG="$(FLOORPLAN_SETTINGS)" PLACED_DEF=$(RESULTS)/3_place_scan_bad.def $(CHECK_FLOORPLAN) >> $(REPORTS)/scan_bad.log 2>&1
+	grep '^FAIL  every flop on a chain' $(REPORTS)/scan_bad.log
 
 .PHONY: synth floorplan place place-check floorplan-check floorplan-check-bad place-check-bad equiv early-signoff flow-ci
 synth: $(SYNTH_NETLIST)

@@ -6,6 +6,11 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# the multiplexer in front of a flop with a set or reset, B1 from the chain, A1 from the logic
+proc scan_mux_master {} {
+    return AO22x1_ASAP7_75t_L
+}
+
 proc find_site {name} {
     foreach lib [[ord::get_db] getLibs] {
         set site [$lib findSite $name]

@@ -15,7 +15,7 @@ proc clock_domain {net} {
             set ::scan_root_of($domain) $net
         } elseif {[string match {ICG*} [[$inst getMaster] getName]]} {
             set domain [clock_domain [[$inst findITerm CLK] getNet]]
-        } elseif {[string match {BUF*} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             set domain [clock_domain [[$inst findITerm A] getNet]]
         } else {
             utl::error FLW 910 "clock net [$net getName] is driven by [$inst getName], which the chains cannot trace"
@@ -23,6 +23,38 @@ proc clock_domain {net} {
     }
     set ::scan_domain_of($net) $domain
     return $domain
+}
+
+# inversions between a clock net and its clock mux
+proc clock_inverted {net} {
+    set inverted 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $inverted
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {INV*} $master]} {
+            set inverted [expr {!$inverted}]
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match {BUF*} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match {ICG*} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return $inverted
+        }
+    }
+}
+
+# capturing edge of a chain element, H for rising and L for falling
+proc flop_edge {flop} {
+    set edge [expr {[string match {SDFL*} [[$flop getMaster] getName]] ? "L" : "H"}]
+    if {[clock_inverted [[$flop findITerm CLK] getNet]]} {
+        set edge [expr {$edge eq "H" ? "L" : "H"}]
+    }
+    return $edge
 }
 
 # cells in strips 5 um wide, up one strip and down the next
@@ -47,15 +79,31 @@ proc output_net {inst pin} {
     return $net
 }
 
-# scan flops by domain and edge
+# scan input of a chain element: SI of a scan flop, B1 of a reset flop's multiplexer
+proc scan_input {flop} {
+    set mux [[ord::get_db_block] findInst "[$flop getName]_scan_mux"]
+    if {$mux ne "NULL"} {
+        return [$mux findITerm B1]
+    }
+    return [$flop findITerm SI]
+}
+
+# scan flops by domain and edge; every other flop is listed with its reason
+set off_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF([HL])x} $master -> edge]} {
+    if {[regexp {^SDF[HL]x} $master] || [regexp {^DFFASRHQN} $master]} {
+        if {[$block findInst "[$inst getName]_scan_mux"] eq "NULL" && ![string match SDF* $master]} {
+            lappend off_chain [list [$inst getName] "set or reset flop without a scan multiplexer"]
+            continue
+        }
         set domain [clock_domain [[$inst findITerm CLK] getNet]]
         if {$domain eq ""} {
             utl::error FLW 911 "scan flop [$inst getName] has no clock"
         }
-        lappend flops($domain,$edge) $inst
+        lappend flops($domain,[flop_edge $inst]) $inst
+    } elseif {[regexp {^DFF} $master]} {
+        lappend off_chain [list [$inst getName] "$master has no scan twin"]
     }
 }
 
@@ -104,7 +152,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set elements {}
     foreach flop $members {
         set domain [clock_domain [[$flop findITerm CLK] getNet]]
-        set edge [string index [[$flop getMaster] getName] 3]
+        set edge [flop_edge $flop]
         if {$domain eq $previous_domain && $previous_edge eq "H" && $edge eq "L"} {
             utl::error FLW 913 "chain $chain: falling-edge flop [$flop getName] follows a rising-edge one"
         }
@@ -124,7 +172,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             incr lockup_count
         }
 
-        [$flop findITerm SI] connect $source
+        [scan_input $flop] connect $source
         set source [output_net $flop QN]
         set parity [expr {$edge eq "H" ? 0 : 1}]
         set half_cycle [expr {$half_cycle + 1 + (($half_cycle + 1) % 2 != $parity)}]
@@ -163,8 +211,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     utl::info FLW 915 "scan chain $chain: $length flops, latency $latency cycles, $inversions inversions, from [lindex $elements 0 1] to [lindex $elements end 1]"
 }
+puts $report "off chain [llength $off_chain]"
+foreach entry $off_chain {
+    puts $report "  [join $entry { : }]"
+}
 close $report
-utl::info FLW 916 "scan: $total flops in $chain_count chains, $lockup_count lockup latches"
+utl::info FLW 916 "scan: $total flops in $chain_count chains, $lockup_count lockup latches, [llength $off_chain] flops off the chains"
 
 # supplies of the new latches
 global_connect

@@ -10,13 +10,15 @@ proc judge {ok what} {
 
 # flow settings
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach config_file $::env(FLOW_CONFIG) {
+    set config [open $config_file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 proc setting {name} {
     if {![dict exists $::settings $name]} {
         judge 0 "setting $name is missing"
@@ -56,11 +58,112 @@ proc flop_counts {block} {
             if {[[$inst findITerm SI] getNet] eq "NULL"} {
                 dict incr counts unconnected_input
             }
+        } elseif {[regexp {^DFFASR} $master]} {
+            set mux [$block findInst "[$inst getName]_scan_mux"]
+            if {$mux eq "NULL"} {
+                dict incr counts plain
+                continue
+            }
+            dict incr counts scan
+            if {[[$mux findITerm B2] getNet] ne $enable} {
+                dict incr counts bad_enable
+            }
+            if {[[$mux findITerm B1] getNet] eq "NULL"} {
+                dict incr counts unconnected_input
+            }
         } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
             dict incr counts other
         }
     }
     return $counts
+}
+
+# Each chain is traced through the placed netlist from its scan input to its scan output, across
+# buffers and inverters, so the chains are judged on the layout rather than on the report.
+proc chain_step {net} {
+    set next {}
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            lappend next [list "" $net]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} {
+            lappend next [list $inst [[$inst findITerm QN] getNet]]
+        } elseif {[string match *_scan_mux [$inst getName]] && $pin eq "B1"} {
+            set flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
+            lappend next [list $flop [[$flop findITerm QN] getNet]]
+        } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+            lappend next [list $inst [[$inst findITerm Q] getNet]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach item [chain_step [[$inst findITerm Y] getNet]] {
+                lappend next $item
+            }
+        }
+    }
+    return $next
+}
+
+proc trace_chains {block} {
+    set chains {}
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set members {}
+        set status ok
+        while {$net ne "NULL" && $net ne $out_net} {
+            set next [chain_step $net]
+            if {[llength $next] != 1} {
+                set status "broken after [llength $members] elements ([llength $next] successors of [$net getName])"
+                break
+            }
+            lassign [lindex $next 0] inst net
+            if {$inst eq ""} {
+                break
+            }
+            lappend members $inst
+            if {[llength $members] > 100000} {
+                set status "loops"
+                break
+            }
+        }
+        if {$net eq "NULL"} {
+            set status "ends on an unconnected output"
+        } elseif {$status eq "ok" && $net ne $out_net} {
+            set status "ends on [$net getName], not on scan_out\[$chain\]"
+        }
+        lappend chains [list $members $status]
+    }
+    return $chains
+}
+
+# flops left off the chains, each with its reason, from the scan insertion's report
+proc listed_off_chain {report_file} {
+    set listed {}
+    set report [open $report_file]
+    set inside 0
+    foreach line [split [read $report] \n] {
+        if {[regexp {^off chain (\d+)$} $line -> count]} {
+            set inside 1
+        } elseif {$inside && [regexp {^  (\S+) : (.+)$} $line -> name reason]} {
+            dict set listed $name $reason
+        } elseif {$inside && $line ne ""} {
+            set inside 0
+        }
+    }
+    close $report
+    if {![info exists count]} {
+        judge 0 "scan report $report_file has no off-chain section"
+    } elseif {$count != [dict size $listed]} {
+        judge 0 "scan report lists $count flops off the chains but names [dict size $listed]"
+    }
+    return $listed
 }
 
 # floorplan: utilization of the scan netlist and the macros, outline, halos
@@ -211,10 +314,46 @@ foreach inst $tables {
 }
 judge $tables_ok "table macros in the north-east quarter, pins facing west"
 
-# scan flops after placement
+# scan flops after placement, and the chains through them
 set counts [flop_counts $block]
 judge [expr {[dict get $counts scan] == $floorplan_scan && [dict get $counts plain] == 0}] \
-    "placed scan flops [dict get $counts scan] ([dict get $counts plain] plain flops with a twin)"
+    "placed scan flops [dict get $counts scan] ([dict get $counts plain] plain flops with a twin or a reset and no multiplexer)"
+set on_chain {}
+set lengths {}
+set chain 0
+foreach entry [trace_chains $block] {
+    lassign $entry members status
+    set flops 0
+    foreach inst $members {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            dict set on_chain [$inst getName] $chain
+            incr flops
+        }
+    }
+    lappend lengths $flops
+    judge [expr {$status eq "ok"}] "chain $chain from scan_in to scan_out: $flops flops, $status"
+    if {$status eq "ok" && [string match {*stage1*} [[lindex $members end] getName]]} {
+        judge 0 "chain $chain ends on a synchronizer's first stage"
+    }
+    incr chain
+}
+judge [expr {$chain == 8}] "$chain scan chains (8)"
+judge [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] \
+    "chain lengths balanced within 2 flops ([lsort -integer -unique $lengths])"
+set listed [listed_off_chain $::env(SCAN_REPORT)]
+set unlisted {}
+set all_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr all_flops
+    if {![dict exists $on_chain [$inst getName]] && ![dict exists $listed [$inst getName]]} {
+        lappend unlisted [$inst getName]
+    }
+}
+judge [expr {[llength $unlisted] == 0}] [format "every flop on a chain or listed with its reason: %d flops, %d on chains, %d listed off, %d unlisted %s" \
+    $all_flops [dict size $on_chain] [dict size $listed] [llength $unlisted] [lrange $unlisted 0 4]]
 
 # nothing above M7
 set top_level [[[[ord::get_db] getTech] findLayer M7] getRoutingLevel]

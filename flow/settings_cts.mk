@@ -1,0 +1,9 @@
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS = -max_skew 40 -max_sink_slew 50 -apply_ndr none \
+    -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+# Sign-off's hold slack came out up to 7.4 ps below the flow's own after routing (a shift-mode
+# lane input), so the repairs aim 10 ps above zero and the hold ECO stays a short fix.
+export HOLD_SLACK_MARGIN = 10

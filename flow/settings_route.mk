@@ -1,0 +1,5 @@
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
