@@ -32,17 +32,24 @@ if [ "$(echo "$plusargs" | wc -w)" -ne 16 ]; then
     exit 1
 fi
 
-# a broken chain: the flop in the middle of chain 3 loses its scan input
+# a broken chain: the flop in the middle of chain 3 loses its scan input, which is SI of a scan
+# flop or B1 of the multiplexer in front of a flop with a reset
 if [ "$cut" = "--cut" ]; then
     victim=$(awk '$1 == "chain" { chain = $2; count = 0; next }
                   chain == 3 && $3 != "latch" { count++; if (count == 600) { print $1; exit } }' "$report" | tr -d '\\')
-    awk -v victim="$victim" '
-        index($0, " \\" victim " ") || index($0, " " victim " (") { inside = 1 }
-        inside && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'\''b0)"); cut = 1 }
+    target=$victim
+    pin=SI
+    if grep -qF "${victim}_scan_mux " "$netlist"; then
+        target=${victim}_scan_mux
+        pin=B1
+    fi
+    awk -v target="$target" -v pin="$pin" '
+        index($0, " \\" target " ") || index($0, " " target " (") { inside = 1 }
+        inside && index($0, "." pin "(") { sub("\\." pin "\\([^)]*\\)", "." pin "(1'\''b0)"); cut = 1 }
         inside && /\);/ { inside = 0 }
         { print }
         END { if (!cut) exit 1 }' "$netlist" > "$out/cut.v"
-    echo "scan input of $victim tied low"
+    echo "scan input $pin of $target tied low"
     netlist=$out/cut.v
 fi
 
