@@ -10,15 +10,17 @@ all: place
 include flow/flow.mk
 -include flow/backend_flow.mk
 -include flow/eco.mk
+-include flow/handoff.mk
+-include flow/records.mk
 -include scripts/checks.mk
 -include model/model.mk
 
 # the test command of the README and of CI
 test: function four-state four-state-bad cases-check flow-ci
 
-# bench, design rules and mutants of the sign-off command, on the RTL alone
+# bench, design rules, coverage and mutants of the sign-off command, on the RTL alone
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # no control output unknown after reset, in a four-state simulation
 four-state:
