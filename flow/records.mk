@@ -1,0 +1,64 @@
+RECORDS = $(FLOW_WORK)/records
+RECORDS_ODB = $(or $(ODB),$(RESULTS)/7_eco.odb)
+RECORDS_SPEF = $(or $(SPEF),$(RESULTS)/7_eco.spef)
+RECORDS_DEF = $(or $(DEF),$(RESULTS)/7_eco.def)
+RECORDS_JOBS ?= 2
+RECORDS_THREADS ?= 1
+RECORD_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(RECORDS)/sessions/$(mode)_$(corner).txt))
+SHIFT_SDC ?= constraints/wezen_ll_shift.sdc
+PICTURE ?= $(REPORTS)/wezen_ll.png
+PYTHON_EXE ?= python3
+
+# Liberty of one corner, SS, TT or FF
+record_liberty = $(foreach vt,LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*))) \
+	$(MACRO_LIB_FILES)
+
+# one mode at one corner: mode, corner, constraints, record file
+define record_session
+	RECORD_MODE=$(1) RECORD_CORNER=$(2) SDC=$(3) RECORD_FILE=$(4) LIBERTY="$(call record_liberty,$(2))" \
+		ODB=$(RECORDS_ODB) SPEF=$(RECORDS_SPEF) \
+		$(PNR_EXE) -no_init -threads $(RECORDS_THREADS) -exit scripts/clock_slack.tcl > $(basename $(4)).log 2>&1
+endef
+
+session_mode = $(word 1,$(subst _, ,$(1)))
+session_corner = $(word 2,$(subst _, ,$(1)))
+
+$(RECORDS)/sessions/%.txt: $(RECORDS_ODB) $(RECORDS_SPEF) scripts/clock_slack.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	$(call record_session,$(call session_mode,$*),$(call session_corner,$*),$(if $(filter func,$(call session_mode,$*)),$(FUNC_SDC),$(SHIFT_SDC)),$@) \
+		|| { tail -20 $(basename $@).log; exit 1; }
+
+# Every session is timed again on each call, because the database can be named on the command line
+# and an older record would then look up to date.
+records: $(RECORDS_ODB) $(RECORDS_SPEF)
+	rm -rf $(RECORDS)/sessions
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(RECORDS_JOBS) $(RECORD_SESSIONS) \
+		ODB=$(RECORDS_ODB) SPEF=$(RECORDS_SPEF)
+	RECORD_TABLE=$(RECORDS)/timing.rst RECORD_CSV=$(RECORDS)/timing.csv RECORD_FILES="$(RECORD_SESSIONS)" \
+		$(PNR_EXE) -no_init -threads 1 -exit scripts/clock_slack.tcl > $(RECORDS)/timing.log 2>&1 \
+		|| { tail -20 $(RECORDS)/timing.log; exit 1; }
+	python3 -m docutils --halt=warning $(RECORDS)/timing.rst $(RECORDS)/timing.html
+	grep -v '^read \|^\[\|^generated-by' $(RECORDS)/timing.log
+
+# the same session must refuse constraints under which a clock reaches no register
+records-bad: $(RECORDS_ODB) $(RECORDS_SPEF)
+	@mkdir -p $(RECORDS)/bad
+	! $(call record_session,func,SS,tests/cases/records_clock_missing.sdc,$(RECORDS)/bad/func_SS.txt)
+	grep '^records FAIL: clock rx_clk3 captures no path' $(RECORDS)/bad/func_SS.log
+
+# pictures of the routed layout and of the placement by unit
+$(PICTURE): $(RECORDS_DEF) scripts/unit_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py --view routing --def $(RECORDS_DEF) --lef $(LEF_FILES) --out $@ \
+		> $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	grep '^routing: ' $(basename $@).log
+
+$(RECORDS)/units.png: $(RECORDS_DEF) scripts/unit_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py --view units --def $(RECORDS_DEF) --lef $(LEF_FILES) --out $@ \
+		> $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	grep '^unit \|^cells: ' $(basename $@).log
+
+.PHONY: records records-bad picture unit-picture
+picture: $(PICTURE)
+unit-picture: $(RECORDS)/units.png
