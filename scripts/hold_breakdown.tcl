@@ -51,8 +51,9 @@ proc has_signal_pins {master} {
     return 0
 }
 
-# hold repair names its cells hold<n> and builds them from buffers. Any delay cell (HB) is a
-# hold cell too, whatever its name, because nothing else uses it.
+# Hold repair names its cells hold<n> and the hold ECO eco_hold_<n>, and both build them from
+# buffers or delay cells. Any delay cell (HB) is a hold cell too, whatever its name, because
+# nothing else uses it.
 set cell_area 0.0
 set hold_cells {}
 set macros {}
@@ -70,7 +71,7 @@ foreach inst [$block getInsts] {
     set kind [$master getName]
     if {[regexp {^HB[0-9]} $kind]} {
         lappend hold_cells $inst
-    } elseif {[regexp {^hold[0-9]+$} $name]} {
+    } elseif {[regexp {^(hold|eco_hold_)[0-9]+$} $name]} {
         if {![regexp {^BUF} $kind]} {
             give_up "$name is named as a hold cell but is a $kind"
         }
@@ -160,6 +161,16 @@ foreach inst $hold_cells {
         incr unreached
     }
 
+    # a chain hop into a flop with a reset ends at its D behind the scan multiplexer's B1
+    if {"scan" ni $end_kinds} {
+        foreach pin [get_fanout -from [get_pins $output] -trace_arcs all -levels 12] {
+            if {[get_property $pin lib_pin_name] eq "B1" && [string match *_scan_mux [get_full_name [get_property $pin instance]]]} {
+                lappend end_kinds scan
+                break
+            }
+        }
+    }
+
     set start_domains [lsort -unique $start_domains]
     set end_domains [lsort -unique $end_domains]
     set crossing [expr {[llength $start_domains] && [llength $end_domains]
@@ -197,7 +208,7 @@ if {[info exists listing]} {
 set hold_area [tcl::mathop::+ 0.0 {*}[dict values $areas]]
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts "database: $::env(ODB)"
-puts "rule: instances named hold<n> on a buffer master, and every delay cell (HB*)"
+puts "rule: instances named hold<n> or eco_hold_<n> on a buffer master, and every delay cell (HB*)"
 puts [format "standard cells: %.1f um2, hold cells: %d of %.1f um2" $cell_area [llength $hold_cells] $hold_area]
 if {$unreached} {
     puts "note: $unreached hold cells reach no register, macro or port, counted as other"
