@@ -328,22 +328,53 @@ class ReceiveCredits:
 class Arbiter:
     """Grant order of the classes: VL15, configuration, then the data VLs by
     the high- and low-priority tables, or round robin before the low table is
-    written. A table is a list of (vl, weight) entries up to its end entry."""
+    written. A table is a list of (vl, weight) entries up to its end entry, and
+    an entry (vl, weight, True) has bad parity. A bad entry is skipped like one
+    of weight 0 and counted in parity_errors once, when the walk first passes
+    it; rewriting the entry clears both."""
 
     def __init__(self, high=None, low=None, high_limit=255):
-        self.tables = {"high": list(high or []), "low": list(low or [])}
+        self.tables = {"high": [], "low": []}
+        self.bad = {"high": set(), "low": set()}
+        self.found = {"high": set(), "low": set()}
+        for name, table in (("high", high), ("low", low)):
+            for index, entry in enumerate(table or []):
+                self.tables[name].append(tuple(entry[:2]))
+                if len(entry) > 2 and entry[2]:
+                    self.bad[name].add(index)
         self.position = {"high": 0, "low": 0}
-        self.remaining = {name: table[0][1] if table else 0 for name, table in self.tables.items()}
+        self.remaining = {name: self.weight(name, 0) for name in self.tables}
         self.high_limit = high_limit
         self.high_count = 0
         self.next_vl = 0
+        self.parity_errors = 0
+
+    def weight(self, name, index):
+        if index >= len(self.tables[name]) or index in self.bad[name]:
+            return 0
+        return self.tables[name][index][1]
+
+    def write_entry(self, name, index, vl, weight, bad=False):
+        self.tables[name][index] = (vl, weight)
+        self.found[name].discard(index)
+        if bad:
+            self.bad[name].add(index)
+        else:
+            self.bad[name].discard(index)
+        if index == self.position[name]:
+            self.remaining[name] = self.weight(name, index)
 
     def candidate(self, name, ready):
         table = self.tables[name]
         for step in range(len(table)):
             index = (self.position[name] + step) % len(table)
-            vl, weight = table[index]
-            if vl in ready and (weight > 0 if step else self.remaining[name] > 0):
+            vl = table[index][0]
+            if index in self.bad[name]:
+                if index not in self.found[name]:
+                    self.found[name].add(index)
+                    self.parity_errors += 1
+                continue
+            if vl in ready and (self.weight(name, index) > 0 if step else self.remaining[name] > 0):
                 return index
         return None
 
@@ -351,11 +382,11 @@ class Arbiter:
         table = self.tables[name]
         if index != self.position[name]:
             self.position[name] = index
-            self.remaining[name] = table[index][1]
+            self.remaining[name] = self.weight(name, index)
         self.remaining[name] -= credits
         if self.remaining[name] <= 0:
             self.position[name] = (index + 1) % len(table)
-            self.remaining[name] = table[self.position[name]][1]
+            self.remaining[name] = self.weight(name, self.position[name])
         return table[index][0]
 
     def grant(self, requests, eligible_vls, credits):
@@ -505,16 +536,21 @@ def parse_case(text):
             case.registers[address] = number(tokens[1], line_number)
 
         elif keyword == "table":
-            # table high|low ROW VL WEIGHT VL WEIGHT [end=0|1]
-            if len(tokens) not in (7, 8) or tokens[1] not in ("high", "low"):
-                raise CaseError("line %d: table high|low ROW VL WEIGHT VL WEIGHT [end=N]" % line_number)
+            # table high|low ROW VL WEIGHT VL WEIGHT [end=0|1] [invert=1|2|3]
+            if not 7 <= len(tokens) <= 9 or tokens[1] not in ("high", "low"):
+                raise CaseError("line %d: table high|low ROW VL WEIGHT VL WEIGHT [end=N] [invert=N]" % line_number)
             row, vl0, weight0, vl1, weight1 = (number(t, line_number) for t in tokens[2:7])
-            end = None
-            if len(tokens) == 8:
-                end = number(parse_fields(tokens[7:], line_number).get("end", "x"), line_number)
-            if not 0 <= row < 32 or end not in (None, 0, 1):
-                raise CaseError("line %d: row 0 .. 31, end=0 or end=1" % line_number)
-            case.rows.append((tokens[1], row, [(vl0, weight0, end == 0), (vl1, weight1, end == 1)]))
+            fields = parse_fields(tokens[7:], line_number)
+            unknown = set(fields) - {"end", "invert"}
+            if unknown:
+                raise CaseError("line %d: unknown field %s" % (line_number, sorted(unknown)[0]))
+            end = number(fields["end"], line_number) if "end" in fields else None
+            invert = number(fields.get("invert", "0"), line_number)
+            if not 0 <= row < 32 or end not in (None, 0, 1) or not 0 <= invert <= 3:
+                raise CaseError("line %d: row 0 .. 31, end=0 or end=1, invert=0 .. 3" % line_number)
+            if not (0 <= vl0 <= 15 and 0 <= vl1 <= 15 and 0 <= weight0 <= 255 and 0 <= weight1 <= 255):
+                raise CaseError("line %d: VL 0 .. 15, weight 0 .. 255" % line_number)
+            case.rows.append((tokens[1], row, [(vl0, weight0, end == 0), (vl1, weight1, end == 1)], invert))
 
         elif keyword == "corrupt_fc":
             if len(tokens) != 2 or case.corrupt_flow:
@@ -530,7 +566,45 @@ def parse_case(text):
     return case
 
 
+def case_tables(case):
+    """The tables that the case's row writes leave, as Arbiter entry lists, or
+    None for a table that no row with an end flag made valid. A row never
+    written holds no entry, and entry 1 of a row that ends at entry 0 is not
+    part of the table."""
+    tables = {}
+    for name in ("high", "low"):
+        rows = {}
+        end_row = None
+        for table, row, entries, invert in case.rows:
+            if table != name:
+                continue
+            rows[row] = (entries, invert)
+            if entries[0][2] or entries[1][2]:
+                end_row = row
+        if end_row is None:
+            tables[name] = None
+            continue
+        walk = []
+        for row in range(end_row + 1):
+            entries, invert = rows.get(row, ([(0, 0, False), (0, 0, True)], 0))
+            for position, (vl, weight, _) in enumerate(entries):
+                walk.append((vl, weight if vl <= 7 else 0, bool(invert >> position & 1)))
+                if entries[0][2]:
+                    break
+        tables[name] = walk
+    return tables
+
+
 def check_case(case):
+    tables = case_tables(case)
+    if tables["low"] is not None:
+        named = set()
+        for name in ("high", "low"):
+            named.update(vl for vl, weight, bad in tables[name] or [] if weight > 0 and not bad)
+        for packet in case.packets:
+            if packet.vl != VL15 and packet.vl not in named:
+                raise CaseError("packet %d: VL%d has no table entry of nonzero weight and good parity, "
+                                "so it is never granted" % (packet.index, packet.vl))
     limit = mtu_credits(case.mtu)
     for vl, (base, size) in case.partitions.items():
         if base + size > BUFFER_CREDITS:
@@ -579,9 +653,9 @@ def configuration(case):
             commands.append(config_word(CMD_WRITE, address, (size << 8) | base))
     for address, value in sorted(case.registers.items()):
         commands.append(config_word(CMD_WRITE, address, value))
-    for table, row, entries in case.rows:
+    for table, row, entries, invert in case.rows:
         command = CMD_HIGH_ROW if table == "high" else CMD_LOW_ROW
-        data = (entry_bits(*entries[1]) << 14) | entry_bits(*entries[0])
+        data = (invert << 28) | (entry_bits(*entries[1]) << 14) | entry_bits(*entries[0])
         commands.append(config_word(command, row, data))
     if changed or case.mtu_set:
         commands.append(config_word(CMD_WRITE, REG_LINK_CTRL, 0))
@@ -708,6 +782,13 @@ def self_test():
     order = [arbiter.grant({0, 1}, {0, 1}, {0: 2, 1: 3}) for _ in range(6)]
     if order != [0, 0, 1, 1, 0, 0] or arbiter.grant({0, 1, 8}, {0, 1}, {0: 2, 1: 3}) != 8:
         failures.append("table walk %s" % order)
+    arbiter = Arbiter(high=[(3, 8, True)], low=[(0, 4), (1, 4, True), (2, 4)], high_limit=0)
+    order = [arbiter.grant({0, 1, 2, 3}, {0, 1, 2, 3}, {0: 2, 1: 2, 2: 2, 3: 2}) for _ in range(8)]
+    if order != [0, 0, 2, 2] * 2 or arbiter.parity_errors != 2:
+        failures.append("table walk past bad entries %s, %d counted" % (order, arbiter.parity_errors))
+    arbiter.write_entry("high", 0, 3, 8)
+    if arbiter.grant({3}, {3}, {3: 2}) != 3 or arbiter.parity_errors != 2:
+        failures.append("rewritten entry")
     for failure in failures:
         print("FAIL: self-test: %s" % failure)
     if not failures:

@@ -27,7 +27,12 @@ module wl_arb_walker (
     output wire [2:0]   vl,
     output wire [6:0]   vl_credits,
     output reg  [7:0]   present,
-    output reg          parity_error
+
+    // bad entries found by a row read
+    output reg          parity_error,
+    output wire [4:0]   parity_row,
+    output reg  [1:0]   parity_entries,
+    output reg  [7:0]   parity_keep
 );
 
     localparam [1:0] DONE = 2'd2;
@@ -137,7 +142,6 @@ module wl_arb_walker (
     reg [4:0]  next_row;
     reg [21:0] next_data;
     reg [1:0]  next_ok;
-    reg        next_bad;
 
     function [1:0] first_entry;
         input [2:0] vl0;
@@ -169,9 +173,7 @@ module wl_arb_walker (
             position <= DONE;
             fresh <= 1'b1;
             remaining <= 8'd0;
-            parity_error <= 1'b0;
         end else begin
-            parity_error <= 1'b0;
             if (write_current) begin
                 current_valid <= 1'b0;
                 position <= DONE;
@@ -196,7 +198,6 @@ module wl_arb_walker (
                 current_ok <= next_ok;
                 position <= first_entry(next_data[10:8], next_data[21:19], next_ok, candidate);
                 fresh <= 1'b1;
-                parity_error <= next_bad;
             end
         end
     end
@@ -222,6 +223,7 @@ module wl_arb_walker (
     wire        read_bad0 = ^ram_read_data[13:0];
     wire        read_bad1 = ^ram_read_data[27:14] & ~ram_read_data[12];
     wire [1:0]  read_ok;
+    wire        load = fetch & ~(write & (write_row == fetch_row));
 
     assign read_ok[0] = ~read_bad0 & (|ram_read_data[7:0]) & ~ram_read_data[11];
     assign read_ok[1] = ~read_bad1 & (|ram_read_data[21:14]) & ~ram_read_data[25] & ~ram_read_data[12];
@@ -235,26 +237,41 @@ module wl_arb_walker (
             next_valid <= 1'b0;
             next_row <= 5'd0;
             next_ok <= 2'd0;
-            next_bad <= 1'b0;
+            parity_error <= 1'b0;
+            parity_entries <= 2'd0;
         end else begin
             issue <= read;
             issue_row <= target_row;
             fetch <= issue & ~(write & (write_row == issue_row));
             fetch_row <= issue_row;
-            if (fetch && !(write && write_row == fetch_row)) begin
+            if (load) begin
                 next_valid <= 1'b1;
                 next_row <= fetch_row;
                 next_ok <= read_ok;
-                next_bad <= read_bad0 | read_bad1;
             end else if (write_next || from_next) begin
                 next_valid <= 1'b0;
             end
+            parity_error <= load & (read_bad0 | read_bad1);
+            parity_entries <= {read_bad1, read_bad0};
         end
     end
 
     always @(posedge clk) begin
         if (fetch) begin
             next_data <= {ram_read_data[24:14], ram_read_data[10:0]};
+        end
+    end
+
+    // the report holds for the cycle after the read, while the prefetch register
+    // still holds that row, so the VLs of its good entries come from there
+    integer keep_vl;
+
+    assign parity_row = next_row;
+
+    always @(*) begin
+        for (keep_vl = 0; keep_vl < 8; keep_vl = keep_vl + 1) begin
+            parity_keep[keep_vl] = (next_ok[0] & (next_data[10:8] == keep_vl[2:0])) |
+                                   (next_ok[1] & (next_data[21:19] == keep_vl[2:0]));
         end
     end
 

@@ -9,7 +9,7 @@ module wl_config_decoder (
     // configuration words
     input  wire         command_valid,
     output wire         command_ready,
-    input  wire [42:0]  command_data,
+    input  wire [44:0]  command_data,
 
     // register-read responses
     output reg          resp_valid,
@@ -24,7 +24,16 @@ module wl_config_decoder (
     input  wire         overflow_drop,
     input  wire         xbar_gap_error,
     input  wire         link_down,
-    input  wire         table_parity_error,
+
+    // bad table entries found by the walks
+    input  wire         high_parity_error,
+    input  wire [4:0]   high_parity_row,
+    input  wire [1:0]   high_parity_entries,
+    input  wire [7:0]   high_parity_keep,
+    input  wire         low_parity_error,
+    input  wire [4:0]   low_parity_row,
+    input  wire [1:0]   low_parity_entries,
+    input  wire [7:0]   low_parity_keep,
 
     // configuration
     output wire         link_disable,
@@ -63,6 +72,7 @@ module wl_config_decoder (
     reg  [1:0]  state;
     reg  [3:0]  command;
     reg  [11:0] address;
+    reg  [1:0]  parity_invert;
     reg  [26:0] value;
     reg         refused;
     reg  [31:0] read_value;
@@ -74,8 +84,9 @@ module wl_config_decoder (
 
     always @(posedge clk) begin
         if (command_ready && command_valid) begin
-            command <= command_data[42:39];
-            address <= command_data[38:27];
+            command <= command_data[44:41];
+            address <= command_data[40:29];
+            parity_invert <= command_data[28:27];
             value <= command_data[26:0];
         end
     end
@@ -206,6 +217,12 @@ module wl_config_decoder (
         end
     end
 
+    // first bad table entry, shown in STATUS
+    reg         parity_seen;
+    reg         parity_table;
+    reg  [4:0]  parity_row;
+    reg         parity_entry;
+
     // register reads
     wire [15:0] counters [0:8];
     reg  [31:0] read_mux;
@@ -236,7 +253,7 @@ module wl_config_decoder (
             read_mux = {16'd0, counters[address[3:0]]};
         end
         if (select_status) begin
-            read_mux = {27'd0, aligned, low_valid, high_valid, rx_idle, link_up};
+            read_mux = {19'd0, parity_entry, parity_row, parity_table, parity_seen, aligned, low_valid, high_valid, rx_idle, link_up};
         end
     end
 
@@ -367,7 +384,7 @@ module wl_config_decoder (
         end
     endgenerate
 
-    // table rows with the entry parity
+    // table rows with the entry parity, inverted on request for test
     wire       table_write_ok = apply & ~refused;
     wire       first_end = value[12];
     wire       row_end = value[12] | value[26];
@@ -376,7 +393,7 @@ module wl_config_decoder (
     assign high_write = table_write_ok & (command == COMMAND_HIGH_ROW);
     assign low_write = table_write_ok & (command == COMMAND_LOW_ROW);
     assign table_write_row = address[4:0];
-    assign table_write_data = {^value[26:14], value[26:14], ^value[12:0], value[12:0]};
+    assign table_write_data = {^{parity_invert[1], value[26:14]}, value[26:14], ^{parity_invert[0], value[12:0]}, value[12:0]};
 
     always @(*) begin
         for (index = 0; index < 8; index = index + 1) begin
@@ -385,7 +402,19 @@ module wl_config_decoder (
         end
     end
 
+    // bad entries reported for a row just written belong to its old contents
+    wire        high_parity_valid = high_parity_error & ~(high_write & (table_write_row == high_parity_row));
+    wire        low_parity_valid = low_parity_error & ~(low_write & (table_write_row == low_parity_row));
+
+    // entries found bad since their row was written, two per row
+    reg  [63:0] high_known_bad;
+    reg  [63:0] low_known_bad;
+    wire [1:0]  high_new_bad = high_parity_entries & ~high_known_bad[2*high_parity_row +: 2] & {2{high_parity_valid}};
+    wire [1:0]  low_new_bad = low_parity_entries & ~low_known_bad[2*low_parity_row +: 2] & {2{low_parity_valid}};
+
     // row bitmaps, end rows and valid flags
+    // the VL of a bad entry leaves its row's bitmap, because the walk would pick
+    // that row for the VL and then skip the entry, again and again
     integer row;
 
     always @(posedge clk or negedge rst_n) begin
@@ -401,9 +430,13 @@ module wl_config_decoder (
                 for (row = 0; row < 32; row = row + 1) begin
                     if (high_write && table_write_row == row[4:0]) begin
                         high_bitmap[32*index + row] <= row_vls[index];
+                    end else if (high_parity_valid && high_parity_row == row[4:0]) begin
+                        high_bitmap[32*index + row] <= high_bitmap[32*index + row] & high_parity_keep[index];
                     end
                     if (low_write && table_write_row == row[4:0]) begin
                         low_bitmap[32*index + row] <= row_vls[index];
+                    end else if (low_parity_valid && low_parity_row == row[4:0]) begin
+                        low_bitmap[32*index + row] <= low_bitmap[32*index + row] & low_parity_keep[index];
                     end
                 end
             end
@@ -418,14 +451,56 @@ module wl_config_decoder (
         end
     end
 
+    integer bad_row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_known_bad <= 64'd0;
+            low_known_bad <= 64'd0;
+        end else begin
+            for (bad_row = 0; bad_row < 32; bad_row = bad_row + 1) begin
+                if (high_write && table_write_row == bad_row[4:0]) begin
+                    high_known_bad[2*bad_row +: 2] <= 2'd0;
+                end else if (high_parity_valid && high_parity_row == bad_row[4:0]) begin
+                    high_known_bad[2*bad_row +: 2] <= high_known_bad[2*bad_row +: 2] | high_parity_entries;
+                end
+                if (low_write && table_write_row == bad_row[4:0]) begin
+                    low_known_bad[2*bad_row +: 2] <= 2'd0;
+                end else if (low_parity_valid && low_parity_row == bad_row[4:0]) begin
+                    low_known_bad[2*bad_row +: 2] <= low_known_bad[2*bad_row +: 2] | low_parity_entries;
+                end
+            end
+        end
+    end
+
+    // first bad entry since core reset, high table ahead of low and entry 0 ahead of 1
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity_seen <= 1'b0;
+            parity_table <= 1'b0;
+            parity_row <= 5'd0;
+            parity_entry <= 1'b0;
+        end else if (!parity_seen && (|high_new_bad)) begin
+            parity_seen <= 1'b1;
+            parity_table <= 1'b0;
+            parity_row <= high_parity_row;
+            parity_entry <= ~high_new_bad[0];
+        end else if (!parity_seen && (|low_new_bad)) begin
+            parity_seen <= 1'b1;
+            parity_table <= 1'b1;
+            parity_row <= low_parity_row;
+            parity_entry <= ~low_new_bad[0];
+        end
+    end
+
     // status counters
     wire       refused_event = leave & refused;
-    wire [8:0] counter_events = {table_parity_error, link_down, refused_event, xbar_gap_error,
+    wire [7:0] counter_events = {link_down, refused_event, xbar_gap_error,
                                  overflow_drop, vl15_drop, frame_error, lpcrc_error, vcrc_error};
     genvar counter;
 
     generate
-        for (counter = 0; counter < 9; counter = counter + 1) begin : g_counter
+        for (counter = 0; counter < 8; counter = counter + 1) begin : g_counter
             wl_cfg_counter u_counter (
                 .clk(clk),
                 .rst_n(rst_n),
@@ -434,5 +509,22 @@ module wl_config_decoder (
             );
         end
     endgenerate
+
+    // up to four bad entries can be found in one cycle, two per table, so this
+    // counter adds more than one and saturates on the carry
+    reg  [15:0] parity_count;
+    wire [2:0]  parity_found = {2'd0, high_new_bad[0]} + {2'd0, high_new_bad[1]} +
+                               {2'd0, low_new_bad[0]} + {2'd0, low_new_bad[1]};
+    wire [16:0] parity_sum = {1'b0, parity_count} + {14'd0, parity_found};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity_count <= 16'd0;
+        end else begin
+            parity_count <= parity_sum[15:0] | {16{parity_sum[16]}};
+        end
+    end
+
+    assign counters[8] = parity_count;
 
 endmodule

@@ -69,7 +69,7 @@ module wl_tx_core (
     wire [6:0]   grant_credits;
     wire         command_valid;
     wire         command_ready;
-    wire [42:0]  command_data;
+    wire [44:0]  command_data;
     wire [7:0]   eligible;
     wire [7:0]   high_limit;
     wire         high_write;
@@ -82,7 +82,14 @@ module wl_tx_core (
     wire [4:0]   low_end_row;
     wire [255:0] high_bitmap;
     wire [255:0] low_bitmap;
-    wire         table_parity_error;
+    wire         high_parity_error;
+    wire [4:0]   high_parity_row;
+    wire [1:0]   high_parity_entries;
+    wire [7:0]   high_parity_keep;
+    wire         low_parity_error;
+    wire [4:0]   low_parity_row;
+    wire [1:0]   low_parity_entries;
+    wire [7:0]   low_parity_keep;
 
     wl_xbar_input u_xbar_input (
         .clk(clk),
@@ -135,7 +142,14 @@ module wl_tx_core (
         .overflow_drop(overflow_drop),
         .xbar_gap_error(xbar_gap_error),
         .link_down(link_down),
-        .table_parity_error(table_parity_error),
+        .high_parity_error(high_parity_error),
+        .high_parity_row(high_parity_row),
+        .high_parity_entries(high_parity_entries),
+        .high_parity_keep(high_parity_keep),
+        .low_parity_error(low_parity_error),
+        .low_parity_row(low_parity_row),
+        .low_parity_entries(low_parity_entries),
+        .low_parity_keep(low_parity_keep),
         .link_disable(link_disable),
         .mtu_code(mtu_code),
         .high_limit(high_limit),
@@ -196,7 +210,14 @@ module wl_tx_core (
         .grant(xbar_tx_grant),
         .grant_class(xbar_tx_grant_class),
         .grant_credits(grant_credits),
-        .parity_error(table_parity_error)
+        .high_parity_error(high_parity_error),
+        .high_parity_row(high_parity_row),
+        .high_parity_entries(high_parity_entries),
+        .high_parity_keep(high_parity_keep),
+        .low_parity_error(low_parity_error),
+        .low_parity_row(low_parity_row),
+        .low_parity_entries(low_parity_entries),
+        .low_parity_keep(low_parity_keep)
     );
 
 endmodule

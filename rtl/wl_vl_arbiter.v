@@ -28,7 +28,16 @@ module wl_vl_arbiter (
     output reg          grant,
     output reg  [3:0]   grant_class,
     output reg  [6:0]   grant_credits,
-    output reg          parity_error
+
+    // bad table entries found by the walks
+    output wire         high_parity_error,
+    output wire [4:0]   high_parity_row,
+    output wire [1:0]   high_parity_entries,
+    output wire [7:0]   high_parity_keep,
+    output wire         low_parity_error,
+    output wire [4:0]   low_parity_row,
+    output wire [1:0]   low_parity_entries,
+    output wire [7:0]   low_parity_keep
 );
 
     // a granted class is held off for four cycles, because the crossbar may take two
@@ -74,8 +83,6 @@ module wl_vl_arbiter (
     wire [6:0]  low_credits;
     wire [7:0]  high_present;
     wire [7:0]  low_present;
-    wire        high_parity_error;
-    wire        low_parity_error;
     wire        high_take;
     wire        low_take;
 
@@ -112,7 +119,10 @@ module wl_vl_arbiter (
         .vl(high_vl),
         .vl_credits(high_credits),
         .present(high_present),
-        .parity_error(high_parity_error)
+        .parity_error(high_parity_error),
+        .parity_row(high_parity_row),
+        .parity_entries(high_parity_entries),
+        .parity_keep(high_parity_keep)
     );
 
     wl_table_ram u_high_table (
@@ -146,7 +156,10 @@ module wl_vl_arbiter (
         .vl(low_vl),
         .vl_credits(low_credits),
         .present(low_present),
-        .parity_error(low_parity_error)
+        .parity_error(low_parity_error),
+        .parity_row(low_parity_row),
+        .parity_entries(low_parity_entries),
+        .parity_keep(low_parity_keep)
     );
 
     wl_table_ram u_low_table (
@@ -217,7 +230,6 @@ module wl_vl_arbiter (
             round_robin_last <= 3'd7;
             limit_left <= 14'd0;
             limit_reached <= 1'b0;
-            parity_error <= 1'b0;
         end else begin
             grant <= pick;
             grant_class <= pick_class;
@@ -238,7 +250,6 @@ module wl_vl_arbiter (
                 limit_left <= limit_spent ? 14'd0 : limit_left - {7'd0, high_credits};
                 limit_reached <= limit_spent & (high_limit != 8'hFF);
             end
-            parity_error <= high_parity_error | low_parity_error;
         end
     end
 

@@ -25,7 +25,7 @@ module wl_xbar_input (
     // configuration words
     output wire         command_valid,
     input  wire         command_ready,
-    output wire [42:0]  command_data,
+    output wire [44:0]  command_data,
 
     // packets toward the striper
     output reg          txp_valid,
@@ -219,7 +219,7 @@ module wl_xbar_input (
     end
 
     assign command_valid = head_valid & (head_route == ROUTE_CONFIG);
-    assign command_data = {head_data[127:112], head_data[26:0]};
+    assign command_data = {head_data[127:112], head_data[29:28], head_data[26:0]};
 
     // skid buffer toward the striper
     wire         striper_load = head_valid & (head_route == ROUTE_STRIPER) & ~skid_valid;
