@@ -1623,6 +1623,11 @@ module wezen_ll_tb;
     svc(OP_COMMAND, high ? 2 : 3, row, {4'h0, entry1, entry0}, "");
   endtask
 
+  // the same write with the test bits that store an entry's parity inverted
+  task automatic table_write_bad(bit high, int row, logic [13:0] entry0, logic [13:0] entry1, logic [1:0] invert);
+    svc(OP_COMMAND, high ? 2 : 3, row, {2'b00, invert, entry1, entry0}, "");
+  endtask
+
   task automatic reg_read(int address, output logic [31:0] value);
     svc(OP_READ, 0, address, 0, "");
     value = svc_result;
@@ -2607,12 +2612,31 @@ module wezen_ll_tb;
     check_counters(0, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // credit shares of the data VLs since a start, against the shares that the weights give
+  function automatic void check_shares(int credits_start [8], real expected [8], string what);
+    int total;
+    real share;
+    total = 0;
+    for (int v = 0; v < 8; v++) total += credits_class[v] - credits_start[v];
+    for (int v = 0; v < 8; v++) begin
+      share = total > 0 ? 100.0 * (credits_class[v] - credits_start[v]) / total : 0.0;
+      if (expected[v] > 0.0 || share > 0.0) note($sformatf("%s: VL %0d share %.1f%%, expected %.1f%%", what, v, share, expected[v]));
+      if (share < expected[v] - 6.0 || share > expected[v] + 6.0) fail($sformatf("%s: VL %0d share %.1f%% against %.1f%%", what, v, share, expected[v]));
+    end
+  endfunction
+
   task automatic test_tables();
     int base [9];
     int size [9];
     int credits_start [4];
+    int shares_start [8];
     int total;
     int weights [4];
+    int grants_before;
+    int first_word;
+    int id;
+    logic [31:0] value;
+    real deadline;
     bring_up();
     link_stable = 1'b0;
     base = '{0, 62, 82, 102, 0, 0, 0, 0, 122};
@@ -2677,6 +2701,91 @@ module wezen_ll_tb;
     drain(6000.0, "32-row table");
     check_counters(0, 0, 0, 0, 0, 0, 0);
     expect_reg(CNT_PARITY, 0, "TABLE_PARITY_ERRORS");
+    reg_read(REG_STATUS, value);
+    if (value[12:5] !== 8'h00) fail($sformatf("STATUS %h shows a bad table entry before any", value));
+
+    // bad entries in mid-traffic, with VL4 given a partition: the high table names VL0 in row 4
+    // and VL4 in row 27, the low table VL1 and VL2 twice each, and the limit of high priority
+    // stays at 0
+    note("bad table entries in mid-traffic");
+    link_stable = 1'b0;
+    base = '{0, 42, 62, 82, 102, 0, 0, 0, 122};
+    size = '{42, 20, 20, 20, 20, 0, 0, 0, 6};
+    set_partitions(base, size);
+    wait_link(1'b1, 12000.0, "five partitions");
+    link_stable = 1'b1;
+    for (int c = 0; c < 5; c++) begin
+      gen_min_len[c] = 80;
+      gen_max_len[c] = 80;
+    end
+    table_write(1'b0, 0, table_entry(1'b0, 1, 8), table_entry(1'b0, 2, 8));
+    table_write(1'b0, 1, table_entry(1'b0, 2, 8), table_entry(1'b1, 1, 8));
+    table_write(1'b1, 4, table_entry(1'b0, 0, 8), table_entry(1'b0, 0, 0));
+    table_write(1'b1, 27, table_entry(1'b1, 4, 8), table_entry(1'b0, 0, 0));
+    start_traffic(8'h07, 1'b0, 3);
+    wait_ns(1500.0);
+    grants_before = grants_class[0];
+    wait_ns(1000.0);
+    if (grants_class[0] == grants_before) fail("VL 0 not granted from the high table");
+
+    // VL0's only entry goes bad, so the high table has nothing left to grant while VL4 is idle
+    table_write_bad(1'b1, 4, table_entry(1'b0, 0, 8), table_entry(1'b0, 0, 0), 2'b01);
+    wait_ns(500.0);
+    grants_before = grants_class[0];
+    for (int v = 0; v < 8; v++) shares_start[v] = credits_class[v];
+    wait_ns(3000.0);
+    if (grants_class[0] != grants_before) fail($sformatf("VL 0 granted %0d times from a bad entry", grants_class[0] - grants_before));
+    check_shares(shares_start, '{0.0, 50.0, 50.0, 0.0, 0.0, 0.0, 0.0, 0.0}, "bad high-table entry");
+    expect_reg(CNT_PARITY, 1, "TABLE_PARITY_ERRORS");
+    reg_read(REG_STATUS, value);
+    if (value[12:5] !== 8'h11) fail($sformatf("STATUS %h after the bad high-table entry 0 of row 4", value));
+
+    // VL4 from row 27 of the high table, and a bad low-table entry that carries the end flag
+    table_write_bad(1'b0, 1, table_entry(1'b0, 2, 8), table_entry(1'b1, 1, 8), 2'b10);
+    start_traffic(8'h17, 1'b0, 3);
+    wait_ns(1000.0);
+    grants_before = grants_class[0];
+    for (int v = 0; v < 8; v++) shares_start[v] = credits_class[v];
+    wait_ns(4000.0);
+    if (grants_class[0] != grants_before) fail($sformatf("VL 0 granted %0d times from a bad entry", grants_class[0] - grants_before));
+    check_shares(shares_start, '{0.0, 16.7, 33.3, 0.0, 50.0, 0.0, 0.0, 0.0}, "bad entries in both tables");
+    expect_reg(CNT_PARITY, 2, "TABLE_PARITY_ERRORS");
+    reg_read(REG_STATUS, value);
+    if (value[12:5] !== 8'h11) fail($sformatf("STATUS %h no longer shows the first bad entry", value));
+
+    // rewritten rows are used again
+    table_write(1'b1, 4, table_entry(1'b0, 0, 8), table_entry(1'b0, 0, 0));
+    table_write(1'b0, 1, table_entry(1'b0, 2, 8), table_entry(1'b1, 1, 8));
+    grants_before = grants_class[0];
+    wait_ns(1000.0);
+    if (grants_class[0] == grants_before) fail("VL 0 not granted again after its row was rewritten");
+    drain(6000.0, "bad table entries");
+    expect_reg(CNT_PARITY, 2, "TABLE_PARITY_ERRORS");
+
+    // VL1 named only in row 27 of a 28-row low table, beside VL0 in the high table with a
+    // limit of 0, so that the two alternate. The rows go in one configuration packet, and a
+    // read follows, so that the last command no longer names VL1.
+    note("VL 1 only in row 27, VL 0 in the high table");
+    table_write(1'b1, 27, table_entry(1'b1, 0, 8), table_entry(1'b0, 0, 0));
+    first_word = case_words.size();
+    for (int row = 0; row < 28; row++) begin
+      case_words.push_back({4'd3, 12'(row), 80'h0, 4'h0, table_entry(row == 27, 3, 8), table_entry(1'b0, row == 27 ? 1 : 2, 8)});
+    end
+    id = new_case_packet(9, first_word, 28, 112, -1);
+    cq_push_back(9, id);
+    deadline = $realtime + 3000.0;
+    while (pk_state[id] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+    if (pk_state[id] < ST_SENT) fail("low-table rows not taken");
+    reg_read(REG_STATUS, value);
+    if (value[12:5] !== 8'h11) fail($sformatf("STATUS %h no longer shows the first bad entry", value));
+    start_traffic(8'h03, 1'b0, 3);
+    wait_ns(1000.0);
+    for (int v = 0; v < 8; v++) shares_start[v] = credits_class[v];
+    wait_ns(3000.0);
+    check_shares(shares_start, '{50.0, 50.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0}, "high limit 0");
+    drain(6000.0, "VL 1 only in row 27");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_PARITY, 2, "TABLE_PARITY_ERRORS");
   endtask
 
   task automatic test_abort();
