@@ -100,21 +100,21 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 mode = "func"
 workload = "test=workload"
 sources.VDD = [
-    ["M7", 5.192, 2.70], ["M7", 15.992, 2.70], ["M7", 26.792, 2.70], ["M7", 37.592, 2.70], ["M7", 48.392, 2.70], ["M7", 59.192, 2.70], ["M7", 69.992, 2.70], ["M7", 80.792, 2.70], ["M7", 91.592, 2.70], ["M7", 102.392, 2.70], ["M7", 113.192, 2.70], ["M7", 123.992, 2.70], ["M7", 134.792, 2.70], ["M7", 145.592, 2.70], ["M7", 156.392, 2.70], ["M7", 167.192, 2.70], ["M7", 177.992, 2.70], ["M7", 188.792, 2.70], ["M7", 199.592, 2.70], ["M7", 210.392, 2.70], ["M7", 221.192, 2.70], ["M7", 231.992, 2.70], ["M7", 242.792, 2.70], ["M7", 253.592, 2.70], ["M7", 264.392, 2.70], ["M7", 275.192, 2.70], ["M7", 285.992, 2.70],
-    ["M7", 5.192, 13.50], ["M7", 15.992, 13.50], ["M7", 26.792, 13.50], ["M7", 37.592, 13.50], ["M7", 48.392, 13.50], ["M7", 59.192, 13.50], ["M7", 69.992, 13.50], ["M7", 80.792, 13.50], ["M7", 91.592, 13.50], ["M7", 102.392, 13.50], ["M7", 113.192, 13.50], ["M7", 123.992, 13.50], ["M7", 134.792, 13.50], ["M7", 145.592, 13.50], ["M7", 156.392, 13.50], ["M7", 167.192, 13.50], ["M7", 177.992, 13.50], ["M7", 188.792, 13.50], ["M7", 199.592, 13.50], ["M7", 210.392, 13.50], ["M7", 221.192, 13.50], ["M7", 231.992, 13.50], ["M7", 242.792, 13.50], ["M7", 253.592, 13.50], ["M7", 264.392, 13.50], ["M7", 275.192, 13.50], ["M7", 285.992, 13.50],
-    ["M7", 5.192, 24.30], ["M7", 15.992, 24.30], ["M7", 26.792, 24.30], ["M7", 37.592, 24.30], ["M7", 48.392, 24.30], ["M7", 59.192, 24.30], ["M7", 69.992, 24.30], ["M7", 80.792, 24.30], ["M7", 91.592, 24.30], ["M7", 102.392, 24.30], ["M7", 113.192, 24.30], ["M7", 123.992, 24.30], ["M7", 134.792, 24.30], ["M7", 145.592, 24.30], ["M7", 156.392, 24.30], ["M7", 167.192, 24.30], ["M7", 177.992, 24.30], ["M7", 188.792, 24.30], ["M7", 199.592, 24.30], ["M7", 210.392, 24.30], ["M7", 221.192, 24.30], ["M7", 231.992, 24.30], ["M7", 242.792, 24.30], ["M7", 253.592, 24.30], ["M7", 264.392, 24.30], ["M7", 275.192, 24.30], ["M7", 285.992, 24.30],
-    ["M7", 5.192, 35.10], ["M7", 15.992, 35.10], ["M7", 26.792, 35.10], ["M7", 37.592, 35.10], ["M7", 48.392, 35.10], ["M7", 59.192, 35.10], ["M7", 69.992, 35.10], ["M7", 80.792, 35.10], ["M7", 91.592, 35.10], ["M7", 102.392, 35.10], ["M7", 113.192, 35.10], ["M7", 123.992, 35.10], ["M7", 134.792, 35.10], ["M7", 145.592, 35.10], ["M7", 156.392, 35.10], ["M7", 167.192, 35.10], ["M7", 177.992, 35.10], ["M7", 188.792, 35.10], ["M7", 199.592, 35.10], ["M7", 210.392, 35.10], ["M7", 221.192, 35.10], ["M7", 231.992, 35.10], ["M7", 242.792, 35.10], ["M7", 253.592, 35.10], ["M7", 264.392, 35.10], ["M7", 275.192, 35.10], ["M7", 285.992, 35.10],
-    ["M7", 5.192, 45.90], ["M7", 15.992, 45.90], ["M7", 26.792, 45.90], ["M7", 37.592, 45.90], ["M7", 48.392, 45.90], ["M7", 59.192, 45.90], ["M7", 69.992, 45.90], ["M7", 80.792, 45.90], ["M7", 91.592, 45.90], ["M7", 102.392, 45.90], ["M7", 113.192, 45.90], ["M7", 123.992, 45.90], ["M7", 134.792, 45.90], ["M7", 145.592, 45.90], ["M7", 156.392, 45.90], ["M7", 167.192, 45.90], ["M7", 177.992, 45.90], ["M7", 188.792, 45.90], ["M7", 199.592, 45.90], ["M7", 210.392, 45.90], ["M7", 221.192, 45.90], ["M7", 231.992, 45.90], ["M7", 242.792, 45.90], ["M7", 253.592, 45.90], ["M7", 264.392, 45.90], ["M7", 275.192, 45.90], ["M7", 285.992, 45.90],
-    ["M7", 5.192, 56.70], ["M7", 15.992, 56.70], ["M7", 26.792, 56.70], ["M7", 37.592, 56.70], ["M7", 48.392, 56.70], ["M7", 59.192, 56.70], ["M7", 69.992, 56.70], ["M7", 80.792, 56.70], ["M7", 91.592, 56.70], ["M7", 102.392, 56.70], ["M7", 113.192, 56.70], ["M7", 123.992, 56.70], ["M7", 134.792, 56.70], ["M7", 145.592, 56.70], ["M7", 156.392, 56.70], ["M7", 167.192, 56.70], ["M7", 177.992, 56.70], ["M7", 188.792, 56.70], ["M7", 199.592, 56.70], ["M7", 210.392, 56.70], ["M7", 221.192, 56.70], ["M7", 231.992, 56.70], ["M7", 242.792, 56.70], ["M7", 253.592, 56.70], ["M7", 264.392, 56.70], ["M7", 275.192, 56.70], ["M7", 285.992, 56.70],
-    ["M7", 5.192, 67.50], ["M7", 15.992, 67.50], ["M7", 26.792, 67.50], ["M7", 37.592, 67.50], ["M7", 48.392, 67.50], ["M7", 59.192, 67.50], ["M7", 69.992, 67.50], ["M7", 80.792, 67.50], ["M7", 91.592, 67.50], ["M7", 102.392, 67.50], ["M7", 113.192, 67.50], ["M7", 123.992, 67.50], ["M7", 134.792, 67.50], ["M7", 145.592, 67.50], ["M7", 156.392, 67.50], ["M7", 167.192, 67.50], ["M7", 177.992, 67.50], ["M7", 188.792, 67.50], ["M7", 199.592, 67.50], ["M7", 210.392, 67.50], ["M7", 221.192, 67.50], ["M7", 231.992, 67.50], ["M7", 242.792, 67.50], ["M7", 253.592, 67.50], ["M7", 264.392, 67.50], ["M7", 275.192, 67.50], ["M7", 285.992, 67.50],
+    ["M7", 5.300, 2.70], ["M7", 10.700, 2.70], ["M7", 16.100, 2.70], ["M7", 21.500, 2.70], ["M7", 26.900, 2.70], ["M7", 32.300, 2.70], ["M7", 37.700, 2.70], ["M7", 43.100, 2.70], ["M7", 48.500, 2.70], ["M7", 53.900, 2.70], ["M7", 59.300, 2.70], ["M7", 64.700, 2.70], ["M7", 70.100, 2.70], ["M7", 75.500, 2.70], ["M7", 80.900, 2.70], ["M7", 86.300, 2.70], ["M7", 91.700, 2.70], ["M7", 97.100, 2.70], ["M7", 102.500, 2.70], ["M7", 107.900, 2.70], ["M7", 113.300, 2.70], ["M7", 118.700, 2.70], ["M7", 124.100, 2.70], ["M7", 129.500, 2.70], ["M7", 134.900, 2.70], ["M7", 140.300, 2.70], ["M7", 145.700, 2.70], ["M7", 151.100, 2.70], ["M7", 156.500, 2.70], ["M7", 161.900, 2.70], ["M7", 167.300, 2.70], ["M7", 172.700, 2.70], ["M7", 178.100, 2.70], ["M7", 183.500, 2.70], ["M7", 188.900, 2.70], ["M7", 194.300, 2.70], ["M7", 199.700, 2.70], ["M7", 205.100, 2.70], ["M7", 210.500, 2.70], ["M7", 215.900, 2.70], ["M7", 221.300, 2.70], ["M7", 226.700, 2.70], ["M7", 232.100, 2.70], ["M7", 237.500, 2.70], ["M7", 242.900, 2.70], ["M7", 248.300, 2.70], ["M7", 253.700, 2.70], ["M7", 259.100, 2.70], ["M7", 264.500, 2.70], ["M7", 269.900, 2.70], ["M7", 275.300, 2.70], ["M7", 280.700, 2.70], ["M7", 286.100, 2.70], ["M7", 291.500, 2.70],
+    ["M7", 5.300, 13.50], ["M7", 10.700, 13.50], ["M7", 16.100, 13.50], ["M7", 21.500, 13.50], ["M7", 26.900, 13.50], ["M7", 32.300, 13.50], ["M7", 37.700, 13.50], ["M7", 43.100, 13.50], ["M7", 48.500, 13.50], ["M7", 53.900, 13.50], ["M7", 59.300, 13.50], ["M7", 64.700, 13.50], ["M7", 70.100, 13.50], ["M7", 75.500, 13.50], ["M7", 80.900, 13.50], ["M7", 86.300, 13.50], ["M7", 91.700, 13.50], ["M7", 97.100, 13.50], ["M7", 102.500, 13.50], ["M7", 107.900, 13.50], ["M7", 113.300, 13.50], ["M7", 118.700, 13.50], ["M7", 124.100, 13.50], ["M7", 129.500, 13.50], ["M7", 134.900, 13.50], ["M7", 140.300, 13.50], ["M7", 145.700, 13.50], ["M7", 151.100, 13.50], ["M7", 156.500, 13.50], ["M7", 161.900, 13.50], ["M7", 167.300, 13.50], ["M7", 172.700, 13.50], ["M7", 178.100, 13.50], ["M7", 183.500, 13.50], ["M7", 188.900, 13.50], ["M7", 194.300, 13.50], ["M7", 199.700, 13.50], ["M7", 205.100, 13.50], ["M7", 210.500, 13.50], ["M7", 215.900, 13.50], ["M7", 221.300, 13.50], ["M7", 226.700, 13.50], ["M7", 232.100, 13.50], ["M7", 237.500, 13.50], ["M7", 242.900, 13.50], ["M7", 248.300, 13.50], ["M7", 253.700, 13.50], ["M7", 259.100, 13.50], ["M7", 264.500, 13.50], ["M7", 269.900, 13.50], ["M7", 275.300, 13.50], ["M7", 280.700, 13.50], ["M7", 286.100, 13.50], ["M7", 291.500, 13.50],
+    ["M7", 5.300, 24.30], ["M7", 10.700, 24.30], ["M7", 16.100, 24.30], ["M7", 21.500, 24.30], ["M7", 26.900, 24.30], ["M7", 32.300, 24.30], ["M7", 37.700, 24.30], ["M7", 43.100, 24.30], ["M7", 48.500, 24.30], ["M7", 53.900, 24.30], ["M7", 59.300, 24.30], ["M7", 64.700, 24.30], ["M7", 70.100, 24.30], ["M7", 75.500, 24.30], ["M7", 80.900, 24.30], ["M7", 86.300, 24.30], ["M7", 91.700, 24.30], ["M7", 97.100, 24.30], ["M7", 102.500, 24.30], ["M7", 107.900, 24.30], ["M7", 113.300, 24.30], ["M7", 118.700, 24.30], ["M7", 124.100, 24.30], ["M7", 129.500, 24.30], ["M7", 134.900, 24.30], ["M7", 140.300, 24.30], ["M7", 145.700, 24.30], ["M7", 151.100, 24.30], ["M7", 156.500, 24.30], ["M7", 161.900, 24.30], ["M7", 167.300, 24.30], ["M7", 172.700, 24.30], ["M7", 178.100, 24.30], ["M7", 183.500, 24.30], ["M7", 188.900, 24.30], ["M7", 194.300, 24.30], ["M7", 199.700, 24.30], ["M7", 205.100, 24.30], ["M7", 210.500, 24.30], ["M7", 215.900, 24.30], ["M7", 221.300, 24.30], ["M7", 226.700, 24.30], ["M7", 232.100, 24.30], ["M7", 237.500, 24.30], ["M7", 242.900, 24.30], ["M7", 248.300, 24.30], ["M7", 253.700, 24.30], ["M7", 259.100, 24.30], ["M7", 264.500, 24.30], ["M7", 269.900, 24.30], ["M7", 275.300, 24.30], ["M7", 280.700, 24.30], ["M7", 286.100, 24.30], ["M7", 291.500, 24.30],
+    ["M7", 5.300, 35.10], ["M7", 10.700, 35.10], ["M7", 16.100, 35.10], ["M7", 21.500, 35.10], ["M7", 26.900, 35.10], ["M7", 32.300, 35.10], ["M7", 37.700, 35.10], ["M7", 43.100, 35.10], ["M7", 48.500, 35.10], ["M7", 53.900, 35.10], ["M7", 59.300, 35.10], ["M7", 64.700, 35.10], ["M7", 70.100, 35.10], ["M7", 75.500, 35.10], ["M7", 80.900, 35.10], ["M7", 86.300, 35.10], ["M7", 91.700, 35.10], ["M7", 97.100, 35.10], ["M7", 102.500, 35.10], ["M7", 107.900, 35.10], ["M7", 113.300, 35.10], ["M7", 118.700, 35.10], ["M7", 124.100, 35.10], ["M7", 129.500, 35.10], ["M7", 134.900, 35.10], ["M7", 140.300, 35.10], ["M7", 145.700, 35.10], ["M7", 151.100, 35.10], ["M7", 156.500, 35.10], ["M7", 161.900, 35.10], ["M7", 167.300, 35.10], ["M7", 172.700, 35.10], ["M7", 178.100, 35.10], ["M7", 183.500, 35.10], ["M7", 188.900, 35.10], ["M7", 194.300, 35.10], ["M7", 199.700, 35.10], ["M7", 205.100, 35.10], ["M7", 210.500, 35.10], ["M7", 215.900, 35.10], ["M7", 221.300, 35.10], ["M7", 226.700, 35.10], ["M7", 232.100, 35.10], ["M7", 237.500, 35.10], ["M7", 242.900, 35.10], ["M7", 248.300, 35.10], ["M7", 253.700, 35.10], ["M7", 259.100, 35.10], ["M7", 264.500, 35.10], ["M7", 269.900, 35.10], ["M7", 275.300, 35.10], ["M7", 280.700, 35.10], ["M7", 286.100, 35.10], ["M7", 291.500, 35.10],
+    ["M7", 5.300, 45.90], ["M7", 10.700, 45.90], ["M7", 16.100, 45.90], ["M7", 21.500, 45.90], ["M7", 26.900, 45.90], ["M7", 32.300, 45.90], ["M7", 37.700, 45.90], ["M7", 43.100, 45.90], ["M7", 48.500, 45.90], ["M7", 53.900, 45.90], ["M7", 59.300, 45.90], ["M7", 64.700, 45.90], ["M7", 70.100, 45.90], ["M7", 75.500, 45.90], ["M7", 80.900, 45.90], ["M7", 86.300, 45.90], ["M7", 91.700, 45.90], ["M7", 97.100, 45.90], ["M7", 102.500, 45.90], ["M7", 107.900, 45.90], ["M7", 113.300, 45.90], ["M7", 118.700, 45.90], ["M7", 124.100, 45.90], ["M7", 129.500, 45.90], ["M7", 134.900, 45.90], ["M7", 140.300, 45.90], ["M7", 145.700, 45.90], ["M7", 151.100, 45.90], ["M7", 156.500, 45.90], ["M7", 161.900, 45.90], ["M7", 167.300, 45.90], ["M7", 172.700, 45.90], ["M7", 178.100, 45.90], ["M7", 183.500, 45.90], ["M7", 188.900, 45.90], ["M7", 194.300, 45.90], ["M7", 199.700, 45.90], ["M7", 205.100, 45.90], ["M7", 210.500, 45.90], ["M7", 215.900, 45.90], ["M7", 221.300, 45.90], ["M7", 226.700, 45.90], ["M7", 232.100, 45.90], ["M7", 237.500, 45.90], ["M7", 242.900, 45.90], ["M7", 248.300, 45.90], ["M7", 253.700, 45.90], ["M7", 259.100, 45.90], ["M7", 264.500, 45.90], ["M7", 269.900, 45.90], ["M7", 275.300, 45.90], ["M7", 280.700, 45.90], ["M7", 286.100, 45.90], ["M7", 291.500, 45.90],
+    ["M7", 5.300, 56.70], ["M7", 10.700, 56.70], ["M7", 16.100, 56.70], ["M7", 21.500, 56.70], ["M7", 26.900, 56.70], ["M7", 32.300, 56.70], ["M7", 37.700, 56.70], ["M7", 43.100, 56.70], ["M7", 48.500, 56.70], ["M7", 53.900, 56.70], ["M7", 59.300, 56.70], ["M7", 64.700, 56.70], ["M7", 70.100, 56.70], ["M7", 75.500, 56.70], ["M7", 80.900, 56.70], ["M7", 86.300, 56.70], ["M7", 91.700, 56.70], ["M7", 97.100, 56.70], ["M7", 102.500, 56.70], ["M7", 107.900, 56.70], ["M7", 113.300, 56.70], ["M7", 118.700, 56.70], ["M7", 124.100, 56.70], ["M7", 129.500, 56.70], ["M7", 134.900, 56.70], ["M7", 140.300, 56.70], ["M7", 145.700, 56.70], ["M7", 151.100, 56.70], ["M7", 156.500, 56.70], ["M7", 161.900, 56.70], ["M7", 167.300, 56.70], ["M7", 172.700, 56.70], ["M7", 178.100, 56.70], ["M7", 183.500, 56.70], ["M7", 188.900, 56.70], ["M7", 194.300, 56.70], ["M7", 199.700, 56.70], ["M7", 205.100, 56.70], ["M7", 210.500, 56.70], ["M7", 215.900, 56.70], ["M7", 221.300, 56.70], ["M7", 226.700, 56.70], ["M7", 232.100, 56.70], ["M7", 237.500, 56.70], ["M7", 242.900, 56.70], ["M7", 248.300, 56.70], ["M7", 253.700, 56.70], ["M7", 259.100, 56.70], ["M7", 264.500, 56.70], ["M7", 269.900, 56.70], ["M7", 275.300, 56.70], ["M7", 280.700, 56.70], ["M7", 286.100, 56.70], ["M7", 291.500, 56.70],
+    ["M7", 5.300, 67.50], ["M7", 10.700, 67.50], ["M7", 16.100, 67.50], ["M7", 21.500, 67.50], ["M7", 26.900, 67.50], ["M7", 32.300, 67.50], ["M7", 37.700, 67.50], ["M7", 43.100, 67.50], ["M7", 48.500, 67.50], ["M7", 53.900, 67.50], ["M7", 59.300, 67.50], ["M7", 64.700, 67.50], ["M7", 70.100, 67.50], ["M7", 75.500, 67.50], ["M7", 80.900, 67.50], ["M7", 86.300, 67.50], ["M7", 91.700, 67.50], ["M7", 97.100, 67.50], ["M7", 102.500, 67.50], ["M7", 107.900, 67.50], ["M7", 113.300, 67.50], ["M7", 118.700, 67.50], ["M7", 124.100, 67.50], ["M7", 129.500, 67.50], ["M7", 134.900, 67.50], ["M7", 140.300, 67.50], ["M7", 145.700, 67.50], ["M7", 151.100, 67.50], ["M7", 156.500, 67.50], ["M7", 161.900, 67.50], ["M7", 167.300, 67.50], ["M7", 172.700, 67.50], ["M7", 178.100, 67.50], ["M7", 183.500, 67.50], ["M7", 188.900, 67.50], ["M7", 194.300, 67.50], ["M7", 199.700, 67.50], ["M7", 205.100, 67.50], ["M7", 210.500, 67.50], ["M7", 215.900, 67.50], ["M7", 221.300, 67.50], ["M7", 226.700, 67.50], ["M7", 232.100, 67.50], ["M7", 237.500, 67.50], ["M7", 242.900, 67.50], ["M7", 248.300, 67.50], ["M7", 253.700, 67.50], ["M7", 259.100, 67.50], ["M7", 264.500, 67.50], ["M7", 269.900, 67.50], ["M7", 275.300, 67.50], ["M7", 280.700, 67.50], ["M7", 286.100, 67.50], ["M7", 291.500, 67.50],
 ]
 sources.VSS = [
-    ["M7", 4.104, 8.10], ["M7", 14.904, 8.10], ["M7", 25.704, 8.10], ["M7", 36.504, 8.10], ["M7", 47.304, 8.10], ["M7", 58.104, 8.10], ["M7", 68.904, 8.10], ["M7", 79.704, 8.10], ["M7", 90.504, 8.10], ["M7", 101.304, 8.10], ["M7", 112.104, 8.10], ["M7", 122.904, 8.10], ["M7", 133.704, 8.10], ["M7", 144.504, 8.10], ["M7", 155.304, 8.10], ["M7", 166.104, 8.10], ["M7", 176.904, 8.10], ["M7", 187.704, 8.10], ["M7", 198.504, 8.10], ["M7", 209.304, 8.10], ["M7", 220.104, 8.10], ["M7", 230.904, 8.10], ["M7", 241.704, 8.10], ["M7", 252.504, 8.10], ["M7", 263.304, 8.10], ["M7", 274.104, 8.10], ["M7", 284.904, 8.10],
-    ["M7", 4.104, 18.90], ["M7", 14.904, 18.90], ["M7", 25.704, 18.90], ["M7", 36.504, 18.90], ["M7", 47.304, 18.90], ["M7", 58.104, 18.90], ["M7", 68.904, 18.90], ["M7", 79.704, 18.90], ["M7", 90.504, 18.90], ["M7", 101.304, 18.90], ["M7", 112.104, 18.90], ["M7", 122.904, 18.90], ["M7", 133.704, 18.90], ["M7", 144.504, 18.90], ["M7", 155.304, 18.90], ["M7", 166.104, 18.90], ["M7", 176.904, 18.90], ["M7", 187.704, 18.90], ["M7", 198.504, 18.90], ["M7", 209.304, 18.90], ["M7", 220.104, 18.90], ["M7", 230.904, 18.90], ["M7", 241.704, 18.90], ["M7", 252.504, 18.90], ["M7", 263.304, 18.90], ["M7", 274.104, 18.90], ["M7", 284.904, 18.90],
-    ["M7", 4.104, 29.70], ["M7", 14.904, 29.70], ["M7", 25.704, 29.70], ["M7", 36.504, 29.70], ["M7", 47.304, 29.70], ["M7", 58.104, 29.70], ["M7", 68.904, 29.70], ["M7", 79.704, 29.70], ["M7", 90.504, 29.70], ["M7", 101.304, 29.70], ["M7", 112.104, 29.70], ["M7", 122.904, 29.70], ["M7", 133.704, 29.70], ["M7", 144.504, 29.70], ["M7", 155.304, 29.70], ["M7", 166.104, 29.70], ["M7", 176.904, 29.70], ["M7", 187.704, 29.70], ["M7", 198.504, 29.70], ["M7", 209.304, 29.70], ["M7", 220.104, 29.70], ["M7", 230.904, 29.70], ["M7", 241.704, 29.70], ["M7", 252.504, 29.70], ["M7", 263.304, 29.70], ["M7", 274.104, 29.70], ["M7", 284.904, 29.70],
-    ["M7", 4.104, 40.50], ["M7", 14.904, 40.50], ["M7", 25.704, 40.50], ["M7", 36.504, 40.50], ["M7", 47.304, 40.50], ["M7", 58.104, 40.50], ["M7", 68.904, 40.50], ["M7", 79.704, 40.50], ["M7", 90.504, 40.50], ["M7", 101.304, 40.50], ["M7", 112.104, 40.50], ["M7", 122.904, 40.50], ["M7", 133.704, 40.50], ["M7", 144.504, 40.50], ["M7", 155.304, 40.50], ["M7", 166.104, 40.50], ["M7", 176.904, 40.50], ["M7", 187.704, 40.50], ["M7", 198.504, 40.50], ["M7", 209.304, 40.50], ["M7", 220.104, 40.50], ["M7", 230.904, 40.50], ["M7", 241.704, 40.50], ["M7", 252.504, 40.50], ["M7", 263.304, 40.50], ["M7", 274.104, 40.50], ["M7", 284.904, 40.50],
-    ["M7", 4.104, 51.30], ["M7", 14.904, 51.30], ["M7", 25.704, 51.30], ["M7", 36.504, 51.30], ["M7", 47.304, 51.30], ["M7", 58.104, 51.30], ["M7", 68.904, 51.30], ["M7", 79.704, 51.30], ["M7", 90.504, 51.30], ["M7", 101.304, 51.30], ["M7", 112.104, 51.30], ["M7", 122.904, 51.30], ["M7", 133.704, 51.30], ["M7", 144.504, 51.30], ["M7", 155.304, 51.30], ["M7", 166.104, 51.30], ["M7", 176.904, 51.30], ["M7", 187.704, 51.30], ["M7", 198.504, 51.30], ["M7", 209.304, 51.30], ["M7", 220.104, 51.30], ["M7", 230.904, 51.30], ["M7", 241.704, 51.30], ["M7", 252.504, 51.30], ["M7", 263.304, 51.30], ["M7", 274.104, 51.30], ["M7", 284.904, 51.30],
-    ["M7", 4.104, 62.10], ["M7", 14.904, 62.10], ["M7", 25.704, 62.10], ["M7", 36.504, 62.10], ["M7", 47.304, 62.10], ["M7", 58.104, 62.10], ["M7", 68.904, 62.10], ["M7", 79.704, 62.10], ["M7", 90.504, 62.10], ["M7", 101.304, 62.10], ["M7", 112.104, 62.10], ["M7", 122.904, 62.10], ["M7", 133.704, 62.10], ["M7", 144.504, 62.10], ["M7", 155.304, 62.10], ["M7", 166.104, 62.10], ["M7", 176.904, 62.10], ["M7", 187.704, 62.10], ["M7", 198.504, 62.10], ["M7", 209.304, 62.10], ["M7", 220.104, 62.10], ["M7", 230.904, 62.10], ["M7", 241.704, 62.10], ["M7", 252.504, 62.10], ["M7", 263.304, 62.10], ["M7", 274.104, 62.10], ["M7", 284.904, 62.10],
+    ["M7", 4.212, 8.10], ["M7", 9.612, 8.10], ["M7", 15.012, 8.10], ["M7", 20.412, 8.10], ["M7", 25.812, 8.10], ["M7", 31.212, 8.10], ["M7", 36.612, 8.10], ["M7", 42.012, 8.10], ["M7", 47.412, 8.10], ["M7", 52.812, 8.10], ["M7", 58.212, 8.10], ["M7", 63.612, 8.10], ["M7", 69.012, 8.10], ["M7", 74.412, 8.10], ["M7", 79.812, 8.10], ["M7", 85.212, 8.10], ["M7", 90.612, 8.10], ["M7", 96.012, 8.10], ["M7", 101.412, 8.10], ["M7", 106.812, 8.10], ["M7", 112.212, 8.10], ["M7", 117.612, 8.10], ["M7", 123.012, 8.10], ["M7", 128.412, 8.10], ["M7", 133.812, 8.10], ["M7", 139.212, 8.10], ["M7", 144.612, 8.10], ["M7", 150.012, 8.10], ["M7", 155.412, 8.10], ["M7", 160.812, 8.10], ["M7", 166.212, 8.10], ["M7", 171.612, 8.10], ["M7", 177.012, 8.10], ["M7", 182.412, 8.10], ["M7", 187.812, 8.10], ["M7", 193.212, 8.10], ["M7", 198.612, 8.10], ["M7", 204.012, 8.10], ["M7", 209.412, 8.10], ["M7", 214.812, 8.10], ["M7", 220.212, 8.10], ["M7", 225.612, 8.10], ["M7", 231.012, 8.10], ["M7", 236.412, 8.10], ["M7", 241.812, 8.10], ["M7", 247.212, 8.10], ["M7", 252.612, 8.10], ["M7", 258.012, 8.10], ["M7", 263.412, 8.10], ["M7", 268.812, 8.10], ["M7", 274.212, 8.10], ["M7", 279.612, 8.10], ["M7", 285.012, 8.10], ["M7", 290.412, 8.10],
+    ["M7", 4.212, 18.90], ["M7", 9.612, 18.90], ["M7", 15.012, 18.90], ["M7", 20.412, 18.90], ["M7", 25.812, 18.90], ["M7", 31.212, 18.90], ["M7", 36.612, 18.90], ["M7", 42.012, 18.90], ["M7", 47.412, 18.90], ["M7", 52.812, 18.90], ["M7", 58.212, 18.90], ["M7", 63.612, 18.90], ["M7", 69.012, 18.90], ["M7", 74.412, 18.90], ["M7", 79.812, 18.90], ["M7", 85.212, 18.90], ["M7", 90.612, 18.90], ["M7", 96.012, 18.90], ["M7", 101.412, 18.90], ["M7", 106.812, 18.90], ["M7", 112.212, 18.90], ["M7", 117.612, 18.90], ["M7", 123.012, 18.90], ["M7", 128.412, 18.90], ["M7", 133.812, 18.90], ["M7", 139.212, 18.90], ["M7", 144.612, 18.90], ["M7", 150.012, 18.90], ["M7", 155.412, 18.90], ["M7", 160.812, 18.90], ["M7", 166.212, 18.90], ["M7", 171.612, 18.90], ["M7", 177.012, 18.90], ["M7", 182.412, 18.90], ["M7", 187.812, 18.90], ["M7", 193.212, 18.90], ["M7", 198.612, 18.90], ["M7", 204.012, 18.90], ["M7", 209.412, 18.90], ["M7", 214.812, 18.90], ["M7", 220.212, 18.90], ["M7", 225.612, 18.90], ["M7", 231.012, 18.90], ["M7", 236.412, 18.90], ["M7", 241.812, 18.90], ["M7", 247.212, 18.90], ["M7", 252.612, 18.90], ["M7", 258.012, 18.90], ["M7", 263.412, 18.90], ["M7", 268.812, 18.90], ["M7", 274.212, 18.90], ["M7", 279.612, 18.90], ["M7", 285.012, 18.90], ["M7", 290.412, 18.90],
+    ["M7", 4.212, 29.70], ["M7", 9.612, 29.70], ["M7", 15.012, 29.70], ["M7", 20.412, 29.70], ["M7", 25.812, 29.70], ["M7", 31.212, 29.70], ["M7", 36.612, 29.70], ["M7", 42.012, 29.70], ["M7", 47.412, 29.70], ["M7", 52.812, 29.70], ["M7", 58.212, 29.70], ["M7", 63.612, 29.70], ["M7", 69.012, 29.70], ["M7", 74.412, 29.70], ["M7", 79.812, 29.70], ["M7", 85.212, 29.70], ["M7", 90.612, 29.70], ["M7", 96.012, 29.70], ["M7", 101.412, 29.70], ["M7", 106.812, 29.70], ["M7", 112.212, 29.70], ["M7", 117.612, 29.70], ["M7", 123.012, 29.70], ["M7", 128.412, 29.70], ["M7", 133.812, 29.70], ["M7", 139.212, 29.70], ["M7", 144.612, 29.70], ["M7", 150.012, 29.70], ["M7", 155.412, 29.70], ["M7", 160.812, 29.70], ["M7", 166.212, 29.70], ["M7", 171.612, 29.70], ["M7", 177.012, 29.70], ["M7", 182.412, 29.70], ["M7", 187.812, 29.70], ["M7", 193.212, 29.70], ["M7", 198.612, 29.70], ["M7", 204.012, 29.70], ["M7", 209.412, 29.70], ["M7", 214.812, 29.70], ["M7", 220.212, 29.70], ["M7", 225.612, 29.70], ["M7", 231.012, 29.70], ["M7", 236.412, 29.70], ["M7", 241.812, 29.70], ["M7", 247.212, 29.70], ["M7", 252.612, 29.70], ["M7", 258.012, 29.70], ["M7", 263.412, 29.70], ["M7", 268.812, 29.70], ["M7", 274.212, 29.70], ["M7", 279.612, 29.70], ["M7", 285.012, 29.70], ["M7", 290.412, 29.70],
+    ["M7", 4.212, 40.50], ["M7", 9.612, 40.50], ["M7", 15.012, 40.50], ["M7", 20.412, 40.50], ["M7", 25.812, 40.50], ["M7", 31.212, 40.50], ["M7", 36.612, 40.50], ["M7", 42.012, 40.50], ["M7", 47.412, 40.50], ["M7", 52.812, 40.50], ["M7", 58.212, 40.50], ["M7", 63.612, 40.50], ["M7", 69.012, 40.50], ["M7", 74.412, 40.50], ["M7", 79.812, 40.50], ["M7", 85.212, 40.50], ["M7", 90.612, 40.50], ["M7", 96.012, 40.50], ["M7", 101.412, 40.50], ["M7", 106.812, 40.50], ["M7", 112.212, 40.50], ["M7", 117.612, 40.50], ["M7", 123.012, 40.50], ["M7", 128.412, 40.50], ["M7", 133.812, 40.50], ["M7", 139.212, 40.50], ["M7", 144.612, 40.50], ["M7", 150.012, 40.50], ["M7", 155.412, 40.50], ["M7", 160.812, 40.50], ["M7", 166.212, 40.50], ["M7", 171.612, 40.50], ["M7", 177.012, 40.50], ["M7", 182.412, 40.50], ["M7", 187.812, 40.50], ["M7", 193.212, 40.50], ["M7", 198.612, 40.50], ["M7", 204.012, 40.50], ["M7", 209.412, 40.50], ["M7", 214.812, 40.50], ["M7", 220.212, 40.50], ["M7", 225.612, 40.50], ["M7", 231.012, 40.50], ["M7", 236.412, 40.50], ["M7", 241.812, 40.50], ["M7", 247.212, 40.50], ["M7", 252.612, 40.50], ["M7", 258.012, 40.50], ["M7", 263.412, 40.50], ["M7", 268.812, 40.50], ["M7", 274.212, 40.50], ["M7", 279.612, 40.50], ["M7", 285.012, 40.50], ["M7", 290.412, 40.50],
+    ["M7", 4.212, 51.30], ["M7", 9.612, 51.30], ["M7", 15.012, 51.30], ["M7", 20.412, 51.30], ["M7", 25.812, 51.30], ["M7", 31.212, 51.30], ["M7", 36.612, 51.30], ["M7", 42.012, 51.30], ["M7", 47.412, 51.30], ["M7", 52.812, 51.30], ["M7", 58.212, 51.30], ["M7", 63.612, 51.30], ["M7", 69.012, 51.30], ["M7", 74.412, 51.30], ["M7", 79.812, 51.30], ["M7", 85.212, 51.30], ["M7", 90.612, 51.30], ["M7", 96.012, 51.30], ["M7", 101.412, 51.30], ["M7", 106.812, 51.30], ["M7", 112.212, 51.30], ["M7", 117.612, 51.30], ["M7", 123.012, 51.30], ["M7", 128.412, 51.30], ["M7", 133.812, 51.30], ["M7", 139.212, 51.30], ["M7", 144.612, 51.30], ["M7", 150.012, 51.30], ["M7", 155.412, 51.30], ["M7", 160.812, 51.30], ["M7", 166.212, 51.30], ["M7", 171.612, 51.30], ["M7", 177.012, 51.30], ["M7", 182.412, 51.30], ["M7", 187.812, 51.30], ["M7", 193.212, 51.30], ["M7", 198.612, 51.30], ["M7", 204.012, 51.30], ["M7", 209.412, 51.30], ["M7", 214.812, 51.30], ["M7", 220.212, 51.30], ["M7", 225.612, 51.30], ["M7", 231.012, 51.30], ["M7", 236.412, 51.30], ["M7", 241.812, 51.30], ["M7", 247.212, 51.30], ["M7", 252.612, 51.30], ["M7", 258.012, 51.30], ["M7", 263.412, 51.30], ["M7", 268.812, 51.30], ["M7", 274.212, 51.30], ["M7", 279.612, 51.30], ["M7", 285.012, 51.30], ["M7", 290.412, 51.30],
+    ["M7", 4.212, 62.10], ["M7", 9.612, 62.10], ["M7", 15.012, 62.10], ["M7", 20.412, 62.10], ["M7", 25.812, 62.10], ["M7", 31.212, 62.10], ["M7", 36.612, 62.10], ["M7", 42.012, 62.10], ["M7", 47.412, 62.10], ["M7", 52.812, 62.10], ["M7", 58.212, 62.10], ["M7", 63.612, 62.10], ["M7", 69.012, 62.10], ["M7", 74.412, 62.10], ["M7", 79.812, 62.10], ["M7", 85.212, 62.10], ["M7", 90.612, 62.10], ["M7", 96.012, 62.10], ["M7", 101.412, 62.10], ["M7", 106.812, 62.10], ["M7", 112.212, 62.10], ["M7", 117.612, 62.10], ["M7", 123.012, 62.10], ["M7", 128.412, 62.10], ["M7", 133.812, 62.10], ["M7", 139.212, 62.10], ["M7", 144.612, 62.10], ["M7", 150.012, 62.10], ["M7", 155.412, 62.10], ["M7", 160.812, 62.10], ["M7", 166.212, 62.10], ["M7", 171.612, 62.10], ["M7", 177.012, 62.10], ["M7", 182.412, 62.10], ["M7", 187.812, 62.10], ["M7", 193.212, 62.10], ["M7", 198.612, 62.10], ["M7", 204.012, 62.10], ["M7", 209.412, 62.10], ["M7", 214.812, 62.10], ["M7", 220.212, 62.10], ["M7", 225.612, 62.10], ["M7", 231.012, 62.10], ["M7", 236.412, 62.10], ["M7", 241.812, 62.10], ["M7", 247.212, 62.10], ["M7", 252.612, 62.10], ["M7", 258.012, 62.10], ["M7", 263.412, 62.10], ["M7", 268.812, 62.10], ["M7", 274.212, 62.10], ["M7", 279.612, 62.10], ["M7", 285.012, 62.10], ["M7", 290.412, 62.10],
 ]
 
 [[allow]]
