@@ -220,3 +220,5 @@ utl::info FLW 916 "scan: $total flops in $chain_count chains, $lockup_count lock
 
 # supplies of the new latches
 global_connect
+
+source $::env(FLOW_DIR)/port_buffers.tcl
