@@ -33,10 +33,13 @@ gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
 # the sign-off command, then the project's own checks of what it does not measure; every part
 # runs, and any failure fails the target
-signoff: eco scan-shift scan-shift-bad views views-check views-check-bad records picture unit-picture
+# the run that lands a release adds SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+signoff: eco eco-bad scan-shift scan-shift-bad views views-check views-check-bad records records-bad picture unit-picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks ODB=$(RESULTS)/7_eco.odb SPEF=$(RESULTS)/7_eco.spef \
 		CHECKS_BUILD=$(FLOW_WORK)/checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad ODB=$(RESULTS)/7_eco.odb CHECKS_BUILD=$(FLOW_WORK)/checks || status=1; \
 	tools/four_state.sh || status=1; \
 	exit $$status
