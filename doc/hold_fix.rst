@@ -38,7 +38,8 @@ shows. A register's clock domain is the functional clock at its clock pin in mod
    * - macro
      - ends at a macro input
    * - scan
-     - ends at a scan input (``SI``) or at ``scan_out``, or starts at ``scan_in``
+     - ends at a scan input (``SI``, or ``B1`` of a scan multiplexer) or at ``scan_out``, or starts at
+       ``scan_in``
    * - ports
      - starts at a data input or ends at an output, whose minimum delay is 0
    * - other

@@ -525,8 +525,10 @@ command, decoded in order.
 
 A table row write carries one row in data[27:0], in the row format of the specification (section
 Arbitration tables). The parity bits of the data are ignored, and the decoder stores the computed
-parity. Rows 0 to 31 are accepted and
-higher rows are refused. A table becomes valid when a row with an end flag is written, and it
+parity. Bits [28] and [29] are a test feature. When bit 28 is set, the decoder stores entry 0 with
+its parity inverted, and bit 29 does the same for entry 1, so that the arbiter finds the entry bad
+as if it had a soft error (specification, section Entry parity). Bits [31:30] are ignored. Rows 0
+to 31 are accepted and higher rows are refused. A table becomes valid when a row with an end flag is written, and it
 ends at the row most recently written with an end flag. An end flag in entry 0 ends the table
 after entry 0 of that row. A table's valid flag is cleared only by core reset.
 
@@ -593,7 +595,7 @@ Every register is 32 bits on the interface. Bits not listed read as 0 and are ig
      - always (read only)
    * - ``0x110``
      - STATUS
-     - [4:0]
+     - [12:0]
      - 0
      - always (read only)
 
@@ -673,7 +675,7 @@ Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared only by core res
      - transitions of the link out of UP
    * - ``0x108``
      - TABLE_PARITY_ERRORS
-     - table entries read with bad parity
+     - table entries found with bad parity, each once until its row is written again
 
 .. list-table:: STATUS (``0x110``)
    :header-rows: 1
@@ -690,6 +692,16 @@ Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared only by core res
      - low-priority table valid
    * - [4]
      - receiver aligned
+   * - [5]
+     - parity flag, a table entry with bad parity was found since core reset
+   * - [6]
+     - table of the first bad entry, 0 high-priority, 1 low-priority
+   * - [11:7]
+     - row of the first bad entry
+   * - [12]
+     - entry of the first bad entry, 0 or 1
+
+Bits [12:5] are set when the first bad table entry is found and are cleared only by core reset.
 
 Lane formats
 ============

@@ -238,7 +238,8 @@ to 31 are used, which gives InfiniBand's 64 entries. Rows 32 to 63 are never add
    * - bits
      - field
    * - [13]
-     - parity, even over bits [12:0], computed by the configuration decoder
+     - parity, even over bits [12:0], computed by the configuration decoder (inverted on request
+       for test)
    * - [12]
      - end flag, the table ends after this entry
    * - [11:8]
@@ -254,7 +255,8 @@ The configuration decoder and the arbiter share each table's single port, and a 
 row write goes ahead of the arbiter's prefetch.
 
 The decoder also keeps a row bitmap per table, 8 VLs by 32 rows, in flops. Bit [v][r] is set when
-row r holds an entry for data VL v with a nonzero weight. It is updated with every row write. Entry
+row r holds an entry for data VL v with a nonzero weight. It is updated with every row write, and
+cleared for the VL of an entry that the walk finds with bad parity (section Entry parity). Entry
 1 of a row whose entry 0 carries the end flag is left out, and the walk ignores the rows after the
 end row.
 
@@ -608,9 +610,9 @@ Each table walk keeps a current entry and its remaining weight in credits. When 
 entry's VL is eligible it is granted and its remaining weight drops by B. When the remaining weight
 is 0 or less, the walk moves to the next entry and loads its weight. When the current entry's VL is
 not eligible, the walk moves at once to the next entry that names an eligible VL. Entries with
-weight 0, entries for a VL above 7 and entries with bad parity are skipped, and each bad parity
-read is counted in ``TABLE_PARITY_ERRORS``. After the entry that carries the end flag the walk
-returns to entry 0 of row 0.
+weight 0 and entries for a VL above 7 are skipped. An entry with bad parity is skipped in the same
+way, as if its weight were 0 (section Entry parity). After the entry that carries the end flag the
+walk returns to entry 0 of row 0.
 
 The walk finds the next useful row from the row bitmap in the same cycle, by masking the bitmap
 with the eligible VLs and picking the first row at or after the current one. It then reads exactly
@@ -619,6 +621,48 @@ in a 32-row table it still reaches that VL's next entry with a single read.
 
 The grant, the weight count and the eligibility update form a loop of one core cycle. A grant in
 cycle g is reflected in the eligibility used in cycle g+1.
+
+Entry parity
+------------
+
+The parity of both entries of a row is checked on every read of the row by the walk, when the read
+data arrives two cycles after the read is issued. A bad entry is never granted, and the walk goes on
+with the next entry. The other entries keep their weights, and so does the other table. A VL that
+has a good entry elsewhere loses only the weight of the bad one, and a VL whose only entry is bad is
+no longer granted, as with a weight of 0.
+
+In the cycle after the check the configuration decoder acts on each bad entry:
+
+* It clears the bitmap bits of the row for every VL that no good entry of the row names. Otherwise
+  the walk would pick the row again for the VL of the bad entry and skip the entry again, and with
+  no other row for the waiting VLs the table would stop granting. The high-priority bitmap also
+  tells the arbiter whether a high-table VL is waiting, so the low-priority table would stop as
+  well.
+* It counts the entry in ``TABLE_PARITY_ERRORS`` if the entry has not been counted since its row
+  was last written. A row that is read again for its good entry therefore adds nothing. Up to four
+  entries, two per table, are counted in one cycle.
+* It sets the parity flag in ``STATUS`` and records the table, row and entry, if the flag is still
+  clear. With two new bad entries in one cycle the high-priority table goes before the low, and
+  entry 0 before entry 1.
+
+The flag and the recorded position keep the first bad entry found. They are cleared only by core
+reset.
+
+A walk reads a row only while a VL that the row names is eligible, so a bad entry is found, and
+counted, the first time that the walk reaches its row after the row was written. The bitmap change
+reaches the walk's choice of row two cycles after the count, and until then the walk may still
+read the row and skip the entry again.
+
+A row write restores normal use of the row. It sets the row's bitmap bits from the new entries
+and clears the row's record of counted entries. A parity report for the row in the cycle of the
+write belongs to the old contents and is ignored.
+
+To test this path, bits [28] and [29] of the data of a row write make the decoder store the
+parity of entry 0 and entry 1 inverted (interface, section Configuration packets). The entry then
+reads back as one with a soft error.
+
+The check, the bitmap change and the counters are registered outside the grant loop and add no
+logic to it.
 
 Limit of high priority
 ----------------------
@@ -848,36 +892,40 @@ third as much.
 Floorplan
 =========
 
-The outline is 4:1 with the long edges north and south. It is sized so that the standard cells of
-the scan-inserted netlist and the ten macros fill 54% of the core at the floorplan. The
-utilization after routing grows with the clock trees and repair and is reported beside it.
+The outline is 4:1 with the long edges north and south. It is drawn once from the synthesized
+netlist, with every flop counted as its scan twin or with its scan multiplexer, so that these
+cells and the ten macros fill 54% of the core. The tie cells and the repair at the floorplan then
+add about 1%, and the utilization after routing grows with the clock trees and repair and is
+reported beside it. The specification's goal caps the die at 21,700 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells (about 9,000 scan flops at 0.36 um2 and 40,000 gates)
-     - 6,500
+   * - standard cells with scan (13,784 flops, of which 3,733 with a reset and a multiplexer)
+     - 8,765
    * - 8 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 2,247
    * - 2 x ``fakeram7_64x28`` (14.63 x 6.0 um)
      - 176
-   * - core at 54%
-     - 16,500, first core 256 x 64 um
-
-The core size is recomputed from the first synthesis.
+   * - core at 54%, 290.7 x 71.3 um
+     - 20,720
+   * - die with a margin of 1.08 um, 293.7 x 73.4 um
+     - 21,570
 
 Pins are placed by interface. Clocks, resets and test pins are on the west edge. The lanes are on
 the south edge in the PCS's lane order, lane 0 westmost, with each lane's transmit pins beside its
 receive pins. The crossbar pins are on the north edge.
 
-The south band holds the four lane slices in lane order, each about 64 um wide under its own pins.
-A slice holds the lane aligner, the deskew FIFO with its core-side read register, the transmit
-lane FIFO and the lane output registers. Each lane clock tree stays inside its slice.
-
-The middle band holds the destriper, receive CRC, striper, transmit CRC and flow-control logic
-across the width.
+The lane logic is not fenced into slices under its pins. Placement gathers the receive side of
+all four lanes (aligners, deskew FIFOs, destriper and receive CRC) in the west third, next to the
+clock pins and to each other, because the destriper reads every lane in each core cycle. The
+transmit back end (striper, transmit lane FIFOs and lane outputs) fills the east third and the
+south-east. The lane pins stand under their lanes' places in the PCS's order, 72.7 um apart, so
+the inputs of lanes 1 to 3 and the outputs of lanes 0 to 2 cross up to about 230 um to their
+registers. Those paths keep more than 400 ps of the lane budget (the run records give the
+figures), and each lane clock tree spans only its own lane's registers.
 
 The receive buffer macros stand flush against the north edge in the centre as four pairs, one
 pair per bank. The two macros of a pair are mirrored (FN and N) so that both macros' pins face a
@@ -910,10 +958,21 @@ about 400 ps of hold margin at every corner, and the setup path is a half cycle 
 wire. Hold buffers are budgeted only for a macro input that cannot take
 this.
 
-Eight scan chains are stitched by location within each domain after a first global placement. A
-chain changes domain only through a lockup latch, because in shift mode the trees may still
-differ by up to 80 ps. Falling-edge flops head their chain segments. No chain ends on the first
-stage of a synchronizer.
+Every flop is on a scan chain. A flop without a set or reset becomes its scan twin (``SDFH`` or
+``SDFL``). The kit has no scan flop with a set or reset, so a flop with an asynchronous reset keeps
+its cell and gets a scan multiplexer (``AO22x1``) in front of its D, which takes the chain's
+input while ``scan_en`` is high and the functional input while it is low. One inverter gives the
+multiplexers ``scan_en`` low-active. The reset stays released in test mode, because
+``test_mode`` holds every reset synchronizer's output high. The synchronizers' own flops are
+released by the reset pins, which the tester holds high. The scan insertion lists every flop left
+off a chain with its reason, and the floorplan check traces each chain through the placed netlist
+and fails on a flop that is neither on a chain nor listed.
+
+Eight scan chains are stitched by location within each domain after a first global placement, and
+are balanced to within two flops. A chain changes domain only through a lockup latch, because in
+shift mode the trees may still differ by up to 80 ps. Falling-edge flops, including the flops
+with a reset behind an inverted core clock, head their chain segments. Synchronizer stages are on
+the chains, but no chain ends on the first stage of a synchronizer.
 
 Hold fixes of all modes and corners together must stay under 8% of standard-cell area, about
 520 um2. The estimate is 145 to 180 um2 for scan hops (about 0.28 buffers per flop), 40 um2 for
@@ -923,14 +982,52 @@ registers. Flops and clock buffers are LVT, and SLVT stays below 35% of the cell
 Power
 =====
 
-The power grid uses M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7 vertical straps
-that are the block's supply pins. The top level feeds them where its M8 straps cross. Macros get
-M5 straps across their M4 supply pins.
+The power grid uses M1 and M2 rails, M5 vertical straps every 2.7 um and M6 horizontal straps
+every 5.4 um, and M7 vertical straps every 5.4 um that are the block's supply pins. The top level
+feeds them where its M8 straps cross. Macros get M5 straps of 0.216 um every 1.35 um across their
+M4 supply stripes, because each macro draws its current through those thin stripes.
 
-Static IR drop must stay within 3% of the supply on each rail. The analysis takes 1.8 mW for each
-receive buffer macro and 0.4 mW for each table macro, 15.2 mW for the ten, and the standard-cell
-power from the workload's activity. In a hierarchy the 3% is shared between the levels, since
-their drops add.
+Static IR drop must stay within 3% of the supply on each rail. The sign-off analysis takes each
+macro's Liberty power at the workload's activity and adds 1.8 mW for each receive buffer macro and
+0.4 mW for each table macro, and it takes the standard-cell power from the workload's activity.
+Because the macros' Liberty power comes on top, the analysis charges a buffer macro about 7.6 mW
+and a table macro about 3.4 mW, so the figures are pessimistic as well as estimates.
+
+IR-drop budget
+--------------
+
+The drops of the block and of the chip's grid add, so the 3% per rail is split between them. The
+block draws 96 mW on the workload over 21,570 um2, 4.4 W/mm2, or a current density J of
+6.3 uA/um2 at 0.7 V on each rail. Its own grid, fed at the crossings of the top's M8 straps with
+its M7 straps, takes 1.5% (10.5 mV). The chip's M8 and M9 and its bumps keep the other 1.5%.
+
+The top's drop over the block can be estimated from J. An M9 strap of width w9 every s9 um per
+net collects ``J * s9`` per um of its length and is fed by bumps ``p`` apart along it, so it drops
+``J * rho * s9 * p^2 / (8 * w9)`` midway between bumps, with ``rho`` = 0.401 ohm per square on M8
+and M9. M8 straps of width ``w8`` every 10.8 um per net carry the current between the M9 straps and
+drop ``J * rho * 10.8 * s9^2 / (8 * w8)``. The chip must therefore provide, over the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+     - drop at J = 6.3 uA/um2
+   * - M8 straps, each net
+     - at most 10.8 um apart, crossing every M7 strap pair of the block, at least 1.6 um wide
+     - 0.85 mV (0.12%) with M9 every 20 um
+   * - M9 straps, each net
+     - at most 20 um apart and at least 4 um wide
+     - 1.58 uV times ``p^2`` (p in um)
+   * - bumps, each rail
+     - at most 60 um apart along the M9 straps
+     - 5.7 mV (0.81%) at p = 60 um
+   * - vias, bump and package
+     - the rest of the chip's share
+     - at most 4 mV (0.57%)
+
+This first-order estimate is the chip's budget, not a measurement. The block's figure comes from
+the sign-off run named in the run records.
 
 Model checking
 ==============
