@@ -114,6 +114,8 @@
   "bench": {
     "top": "wezen_ll_tb",
     "files": [
+      "tb/wl_link_partner.sv",
+      "tb/wl_grant_checker.sv",
       "tb/wezen_ll_tb.sv"
     ],
     "inc": [],

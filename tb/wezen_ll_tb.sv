@@ -25,13 +25,13 @@ module wezen_ll_tb;
   localparam int CNT_PARITY = 12'h108;
   localparam int REG_STATUS = 12'h110;
 
-  // flow-control bound at the ports, from the last lane word of an FC frame on rx_dataN to the
-  // grant it enables: 2.5 lane cycles for the input register, the deskew write and the pointer
-  // source register, then 3 core cycles through the synchronizer to the pop, the specification's
-  // 8 cycles from the pop to the arbiter's view, the grant register, and half a cycle to the
-  // bench's sampling edge
+  // flow-control bound at the ports, from the falling lane clock edge that drives the last of the
+  // four lane words of the stripe holding the LPCRC dword: 2.5 lane cycles for the input register,
+  // the deskew write and the pointer source register, at most 3 core cycles through the
+  // synchronizer to the pop, which the specification counts as cycle 1 of its 8, 7 more to the
+  // eligibility register, the grant register, and half a cycle to the bench's sampling edge
   localparam real FC_BOUND_LANE_CYCLES = 2.5;
-  localparam real FC_BOUND_CORE_CYCLES = 3.0 + 8.0 + 1.0 + 0.5;
+  localparam real FC_BOUND_CORE_CYCLES = 3.0 + 7.0 + 1.0 + 0.5;
   // a valid table adds the read of the row that the walk picks
   localparam real FC_BOUND_TABLE_CYCLES = 2.0;
   // skew tolerated at the default depth of 32: 27 entries, 33.5 ns
@@ -39,12 +39,15 @@ module wezen_ll_tb;
   localparam int SKEW_BEYOND_WORDS = 8;
   // a grant in cycle g is refreshed on the pins from cycle g+2 on
   localparam int REFRESH_CYCLES = 2;
+  // a word of drift takes 12.4 us at 100 ppm, so each lane of the ppm run slips about twice
+  localparam real PPM_RUN_NS = 30000.0;
+  localparam real FC_BURST_NS = 4000.0;
 
   // clocks, resets and test pins
   real core_period_ns = 0.941;
   real tx_period_ns = 1.241;
   real test_period_ns = 5.0;
-  real rx_period_ns = 1.241;
+  real rx_lane_period_ns [4] = '{1.241, 1.241, 1.241, 1.241};
 
   logic core_clk = 1'b0;
   logic tx_clk = 1'b0;
@@ -145,6 +148,36 @@ module wezen_ll_tb;
     .xbar_tx_eop(xbar_tx_eop),
     .xbar_tx_dwords(xbar_tx_dwords),
     .xbar_link_up(xbar_link_up)
+  );
+
+  // far end of the link, used instead of the loopback in some runs
+  bit partner_active = 1'b0;
+  wire [3:0] partner_clk;
+  wire [31:0] partner_data [4];
+  wire [3:0] partner_valid;
+
+  wl_link_partner partner (
+    .tx_clk(tx_clk),
+    .tx_data(tx_data),
+    .tx_valid(tx_valid),
+    .rx_clk(partner_clk),
+    .rx_data(partner_data),
+    .rx_valid(partner_valid)
+  );
+
+  wl_grant_checker grant_checker (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .link_up(xbar_link_up),
+    .abort(xbar_tx_abort),
+    .request(xbar_tx_req),
+    .request_credits(xbar_tx_req_credits),
+    .grant(xbar_tx_grant),
+    .grant_class(xbar_tx_grant_class),
+    .tx_valid(xbar_tx_valid),
+    .tx_ready(xbar_tx_ready),
+    .tx_data(xbar_tx_data),
+    .tx_eop(xbar_tx_eop)
   );
 
   // errors and reporting
@@ -487,26 +520,17 @@ module wezen_ll_tb;
   int lane_delay [4] = '{3, 3, 3, 3};
   int lane_phase_ps [4] = '{150, 400, 700, 950};
   int lane_hold [4] = '{0, 0, 0, 0};
-  int lane_stop [4] = '{0, 0, 0, 0};
   int lane_drop [4] = '{0, 0, 0, 0};
   bit lane_elastic = 1'b0;
-  int elastic_adds = 0;
-  int elastic_drops = 0;
+  int elastic_adds [4] = '{0, 0, 0, 0};
+  int elastic_drops [4] = '{0, 0, 0, 0};
 
   // armed corruption of the next matching frame
   localparam int MUT_NONE = 0;
-  localparam int MUT_PAYLOAD = 1;
-  localparam int MUT_FC = 2;
-  localparam int MUT_FSD = 3;
-  localparam int MUT_MARKER = 4;
-  localparam int MUT_LENGTH = 5;
-  localparam int MUT_FC_LIMIT = 6;
+  localparam int MUT_FC_LIMIT = 1;
   int mut_kind = MUT_NONE;
   int mut_vl = -1;
-  int mut_lane = 0;
   int mut_done = 0;
-  int mut_last_id = -1;
-  int mut_dword = -1;
   // FCCL that the next FC frame of mut_vl carries instead of its own, under a good LPCRC
   int mut_fccl = 0;
   logic [31:0] mut_body;
@@ -514,6 +538,7 @@ module wezen_ll_tb;
 
   // TS2 stripes sent since the last TS1 stripe, and their least and greatest count before a link-up
   int ts2_run = 0;
+  int ts2_total = 0;
   int ts2_least = 1000000;
   int ts2_most = 0;
 
@@ -536,8 +561,6 @@ module wezen_ll_tb;
   logic [31:0] fr_dwords [$];
   real fr_start_ns = 0.0;
   logic [31:0] fr_start_dword;
-  bit fr_length_changed = 1'b0;
-  logic [15:0] fr_out_crc;
   int fctbs_model [8];
   int fc_seen_count = 0;
   int fc_after_training = 0;
@@ -549,6 +572,7 @@ module wezen_ll_tb;
 
   // flow-control frames seen on the lanes
   int fc_vl [$];
+  int fc_op [$];
   real fc_time [$];
   int fc_fccl [$];
   int fc_fctbs [$];
@@ -637,6 +661,7 @@ module wezen_ll_tb;
     if (vl <= 7 && body[27:16] != 12'(fctbs_model[vl]))
       fail($sformatf("FC frame VL %0d carries FCTBS %0d, the lanes carried %0d credits", vl, body[27:16], fctbs_model[vl] % 4096));
     fc_vl.push_back(vl);
+    fc_op.push_back(body[31:28]);
     fc_time.push_back($realtime);
     fc_fccl.push_back(body[11:0]);
     fc_fctbs.push_back(body[27:16]);
@@ -717,16 +742,14 @@ module wezen_ll_tb;
         lane_count[3] += 4;
         if (tx_marker_slot >= 0 && tx_marker_slot != 1024) fail($sformatf("alignment marker after %0d stripes", tx_marker_slot));
         tx_marker_slot = 0;
-        if (mut_kind == MUT_MARKER) begin
-          stripe_out[mut_lane] = IDLE;
-          mut_kind = MUT_NONE;
-          mut_done++;
-        end
       end else begin
         if (tx_marker_slot == 1024) fail("alignment marker missing on the transmit lanes");
         if (is_ts1 && rx_rst_n != 4'hF) ts1_in_lane_reset++;
         if (is_ts1) ts2_run = 0;
-        if (is_ts2) ts2_run++;
+        if (is_ts2) begin
+          ts2_run++;
+          ts2_total++;
+        end
         if (is_ts1 || is_ts2) begin
           fr_active = 1'b0;
           tx_training = 1'b1;
@@ -775,13 +798,6 @@ module wezen_ll_tb;
                   fr_start_ns = $realtime;
                   fr_start_dword = d;
                   fr_corrupted = 1'b0;
-                  if (kind == 1 && mut_kind == MUT_FSD) begin
-                    flip[j] = 32'h0000_0001;
-                    mut_dword = j;
-                    mut_kind = MUT_NONE;
-                    mut_done++;
-                    fr_corrupted = 1'b1;
-                  end
                 end
               end else begin
                 fail($sformatf("dword %h where a frame start or idle belongs", d));
@@ -789,22 +805,6 @@ module wezen_ll_tb;
             end else begin
               fr_dwords.push_back(d);
               if (fr_type == 1 && fsd_ok(d)) fsd_lookalikes++;
-              // a packet length that no longer matches the frame, under a VCRC made good again
-              if (fr_type == 1 && fr_dwords.size() == 1) begin
-                fr_length_changed = 1'b0;
-                fr_out_crc = 16'hFFFF;
-              end
-              if (fr_type == 1 && fr_dwords.size() == 2) begin
-                if (mut_kind == MUT_LENGTH && (mut_vl < 0 || mut_vl == fr_dwords[0][31:28])) begin
-                  flip[j] = 32'h0001_0000;
-                  mut_kind = MUT_NONE;
-                  mut_done++;
-                  fr_corrupted = 1'b1;
-                  fr_length_changed = 1'b1;
-                end
-              end
-              if (fr_type == 1 && fr_dwords.size() < fr_length) fr_out_crc = crc16_dword(fr_out_crc, d ^ flip[j]);
-              if (fr_type == 1 && fr_dwords.size() == fr_length && fr_length_changed) flip[j] = d ^ {~fr_out_crc, 16'h0};
               // corrupt a payload dword or the FCCL field of a chosen frame
               if (case_mode && fr_type == 1 && fr_dwords.size() == 4 && case_frame_corrupted(fr_dwords[0][31:28])) begin
                 flip[j] = 32'h0001_0000;
@@ -816,19 +816,6 @@ module wezen_ll_tb;
                   flip[j] = 32'h0000_0400;
                   fr_corrupted = 1'b1;
                 end
-              end
-              if (fr_type == 1 && fr_dwords.size() == 4 && mut_kind == MUT_PAYLOAD && (mut_vl < 0 || mut_vl == fr_dwords[0][31:28])) begin
-                flip[j] = 32'h0001_0000;
-                mut_kind = MUT_NONE;
-                mut_done++;
-                mut_last_id = fr_dwords[2];
-                fr_corrupted = 1'b1;
-              end
-              if (fr_type == 2 && fr_dwords.size() == 1 && mut_kind == MUT_FC && (mut_vl < 0 || mut_vl == d[15:12])) begin
-                flip[j] = 32'h0000_0400;
-                mut_kind = MUT_NONE;
-                mut_done++;
-                fr_corrupted = 1'b1;
               end
               if (fr_type == 2 && fr_dwords.size() == 1 && mut_kind == MUT_FC_LIMIT && mut_vl == d[15:12]) begin
                 mut_body = {d[31:12], 12'(mut_fccl)};
@@ -879,7 +866,7 @@ module wezen_ll_tb;
       entry.tag_kind = tag_kind;
       entry.tag_id = tag_id;
       entry.seq = tx_stripe_seq;
-      lq_push_back(l, entry);
+      if (!partner_active) lq_push_back(l, entry);
     end
     tx_stripe_seq++;
   end
@@ -891,9 +878,9 @@ module wezen_ll_tb;
     logic valid = 1'b0;
     bit started = 1'b0;
 
-    assign rx_clk[lane] = clock;
-    assign rx_data[lane] = word;
-    assign rx_valid[lane] = valid;
+    assign rx_clk[lane] = partner_active ? partner_clk[lane] : clock;
+    assign rx_data[lane] = partner_active ? partner_data[lane] : word;
+    assign rx_valid[lane] = partner_active ? partner_valid[lane] : valid;
 
     initial begin
       real edge_ps;
@@ -904,8 +891,9 @@ module wezen_ll_tb;
       #((lane_phase_ps[lane] - 1) / 1000.0);
       edge_ps = 0.0;
       last_ps = 0;
-      forever begin
-        edge_ps = edge_ps + rx_period_ns * 500.0;
+      // the loopback stops for good once the far end drives the lanes
+      while (!partner_active) begin
+        edge_ps = edge_ps + rx_lane_period_ns[lane] * 500.0;
         next_ps = longint'(edge_ps);
         #((next_ps - last_ps) / 1000.0);
         last_ps = next_ps;
@@ -928,16 +916,13 @@ module wezen_ll_tb;
         end
         if (lane_hold[lane] > 0) begin
           lane_hold[lane]--;
-        end else if (lane_stop[lane] > 0) begin
-          lane_stop[lane]--;
-          if (lane_fifo[lane].items.size() > 0) void'(lq_pop_front(lane));
         end else if (lane_elastic && lane_fifo[lane].items.size() < lane_delay[lane]) begin
           // clock faster than the far end: add a gap
-          elastic_adds++;
+          elastic_adds[lane]++;
         end else begin
           if (lane_elastic && lane_fifo[lane].items.size() > lane_delay[lane] && !lane_fifo[lane].items[0].valid) begin
             void'(lq_pop_front(lane));
-            elastic_drops++;
+            elastic_drops[lane]++;
           end
           if (lane_fifo[lane].items.size() > 0) begin
             entry = lq_pop_front(lane);
@@ -1200,6 +1185,47 @@ module wezen_ll_tb;
     end
   endfunction
 
+  // read order of the receive buffer: VL15 first, then the data VLs in round robin. A packet is
+  // taken as committed a fixed time after its last lane word, and the read of the next packet as
+  // decided no earlier than the word READ_AHEAD_WORDS before its first word left on the receive
+  // stream, because the reads in flight and the output stage hold fewer words than that.
+  localparam int READ_AHEAD_WORDS = 12;
+  localparam real COMMIT_CORE_CYCLES = 16.0;
+  real read_word_times [$];
+  int read_round_robin = 7;
+  int read_order_checks = 0;
+
+  function automatic int waiting_head(int vl);
+    int_queue q;
+    int id;
+    q = delivered_order[vl];
+    if (q.items.size() == 0) return -1;
+    id = q.items[0];
+    if (pk_may_drop[id] || pk_must_drop[id] || pk_gap[id] || pk_rx_done[id] < 0.0) return -1;
+    return id;
+  endfunction
+
+  function automatic bit committed_before(int id, real decided);
+    return id >= 0 && pk_rx_done[id] + FC_BOUND_LANE_CYCLES * tx_period_ns + COMMIT_CORE_CYCLES * core_period_ns <= decided;
+  endfunction
+
+  function automatic void check_read_order(int vl);
+    real decided;
+    decided = read_word_times.size() == READ_AHEAD_WORDS ? read_word_times[0] : 0.0;
+    if (vl > 7) return;
+    read_order_checks++;
+    if (committed_before(waiting_head(15), decided))
+      fail($sformatf("VL %0d read while VL15 packet %0d waited in the receive buffer", vl, waiting_head(15)));
+    for (int step = 1; step < 8; step++) begin
+      int u;
+      u = (read_round_robin + step) % 8;
+      if (u == vl) break;
+      if (committed_before(waiting_head(u), decided))
+        fail($sformatf("receive stream went from VL %0d to VL %0d past VL %0d, whose packet %0d waited", read_round_robin, vl, u, waiting_head(u)));
+    end
+    read_round_robin = vl;
+  endfunction
+
   // link state tracking
 
   bit link_prev = 1'b0;
@@ -1215,6 +1241,149 @@ module wezen_ll_tb;
         if (pk_rx_done[id] < 0.0 || pk_rx_done[id] > from_ns) pk_may_drop[id] = 1'b1;
       end
     end
+  endfunction
+
+  function automatic void fc_view_update(int vl, int fccl, real arrival);
+    int head;
+    bit was_eligible;
+    head = pins_head[vl];
+    was_eligible = head >= 0 && eligible_view(vl, pk_credits(head));
+    if (fccl_known[vl]) begin
+      fccl_previous[vl] = fccl_view[vl];
+      fccl_previous_until[vl] = arrival + fc_bound_ns + (table_in_use ? FC_BOUND_TABLE_CYCLES * core_period_ns : 0.0);
+    end
+    fccl_view[vl] = fccl;
+    fccl_known[vl] = 1'b1;
+    // a credit-blocked VL freed by this FC packet, with nothing else asking
+    if (head >= 0 && !was_eligible && eligible_view(vl, pk_credits(head)) && refresh_wait[vl] == 0
+        && (xbar_tx_req & ~(10'(1) << vl)) == 10'h0 && outstanding_grants() < 2 && fc_armed_vl < 0) begin
+      fc_armed_vl = vl;
+      fc_armed_time = arrival;
+    end
+  endfunction
+
+  // far end: its frames on the receive pins and the packets it took from the transmit lanes
+
+  int_queue partner_order [16];
+  int partner_depth [16];
+
+  initial for (int v = 0; v < 16; v++) begin
+    partner_order[v] = new();
+    partner_depth[v] = 0;
+  end
+
+  function automatic void partner_events();
+    while (partner.events.size() > 0) begin
+      wl_partner_pkg::partner_event event_item;
+      event_item = partner.events.pop_front();
+      case (event_item.kind)
+        wl_partner_pkg::EVENT_FC: begin
+          grant_checker.fc_arrived(event_item.vl, event_item.op, event_item.fccl, event_item.good, event_item.time_ns);
+          if (event_item.good && event_item.op <= 1 && event_item.vl <= 7 && xbar_link_up === 1'b1)
+            fc_view_update(event_item.vl, event_item.fccl, event_item.time_ns);
+        end
+        wl_partner_pkg::EVENT_DATA: if (event_item.id >= 0) pk_rx_done[event_item.id] = event_item.time_ns;
+        wl_partner_pkg::EVENT_ABANDONED: if (event_item.id >= 0) pk_may_drop[event_item.id] = 1'b1;
+        default: begin
+        end
+      endcase
+    end
+  endfunction
+
+  // a packet for the far end to send, delivered on the receive stream
+  function automatic int new_partner_packet(int vl, int length, int mode, bit skip_credit, bit lookalike);
+    int id;
+    logic [31:0] dwords [$];
+    id = pk_count;
+    if (pk_count >= MAX_PKT - 1) begin
+      fail("packet store full");
+      return 0;
+    end
+    pk_count++;
+    pk_class[id] = vl == 15 ? 8 : vl;
+    pk_len[id] = length;
+    pk_grh[id] = 1'b0;
+    pk_cfg[id] = '0;
+    pk_state[id] = ST_SENT;
+    pk_may_drop[id] = 1'b0;
+    pk_must_drop[id] = mode != 0;
+    pk_gap[id] = 1'b0;
+    pk_rx_done[id] = -1.0;
+    pk_grant_time[id] = -1.0;
+    pk_base[id] = -1;
+    pk_word_count[id] = 0;
+    pk_hold[id] = -1;
+    pk_lookalike[id] = lookalike;
+    for (int d = 0; d < length; d++) dwords.push_back(pk_dword(id, d));
+    partner.send_packet(vl, id, dwords, mode, skip_credit);
+    dq_push_back(vl, id);
+    if (vl == 15) vl15_in_flight++;
+    return id;
+  endfunction
+
+  function automatic void partner_traffic();
+    for (int v = 0; v < 16; v++) begin
+      while (partner_depth[v] > partner.queued_packets(v)) void'(new_partner_packet(v, random_length(v == 15 ? 8 : v), 0, 1'b0, 1'b0));
+    end
+  endfunction
+
+  // a crossbar packet as the far end received it
+  function automatic void partner_deliver(int vl, logic [31:0] dwords [$], bit vcrc_good, bit length_good);
+    int id;
+    int expected;
+    bit found;
+    int_queue q;
+    if (dwords.size() < 6) begin
+      if (link_stable) fail($sformatf("far end received a packet of %0d dwords on VL %0d", dwords.size(), vl));
+      return;
+    end
+    id = dwords[2];
+    if (id < 0 || id >= pk_count || pk_class[id] == 9 || pk_base[id] >= 0) begin
+      if (link_stable) fail($sformatf("far end received unknown packet number %0d on VL %0d", id, vl));
+      return;
+    end
+    if (!vcrc_good || !length_good) begin
+      if (pk_gap[id]) return;
+      if (link_stable && !pk_may_drop[id]) fail($sformatf("packet %0d reached the far end with a bad %s", id, vcrc_good ? "length" : "VCRC"));
+      return;
+    end
+    if (pk_gap[id]) fail($sformatf("packet %0d had a crossbar gap and reached the far end with a good VCRC", id));
+    if (pk_vl(id) != vl) fail($sformatf("packet %0d reached the far end on VL %0d, sent on %0d", id, vl, pk_vl(id)));
+    if (dwords.size() != pk_len[id]) fail($sformatf("packet %0d reached the far end with %0d dwords, sent with %0d", id, dwords.size(), pk_len[id]));
+    else begin
+      for (int d = 0; d < dwords.size(); d++) begin
+        if (dwords[d] != pk_dword(id, d)) begin
+          fail($sformatf("packet %0d reached the far end corrupted at dword %0d", id, d));
+          break;
+        end
+      end
+    end
+    q = partner_order[pk_vl(id)];
+    found = 1'b0;
+    while (q.items.size() > 0) begin
+      expected = q.items.pop_front();
+      if (expected == id) begin
+        found = 1'b1;
+        break;
+      end
+      if (!pk_may_drop[expected] && !pk_must_drop[expected] && !pk_gap[expected])
+        fail($sformatf("packet %0d on VL %0d lost on the way to the far end (packet %0d arrived after it)", expected, pk_vl(expected), id));
+    end
+    if (!found) fail($sformatf("packet %0d reached the far end out of order, twice or before it was sent", id));
+    pk_rx_done[id] = $realtime;
+    pk_state[id] = ST_DELIVERED;
+    if (pk_class[id] == 8 && vl15_in_flight > 0) vl15_in_flight--;
+  endfunction
+
+  function automatic int partner_undelivered();
+    int count;
+    count = 0;
+    for (int v = 0; v < 16; v++) begin
+      int_queue q;
+      q = partner_order[v];
+      foreach (q.items[i]) if (!pk_may_drop[q.items[i]] && !pk_must_drop[q.items[i]] && !pk_gap[q.items[i]]) count++;
+    end
+    return count;
   endfunction
 
   // the core-clock process: crossbar model, monitors and checks
@@ -1238,6 +1407,8 @@ module wezen_ll_tb;
       end
       core_reset_seen = 1'b1;
       since_core_release = 0;
+      read_round_robin = 7;
+      read_word_times.delete();
       for (int i = 0; i < 9; i++) case_offsets[i] = 0;
       table_in_use = 1'b0;
       if (xbar_tx_ready !== 1'b0) fail("xbar_tx_ready high during core reset");
@@ -1271,27 +1442,12 @@ module wezen_ll_tb;
       event_item = lane_events.items.pop_front();
       if (event_item.kind == 2 && event_item.id >= 0) begin
         pk_rx_done[event_item.id] = event_item.time_ns;
-      end else if (event_item.kind == 1 && event_item.id >= 0 && !fc_corrupt[event_item.id] && xbar_link_up === 1'b1) begin
-        int vl;
-        int head;
-        bit was_eligible;
-        vl = fc_vl[event_item.id];
-        head = pins_head[vl];
-        was_eligible = head >= 0 && eligible_view(vl, pk_credits(head));
-        if (fccl_known[vl]) begin
-          fccl_previous[vl] = fccl_view[vl];
-          fccl_previous_until[vl] = event_item.time_ns + fc_bound_ns + (table_in_use ? FC_BOUND_TABLE_CYCLES * core_period_ns : 0.0);
-        end
-        fccl_view[vl] = fc_fccl[event_item.id];
-        fccl_known[vl] = 1'b1;
-        // a credit-blocked VL freed by this FC packet, with nothing else asking
-        if (head >= 0 && !was_eligible && eligible_view(vl, pk_credits(head)) && refresh_wait[vl] == 0
-            && (xbar_tx_req & ~(10'(1) << vl)) == 10'h0 && outstanding_grants() < 2 && fc_armed_vl < 0) begin
-          fc_armed_vl = vl;
-          fc_armed_time = event_item.time_ns;
-        end
+      end else if (event_item.kind == 1 && event_item.id >= 0) begin
+        grant_checker.fc_arrived(fc_vl[event_item.id], fc_op[event_item.id], fc_fccl[event_item.id], !fc_corrupt[event_item.id], event_item.time_ns);
+        if (!fc_corrupt[event_item.id] && xbar_link_up === 1'b1) fc_view_update(fc_vl[event_item.id], fc_fccl[event_item.id], event_item.time_ns);
       end
     end
+    partner_events();
 
     if (fc_armed_vl >= 0) begin
       if ((xbar_tx_req & ~(10'(1) << fc_armed_vl)) != 10'h0 || outstanding_grants() >= 2) fc_armed_vl = -1;
@@ -1317,7 +1473,7 @@ module wezen_ll_tb;
         if (id != pins_head[grant_class]) fail("grant taken on a head that the request did not show");
         if (grant_class <= 8 && xbar_link_up !== 1'b1 && link_down_cycles > 2) fail($sformatf("class %0d granted while the link is down", grant_class));
         if (grant_class <= 7) begin
-          if (!grant_allowed(grant_class, pk_credits(id)))
+          if (!partner_active && !grant_allowed(grant_class, pk_credits(id)))
             fail($sformatf("VL %0d granted %0d credits beyond its limit (granted %0d, FCCL %0d, known %0d)", grant_class,
                            pk_credits(id), granted_credits[grant_class], fccl_view[grant_class], fccl_known[grant_class]));
           granted_credits[grant_class] = (granted_credits[grant_class] + pk_credits(id)) % 4096;
@@ -1399,7 +1555,10 @@ module wezen_ll_tb;
           send_word++;
           if (send_word == pk_words(send_id)) begin
             pk_state[send_id] = ST_SENT;
-            if (pk_class[send_id] <= 8 && pk_base[send_id] < 0) dq_push_back(pk_vl(send_id), send_id);
+            if (pk_class[send_id] <= 8 && pk_base[send_id] < 0) begin
+              if (partner_active) q_push(partner_order[pk_vl(send_id)], send_id);
+              else dq_push_back(pk_vl(send_id), send_id);
+            end
             void'(granted_list.pop_front());
             void'(granted_ready_ns.pop_front());
             send_id = -1;
@@ -1421,6 +1580,14 @@ module wezen_ll_tb;
       xbar_tx_req[c] <= pins_head[c] >= 0;
       xbar_tx_req_credits[7 * c +: 7] <= pins_head[c] >= 0 ? 7'(pk_class[pins_head[c]] == 9 ? 1 : pk_credits(pins_head[c])) : 7'd0;
     end
+
+    // far end
+    while (partner.received.size() > 0) begin
+      wl_partner_pkg::received_packet packet;
+      packet = partner.received.pop_front();
+      partner_deliver(packet.vl, packet.dwords, packet.vcrc_good, packet.length_good);
+    end
+    if (partner_active) partner_traffic();
 
     // traffic generation
     for (int c = 0; c <= 8; c++) begin
@@ -1474,7 +1641,10 @@ module wezen_ll_tb;
             rx_collect_vl = xbar_rx_vl;
             rx_collect_dwords.delete();
             rx_packet_start = $realtime;
+            if (!case_mode) check_read_order(xbar_rx_vl);
           end
+          read_word_times.push_back($realtime);
+          if (read_word_times.size() > READ_AHEAD_WORDS) void'(read_word_times.pop_front());
           if (rx_collect_id < 0) begin
             fail("receive word outside a packet");
           end else begin
@@ -1490,6 +1660,7 @@ module wezen_ll_tb;
       end
     end
 
+    partner.judge = link_stable;
     if (xbar_link_up === 1'b1) link_down_cycles = 0;
     else link_down_cycles++;
   end
@@ -1602,6 +1773,7 @@ module wezen_ll_tb;
   logic [31:0] svc_result;
   int part_base [9];
   int part_size [9];
+  int dut_partition_size [9] = '{122, 0, 0, 0, 0, 0, 0, 0, 6};
   int counter_expect [7];
   string names_of_case [3] = '{".tx.hex", ".rx.hex", ".frames.hex"};
 
@@ -1738,7 +1910,10 @@ module wezen_ll_tb;
     real deadline;
     stop_traffic();
     deadline = $realtime + timeout_ns;
-    while ((!all_queues_empty() || undelivered(1'b0) > 0) && $realtime < deadline) @(negedge core_clk);
+    for (int v = 0; v < 16; v++) partner_depth[v] = 0;
+    while ((!all_queues_empty() || undelivered(1'b0) > 0 || partner_undelivered() > 0 || partner.queued_items() > 0) && $realtime < deadline) @(negedge core_clk);
+    if (partner_undelivered() > 0) fail($sformatf("%0d packets never reached the far end (%s)", partner_undelivered(), what));
+    if (partner.queued_items() > 0) fail($sformatf("%0d items still queued at the far end (%s)", partner.queued_items(), what));
     if (!all_queues_empty()) fail($sformatf("crossbar queues not empty after %.0f ns (%s)", timeout_ns, what));
     if (undelivered(1'b1) > 0) fail($sformatf("%0d packets not delivered (%s)", undelivered(1'b0), what));
     cycles(20);
@@ -1758,6 +1933,11 @@ module wezen_ll_tb;
     for (int v = 0; v < 8; v++) do_command(1, REG_PARTITION + v, 32'h0);
     for (int v = 0; v < 9; v++) begin
       if (part_size[v] != 0) do_command(1, v == 8 ? REG_PARTITION_VL15 : REG_PARTITION + v, {16'h0, 8'(part_size[v]), 1'b0, 7'(part_base[v])});
+    end
+    dut_partition_size = part_size;
+    for (int v = 0; v < 8; v++) begin
+      partner.partition[v] = part_size[v];
+      partner.dut_partition[v] = part_size[v];
     end
     for (int v = 0; v < 9; v++) begin
       do_expect(v == 8 ? REG_PARTITION_VL15 : REG_PARTITION + v, {16'h0, 8'(part_size[v]), 1'b0, 7'(part_base[v])}, 1'b0,
@@ -2063,21 +2243,95 @@ module wezen_ll_tb;
     expect_reg_at_least(CNT_LINK_DOWNS, 5, "LINK_DOWNS");
   endtask
 
+  // far end in place of the loopback, with buffers that mirror the block's partitions. The block
+  // sees the change as lane or frame errors, which later counter checks leave out.
+  task automatic use_partner();
+    int counts_before [4];
+    bit was_up;
+    int counters [4];
+    counters = '{CNT_VCRC, CNT_LPCRC, CNT_FRAME, CNT_LINK_DOWNS};
+    was_up = xbar_link_up === 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(counters[i], counts_before[i]);
+    end
+    disrupt();
+    partner_active = 1'b1;
+    partner.active = 1'b1;
+    partner.fc_threshold = 6;
+    for (int v = 0; v < 8; v++) begin
+      partner.partition[v] = dut_partition_size[v];
+      partner.dut_partition[v] = dut_partition_size[v];
+    end
+    if (was_up) wait_link(1'b0, 2000.0, "change to the far end");
+    wait_link(1'b1, 15000.0, "far end");
+    link_stable = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] counts_after;
+      reg_read(counters[i], counts_after);
+      case_offsets[counters[i] - CNT_VCRC] += counts_after - counts_before[i];
+    end
+  endtask
+
+  // a link-down that the far end causes on purpose, counted by the block as FRAME_ERRORS
+  task automatic partner_fault(string what, int frame_errors, int link_downs);
+    wait_link(1'b0, 3000.0, what);
+    wait_ns(100.0);
+    expect_reg(CNT_FRAME, frame_errors, "FRAME_ERRORS");
+    expect_reg(CNT_LINK_DOWNS, link_downs, "LINK_DOWNS");
+    wait_link(1'b1, 15000.0, {"after ", what});
+    link_stable = 1'b1;
+    wait_ns(300.0);
+  endtask
+
+  function automatic logic [31:0] lpcrc_of(logic [31:0] body);
+    return {~crc16_dword(16'hFFFF, body), 16'h0};
+  endfunction
+
+  // dwords that break the framing rules where a frame start or an idle dword belongs
+  function automatic void partner_bad_start(int kind);
+    logic [31:0] body;
+    logic [31:0] dwords [$];
+    // a flow-control packet that the block ignores, op 2 for VL 9
+    body = {4'd2, 12'd0, 4'd9, 12'd0};
+    case (kind)
+      0: dwords = '{32'hFA10_47F6};
+      1: dwords = '{32'hFB10_47F7};
+      2: dwords = '{fsd_word(3, 2)};
+      3: dwords = '{fsd_word(1, 6)};
+      4: dwords = '{fsd_word(1, 1058)};
+      5: dwords = '{fsd_word(2, 3)};
+      6: dwords = '{fsd_word(2, 2), body, lpcrc_of(body), fsd_word(2, 2), body, lpcrc_of(body)};
+      default: dwords = '{fsd_word(2, 2), body, lpcrc_of(body), 32'h1234_5678};
+    endcase
+    partner.send_dwords(dwords);
+  endfunction
+
   task automatic test_lane_errors();
-    logic [31:0] value;
     int lookalike_ids [$];
     real deadline;
+    int frame_errors;
+    int link_downs;
+    string starts [8];
+    logic [31:0] value;
+    starts = '{"first byte not FB", "bad check byte", "frame type 3", "data length 6", "data length 1058",
+               "flow-control length 3", "second frame start in a stripe", "dword after a frame that ended in its stripe"};
+    partner_active = 1'b1;
+    partner.active = 1'b1;
+    partner.fc_threshold = 6;
+    partner.partition[0] = 122;
+    partner.dut_partition[0] = 122;
     bring_up();
 
-    note("payload that looks like markers and frame starts");
+    note("payload that looks like markers and frame starts, both ways");
     for (int i = 0; i < 8; i++) begin
       int id;
       id = new_packet(0, 60 + i, 1'b0);
       pk_lookalike[id] = 1'b1;
       lookalike_ids.push_back(id);
+      lookalike_ids.push_back(new_partner_packet(0, 60 + i, 0, 1'b0, 1'b1));
     end
-    deadline = $realtime + 4000.0;
-    while (pk_state[lookalike_ids[7]] != ST_DELIVERED && $realtime < deadline) @(negedge core_clk);
+    deadline = $realtime + 5000.0;
+    while ($realtime < deadline && (pk_state[lookalike_ids[14]] != ST_DELIVERED || pk_state[lookalike_ids[15]] != ST_DELIVERED)) @(negedge core_clk);
     foreach (lookalike_ids[i]) begin
       if (pk_state[lookalike_ids[i]] != ST_DELIVERED) fail($sformatf("packet %0d with lookalike payload not delivered", lookalike_ids[i]));
     end
@@ -2088,112 +2342,288 @@ module wezen_ll_tb;
     expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
 
     start_traffic(8'h01, 1'b1, 3);
+    partner_depth[0] = 3;
     wait_ns(1500.0);
+
+    note("TS2 stripes between frames");
+    partner.send_stripes('{ts_word(2, 0), ts_word(2, 1), ts_word(2, 2), ts_word(2, 3), ts_word(2, 0), ts_word(2, 1), ts_word(2, 2), ts_word(2, 3)});
+    wait_ns(800.0);
+    expect_reg(CNT_FRAME, 0, "FRAME_ERRORS");
+    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
 
     note("lane 2 stops");
     disrupt();
-    lane_stop[2] = 120;
+    partner.lane_stop[2] = 120;
     wait_link(1'b0, 1000.0, "lane loss");
     wait_link(1'b1, 15000.0, "after lane loss");
     link_stable = 1'b1;
-    wait_ns(1200.0);
+    wait_ns(600.0);
     expect_reg(CNT_FRAME, 0, "FRAME_ERRORS");
     expect_reg(CNT_LINK_DOWNS, 1, "LINK_DOWNS");
 
     note("marker missing on lane 1");
     disrupt();
-    mut_lane = 1;
-    mut_kind = MUT_MARKER;
+    partner.skip_marker_lane = 1;
     wait_link(1'b0, 3000.0, "missing marker");
     wait_link(1'b1, 15000.0, "after missing marker");
     link_stable = 1'b1;
-    wait_ns(1200.0);
+    wait_ns(600.0);
     expect_reg(CNT_FRAME, 0, "FRAME_ERRORS");
     expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
 
-    note("bad frame start");
+    // every kind of bad frame start, each a frame error that takes the link down
+    frame_errors = 0;
+    link_downs = 2;
+    for (int kind = 0; kind < 8; kind++) begin
+      note($sformatf("bad frame start: %s", starts[kind]));
+      disrupt();
+      partner_bad_start(kind);
+      frame_errors++;
+      link_downs++;
+      partner_fault(starts[kind], frame_errors, link_downs);
+    end
+
+    note("TS1 stripe while the link is up");
     disrupt();
-    mut_kind = MUT_FSD;
-    wait_link(1'b0, 1000.0, "bad frame start");
-    note($sformatf("the bad frame start stood at dword %0d of its stripe", mut_dword));
-    wait_ns(100.0);
-    expect_reg(CNT_FRAME, 1, "FRAME_ERRORS");
-    wait_link(1'b1, 15000.0, "after bad frame start");
+    partner.send_stripes('{ts_word(1, 0), ts_word(1, 1), ts_word(1, 2), ts_word(1, 3)});
+    frame_errors++;
+    link_downs++;
+    partner_fault("TS1 stripe", frame_errors, link_downs);
+
+    note("TS2 stripe with lanes 0 and 1 swapped while the link is up");
+    disrupt();
+    partner.send_stripes('{ts_word(2, 1), ts_word(2, 0), ts_word(2, 2), ts_word(2, 3)});
+    frame_errors++;
+    link_downs++;
+    partner_fault("TS2 stripe with swapped lanes", frame_errors, link_downs);
+
+    // training words with the wrong lane numbers never lock lanes 0 and 1
+    note("training with lanes 0 and 1 swapped");
+    disrupt();
+    stop_traffic();
+    for (int v = 0; v < 16; v++) partner_depth[v] = 0;
+    reg_write(REG_LINK_CTRL, 1);
+    wait_link(1'b0, 2000.0, "link disable");
+    link_downs++;
+    partner.training_lane = '{1, 0, 2, 3};
+    partner.lane_stop = '{80, 80, 80, 80};
+    wait_ns(200.0);
+    reg_write(REG_LINK_CTRL, 0);
+    wait_ns(500.0);
+    ts2_total = 0;
+    wait_ns(3000.0);
+    if (xbar_link_up === 1'b1) fail("link up with the training words of lanes 0 and 1 swapped");
+    if (ts2_total != 0) fail($sformatf("%0d TS2 stripes sent with lanes 0 and 1 unlocked", ts2_total));
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b0) fail($sformatf("STATUS %h shows the receiver aligned with lanes 0 and 1 swapped", value));
+
+    // a TS1 stripe after every seventh TS2 stripe restarts the count each time
+    note("TS1 stripe after every seventh TS2 stripe");
+    partner.training_lane = '{0, 1, 2, 3};
+    partner.ts1_after_ts2 = 7;
+    partner.hold_training = 1'b1;
+    wait_ns(1500.0);
+    ts2_total = 0;
+    wait_ns(2500.0);
+    if (xbar_link_up === 1'b1) fail("link up with a TS1 stripe after every seventh TS2 stripe");
+    if (ts2_total == 0) fail("no TS2 stripe sent while the far end trained");
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b1) fail($sformatf("STATUS %h shows the receiver not aligned during training", value));
+    partner.ts1_after_ts2 = 0;
+    partner.hold_training = 1'b0;
+    wait_link(1'b1, 15000.0, "training restored");
     link_stable = 1'b1;
-    wait_ns(1200.0);
+    start_traffic(8'h01, 1'b1, 3);
+    partner_depth[0] = 3;
+    wait_ns(1500.0);
     drain(6000.0, "lane errors");
-    check_counters(0, 0, 1, 0, 0, 0, 0);
-    expect_reg(CNT_LINK_DOWNS, 3, "LINK_DOWNS");
+    check_counters(0, 0, frame_errors, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, link_downs, "LINK_DOWNS");
+  endtask
+
+  // each packet waits for credit at the far end, so the next goes only once it is on the pins
+  task automatic partner_send_bad(int vl, int mode, int count);
+    for (int i = 0; i < count; i++) begin
+      int id;
+      real deadline;
+      id = new_partner_packet(vl, 70, mode, 1'b0, 1'b0);
+      deadline = $realtime + 3000.0;
+      while (pk_rx_done[id] < 0.0 && $realtime < deadline) @(negedge core_clk);
+      if (pk_rx_done[id] < 0.0) fail($sformatf("far end did not send packet %0d within 3000 ns", id));
+      wait_ns(100.0);
+    end
+  endtask
+
+  // the far end's next FCTBS of every VL, then a flow-control packet of every VL from the block
+  task automatic settled_limits(string what);
+    partner.request_fc();
+    wait_ns(200.0);
+    partner.arm_settled_check();
+    wait_ns(2200.0);
+    if (!partner.settled_check_done()) fail($sformatf("no flow-control packet of every VL within an FC period (%s)", what));
   endtask
 
   task automatic test_crc_errors();
-    int done;
+    int vcrc_errors;
+    int lpcrc_errors;
+    int granted_before;
     bring_up();
     play_case("bad_vcrc");
     link_stable = 1'b0;
     equal_partitions(8, 15);
     reg_write(REG_FC_THRESHOLD, 6);
     wait_link(1'b1, 12000.0, "eight partitions");
-    link_stable = 1'b1;
-    start_traffic(8'h0F, 1'b1, 3);
-    wait_ns(1000.0);
-    for (int i = 0; i < 3; i++) begin
-      done = mut_done;
-      mut_vl = 1;
-      mut_kind = MUT_PAYLOAD;
-      while (mut_done == done) @(negedge core_clk);
-      note($sformatf("payload of packet %0d corrupted on the lanes", mut_last_id));
-      wait_ns(700.0);
-    end
-    for (int i = 0; i < 2; i++) begin
-      done = mut_done;
-      mut_vl = -1;
-      mut_kind = MUT_FC;
-      while (mut_done == done) @(negedge core_clk);
-      note("FC packet corrupted on the lanes");
-      wait_ns(700.0);
-    end
-    done = mut_done;
-    mut_vl = 2;
-    mut_kind = MUT_LENGTH;
-    while (mut_done == done) @(negedge core_clk);
-    note("LRH packet length changed on the lanes, VCRC good");
-    wait_ns(2000.0);
-    check_counters(4, 2, 0, 0, 0, 0, 0);
 
-    // error threshold
-    // the leaky count may already stand at the new threshold, so the link may drop at the write
+    note("far end in place of the loopback");
+    use_partner();
+    start_traffic(8'h0F, 1'b1, 3);
+    for (int v = 0; v < 2; v++) partner_depth[v] = 2;
+    wait_ns(500.0);
+
+    // the leaky count restarts at the link-up, so three errors in a row reach a threshold of 3
     note("error threshold of 3");
     disrupt();
     reg_write(REG_ERR_THRESHOLD, 3);
     expect_reg(REG_ERR_THRESHOLD, 3, "ERR_THRESHOLD");
-    for (int i = 0; i < 3 && xbar_link_up === 1'b1; i++) begin
-      done = mut_done;
-      mut_vl = 2;
-      mut_kind = MUT_PAYLOAD;
-      while (mut_done == done) @(negedge core_clk);
-      wait_ns(150.0);
-    end
-    mut_kind = MUT_NONE;
-    wait_link(1'b0, 500.0, "error threshold");
+    partner_send_bad(2, 1, 3);
+    wait_link(1'b0, 1000.0, "error threshold");
     wait_link(1'b1, 15000.0, "after error threshold");
     link_stable = 1'b1;
-    wait_ns(1500.0);
+    wait_ns(500.0);
 
     // the count leaks one every 4096 cycles, so a third error after such a wait stays below 3
     note("errors spread over a leak period");
-    for (int i = 0; i < 3; i++) begin
-      if (i == 2) wait_ns(4200.0 * core_period_ns);
-      done = mut_done;
-      mut_vl = 2;
-      mut_kind = MUT_PAYLOAD;
-      while (mut_done == done) @(negedge core_clk);
-      wait_ns(150.0);
-    end
-    wait_ns(300.0);
-    drain(6000.0, "crc errors");
+    partner_send_bad(2, 1, 2);
+    wait_ns(4200.0 * core_period_ns);
+    partner_send_bad(2, 1, 1);
+    wait_ns(500.0);
+    reg_write(REG_ERR_THRESHOLD, 16);
     expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
-    check_counters(-1, 2, 0, 0, 0, 0, 0);
+    vcrc_errors = 6;
+
+    note("bad VCRC, LRH packet length one more, one dword more");
+    partner_send_bad(1, 1, 3);
+    partner_send_bad(2, 2, 1);
+    partner_send_bad(3, 3, 1);
+    vcrc_errors += 5;
+
+    note("flow-control packets with a bad LPCRC");
+    for (int i = 0; i < 2; i++) begin
+      partner.send_fc(0, (partner.fctbs_of(i) + 300) % 4096, i, (grant_checker.granted[i] + 600) % 4096, 1'b0, 0);
+      wait_ns(300.0);
+    end
+    lpcrc_errors = 2;
+    wait_ns(1000.0);
+    check_counters(vcrc_errors, lpcrc_errors, 0, 0, 0, 0, 0);
+
+    // VL0 blocked for credit, then sent packets that would free it if the block took them
+    note("VL0 blocked while ignored flow-control packets arrive");
+    partner.hold_reads = 1'b1;
+    wait_ns(2000.0);
+    granted_before = grant_checker.granted[0];
+    if (pins_head[0] < 0 || grant_checker.credit_maybe(0, pk_credits(pins_head[0]), $realtime)) fail("VL0 not blocked with the far end's buffer full");
+    partner.send_fc(0, partner.fctbs_of(0), 0, (granted_before + 600) % 4096, 1'b0, 0);
+    partner.send_fc(2, partner.fctbs_of(0), 0, (granted_before + 600) % 4096, 1'b1, 0);
+    partner.send_fc(0, partner.fctbs_of(0), 8, (granted_before + 600) % 4096, 1'b1, 0);
+    lpcrc_errors++;
+    wait_ns(500.0);
+    if (grant_checker.granted[0] != granted_before) fail("VL0 granted after flow-control packets that the block must ignore");
+    partner.hold_reads = 1'b0;
+    wait_ns(1000.0);
+    if (grant_checker.granted[0] == granted_before) fail("VL0 not granted once the far end read its buffer");
+
+    // more than the partition holds, sent past the block's limit; the fourth packet finds no room
+    note("far end sends beyond the credit of VL 5");
+    rx_ready_mode = 2;
+    wait_ns(300.0);
+    for (int i = 0; i < 4; i++) begin
+      int id;
+      id = new_partner_packet(5, 70, 0, 1'b1, 1'b0);
+      if (i == 3) pk_must_drop[id] = 1'b1;
+    end
+    wait_ns(800.0);
+    rx_ready_mode = 0;
+    drain(6000.0, "crc errors");
+    check_counters(vcrc_errors, lpcrc_errors, 0, 0, 1, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
+
+    // every credit lost with a dropped frame comes back with the far end's next FCTBS
+    note("limits with every packet delivered");
+    settled_limits("dropped frames");
+
+    // the FCTBS of these packets lies 300 credits ahead, so the block's next limit shows whether
+    // its receive side took them
+    note("flow-control packets for VL 8 to 15");
+    for (int vl = 8; vl < 16; vl++) partner.send_fc(vl % 2, (partner.fctbs_of(vl - 8) + 300) % 4096, vl, (grant_checker.granted[vl - 8] + 600) % 4096, 1'b1, 0);
+    wait_ns(300.0);
+    partner.arm_settled_check();
+    wait_ns(2200.0);
+    if (!partner.settled_check_done()) fail("no flow-control packet of every VL within an FC period (VL above 7)");
+    note("flow-control packets with op 2 to 15");
+    for (int op = 2; op < 16; op++) partner.send_fc(op, (partner.fctbs_of(op % 8) + 300) % 4096, op % 8, (grant_checker.granted[op % 8] + 600) % 4096, 1'b1, 0);
+    wait_ns(300.0);
+    partner.arm_settled_check();
+    wait_ns(2200.0);
+    if (!partner.settled_check_done()) fail("no flow-control packet of every VL within an FC period (op above 1)");
+    check_counters(vcrc_errors, lpcrc_errors, 0, 0, 1, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
+  endtask
+
+  // lanes 0 and 1 run fast and slip by added gaps, lanes 2 and 3 run slow and lose gaps
+  task automatic test_ppm();
+    real fast;
+    real slow;
+    lane_elastic = 1'b1;
+    fast = tx_period_ns / 1.0001;
+    slow = tx_period_ns / 0.9999;
+    rx_lane_period_ns = '{fast, fast, slow, slow};
+    bring_up();
+    start_traffic(8'h01, 1'b1, 3);
+    wait_ns(PPM_RUN_NS);
+    for (int l = 0; l < 4; l++) begin
+      note($sformatf("lane %0d, 100 ppm %s: %0d gaps added, %0d taken out", l, l < 2 ? "fast" : "slow", elastic_adds[l], elastic_drops[l]));
+      if (l < 2 ? elastic_adds[l] < 2 || elastic_drops[l] > 0 : elastic_drops[l] < 2 || elastic_adds[l] > 0)
+        fail($sformatf("lane %0d slipped %0d and %0d times", l, elastic_adds[l], elastic_drops[l]));
+    end
+    drain(6000.0, "ppm");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
+  endtask
+
+  // flow-control packets from the far end back to back while all eight data VLs ask. A VL is opened
+  // or closed only when its last change is past its bound, so that no later packet of the VL hides
+  // a late arbiter, and the other packets repeat a VL's limit.
+  task automatic fc_burst(real duration_ns);
+    real deadline;
+    real changed [8];
+    int limit [8];
+    int changes;
+    int repeats;
+    changes = 0;
+    repeats = 0;
+    for (int v = 0; v < 8; v++) begin
+      changed[v] = 0.0;
+      limit[v] = (grant_checker.granted[v] + 4095) % 4096;
+    end
+    partner.manual_fc = 1'b1;
+    deadline = $realtime + duration_ns;
+    while ($realtime < deadline) begin
+      int vl;
+      while (partner.injected_items() >= 2) @(negedge core_clk);
+      vl = $urandom_range(7, 0);
+      if ($realtime - changed[vl] > 1.2 * fc_bound_ns) begin
+        if (((limit[vl] - grant_checker.granted[vl]) & 12'hFFF) > 2048) limit[vl] = (grant_checker.granted[vl] + 8 + $urandom_range(24, 0)) % 4096;
+        else limit[vl] = (grant_checker.granted[vl] + 4096 - $urandom_range(2, 0)) % 4096;
+        changed[vl] = $realtime;
+        changes++;
+      end else begin
+        repeats++;
+      end
+      partner.send_fc(0, partner.fctbs_of(vl), vl, limit[vl], 1'b1, $urandom_range(3, 0) == 0 ? $urandom_range(3, 1) : 0);
+    end
+    partner.manual_fc = 1'b0;
+    partner.request_fc();
+    note($sformatf("%0d flow-control packets back to back in %.0f ns, %0d of them opening or closing a VL", changes + repeats, duration_ns, changes));
   endtask
 
   task automatic test_skew();
@@ -2237,24 +2667,6 @@ module wezen_ll_tb;
     wait_ns(2000.0);
     drain(6000.0, "skew");
     check_counters(0, 0, -1, 0, 0, 0, 0);
-  endtask
-
-  task automatic test_ppm();
-    lane_elastic = 1'b1;
-    rx_period_ns = tx_period_ns / 1.0001;
-    bring_up();
-    start_traffic(8'h01, 1'b1, 3);
-    // a word of drift takes 12.4 us at 100 ppm
-    wait_ns(12500.0);
-    note($sformatf("far end 100 ppm fast: %0d gaps added", elastic_adds));
-    if (elastic_adds == 0) fail("the receive clocks ran 100 ppm fast without a gap added");
-    rx_period_ns = tx_period_ns / 0.9999;
-    wait_ns(12500.0);
-    note($sformatf("far end 100 ppm slow: %0d gaps taken out", elastic_drops));
-    if (elastic_drops == 0) fail("the receive clocks ran 100 ppm slow without a gap taken out");
-    drain(6000.0, "ppm");
-    check_counters(0, 0, 0, 0, 0, 0, 0);
-    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
   endtask
 
   task automatic test_config();
@@ -2610,6 +3022,26 @@ module wezen_ll_tb;
     drain(6000.0, "credit block");
     if (fc_checks == 0) fail("no FC packet freed a blocked VL, so the FC bound went unchecked");
     check_counters(0, 0, 0, 0, 0, 0, 0);
+
+    note("far end in place of the loopback");
+    use_partner();
+    for (int c = 0; c < 8; c++) begin
+      gen_min_len[c] = 6;
+      gen_max_len[c] = 12;
+    end
+    start_traffic(8'hFF, 1'b0, 3);
+    begin
+      int checked;
+      int grants;
+      checked = grant_checker.deadline_grants;
+      grants = grant_checker.data_grants;
+      fc_burst(FC_BURST_NS);
+      note($sformatf("%0d data grants during the burst, %0d of them within 3 cycles of a deadline of the VLs they passed over",
+                     grant_checker.data_grants - grants, grant_checker.deadline_grants - checked));
+      if (grant_checker.deadline_grants - checked < 100) fail("fewer than 100 grants near an FC deadline, so the bound went unchecked under load");
+    end
+    drain(6000.0, "flow-control burst");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
   endtask
 
   // credit shares of the data VLs since a start, against the shares that the weights give
@@ -2786,6 +3218,26 @@ module wezen_ll_tb;
     drain(6000.0, "VL 1 only in row 27");
     check_counters(0, 0, 0, 0, 0, 0, 0);
     expect_reg(CNT_PARITY, 2, "TABLE_PARITY_ERRORS");
+
+    // with credit always open every grant follows from the requests alone
+    note("both tables with the far end's credit open");
+    partner.ample_credit = 1'b1;
+    use_partner();
+    table_write(1'b1, 0, table_entry(1'b0, 0, 12), table_entry(1'b0, 1, 6));
+    table_write(1'b1, 1, table_entry(1'b0, 2, 6), table_entry(1'b1, 0, 4));
+    table_write(1'b0, 0, table_entry(1'b0, 3, 20), table_entry(1'b0, 4, 8));
+    table_write(1'b0, 1, table_entry(1'b0, 0, 8), table_entry(1'b1, 5, 12));
+    reg_write(REG_HIGH_LIMIT, 1);
+    for (int c = 0; c < 6; c++) begin
+      gen_min_len[c] = 6;
+      gen_max_len[c] = 160;
+    end
+    start_traffic(8'h3F, 1'b1, 3);
+    wait_ns(2500.0);
+    reg_write(REG_HIGH_LIMIT, 0);
+    wait_ns(1000.0);
+    drain(6000.0, "both tables");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
   endtask
 
   task automatic test_abort();
@@ -2870,11 +3322,22 @@ module wezen_ll_tb;
       if (~crc16_dword(16'hFFFF, 32'h1000_007A) != 16'hA1EE) fail("bench LPCRC example differs");
       if (fsd_word(1, 71) != 32'hFB10_47F6 || fsd_word(2, 2) != 32'hFB20_0283) fail("bench frame start examples differ");
     end
+    grant_checker.period_ns = core_period_ns;
+    grant_checker.lane_period_ns = tx_period_ns;
     run_test();
     clear_queues();
+    note($sformatf("grant checker: %0d data grants, %0d in round robin, %0d by the tables (%0d from a known walk, %0d resyncs), %0d at the limit of high priority, %0d within 3 cycles of an FC deadline",
+                   grant_checker.data_grants, grant_checker.round_robin_grants, grant_checker.walk_grants, grant_checker.walk_checked,
+                   grant_checker.resyncs, grant_checker.limit_decisions, grant_checker.deadline_grants));
+    note($sformatf("grant checker: %0d FC packets applied, %0d ignored", grant_checker.fc_packets, grant_checker.fc_ignored));
+    if (partner_active || partner.link_ups > 0)
+      note($sformatf("far end: %0d link-ups, %0d data frames sent, %0d received, %0d FC frames sent, %0d received, %0d frame errors, %0d lane errors",
+                     partner.link_ups, partner.data_sent, partner.data_received, partner.fc_sent, partner.fc_received, partner.frame_errors, partner.lane_errors));
+    error_count += partner.error_count + grant_checker.error_count;
     note($sformatf("packets created %0d, delivered %0d, grants %0d, FC frames %0d, FC bound checks %0d (worst %.2f ns of %.2f)",
                    pk_count, delivered_total, grants_total, fc_seen_count, fc_checks, fc_worst_ns, fc_bound_ns));
     note($sformatf("TS2 stripes before a link-up: %0d to %0d", ts2_least, ts2_most));
+    note($sformatf("receive read order checked at %0d packet starts", read_order_checks));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
