@@ -11,76 +11,378 @@ what the command does not: the four-state run after reset and the scan shift thr
 Testbench runs
 ==============
 
-The lanes are looped back through a lane model with per-lane delay, clock phase, ppm offset and
-fault injection, and a crossbar model follows the interface's request, grant and refresh rules.
+A crossbar model follows the interface's request, grant and refresh rules. The receive lanes are
+driven either by a loopback of the block's own transmit lanes or by a far-end link partner
+(``tb/wl_link_partner.sv``). The loopback passes every stripe through a lane model with per-lane
+delay, clock phase and an elastic buffer for ppm offsets. The partner is a second link layer
+written from the specification, independent of the block's transmit side. A grant checker
+(``tb/wl_grant_checker.sv``) watches the crossbar transmit stream in every run.
+
 Every run checks each delivered packet against what was sent, in order per VL, every FCTBS carried
-on the lanes against the credits actually framed, every data grant against the last FCCL seen on
-the lanes, at most two outstanding grants and the hold-off after a grant, and the port-level bound
-of the flow-control path.
+on the lanes against the credits actually framed, at most two outstanding grants and the hold-off
+after a grant, every grant against the arbitration rules and the flow-control packets on the
+receive pins, and the order in which the receive buffer is read.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 16 72
 
    * - run
+     - far end
      - what it adds
    * - workload
+     - loopback
      - VL0 alone on 122 credits, then eight VLs of 15 credits, payloads of 256 bytes to the MTU,
        sparse VL15; prints ``FIGURE gbps``
    * - resets
+     - loopback
      - each of the six resets alone in mid-traffic, and an access in the first cycle after each
    * - lane_errors
-     - lane stop, missing marker, bad frame start; payload of marker values and frame start dwords
+     - partner
+     - payload of marker values, frame starts and idles in both directions, lane loss, a missing
+       marker, every kind of bad frame start, training stripes while the link is up, bad
+       training words
    * - crc_errors
-     - VCRC and LPCRC errors, a changed PktLen, the error threshold
+     - loopback, then partner
+     - a model case with a bad VCRC, the error threshold, VCRC and LPCRC errors, length
+       mismatches, flow-control packets that must be ignored, packets past the limit, the limits
+       once every packet is delivered
    * - skew
+     - loopback
      - skew inside the tolerance of the chosen depth of 32, then beyond it
    * - ppm
-     - +100 ppm and -100 ppm between the far end and the local clocks
+     - loopback
+     - lanes 0 and 1 at +100 ppm and lanes 2 and 3 at -100 ppm against ``tx_clk`` for 30 us
    * - config
+     - loopback
      - every register, 13 kinds of refused write, partitions through the link-disable bit, a
        partition write behind a link-disable write, a write refused while packets are held
    * - vl15
+     - loopback
      - VL15 back to back at a full partition
    * - xbar_gap
+     - loopback
      - crossbar valid gaps inside granted packets
    * - grants
-     - single-packet queues, held data while flow-control packets fall due, credit-blocked VLs
+     - loopback, then partner
+     - single-packet queues, held data while flow-control packets fall due, credit-blocked VLs,
+       then flow-control packets back to back while all eight data VLs ask
    * - tables
-     - traffic before and after the tables, weights, one VL in a 32-row table at line rate
+     - loopback, then partner
+     - traffic before and after the tables, weights, one VL in a 32-row table at line rate,
+       entries with bad parity in both tables in mid-traffic, a VL named only in row 27 of the
+       low-priority table beside the high-priority table at a limit of 0, then both tables with
+       VLs in each and the limit of high priority at 1 and 0, with credit always open
    * - abort
+     - loopback
      - core resets with grants outstanding
 
-The twelve runs take about 20 s together in Verilator. Coverage over them is 98.3% of lines and
-98.2% of branches.
+A change from the loopback to the partner is seen by the block as a lane or frame error, so the
+counters are checked from the value they have after it. The twelve runs take about 27 s
+together in Verilator. Coverage over the twelve runs is 98.7% of lines and 98.8% of branches
+(measured before the fault below was fixed, with its check left out; the sign-off run of the
+release gives the figures of the fixed design).
+
+.. list-table:: Results of the checkers over the twelve runs
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - count
+   * - data grants judged
+     - 6,623
+   * - of them from the tables
+     - 1,407
+   * - of them from a walk position known before the grant
+     - 1,178
+   * - of them decided while the limit of high priority was reached
+     - 292
+   * - packet starts on the receive stream checked for read order
+     - 5,204
+   * - slips of the elastic buffers in the ppm run, gaps added and gaps taken out
+     - 6 and 6
+
+Link partner
+------------
+
+The partner trains the link as the specification describes (TS1 until its receiver is aligned,
+then TS2, up after 8 TS2 stripes in a row and 16 sent), sends an alignment marker in every 1024th
+stripe slot and leaves one lane cycle in 33 without a valid word. It frames and stripes data and
+flow-control packets itself, computes their VCRC and LPCRC, and packs frames with at most one frame
+start per stripe. Its four lane clocks share one period and differ in phase. Its transmit side
+keeps per-VL FCTBS and the limits from the block's flow-control packets, and sends a data packet
+only within them. Its receive side models a buffer with one partition per data VL and a read-out
+delay, and its flow-control generator sends initialization packets at link-up, a packet when the
+freed credits reach its threshold, and one per VL every 2048 core cycles. It can also advertise a
+limit 2048 credits ahead, so that credit never blocks the block's grants, or leave every
+flow-control packet to the testbench.
+
+On the block's transmit lanes the partner locks each lane by the lane number in the training
+words, checks the marker spacing, deskews the lanes on the markers and delineates frames by the
+same rules as the block's receiver. It checks each frame start, the VCRC and the LPCRC, the PktLen
+of each data frame against its length, the FCTBS of every flow-control packet against the credits
+it received on that VL, and the block's data packets against the limits it offered. The block's
+FCCL never lies more than the partition ahead of the partner's FCTBS, and once every packet is
+delivered the next flow-control packet of each VL offers exactly the partition. Packets that reach
+the partner are compared with what the crossbar sent.
+
+The partner sends the faults below, and the testbench checks the block's response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - fault
+     - run
+     - expected response
+   * - training words of lanes 0 and 1 swapped, after a lane loss
+     - lane_errors
+     - lanes 0 and 1 stay unlocked, ``STATUS`` shows the receiver not aligned, only TS1 stripes
+       are sent, the link stays down
+   * - a TS1 stripe after every seventh TS2 stripe
+     - lane_errors
+     - the receiver is aligned and sends TS2, the link stays down
+   * - TS2 stripes between frames while the link is up
+     - lane_errors
+     - skipped, no error
+   * - a TS1 stripe, or a TS2 stripe with two lanes swapped, while the link is up
+     - lane_errors
+     - counted in ``FRAME_ERRORS``, and the link goes down and trains again
+   * - a first byte other than ``FB``, a bad check byte, frame type 3, data lengths 6 and 1058,
+       flow-control length 3, a second frame start in one stripe, a dword after a frame that
+       ended in the stripe it started in
+     - lane_errors
+     - each counted once in ``FRAME_ERRORS``, and the link goes down and trains again
+   * - lane 2 without valid words for 120 cycles, a missing marker on lane 1
+     - lane_errors
+     - the link goes down and trains again, no frame error
+   * - bad VCRC, an LRH packet length one above the frame, one dword beyond the LRH packet length
+     - crc_errors
+     - dropped and counted in ``VCRC_ERRORS``, the link stays up, and the credits of the dropped
+       frames come back with the partner's next FCTBS
+   * - bad LPCRC
+     - crc_errors
+     - discarded and counted in ``LPCRC_ERRORS``, no limit changes
+   * - flow-control packets for VL 8 to 15, and with op 2 to 15, each with an FCTBS 300 credits
+       ahead and a limit 600 credits ahead
+     - crc_errors
+     - ignored on both sides: a VL blocked for credit stays blocked, and the block's next limits
+       offer exactly its partitions
+   * - data packets past the block's limit
+     - crc_errors
+     - the packet that finds no room is dropped and counted in ``OVERFLOW_DROPS``
+   * - three bad VCRCs with ``ERR_THRESHOLD`` at 3, then three spread over a leak period
+     - crc_errors
+     - the link goes down once, and not for the spread errors
+   * - flow-control packets back to back, opening and closing the eight data VLs
+     - grants
+     - every change reaches the arbiter within the bound (section Flow-control bound)
+
+Grant checker
+-------------
+
+The checker decodes the configuration commands on the transmit stream (table rows with their
+parity test bits, ``HIGH_LIMIT``) and keeps its own copy of both tables and of the limit. It keeps
+every flow-control packet that reaches the receive pins, from the partner or from the loopback,
+with the time by which the arbiter must use it. From these it knows for each VL in each cycle
+whether the head packet surely has credit, may have credit, or has none.
+
+Every grant is judged against the class priority, the credit of the granted packet and the order
+that the arbitration gives.
+
+* Before the low-priority table is valid, no VL between the last round-robin grant and the granted
+  VL may have been available.
+* With a valid table the checker follows the walk of each table (entry, remaining weight, end
+  flag, entries of weight 0, of a VL above 7 or with bad parity skipped) and the count of the limit
+  of high priority. Where the ports leave a choice open, it keeps every walk state that the grants
+  so far allow, and a grant that fits none of them fails.
+
+A VL counts as available when its request was high in each of the last 6 cycles, it was not granted
+in them, and its credit is sure. The walk may pass an entry only if the entry's VL had no request,
+or no sure credit, at some cycle since that table's last grant less 10 cycles. For 24 cycles after
+a table row or ``HIGH_LIMIT`` write the walk position is unknown, and the checker finds it again
+from the grants that follow. It also starts again when more than 64 walk states remain.
+
+Flow-control bound
+------------------
+
+A received flow-control packet must change the arbiter's view within 8 core cycles after the stripe
+holding its LPCRC dword is popped from the deskew FIFOs, the pop being cycle 1. The testbench
+measures this at the ports, from the falling edge of the lane clock at which the last of the four
+lane words of that stripe is driven on ``rx_dataN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - time
+   * - input register, deskew write and write pointer
+     - 2.5 lane cycles
+   * - write pointer into the synchronizer
+     - the first rising ``core_clk`` edge after that, an edge within 3 ps counting as missed
+   * - pop into the deskew read register (cycle 1)
+     - 2 core cycles later
+   * - eligibility register (cycle 8)
+     - 7 core cycles later
+   * - grant register, and the testbench's sampling edge
+     - 1.5 core cycles later
+
+The worst case is 2.5 x 1.241 + 11.5 x 0.941 = 13.9 ns, which the testbench uses where one VL asks
+alone. The grant checker uses the exact time for each packet. After it, a grant beyond the packet's
+limit fails, and so does a grant that passes over a VL that the packet gave credit while the VL
+asked. In the grants run all eight data VLs ask with packets of one credit while the partner sends
+flow-control packets back to back, one per stripe, some with leading idles so that two of them end
+in one stripe. A packet opens or closes its VL only when the VL's last change is past its bound, so
+that no later packet hides a late arbiter, and the other packets repeat the VL's limit. In 4 us the
+partner sends about 3,000 packets, 1,200 of which open or close a VL, and about 190 of the 1,100
+grants fall within 3 cycles after the bound of a packet that changed a VL they passed over or
+took.
+
+The flow-control path of the design takes 5 cycles from the pop, and one or two more for the second
+of two packets that end in one stripe. A copy of the RTL with four more register stages in that path
+fails the grants run under load.
+
+Receive read order
+------------------
+
+A packet counts as committed 2.5 lane cycles and 16 core cycles after its last lane word. The read
+of the next packet is decided no earlier than the time the word 12 words ahead of its first word
+left on the receive stream, because the reads in flight and the output stage hold fewer. At every
+packet start no VL15 packet, and no packet of a data VL between the last one read and the one
+started, may have been committed by then.
+
+Entry parity
+------------
+
+The tables run gives VL4 a partition and writes a high-priority table that names VL0 in row 4
+and VL4 in row 27, and a low-priority table that names VL1 and VL2 twice each. The limit of high
+priority stays at 0, so the two tables alternate. The bad entries are written in mid-traffic with
+the test bits of a row write (interface, section Configuration packets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - checked
+   * - VL0's only entry (high table, row 4, entry 0) goes bad, VL4 idle
+     - no VL0 grant, VL1 and VL2 at 50% each, ``TABLE_PARITY_ERRORS`` 1, ``STATUS`` [12:5]
+       ``8'h11`` (high table, row 4, entry 0)
+   * - VL1's second entry (low table, row 1, entry 1, with the end flag) goes bad, VL4 busy
+     - VL4 50%, VL1 16.7%, VL2 33.3%, no VL0 grant, the count at 2 although the walk reads row 1
+       on every turn, ``STATUS`` unchanged
+   * - both rows written again
+     - VL0 granted again, every packet delivered, the count still 2
+
+The shares are checked to within 6 percentage points over 3 to 4 us. With the RTL from before the
+fix, with only the test bits added, every grant stopped after the first bad entry and the count
+rose on every read of the row, so these checks fail there.
 
 Mutants
 =======
 
-The last mutant run caught 26 of 30 mutants over all modules and 19 of 20 in control logic. The
-survivors, each of which still wants a better test:
+The last mutant run caught 27 of 30 mutants over all modules and 19 of 20 in control logic. Three
+further mutants were proved equivalent by the sign-off command. The four survivors, and the
+reason each one stays, are listed below.
 
-* ``wl_config_decoder``: one low-table bitmap bit (VL1, row 27) stuck at 1. It shows only when
-  row 27 is VL1's only row and VL1 is the only busy VL.
-* ``wl_link_control``: bit 3 of the sent-TS2 increment inverted. The count still reaches 16 in 16
-  steps, so the mutant is likely equivalent, but it is not proved.
-* ``wl_clock_gate``: the clock of one deskew entry's gate inverted, which captures the same data
-  half a cycle apart. An RTL simulation cannot see it.
-* ``wl_cfg_counter``: the saturation constant changed, which needs about 65,000 errors to show.
-* ``wl_lane_aligner`` (control): lane 2 writes its deskew FIFO before lock.
+* ``wl_link_control``: bit 3 of the sent-TS2 increment inverted, so the count steps by 9 instead
+  of 1. The mutant is equivalent. The count is read only through its comparison with 16, both
+  versions clear it under the same conditions and stop it at 16, and no other register depends
+  on it. Because 9 is odd it has an inverse modulo 32, so 9k mod 32 = 16 has the single
+  solution k = 16 in 0 to 31. After k steps of the original (k at most 16) the mutant therefore
+  holds 9k mod 32, which equals 16 exactly when k does. This relation holds after reset, is kept
+  by every clear and every step, and makes the comparison, and so every output, the same in
+  every cycle. The command's own proof works on the whole design and gives up within its time
+  limit.
+* ``wl_clock_gate``: the clock pin of the gate of entry 30 of lane 0's deskew FIFO inverted. The
+  gate then opens in the high phase of ``rx_clk0`` and the entry captures its write data at the
+  falling edge, half a cycle before the rising edge at which the write pointer moves. The data is
+  the same, because the aligner's write data changes only at rising edges. The core reads the
+  entry only after the write pointer has crossed, and the entry is written again only after the
+  read pointer has crossed back, so no port shows the difference in a simulation without delays,
+  at any ratio of the clocks. The mutant runs simulate a flattened netlist of the RTL without its
+  assertions and with a cell model made from the library, so a check inside the clock gate
+  wrapper or the testbench's cell model cannot catch it either. On a netlist the same fault would
+  show in static timing as a half-cycle path into the entry.
+* ``wl_cfg_counter``: bit 8 of the saturation constant inverted in the ``LPCRC_ERRORS`` counter,
+  which then stops at 65,279. LPCRC errors are counted only while the link is UP, and the error
+  threshold (at most 255) takes the link down after at most 255 of them within a leak period.
+  The 65,280 errors would need about 256 link-ups, each waiting for a marker, which is far beyond
+  the time of the runs. The fastest counted event is a refused configuration command, one every
+  4 core cycles, which needs 262,000 cycles (about 250 us) to saturate its own counter and would
+  not reach this one.
+* ``wl_lane_aligner`` (control): the test of the RUN state stuck at 1 in lane 2's write enable,
+  so lane 2 writes every valid word into its deskew FIFO, also while it hunts. Deskew control
+  discards every word of a lane that it does not see locked, so these words never reach the
+  destriper. They could matter only if a word written before the marker reached the core
+  together with the lock. The lock flag and the write pointer that covers the marker change at
+  the same rising edge of ``rx_clk2`` and cross through equal two-stage synchronizers, and each
+  earlier word
+  crosses at least one core cycle ahead of them, because a lane word lasts longer (1.241 ns) than
+  a core cycle (0.941 ns) and deskew control discards one word per cycle. When lock is lost, the
+  lock flag leaves the aligner two lane cycles ahead of the first word written while hunting. The
+  mutant is therefore equivalent at the ports for every lane clock slower than the core clock,
+  which the specification requires.
+
+Three mutants in the configuration decoder need the tables run as it stands now.
+
+* The write condition of the low-table bitmap bit of VL1 in row 27 stuck at 1, so that the bit
+  follows the data of the last command. The tables run names VL1 only in row 27 and reads a
+  register after the row writes, and VL1 must then keep half of the grants.
+* The row comparison of the bitmap update on a bad entry, stuck at 0 for the high-table bit of
+  VL0 in row 4 and inverted for that of VL4 in row 27. The parity steps above use exactly these
+  rows and VLs, so the first stops every grant and the second takes VL4 out of the table.
+
+Fault found by the partner
+==========================
+
+The crc_errors run found that the receive credit accounting took the FCTBS of every flow-control
+packet with a good LPCRC and a VL up to 7 whatever its op, because the op reached the receive core
+(``wl_rx_core``) but not the credit accounting (``wl_rx_credit``). After flow-control packets with
+op 2 to 15, the block's next flow-control packet of every data VL offered 315 credits beyond the
+partner's FCTBS, against a partition of 15, and a far end that sent up to that limit overflowed
+the partition. The transmit side already ignored these packets as the specification requires.
+The credit accounting now takes only ops 0 and 1, and the run passes.
 
 Known weaknesses
 ================
 
-* The far end is the block itself, so flow-control packets with an op above 1 or a VL above 7, and
-  bad training words, are never received.
-* Arbitration is checked by shares and by the limit of high priority, not grant by grant, and the
-  round-robin order of the receive stream is not checked.
 * The charged length of a grant is checked through the credit conformance of each grant and the
   absence of overflow drops, not directly.
-* The ppm run drifts by only about one word per phase.
-* The flow-control bound is checked only while one VL asks alone.
+* The grant checker judges the table walk with the windows given above. A walk that passes an
+  entry whose VL was missing only briefly, up to 10 cycles before the table's last grant, is
+  accepted, and so is a skipped entry in the 24 cycles after a table write.
+* The read order of the receive buffer is judged with a commit time and a read-ahead that bound the
+  design from the outside, so a read that goes out of order only within those margins is not seen.
+* A training stripe with different words on its lanes, sent during training, is not tested. The
+  specification asks for 8 consecutive TS2 stripes but names only a TS1 stripe as restarting the
+  count, and the design restarts only on TS1.
 * A core reset releases every undelivered packet, so the scoreboard allows their loss there.
-* If the only row that names the pending VLs of a table holds an entry with bad parity, that
-  table stops granting. This follows from the design and is not tested.
-* Flops with an asynchronous reset (3,592 of 13,637) stay out of the scan chains, because the
-  kit's scan flops have no reset.
+* Bad table parity is made only through the test bits of a row write, which invert the stored
+  parity and leave the VL and the weight as written. A soft error that also changes the VL or the
+  weight of an entry is not simulated, and neither is a bad entry found first in the low-priority
+  table, so the low-table arm of the first-error record in ``STATUS`` is not covered.
+* The flow-control bound check under load did not catch a path one cycle late only for the second
+  of two flow-control packets that end in one stripe.
+* The specification gives the flow-control path as 6 cycles from pop to the eligibility register,
+  where the design takes 5, plus one or two for the second of two packets ending in one stripe.
+  It also says that only a flow-control frame at dword 0 starts and ends in one stripe, where one
+  at dword 1 does too. The bench checks the design's behaviour against the 8-cycle bound.
+* The reference model's arbiter applies the limit of high priority even when the limit is 0,
+  which differs from the specification. No case of the model uses that setting.
+* By reading the walker: ``next_data`` loads on every row fetch, also one that a write to that row
+  cancels, while ``next_row`` and ``next_ok`` keep the older prefetch, so a later read from that
+  prefetch could mix two rows. The effect would last one walk step and cannot grant beyond the
+  credits. No run shows it, and the RTL is unchanged.
+* The ``queued_valid`` branch of ``wl_rx_crc`` is never reached.
+
+Scan
+====
+
+Every flop is on one of the eight scan chains, the flops with a reset behind a scan multiplexer.
+The floorplan check traces each chain through the placed netlist in CI, and ``make scan-shift``
+shifts a pattern through every chain of the ECO's netlist in the simulator with the kit's cell
+models and checks each chain's latency and inversion. ``make scan-shift-bad`` cuts the scan input
+of one flop in chain 3 of a copy and must see that chain fail. No ATPG was run, so the stuck-at
+coverage of the chains is not measured.

@@ -107,6 +107,7 @@ module wl_rx_core (
         .abr_credits(abr_credits),
         .fc_valid(fc_valid),
         .fc_vl(fc_vl),
+        .fc_op_upper(fc_op[3:1]),
         .fc_fctbs(fc_fctbs),
         .free_credits(free_credits),
         .fccl(fccl)

@@ -7,6 +7,7 @@ module wl_rx_credit (
     input  wire [6:0]  abr_credits,
     input  wire        fc_valid,
     input  wire [3:0]  fc_vl,
+    input  wire [2:0]  fc_op_upper,
     input  wire [11:0] fc_fctbs,
     input  wire [63:0] free_credits,
     output wire [95:0] fccl
@@ -28,7 +29,7 @@ module wl_rx_credit (
                 fc_delay[stage] <= 16'd0;
             end
         end else begin
-            fc_delay[0] <= {fc_valid & ~fc_vl[3] & ~flush, fc_vl[2:0], fc_fctbs};
+            fc_delay[0] <= {fc_valid & ~fc_vl[3] & (fc_op_upper == 3'd0) & ~flush, fc_vl[2:0], fc_fctbs};
             for (stage = 1; stage < RESYNC_DELAY; stage = stage + 1) begin
                 fc_delay[stage] <= {fc_delay[stage-1][15] & ~flush, fc_delay[stage-1][14:0]};
             end
