@@ -35,7 +35,7 @@ gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 # runs, and any failure fails the target
 # the run that lands a release adds SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
-signoff: eco eco-bad scan-shift scan-shift-bad views views-check views-check-bad records records-bad picture unit-picture
+signoff: place-check floorplan-check eco eco-bad scan-shift scan-shift-bad views views-check views-check-bad records records-bad picture unit-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks ODB=$(RESULTS)/7_eco.odb SPEF=$(RESULTS)/7_eco.spef \
