@@ -5,14 +5,15 @@ EQUIV_EXE ?= $(shell command -v eqcheck)
 # the stock flow runs on the layout tool, with its own netlist handed over
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys)
 
-# synthesis
+# synthesis, on a pinned thread count so that its result repeats
+SYNTH_THREADS = 4
 SYNTH_REPORTS = $(SYNTH_DIR)/reports
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_REFERENCE = $(SYNTH_DIR)/reference.v
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.md5
 	rm -rf $(SYNTH_STAGES) && mkdir -p $(SYNTH_REPORTS) $(SYNTH_STAGES)
-	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_OUT=$(SYNTH_DIR)/synth.v SYNTH_STAGES=$(SYNTH_STAGES) \
 	SYNTH_REPORTS=$(SYNTH_REPORTS) LIB_DIR=$(ASAP7_LIB_DIR) MACRO_LIBS="$(MACRO_LIB_FILES)" \
 	$(SYNTH_EXE) --run-record $(SYNTH_REPORTS)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
