@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they could show with a
 failing case. Rows 1 to 12 are the findings of that review. Rows 13 to 17 come from a second
-review of the revised plan. Every fix is part of the specification.
+review of the revised plan, and rows 18 to 28 from a review of the signed-off block and its
+records. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +151,92 @@ review of the revised plan. Every fix is part of the specification.
      - The decoder keeps a row bitmap per table, and the walk reads the next row that names an
        eligible VL directly.
      - Bench run tables.
+   * - 18
+     - 3,592 of 13,637 flops, every control register with a reset (state machines, credit
+       counters, pointers, valid bits), were on no scan chain, because the kit's scan flops have
+       no reset. A stuck-at fault in the credit or link-control state was then untestable.
+     - serious
+     - Each flop with a set or reset gets a scan multiplexer in front of D, with the reset held
+       released in test mode. All 13,784 flops are on the eight chains; the scan insertion lists
+       any flop left off with its reason, and the floorplan check traces the chains and fails on
+       an unlisted flop.
+     - Floorplan check and its bad input in CI, scan shift through every chain of the final
+       netlist, equivalence with ``scan_en`` at 0, runs r08 and r10.
+   * - 19
+     - The hold ECO buffered one endpoint named by hand. After any change upstream it would
+       buffer a path that did not need it and leave the new misses.
+     - serious
+     - The ECO times both modes at SS, TT and FF on the routed database, pads every endpoint under
+       a 5 ps margin, times again and fails on anything left. The flow's hold repairs aim 10 ps
+       above zero, the gap that routing had taken (r06).
+     - ``make eco`` and ``make eco-bad``, runs r08 to r10.
+   * - 20
+     - Every routed run reported a setup WNS of 0.0 at a lockup latch that borrows by design, so
+       the real margin of each clock was not recorded.
+     - moderate
+     - ``make records`` gives the worst register setup slack and TNS of each clock at SS, the
+       borrowing apart, hold by mode and corner, and the five worst core_clk paths by unit.
+     - ``make records`` and ``make records-bad``, run records from r08 on.
+   * - 21
+     - An entry with bad parity in the only row that names the pending VLs stopped the whole
+       table, because the row bitmap kept the entry's VL and the walk read that row forever.
+     - serious
+     - A bad entry is skipped as if its weight were 0, its row's bitmap bits are cleared for the
+       VLs that no good entry names, it is counted once in ``TABLE_PARITY_ERRORS`` and the first
+       one is kept in ``STATUS``. A row write can store an entry with inverted parity for test.
+     - Bench run tables (an entry corrupted in mid-traffic).
+   * - 22
+     - Five mutants survived the bench.
+     - moderate
+     - The bitmap bit is caught by a new step of the tables run. The TS2 increment and the lane
+       aligner's early write are shown equivalent on the verification page. The clock gate's
+       inverted clock and the counter's saturation constant remain survivors, with their reasons
+       on that page.
+     - Sign-off mutants check: 27 of 30 and 19 of 20.
+   * - 23
+     - The bench's far end was the block itself, so packets that the block never sends (flow
+       control with an op above 1 or a VL above 7, bad training words) were never received, and
+       arbitration and the flow-control bound were checked only in part. The partner then showed
+       that the receive credit accounting applied flow-control packets with an op above 1.
+     - serious
+     - A far-end link partner written from the specification, a grant-by-grant check against the
+       table walk, the flow-control bound with all eight VLs busy, and a longer ppm run. The
+       credit accounting now takes only ops 0 and 1.
+     - Bench runs lane_errors, crc_errors, grants, tables and ppm.
+   * - 24
+     - Coverage was not part of CI although the RTL is frozen.
+     - moderate
+     - CI's sign-off run includes coverage.
+     - ``make test``.
+   * - 25
+     - The block used 2.62% of the 3% IR-drop limit, leaving the chip's M8, M9 and bumps 0.4%,
+       although the drops of the levels add.
+     - moderate
+     - The specification gives the block 1.5% and the chip 1.5%, with the M8, M9 and bump pitch
+       that the chip must provide. The macro grid takes wider M5 straps at half the pitch, and the
+       core's M5 and M7 straps stand at half the pitch, where the drop map showed the drop.
+     - Sign-off ir check: 1.11% and 1.22% (run r10).
+   * - 26
+     - No single ``make signoff`` from an empty build folder had produced the signed-off layout,
+       and a change to any flow settings file reran every stage.
+     - serious
+     - Each stage hashes only the settings up to its own, and the clock tree and routing steps
+       name their stock targets. One ``make signoff`` from a clean checkout gives the release.
+     - Run r10.
+   * - 27
+     - The layout picture was 588 by 158 pixels and showed routing only.
+     - minor
+     - A picture of about 1,200 pixels with the macros outlined, and a placement picture by
+       unit in each run record.
+     - ``make picture unit-picture``, run r10.
+   * - 28
+     - The plan placed each lane's logic in a slice under its pins. The placer instead gathers the
+       receive side of every lane in the west third and the transmit back end in the east, so the
+       plan did not describe the layout.
+     - minor
+     - The specification describes the placement as built. The lane paths that cross the block
+       keep more than 400 ps of their 450 ps budget.
+     - ``make records`` (port setup per lane clock), run r10.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -2,9 +2,10 @@
 Hold-fix area
 =============
 
-Hold in ``wezen_ll`` is closed by hold repair, which inserts buffers on short paths at every mode
-and corner. The specification limits these cells, over all modes and corners together, to under
-8% of the standard-cell area. This page gives their area by cause, as measured on a layout by
+Hold in ``wezen_ll`` is closed by the flow's hold repair, which inserts buffers and delay cells on
+short paths after the clock tree and after routing, aiming 10 ps above zero in both modes at the
+slow and fast corners, and by a hold ECO on the routed database. The specification limits these
+cells, over all modes and corners together, to under 8% of the standard-cell area. This page gives their area by cause, as measured on a layout by
 ``scripts/hold_breakdown.tcl``::
 
     make -f scripts/checks.mk hold-breakdown ODB=<database>
@@ -12,9 +13,9 @@ and corner. The specification limits these cells, over all modes and corners tog
 Hold cells
 ==========
 
-A hold cell is an instance named ``hold<n>``, the name that hold repair gives the cells that it
-inserts, whose master is a buffer, or any instance of a delay cell (``HB*``), which nothing else
-uses. An instance named ``hold<n>`` with another master stops the script, because the rule would
+A hold cell is an instance named ``hold<n>`` (the name that hold repair gives its cells) or
+``eco_hold_<n>`` (the ECO's) whose master is a buffer, or any instance of a delay cell (``HB*``),
+which nothing else uses. An instance named ``hold<n>`` with another master stops the script, because the rule would
 no longer hold. The standard-cell area is that of every cell with signal pins, hold cells
 included, and leaves out macros, taps and fillers.
 

@@ -157,43 +157,163 @@ functional constraints without the resets' hold exception.
 Placement in the chip
 =====================
 
-The block's lane pins are on its south edge in the PCS's lane order, lane 0 westmost, and each
-lane's transmit pins sit beside its receive pins. The crossbar pins are on the north edge, and the
-clock, reset and test pins on the west edge. The block should be placed with its south edge toward
-the PCS macro, so that no lane wire crosses another lane's slice.
+The block is 293.7 x 73.4 um. It is placed unrotated (R0), with its south edge toward the PCS
+macro and its north edge toward the crossbar, so that the lanes' pins face the PCS in its lane
+order and the clock, reset and test pins face the chip's clock and test distribution on the west.
+A mirrored copy (MY) would reverse the lane order and is not foreseen. Every signal pin is on M4
+(west) or M5 (north and south), 24 nm wide.
+
+.. list-table:: Pin map by edge
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - pins
+     - x or y from the block's origin (um)
+   * - south
+     - ``rx_data0``, ``rx_valid0``, ``tx_data0``, ``tx_valid0``
+     - x 22.2 to 53.4
+   * - south
+     - lane 1, in the same order
+     - x 94.9 to 126.1
+   * - south
+     - lane 2, in the same order
+     - x 167.6 to 198.8
+   * - south
+     - lane 3, in the same order
+     - x 240.3 to 271.5
+   * - north
+     - ``xbar_rx_data``, then the receive stream's controls and ``xbar_tx_abort``
+     - x 113.7 to 180.9
+   * - north
+     - ``xbar_tx_data``, then the transmit stream's controls, requests, credits and ``xbar_link_up``
+     - x 181.4 to 288.4
+   * - west
+     - lane clocks and resets (``rx_clk0`` to ``rx_clk3``, ``rx_rst_n0`` to ``rx_rst_n3``)
+     - y 2.3 to 18.1
+   * - west
+     - ``tx_clk``, ``tx_rst_n``, ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``,
+       ``scan_en``
+     - y 20.3 to 33.9
+   * - west
+     - ``scan_in[0]`` to ``scan_in[7]``, then ``scan_out[0]`` to ``scan_out[7]``
+     - y 36.1 to 69.9
 
 Clocks and resets
 =================
 
 The block takes six functional clocks (``core_clk``, ``tx_clk``, ``rx_clk0`` to ``rx_clk3``) and
 ``test_clk``. All are asynchronous to each other, and the block contains every synchronizer it
-needs. Each clock's tree starts at its west pin, and the insertion delay of each tree is within
-350 ps, so the chip's clock plan can balance the crossbar's clock against the block's
-``core_clk`` latency, which the block's Liberty gives.
+needs. Each clock's tree starts at its west pin. The chip balances the crossbar's clock against
+the block's ``core_clk`` insertion delay, which the timing models give per corner:
+
+.. list-table:: Clock latency in the timing models, earliest to latest (ps, run r10)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 228 to 277
+     - 172 to 210
+     - 138 to 173
+   * - ``tx_clk``
+     - 189 to 206
+     - 144 to 159
+     - 118 to 131
+   * - ``rx_clk0``
+     - 184 to 217
+     - 137 to 161
+     - 110 to 130
+   * - ``rx_clk1``
+     - 168 to 202
+     - 122 to 148
+     - 97 to 117
+   * - ``rx_clk2``
+     - 198 to 223
+     - 147 to 164
+     - 118 to 132
+   * - ``rx_clk3``
+     - 199 to 220
+     - 149 to 165
+     - 120 to 134
+   * - ``test_clk`` (shift mode)
+     - 243 to 295
+     - 182 to 221
+     - 144 to 179
+
+The models give the latency to the registers at the ports. Over all registers the trees stay
+within 35 ps of skew and 315 ps of insertion delay in every mode and corner (``make own-checks``).
 
 Each reset pin is asynchronous and active low, and may be asserted at any time. A reset of one
 domain takes the link down and the link retrains once every domain has left reset, as the
-specification describes. While ``core_rst_n`` is low, and for 2 cycles after, ``xbar_tx_abort`` is
-high: the crossbar must then forget every grant of this port and any partly sent packet.
+specification describes. No port accepts a transfer while the logic behind it is in reset. While
+``core_rst_n`` is low, and for 2 cycles after the synchronized release, ``xbar_tx_abort`` is
+high. The crossbar must then drop every grant of this port and any partly sent packet, send no
+word, and request again once ``xbar_tx_abort`` has fallen, starting each packet from its first
+word. Requests seen while it is high are ignored.
 
 Test
 ====
 
-In shift mode (``test_mode`` and ``scan_en`` high) ``test_clk`` drives all six clock trees, and
-the eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each chain changes clock domain only
-through a lockup latch. Flops with an asynchronous reset stay out of the chains, because the kit's
-scan flops have no reset. ``test_mode`` also holds every synchronized reset released.
+In shift mode (``test_mode`` and ``scan_en`` high) ``test_clk`` drives all six clock trees through
+their clock muxes, and every one of the 13,784 flops is on one of eight chains from
+``scan_in[i]`` to ``scan_out[i]``. Flops with a reset take the chain through a scan multiplexer in
+front of D, and ``test_mode`` holds every synchronized reset released, so the tester must hold the
+six reset pins high. Each chain starts in the transmit or a lane domain and ends in the core
+domain, and changes domain only through a lockup latch (12 in all). The chains pass through the
+flops' inverting outputs, so a chain's output is its input delayed by its latency and inverted
+where its number of flops is odd.
+
+.. list-table:: Scan chains (run r10)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - latency in ``test_clk`` cycles
+     - first domain
+   * - 0
+     - 1,722
+     - 1,721
+     - ``tx_clk``
+   * - 1, 3, 5, 7
+     - 1,724 each
+     - 1,724
+     - ``rx_clk0`` to ``rx_clk3``
+   * - 2, 4, 6
+     - 1,722 each
+     - 1,722
+     - ``rx_clk0`` to ``rx_clk2``
+
+Every chain ends in ``core_clk``, no chain ends on a synchronizer's first stage, and with an even
+number of flops no chain inverts.
+
+``scan_in`` and ``scan_out`` are timed against ``test_clk`` with 1 ns on each side in shift mode.
+In the functional mode the scan inputs are held low and ``scan_out`` is timed against
+``core_clk``.
 
 Power
 =====
 
-The block's supply pins are its M7 straps. The top's M8 straps must cross them at a pitch of
-10.8 um per net or less, because the block was checked for static IR drop with feed points where
-such straps cross (2.3% on VDD and 2.6% on VSS). At a pitch of 21.6 um the drop read 3.1% and 3.5%,
-worst near the table macros. The specification's drop
-limit of 3% per rail covers the block alone. At the chip the limit is shared between the levels,
-because their drops add, so the top's own grid must keep its part of the budget. M8 and M9 over the
-block are free for the top's power.
+The block's supply pins are its M7 straps, 0.544 um wide, one pair every 5.4 um across the whole
+width. The top's M8 straps must cross them at most 10.8 um apart per net, VSS half a pitch above
+VDD, because the block was checked for static IR drop with feed points where such straps cross.
+M8 and M9 over the block are free for the top's power.
+
+The specification splits the 3% drop limit per rail into 1.5% for the block and 1.5% for the
+chip's M8, M9 and bumps, since their drops add. The block reads 1.11% on VDD and 1.22% on VSS at
+the workload's power of 96 mW (run r10). The chip's share holds with M8 straps at least 1.6 um wide
+every 10.8 um per net, M9 straps at least 4 um wide every 20 um per net and bumps at most 60 um
+apart per rail over the block, as the specification's IR-drop budget derives.
+
+Estimates
+=========
+
+The buffer and table macros have typical-only timing views and abstract layouts. Paths through
+them carry a 10% derate at every corner and are estimates, and so are the block's power and IR
+drop, which take the macros' Liberty power plus the specification's macro powers, and the timing
+models' arcs to and from the macros. The GDS holds no layout inside the macros.
 
 Configuration after reset
 =========================

@@ -98,3 +98,25 @@ ideal clocks and estimated wires. Area is the standard-cell area without taps an
      - 53,759 placed (43,550 synthesized)
      - 9,113
      - `hold ECO and sign-off pass <r07-eco-signoff.rst>`_
+   * - r08 every flop on a chain
+     - 610e179 with the RTL of 1439d93
+     - routed, ECO (nothing to pad), GDS
+     - registers at SS: core +146.3, tx +609.7, rx +531.5 to +611.1, test +2080.7
+     - 0
+     - +10.3 (shift FF)
+     - 0
+     - 0
+     - 60,280 placed (43,804 synthesized)
+     - 9,884
+     - `full scan <r08-full-scan.rst>`_
+   * - r09 power grid, whole sign-off
+     - 300fd8c without the grid's M5 change
+     - routed, ECO, GDS, SIGNOFF FAIL (27 passed; electrical, record)
+     - as r08 within 10 ps, TNS 0
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - about 60,300 placed (44,010 synthesized)
+     - 9,904
+     - `power grid and port buffers <r09-power-grid.rst>`_
