@@ -49,7 +49,7 @@ shows. A register's clock domain is the functional clock at its clock pin in mod
 Breakdown
 =========
 
-.. list-table::
+.. list-table:: Hold cells of run r10, all modes and corners together
    :header-rows: 1
 
    * - cause
@@ -58,46 +58,60 @@ Breakdown
      - share of standard-cell area (%)
      - share of hold-fix area (%)
    * - cross-domain
-     - 249
-     - 21.24
-     - 0.23
-     - 4.6
+     - 196
+     - 17.95
+     - 0.18
+     - 2.8
    * - macro
      - 0
      - 0.00
      - 0.00
      - 0.0
    * - scan
-     - 4,794
-     - 341.39
-     - 3.75
-     - 73.4
+     - 6,799
+     - 484.26
+     - 4.84
+     - 75.1
    * - ports
-     - 1,129
-     - 97.07
-     - 1.07
-     - 20.9
+     - 1,545
+     - 128.25
+     - 1.28
+     - 19.9
    * - other
-     - 78
-     - 5.51
-     - 0.06
-     - 1.2
+     - 197
+     - 14.55
+     - 0.15
+     - 2.3
    * - total
-     - 6,250
-     - 465.22
-     - 5.10 (limit under 8)
+     - 8,737
+     - 645.00
+     - 6.45 (limit under 8)
      - 100.0
 
-The figures come from the routed database (``6_final.odb``) of run r06, which ``make`` built
-from the committed files, with its extracted parasitics. Its tree and hold repair cover both modes
-at the slow and fast corners. It holds 9,113 um2 of standard cells, 10,047 scan flops and 12
-latches. The same database meets 80 ps of skew and 350 ps of insertion delay in every domain at SS,
-TT and FF (52 ps and 336 ps at worst, in shift mode at SS). The hold ECO of run r07 adds one
-BUFx2 (0.09 um2) in front of one lane input's register, which the script does not count because
-the ECO names it, and which does not move the share.
+The figures come from the hold ECO's database (``7_eco.odb``) of run r10, one ``make signoff``
+on a clean checkout of commit f507c95, with its extracted parasitics. It holds 10,006 um2 of
+standard cells and 13,784 flops, every one on a scan chain, with 12 lockup latches. The ECO padded
+no endpoint, because the flow's repairs already left every endpoint at least 9.5 ps of hold at
+every mode and corner in sign-off's timing, so no ECO cell is counted.
 
-Scan hops take three quarters of the hold-fix area, about 0.48 cells per scan flop against the
-0.28 of the estimate. Inputs and outputs with a minimum delay of 0 take 97 um2, more than twice
-the estimate of 40 um2. No macro input needed a fix, because the registers that drive them launch
-on the falling edge of ``core_clk``. Crossings need fixes only in shift mode, where one test clock
-drives every tree.
+Scan hops take three quarters of the hold-fix area, about 0.49 cells per flop. The share rose
+from 5.10% (6,250 cells, 465 um2, run r07) with the 3,733 flops with a reset that joined the chains
+and with the repairs' margin of 10 ps instead of 2, which were not measured apart. Inputs and
+outputs with a minimum delay of 0 take 128 um2. No macro input needed a fix, because the registers
+that drive them launch on the falling edge of ``core_clk``. Crossings need fixes only in shift
+mode, where one test clock drives every tree.
+
+Hold ECO
+========
+
+The hold ECO runs on the routed database and its extracted parasitics. Both modes are timed at
+SS, TT and FF, one corner to a session, because a session with several corners mixes their clock
+latencies. Every endpoint whose hold slack is under 5 ps in any mode and corner gets a chain of
+delay cells (``HB1xp67`` to ``HB4xp67``, which give more delay for their area than a ``BUFx2``) in
+front of its pin. The margin covers the few ps by which the block timed inside the top differs
+from its own sign-off timing. The chain's length follows the worst need at each corner, and the
+chain of least area is taken among those that leave 10 ps of setup slack at SS in both modes. The
+new cells are named ``eco_hold_<n>``, legalized with every other cell locked and routed
+incrementally. The result is extracted into ``7_eco.spef`` and timed again in every mode and
+corner, and ``make eco`` fails on any violation left. ``make eco-bad`` shows that check failing
+on a copy in which the hold cells ahead of one register have been removed.

@@ -215,36 +215,37 @@ the block's ``core_clk`` insertion delay, which the timing models give per corne
      - TT
      - FF
    * - ``core_clk``
-     - 228 to 277
-     - 172 to 210
-     - 138 to 173
+     - 251 to 307
+     - 190 to 231
+     - 155 to 189
    * - ``tx_clk``
      - 189 to 206
-     - 144 to 159
-     - 118 to 131
+     - 145 to 157
+     - 120 to 129
    * - ``rx_clk0``
-     - 184 to 217
-     - 137 to 161
-     - 110 to 130
+     - 190 to 211
+     - 139 to 155
+     - 110 to 123
    * - ``rx_clk1``
-     - 168 to 202
-     - 122 to 148
-     - 97 to 117
+     - 177 to 199
+     - 131 to 145
+     - 104 to 115
    * - ``rx_clk2``
-     - 198 to 223
-     - 147 to 164
-     - 118 to 132
+     - 197 to 219
+     - 147 to 163
+     - 119 to 132
    * - ``rx_clk3``
-     - 199 to 220
-     - 149 to 165
-     - 120 to 134
+     - 201 to 225
+     - 150 to 166
+     - 121 to 133
    * - ``test_clk`` (shift mode)
-     - 243 to 295
-     - 182 to 221
-     - 144 to 179
+     - 266 to 328
+     - 199 to 242
+     - 161 to 195
 
 The models give the latency to the registers at the ports. Over all registers the trees stay
-within 35 ps of skew and 315 ps of insertion delay in every mode and corner (``make own-checks``).
+within 62 ps of skew (sign-off) and 349 ps of insertion delay, the latter in shift mode at SS
+against the specification's 350 ps (``make own-checks``, run r10).
 
 Each reset pin is asynchronous and active low, and may be asserted at any time. A reset of one
 domain takes the link down and the link retrains once every domain has left reset, as the

@@ -5,7 +5,9 @@ Runs
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run, written by ``signoff run --record``. Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
-ideal clocks and estimated wires. Area is the standard-cell area without taps and fill.
+ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
+the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
+the lockup latches, which borrow by design and make the sign-off command's setup figure 0.0.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,14 @@ ideal clocks and estimated wires. Area is the standard-cell area without taps an
      - about 60,300 placed (44,010 synthesized)
      - 9,904
      - `power grid and port buffers <r09-power-grid.rst>`_
+   * - r10 clean make signoff, whole sign-off
+     - f507c95
+     - routed, ECO (nothing to pad), GDS, views, SIGNOFF PASS (27 passed)
+     - registers at SS: core +124.9 (inputs +58.4), tx +455.8, rx +535.9 to +583.2, test +2114.4; TNS 0
+     - 0
+     - +9.5 (shift FF, sign-off)
+     - 0
+     - 0
+     - 61,096 placed (44,044 synthesized)
+     - 10,006
+     - `clean make signoff and the release <r10-clean-signoff.rst>`_
