@@ -87,10 +87,10 @@ Constraints
 -----------
 
 The committed constraints count the port budgets from the block's mean clock arrival, through the
-sign-off helper's ``at_mean_arrival``. The hand-off constraints need no helper and no file beyond the
-folder. Each is read from the mode's constraints on the routed block at one corner, which is why there
+sign-off command's SDC procedure ``at_mean_arrival``. The hand-off constraints need neither that
+procedure nor any file beyond the folder. Each is read from the mode's constraints on the routed block at one corner, which is why there
 is one file for each mode and corner. Every port delay is written as a number against the register
-that the helper picks, and a comment names that register and its arrival:
+that the procedure picks, and a comment names that register and its arrival:
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +107,10 @@ that the helper picks, and a comment names that register and its arrival:
      - budget less the late arrival
 
 The inputs then time exactly as with the committed constraints. An output loses the clock
-reconvergence credit between its launching register and the helper's register, which a number can't
-carry, so its slack reads lower, by up to the clock's spread of latency at its registers. Every other constraint is kept as the committed file gives it, each exception with
-its reason above it. Clocks take the names of the ports they enter by, and a ``set_units`` line
+reconvergence credit between its launching register and the procedure's register, which a number
+can't carry, so its slack reads lower, by up to the clock's spread of latency at its registers.
+Every other constraint is kept as the committed file gives it, each exception with its reason
+above it. Clocks take the names of the ports they enter by, and a ``set_units`` line
 refuses a session whose Liberty is not in ps and fF.
 
 Parasitics

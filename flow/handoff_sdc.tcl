@@ -7,7 +7,7 @@ read_spef $::env(BLOCK_SPEF)
 
 # recording
 # Each constraint command that the mode's file calls is kept with its line and its objects as names, then run as
-# usual. The helper's own commands (the propagated clocks of at_mean_arrival) are not kept.
+# usual. The commands that at_mean_arrival runs itself (its propagated clocks) are not kept.
 set mode_sdc [file normalize $::env(MODE_SDC)]
 set recorded {}
 set clock_port {}
