@@ -124,7 +124,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - `power grid and port buffers <r09-power-grid.rst>`_
    * - r10 clean make signoff, whole sign-off
      - f507c95
-     - routed, ECO (nothing to pad), GDS, views, SIGNOFF PASS (27 passed)
+     - routed, ECO (nothing to pad), GDS, views, SIGNOFF PASS (27 passed); release run SIGNOFF PASS (29 passed)
      - registers at SS: core +124.9 (inputs +58.4), tx +455.8, rx +535.9 to +583.2, test +2114.4; TNS 0
      - 0
      - +9.5 (shift FF, sign-off)

@@ -37,6 +37,18 @@ netlist anew at 9,952 um2 of cells, which made the outline 294.8 x 73.7 um (21,7
 specification's goal of 21,700 um2. Synthesis now runs on four pinned threads with seed 3
 (9,888 um2, +95 ps at synthesis), and the outline is 293.8 x 73.4 um (21,574 um2).
 
+Release
+=======
+
+The release run, ``signoff run signoff/wezen_ll.toml --release`` on a clean checkout of commit
+6c6670b (r10's commit with its record) whose build folder was r10's, ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS wezen_ll: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 37 minutes on 14 jobs, and its figures equal r10's.
+
 Timing by clock
 ===============
 

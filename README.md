@@ -15,7 +15,9 @@ placement by unit is in [runs/r10-units.png](runs/r10-units.png).
 
 **Status: signed off, release 1.0.** Run r10, one `make signoff` from an empty build folder on a
 clean checkout, gave SIGNOFF PASS (27 checks passed, none open), and every own check passed with
-its bad input failing as it must. RELEASE_LINE
+its bad input failing as it must. The release run of the sign-off command (`signoff run
+--release`) on the same build, with the record of r10, then gave SIGNOFF PASS with 29 checks passed
+and nothing open, the lock of the specification's limits included. The release is tagged v1.0.
 
 Figures that rest on the macros' typical-only views (paths through them, power, IR drop) are
 estimates. The RTL was frozen at 8797f40. Two changes came after it, each for a failing case named
