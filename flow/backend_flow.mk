@@ -14,11 +14,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # scan shift through every chain of the routed netlist, and once through a broken copy
-scan-shift: $(RESULTS)/7_eco.v $(SCAN_CHAINS)
-	tools/scan_shift.sh $(RESULTS)/7_eco.v $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift
+SCAN_NETLIST ?= $(RESULTS)/7_eco.v
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift
 
-scan-shift-bad: $(RESULTS)/7_eco.v $(SCAN_CHAINS)
-	! tools/scan_shift.sh $(RESULTS)/7_eco.v $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift_cut --cut
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	! tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift_cut --cut
 	grep -E '^chain 3: .*, [1-9][0-9]* wrong' $(FLOW_WORK)/scan_shift_cut/run.log
 	grep '^SCAN SHIFT FAIL: 1 chains' $(FLOW_WORK)/scan_shift_cut/run.log
 
@@ -26,20 +27,8 @@ scan-shift-bad: $(RESULTS)/7_eco.v $(SCAN_CHAINS)
 power-sources: $(RESULTS)/6_final.odb
 	@FINAL_ODB=$< $(FLOW_SCRIPT) flow/finish_sources.tcl 2>/dev/null | grep -v '^read \|generated-by'
 
-.PHONY: cts route gds scan-shift scan-shift-bad power-sources signoff
+.PHONY: cts route gds scan-shift scan-shift-bad power-sources
 cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
-# the sign-off command, then the project's own checks of what it does not measure; every part
-# runs, and any failure fails the target
-# the run that lands a release adds SIGNOFF_ARGS=--record
-SIGNOFF_ARGS ?=
-signoff: place-check floorplan-check eco eco-bad scan-shift scan-shift-bad views views-check views-check-bad records records-bad picture unit-picture
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks ODB=$(RESULTS)/7_eco.odb SPEF=$(RESULTS)/7_eco.spef \
-		CHECKS_BUILD=$(FLOW_WORK)/checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad ODB=$(RESULTS)/7_eco.odb CHECKS_BUILD=$(FLOW_WORK)/checks || status=1; \
-	tools/four_state.sh || status=1; \
-	exit $$status

@@ -1,4 +1,4 @@
-RECORDS = $(FLOW_WORK)/records
+RECORDS ?= $(FLOW_WORK)/records
 RECORDS_ODB = $(or $(ODB),$(RESULTS)/7_eco.odb)
 RECORDS_SPEF = $(or $(SPEF),$(RESULTS)/7_eco.spef)
 RECORDS_DEF = $(or $(DEF),$(RESULTS)/7_eco.def)

@@ -1,0 +1,210 @@
+# Functional ECO of release 1.1 on the signed-off layout of release 1.0. The committed RTL, bench
+# and scripts stay those of 1.0, so that the targets above still rebuild its database. The patches
+# in eco/ are applied to a copy under build/, which is synthesized with the release's settings,
+# compared with the placed netlist, and the difference is made on the 1.0 database.
+ECO_BUILD ?= build/eco
+ECO_WORK = $(abspath $(ECO_BUILD))
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_SOURCE_FILES = $(shell git ls-files rtl tb model tests design.json 2>/dev/null || find rtl tb model tests design.json -type f)
+ECO_STAMPS = $(ECO_WORK)/stamps
+ECO_SYNTH = $(ECO_WORK)/flow/synth/wezen_ll.v
+ECO_RESULTS = $(ECO_WORK)/results
+ECO_REPORTS = $(ECO_WORK)/reports
+ECO_START_ODB = $(RESULTS)/7_eco.odb
+ECO_START_NETLIST = $(RESULTS)/7_eco.v
+ECO_LAYOUT_THREADS ?= 8
+ECO_FINAL = $(ECO_RESULTS)/final
+ECO_HOLD_DIR = $(ECO_RESULTS)/hold
+ECO_PATCH_TIMING = $(ECO_REPORTS)/timing_patch
+ECO_FINAL_TIMING = $(ECO_REPORTS)/timing_final
+
+# patched copy of the sources, with a design description whose paths lead into it
+$(ECO_STAMPS)/source.md5: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/eco_source.py FORCE
+	$(content_stamp)
+
+$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.md5
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	tar -cf - $(ECO_SOURCE_FILES) | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 flow/eco_source.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)
+
+# synthesis of the patched RTL with the release's settings, in a flow folder of its own
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-layout-bad
+eco-source: $(ECO_SOURCE)/design.json
+
+eco-synth: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
+		RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
+
+# cells that differ, from the placed netlist of 1.0 and the new synthesis
+ECO_DIFF = $(ECO_REPORTS)/patch.tcl
+$(ECO_STAMPS)/diff.md5: eco-synth $(ECO_START_NETLIST) flow/eco_diff.py FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_SYNTH) $(ECO_START_NETLIST) flow/eco_diff.py | awk '{print $$1}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "diff: inputs changed"; fi
+
+$(ECO_DIFF): $(ECO_STAMPS)/diff.md5
+	mkdir -p $(@D)
+	python3 flow/eco_diff.py --placed $(ECO_START_NETLIST) --synth $(ECO_SYNTH) \
+		--liberty $(filter-out $(MACRO_LIB_FILES),$(SLOW_LIBERTY)) --macro-liberty $(MACRO_LIB_FILES) \
+		--inserted 'scan_out*' --inserted-cells 'scan_lockup_*' --out $@.part > $(ECO_REPORTS)/diff.log 2>&1 || { tail -20 $(ECO_REPORTS)/diff.log; exit 1; }
+	mv $@.part $@
+	grep -v '^cell ' $(ECO_REPORTS)/diff.log | grep -v '^changed ' ; grep -c '^changed ' $(ECO_REPORTS)/diff.log
+
+eco-diff: $(ECO_DIFF)
+
+# the difference made on the 1.0 database, rerouted and extracted
+$(ECO_STAMPS)/patch.md5: $(ECO_START_ODB) $(ECO_DIFF) flow/eco_patch.tcl FORCE
+	$(content_stamp)
+
+$(ECO_RESULTS)/8_patch.odb $(ECO_RESULTS)/8_patch.spef &: $(ECO_STAMPS)/patch.md5
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	LIB_FILES="$(SLOW_LIBERTY)" START_ODB=$(ECO_START_ODB) PATCH=$(ECO_DIFF) REPORT_DIR=$(ECO_REPORTS) \
+	OUT_DIR=$(ECO_RESULTS) CELL_PREFIX=eco_ FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+		$(PNR_EXE) -no_init -threads $(ECO_LAYOUT_THREADS) -exit flow/eco_patch.tcl > $(ECO_REPORTS)/patch.log 2>&1 \
+		|| { tail -20 $(ECO_REPORTS)/patch.log; exit 1; }
+	grep 'FLW-095[01]' $(ECO_REPORTS)/patch.log
+
+# The hold repair of 1.0 is run again on the patched database, in a folder where that database
+# stands under the name the script reads. It pads the endpoints that the patch left under its
+# margin, and only reroutes if it pads one.
+$(ECO_PATCH_TIMING)/done: $(ECO_RESULTS)/8_patch.odb $(ECO_RESULTS)/8_patch.spef $(ECO_SDC_func) $(ECO_SDC_shift) flow/eco_timing.tcl
+	$(call eco_timing,$(ECO_RESULTS)/8_patch.odb,$(ECO_RESULTS)/8_patch.spef,$(@D),$(ECO_DELAY_CELLS))
+	touch $@
+
+$(ECO_HOLD_DIR)/7_eco.odb $(ECO_HOLD_DIR)/7_eco.def $(ECO_HOLD_DIR)/7_eco.v $(ECO_HOLD_DIR)/7_eco.spef $(ECO_REPORTS)/hold_fixes.rpt &: \
+		$(ECO_RESULTS)/8_patch.odb $(ECO_PATCH_TIMING)/done flow/eco_hold.tcl flow/eco_read.tcl
+	rm -rf $(ECO_HOLD_DIR) && mkdir -p $(ECO_HOLD_DIR)
+	ln -s ../8_patch.odb $(ECO_HOLD_DIR)/6_final.odb
+	LIB_FILES="$(SLOW_LIBERTY)" FILL_CELLS="$(ECO_FILL_CELLS)" RESULTS_DIR=$(ECO_HOLD_DIR) REPORTS_DIR=$(ECO_REPORTS) \
+	ECO_BEFORE=$(ECO_PATCH_TIMING) ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" \
+	DELAY_CELLS="$(ECO_DELAY_CELLS)" ECO_FIXES=$(ECO_REPORTS)/hold_fixes.rpt RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+		$(PNR_EXE) -no_init -threads $(ECO_THREADS) -exit flow/eco_hold.tcl > $(ECO_REPORTS)/hold.log 2>&1 \
+		|| { tail -20 $(ECO_REPORTS)/hold.log; exit 1; }
+	grep 'FLW-0940' $(ECO_REPORTS)/hold.log
+
+# the views of the ECO under their own names
+$(ECO_FINAL).odb: $(ECO_HOLD_DIR)/7_eco.odb
+	cp $< $@
+$(ECO_FINAL).def: $(ECO_HOLD_DIR)/7_eco.def
+	cp $< $@
+$(ECO_FINAL).v: $(ECO_HOLD_DIR)/7_eco.v
+	cp $< $@
+$(ECO_FINAL).spef: $(ECO_HOLD_DIR)/7_eco.spef
+	cp $< $@
+
+# The flow's technology file names its LEFs relative to the flow's results folder, and a DEF
+# streamed from another folder would lose its vias with warnings only. The ECO streams with a copy
+# whose LEF paths are absolute.
+$(ECO_WORK)/klayout.lyt: $(ECO_HOLD_DIR)/7_eco.def
+	$(ORFS) do-klayout_tech do-klayout
+	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r"<lef-files>([^<]*)</lef-files>", lambda m: "<lef-files>%s</lef-files>" % \
+		os.path.normpath(os.path.join(sys.argv[2], m.group(1))), text), end="")' \
+		$(ECO_KLAYOUT_TECH) $(RESULTS) > $@
+	! grep -o '<lef-files>[^/][^<]*' $@
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_WORK)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=wezen_ll -rd in_def=$< \
+		-rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_WORK)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_REPORTS)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_REPORTS)/gds.log; exit 1; }
+	! grep -m 5 'Invalid via name\|Cannot determine routing layers' $(ECO_REPORTS)/gds.log
+
+# Both modes at SS, TT and FF from the ECO's own parasitics, against the timing of 1.0. Any hold
+# or setup violation fails the stage.
+$(ECO_FINAL_TIMING)/done: $(ECO_FINAL).odb $(ECO_FINAL).spef $(ECO_SDC_func) $(ECO_SDC_shift) flow/eco_timing.tcl
+	$(call eco_timing,$(ECO_FINAL).odb,$(ECO_FINAL).spef,$(@D),)
+	touch $@
+
+$(ECO_FINAL_TIMING)/pass: $(ECO_FINAL_TIMING)/done $(ECO_TIMING)/after/done $(ECO_REPORTS)/hold_fixes.rpt flow/eco_check.tcl flow/eco_read.tcl
+	ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" ECO_FIXES=$(ECO_REPORTS)/hold_fixes.rpt ECO_BEFORE=$(ECO_TIMING)/after \
+	ECO_AFTER=$(ECO_FINAL_TIMING) ECO_REPORT=$(ECO_REPORTS)/timing.rpt \
+		$(PNR_EXE) -no_init -threads 1 -exit flow/eco_check.tcl > $(ECO_REPORTS)/timing_check.log 2>&1; \
+		status=$$?; tail -1 $(ECO_REPORTS)/timing_check.log; test $$status -eq 0
+	touch $@
+
+eco-layout: $(addprefix $(ECO_FINAL),.odb .def .v .spef .gds) $(ECO_FINAL_TIMING)/pass $(ECO_STAMPS)/equiv.done
+
+# the same stage must stop on a patch written against another database
+ECO_LAYOUT_BAD = $(ECO_WORK)/layout_bad
+eco-layout-bad: $(ECO_DIFF) $(ECO_START_ODB)
+	rm -rf $(ECO_LAYOUT_BAD) && mkdir -p $(ECO_LAYOUT_BAD)
+	awk '!done && /^connect / {$$5 = $$5 "_elsewhere"; done = 1} {print}' $(ECO_DIFF) > $(ECO_LAYOUT_BAD)/patch.tcl
+	! LIB_FILES="$(SLOW_LIBERTY)" START_ODB=$(ECO_START_ODB) PATCH=$(ECO_LAYOUT_BAD)/patch.tcl REPORT_DIR=$(ECO_LAYOUT_BAD) \
+	OUT_DIR=$(ECO_LAYOUT_BAD) CELL_PREFIX=eco_ FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+		$(PNR_EXE) -no_init -threads 1 -exit flow/eco_patch.tcl > $(ECO_LAYOUT_BAD)/patch.log 2>&1
+	grep 'is not on .*_elsewhere' $(ECO_LAYOUT_BAD)/patch.log
+	test ! -e $(ECO_LAYOUT_BAD)/8_patch.odb
+
+# Release 1.1: the 1.0 layout, its hold ECO and this ECO, the views and records of the ECO's
+# database, both sign-off configurations, and the project's own checks on the ECO's database.
+# Every part runs, and any failure fails the target. The run that lands a release adds
+# SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
+ECO_SIGNOFF_CONFIG = signoff/wezen_ll_eco.toml
+RELEASE_VIEWS = HANDOFF_ODB=$(ECO_FINAL).odb HANDOFF_SPEF=$(ECO_FINAL).spef \
+	HANDOFF_DIR=$(ECO_WORK)/handoff HANDOFF_WORK=$(ECO_WORK)/handoff_work
+RELEASE_RECORDS = ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef DEF=$(ECO_FINAL).def \
+	RECORDS=$(ECO_WORK)/records PICTURE=$(ECO_REPORTS)/wezen_ll.png
+RELEASE_CHECKS = ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+	CHECKS_BUILD=$(ECO_WORK)/checks
+
+.PHONY: signoff
+signoff: place-check floorplan-check eco eco-bad eco-layout eco-layout-bad
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(ECO_FINAL).v || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-bad $(RELEASE_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory records records-bad picture unit-picture $(RELEASE_RECORDS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
+		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_WORK)/signoff \
+		$(SIGNOFF_ARGS) > $(ECO_WORK)/signoff.log 2>&1 & release=$$!; \
+	wait $$base || status=1; tail -3 $(FLOW_WORK)/signoff.log; \
+	wait $$release || status=1; tail -3 $(ECO_WORK)/signoff.log; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
+	tools/four_state.sh || status=1; \
+	tools/four_state.sh $(ECO_SOURCE)/rtl || status=1; \
+	exit $$status
+
+# equivalence of the ECO's netlist with the patched RTL, as the flow proves the placed netlist
+ECO_EQUIV_DIR = $(realpath $(ECO_WORK))/equiv
+ECO_NOSCAN = $(ECO_WORK)/views/final_noscan.v
+
+$(ECO_NOSCAN): $(ECO_FINAL).odb flow/write_views.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	ln -s $(ECO_FINAL).odb $(@D)/final.odb
+	STAGE=final RESULTS_DIR=$(@D) $(FLOW_SCRIPT) flow/write_views.tcl > $(@D)/views.log 2>&1 \
+		|| { tail -20 $(@D)/views.log; exit 1; }
+
+$(ECO_STAMPS)/equiv.done: $(ECO_NOSCAN) eco-synth
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	cp $(ECO_WORK)/flow/synth/reference.v $(ECO_WORK)/flow/synth/reference.v.boxes $(ECO_EQUIV_DIR)/in/
+	cp $(ECO_NOSCAN) $(ECO_EQUIV_DIR)/in/placed.v
+	cp -r $(ECO_WORK)/flow/synth/stages $(ECO_EQUIV_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/placed.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: wezen_ll" \
+		"verilog_design2_top: wezen_ll" \
+		"liberty_files: [$(shell echo $(SLOW_LIBERTY) | sed 's/ /, /g')]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [core_clk, tx_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, test_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0, test_mode: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(FLOW_THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > $(ECO_EQUIV_DIR)/job.yaml
+	cd $(ECO_EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -2 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+	touch $@
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_STAMPS)/equiv.done
