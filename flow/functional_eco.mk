@@ -141,7 +141,8 @@ eco-layout-bad: $(ECO_DIFF) $(ECO_START_ODB)
 # Release 1.1: the 1.0 layout, its hold ECO and this ECO, the views and records of the ECO's
 # database, both sign-off configurations, and the project's own checks on the ECO's database.
 # Every part runs, and any failure fails the target. The run that lands a release adds
-# SIGNOFF_ARGS=--record.
+# SIGNOFF_ARGS=--record. The two sign-off runs go one after the other, because each needs much of
+# the machine's memory and both write the record.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_CONFIG = signoff/wezen_ll_eco.toml
 RELEASE_VIEWS = HANDOFF_ODB=$(ECO_FINAL).odb HANDOFF_SPEF=$(ECO_FINAL).spef \
@@ -158,11 +159,9 @@ signoff: place-check floorplan-check eco eco-bad eco-layout eco-layout-bad
 	$(MAKE) --no-print-directory views views-check views-check-bad $(RELEASE_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory records records-bad picture unit-picture $(RELEASE_RECORDS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
-		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff.log 2>&1 & base=$$!; \
+		$(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_WORK)/signoff \
-		$(SIGNOFF_ARGS) > $(ECO_WORK)/signoff.log 2>&1 & release=$$!; \
-	wait $$base || status=1; tail -3 $(FLOW_WORK)/signoff.log; \
-	wait $$release || status=1; tail -3 $(ECO_WORK)/signoff.log; \
+		$(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
 	tools/four_state.sh || status=1; \
@@ -179,32 +178,31 @@ $(ECO_NOSCAN): $(ECO_FINAL).odb flow/write_views.tcl
 	STAGE=final RESULTS_DIR=$(@D) $(FLOW_SCRIPT) flow/write_views.tcl > $(@D)/views.log 2>&1 \
 		|| { tail -20 $(@D)/views.log; exit 1; }
 
-$(ECO_STAMPS)/equiv.done: $(ECO_NOSCAN) eco-synth
-	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	cp $(ECO_WORK)/flow/synth/reference.v $(ECO_WORK)/flow/synth/reference.v.boxes $(ECO_EQUIV_DIR)/in/
-	cp $(ECO_NOSCAN) $(ECO_EQUIV_DIR)/in/placed.v
-	cp -r $(ECO_WORK)/flow/synth/stages $(ECO_EQUIV_DIR)/in/stages
-	printf '%s\n' \
-		"input_paths:" \
-		"  - ['in/reference.v', 'in/reference.v.boxes']" \
-		"  - ['in/placed.v', 'in/reference.v.boxes']" \
-		"verilog_design1_top: wezen_ll" \
-		"verilog_design2_top: wezen_ll" \
-		"liberty_files: [$(shell echo $(SLOW_LIBERTY) | sed 's/ /, /g')]" \
-		"mode: replace" \
-		"golden_x: dont_care" \
-		"coarse_cells: true" \
-		"clock: [core_clk, tx_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, test_clk]" \
-		"control_rule: off" \
-		"constants: {scan_en: 0, test_mode: 0}" \
-		"hints: ['in/stages']" \
-		"threads: $(FLOW_THREADS)" \
-		"budget_wall_s: 1800" \
-		"report_json: report.json" \
-		"log_file: equiv.log" > $(ECO_EQUIV_DIR)/job.yaml
-	cd $(ECO_EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-		status=$$?; tail -2 run.log; echo "equivalence exit $$status"; test $$status -eq 0
-	touch $@
+include tools/eco_equiv.mk
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO_STAMPS)/equiv.done
+
+# checks of the patched copy for CI: the sign-off command's checks of RTL and bench, the model's
+# cases, and the runs with probes bound into the design, which the sign-off bench cannot hold
+.PHONY: eco-function eco-cases-check probes probes-bad
+eco-function: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_BUILD) --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_JOBS) --out build/signoff/function_eco
+
+eco-cases-check: $(ECO_SOURCE)/design.json
+	cd $(ECO_SOURCE) && python3 model/wezen_ll_model.py --check tests/cases/*.case
+
+probes: $(ECO_SOURCE)/design.json
+	tools/probe_runs.sh $(ECO_SOURCE) walker_prefetch grants
+
+# each probe run must fail on its bad input: the 1.0 walker, and one more register stage in the
+# flow-control path
+PROBES_BAD = $(ECO_BUILD)/probes_bad
+probes-bad: $(ECO_SOURCE)/design.json
+	rm -rf $(PROBES_BAD) && mkdir -p $(PROBES_BAD)
+	cp -r $(ECO_SOURCE) $(PROBES_BAD)/walker && cp -r $(ECO_SOURCE) $(PROBES_BAD)/flow_control
+	patch -s -p4 -d $(PROBES_BAD)/walker < tests/cases/walker_prefetch_undone.patch
+	patch -s -p1 -d $(PROBES_BAD)/flow_control < tests/cases/fc_stage_bad.patch
+	! PROBE_OUT=$(PROBES_BAD)/walker/out tools/probe_runs.sh $(PROBES_BAD)/walker walker_prefetch
+	! PROBE_OUT=$(PROBES_BAD)/flow_control/out tools/probe_runs.sh $(PROBES_BAD)/flow_control grants
