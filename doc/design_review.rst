@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 They worked concrete cases through it and reported only faults that they could show with a
 failing case. Rows 1 to 12 are the findings of that review. Rows 13 to 17 come from a second
 review of the revised plan, and rows 18 to 28 from a review of the signed-off block and its
-records. Every fix is part of the specification.
+records. Rows 29 to 32 are the finding and the cases of release 1.1, which changes the released
+layout by an ECO. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +238,42 @@ records. Every fix is part of the specification.
      - The specification describes the placement as built. The lane paths that cross the block
        keep more than 400 ps of their 450 ps budget.
      - ``make records`` (port setup per lane clock), run r10.
+
+   * - 29
+     - The walker's prefetch register held row A while the walk aimed at row B for a moment. The
+       read of row B arrived in the cycle of a table write to row B, which cancels it, and the
+       register kept row A's number and entry flags but took row B's VLs and weights. When the walk
+       came back to row A it granted VL 2 of row B where the table names VL 1 (tables run on the
+       1.0 RTL, core cycle 48408).
+     - serious
+     - Every field of the prefetch register loads on a read that no write cancelled. Made on the
+       1.0 layout by an ECO in the metal layers (release 1.1).
+     - Bench run tables of the ECO's configuration, which fails when the change is taken out
+       (configured fault); probe run walker_prefetch (``make probes``); run r11.
+   * - 30
+     - The reference model applied a limit of high priority of 0 as a bar to every high-table
+       grant while a low-table VL waited, where the specification lets one high-table packet
+       through between low-table grants. No case used the setting.
+     - moderate
+     - The model applies the limit only to a nonzero count.
+     - Model case high_limit_zero, whose grant order the config run checks grant by grant, and
+       the model's self-test.
+   * - 31
+     - The specification and the model-checking page gave the flow-control path as 6 cycles with
+       a realignment stage that the path does not have. It takes 5 cycles, and 6 for a packet
+       decoded one cycle behind another.
+     - minor
+     - Both documents give 5 and 6 cycles. The pipeline model keeps 6 cycles for every packet,
+       the worst case.
+     - Probe of every flow-control packet in the grants run (``make probes``), which fails on a
+       copy with one more stage (``make probes-bad``).
+   * - 32
+     - The grant checker did not judge grants in the 24 cycles after a table write, so a wrong
+       grant there went unseen.
+     - moderate
+     - A grant in those cycles must name a VL that the tables named before the write or name
+       after it.
+     - Bench run tables.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -803,7 +803,8 @@ free and the testbench must accept either.
      - outcome
    * - Configuration row write and the arbiter's prefetch on one table port
      - The write goes first and the prefetch waits one cycle. The next read of that row returns
-       the new row, and the bitmap changes with the write.
+       the new row, and the bitmap changes with the write. A read of the row that is already in
+       flight is discarded, and the walk never grants from it (release 1.1).
    * - Read and write of the same receive-buffer bank in one cycle
      - Both proceed on the macros' separate ports. A word is never read in the cycle it is
        written, because a packet is read only after its commit.

@@ -69,21 +69,37 @@ rule. The crossbar's moves, the deskew pop, the far end's reads, the end of a
 granted packet and the link events are the rule's parameters, so every
 combination of inputs is tried in every cycle.
 
+The flow-control path of the model takes 6 cycles from the pop to the
+eligibility register, which is the design's worst case, a packet decoded one
+cycle behind another (specification, section Flow-control latency). The pop is
+cycle 1, as in the specification. Of the four stages ahead of the FCCL register
+(``FC_STAGES`` is 4), the third holds the extra cycle. The model's source names
+it realignment, although the design has no realignment on this path.
+
 .. list-table::
    :header-rows: 1
 
-   * - cycle after the pop
-     - stage
-   * - 0
-     - pop of the stripe that holds the LPCRC dword
-   * - 1 to 3
-     - delineation, realignment, LPCRC check
+   * - cycle
+     - register in the model
+     - design, packet behind another
+   * - 1
+     - stage 1, pop of the stripe that holds the LPCRC dword
+     - pop into the deskew read register
+   * - 2
+     - stage 2
+     - de-interleave and delineation
+   * - 3
+     - stage 3
+     - wait for the decode, which takes one packet per cycle
    * - 4
-     - decode, flow-control packet valid
+     - stage 4, LPCRC check and decode, flow-control packet valid
+     - LPCRC check and flow-control decode
    * - 5
      - FCCL register and init flag
+     - FCCL register
    * - 6
-     - eligibility register, seen by the arbiter
+     - eligibility register, seen by the arbiter in the next cycle
+     - eligibility register
 
 The arbiter works on the registered request and the eligibility register,
 gives VL15 priority over the data VL, and drives a registered grant. The
@@ -197,8 +213,10 @@ specification.
    this end has flushed, and one of them would otherwise set FCCL and the init
    flag after the counters restarted.
 #. The flow-control stages from the pop to the eligibility register advance
-   in every cycle and never wait for a later pop, so the update takes exactly
-   6 cycles against the specification's limit of 8.
+   in every cycle and never wait for a later pop, so the update takes 5
+   cycles, or 6 for a packet decoded a cycle behind another, against the
+   specification's limit of 8. The pipeline model takes the 6 cycles for every
+   packet.
 
 Counterexamples and bench tests
 -------------------------------
@@ -261,6 +279,8 @@ packets may be sent at any time, which covers every period and threshold. The
 pipeline model holds one data VL and VL15 and leaves out the configuration
 class, the arbitration tables and the limit of high priority, which only
 choose among eligible VLs. It allows one flow-control packet in the stages at a
-time, counts a packet at the far end at its grant with no transit delay, and
-leaves out the striper and FCTBS, which the message model covers. Neither
+time, and every packet takes the 6 cycles of a packet decoded behind another,
+so the 5-cycle path is not checked on its own. It counts a packet at the far
+end at its grant with no transit delay, and leaves out the striper and FCTBS,
+which the message model covers. Neither
 model covers the width of the 12-bit counters beyond their modulo arithmetic.

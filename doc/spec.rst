@@ -619,6 +619,14 @@ with the eligible VLs and picking the first row at or after the current one. It 
 that row. The walk therefore never reads rows that hold no eligible VL, and with one eligible VL
 in a 32-row table it still reaches that VL's next entry with a single read.
 
+The row read ahead of the walk is held in a prefetch register with its row number, its entries'
+VLs and weights and a valid flag for each entry. Every field of the register loads together, on
+the arrival of a read that no row write to the same row has cancelled. A row write to the row in
+the register clears its valid bit, and a write to a row whose read is in flight cancels that read,
+so the walk never takes one row's entries under another row's number. (In release 1.0 the VLs and
+weights loaded on every read, also a cancelled one, so that one walk step could use the entries of
+the written row. Release 1.1 corrects this by an ECO, described on the Functional ECO page.)
+
 The grant, the weight count and the eligibility update form a loop of one core cycle. A grant in
 cycle g is reflected in the eligibility used in cycle g+1.
 
@@ -764,7 +772,8 @@ Flow-control latency
 
 A received flow-control packet must change the arbiter's view of its VL's credit within 8 core
 cycles after the stripe holding its LPCRC dword is popped from the deskew FIFOs. The path uses the
-receive pipeline above and takes 6.
+receive pipeline above without its realignment stage, because the delineation hands a
+flow-control packet straight to the LPCRC check, and takes 5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -776,15 +785,19 @@ receive pipeline above and takes 6.
    * - 2
      - de-interleave and delineation
    * - 3
-     - realignment
-   * - 4
      - LPCRC check and flow-control decode
-   * - 5
+   * - 4
      - FCCL register
-   * - 6
-     - eligibility register, used by the arbiter in cycle 7
+   * - 5
+     - eligibility register, used by the arbiter in cycle 6
 
-That leaves 2 cycles of margin. The far end's partitions are sized with the full 8 cycles.
+The decode takes one packet per cycle, in the order in which the packets end. When two packets end
+in one stripe, the second waits one cycle and takes 6. A packet that ends while another still
+waits is also decoded a cycle late and takes 6. No packet waits longer. A wait starts at a stripe
+that ends two packets, the second of which started there, so each packet that follows while the
+wait lasts starts and ends in one stripe, and no stripe can then end two.
+
+That leaves at least 2 cycles of margin. The far end's partitions are sized with the full 8 cycles.
 
 Partitions and the credit round trip
 ------------------------------------

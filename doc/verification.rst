@@ -4,9 +4,16 @@ Verification
 
 The block is verified by a self-checking top-level testbench (``tb/wezen_ll_tb.sv``) written from
 the specification, by a reference model (``model/wezen_ll_model.py``) whose expected streams the
-testbench reads for five cases, by two Murphi models of the credit protocol, and by the sign-off
+testbench reads for six cases, by two Murphi models of the credit protocol, and by the sign-off
 command's checks of coverage, mutants, gate-level simulation and equivalence. Own checks cover
-what the command does not: the four-state run after reset and the scan shift through every chain.
+what the command does not: the four-state run after reset, the scan shift through every chain and
+the probe runs, which bind probes into the design.
+
+This page describes the testbench and model of release 1.1. The committed ``tb``, ``model`` and
+``tests/cases`` are those of release 1.0, and ``eco/release_1_1.patch`` holds the changes of 1.1,
+which ``make eco-source`` applies to a copy in ``build/eco/src`` (Functional ECO page). The sign-off
+configuration of the ECO runs the bench of that copy, and the base configuration still runs the
+1.0 bench against the 1.0 layout.
 
 Testbench runs
 ==============
@@ -56,7 +63,8 @@ receive pins, and the order in which the receive buffer is read.
    * - config
      - loopback
      - every register, 13 kinds of refused write, partitions through the link-disable bit, a
-       partition write behind a link-disable write, a write refused while packets are held
+       partition write behind a link-disable write, a write refused while packets are held, then
+       the model cases multi_vl and high_limit_zero, the second with its order of grants
    * - vl15
      - loopback
      - VL15 back to back at a full partition
@@ -71,18 +79,30 @@ receive pins, and the order in which the receive buffer is read.
      - loopback, then partner
      - traffic before and after the tables, weights, one VL in a 32-row table at line rate,
        entries with bad parity in both tables in mid-traffic, a VL named only in row 27 of the
-       low-priority table beside the high-priority table at a limit of 0, then both tables with
-       VLs in each and the limit of high priority at 1 and 0, with credit always open
+       low-priority table beside the high-priority table at a limit of 0, a core reset and the
+       sequence of walker_prefetch, then both tables with VLs in each and the limit of high
+       priority at 1 and 0, with credit always open
    * - abort
      - loopback
      - core resets with grants outstanding
+   * - walker_prefetch
+     - loopback
+     - the walker prefetch sequence of tables alone, from power-up: a rewrite of a table row
+       swept across the walk's read of that row while another row is prefetched (section Probe
+       runs)
 
 A change from the loopback to the partner is seen by the block as a lane or frame error, so the
-counters are checked from the value they have after it. The twelve runs take about 27 s
-together in Verilator. Coverage over the twelve runs is 98.7% of lines and 98.8% of branches, and
-the bench catches 27 of 30 mutants and 19 of 20 in control logic (sign-off run r10).
+counters are checked from the value they have after it. The first twelve runs are the bench of
+the sign-off command, which allows no more, and take about 27.5 s together in Verilator. The
+tables run plays the walker prefetch sequence on the loopback before it changes to the far end,
+because the loopback cannot come back after that. It resets the core first, since only a core
+reset clears the high-priority table's valid flag, and the sequence needs that table out of the
+walk. The walker_prefetch run plays the same sequence alone and is made only by the probe runs.
+Coverage over the twelve runs of release 1.1 is 98.7% of lines and 98.8% of branches, and the
+bench catches 27 of 30 mutants and 19 of 20 in control logic (sign-off run r11, the same four
+survivors as in r10).
 
-.. list-table:: Results of the checkers over the twelve runs
+.. list-table:: Results of the checkers over the twelve runs of release 1.0 (run r10)
    :header-rows: 1
    :widths: 70 30
 
@@ -200,7 +220,13 @@ A VL counts as available when its request was high in each of the last 6 cycles,
 in them, and its credit is sure. The walk may pass an entry only if the entry's VL had no request,
 or no sure credit, at some cycle since that table's last grant less 10 cycles. For 24 cycles after
 a table row or ``HIGH_LIMIT`` write the walk position is unknown, and the checker finds it again
-from the grants that follow. It also starts again when more than 64 walk states remain.
+from the grants that follow. A grant in those cycles must name a VL that a table named before the
+write or names after it. The checker also starts again when more than 64 walk states remain. A
+grant that fits no walk state is reported with the VLs that would have fitted one.
+
+For a model case with a grants file the testbench waits until every VL of the case has credit,
+queues all its data packets at once, and the checker compares each data grant, VL and credits, with
+the model's order.
 
 Flow-control bound
 ------------------
@@ -238,9 +264,75 @@ partner sends about 3,000 packets, 1,200 of which open or close a VL, and about 
 grants fall within 3 cycles after the bound of a packet that changed a VL they passed over or
 took.
 
-The flow-control path of the design takes 5 cycles from the pop, and one or two more for the second
-of two packets that end in one stripe. A copy of the RTL with four more register stages in that path
-fails the grants run under load.
+The flow-control path of the design takes 5 cycles from the pop, and 6 for a packet decoded a
+cycle behind another (specification, section Flow-control latency). A copy of the RTL with four
+more register stages in that path fails the grants run under load. A single extra stage passes
+it, and only the probe runs catch that.
+
+Probe runs
+----------
+
+``tools/probe_runs.sh`` builds the testbench with ``tb/wl_probes.sv``, which binds probes into the
+design, and runs walker_prefetch, grants and tables (``make probes``). Its first argument is a
+source root holding ``rtl`` and ``tb``, by default the repository itself, and it runs from the
+repository root because the testbench opens its case files by a relative path. The sign-off command
+accepts no
+bench that reaches inside the design, because its gate-level and mutant runs use netlists, so these
+runs stand outside its bench. A run fails on a ``BENCH FAIL`` line from the testbench or from the
+probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - probe
+   * - walker_prefetch
+     - Each walker's probe records a prefetch of row A that stays valid while a fetch of another
+       row is cancelled by a write to that row, and a later step of the walk that takes row A from
+       the prefetch. The run fails if this never happens. The low-priority table names VL0 in
+       row 0 (two entries of weight 16), VL1 in row 1 and VL2 in row 2 (weight 4 each), and every
+       packet has one credit. At each turn of the table, once row 0 is granted and row 1 is
+       prefetched, a rewrite of row 2 with its own contents is granted, and 10 cycles later the
+       crossbar drops VL1's waiting packets, so VL1's request is low for one cycle and the walk
+       aims at row 2 for a moment. The rewrite's first word is held back 4 to 20 cycles after its
+       grant, one hold per turn, so that one rewrite reaches the walker in the cycle in which
+       row 2's read data arrives. After row 0 the walk must grant VL1, which the grant checker
+       judges.
+   * - tables
+     - The walker probe as in walker_prefetch, which shows that the sequence inside tables still
+       reaches the hazard. The sign-off bench has no such check.
+   * - grants
+     - The probe finds each flow-control frame in the popped stripes (start dword, packet, LPCRC
+       dword), counts the cycles from the pop of the stripe holding the LPCRC dword to the
+       eligibility register loaded with the packet's FCCL, and fails on any packet whose count
+       differs from 5 plus its wait in the decode, which takes one packet per cycle in the order
+       in which they end. It also fails if fewer than 1,000 packets are measured.
+
+With the RTL of release 1.0, whose prefetch register kept the data of a cancelled fetch, the walk
+took VL2's row under row 1's number in the turn with a hold of 12 cycles, and the grant checker
+failed on the first VL2 grant of that turn. In the walker_prefetch run:
+
+.. code-block:: text
+
+   5773.035 ns  BENCH ERROR: grant checker, cycle 6135: grant of VL 2 (1 credits) fits no walk of the tables, which allow VL 0 1 here, from [high -1/-1 low 0/-1 count -1] [high -1/-1 low 1/15 count -1] [high -1/-1 low 1/14 count -1] [high -1/-1 low 1/13 count -1] ...
+
+The tables run of the sign-off bench fails in its turn with a hold of 12 cycles as well, with the
+same line in Verilator and in the simulator with the probes:
+
+.. code-block:: text
+
+   45551.928 ns  BENCH ERROR: grant checker, cycle 48408: grant of VL 2 (1 credits) fits no walk of the tables, which allow VL 0 1 here, from [high -1/-1 low 0/-1 count -1] [high -1/-1 low 1/15 count -1] [high -1/-1 low 1/14 count -1] [high -1/-1 low 1/13 count -1] ...
+
+The grants run measured 3,523 flow-control packets, 2,904 at 5 cycles and 619 at 6, of which 338
+were the second of two packets ending in one stripe and 281 followed one of those. ``make
+probes-bad`` applies ``tests/cases/walker_prefetch_undone.patch`` (the 1.0 prefetch) and
+``tests/cases/fc_stage_bad.patch`` (one more stage between the LPCRC check and the FCCL register)
+to copies of ``rtl`` and ``tb``, and walker_prefetch and tables must fail on the first, grants on
+the second. The first patch names ``build/eco/src/rtl/wl_arb_walker.v``, so that it applies with
+``patch -p1`` at a root holding the ECO's sources in ``build/eco/src`` and with ``patch -p4``
+inside a source root. With the extra stage all 3,515 packets measured were
+a cycle late, while the testbench's own checks passed.
 
 Receive read order
 ------------------
@@ -362,18 +454,22 @@ Known weaknesses
   parity and leave the VL and the weight as written. A soft error that also changes the VL or the
   weight of an entry is not simulated, and neither is a bad entry found first in the low-priority
   table, so the low-table arm of the first-error record in ``STATUS`` is not covered.
-* The flow-control bound check under load did not catch a path one cycle late only for the second
-  of two flow-control packets that end in one stripe.
-* The specification gives the flow-control path as 6 cycles from pop to the eligibility register,
-  where the design takes 5, plus one or two for the second of two packets ending in one stripe.
-  It also says that only a flow-control frame at dword 0 starts and ends in one stripe, where one
-  at dword 1 does too. The bench checks the design's behaviour against the 8-cycle bound.
-* The reference model's arbiter applies the limit of high priority even when the limit is 0,
-  which differs from the specification. No case of the model uses that setting.
-* By reading the walker: ``next_data`` loads on every row fetch, also one that a write to that row
-  cancels, while ``next_row`` and ``next_ok`` keep the older prefetch, so a later read from that
-  prefetch could mix two rows. The effect would last one walk step and cannot grant beyond the
-  credits. No run shows it, and the RTL is unchanged.
+* The flow-control bound check of the testbench alone does not catch a path one cycle late. The
+  probe runs do, but they are not part of the sign-off command's bench, gate-level runs, coverage
+  or mutants.
+* The specification says that only a flow-control frame at dword 0 starts and ends in one stripe,
+  where one at dword 1 does too.
+* The walker prefetch sequence reaches the prefetch hazard once, in the low-priority table only,
+  and needs the probes to show it. The sign-off bench runs it inside tables with no check that
+  the hazard is still reached, so a change to the earlier phases of tables or to the arbiter's
+  timing can leave it unreached there without a failure. ``make probes`` checks that. Its crossbar
+  discards VL1's waiting packets to lower the request, which is safe there only because the walk
+  cannot grant VL1 at that moment.
+* The Murphi pipeline model gives every flow-control packet the design's worst case of 6 cycles,
+  so the 5-cycle path is not checked on its own, and it holds one flow-control packet in the
+  stages at a time.
+* In the 24 cycles after a table write the checker judges a grant only by the VLs that the tables
+  name.
 * The ``queued_valid`` branch of ``wl_rx_crc`` is never reached.
 
 Scan
