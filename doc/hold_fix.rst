@@ -94,6 +94,10 @@ standard cells and 13,784 flops, every one on a scan chain, with 12 lockup latch
 no endpoint, because the flow's repairs already left every endpoint at least 9.5 ps of hold at
 every mode and corner in sign-off's timing, so no ECO cell is counted.
 
+Release 1.1 (run r11) measures the same figures on the database of the functional ECO
+(``build/eco/results/final.odb``). That ECO moves gate inputs only, and the hold repair that it
+runs again found no endpoint under its margin, so it added no hold cell.
+
 Scan hops take three quarters of the hold-fix area, about 0.49 cells per flop. The share rose
 from 5.10% (6,250 cells, 465 um2, run r07) with the 3,733 flops with a reset that joined the chains
 and with the repairs' margin of 10 ps instead of 2, which were not measured apart. Inputs and

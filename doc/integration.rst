@@ -10,10 +10,13 @@ interface.
 Views
 =====
 
-The chip takes the block from one folder, ``build/flow/handoff/``, which ``make views`` writes from the
-signed-off layout: the hold ECO's database and its parasitics (``7_eco.odb`` and ``7_eco.spef`` among
-the flow's results). The make variables ``HANDOFF_ODB`` and ``HANDOFF_SPEF`` name another database and
-SPEF, and every file of the folder then comes from those two. Each file is written by a script of the
+The chip takes the block from one folder. For release 1.1 it is ``build/eco/handoff/``, which ``make
+signoff`` writes from the database of the functional ECO and its parasitics (``final.odb`` and
+``final.spef`` in ``build/eco/results``). ``make views`` alone writes the views of release 1.0 into
+``build/flow/handoff/``, from the hold ECO's database and parasitics (``7_eco.odb`` and
+``7_eco.spef`` among the flow's results). The make variables ``HANDOFF_ODB``, ``HANDOFF_SPEF`` and
+``HANDOFF_DIR`` name another database, SPEF and folder, and every file of the folder then comes
+from those. Each file is written by a script of the
 project, in a session of the layout tool, or copied from the flow's own result.
 
 .. list-table::
@@ -43,6 +46,39 @@ project, in a session of the layout tool, or copied from the flow's own result.
 
 ``make views-check`` compares the views with the block, and ``make views-check-bad`` shows that the
 same comparison refuses damaged views. Both are described under `Checks of the views`_.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the walker's prefetch register by an ECO in the metal layers of the 1.0
+layout (Functional ECO page). Nothing changes at the ports: the pins, their order and shapes, the
+outline, the clock trees and the placement of every cell are those of 1.0, which the sign-off
+command's frozen check confirms, and the abstract is the same file. The timing models change only
+where the patched paths show, as below (run r11 against the views of run r10). The stand-alone
+constraints are the same, except that at FF the register nearest the mean arrival of ``core_clk``,
+from which the port delays are counted, is another one, 0.9 ps later. The GDS, netlist and SPEF
+differ in the moved inputs and the rerouted nets.
+
+.. list-table:: Timing models of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - model
+     - change
+   * - ``func`` at SS
+     - minimum period of ``core_clk`` 787.5 ps in 1.0, 864.8 ps in 1.1, because the prefetch
+       registers now wait for the table write's row compare; every port arc within 0.01 ps
+   * - ``func`` at TT
+     - minimum period of ``core_clk`` 611.7 ps in 1.0, 613.0 ps in 1.1; port arcs within 0.01 ps
+   * - ``func`` at FF
+     - every arc within 0.01 ps
+   * - ``shift`` at SS
+     - minimum period of ``test_clk`` 800.8 ps in 1.0, 869.8 ps in 1.1, for the same registers;
+       port arcs within 0.01 ps
+   * - ``shift`` at TT and FF
+     - every arc within 0.03 ps
+
+The minimum period is the block's own longest register path, which the top does not time. It stays
+under the 941 ps of ``core_clk``.
 
 Layout and abstract
 -------------------
@@ -208,7 +244,7 @@ The block takes six functional clocks (``core_clk``, ``tx_clk``, ``rx_clk0`` to 
 needs. Each clock's tree starts at its west pin. The chip balances the crossbar's clock against
 the block's ``core_clk`` insertion delay, which the timing models give per corner:
 
-.. list-table:: Clock latency in the timing models, earliest to latest (ps, run r10)
+.. list-table:: Clock latency in the timing models, earliest to latest (ps, run r10, the same in run r11)
    :header-rows: 1
 
    * - clock

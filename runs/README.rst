@@ -3,7 +3,8 @@ Runs
 ====
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
-figures of the last whole sign-off run, written by ``signoff run --record``. Slack figures are at the slow
+figures of the last whole sign-off run of each configuration (``wezen_ll`` for release 1.0, ``wezen_ll_eco`` for
+release 1.1), written by ``signoff run --record``. Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -133,3 +134,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 61,096 placed (44,044 synthesized)
      - 10,006
      - `clean make signoff and the release <r10-clean-signoff.rst>`_
+   * - r11 walker ECO, release 1.1, both configurations
+     - 01ec4ee
+     - 1.0 rebuilt, functional ECO in the metal layers (89 inputs moved, 0 cells), GDS, views, SIGNOFF PASS for 1.0 (28 passed) and 1.1 (30 passed)
+     - registers at SS: core +76.2 (inputs +58.4), tx +455.8, rx +535.9 to +583.2, test +2114.3; TNS 0
+     - 0
+     - +10.0 (shift FF, sign-off)
+     - 0
+     - 0
+     - 61,096 placed (44,916 synthesized from the patched RTL)
+     - 10,006
+     - `walker ECO and release 1.1 <r11-walker-eco.rst>`_
