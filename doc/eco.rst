@@ -90,8 +90,11 @@ therefore made in the metal layers: 89 gate inputs move, 88 of them select input
 without loads, and it stays in place with its output unconnected as a spare cell, so that no cell
 is added, removed, resized or moved and the fill stays as it is. The ``load`` nets go from 9 and 8
 pins to 31 and 30. Their drivers were not resized: the registers' setup slack at SS falls from
-+576 ps to +76 ps and stays above the block's worst path, and no slew or capacitance limit is
-broken (run r11).
++576 ps to +76 ps, which stays above the block's worst path (+58.4 ps from the crossbar inputs),
+and no slew or capacitance limit is broken (run r11). Hold on the touched paths is repaired by the
+hold ECO of 1.0, run again, which found no endpoint under its 5 ps margin. Setup on them is only
+checked: a miss fails the stage, since any repair beyond moving inputs would change the base
+layers.
 
 A patch that needs new logic would add cells. The script then takes out the fill, places each new
 cell at the mean position of the pins of its nets, legalizes with every other cell locked, removes

@@ -136,7 +136,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - `clean make signoff and the release <r10-clean-signoff.rst>`_
    * - r11 walker ECO, release 1.1, both configurations
      - 01ec4ee
-     - 1.0 rebuilt, functional ECO in the metal layers (89 inputs moved, 0 cells), GDS, views, SIGNOFF PASS for 1.0 (28 passed) and 1.1 (30 passed)
+     - 1.0 rebuilt, functional ECO in the metal layers (89 inputs moved, 0 cells), GDS, views, SIGNOFF PASS for 1.0 (28 passed) and 1.1 (30 passed); release run of 1.1 SIGNOFF PASS (31 passed)
      - registers at SS: core +76.2 (inputs +58.4), tx +455.8, rx +535.9 to +583.2, test +2114.3; TNS 0
      - 0
      - +10.0 (shift FF, sign-off)

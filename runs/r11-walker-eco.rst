@@ -157,6 +157,21 @@ frozen table starts from its DEF. The GDS of the ECO, streamed from another fold
 flow's technology file, first lost its vias with warnings only; the ECO streams with a copy of
 that file whose LEF paths are absolute, and fails on those warnings.
 
+Release
+=======
+
+The release run, ``signoff run signoff/wezen_ll_eco.toml --release`` on a clean checkout of commit
+f73ed2e (r11's commit with its record) whose build folder was r11's, ended::
+
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS wezen_ll_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+It took 47 minutes on 8 jobs, and its figures equal r11's.
+
 Not run
 =======
 

@@ -10,45 +10,62 @@ every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of run r10 (commit f507c95), drawn by `make picture`. The
-placement by unit is in [runs/r10-units.png](runs/r10-units.png).
+The picture is the routed layout of release 1.1 from run r11, drawn by `make signoff`. The
+placement by unit is in [runs/r11-units.png](runs/r11-units.png).
 
-**Status: signed off, release 1.0.** Run r10, one `make signoff` from an empty build folder on a
-clean checkout, gave SIGNOFF PASS (27 checks passed, none open), and every own check passed with
-its bad input failing as it must. The release run of the sign-off command (`signoff run
---release`) on the same build, with the record of r10, then gave SIGNOFF PASS with 29 checks passed
-and nothing open, the lock of the specification's limits included. The release is tagged v1.0.
+**Status: signed off, release 1.1.** Release 1.1 is the layout of release 1.0 with one functional
+change made in its metal layers: the walker's prefetch register now loads its row data only on a
+fetch that no table write cancels ([doc/eco.rst](doc/eco.rst)). Run r11, one `make signoff` from
+an empty build folder on a clean checkout, rebuilt the 1.0 layout, its hold ECO and the functional
+ECO, and gave SIGNOFF PASS for both sign-off configurations: `signoff/wezen_ll.toml`, which judges
+the 1.0 layout, and `signoff/wezen_ll_eco.toml`, which judges release 1.1 with the same locked
+limits, a frozen table against the 1.0 layout and goals of its own. Every own check passed on the
+ECO's database with its bad input failing as it must. The release run of the sign-off command on
+the ECO's configuration (`signoff run --release`), with the record of r11, then gave SIGNOFF
+PASS with 31 checks passed and nothing open, the lock of the specification's limits included.
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
+| 1.1 | the commit that records its release run | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
+
+A release is named by its commit. Tags are not used.
 
 Figures that rest on the macros' typical-only views (paths through them, power, IR drop) are
-estimates. The RTL was frozen at 8797f40. Two changes came after it, each for a failing case named
-in its commit: the parity of table entries (1439d93) and received flow-control packets with an op
-above 1 (aac8618).
+estimates. The RTL of release 1.0 was frozen at 8797f40, with two later changes, each for a failing
+case named in its commit: the parity of table entries (1439d93) and received flow-control packets
+with an op above 1 (aac8618). The committed RTL, bench and model are those of release 1.0, so that
+`make` rebuilds its database. Release 1.1 changes them through `eco/release_1_1.patch`, which
+`make` applies to a copy in `build/eco/src`.
 
 ## Targets and results
 
-All figures come from run r10: one `make signoff` from an empty build folder on a clean checkout
-of commit f507c95 ([runs/r10-clean-signoff.rst](runs/r10-clean-signoff.rst)).
+All figures are those of release 1.1 from run r11: one `make signoff` from an empty build folder on
+a clean checkout of commit 01ec4ee ([runs/r11-walker-eco.rst](runs/r11-walker-eco.rst)), judged by
+the ECO's configuration. Where release 1.0 (run r10) differs, its figure is given too.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 | met at SS, TT, FF in both modes, TNS 0 (sign-off) | r10, f507c95 |
-| setup margin by clock at SS, register paths | slack >= 0 | core_clk +124.9 ps (inputs +58.4), tx_clk +455.8, rx_clk0-3 +535.9 to +583.2, test_clk +2,114 ps; the lockup latch `scan_lockup_0_1` borrows 114 ps by design | r10 (`make records`), f507c95 |
-| hold at SS, TT, FF in both modes | slack >= 0 | +9.5 ps worst (shift FF, sign-off); +30.4/+18.6/+11.3 func, +20.6/+16.2/+11.3 shift at SS/TT/FF (`make records`) | r10, f507c95 |
-| clock skew, every domain and mode | 80 ps | 62 ps (sign-off), 46 ps worst (own script) | r10, f507c95 |
-| clock insertion delay, every domain and mode | 350 ps | 299 ps (sign-off), 349 ps worst (own script, shift SS) | r10, f507c95 |
-| hold-fix cells, all modes and corners | under 8% of cell area | 6.45% (scan 75%, ports 20%, cross-domain 3%, macro 0), no ECO cell needed | r10, [doc/hold_fix.rst](doc/hold_fix.rst) |
-| SLVT share | at most 35% of cells | 0.13% | r10 (own script), f507c95 |
-| outline and utilization at the floorplan | 4:1, 54%; die at most 21,700 um2 (goal) | 293.8 x 73.4 um, 21,574 um2, 54.96% (60.0% after routing) | r10 (sign-off goals, own script), f507c95 |
-| routing layers | M1 to M7 | M2 to M7 used, nothing above | r10 (sign-off routing) |
-| static IR drop per rail | 3% (block's share 1.5%) | 1.11% VDD, 1.22% VSS (estimate, typical-only macro views) | r10 (sign-off), f507c95 |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.2 Gb/s | r10 (sign-off bench), f507c95 |
-| scan | every flop on a chain | 13,784 of 13,784 on 8 chains of 1,722 to 1,724, shift run passes through every chain | r10, f507c95 |
-| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,044 synthesized, 61,096 after layout | r10, f507c95 |
-| coverage, lines and branches | 90% | 98.7%, 98.8% | r10 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r10 (sign-off) |
-| gate-level runs, equivalence, RTL match, crossings | pass | pass | r10 (sign-off) |
-| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's, 48 of 240 windows) | r10 (sign-off) |
-| power on the workload | (no limit) | 96.5 mW at TT (estimate) | r10 (sign-off) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 | met at SS, TT, FF in both modes, TNS 0 (sign-off) | r11, 01ec4ee |
+| setup margin by clock at SS, register paths | slack >= 0 | core_clk +76.2 ps (r10: +124.9; inputs +58.4), tx_clk +455.8, rx_clk0-3 +535.9 to +583.2, test_clk +2,114 ps; the lockup latch `scan_lockup_0_1` borrows 114 ps by design | r11 (`make records`), 01ec4ee |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.0 ps worst (shift FF, sign-off; r10: +9.5); +30.4/+18.6/+11.3 func, +20.6/+16.2/+11.3 shift at SS/TT/FF (`make records`) | r11, 01ec4ee |
+| clock skew, every domain and mode | 80 ps | 62 ps (sign-off), 46 ps worst (own script) | r11, 01ec4ee |
+| clock insertion delay, every domain and mode | 350 ps | 299 ps (sign-off), 348.8 ps worst (own script, shift SS), the tree of 1.0 unchanged | r11, 01ec4ee |
+| hold-fix cells, all modes and corners | under 8% of cell area | 6.45% (scan 75%, ports 20%, cross-domain 3%, macro 0); the functional ECO added none | r11, [doc/hold_fix.rst](doc/hold_fix.rst) |
+| SLVT share | at most 35% of cells | 0.13% | r11 (own script), 01ec4ee |
+| outline and utilization at the floorplan | 4:1, 54%; die at most 21,700 um2 (goal) | 293.8 x 73.4 um, 21,574 um2, 54.96% (60.0% after routing) | r11 (sign-off goals, own script), 01ec4ee |
+| routing layers | M1 to M7 | M2 to M7 used, nothing above | r11 (sign-off routing) |
+| static IR drop per rail | 3% (block's share 1.5%) | 1.11% VDD, 1.22% VSS (estimate, typical-only macro views) | r11 (sign-off), 01ec4ee |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.2 Gb/s | r11 (sign-off bench), 01ec4ee |
+| scan | every flop on a chain | 13,784 of 13,784 on 8 chains of 1,722 to 1,724, shift run passes through every chain of the ECO's netlist | r11, 01ec4ee |
+| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,044 synthesized in 1.0 (44,916 for the patched RTL, used only to find the change), 61,096 after layout | r11, 01ec4ee |
+| coverage, lines and branches | 90% | 98.7%, 98.8% | r11 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r11 (sign-off) |
+| gate-level runs, equivalence, RTL match, crossings | pass | pass | r11 (sign-off) |
+| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's, 48 of 240 windows) | r11 (sign-off) |
+| power on the workload | (no limit) | 96.5 mW at TT (estimate) | r11 (sign-off) |
+| ECO: cells added, removed, resized, moved | 0 each (the ECO's goals) | 0, 0, 0, 0; 89 gate inputs moved, one inverter left as a spare | r11 (sign-off frozen) |
+| ECO: nets rerouted | at most 20 (the ECO's goal) | 12 (the 9 nets whose inputs moved and 3 neighbours) | r11 (sign-off frozen) |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -60,12 +77,18 @@ or by reading, are listed in full on the verification page; the main ones are:
 - Four mutants survive (27 of 30 and 19 of 20 are caught). Two are shown equivalent on the
   verification page, the clock gate's inverted clock captures the same data half a cycle apart and
   no port can show it, and the counter's saturation constant needs about 65,000 events.
-- The own script reads 349 ps of insertion delay for `test_clk` in shift mode at SS, 1.2 ps inside
-  the specification's 350 ps.
-- The walker's prefetch register loads even on a fetch that a table write cancels, which could mix
-  two rows for one walk step; no run shows it and the RTL is unchanged.
-- The specification gives the flow-control path as 6 cycles where the design takes 5 (the bench
-  holds it to the 8-cycle bound), and the reference model applies a limit of high priority of 0.
+- The own script reads 348.8 ps of insertion delay for `test_clk` in shift mode at SS, 1.2 ps
+  inside the specification's 350 ps. The ECO leaves the trees as they were.
+- The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
+  walker only, and only the probe runs (`make probes`), which stand outside the sign-off bench,
+  show that it is still reached. The flow-control path's exact length is checked by those runs
+  alone too.
+- The ECO stage's path for patches that need new cells (placement next to the loads, legalization
+  with every other cell locked) has not been run on this design. Its difference search proposes
+  the change by simulation, and only the equivalence proofs that follow make it sure.
+- The ECO's patched path is now the longest register path of `core_clk` (+76.2 ps at SS), because
+  the two `load` nets drive 31 and 30 pins from cells sized for 9 and 8. Resizing them would have
+  changed the base layers.
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
 - The sign-off analysis charges each macro its Liberty power on top of the specification's
   macro powers (7.6 mW per buffer macro instead of 1.8), so power and IR drop are pessimistic
@@ -81,22 +104,26 @@ The test command, which CI runs, is:
     make test
 
 It runs the sign-off command's checks of the RTL and the testbench (lock, design, bench, coverage,
-mutants), the four-state check and its bad input, the reference model's case check, and the flow
-through global placement with its checks (floorplan and scan targets, each chain traced through the
-placed netlist), the equivalence proof of the placed netlist and the early sign-off run. It needs
+mutants) for release 1.0 and for the patched copy of release 1.1, the four-state check and its bad
+input, the reference model's case check on both, the probe runs of release 1.1 and their bad
+inputs, and the flow through global placement with its checks (floorplan and scan targets, each
+chain traced through the placed netlist), the equivalence proof of the placed netlist and the early
+sign-off run. It needs
 the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, KLayout, and the
 tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step of
 synthesis, the simulator, the router and the equivalence check.
 
 | target | what it does |
 |---|---|
-| `make test` | the checks that CI runs (about 21 minutes from a clean clone) |
+| `make test` | the checks that CI runs (about 30 minutes from a clean clone) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
-| `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
+| `make eco-layout` | release 1.1: the patches of `eco/` applied to a copy, its synthesis, the difference against the 1.0 netlist, the change made on the 1.0 database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; `make eco-layout-bad` shows the stage refusing a patch written for another database |
+| `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
+| `make views` | the hand-off folder `build/flow/handoff/` of release 1.0 (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block. `make signoff` writes those of release 1.1 into `build/eco/handoff/` |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
 | `make picture unit-picture` | the routed layout and the placement by unit |
-| `make signoff` | everything above from the RTL, the whole sign-off run and the own checks (skew and insertion, hold-fix area, Vt mix, scan shift, four-state), each with its bad input |
+| `make signoff` | everything above from the RTL, both sign-off runs (1.0 and 1.1) and the own checks on the ECO's database (skew and insertion, hold-fix area, Vt mix, scan shift, four-state), each with its bad input |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
 | `make model` | the Murphi models of the credit protocol (outside CI, about 4 minutes) |
 | `make cases` | regenerates the reference model's expected streams in `tests/cases/` |
@@ -113,4 +140,5 @@ the content of its inputs changes: the settings of each stage stand in a file of
 - [doc/verification.rst](doc/verification.rst): testbench, link partner, grant checker, mutants and known weaknesses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/hold_fix.rst](doc/hold_fix.rst): hold-fix area by cause
+- [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1 and its sign-off configuration
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something
