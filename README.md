@@ -27,7 +27,7 @@ PASS with 31 checks passed and nothing open, the lock of the specification's lim
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
-| 1.1 | the commit that records its release run | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
+| 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
 
 A release is named by its commit. Tags are not used.
 
