@@ -261,10 +261,12 @@ layout by an ECO. Every fix is part of the specification.
    * - 31
      - The specification and the model-checking page gave the flow-control path as 6 cycles with
        a realignment stage that the path does not have. It takes 5 cycles, and 6 for a packet
-       decoded one cycle behind another.
+       decoded one cycle behind another. The specification also named only a flow-control frame at
+       dword 0 as starting and ending in one stripe, where one at dword 1 does too, which is what
+       makes two packets end in one stripe.
      - minor
-     - Both documents give 5 and 6 cycles. The pipeline model keeps 6 cycles for every packet,
-       the worst case.
+     - Both documents give 5 and 6 cycles, and the framing section names both dwords. The
+       pipeline model keeps 6 cycles for every packet, the worst case.
      - Probe of every flow-control packet in the grants run (``make probes``), which fails on a
        copy with one more stage (``make probes-bad``).
    * - 32

@@ -469,9 +469,9 @@ packet from LRH to ICRC and then a dword with its VCRC. A flow-control frame hol
 flow-control packet and then a dword with its LPCRC.
 
 A stripe holds at most one frame start. A frame may start in the stripe in which the previous
-frame ends, at any dword, provided that no other frame started in that stripe. The only frame that
-can start and end in one stripe is a flow-control frame at dword 0, and the dword after it is then
-idle. Frames are otherwise packed without gaps.
+frame ends, at any dword, provided that no other frame started in that stripe. The only frames
+that can start and end in one stripe are flow-control frames at dword 0 and at dword 1. After one
+at dword 0 the last dword of the stripe is idle. Frames are otherwise packed without gaps.
 
 Where the receiver expects a frame start or an idle dword, any other dword is a frame error. This
 covers an unknown first byte, a bad check byte, a bad type, a length outside the range of its type,

@@ -457,8 +457,6 @@ Known weaknesses
 * The flow-control bound check of the testbench alone does not catch a path one cycle late. The
   probe runs do, but they are not part of the sign-off command's bench, gate-level runs, coverage
   or mutants.
-* The specification says that only a flow-control frame at dword 0 starts and ends in one stripe,
-  where one at dword 1 does too.
 * The walker prefetch sequence reaches the prefetch hazard once, in the low-priority table only,
   and needs the probes to show it. The sign-off bench runs it inside tables with no check that
   the hazard is still reached, so a change to the earlier phases of tables or to the arbiter's
