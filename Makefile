@@ -17,7 +17,7 @@ include flow/flow.mk
 -include model/model.mk
 
 # the test command of the README and of CI
-test: function four-state four-state-bad cases-check flow-ci eco-function eco-cases-check probes probes-bad
+test: function four-state four-state-bad cases-check flow-ci probes probes-bad
 
 # bench, design rules, coverage and mutants of the sign-off command, on the RTL alone
 function:

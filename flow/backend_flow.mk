@@ -32,3 +32,25 @@ cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
+
+# The release: the layout to its last stage, scan shift, views, records and pictures, the sign-off
+# run, and the project's own checks on the final database, each with its bad input. Every part
+# runs, and any failure fails the target. The run that lands a release adds SIGNOFF_ARGS=--record.
+FINAL_STAGE ?= 7_eco
+FINAL = $(RESULTS)/$(FINAL_STAGE)
+SIGNOFF_ARGS ?=
+RELEASE_CHECKS = ODB=$(FINAL).odb SPEF=$(FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+	CHECKS_BUILD=$(FLOW_WORK)/checks
+
+.PHONY: signoff
+signoff: place-check floorplan-check eco eco-bad
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
+	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
+		$(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
+	tools/four_state.sh || status=1; \
+	exit $$status

@@ -1,7 +1,8 @@
-# Functional ECO of release 1.1 on the signed-off layout of release 1.0. The committed RTL, bench
-# and scripts stay those of 1.0, so that the targets above still rebuild its database. The patches
-# in eco/ are applied to a copy under build/, which is synthesized with the release's settings,
-# compared with the placed netlist, and the difference is made on the 1.0 database.
+# Functional ECO on the signed-off layout. The patches in eco/ are applied to a copy of the sources
+# under build/, which is synthesized with the release's settings, compared with the placed netlist,
+# and the difference is made on the release's database. Release 1.1 was made this way on the 1.0
+# layout; its patch has since been folded into the sources, so eco/ holds no patch until the next
+# ECO, and every target here then stops rather than pass on an empty difference.
 ECO_BUILD ?= build/eco
 ECO_WORK = $(abspath $(ECO_BUILD))
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -24,6 +25,7 @@ $(ECO_STAMPS)/source.md5: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/eco_source.py 
 	$(content_stamp)
 
 $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.md5
+	@test -n "$(ECO_PATCHES)" || { echo "functional ECO: eco/ holds no patch, so there is nothing to make"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	tar -cf - $(ECO_SOURCE_FILES) | tar -xf - -C $(ECO_SOURCE)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
@@ -138,36 +140,6 @@ eco-layout-bad: $(ECO_DIFF) $(ECO_START_ODB)
 	grep 'is not on .*_elsewhere' $(ECO_LAYOUT_BAD)/patch.log
 	test ! -e $(ECO_LAYOUT_BAD)/8_patch.odb
 
-# Release 1.1: the 1.0 layout, its hold ECO and this ECO, the views and records of the ECO's
-# database, both sign-off configurations, and the project's own checks on the ECO's database.
-# Every part runs, and any failure fails the target. The run that lands a release adds
-# SIGNOFF_ARGS=--record. The two sign-off runs go one after the other, because each needs much of
-# the machine's memory and both write the record.
-SIGNOFF_ARGS ?=
-ECO_SIGNOFF_CONFIG = signoff/wezen_ll_eco.toml
-RELEASE_VIEWS = HANDOFF_ODB=$(ECO_FINAL).odb HANDOFF_SPEF=$(ECO_FINAL).spef \
-	HANDOFF_DIR=$(ECO_WORK)/handoff HANDOFF_WORK=$(ECO_WORK)/handoff_work
-RELEASE_RECORDS = ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef DEF=$(ECO_FINAL).def \
-	RECORDS=$(ECO_WORK)/records PICTURE=$(ECO_REPORTS)/wezen_ll.png
-RELEASE_CHECKS = ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
-	CHECKS_BUILD=$(ECO_WORK)/checks
-
-.PHONY: signoff
-signoff: place-check floorplan-check eco eco-bad eco-layout eco-layout-bad
-	status=0; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(ECO_FINAL).v || status=1; \
-	$(MAKE) --no-print-directory views views-check views-check-bad $(RELEASE_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory records records-bad picture unit-picture $(RELEASE_RECORDS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
-		$(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_WORK)/signoff \
-		$(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
-	tools/four_state.sh || status=1; \
-	tools/four_state.sh $(ECO_SOURCE)/rtl || status=1; \
-	exit $$status
-
 # equivalence of the ECO's netlist with the patched RTL, as the flow proves the placed netlist
 ECO_EQUIV_DIR = $(realpath $(ECO_WORK))/equiv
 ECO_NOSCAN = $(ECO_WORK)/views/final_noscan.v
@@ -183,26 +155,18 @@ include tools/eco_equiv.mk
 .PHONY: eco-equiv
 eco-equiv: $(ECO_STAMPS)/equiv.done
 
-# checks of the patched copy for CI: the sign-off command's checks of RTL and bench, the model's
-# cases, and the runs with probes bound into the design, which the sign-off bench cannot hold
-.PHONY: eco-function eco-cases-check probes probes-bad
-eco-function: $(ECO_SOURCE)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_BUILD) --only lock,design,bench,coverage,mutants \
-		-j $(SIGNOFF_JOBS) --out build/signoff/function_eco
-
-eco-cases-check: $(ECO_SOURCE)/design.json
-	cd $(ECO_SOURCE) && python3 model/wezen_ll_model.py --check tests/cases/*.case
-
-probes: $(ECO_SOURCE)/design.json
-	tools/probe_runs.sh $(ECO_SOURCE) walker_prefetch grants
+# runs with probes bound into the design, which the sign-off bench cannot hold
+.PHONY: probes probes-bad
+probes:
+	tools/probe_runs.sh . walker_prefetch grants
 
 # each probe run must fail on its bad input: the 1.0 walker, and one more register stage in the
 # flow-control path
-PROBES_BAD = $(ECO_BUILD)/probes_bad
-probes-bad: $(ECO_SOURCE)/design.json
-	rm -rf $(PROBES_BAD) && mkdir -p $(PROBES_BAD)
-	cp -r $(ECO_SOURCE) $(PROBES_BAD)/walker && cp -r $(ECO_SOURCE) $(PROBES_BAD)/flow_control
-	patch -s -p4 -d $(PROBES_BAD)/walker < tests/cases/walker_prefetch_undone.patch
+PROBES_BAD = build/probes_bad
+probes-bad:
+	rm -rf $(PROBES_BAD) && mkdir -p $(PROBES_BAD)/walker $(PROBES_BAD)/flow_control
+	cp -r rtl tb tests $(PROBES_BAD)/walker/ && cp -r rtl tb tests $(PROBES_BAD)/flow_control/
+	patch -s -p1 -d $(PROBES_BAD)/walker < tests/cases/walker_prefetch_undone.patch
 	patch -s -p1 -d $(PROBES_BAD)/flow_control < tests/cases/fc_stage_bad.patch
 	! PROBE_OUT=$(PROBES_BAD)/walker/out tools/probe_runs.sh $(PROBES_BAD)/walker walker_prefetch
 	! PROBE_OUT=$(PROBES_BAD)/flow_control/out tools/probe_runs.sh $(PROBES_BAD)/flow_control grants

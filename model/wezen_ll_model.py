@@ -408,7 +408,7 @@ class Arbiter:
         low = self.candidate("low", ready)
         if high is None:
             self.high_count = 0
-        limited = self.high_limit != 255 and self.high_count >= 64 * self.high_limit
+        limited = self.high_limit != 255 and self.high_count > 0 and self.high_count >= 64 * self.high_limit
         if high is not None and not (limited and low is not None):
             vl = self.take("high", high, credits[self.tables["high"][high][0]])
             self.high_count += credits[vl]
@@ -451,6 +451,7 @@ class Case:
         self.registers = {}
         self.rows = []
         self.corrupt_flow = 0
+        self.grant_order = False
 
 
 def parse_fields(tokens, line_number):
@@ -552,6 +553,11 @@ def parse_case(text):
                 raise CaseError("line %d: VL 0 .. 15, weight 0 .. 255" % line_number)
             case.rows.append((tokens[1], row, [(vl0, weight0, end == 0), (vl1, weight1, end == 1)], invert))
 
+        elif keyword == "grant_order":
+            if len(tokens) != 1:
+                raise CaseError("line %d: grant_order takes no value" % line_number)
+            case.grant_order = True
+
         elif keyword == "corrupt_fc":
             if len(tokens) != 2 or case.corrupt_flow:
                 raise CaseError("line %d: one corrupt_fc N per case" % line_number)
@@ -617,6 +623,12 @@ def check_case(case):
     for (_, end, vl), (start, _, other) in zip(spans, spans[1:]):
         if start < end:
             raise CaseError("partitions of VL%d and VL%d overlap" % (vl, other))
+    if case.grant_order:
+        for vl in range(8):
+            total = sum(p.credits for p in case.packets if p.vl == vl)
+            if total > case.partitions.get(vl, (0, 0))[1]:
+                raise CaseError("grant_order: the packets of VL%d need %d credits, more than its partition, "
+                                "so the order would depend on the flow-control timing" % (vl, total))
     for packet in case.packets:
         size = case.partitions.get(packet.vl, (0, 0))[1]
         if packet.credits > size:
@@ -690,6 +702,23 @@ def credit_accounting(case):
     return figures
 
 
+def grant_order(case):
+    """The data packets in grant order, with every packet of the case waiting from the start and
+    every VL eligible until its last packet is granted."""
+    tables = case_tables(case)
+    arbiter = Arbiter(tables["high"], tables["low"], case.registers.get(REG_HIGH_LIMIT, 0))
+    waiting = {vl: [p for p in case.packets if p.vl == vl] for vl in range(8)}
+    order = []
+    while any(waiting.values()):
+        requests = {vl for vl, packets in waiting.items() if packets}
+        credits = {vl: waiting[vl][0].credits for vl in requests}
+        vl = arbiter.grant(requests, requests, credits)
+        if vl is None:
+            raise CaseError("grant_order: no grant for VLs %s" % sorted(requests))
+        order.append(waiting[vl].pop(0))
+    return order
+
+
 # expected files
 
 def header(case_path):
@@ -743,6 +772,15 @@ def frames_file(case, case_path):
     return "".join(lines)
 
 
+def grants_file(case, case_path):
+    lines = [header(case_path)]
+    order = grant_order(case)
+    lines.append("%08x\n" % len(order))
+    for packet in order:
+        lines.append("%08x\n" % ((packet.vl << 24) | (packet.credits << 16) | packet.index))
+    return "".join(lines)
+
+
 OUTPUTS = (("tx", transmit_file), ("rx", receive_file), ("frames", frames_file))
 
 
@@ -751,7 +789,8 @@ def expected_files(case_path):
         case = parse_case(handle.read())
     stem = os.path.splitext(case_path)[0]
     shown = os.path.relpath(case_path)
-    return case, {"%s.%s.hex" % (stem, name): make(case, shown) for name, make in OUTPUTS}
+    outputs = OUTPUTS + ((("grants", grants_file),) if case.grant_order else ())
+    return case, {"%s.%s.hex" % (stem, name): make(case, shown) for name, make in outputs}
 
 
 def self_test():
@@ -789,6 +828,10 @@ def self_test():
     arbiter.write_entry("high", 0, 3, 8)
     if arbiter.grant({3}, {3}, {3: 2}) != 3 or arbiter.parity_errors != 2:
         failures.append("rewritten entry")
+    arbiter = Arbiter(high=[(0, 8)], low=[(1, 8)], high_limit=0)
+    order = [arbiter.grant({0, 1}, {0, 1}, {0: 2, 1: 2}) for _ in range(4)]
+    if order != [0, 1, 0, 1]:
+        failures.append("limit of high priority 0 %s" % order)
     for failure in failures:
         print("FAIL: self-test: %s" % failure)
     if not failures:

@@ -257,7 +257,7 @@ module wl_arb_walker (
     end
 
     always @(posedge clk) begin
-        if (fetch) begin
+        if (load) begin
             next_data <= {ram_read_data[24:14], ram_read_data[10:0]};
         end
     end

@@ -42,6 +42,12 @@ module wezen_ll_tb;
   // a word of drift takes 12.4 us at 100 ppm, so each lane of the ppm run slips about twice
   localparam real PPM_RUN_NS = 30000.0;
   localparam real FC_BURST_NS = 4000.0;
+  // walker prefetch sequence: VL1's discard after the grant of the row rewrite, and the sweep of
+  // the rewrite's hold after its grant
+  localparam int WALKER_ROW0_WEIGHT = 16;
+  localparam int WALKER_DISCARD_CYCLES = 10;
+  localparam int WALKER_HOLD_FIRST = 4;
+  localparam int WALKER_HOLD_LAST = 20;
 
   // clocks, resets and test pins
   real core_period_ns = 0.941;
@@ -464,6 +470,7 @@ module wezen_ll_tb;
   logic [143:0] case_tx [CASE_RECORDS];
   logic [135:0] case_rx [CASE_RECORDS];
   logic [31:0] case_frames [4 * CASE_RECORDS];
+  logic [31:0] case_grants [CASE_RECORDS];
   bit case_mode = 1'b0;
   int_queue case_rx_expected [16];
   int_queue case_frame_expected [16];
@@ -981,6 +988,9 @@ module wezen_ll_tb;
   int abort_cycles_after_reset = 0;
   bit core_reset_seen = 1'b0;
   int since_core_release = -1;
+  int discard_class = -1;
+  real discard_at_ns = 0.0;
+  int discards = 0;
 
   // credit view built from the lanes
   int granted_credits [8];
@@ -1569,6 +1579,18 @@ module wezen_ll_tb;
       end
     end
 
+    // head-of-queue discard: the packets still waiting for a class are dropped, so its request
+    // is low for one cycle until the generator queues new ones
+    if (discard_class >= 0 && $realtime >= discard_at_ns - 0.1) begin
+      int_queue q;
+      q = class_queue[discard_class];
+      if (refresh_wait[discard_class] == 0 && q.items.size() > 0) begin
+        q.items.delete();
+        discards++;
+      end
+      discard_class = -1;
+    end
+
     // requests, refreshed a fixed time after each grant
     for (int c = 0; c < 10; c++) begin
       if (refresh_wait[c] > 0) refresh_wait[c]--;
@@ -1998,6 +2020,14 @@ module wezen_ll_tb;
     $readmemh({path, ".tx.hex"}, case_tx);
     $readmemh({path, ".rx.hex"}, case_rx);
     $readmemh({path, ".frames.hex"}, case_frames);
+    // a case may also give the order of its data grants
+    fd = $fopen({path, ".grants.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh({path, ".grants.hex"}, case_grants);
+    end else begin
+      case_grants[0] = 0;
+    end
 
     // expected lane frames, per VL in case order
     count = case_frames[0][15:0];
@@ -2074,6 +2104,21 @@ module wezen_ll_tb;
       link_stable = 1'b1;
     end
 
+    // an order of grants holds only once every VL of the case has credit in the arbiter
+    if (case_grants[0] > 0) begin
+      bit known;
+      deadline = $realtime + 3000.0;
+      known = 1'b0;
+      while (!known && $realtime < deadline) begin
+        @(negedge core_clk);
+        known = 1'b1;
+        foreach (data_ids[i]) if (!fccl_known[pk_class[data_ids[i]]]) known = 1'b0;
+      end
+      if (!known) fail($sformatf("case %s: a VL has no flow-control packet after the link came up", name));
+      wait_ns(fc_bound_ns);
+      for (int r = 1; r <= case_grants[0]; r++) grant_checker.expect_grant(case_grants[r][27:24], case_grants[r][22:16]);
+    end
+
     case_mode = 1'b1;
     foreach (data_ids[i]) cq_push_back(pk_class[data_ids[i]], data_ids[i]);
     if (gap_id >= 0) begin
@@ -2092,6 +2137,7 @@ module wezen_ll_tb;
     end
     if (case_rx_left > 0) fail($sformatf("case %s: %0d packets not delivered", name, case_rx_left));
     if (case_frames_left > 0) fail($sformatf("case %s: %0d data frames not seen on the lanes", name, case_frames_left));
+    if (grant_checker.order_vl.size() > 0) fail($sformatf("case %s: %0d grants of the model's order not given", name, grant_checker.order_vl.size()));
     cycles(20);
     case_mode = 1'b0;
     vl15_in_flight = 0;
@@ -2868,6 +2914,7 @@ module wezen_ll_tb;
     wait_link(1'b1, 15000.0, "link enable after the paired packets");
     link_stable = 1'b1;
     play_case("multi_vl");
+    play_case("high_limit_zero");
   endtask
 
   task automatic test_vl15();
@@ -3219,6 +3266,15 @@ module wezen_ll_tb;
     check_counters(0, 0, 0, 0, 0, 0, 0);
     expect_reg(CNT_PARITY, 2, "TABLE_PARITY_ERRORS");
 
+    // the prefetch sequence needs the high table out of the walk, and only a core reset clears
+    // its valid flag. It runs here because the loopback cannot come back after the far end.
+    note("walker prefetch after a core reset");
+    disrupt();
+    reset_pulse(0, 20.0);
+    wait_link(1'b1, 15000.0, "after core reset");
+    link_stable = 1'b1;
+    walker_prefetch_turns();
+
     // with credit always open every grant follows from the requests alone
     note("both tables with the far end's credit open");
     partner.ample_credit = 1'b1;
@@ -3238,6 +3294,72 @@ module wezen_ll_tb;
     wait_ns(1000.0);
     drain(6000.0, "both tables");
     check_counters(0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // the low table names VL0 in row 0, VL1 in row 1 and VL2 in row 2. While row 0 is granted and
+  // row 1 is prefetched, VL1's request drops for one cycle, so the walk turns to row 2 for a
+  // moment, and a rewrite of row 2 with its own contents is swept across that read. After row 0
+  // the walk must come back to VL1.
+  task automatic walker_prefetch_turns();
+    int attempts;
+    link_stable = 1'b0;
+    equal_partitions(3, 40);
+    wait_link(1'b1, 12000.0, "three partitions");
+    link_stable = 1'b1;
+    for (int c = 0; c < 3; c++) begin
+      gen_min_len[c] = 8;
+      gen_max_len[c] = 8;
+    end
+    table_write(1'b0, 0, table_entry(1'b0, 0, WALKER_ROW0_WEIGHT), table_entry(1'b0, 0, WALKER_ROW0_WEIGHT));
+    table_write(1'b0, 1, table_entry(1'b0, 1, 4), table_entry(1'b0, 1, 4));
+    table_write(1'b0, 2, table_entry(1'b0, 2, 4), table_entry(1'b1, 2, 4));
+    start_traffic(8'h07, 1'b0, 3);
+    wait_ns(1000.0);
+
+    attempts = 0;
+    for (int hold = WALKER_HOLD_FIRST; hold <= WALKER_HOLD_LAST; hold++) begin
+      int id;
+      int last_class;
+      real deadline;
+
+      // the first VL0 grant after VL2 starts a turn at row 0
+      last_class = -1;
+      deadline = $realtime + 3000.0;
+      while ($realtime < deadline) begin
+        @(negedge core_clk);
+        if (xbar_tx_grant === 1'b1 && xbar_tx_grant_class <= 7) begin
+          if (xbar_tx_grant_class == 0 && last_class == 2) break;
+          last_class = xbar_tx_grant_class;
+        end
+      end
+      if ($realtime >= deadline) begin
+        fail("no turn of the low table starts at row 0");
+        break;
+      end
+
+      id = new_config(3, 2, {4'h0, table_entry(1'b1, 2, 4), table_entry(1'b0, 2, 4)});
+      pk_hold[id] = hold;
+      deadline = $realtime + 500.0;
+      while (pk_state[id] == ST_QUEUED && $realtime < deadline) @(negedge core_clk);
+      if (pk_state[id] == ST_QUEUED) begin
+        fail("rewrite of row 2 not granted");
+        break;
+      end
+      // the crossbar may drop VL1's packets here because the walk is on row 0 and cannot grant VL1
+      discard_class = 1;
+      discard_at_ns = pk_grant_time[id] + WALKER_DISCARD_CYCLES * core_period_ns;
+      note($sformatf("rewrite of row 2 held %0d cycles after its grant, VL1 discarded %0d cycles after it", hold, WALKER_DISCARD_CYCLES));
+      attempts++;
+      while (pk_state[id] < ST_SENT || discard_class >= 0) @(negedge core_clk);
+    end
+    note($sformatf("%0d rewrites of row 2, %0d discards of VL1", attempts, discards));
+    drain(6000.0, "walker prefetch");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_walker_prefetch();
+    bring_up();
+    walker_prefetch_turns();
   endtask
 
   task automatic test_abort();
@@ -3274,6 +3396,7 @@ module wezen_ll_tb;
       "grants": test_grants();
       "tables": test_tables();
       "abort": test_abort();
+      "walker_prefetch": test_walker_prefetch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3330,6 +3453,8 @@ module wezen_ll_tb;
                    grant_checker.data_grants, grant_checker.round_robin_grants, grant_checker.walk_grants, grant_checker.walk_checked,
                    grant_checker.resyncs, grant_checker.limit_decisions, grant_checker.deadline_grants));
     note($sformatf("grant checker: %0d FC packets applied, %0d ignored", grant_checker.fc_packets, grant_checker.fc_ignored));
+    note($sformatf("grant checker: %0d grants while a table write settled, %0d against a reference case's order",
+                   grant_checker.settle_grants, grant_checker.order_checked));
     if (partner_active || partner.link_ups > 0)
       note($sformatf("far end: %0d link-ups, %0d data frames sent, %0d received, %0d FC frames sent, %0d received, %0d frame errors, %0d lane errors",
                      partner.link_ups, partner.data_sent, partner.data_received, partner.fc_sent, partner.fc_received, partner.frame_errors, partner.lane_errors));

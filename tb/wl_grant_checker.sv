@@ -41,10 +41,14 @@ module wl_grant_checker (
   int fc_packets = 0;
   int fc_ignored = 0;
   int resyncs = 0;
+  int settle_grants = 0;
+
+  // core cycles, counted on the same edge as the testbench's count
+  int cycle = 0;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 20) $display("%t ns  BENCH ERROR: grant checker: %s", $realtime, message);
+    if (error_count <= 20) $display("%t ns  BENCH ERROR: grant checker, cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
   // tables as decoded from the configuration commands on the transmit stream
@@ -60,6 +64,9 @@ module wl_grant_checker (
   bit entry_ok [2][64];
   bit in_table [2][8];
   real settle_until = 0.0;
+  // VLs that the tables named before the writes of the settling time, or every VL while the walk
+  // was still in round robin
+  bit settle_vls [8];
 
   function automatic void build_entries(int t);
     entry_count[t] = 0;
@@ -81,17 +88,24 @@ module wl_grant_checker (
     end
   endfunction
 
+  function automatic void settle_start();
+    if ($realtime >= settle_until) for (int v = 0; v < 8; v++) settle_vls[v] = 1'b0;
+    for (int v = 0; v < 8; v++) settle_vls[v] |= !table_valid[LOW] || in_table[HIGH][v] || in_table[LOW][v];
+    settle_until = $realtime + SETTLE_CYCLES * period_ns;
+  endfunction
+
   function automatic void decode_command(logic [127:0] word);
     int command;
     int address;
     command = word[127:124];
     address = word[123:112];
     if (command == 1 && address == 12'h002) begin
+      settle_start();
       high_limit = word[7:0];
-      settle_until = $realtime + SETTLE_CYCLES * period_ns;
     end else if ((command == 2 || command == 3) && address < 32) begin
       int t;
       t = command == 2 ? HIGH : LOW;
+      settle_start();
       rows[t][address] = word[27:0];
       rows_bad[t][address] = word[29:28];
       if (word[12] || word[26]) begin
@@ -99,7 +113,6 @@ module wl_grant_checker (
         end_row[t] = address;
       end
       build_entries(t);
-      settle_until = $realtime + SETTLE_CYCLES * period_ns;
     end
   endfunction
 
@@ -349,7 +362,8 @@ module wl_grant_checker (
     return text;
   endfunction
 
-  function automatic void check_walk(int vl, int credits, real now);
+  // every walk state that a grant of vl leaves, into next_states
+  function automatic bit walk_successors(int vl, int credits, real now);
     bit both;
     bit low_available;
     bit high_idle;
@@ -396,10 +410,30 @@ module wl_grant_checker (
         end
       end
     end
+    return limited_seen;
+  endfunction
 
+  // the VLs whose grant would have fitted a walk state, for the report of a grant that fits none
+  function automatic string allowed_vls(real now);
+    string text;
+    text = "";
+    for (int u = 0; u < 8; u++) begin
+      if (!in_table[HIGH][u] && !in_table[LOW][u]) continue;
+      void'(walk_successors(u, request_credits[7 * u +: 7], now));
+      if (next_states.size() > 0) text = {text, $sformatf(" %0d", u)};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void check_walk(int vl, int credits, real now);
+    bit limited_seen;
+    limited_seen = walk_successors(vl, credits, now);
     if (limited_seen) limit_decisions++;
     if (next_states.size() == 0) begin
-      fail($sformatf("grant of VL %0d (%0d credits) fits no walk of the tables from%s", vl, credits, describe_states()));
+      string walks;
+      walks = describe_states();
+      fail($sformatf("grant of VL %0d (%0d credits) fits no walk of the tables, which allow VL%s here, from%s", vl, credits,
+                     allowed_vls(now), walks));
       states.delete();
       states.push_back(unknown_state(now));
       resyncs++;
@@ -420,6 +454,29 @@ module wl_grant_checker (
     return 1'b1;
   endfunction
 
+  // order of the data grants given by the reference model for a case
+
+  int order_vl [$];
+  int order_credits [$];
+  int order_checked = 0;
+
+  function automatic void expect_grant(int vl, int credits);
+    order_vl.push_back(vl);
+    order_credits.push_back(credits);
+  endfunction
+
+  function automatic void check_order(int vl, int credits);
+    int expected_vl;
+    int expected_credits;
+    if (order_vl.size() == 0) return;
+    expected_vl = order_vl.pop_front();
+    expected_credits = order_credits.pop_front();
+    order_checked++;
+    if (vl != expected_vl || credits != expected_credits)
+      fail($sformatf("grant %0d of the reference case is VL %0d (%0d credits), the model gives VL %0d (%0d credits)",
+                     order_checked, vl, credits, expected_vl, expected_credits));
+  endfunction
+
   // grants in order and the transmit stream they take
 
   int outstanding [$];
@@ -436,6 +493,8 @@ module wl_grant_checker (
     end
     high_limit = 0;
     round_robin_last = 7;
+    order_vl.delete();
+    order_credits.delete();
     states.delete();
     states.push_back(start_state(now));
     outstanding.delete();
@@ -456,6 +515,7 @@ module wl_grant_checker (
   always @(negedge clk) begin
     real now;
     now = $realtime;
+    cycle++;
 
     if (!rst_n) begin
       reset_all(now);
@@ -528,10 +588,16 @@ module wl_grant_checker (
 
     credits = request_credits[7 * cls +: 7];
     data_grants++;
+    check_order(cls, credits);
     if (!credit_maybe(cls, credits, now))
       fail($sformatf("VL %0d granted %0d credits that no flow-control packet on the pins allows (granted %0d)", cls, credits, granted[cls]));
 
     if (!table_valid[LOW] && now < settle_until) round_robin_last = cls;
+    if (table_valid[LOW] && now < settle_until) begin
+      settle_grants++;
+      if (!settle_vls[cls] && !in_table[HIGH][cls] && !in_table[LOW][cls])
+        fail($sformatf("VL %0d granted while a table write settles, although neither the tables before it nor after it name the VL", cls));
+    end
     if (now >= settle_until) begin
       if (!table_valid[LOW]) begin
         bit near;

@@ -13,16 +13,17 @@ every flop on one of eight scan chains.
 The picture is the routed layout of release 1.1 from run r11, drawn by `make signoff`. The
 placement by unit is in [runs/r11-units.png](runs/r11-units.png).
 
-**Status: signed off, release 1.1.** Release 1.1 is the layout of release 1.0 with one functional
-change made in its metal layers: the walker's prefetch register now loads its row data only on a
-fetch that no table write cancels ([doc/eco.rst](doc/eco.rst)). Run r11, one `make signoff` from
-an empty build folder on a clean checkout, rebuilt the 1.0 layout, its hold ECO and the functional
-ECO, and gave SIGNOFF PASS for both sign-off configurations: `signoff/wezen_ll.toml`, which judges
-the 1.0 layout, and `signoff/wezen_ll_eco.toml`, which judges release 1.1 with the same locked
-limits, a frozen table against the 1.0 layout and goals of its own. Every own check passed on the
-ECO's database with its bad input failing as it must. The release run of the sign-off command on
-the ECO's configuration (`signoff run --release`), with the record of r11, then gave SIGNOFF
-PASS with 31 checks passed and nothing open, the lock of the specification's limits included.
+**Status: release 1.1 is signed off; release 2.0, a new layout of the same function and abstract
+with less hold-fix area, insertion delay, leakage and power, is in progress.** The committed RTL,
+testbench, model and cases now hold release 1.1's change (the walker's prefetch register loads its
+row data only on a fetch that no table write cancels, [doc/eco.rst](doc/eco.rst)), so that `make`
+builds the design of 1.1 from the RTL. `signoff/wezen_ll.toml` judges it, and its fault takes the
+change back out and must fail the bench.
+
+Releases 1.0 and 1.1 stay buildable, each in a checkout of its own commit, where `make signoff`
+judges it by that commit's own configuration. The lock of the specification now also holds the
+testbench of release 1.1, so the lock item of a run at one of those commits fails beside today's
+lock; every other item is judged as it was.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -34,9 +35,7 @@ A release is named by its commit. Tags are not used.
 Figures that rest on the macros' typical-only views (paths through them, power, IR drop) are
 estimates. The RTL of release 1.0 was frozen at 8797f40, with two later changes, each for a failing
 case named in its commit: the parity of table entries (1439d93) and received flow-control packets
-with an op above 1 (aac8618). The committed RTL, bench and model are those of release 1.0, so that
-`make` rebuilds its database. Release 1.1 changes them through `eco/release_1_1.patch`, which
-`make` applies to a copy in `build/eco/src`.
+with an op above 1 (aac8618). Release 1.1's change was made as an ECO and is now in the sources.
 
 ## Targets and results
 
@@ -104,9 +103,8 @@ The test command, which CI runs, is:
     make test
 
 It runs the sign-off command's checks of the RTL and the testbench (lock, design, bench, coverage,
-mutants) for release 1.0 and for the patched copy of release 1.1, the four-state check and its bad
-input, the reference model's case check on both, the probe runs of release 1.1 and their bad
-inputs, and the flow through global placement with its checks (floorplan and scan targets, each
+mutants), the four-state check and its bad input, the reference model's case check, the probe runs
+and their bad inputs, and the flow through global placement with its checks (floorplan and scan targets, each
 chain traced through the placed netlist), the equivalence proof of the placed netlist and the early
 sign-off run. It needs
 the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, KLayout, and the
@@ -118,12 +116,12 @@ synthesis, the simulator, the router and the equivalence check.
 | `make test` | the checks that CI runs (about 30 minutes from a clean clone) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
-| `make eco-layout` | release 1.1: the patches of `eco/` applied to a copy, its synthesis, the difference against the 1.0 netlist, the change made on the 1.0 database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; `make eco-layout-bad` shows the stage refusing a patch written for another database |
+| `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
-| `make views` | the hand-off folder `build/flow/handoff/` of release 1.0 (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block. `make signoff` writes those of release 1.1 into `build/eco/handoff/` |
+| `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
 | `make picture unit-picture` | the routed layout and the placement by unit |
-| `make signoff` | everything above from the RTL, both sign-off runs (1.0 and 1.1) and the own checks on the ECO's database (skew and insertion, hold-fix area, Vt mix, scan shift, four-state), each with its bad input |
+| `make signoff` | everything above from the RTL, the sign-off run and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan shift, four-state), each with its bad input |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
 | `make model` | the Murphi models of the credit protocol (outside CI, about 4 minutes) |
 | `make cases` | regenerates the reference model's expected streams in `tests/cases/` |
