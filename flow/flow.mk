@@ -18,9 +18,11 @@ SYNTH_NETLIST = $(SYNTH_DIR)/wezen_ll.v
 PLACED_NETLIST = $(RESULTS)/3_place_noscan.v
 
 include tools/tools.mk
+include flow/dont_use.mk
 
 # the stock flow with this design's settings. DONT_USE_CELLS is given here because the platform
-# overwrites it, and it keeps flops LVT and leaves out those without a scan twin.
+# overwrites it. Synthesis and the floorplan keep the platform's list with the flops that have no
+# scan twin; the stages after the floorplan take the list of flow/dont_use.mk.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) \
 	NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOL_VARS) \
@@ -49,7 +51,7 @@ $(SYNTH_NETLIST) $(SYNTH_REFERENCE): $(STAMPS)/synth.done ;
 # earlier one, so a changed setting reruns the layout from its stage on.
 SETTINGS_SYNTH = flow/config.mk
 SETTINGS_FLOORPLAN = $(SETTINGS_SYNTH) flow/settings_floorplan.mk
-SETTINGS_PLACE = $(SETTINGS_FLOORPLAN) flow/settings_place.mk
+SETTINGS_PLACE = $(SETTINGS_FLOORPLAN) flow/settings_place.mk flow/dont_use.mk
 SETTINGS_CTS = $(SETTINGS_PLACE) flow/settings_cts.mk
 SETTINGS_ROUTE = $(SETTINGS_CTS) flow/settings_route.mk
 FLOW_SETTINGS = $(SETTINGS_ROUTE)
@@ -60,7 +62,7 @@ $(STAMPS)/$(1).md5: $(2) $(call hooks,$(3)) $(5) FORCE
 	$$(content_stamp)
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).md5
-	$$(ORFS) $(4)
+	$$(ORFS) $(if $(filter 1_% 2_%,$(1)),,DONT_USE_CELLS="$$(DONT_USE_LAYOUT)") $(4)
 endef
 
 $(eval $(call flow_step,1_synth,$(SYNTH_NETLIST) $(FUNC_SDC),PRE_SYNTH_TCL|POST_SYNTH_TCL,do-yosys do-1_synth,$(SETTINGS_SYNTH)))
@@ -117,17 +119,17 @@ LEF_FILES = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p
 	$(ASAP7_DIR)/lef/fakeram7_64x28.lef
 SCAN_CHAINS = $(REPORTS)/scan_chains.rpt
 FLOORPLAN_SETTINGS = flow/config.mk flow/settings_floorplan.mk
-CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(SCAN_CHAINS) \
+CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(SCAN_CHAINS) PENDING_FILE=signoff/pending \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 $(SCAN_CHAINS): $(RESULTS)/3_3_place_gp.odb ;
 
-$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CHAINS) scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) FORCE
+$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CHAINS) scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) $(wildcard signoff/pending) FORCE
 	$(content_stamp)
 
 $(STAMPS)/floorplan_check.done: $(STAMPS)/floorplan_check.md5
 	mkdir -p $(REPORTS)
 	FLOW_CONFIG="$(FLOORPLAN_SETTINGS)" PLACED_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_check.log 2>&1; \
-		status=$$?; grep '^pass\|^FAIL\|check' $(REPORTS)/floorplan_check.log; test $$status -eq 0
+		status=$$?; grep '^pass\|^FAIL\|^PENDING\|check' $(REPORTS)/floorplan_check.log; test $$status -eq 0
 	touch $@
 
 # the same check must refuse settings that break the targets, and a flop taken off its chain

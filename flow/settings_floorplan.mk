@@ -1,7 +1,8 @@
 # floorplan
-export FLOORPLAN_UTILIZATION = 0.54
-export FLOORPLAN_ASPECT = 4
-export FLOORPLAN_MARGIN = 1.08
+# The outline of release 1.1, kept so that the chip can swap the block in. It was sized at the
+# RTL freeze for 54% utilization at 4:1, and the core sits on the site grid inside it.
+export DIE_AREA = 0 0 293.76 73.44
+export CORE_AREA = 1.62 1.08 292.14 72.36
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_final.tcl

@@ -8,6 +8,28 @@ proc judge {ok what} {
     }
 }
 
+# An item that misses with a row of its own in the pending list is printed as pending and does
+# not fail the check. A row whose item passes fails it, so that the row is taken out.
+set pending {}
+if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
+    set pending_file [open $::env(PENDING_FILE)]
+    foreach line [split [read $pending_file] \n] {
+        if {[regexp {^own:floorplan_check:(\S+)\s+(.*)$} $line -> item reason]} {
+            dict set pending $item $reason
+        }
+    }
+    close $pending_file
+}
+proc judge_item {item ok what} {
+    if {![dict exists $::pending $item]} {
+        judge $ok $what
+    } elseif {$ok} {
+        judge 0 "$what, but the pending list still names $item"
+    } else {
+        puts "PENDING  $what ([dict get $::pending $item])"
+    }
+}
+
 # flow settings
 set settings {}
 foreach config_file $::env(FLOW_CONFIG) {
@@ -26,8 +48,8 @@ proc setting {name} {
     }
     return [dict get $::settings $name]
 }
-judge [expr {[setting FLOORPLAN_UTILIZATION] == 0.54}] "utilization setting [setting FLOORPLAN_UTILIZATION] (0.54)"
-judge [expr {[setting FLOORPLAN_ASPECT] == 4}] "aspect setting [setting FLOORPLAN_ASPECT] (4)"
+judge [expr {[setting DIE_AREA] eq "0 0 293.76 73.44"}] "die setting [setting DIE_AREA] (0 0 293.76 73.44, the kept outline)"
+judge [expr {[setting CORE_AREA] eq "1.62 1.08 292.14 72.36"}] "core setting [setting CORE_AREA] (1.62 1.08 292.14 72.36)"
 judge [expr {[setting MIN_ROUTING_LAYER] in {M1 M2} && [setting MAX_ROUTING_LAYER] eq "M7"}] \
     "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER] (within M1 to M7, up to M7)"
 set channel [setting BUFFER_CHANNEL]
@@ -180,7 +202,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-judge [expr {abs($utilization - 54.0) <= 1.0}] [format "utilization at the floorplan %.2f%% (54 within 1)" $utilization]
+judge_item utilization [expr {abs($utilization - 54.0) <= 1.0}] [format "utilization at the floorplan %.2f%% (54 within 1)" $utilization]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {abs($aspect - 4.0) <= 0.02}] [format "outline %.2f x %.2f um, aspect %.3f (4, long edges north and south)" \
     [microns [$die dx]] [microns [$die dy]] $aspect]

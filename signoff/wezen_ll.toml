@@ -13,3 +13,10 @@ gds = "$work/results/asap7/wezen_ll/base/7_eco.gds"
 [[fault]]
 patch = "tests/cases/walker_prefetch_undone.patch"
 fails = "bench"
+
+# The abstract of release 1.1 (outline, pins, pin order, supply pins), kept so that the chip can
+# swap release 2.0 in. The start is that release's routed DEF reduced to its outline and pins.
+[frozen]
+start = "signoff/wezen_ll_1_1_abstract.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new layout of release 1.1's function behind the same abstract"
