@@ -11,11 +11,16 @@ LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
 FUNC_SDC ?= constraints/wezen_ll_func.sdc
 SHIFT_SDC ?= constraints/wezen_ll_shift.sdc
 FLOORPLAN_ODB ?= $(dir $(ODB))2_floorplan.odb
+SCAN_REPORT ?= $(subst /results/,/reports/,$(dir $(FLOORPLAN_ODB)))scan_chains.rpt
 SPEF ?=
+CHECK_THREADS ?= 4
 
+# limits left empty take the scripts' own defaults
 CHECK_ENV = ODB=$(ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) SPEF=$(SPEF) PNR_EXE=$(PNR_EXE) \
-	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-CHECK_RUN = $(PNR_EXE) -no_init -threads 4 -exit
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	SCAN_REPORT=$(SCAN_REPORT) CHECK_THREADS=$(CHECK_THREADS) HOLD_FIX_MAX_PCT=$(HOLD_FIX_MAX_PCT) \
+	SCAN_BUFFERS_PER_FLOP_MAX=$(SCAN_BUFFERS_PER_FLOP_MAX) INSERTION_MAX_PS=$(INSERTION_MAX_PS)
+CHECK_RUN = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
 
 # each check prints its table and keeps the whole log
 define run_check
@@ -42,7 +47,8 @@ own-checks:
 	done; \
 	exit $$status
 
-# each check must refuse a damaged copy of the same database
+# each check must refuse a damaged copy of the same database, and its log must name every limit
+# or fault given in the last argument
 SLOW_LIBERTY_FILES = $(foreach vt,LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*))))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x28.lib
@@ -55,17 +61,26 @@ define refuse
 	grep -h '^[A-Za-z ]*: ' $(BAD)/$(1).log | grep -v '^read \|^Error'
 	! $(MAKE) --no-print-directory -f scripts/checks.mk $(3) ODB=$(BAD)/$(1).odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
 		CHECKS_BUILD=$(BAD)/$(1) > $(BAD)/$(1).check.log 2>&1
-	grep -q missed $(BAD)/$(1).check.log && grep 'missed\|FAIL' $(BAD)/$(1).check.log
+	@for pattern in $(4); do \
+		grep -q -E -e "$$pattern" $(BAD)/$(1).check.log || { echo "$(1): no line matches '$$pattern'"; exit 1; }; \
+	done
+	grep 'missed\|FAIL' $(BAD)/$(1).check.log
 endef
+
+CLOCK_REFUSALS = '^func +core_clk +SS +skew .* missed$$' '^func +core_clk +SS +insertion .* missed$$' \
+	'^func +core_clk +SS +macro skew .* missed$$'
+HOLD_REFUSALS = '\(HOLD_FIX_MAX_PCT\): missed$$' '\(SCAN_BUFFERS_PER_FLOP_MAX\): missed$$'
+CHAIN_REFUSALS = '^hold FAIL: the scan input of .* cannot be traced'
 
 .PHONY: clock-report-bad hold-breakdown-bad cell-mix-bad own-checks-bad
 clock-report-bad:
-	$(call refuse,clock_report_unbalanced,LIBERTY="$(SLOW_LIBERTY_FILES)" FUNC_SDC=$(FUNC_SDC),clock-report)
+	$(call refuse,clock_report_unbalanced,LIBERTY="$(SLOW_LIBERTY_FILES)" FUNC_SDC=$(FUNC_SDC),clock-report,$(CLOCK_REFUSALS))
 
 hold-breakdown-bad:
-	$(call refuse,hold_breakdown_padded,,hold-breakdown)
+	$(call refuse,hold_breakdown_padded,,hold-breakdown,$(HOLD_REFUSALS))
+	$(call refuse,hold_breakdown_open_chain,,hold-breakdown,$(CHAIN_REFUSALS))
 
 cell-mix-bad:
-	$(call refuse,cell_mix_all_slvt,,cell-mix)
+	$(call refuse,cell_mix_all_slvt,,cell-mix,missed)
 
 own-checks-bad: clock-report-bad hold-breakdown-bad cell-mix-bad

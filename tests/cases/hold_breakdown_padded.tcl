@@ -1,36 +1,23 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
+set padding [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set micron [$block getDbUnitsPerMicron]
-set padding [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set size [expr {double([$padding getWidth]) * [$padding getHeight] / ($micron * $micron)}]
 
-# standard-cell area, and the hold cells that it already holds
-set cell_area 0.0
-set hold_area 0.0
-set scan_inputs {}
+# one more buffer named as a hold cell on every chain hop, ahead of each SI and scan multiplexer B1
+set added 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm SI]
+    } elseif {[string match *_scan_mux [$inst getName]]} {
+        set input [$inst findITerm B1]
+    } else {
         continue
     }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
-    }
-    set input [$inst findITerm SI]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        lappend scan_inputs $input
-    }
-}
-
-# a wide buffer ahead of scan inputs until hold cells pass 9% of the area
-set size [expr {double([$padding getWidth]) * [$padding getHeight] / ($micron * $micron)}]
-set added 0
-foreach input $scan_inputs {
-    if {$hold_area > 0.09 * $cell_area} {
-        break
-    }
     set net [$input getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
     set buffer [odb::dbInst_create $block $padding hold[expr {900000 + $added}]]
     set padded [odb::dbNet_create $block hold_padding$added]
     $input disconnect
@@ -40,9 +27,7 @@ foreach input $scan_inputs {
     lassign [[$input getInst] getOrigin] x y
     $buffer setOrigin $x $y
     $buffer setPlacementStatus PLACED
-    set cell_area [expr {$cell_area + $size}]
-    set hold_area [expr {$hold_area + $size}]
     incr added
 }
-puts [format "padded: %d buffers ahead of scan inputs, hold cells %.1f of %.1f um2" $added $hold_area $cell_area]
+puts [format "padded: %d buffers ahead of scan inputs, %.1f um2" $added [expr {$added * $size}]]
 write_db $::env(BAD_ODB)

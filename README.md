@@ -137,6 +137,7 @@ the content of its inputs changes: the settings of each stage stand in a file of
 - [doc/integration.rst](doc/integration.rst): hand-off views and what the chip must provide
 - [doc/verification.rst](doc/verification.rst): testbench, link partner, grant checker, mutants and known weaknesses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/hold_fix.rst](doc/hold_fix.rst): hold-fix area by cause
+- [doc/hold_fix.rst](doc/hold_fix.rst): hold-fix area by cause, scan hop and port group
+- [doc/clock_insertion.rst](doc/clock_insertion.rst): insertion delay and skew, and the stages of the latest sink's path
 - [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1 and its sign-off configuration
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something
