@@ -14,6 +14,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 -include flow/records.mk
 -include scripts/checks.mk
+-include scripts/recovery.mk
 -include model/model.mk
 
 # the test command of the README and of CI

@@ -1,0 +1,256 @@
+=========================
+Power and area by class
+=========================
+
+The power and area that release 2.0 must recover against release 1.1 are measured on a routed
+database by ``scripts/power_groups.tcl`` and ``scripts/area_classes.tcl``. Both count the standard
+cells alone and give the ten macros a line of their own. The sign-off command's power includes the
+macros, charged beyond their specified powers, and its cell area includes hold and spare cells, so
+its figures are not used for these targets::
+
+    make power-groups ODB=<database>
+    make area-classes ODB=<database>
+
+The SPEF and the netlist are taken beside the database (``<name>.spef`` and ``<name>.v``), and the
+default database is ``7_eco.odb`` of the current layout. Results go to ``build/recovery/``.
+
+Workload activity
+=================
+
+Switching activity comes from a gate-level simulation of the routed netlist running the
+testbench's workload (``+test=workload``, ``+period_ns=0.941``), which ``tools/workload_activity.sh``
+runs and ``make workload-activity`` calls. The cell models are read from the typical Liberty of
+the LVT, RVT and SLVT libraries, the clock gates take the testbench's model and the macros their
+behavioural models. The simulator writes a SAIF file of every net and cell pin under
+``wezen_ll_tb.dut`` over the whole run, from reset through bring-up, the single-VL case, both
+measured phases and the counter checks (24.2 us). The run must end with ``BENCH PASS``. It takes
+about 8 minutes on four threads and is redone only when the netlist changes.
+
+Classes
+=======
+
+Each standard cell with signal pins takes the first class of the table that fits it. Taps,
+fillers and decaps have no signal pins and are left out. The hold rule is exactly that of the
+hold breakdown (Hold-fix area, section Hold cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - area class
+     - power group
+     - cells
+   * - hold cells
+     - hold cells
+     - ``hold<n>`` or ``eco_hold_<n>`` on a buffer, and every delay cell (``HB*``)
+   * - spare cells
+     - spare cells
+     - ``spare_*``
+   * - clock tree
+     - clock tree
+     - clock gates (``ICG*``), the clock muxes ``u_*_clock_mux.*``, the shift-mode delay lines
+       ``test_clock_delay_*``, every ``clkbuf_*`` (the macro clock buffers ``clkbuf_macro_*``
+       among them), and any buffer or inverter whose output net is a clock net in mode ``func``
+   * - registers
+     - registers
+     - sequential cells other than clock gates, and the lockup latches ``scan_lockup_*``
+   * - port buffers
+     - combinational logic
+     - buffers named ``input<n>`` or ``output<n>`` (port buffering) or ``port_buffer_*``
+       (``flow/port_buffers.tcl``)
+   * - repair buffers
+     - combinational logic
+     - other buffers and inverters that repair added (source ``TIMING`` in the database), and
+       those named ``rebuffer*``, ``split*``, ``wire*``, ``max_cap*``, ``max_length*``, ``place*`` or
+       ``load_slew*``
+   * - logic
+     - combinational logic
+     - every other cell, with the tie cells and the logic that timing repair remapped
+       (``remap*``, inverters included)
+
+A cell named as a hold cell or a port buffer on a master of another kind stops both scripts,
+because the rule would no longer hold. The inverters cloned onto the clock nets of the
+negative-edge flops (``_<n>__<n>``) are clock tree, and the large inverters of synthesis that
+drive no clock net are logic.
+
+Power
+=====
+
+``make power-groups`` runs three sessions, each with the Liberty of one corner. The first reads
+the SPEF and the workload's SAIF and reports internal, switching, leakage and total power at TT
+by group. Every driven net must take its activity from the run, or from a clock's definition at
+a clock port. The session fails when less than 90% of them do, so a SAIF of another netlist or
+scope is refused. The other two sessions report leakage at TT and SS without activity and
+parasitics, so that leakage does not depend on the run. The tables are written to
+``power_tt.log``, ``leakage_tt.log`` and ``leakage_ss.log``, and the figures to
+``power_groups.csv``.
+
+Area
+====
+
+``make area-classes`` reports cell area by class, the standard-cell area without hold and spare
+cells and the total. The total uses the hold breakdown's definition, which the target checks by
+running the hold breakdown on the same database: a total that differs from its standard-cell
+area by more than 0.05 um2 fails.
+
+Limits
+======
+
+A limit is given as an environment or make variable. With a limit set, the script prints
+``met`` or ``missed`` and exits non-zero on a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - figure
+   * - ``POWER_TT_MAX_MW``
+     - standard-cell power at TT on the workload (mW)
+   * - ``LEAKAGE_TT_MAX_UW``, ``LEAKAGE_SS_MAX_UW``
+     - standard-cell leakage at TT and SS (uW)
+   * - ``AREA_BASE_MAX_UM2``
+     - standard-cell area without hold and spare cells (um2)
+   * - ``AREA_TOTAL_MAX_UM2``
+     - standard-cell area (um2)
+
+``make power-groups-bad`` swaps every LVT and RVT cell of a copy of the database to its SLVT twin
+(``tests/cases/power_all_slvt.tcl``) and shows the SS leakage limit missed, with the undamaged
+database's own figure as the limit. It also reads the SAIF one level too high and shows the
+power session refusing it. ``make area-classes-bad`` adds 3% of wide buffers named as repair
+names its own ahead of flop inputs (``tests/cases/area_padded.tcl``) and shows the base area
+limit missed.
+
+Release 1.1
+===========
+
+The figures of the final database of release 1.1 (``final.odb`` of run r11, after its ECOs).
+
+.. list-table:: Power at TT on the workload (61,096 standard cells)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - internal (mW)
+     - switching (mW)
+     - leakage (uW)
+     - total (mW)
+   * - clock tree
+     - 1,517
+     - 3.307
+     - 4.158
+     - 7.97
+     - 7.473
+   * - registers
+     - 13,796
+     - 13.683
+     - 0.836
+     - 38.58
+     - 14.557
+   * - combinational logic
+     - 37,046
+     - 2.004
+     - 4.264
+     - 33.55
+     - 6.302
+   * - hold cells
+     - 8,737
+     - 0.462
+     - 0.137
+     - 5.25
+     - 0.603
+   * - spare cells
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - standard cells
+     - 61,096
+     - 19.455
+     - 9.395
+     - 85.36
+     - 28.936
+   * - macros (apart)
+     - 10
+     - 51.470
+     - 0.040
+     - 1,289.00
+     - 52.799
+
+.. list-table:: Leakage without activity (uW)
+   :header-rows: 1
+
+   * - group
+     - TT
+     - SS
+   * - clock tree
+     - 8.10
+     - 87.31
+   * - registers
+     - 37.93
+     - 368.58
+   * - combinational logic
+     - 28.08
+     - 271.50
+   * - hold cells
+     - 4.94
+     - 48.01
+   * - spare cells
+     - 0
+     - 0
+   * - standard cells
+     - 79.06
+     - 775.40
+   * - macros (apart)
+     - 1,289.00
+     - 1,289.00
+
+The macros' Liberty is typical only, so their leakage is the same at every corner.
+
+.. list-table:: Cell area by class
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+     - share of standard-cell area (%)
+   * - logic
+     - 34,710
+     - 3,687.33
+     - 36.85
+   * - registers (flops, latches)
+     - 13,796
+     - 5,081.76
+     - 50.79
+   * - clock tree
+     - 1,517
+     - 372.33
+     - 3.72
+   * - hold cells
+     - 8,737
+     - 645.00
+     - 6.45
+   * - repair buffers
+     - 1,684
+     - 170.03
+     - 1.70
+   * - port buffers
+     - 652
+     - 49.83
+     - 0.50
+   * - spare cells
+     - 0
+     - 0
+     - 0
+   * - without hold and spare cells
+     - 52,359
+     - 9,361.28
+     - 93.55
+   * - standard cells
+     - 61,096
+     - 10,006.28
+     - 100.00
+   * - macros (apart)
+     - 10
+     - 2,422.73
+     - -

@@ -120,6 +120,9 @@ synthesis, the simulator, the router and the equivalence check.
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
+| `make workload-activity` | the switching activity of the routed netlist over the testbench's workload run (SAIF, about 8 minutes) |
+| `make power-groups` | standard-cell power at TT on that activity by group (clock tree, registers, combinational logic, hold and spare cells) and leakage at TT and SS, with the macros apart; limits from `POWER_TT_MAX_MW`, `LEAKAGE_TT_MAX_UW` and `LEAKAGE_SS_MAX_UW`; `make power-groups-bad` shows it refusing an all-SLVT copy and activity read at the wrong scope |
+| `make area-classes` | cell area by class, and the standard-cell area with and without hold and spare cells; limits from `AREA_BASE_MAX_UM2` and `AREA_TOTAL_MAX_UM2`; `make area-classes-bad` shows it refusing a copy padded with buffers |
 | `make picture unit-picture` | the routed layout and the placement by unit |
 | `make signoff` | everything above from the RTL, the sign-off run and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan shift, four-state), each with its bad input |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
@@ -139,5 +142,6 @@ the content of its inputs changes: the settings of each stage stand in a file of
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/hold_fix.rst](doc/hold_fix.rst): hold-fix area by cause, scan hop and port group
 - [doc/clock_insertion.rst](doc/clock_insertion.rst): insertion delay and skew, and the stages of the latest sink's path
+- [doc/power_area.rst](doc/power_area.rst): standard-cell power, leakage and cell area by class, and release 1.1's figures
 - [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1 and its sign-off configuration
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something
