@@ -145,3 +145,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 61,096 placed (44,916 synthesized from the patched RTL)
      - 10,006
      - `walker ECO and release 1.1 <r11-walker-eco.rst>`_
+   * - r12 release 1.1 measured (own scripts of 25dfa90 on r11's ECO database)
+     - 25dfa90 (database of 01ec4ee)
+     - measurement only: power by group, leakage, area by class, hold-fix cells by cause and scan hop, insertion by stage
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+     - 61,096 placed
+     - 10,006 (9,361 without hold cells)
+     - `release 1.1 measured <r12-baseline.rst>`_
