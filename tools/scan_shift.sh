@@ -10,11 +10,11 @@ cut=${4:-}
 lib_dir=${FLOW_HOME:?}/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 
-# cell models from the typical Liberty, both thresholds; the clock gate's comes from tb/cell_models
+# cell models from the typical Liberty, every threshold; the clock gate's comes from tb/cell_models
 models="$out/cells.v"
-if [ ! -s "$models" ]; then
+if [ ! -s "$models" ] || ! grep -q '^module [A-Za-z0-9]*_ASAP7_75t_R' "$models"; then
     read_cmds=""
-    for vt in LVT SLVT; do
+    for vt in LVT SLVT RVT; do
         for kind in SEQ INVBUF SIMPLE AO OA; do
             lib=$(ls "$lib_dir"/asap7sc7p5t_${kind}_${vt}_TT_nldm_2*.lib* | head -1)
             zcat -f "$lib" > "$out/${kind}_${vt}.lib"
@@ -57,7 +57,7 @@ list="$out/files.f"
 printf '%s\n' "$models" tb/cell_models/ICGx1_ASAP7_75t_L.v tb/macro_models/*.v "$netlist" \
     tb/wl_scan_shift_tb.sv > "$list"
 status=0
-poppy sim -f "$list" --top wl_scan_shift_tb --seed 1 --threads 4 -nospecify $plusargs > "$out/run.log" 2>&1 || status=$?
+poppy sim -f "$list" --top wl_scan_shift_tb --seed 1 --threads "${SCAN_THREADS:-4}" -nospecify $plusargs > "$out/run.log" 2>&1 || status=$?
 grep -E "^chain|SCAN SHIFT|rror" "$out/run.log" | head -40
 if [ "$status" -ne 0 ] || ! grep -q "^SCAN SHIFT PASS" "$out/run.log"; then
     echo "scan shift FAILED (exit $status), see $out/run.log"
