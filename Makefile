@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 -include flow/backend_flow.mk
 -include flow/eco.mk
+-include flow/leakage.mk
 -include flow/functional_eco.mk
 -include flow/handoff.mk
 -include flow/records.mk

@@ -905,27 +905,36 @@ third as much.
 Floorplan
 =========
 
-The outline is 4:1 with the long edges north and south. It is drawn once from the synthesized
-netlist, with every flop counted as its scan twin or with its scan multiplexer, so that these
-cells and the ten macros fill 54% of the core. The tie cells and the repair at the floorplan then
-add about 1%, and the utilization after routing grows with the clock trees and repair and is
-reported beside it. The specification's goal caps the die at 21,700 um2.
+The outline is 4:1 with the long edges north and south. It was drawn once at the RTL freeze from
+the synthesized netlist, with every flop counted as its scan twin or with its scan multiplexer,
+so that these cells and the ten macros filled 54% of the core. Release 2.0 keeps the outline,
+pins, pin order and supply pins of release 1.1, so that the chip can swap the block in, and the
+floorplan takes the die and core as fixed settings. The specification's goal caps the die at
+21,700 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells with scan (13,784 flops, of which 3,733 with a reset and a multiplexer)
+   * - standard cells with scan, release 1.0 netlist (13,784 flops, 3,733 with a reset and a multiplexer)
      - 8,765
+   * - the same for the netlist of the 1.1 function (release 2.0)
+     - 8,852
    * - 8 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 2,247
    * - 2 x ``fakeram7_64x28`` (14.63 x 6.0 um)
      - 176
-   * - core at 54%, 290.7 x 71.3 um
-     - 20,720
-   * - die with a margin of 1.08 um, 293.7 x 73.4 um
-     - 21,570
+   * - core, 290.52 x 71.28 um
+     - 20,708
+   * - die, 293.76 x 73.44 um
+     - 21,574
+
+The netlist of the 1.1 function fills 54.44% of the kept core with scan twins. The tie cells and
+the repair at the floorplan add about one point, so the floorplan check reads 55.40%, 0.4 points
+beyond its window of 54 plus or minus 1. Synthesis keeps its settings and nothing is padded or cut,
+so the item stands in the pending list. The utilization after routing grows with the clock trees
+and repair and is reported beside it.
 
 Pins are placed by interface. Clocks, resets and test pins are on the west edge. The lanes are on
 the south edge in the PCS's lane order, lane 0 westmost, with each lane's transmit pins beside its

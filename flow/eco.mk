@@ -1,6 +1,6 @@
 ECO_FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
-ECO_GDS_FILES = $(foreach vt,L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_GDS_FILES = $(foreach vt,L SL R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ECO_KLAYOUT_TECH = $(FLOW_WORK)/objects/asap7/wezen_ll/base/klayout.lyt
 ECO_THREADS ?= 3
 ECO_MODES = func shift
@@ -15,8 +15,7 @@ ECO_FIXES = $(REPORTS)/7_eco_fixes.rpt
 # and an HB4 29 ps for 0.102 um2, against 9 ps for 0.073 um2 of a BUFx2.
 ECO_DELAY_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_L)
 
-eco_liberty = $(foreach vt,LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*))) \
-	$(MACRO_LIB_FILES)
+eco_liberty = $(call kit_liberty,$(1)) $(MACRO_LIB_FILES)
 
 # one timing session: mode, corner, database, parasitics, report folder, delay cells to time
 eco_session = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=$(ECO_SDC_$(1)) TIMING_LIBERTY="$(call eco_liberty,$(2))" \

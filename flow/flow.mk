@@ -12,8 +12,11 @@ SIGNOFF_SDC_DIR = /opt/signoff
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
 MACRO_LIB_FILES = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x28.lib
-SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*))) \
-	$(MACRO_LIB_FILES)
+# Kit Liberty of one corner (SS, TT or FF), every threshold. The kit ships two files of the fast
+# RVT SIMPLE library under different dates, one a link to the other, so one file is taken a kind.
+kit_liberty = $(foreach vt,LVT SLVT RVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*)))))
+SLOW_LIBERTY = $(call kit_liberty,SS) $(MACRO_LIB_FILES)
 SYNTH_NETLIST = $(SYNTH_DIR)/wezen_ll.v
 PLACED_NETLIST = $(RESULTS)/3_place_noscan.v
 
@@ -115,8 +118,8 @@ $(STAMPS)/equiv.md5: $(PLACED_NETLIST) $(SYNTH_REFERENCE) FORCE
 
 # floorplan and scan targets, checked in the open tool from the DEFs
 LEF_FILES = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
-	$(ASAP7_DIR)/lef/fakeram7_64x28.lef
+	$(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeram7_64x28.lef
 SCAN_CHAINS = $(REPORTS)/scan_chains.rpt
 FLOORPLAN_SETTINGS = flow/config.mk flow/settings_floorplan.mk
 CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def SCAN_REPORT=$(SCAN_CHAINS) PENDING_FILE=signoff/pending \

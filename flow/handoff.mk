@@ -13,8 +13,7 @@ HANDOFF_SDC_func = $(FUNC_SDC)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
 
 # kit and macro Liberty of one corner
-handoff_liberty = $(foreach vt,LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
-	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*))) $(MACRO_LIB_FILES)
+handoff_liberty = $(call kit_liberty,$(1)) $(MACRO_LIB_FILES)
 HANDOFF_LIBERTY_ss = $(call handoff_liberty,SS)
 HANDOFF_LIBERTY_tt = $(call handoff_liberty,TT)
 HANDOFF_LIBERTY_ff = $(call handoff_liberty,FF)

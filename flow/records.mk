@@ -10,8 +10,7 @@ PICTURE ?= $(REPORTS)/wezen_ll.png
 PYTHON_EXE ?= python3
 
 # Liberty of one corner, SS, TT or FF
-record_liberty = $(foreach vt,LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*))) \
-	$(MACRO_LIB_FILES)
+record_liberty = $(call kit_liberty,$(1)) $(MACRO_LIB_FILES)
 
 # one mode at one corner: mode, corner, constraints, record file
 define record_session

@@ -49,7 +49,7 @@ own-checks:
 
 # each check must refuse a damaged copy of the same database, and its log must name every limit
 # or fault given in the last argument
-SLOW_LIBERTY_FILES = $(foreach vt,LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
+SLOW_LIBERTY_FILES = $(foreach vt,LVT SLVT RVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*))))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x28.lib
 BAD = $(CHECKS_BUILD)/bad

@@ -196,7 +196,7 @@ foreach name {ODB SPEF SDC} {
 }
 
 # every kind of cell library of the corner, and the macros
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
     foreach kind {SEQ INVBUF SIMPLE AO OA} {
         if {![llength [lsearch -all -glob $::env(LIBERTY) */asap7sc7p5t_${kind}_${vt}_${corner}_*]]} {
             give_up "no $kind $vt Liberty for corner $corner"

@@ -116,6 +116,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make test` | the checks that CI runs (about 30 minutes from a clean clone) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
+| `make vt` | leakage recovery on the hold ECO's database: cells off the clock networks take their RVT twin where setup slack allows, with timing of both modes at SS, TT and FF and power per corner ([doc/leakage.rst](doc/leakage.rst)); `make vt-bad` shows its check failing |
 | `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
@@ -143,5 +144,6 @@ the content of its inputs changes: the settings of each stage stand in a file of
 - [doc/hold_fix.rst](doc/hold_fix.rst): hold-fix area by cause, scan hop and port group
 - [doc/clock_insertion.rst](doc/clock_insertion.rst): insertion delay and skew, and the stages of the latest sink's path
 - [doc/power_area.rst](doc/power_area.rst): standard-cell power, leakage and cell area by class, and release 1.1's figures
+- [doc/leakage.rst](doc/leakage.rst): the Vt swap after the hold ECO, its margins and results
 - [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1 and its sign-off configuration
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something
