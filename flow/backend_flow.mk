@@ -14,7 +14,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # scan shift through every chain of the routed netlist, and once through a broken copy
-SCAN_NETLIST ?= $(RESULTS)/7_eco.v
+SCAN_NETLIST ?= $(FINAL).v
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift
 
@@ -36,14 +36,19 @@ gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 # The release: the layout to its last stage, scan shift, views, records and pictures, the sign-off
 # run, and the project's own checks on the final database, each with its bad input. Every part
 # runs, and any failure fails the target. The run that lands a release adds SIGNOFF_ARGS=--record.
-FINAL_STAGE ?= 7_eco
-FINAL = $(RESULTS)/$(FINAL_STAGE)
 SIGNOFF_ARGS ?=
 RELEASE_CHECKS = ODB=$(FINAL).odb SPEF=$(FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 	CHECKS_BUILD=$(FLOW_WORK)/checks
 
+# Release 2.0's recovery against release 1.1 as run r12 measured it: 5% less standard-cell power
+# on the workload at TT (28.936 mW), 30% less standard-cell leakage at SS (775.40 uW), no more
+# area without hold and spare cells (9,361.28 um2) and less area in all (10,006.28 um2).
+RECOVERY_LIMITS = POWER_TT_MAX_MW=27.489 LEAKAGE_SS_MAX_UW=542.78 AREA_BASE_MAX_UM2=9361.28 \
+	AREA_TOTAL_MAX_UM2=10006.27
+RELEASE_RECOVERY = ODB=$(FINAL).odb RECOVERY_BUILD=$(FLOW_WORK)/recovery
+
 .PHONY: signoff
-signoff: place-check floorplan-check eco eco-bad
+signoff: place-check floorplan-check eco eco-bad vt vt-bad
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
@@ -52,5 +57,7 @@ signoff: place-check floorplan-check eco eco-bad
 		$(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory power-groups area-classes $(RELEASE_RECOVERY) $(RECOVERY_LIMITS) || status=1; \
+	$(MAKE) --no-print-directory power-groups-bad area-classes-bad $(RELEASE_RECOVERY) || status=1; \
 	tools/four_state.sh || status=1; \
 	exit $$status

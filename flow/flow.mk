@@ -20,6 +20,10 @@ SLOW_LIBERTY = $(call kit_liberty,SS) $(MACRO_LIB_FILES)
 SYNTH_NETLIST = $(SYNTH_DIR)/wezen_ll.v
 PLACED_NETLIST = $(RESULTS)/3_place_noscan.v
 
+# the last stage of the layout, which the views, records, checks and sign-off read
+FINAL_STAGE = 8_vt
+FINAL = $(RESULTS)/$(FINAL_STAGE)
+
 include tools/tools.mk
 include flow/dont_use.mk
 

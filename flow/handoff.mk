@@ -1,5 +1,5 @@
-HANDOFF_ODB ?= $(RESULTS)/7_eco.odb
-HANDOFF_SPEF ?= $(RESULTS)/7_eco.spef
+HANDOFF_ODB ?= $(FINAL).odb
+HANDOFF_SPEF ?= $(FINAL).spef
 HANDOFF_GDS ?= $(HANDOFF_ODB:.odb=.gds)
 HANDOFF_NETLIST ?= $(HANDOFF_ODB:.odb=.v)
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff

@@ -1,7 +1,7 @@
 RECORDS ?= $(FLOW_WORK)/records
-RECORDS_ODB = $(or $(ODB),$(RESULTS)/7_eco.odb)
-RECORDS_SPEF = $(or $(SPEF),$(RESULTS)/7_eco.spef)
-RECORDS_DEF = $(or $(DEF),$(RESULTS)/7_eco.def)
+RECORDS_ODB = $(or $(ODB),$(FINAL).odb)
+RECORDS_SPEF = $(or $(SPEF),$(FINAL).spef)
+RECORDS_DEF = $(or $(DEF),$(FINAL).def)
 RECORDS_JOBS ?= 2
 RECORDS_THREADS ?= 1
 RECORD_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(RECORDS)/sessions/$(mode)_$(corner).txt))

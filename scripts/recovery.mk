@@ -6,7 +6,7 @@ endif
 
 RECOVERY_BUILD ?= build/recovery
 RECOVERY_RESULTS = $(or $(RESULTS),build/flow/results/asap7/wezen_ll/base)
-RECOVERY_ODB = $(or $(ODB),$(RECOVERY_RESULTS)/7_eco.odb)
+RECOVERY_ODB = $(or $(ODB),$(RECOVERY_RESULTS)/$(or $(FINAL_STAGE),8_vt).odb)
 RECOVERY_SPEF = $(or $(SPEF),$(basename $(RECOVERY_ODB)).spef)
 RECOVERY_NETLIST = $(or $(NETLIST),$(basename $(RECOVERY_ODB)).v)
 RECOVERY_ACTIVITY = $(or $(ACTIVITY),$(RECOVERY_BUILD)/activity/workload.saif)

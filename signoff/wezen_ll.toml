@@ -6,8 +6,8 @@ work = "build/flow"
 
 [files]
 synth = "$work/results/asap7/wezen_ll/base/1_2_yosys.v"
-def = "$work/results/asap7/wezen_ll/base/7_eco.def"
-gds = "$work/results/asap7/wezen_ll/base/7_eco.gds"
+def = "$work/results/asap7/wezen_ll/base/8_vt.def"
+gds = "$work/results/asap7/wezen_ll/base/8_vt.gds"
 
 # taking release 1.1's RTL change back out must fail the bench
 [[fault]]
