@@ -365,6 +365,18 @@ For the crossbar input ``xbar_tx_data[5]`` at SS, 33.3 ps of its 47.7 ps gap lie
 stages that the reference pin's clock path shares with its register's. Outputs need no hold cell,
 because the launching register's clock-to-output delay covers the gap.
 
+Scan chains along the clock trees
+=================================
+
+The figures above come from chains stitched by location before the clock trees existed, so most
+hops joined flops on unrelated leaves and took the derate on the whole non-common part of their
+clock paths. The chains are now stitched again along the built trees (specification, section
+Clock trees and scan), and 12,765 of the 13,776 hops stay on one leaf. In a build of the flow
+with this change the scan hold cells after the hold ECO fell from 6,885 (0.50 per flop) to 400
+(26.0 um2, 0.029 per flop), and all hold cells from 6.34% to 1.66% of the standard-cell area,
+three quarters of it now at the ports. The run record `scan-restitch <../runs/scan-restitch.rst>`_
+gives the figures by stage and by hop.
+
 Hold ECO
 ========
 

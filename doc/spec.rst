@@ -996,6 +996,22 @@ shift mode the trees may still differ by up to 80 ps. Falling-edge flops, includ
 with a reset behind an inverted core clock, head their chain segments. Synchronizer stages are on
 the chains, but no chain ends on the first stage of a synchronizer.
 
+Once the clock trees are built, and before the timing repair that follows them, the chains are
+stitched again along the trees. A hop between flops on unrelated leaves takes the OCV derate on
+the whole non-common part of the two clock paths, which the short scan hops cannot absorb. Each
+chain keeps its share of every domain, its lockup latches and its scan ports, and the flops of a
+domain are taken in a walk of its tree that finishes each subtree before the next. Consecutive
+flops then share a leaf, or hang on neighbouring leaves (leaf nets driven by buffers on one
+parent net), except where the walk leaves a subtree. Among the subtrees of one net the walk goes
+from later to earlier clock arrival, and within a leaf from the flops farthest from its driver to
+the nearest, so that a hop's capture clock arrives no later than its launch clock. The placed
+wires give every pin of a leaf the same estimated arrival, so the distance stands in for it
+there. Flops within 3 um of the same distance, and subtrees within 2 ps of the same arrival, are
+taken nearest first to keep the hops short. A flop with a scan multiplexer opens its leaf where
+there is one, because the multiplexer adds its delay to the hop from the leaf before. Each lockup
+latch moves beside the flop that now precedes it and hangs on that flop's leaf. The report of
+this stitching gives the final order of the chains.
+
 Hold fixes of all modes and corners together must stay under 8% of standard-cell area, about
 520 um2. The estimate is 145 to 180 um2 for scan hops (about 0.28 buffers per flop), 40 um2 for
 inputs with a minimum input delay of 0, and little for the macro inputs behind falling-edge

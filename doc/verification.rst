@@ -474,8 +474,33 @@ Scan
 ====
 
 Every flop is on one of the eight scan chains, the flops with a reset behind a scan multiplexer.
-The floorplan check traces each chain through the placed netlist in CI, and ``make scan-shift``
-shifts a pattern through every chain of the ECO's netlist in the simulator with the kit's cell
-models and checks each chain's latency and inversion. ``make scan-shift-bad`` cuts the scan input
-of one flop in chain 3 of a copy and must see that chain fail. No ATPG was run, so the stuck-at
-coverage of the chains is not measured.
+The chains are stitched twice, by location after the first global placement and along the clock
+trees after they are built, and each stitching writes its own report. Three checks read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - check
+     - chains
+     - what it judges
+   * - floorplan check (CI)
+     - as stitched at placement, in the placed netlist
+     - each chain traced from its scan input to its scan output, eight chains within two flops,
+       every flop on a chain or listed off with its reason in ``scan_chains.rpt``
+   * - ``make scan-trace``
+     - final, in the hold ECO's DEF
+     - each chain traced as above and equal, element by element, to ``scan_chains_final.rpt``,
+       domains changed only after a lockup latch clocked by the domain left, the latches counted
+       against the report, eight chains within two flops, every flop on exactly one chain or
+       listed off, no chain ending on a synchronizer's first stage
+   * - ``make scan-shift``
+     - final, in the hold ECO's netlist
+     - a pattern shifted through every chain in the simulator with the kit's cell models, each
+       chain's latency and inversion taken from ``scan_chains_final.rpt``
+
+``make scan-trace-bad`` bypasses one flop with a reset in a copy of the ECO's database and must see
+the trace fail, and ``make scan-shift-bad`` cuts the scan input of one flop in chain 3 of a copy
+and must see that chain fail. The floorplan check's bad input bypasses a flop in the placed
+database in the same way. No ATPG was run, so the stuck-at coverage of the chains is not
+measured.

@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 SHIFT_SDC = constraints/wezen_ll_shift.sdc
 
 # clock tree, routing and finishing
-$(eval $(call flow_step,4_1_cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(SHIFT_SDC) flow/cts_modes.tcl,PRE_CTS_TCL|POST_CTS_TCL,do-4_1_cts do-4_cts,$(SETTINGS_CTS)))
+$(eval $(call flow_step,4_1_cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(SHIFT_SDC) flow/cts_modes.tcl flow/scan_restitch.tcl,PRE_CTS_TCL|POST_CTS_TCL,do-4_1_cts do-4_cts,$(SETTINGS_CTS)))
 $(RESULTS)/4_cts.sdc: $(RESULTS)/4_1_cts.odb ;
 $(eval $(call flow_step,5_1_grt,$(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.sdc $(FUNC_SDC) $(SHIFT_SDC) flow/cts_modes.tcl,PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL,NUM_CORES=$(ROUTE_THREADS) do-5_1_grt,$(SETTINGS_ROUTE)))
 $(eval $(call flow_step,5_route,$(RESULTS)/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts_modes.tcl,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SETTINGS_ROUTE)))
@@ -13,13 +13,34 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# scan shift through every chain of the routed netlist, and once through a broken copy
-SCAN_NETLIST ?= $(FINAL).v
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift
+# The chains are stitched again along the clock trees, and that report gives the final order.
+SCAN_CHAINS_FINAL = $(REPORTS)/scan_chains_final.rpt
+$(SCAN_CHAINS_FINAL): $(RESULTS)/4_1_cts.odb ;
 
-scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	! tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLOW_WORK)/scan_shift_cut --cut
+# final chains traced through the routed database against that report, and once with a flop bypassed
+SCAN_DEF ?= $(FINAL).def
+CHECK_SCAN = LEF_FILES="$(LEF_FILES)" SCAN_REPORT=$(SCAN_CHAINS_FINAL) $(FLOW_SCRIPT) scripts/check_scan.tcl
+scan-trace: $(SCAN_DEF) $(SCAN_CHAINS_FINAL)
+	mkdir -p $(REPORTS)
+	SCAN_DEF=$(SCAN_DEF) $(CHECK_SCAN) > $(REPORTS)/scan_trace.log 2>&1; \
+		status=$$?; grep '^pass\|^FAIL\|^scan trace' $(REPORTS)/scan_trace.log; test $$status -eq 0
+	grep -q '^scan trace: all passed' $(REPORTS)/scan_trace.log
+
+scan-trace-bad: $(FINAL).odb $(SCAN_CHAINS_FINAL)
+	mkdir -p $(REPORTS)
+	ODB=$(FINAL).odb BAD_DEF=$(FINAL)_scan_bad.def $(FLOW_SCRIPT) tests/cases/scan_bad_chain.tcl \
+		> $(REPORTS)/scan_trace_bad.log 2>&1 || { tail -5 $(REPORTS)/scan_trace_bad.log; exit 1; }
+	grep '^bypassed' $(REPORTS)/scan_trace_bad.log
+	! SCAN_DEF=$(FINAL)_scan_bad.def $(CHECK_SCAN) >> $(REPORTS)/scan_trace_bad.log 2>&1
+	grep '^FAIL  every flop on exactly one chain' $(REPORTS)/scan_trace_bad.log
+
+# scan shift through every final chain of the routed netlist, and once through a broken copy
+SCAN_NETLIST ?= $(FINAL).v
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS_FINAL)
+	tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS_FINAL) $(FLOW_WORK)/scan_shift
+
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS_FINAL)
+	! tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS_FINAL) $(FLOW_WORK)/scan_shift_cut --cut
 	grep -E '^chain 3: .*, [1-9][0-9]* wrong' $(FLOW_WORK)/scan_shift_cut/run.log
 	grep '^SCAN SHIFT FAIL: 1 chains' $(FLOW_WORK)/scan_shift_cut/run.log
 
@@ -27,7 +48,7 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 power-sources: $(RESULTS)/6_final.odb
 	@FINAL_ODB=$< $(FLOW_SCRIPT) flow/finish_sources.tcl 2>/dev/null | grep -v '^read \|generated-by'
 
-.PHONY: cts route gds scan-shift scan-shift-bad power-sources
+.PHONY: cts route gds scan-trace scan-trace-bad scan-shift scan-shift-bad power-sources
 cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
@@ -37,7 +58,7 @@ gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 # run, and the project's own checks on the final database, each with its bad input. Every part
 # runs, and any failure fails the target. The run that lands a release adds SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
-RELEASE_CHECKS = ODB=$(FINAL).odb SPEF=$(FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+RELEASE_CHECKS = ODB=$(FINAL).odb SPEF=$(FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SCAN_REPORT=$(SCAN_CHAINS_FINAL) \
 	CHECKS_BUILD=$(FLOW_WORK)/checks
 
 # Release 2.0's recovery against release 1.1 as run r12 measured it: 5% less standard-cell power
@@ -50,7 +71,8 @@ RELEASE_RECOVERY = ODB=$(FINAL).odb RECOVERY_BUILD=$(FLOW_WORK)/recovery
 .PHONY: signoff
 signoff: place-check floorplan-check eco eco-bad vt vt-bad
 	status=0; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory scan-trace scan-trace-bad scan-shift scan-shift-bad SCAN_DEF=$(FINAL).def \
+		SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \

@@ -164,6 +164,9 @@ foreach domain {tx rx0 rx1 rx2 rx3} {
 delete_clock [get_clocks delay_line_probe]
 global_connect
 
+# scan chains along the built trees
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # Port budgets follow the built tree, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC_FILE)

@@ -130,7 +130,8 @@ CHECK_FLOORPLAN = LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS)/2_floorplan.
 	openroad -no_init -exit scripts/check_floorplan.tcl
 $(SCAN_CHAINS): $(RESULTS)/3_3_place_gp.odb ;
 
-$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CHAINS) scripts/check_floorplan.tcl $(FLOORPLAN_SETTINGS) $(wildcard signoff/pending) FORCE
+$(STAMPS)/floorplan_check.md5: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CHAINS) scripts/check_floorplan.tcl \
+		scripts/scan_trace.tcl $(FLOORPLAN_SETTINGS) $(wildcard signoff/pending) FORCE
 	$(content_stamp)
 
 $(STAMPS)/floorplan_check.done: $(STAMPS)/floorplan_check.md5
@@ -144,7 +145,7 @@ floorplan-check-bad: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(SCAN_CH
 	mkdir -p $(REPORTS)
 	! FLOW_CONFIG=tests/cases/floorplan_bad.mk PLACED_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) > $(REPORTS)/floorplan_bad.log 2>&1
 	grep '^FAIL' $(REPORTS)/floorplan_bad.log
-	RESULTS_DIR=$(RESULTS) BAD_DEF=$(RESULTS)/3_place_scan_bad.def $(FLOW_SCRIPT) tests/cases/scan_bad_chain.tcl \
+	ODB=$(RESULTS)/3_place.odb BAD_DEF=$(RESULTS)/3_place_scan_bad.def $(FLOW_SCRIPT) tests/cases/scan_bad_chain.tcl \
 		> $(REPORTS)/scan_bad.log 2>&1 || { tail -5 $(REPORTS)/scan_bad.log; exit 1; }
 	! FLOW_CONFIG="$(FLOORPLAN_SETTINGS)" PLACED_DEF=$(RESULTS)/3_place_scan_bad.def $(CHECK_FLOORPLAN) >> $(REPORTS)/scan_bad.log 2>&1
 	grep '^FAIL  every flop on a chain' $(REPORTS)/scan_bad.log

@@ -156,3 +156,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 61,096 placed
      - 10,006 (9,361 without hold cells)
      - `release 1.1 measured <r12-baseline.rst>`_
+   * - r13 scan chains stitched again after the clock tree (two builds, before and after)
+     - working tree after cc6ead2 (flow of 1.1 with the outline sized by utilization)
+     - routed, hold ECO; no sign-off run
+     - not recorded
+     - not recorded
+     - hold ECO padded nothing in both builds
+     - 0
+     - 0
+     - about 62,000 placed
+     - hold-fix cells 6.34% before, 1.66% after
+     - `scan chains along the clock trees <r13-scan-restitch.rst>`_

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # a flop with a reset is taken out of its chain: its neighbours are joined around it, and its
