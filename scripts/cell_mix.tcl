@@ -172,11 +172,28 @@ foreach vt {SLVT LVT RVT} {
     puts [format $format "$vt share of cell area %" [format %.2f $area_share] -]
 }
 
+# the floorplan check's pending row for its utilization item covers this figure too
+set utilization_pending ""
+if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
+    set pending_file [open $::env(PENDING_FILE)]
+    foreach line [split [read $pending_file] \n] {
+        regexp {^own:floorplan_check:utilization\s+(.*)$} $line -> utilization_pending
+    }
+    close $pending_file
+}
+
 foreach {label survey} [list floorplan $floorplan final $final] {
     set utilization [expr {100.0 * ([dict get $survey cells] + [dict get $survey macros]) / [dict get $survey core]}]
     if {$label eq "floorplan"} {
         set missed [expr {abs($utilization - $utilization_target_pct) > $utilization_tolerance_pct}]
         set verdict [expr {$missed ? "missed" : "met"}]
+        if {$missed && $utilization_pending ne ""} {
+            set verdict pending
+            set missed 0
+        } elseif {!$missed && $utilization_pending ne ""} {
+            set verdict "met, but still in the pending list"
+            set missed 1
+        }
         append verdict " ($utilization_target_pct within $utilization_tolerance_pct)"
         incr failures $missed
         puts [format $format "utilization at the floorplan %" [format %.2f $utilization] $verdict]
