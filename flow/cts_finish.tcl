@@ -22,12 +22,32 @@ proc tree_domain {net} {
     return $domain
 }
 
+# whether a clock gate stands between a clock net and its mux
+proc behind_gate {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {ICG*} $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 proc clock_mux {domain} {
     return [[ord::get_db_block] findInst u_${domain}_clock_mux.u_mux]
 }
 
 # leaves of each tree: nets from a tree buffer to register clock pins
 set leaves {}
+set open_leaves {}
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
         continue
@@ -37,19 +57,64 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
         continue
     }
-    dict set leaves [tree_domain $net] $net [lrange [$driver getAvgXY] 1 2]
+    set place [lrange [$driver getAvgXY] 1 2]
+    dict set leaves [tree_domain $net] $net $place
+    if {![behind_gate $net]} {
+        dict set open_leaves [tree_domain $net] $net $place
+    }
 }
 
-# Macro and lockup latch clock pins go on the nearest leaf of their own tree. A macro's pins
-# carry 25 fF each, so each macro takes a buffer of its own, the strongest of the tree, fed from
-# the leaf's own input and placed in the channel beside the pins.
+# Each root buffer is moved beside its mux. The mux cell is a weak driver, and a root placed at
+# its tree's centre left it 60 um of wire and 68 ps of slew.
+foreach domain [dict keys $leaves] {
+    set mux [clock_mux $domain]
+    set loads {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match {BUF*} [[[lindex $loads 0] getMaster] getName]]} {
+        lassign [$mux getLocation] x y
+        [lindex $loads 0] setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+    }
+}
+
+# the net that feeds a tree buffer's input net, or the net itself below a mux or clock gate
+proc upper_net {net} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match {BUF*} [[$driver getMaster] getName]]} {
+        return [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# mean arrival at the rising-edge scan flops on a tree's leaves
+proc mean_arrival {domain leaves} {
+    set sum 0.0
+    set count 0
+    foreach net [dict keys [dict get $leaves $domain]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} {
+                set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# Macro and lockup latch clock pins go on the nearest leaf of their own tree that no clock gate
+# feeds. A macro's pins carry 25 fF each, so each macro takes a buffer of its own, the
+# strongest of the tree, placed in the channel beside the pins.
 set macro_leaves {}
+set macro_feeds {}
 foreach hung $::hung_clock_pins {
     lassign $hung iterm domain
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set nearest ""
     set best inf
-    dict for {net place} [dict get $leaves $domain] {
+    dict for {net place} [dict get $open_leaves $domain] {
         lassign $place leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best} {
@@ -60,10 +125,8 @@ foreach hung $::hung_clock_pins {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         if {![dict exists $macro_leaves $inst]} {
-            set leaf_buffer [[$nearest getFirstOutput] getInst]
             set number [dict size $macro_leaves]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkbuf_macro_$number"]
-            [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
             [$buffer findITerm Y] connect [odb::dbNet_create $block "clknet_macro_$number"]
             set outline [$inst getBBox]
             set step [ord::microns_to_dbu 1.5]
@@ -71,16 +134,54 @@ foreach hung $::hung_clock_pins {
             $buffer setLocation [expr {int($place_x)}] [expr {int(min($y, [[$block getCoreArea] yMax] - $step))}]
             $buffer setPlacementStatus PLACED
             dict set macro_leaves $inst [[$buffer findITerm Y] getNet]
+            set leaf_input [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+            dict set macro_feeds $buffer [list $domain $leaf_input [upper_net $leaf_input]]
         }
         set nearest [dict get $macro_leaves $inst]
     }
     $iterm connect $nearest
 }
-utl::info FLW 922 "clock tree: [llength $::hung_clock_pins] macro and lockup latch clock pins hung on register leaves, [dict size $macro_leaves] macro leaf buffers"
 
-# Each trunk, from a test clock mux through single buffers to the first branch, is routed on
-# M6 and M7 at twice the spacing. The kit's width tables and cut sizes leave a double width to be
-# written back as a taper, so the rule keeps the layers' own width.
+# A macro buffer is slower than a leaf buffer, so fed from a leaf's own input it made the
+# macros the last sinks of the core tree. Each is fed from that net only where its macro then
+# arrives no later than the mean of the tree's registers, and otherwise from the net a level
+# above. An earlier macro clock costs no hold, because read data leaves a macro about 218 ps
+# after its clock and its inputs are launched on the falling edge.
+proc macro_arrival {buffer} {
+    set latest 0.0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
+estimate_parasitics -placement
+set means {}
+set raised 0
+dict for {buffer feed} $macro_feeds {
+    lassign $feed domain leaf_input upper
+    if {![dict exists $means $domain]} {
+        dict set means $domain [mean_arrival $domain $leaves]
+    }
+    set input [$buffer findITerm A]
+    $input connect $leaf_input
+    estimate_parasitics -placement
+    if {[macro_arrival $buffer] > [dict get $means $domain] && $upper ne $leaf_input} {
+        $input disconnect
+        $input connect $upper
+        incr raised
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 922 "clock tree: [llength $::hung_clock_pins] macro and lockup latch clock pins hung on register leaves, [dict size $macro_leaves] macro buffers, $raised of them fed a level above the leaves"
+
+# Each trunk, from a test clock mux through single buffers to the first branch, is routed at
+# twice the spacing, on M6 and M7 like every clock net above the leaves. The kit's width tables
+# and cut sizes leave a double width to be written back as a taper, so the rule keeps the
+# layers' own width.
 create_ndr -name clock_trunk -spacing *2
 set trunks {}
 foreach domain [dict keys $leaves] {
@@ -101,44 +202,30 @@ foreach domain [dict keys $leaves] {
 }
 foreach name $trunks {
     assign_ndr -ndr clock_trunk -net $name
-    set_net_routing -layers M6-M7 [get_nets $name]
 }
-utl::info FLW 923 "clock tree: [llength $trunks] trunk nets on M6 and M7 at double spacing"
-
-# Register latency of each tree below its mux, as the slow corner reads it.
-estimate_parasitics -placement
-proc tree_latency {domain leaves} {
-    set start [get_property [get_pins -of_objects [get_cells [[clock_mux $domain] getName]] -filter "direction == output"] arrival_max_rise]
-    set sum 0.0
-    set count 0
-    foreach net [dict keys [dict get $leaves $domain]] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} {
-                set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
-                incr count
-            }
-        }
-    }
-    return [expr {$sum / $count - $start}]
-}
+utl::info FLW 923 "clock tree: [llength $trunks] trunk nets at double spacing"
 
 # In shift mode test_clk drives every tree. A line of buffers ahead of each lane and transmit
-# mux's test input delays that tree by what it lacks against the core tree, so that all six
-# arrive together. The functional clocks do not pass through it.
+# mux's test input delays that tree until its registers arrive with the core tree's on average.
+# The functional clocks do not pass through it. A probe clock on test_clk, with test_mode high,
+# times each tree the way shift mode does, muxes and port buffer included, at the slow corner.
+# The line stops at the last buffer that leaves the tree no later than the core tree, because
+# routing made the core tree about 10 ps faster than estimated here and the lane trees less.
 create_clock -name delay_line_probe -period 5000 [get_ports test_clk]
-set core_latency [tree_latency core $leaves]
-set core_input [get_pins [[clock_mux core] getName]/B1]
+set_propagated_clock [get_clocks delay_line_probe]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+
+set core_latency [mean_arrival core $leaves]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach domain {tx rx0 rx1 rx2 rx3} {
     set mux [clock_mux $domain]
-    set need [expr {$core_latency - [tree_latency $domain $leaves]}]
     set test_input [$mux findITerm B1]
-    set input_pin [get_pins [$mux getName]/B1]
-    set delay [expr {[get_property $input_pin arrival_max_rise] - [get_property $core_input arrival_max_rise]}]
-    set step 0.0
+    set latency [mean_arrival $domain $leaves]
+    set short [expr {$core_latency - $latency}]
     set count 0
     set line {}
-    while {$delay + $step / 2 < $need && $count < 40} {
+    while {$count < 40} {
         set feed [$test_input getNet]
         set buffer [odb::dbInst_create $block $buffer_master "test_clock_delay_${domain}_$count"]
         set net [odb::dbNet_create $block "test_clock_${domain}_$count"]
@@ -148,19 +235,28 @@ foreach domain {tx rx0 rx1 rx2 rx3} {
         $test_input connect $net
         $buffer setLocation {*}[$mux getLocation]
         $buffer setPlacementStatus PLACED
-        lappend line [$buffer getName] [$net getName]
-        incr count
         estimate_parasitics -placement
-        set now [expr {[get_property $input_pin arrival_max_rise] - [get_property $core_input arrival_max_rise]}]
-        set step [expr {$now - $delay}]
-        set delay $now
+        set now [mean_arrival $domain $leaves]
+        if {$now > $core_latency} {
+            $test_input disconnect
+            $test_input connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            break
+        }
+        lappend line [$buffer getName] [$net getName]
+        set latency $now
+        incr count
     }
     foreach {cell net} $line {
         set_dont_touch [get_cells $cell]
         set_dont_touch [get_nets $net]
     }
-    utl::info FLW 924 [format "clock tree: %s tree %.1f ps short of the core tree, %d delay buffers give %.1f ps" $domain $need $count $delay]
+    estimate_parasitics -placement
+    utl::info FLW 924 [format "clock tree: %s tree %.1f ps short of the core tree in shift mode, %d delay buffers leave %.1f ps" \
+        $domain $short $count [expr {$core_latency - $latency}]]
 }
+set_case_analysis 0 [get_ports test_mode]
 delete_clock [get_clocks delay_line_probe]
 global_connect
 
@@ -174,4 +270,3 @@ source $::env(FLOW_DIR)/cts_modes.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
-estimate_parasitics -placement

@@ -167,3 +167,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - about 62,000 placed
      - hold-fix cells 6.34% before, 1.66% after
      - `scan chains along the clock trees <r13-scan-restitch.rst>`_
+   * - r14 clock trees for 315 ps, before and after
+     - working tree on ec990e8
+     - routed, ECO, twice (committed tree, new tree)
+     - registers at SS after: core +135.0 (inputs +72.2), tx +494.2, rx +580.4 to +641.4, test +2085.0; TNS 0
+     - 0
+     - +11.1 (FF, ``make records``)
+     - not recorded
+     - 0 router violations
+     - 61,466 placed (44,926 synthesized)
+     - 10,053
+     - `clock trees for 315 ps <r14-clock-tree.rst>`_
