@@ -41,11 +41,13 @@ Stages
        ``build/eco/flow``
    * - difference
      - ``make eco-diff``, ``flow/eco_diff.py``
-     - the registers, macro inputs and outputs whose next value differs, and the inputs to move
-       or cells to add, as ``build/eco/reports/patch.tcl``
+     - the registers, macro inputs and outputs whose next value differs, and the inputs to move,
+       spare gates to use or cells to add, as ``build/eco/reports/patch.tcl``; the stage stops
+       here when nothing differs
    * - layout
      - ``flow/eco_patch.tcl``
-     - the change on the 1.0 database, the touched nets rerouted, parasitics extracted
+     - the change on the 1.0 database, spares taken off their ties, the touched nets rerouted,
+       parasitics extracted
    * - hold
      - ``flow/eco_hold.tcl``
      - the hold repair of 1.0, run again on the patched database
@@ -75,6 +77,28 @@ nets, in the order that keeps the new function and moves the fewest pins. Every 
 one of the new gate's nets, so a net that differs from the needed one only under the rare
 condition can never stay on the gate. Otherwise the new gate and what it needs are added as cells.
 
+Where that would need new gates, a single net of the placed cone is sought first whose new value
+makes every changed endpoint right and leaves every other endpoint as it was. Each candidate net
+is forced to 0 and to 1 through its fanout, which gives the patterns where its new value must be
+1, must be 0 or is free. The new value is then taken as an existing net where one fits, or as the
+cheapest tree of spare gates over the candidate and one or two nets that the new netlist's cone
+shares with the placed one, or the register outputs and ports up to six gates below those, and
+every load of the candidate moves to it. Nets with less logic behind them are tried first,
+because a deep net can agree with a register on every pattern and still differ from it in a state
+that no pattern reaches. A term added to a
+register's enable is found this way as one gate at the enable net, where rebuilding the new
+netlist's cone from its top would take one gate for each of its nets that the term reaches. Only
+when no net fits is the cone rebuilt, gate by gate.
+
+A patch that changes no function leaves the difference empty, for example one that only gives a
+net a name of its own or buffers it. The stage then stops at the difference with the message
+``there is nothing to make``, so that an ECO run on unpatched sources cannot pass.
+``make eco-empty-bad`` runs the stage on such a patch (``tests/cases/eco_no_change.patch``) and
+passes only if it stops there. The same message follows a change that no pattern shows. A write
+of one configuration register that also needs the link-disable bit was such a change: its decoded
+write came up in 51 of the 131,072 patterns and never together with the other conditions. Such a
+patch stops at the difference too, and is not made by the stage as it stands.
+
 The simulation only proposes the change. The stage proves the result equal to the copy's RTL, and
 the sign-off command proves it equal to the new synthesis, register by register.
 
@@ -96,9 +120,94 @@ hold ECO of 1.0, run again, which found no endpoint under its 5 ps margin. Setup
 checked: a miss fails the stage, since any repair beyond moving inputs would change the base
 layers.
 
-A patch that needs new logic would add cells. The script then takes out the fill, places each new
-cell at the mean position of the pins of its nets, legalizes with every other cell locked, removes
-the gates left without loads and fills again. That path has not been run on this design.
+A patch that needs new logic takes its gates from the spare cells of the layout (next section),
+so that it too stays in the metal layers. ``flow/eco_diff.py`` writes each new gate as the cheapest
+tree of at most three spares with the same function, with an inverter where
+polarity needs it and the constants taken from the spares' ties. A two-input AND, for example,
+is an AO22 with one pair on the low tie, and an OR an AO22 with one input of each pair on the high
+tie. ``flow/eco_patch.tcl`` places each tree from its output end down: a gate goes to the free
+spare of its kind nearest the mean place of its input drivers and output loads, its inputs are
+taken off the tie and put on their nets, and a constant input stays on its tie or moves to the
+nearest tie of the other value. Each spare used is listed in ``patch.rpt`` with its distance, and stays kept from repairs. A
+tie left without loads stays in place, since removing it would change the base layers, and the
+sweep of gates left without loads passes over every spare and tie.
+
+Only when no free spare of a kind is left, or no tree fits the gate's function, is a cell added,
+and the patch log then names it (``FLW-0954`` or ``FLW-0955``). The script then takes out the
+fill, places the new cell at the mean place of its input drivers and output loads, legalizes with
+every other cell locked, removes the gates left without loads and fills again.
+
+Spare cells
+===========
+
+The layout carries 42 clusters of spare gates, placed by ``flow/spare_cells.tcl`` after the scan
+stitching in the post-global-placement hook, with their settings in ``flow/settings_place.mk``.
+A cluster is one row of nine LVT cells: a TIELOx1 and a TIEHIx1, two INVx1, a BUFx2, a BUFx4, a
+NAND2x1, a NOR2x1 and an AO22x1. There is no spare flop, because the scan check requires every
+flop on a chain. The NAND2 inputs are on the cluster's high tie and every other spare input on its
+low tie, so both ties have loads and an ECO finds either constant beside the spares. The outputs
+are open. Each cell is named ``spare_<region><n>_<slot>_<kind>``, so that area figures can count
+the spares apart from hold-fix and functional cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sites
+     - clusters
+     - placed at
+   * - grid
+     - 30
+     - an even grid of 10 columns by 3 rows over the core
+   * - ``arbiter``
+     - 3
+     - among the cells of the VL arbiter (``u_tx_core.u_vl_arbiter``)
+   * - ``decoder``
+     - 3
+     - among the cells of the configuration decoder (``u_tx_core.u_config_decoder``)
+   * - ``txcredit``
+     - 3
+     - among the cells of the transmit credit tracking (``u_tx_core.u_tx_credit``)
+   * - ``rxcredit``
+     - 3
+     - among the cells of the receive credit accounting (``u_rx_core.u_rx_credit``)
+
+A unit's three clusters stand at the median places of the thirds of its cells, taken from west to
+east. Detailed placement legalizes the spares with every other cell. The spares, ties and tie nets
+are kept from repairs (dont_touch), so the repairs after placement, clock tree and routing, the
+hold ECO and the functional ECO's sweep leave every one of them, on its ties. The stock flow's buffer
+removal runs before global placement and never sees them.
+
+The set is sized from the die and the ECO history. Release 1.1 needed no new gate and the trial
+below needs one. The ECO goals allow at most 20 rerouted nets, and a new gate touches its output
+net, one or two input nets and a tie net, so a metal-only ECO holds about six new gates at most.
+The three clusters of each listed unit hold 6 INV, 3 NAND2, 3 NOR2 and 3 AO22, enough for such an
+ECO inside the unit. The grid covers the rest of the core, 291.8 by 71.6 um, at a pitch of 29.2 by
+23.9 um, so no place is farther than 26.5 um (Manhattan) from a cluster. A cluster takes 0.656
+um2, and the 42 take 27.56 um2 in 378 cells (294 spare gates and 84 ties), 0.27% of the
+standard-cell area after the hold ECO, against a budget of 1%.
+
+The spares pass the flow's checks as they are. The equivalence proof of the placed netlist
+against the RTL needed no change, because gates with tied inputs and no loads lie in no output's
+cone, and the scan trace passes over them because they are neither flops nor on a chain.
+``make spare-list`` writes the spares of a database by kind and region, with the place and use of
+each cluster, to ``spare_list.rpt`` among the flow's reports, and fails when a cluster of the
+settings lacks a cell, a spare is not kept from repairs or not placed, or a free spare has an
+input off its tie. ``make spare-list-bad`` shows it failing on a database that lost a NAND2 spare
+and had a NOR2 spare's input taken off its tie. The cell mix of the own checks reports the spares'
+count and share of the area.
+
+Trial of the new-gate path
+==========================
+
+``make eco-spare-trial`` runs the whole stage in ``build/eco_spare_trial`` on the hold ECO's
+database of the flow's build folder, with ``tests/cases/eco_spare_trial.patch`` in place of
+``eco/``. The patch is a scratch change, never to be merged: the VL arbiter's round-robin pointer
+holds while the high-priority table is valid, one more term in its enable, which the layout has
+no gate for. The target fails unless the stage completes with its timing and equivalence and its
+``patch.rpt`` shows a spare used and no cell added. ``make eco-spare-trial-bad`` runs the layout
+step on the same difference with the spare prefix pointing at no cell, so that the gate must be
+added as a cell, placed, legalized and routed, and the same check must then fail. The record of
+the first run is in the runs table (Spare cells and the ECO trial).
 
 Sign-off of the ECO
 ===================

@@ -345,6 +345,78 @@ the workload's power of 96 mW (run r10). The chip's share holds with M8 straps a
 every 10.8 um per net, M9 straps at least 4 um wide every 20 um per net and bumps at most 60 um
 apart per rail over the block, as the specification's IR-drop budget derives.
 
+Spare cells
+===========
+
+The layout that the flow now builds carries 378 spare cells for ECOs in the metal layers, in 42
+clusters of nine (Functional ECO page, section Spare cells). Their inputs are on tie cells and
+their outputs are open, and none is a flop, so they take no part in the function, the scan chains
+or the timing models. The hand-off netlist holds them as instances with open outputs, so a check
+of the chip's netlist must accept gates without loads. ``make spare-list`` writes the list below
+for any database, with the place and use of every cluster.
+
+.. list-table:: Spare cells by kind and region
+   :header-rows: 1
+
+   * - kind
+     - grid
+     - arbiter
+     - decoder
+     - txcredit
+     - rxcredit
+     - total
+   * - INVx1
+     - 60
+     - 6
+     - 6
+     - 6
+     - 6
+     - 84
+   * - BUFx2, BUFx4, NAND2x1, NOR2x1, AO22x1, each
+     - 30
+     - 3
+     - 3
+     - 3
+     - 3
+     - 42
+   * - TIELOx1, TIEHIx1, each
+     - 30
+     - 3
+     - 3
+     - 3
+     - 3
+     - 42
+   * - all cells
+     - 270
+     - 27
+     - 27
+     - 27
+     - 27
+     - 378
+
+.. list-table:: Cluster places, lower left corner from the block's origin (um)
+   :header-rows: 1
+
+   * - region
+     - unit
+     - places
+   * - grid
+     - the whole core
+     - x 16 to 17, 46, 75, 104, 133, 161 to 163, 191 to 192, 221, 250 and 280, each at y 13,
+       37 and 61 (57 at x 280)
+   * - arbiter
+     - ``u_tx_core.u_vl_arbiter``
+     - (263.1, 44.6), (272.9, 44.6), (282.4, 41.3)
+   * - decoder
+     - ``u_tx_core.u_config_decoder``
+     - (180.7, 27.8), (255.5, 30.2), (281.6, 24.8)
+   * - txcredit
+     - ``u_tx_core.u_tx_credit``
+     - (250.1, 61.0), (257.6, 61.3), (266.0, 62.9)
+   * - rxcredit
+     - ``u_rx_core.u_rx_credit``
+     - (90.5, 33.5), (107.8, 9.5), (122.4, 8.4)
+
 Estimates
 =========
 

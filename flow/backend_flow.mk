@@ -44,11 +44,31 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS_FINAL)
 	grep -E '^chain 3: .*, [1-9][0-9]* wrong' $(FLOW_WORK)/scan_shift_cut/run.log
 	grep '^SCAN SHIFT FAIL: 1 chains' $(FLOW_WORK)/scan_shift_cut/run.log
 
+# spare cells by kind and region from a database, with every cluster of the settings whole
+SPARE_ODB ?= $(RESULTS)/7_eco.odb
+SPARE_LIST ?= $(REPORTS)/spare_list.rpt
+SPARE_BAD = $(FLOW_WORK)/spare_bad
+spare_list = SPARE_ODB=$(1) SPARE_SETTINGS=flow/settings_place.mk SPARE_LIST=$(2) $(FLOW_SCRIPT) scripts/spare_list.tcl
+
+spare-list: $(SPARE_ODB)
+	mkdir -p $(dir $(SPARE_LIST))
+	$(call spare_list,$(SPARE_ODB),$(SPARE_LIST)) > $(SPARE_LIST:.rpt=.log) 2>&1; \
+		status=$$?; grep -v '^\[\|^read ' $(SPARE_LIST:.rpt=.log); test $$status -eq 0
+
+# the same list must fail on a database that lost one spare and left another off its tie
+spare-list-bad: $(SPARE_ODB)
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	ODB=$(SPARE_ODB) BAD_ODB=$(SPARE_BAD)/damaged.odb $(FLOW_SCRIPT) tests/cases/spare_damaged.tcl > $(SPARE_BAD)/damage.log 2>&1 \
+		|| { tail -5 $(SPARE_BAD)/damage.log; exit 1; }
+	grep '^removed\|^loosened' $(SPARE_BAD)/damage.log
+	! $(call spare_list,$(SPARE_BAD)/damaged.odb,$(SPARE_BAD)/spare_list.rpt) > $(SPARE_BAD)/spare_list.log 2>&1
+	grep 'spares FAIL' $(SPARE_BAD)/spare_list.log
+
 # feed points for the sign-off configuration's [power] sources
 power-sources: $(RESULTS)/6_final.odb
 	@FINAL_ODB=$< $(FLOW_SCRIPT) flow/finish_sources.tcl 2>/dev/null | grep -v '^read \|generated-by'
 
-.PHONY: cts route gds scan-trace scan-trace-bad scan-shift scan-shift-bad power-sources
+.PHONY: cts route gds scan-trace scan-trace-bad scan-shift scan-shift-bad spare-list spare-list-bad power-sources
 cts: $(RESULTS)/4_1_cts.odb
 route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v

@@ -57,13 +57,13 @@ def read_liberty(paths):
     return cells
 
 
-def compile_function(text, inputs):
+def compile_function(text, inputs, environment=ENVIRONMENT):
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     expression = re.sub(r"(\w+)'", r"~\1", expression)
     expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
     expression = expression.replace("v['1']", "MASK").replace("v['0']", "0")
     expression = re.sub(r"(?<![\w'])1(?![\w'])", "MASK", expression)
-    return eval("lambda v: (" + expression + ") & MASK", ENVIRONMENT)
+    return eval("lambda v: (" + expression + ") & MASK", environment)
 
 
 # structural verilog
@@ -207,6 +207,7 @@ class Netlist:
                 else:
                     values[connections[pin]] = leaves("output:%s/%s" % (register_key(name), pin))
         order = self.order(values)
+        self.topological = order
         for name in order:
             master, connections = self.instances[name]
             pins = self.cells[master]["pins"]
@@ -278,6 +279,126 @@ class Netlist:
 FUNCTIONS = {}
 
 
+# spare cells
+
+def free_spares(netlist, prefix):
+    free = {}
+    for name in netlist.gates:
+        if not name.startswith(prefix):
+            continue
+        master, connections = netlist.instances[name]
+        pins = netlist.cells[master]["pins"]
+        inputs = [p for p, (d, f) in pins.items() if d == "input"]
+        if not inputs or any(d == "output" and p in connections for p, (d, f) in pins.items()):
+            continue
+        drivers = [netlist.driver.get(netlist.resolve(connections.get(p, ""))) for p in inputs]
+        if all(d and netlist.instances[d[0]][0].startswith("TIE") for d in drivers):
+            free[master] = free.get(master, 0) + 1
+    return free
+
+
+def spare_kinds(cells, masters):
+    kinds = []
+    seen = set()
+    for master in sorted(masters, key=lambda m: (sum(d == "input" for d, f in cells[m]["pins"].values()), m)):
+        pins = cells[master]["pins"]
+        inputs = [p for p, (d, f) in pins.items() if d == "input"]
+        outputs = [p for p, (d, f) in pins.items() if d == "output"]
+        if len(outputs) != 1 or not pins[outputs[0]][1]:
+            continue
+        signature = (len(inputs), truth_table(pins[outputs[0]][1], inputs))
+        if signature in seen:
+            continue
+        seen.add(signature)
+        kinds.append({"master": master, "inputs": inputs, "output": outputs[0], "function": pins[outputs[0]][1]})
+    return kinds
+
+
+SMALL = {}
+
+
+def small_function(text, width):
+    key = (text, width)
+    if key not in SMALL:
+        SMALL[key] = compile_function(text, None, {"MASK": (1 << width) - 1})
+    return SMALL[key]
+
+
+def variables(count):
+    rows = 1 << count
+    return [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(count)], rows
+
+
+def truth_table(text, inputs):
+    values, rows = variables(len(inputs))
+    return small_function(text, rows)(dict(zip(inputs, values)))
+
+
+def compositions(total, parts):
+    if parts == 1:
+        yield (total,)
+        return
+    for first in range(total + 1):
+        for rest in compositions(total - first, parts - 1):
+            yield (first,) + rest
+
+
+# The cheapest tree of spare gates, by count, whose truth table is the target. Leaves are the
+# inputs and the two constants, which the spares' ties give. Trees deeper than the budget, or
+# levels too large to search, are left out, and the gate then stays a new cell.
+def cover(target, count, kinds, most, limit=400000):
+    values, rows = variables(count)
+    full = (1 << rows) - 1
+    leaves = {0: ("const", 0), full: ("const", 1)}
+    for index, value in enumerate(values):
+        leaves.setdefault(value, ("input", index))
+    levels = [leaves]
+    known = set(leaves)
+    for cost in range(1, most + 1):
+        level = {}
+        for kind in kinds:
+            function = small_function(kind["function"], rows)
+            for parts in compositions(cost - 1, len(kind["inputs"])):
+                pools = [list(levels[part].items()) for part in parts]
+                size = 1
+                for pool in pools:
+                    size *= len(pool)
+                if size > limit:
+                    continue
+                for combo in itertools.product(*pools):
+                    value = function({pin: item[0] for pin, item in zip(kind["inputs"], combo)})
+                    if value == target:
+                        return (kind, [item[1] for item in combo])
+                    if value not in known and value not in level:
+                        level[value] = (kind, [item[1] for item in combo])
+        levels.append(level)
+        known.update(level)
+    return None
+
+
+def spare_plan(label, tree, sources, output):
+    plan = []
+    inner = [0]
+
+    def emit(node, net):
+        kind, children = node
+        pins = {}
+        for pin, child in zip(kind["inputs"], children):
+            if child[0] == "input":
+                pins[pin] = sources[child[1]]
+            elif child[0] == "const":
+                pins[pin] = "const%d" % child[1]
+            else:
+                pins[pin] = "%s_net%d" % (label, inner[0])
+                inner[0] += 1
+                emit(child, pins[pin])
+        pins[kind["output"]] = net
+        plan.append(("%s_s%d" % (label, len(plan)), kind["master"], pins))
+
+    emit(tree, output)
+    return plan
+
+
 def macro_direction(macros, master, pin):
     return macros[master].get(re.sub(r"\[\d+\]$", "", pin))
 
@@ -295,6 +416,139 @@ def read_macros(paths):
     return macros
 
 
+# One net of the placed cone that, given a new value, makes every changed endpoint right and
+# leaves every other endpoint as it is. Each candidate is forced to 0 and to 1 through its fanout,
+# which gives the patterns where its new value must be 1, must be 0, or is free. The new value is
+# then sought as a function of the candidate and one or two nets that the new netlist's cone
+# shares with the placed one, taken as an existing net where it is one, or else as the cheapest
+# tree of free spares.
+def single_point(placed, values, points, targets, changed, cone, frontier, kinds, mask, most=400):
+    endpoints_of = {}
+    for key, (name, pin, net) in points.items():
+        endpoints_of.setdefault(net, []).append(key)
+    gate_outputs = {}
+    for name in placed.gates:
+        master, connections = placed.instances[name]
+        gate_outputs[name] = [connections[p] for p, (d, f) in placed.cells[master]["pins"].items()
+                              if d == "output" and p in connections]
+    position = {name: index for index, name in enumerate(placed.topological)}
+    trees = {}
+
+    def fanout(net):
+        gates = set()
+        reached = set(endpoints_of.get(net, []))
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for name, pin in placed.loads.get(current, []):
+                if name in gate_outputs and name not in gates:
+                    gates.add(name)
+                    if len(gates) > 3000:
+                        return None, None
+                    for output in gate_outputs[name]:
+                        reached.update(endpoints_of.get(output, []))
+                        stack.append(output)
+        return sorted(gates, key=position.get), reached
+
+    def forced(net, value, gates):
+        local = {net: value}
+        for name in gates:
+            master, connections = placed.instances[name]
+            pins = placed.cells[master]["pins"]
+            inputs = {}
+            for pin, (direction, function) in pins.items():
+                if direction == "input":
+                    source = placed.resolve(connections.get(pin, "const0"))
+                    inputs[pin] = local[source] if source in local else values.get(source, 0)
+            for pin, (direction, function) in pins.items():
+                if direction == "output" and pin in connections:
+                    local[connections[pin]] = placed.function(master, pin)(inputs)
+        return local
+
+    def size(tree):
+        return 1 + sum(size(child) for child in tree[1] if not isinstance(child[0], str))
+
+    # cheapest tree over the nets for the required ones and zeros, trying every value of the free
+    # patterns' classes
+    def cheapest(nets, need1, need0):
+        must1 = []
+        must0 = []
+        free = []
+        for row in range(1 << len(nets)):
+            rows = mask
+            for index, net in enumerate(nets):
+                rows &= values[net] if row >> index & 1 else ~values[net] & mask
+            one = bool(rows & need1)
+            zero = bool(rows & need0)
+            if one and zero:
+                return None
+            (must1 if one else must0 if zero else free).append(row)
+        base = sum(1 << row for row in must1)
+        found = None
+        for choice in range(1 << len(free)):
+            table = base | sum(1 << row for index, row in enumerate(free) if choice >> index & 1)
+            if len(nets) == 1 and table == 2:
+                return (0, None, nets)
+            key = (len(nets), table)
+            if key not in trees:
+                trees[key] = cover(table, len(nets), kinds, 3)
+            if trees[key] is not None and (found is None or size(trees[key]) < found[0]):
+                found = (size(trees[key]), trees[key], nets)
+        return found
+
+    # Nets nearer the registers come first, so that of two nets that agree on every pattern the
+    # one with less logic behind it is taken. A deep net can agree with a register on every
+    # pattern and still differ in a state that the patterns never reach.
+    level = {}
+    for name in placed.topological:
+        master, connections = placed.instances[name]
+        depth = 1 + max([level.get(placed.resolve(connections[p]), 0)
+                         for p, (d, f) in placed.cells[master]["pins"].items() if d == "input" and p in connections] or [0])
+        for output in gate_outputs[name]:
+            level[output] = depth
+    pool = sorted((net for net in frontier if net in values), key=lambda net: level.get(net, 0))
+
+    best = None
+    tried = 0
+    for point in sorted(cone, key=lambda n: (len(placed.loads.get(n, [])), n)):
+        if point.startswith("const") or point not in values or tried >= most:
+            continue
+        gates, reached = fanout(point)
+        if gates is None or not set(changed) <= reached:
+            continue
+        tried += 1
+        right = []
+        for value in (0, mask):
+            local = forced(point, value, gates)
+            ok = mask
+            for key in reached:
+                net = points[key][2]
+                ok &= ~((local[net] if net in local else values.get(net, 0)) ^ targets[key]) & mask
+            right.append(ok)
+        if (right[0] | right[1]) != mask:
+            continue
+        need1 = right[1] & ~right[0] & mask
+        need0 = right[0] & ~right[1] & mask
+
+        # nets after the candidate would close a loop through the new gate
+        after = {output for name in gates for output in gate_outputs[name]}
+        usable = [net for net in pool if net != point and net not in after]
+        options = [[net] for net in usable]
+        options += [[point, net] for net in usable]
+        options += [[point, a, b] for a, b in itertools.combinations(usable[:12], 2)]
+        found = None
+        for nets in options:
+            result = cheapest(nets, need1, need0)
+            if result is not None and (found is None or result[0] < found[0]):
+                found = result
+                if found[0] == 0:
+                    break
+        loads = len(placed.loads.get(point, []))
+        if found and (best is None or (found[0], loads) < (best[1][0], best[2])):
+            best = (point, found, loads)
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
@@ -302,6 +556,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--spare-prefix", default="spare_", help="names of the spare cells in the placed netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout adds or rewires")
@@ -395,6 +650,11 @@ def main():
     print("endpoints compared: %d, changed: %d" % (len(synth_points), len(changed)))
     for key in changed:
         print("changed %s in %d patterns" % (key, patterns[key]))
+    if not changed:
+        print("eco_diff: no register, macro input or output port of the new netlist differs from the placed one in "
+              "%d patterns, so there is nothing to make: the patch changes no function, or its change is too rare "
+              "for the patterns" % bin(ENVIRONMENT["MASK"]).count("1"))
+        sys.exit(1)
 
     # placed nets by value, preferring nets already in the changed endpoints' cones
     by_value = {}
@@ -444,7 +704,6 @@ def main():
             sys.exit("eco_diff: net %s of the new netlist has no match and no gate" % net)
         name, out_pin = synth.driver[net]
         master, connections = synth.instances[name]
-        label = "%s%d" % (arguments.prefix, len(new_gates))
         mapping = {}
         for pin, (direction, function) in synth.cells[master]["pins"].items():
             if direction == "input" and pin in connections:
@@ -457,7 +716,7 @@ def main():
                     new_nets[target] = "%snet%d" % (arguments.prefix, len(new_nets))
                 outputs[pin] = new_nets[target]
                 visited[target] = new_nets[target]
-        new_gates.append((label, master, mapping, outputs))
+        new_gates.append(("%s%d" % (arguments.prefix, len(new_gates)), master, mapping, outputs))
         return visited[net]
 
     # A changed endpoint whose placed driver is a gate that drives nothing else keeps that gate,
@@ -505,15 +764,116 @@ def main():
         source = build(net)
         rewires.append((placed_name, placed_pin, source, placed_net))
 
+    # New gates go onto free spares where a tree of at most a few spares gives the same function,
+    # with constants from the spares' ties. Only a gate that no such tree fits stays a new cell.
+    free = free_spares(placed, arguments.spare_prefix)
+    kinds = spare_kinds(cells, free)
+    print("free spares: %s" % (", ".join("%s %d" % item for item in sorted(free.items())) or "none"))
+    left = dict(free)
+    on_spares = []
+    new_cells = []
+
+    # Where the change needs new gates, one net of the placed cone that takes a new value is
+    # sought first, because the new netlist's cone was drawn anew and rebuilding it from the top
+    # takes far more gates than the term that the patch adds.
+    point = None
+    if new_gates:
+        targets = {}
+        for key, (name, pin, net) in placed_points.items():
+            if key in synth_points and not inserted(key):
+                targets[key] = synth_values.get(synth_points[key][2], 0)
+            else:
+                targets[key] = placed_values.get(net, 0)
+        frontier = []
+        seen_nets = set()
+        queue = [synth.resolve(synth_points[key][2]) for key in changed]
+        while queue:
+            net = queue.pop(0)
+            if net in seen_nets:
+                continue
+            seen_nets.add(net)
+            match = placed_match(synth_values.get(net, 0))
+            if match is not None:
+                if not match.startswith("const") and match not in frontier:
+                    frontier.append(match)
+                continue
+            if net in synth.driver and synth.driver[net][0] not in synth.sequential:
+                master, connections = synth.instances[synth.driver[net][0]]
+                for pin, (direction, function) in synth.cells[master]["pins"].items():
+                    if direction == "input" and pin in connections:
+                        queue.append(synth.resolve(connections[pin]))
+
+        # The register outputs and ports a few gates below those nets join them, because a net
+        # that agrees with the new logic on every pattern may stand for a plainer signal beneath.
+        queue = [(net, 0) for net in seen_nets]
+        while queue:
+            net, depth = queue.pop(0)
+            driver = synth.driver.get(net)
+            if net in synth.ports or (driver and driver[0] in synth.sequential):
+                match = placed_match(synth_values.get(net, 0))
+                if match is not None and not match.startswith("const") and match not in frontier:
+                    frontier.append(match)
+                continue
+            if driver and depth < 6:
+                master, connections = synth.instances[driver[0]]
+                for pin, (direction, function) in synth.cells[master]["pins"].items():
+                    if direction == "input" and pin in connections:
+                        below = synth.resolve(connections[pin])
+                        if below not in seen_nets:
+                            seen_nets.add(below)
+                            queue.append((below, depth + 1))
+        point = single_point(placed, placed_values, placed_points, targets, changed,
+                             [net for net in cone if net not in placed.ports], frontier, kinds, ENVIRONMENT["MASK"])
+    if point:
+        net, (cost, tree, nets), loads = point
+        source = nets[0] if cost == 0 else "%snet0" % arguments.prefix
+        print("single point: %s (%d loads) takes %s, %d spare cells over %s" % (net, loads, source, cost, " ".join(nets)))
+        if cost:
+            on_spares.append(("%s0" % arguments.prefix, "single point", spare_plan("%s0" % arguments.prefix, tree, nets, source)))
+        moves = [(name, pin, source, net) for name, pin in placed.loads.get(net, [])]
+        rewires = []
+        new_gates = []
+    for label, master, mapping, outputs in new_gates:
+        pins = cells[master]["pins"]
+        inputs = [p for p, (d, f) in pins.items() if d == "input"]
+        plan = None
+        if kinds and len(outputs) == 1 and len(inputs) <= 6:
+            output_pin, output_net = next(iter(outputs.items()))
+            target = truth_table(pins[output_pin][1], inputs)
+            tree = cover(target, len(inputs), kinds, 3)
+            if tree:
+                plan = spare_plan(label, tree, [mapping.get(p, "const0") for p in inputs], output_net)
+                need = {}
+                for spare, kind, spare_pins in plan:
+                    need[kind] = need.get(kind, 0) + 1
+                if all(left.get(kind, 0) >= number for kind, number in need.items()):
+                    for kind, number in need.items():
+                        left[kind] -= number
+                else:
+                    plan = None
+        if plan:
+            on_spares.append((label, master, plan))
+        else:
+            new_cells.append((label, master, mapping, outputs))
+            print("no spare fits %s (%s), so it stays a new cell" % (label, master))
+
     with open(arguments.out, "w") as handle:
         handle.write("# written by flow/eco_diff.py from %s and %s\n" % (arguments.placed, arguments.synth))
-        for label, master, mapping, outputs in new_gates:
+        for label, master, plan in on_spares:
+            for spare, kind, spare_pins in plan:
+                handle.write("spare %s %s {%s}\n" % (spare, kind, " ".join("{%s %s}" % item for item in sorted(spare_pins.items()))))
+        for label, master, mapping, outputs in new_cells:
             pins = " ".join("{%s %s}" % (p, n) for p, n in sorted(list(mapping.items()) + list(outputs.items())))
             handle.write("cell %s %s {%s}\n" % (label, master, pins))
         for name, pin, source, old in moves + rewires:
             handle.write("connect {%s} %s %s %s\n" % (name, pin, source, old))
-    print("new cells: %d, gate inputs moved: %d, endpoints moved: %d" % (len(new_gates), len(moves), len(rewires)))
-    for label, master, mapping, outputs in new_gates:
+    print("new gates: %d, on spares: %d (%d spare cells), new cells: %d, gate inputs moved: %d, endpoints moved: %d"
+          % (len(new_gates), len(on_spares), sum(len(plan) for label, master, plan in on_spares), len(new_cells),
+             len(moves), len(rewires)))
+    for label, master, plan in on_spares:
+        for spare, kind, spare_pins in plan:
+            print("spare %s for %s (%s): %s %s" % (spare, label, master, kind, spare_pins))
+    for label, master, mapping, outputs in new_cells:
         print("cell %s %s inputs %s outputs %s" % (label, master, mapping, outputs))
 
 

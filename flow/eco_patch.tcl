@@ -12,33 +12,246 @@ proc find_net {block name} {
     return $net
 }
 
-# the patch: cells to add and inputs to move, as listed by flow/eco_diff.py
+# the patch: spare gates to use, cells to add and inputs to move, as listed by flow/eco_diff.py
 set channel [open $::env(PATCH)]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
-set added {}
+set spares {}
+set listed {}
 set moves {}
 foreach line $lines {
     if {[string match "#*" $line]} {
         continue
     }
-    if {[regexp {^cell (\S+) (\S+) \{(.*)\}$} $line -> name master pins]} {
-        lappend added [list $name $master $pins]
+    if {[regexp {^spare (\S+) (\S+) \{(.*)\}$} $line -> name master pins]} {
+        lappend spares [list $name $master $pins]
+    } elseif {[regexp {^cell (\S+) (\S+) \{(.*)\}$} $line -> name master pins]} {
+        lappend listed [list $name $master $pins]
     } elseif {[regexp {^connect \{(.*)\} (\S+) (\S+) (\S+)$} $line -> inst pin net old]} {
         lappend moves [list $inst $pin $net $old]
     } else {
         error "patch line not understood: $line"
     }
 }
-utl::info FLW 950 "patch: [llength $added] cells to add, [llength $moves] inputs to move"
+utl::info FLW 950 "patch: [llength $spares] spare gates to use, [llength $listed] cells to add, [llength $moves] inputs to move"
 
-# Fill comes out only where cells are added. A patch of moved inputs alone leaves every cell where
-# it is, so that the change stays in the metal layers.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [expr {$found ? [list $x $y] : [centre [$iterm getInst]]}]
+}
+
+# value of the tie cell that drives a net, or nothing
+proc tie_value {net} {
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    switch -glob [[[[$net getFirstOutput] getInst] getMaster] getName] {
+        TIELO* { return 0 }
+        TIEHI* { return 1 }
+    }
+    return ""
+}
+
+# Free spares are the cells named with the spare prefix whose every input is on a tie and whose
+# output is open.
+set free {}
+set ties {0 {} 1 {}}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+        dict lappend ties 0 $inst
+        continue
+    }
+    if {[string match TIEHI* $master]} {
+        dict lappend ties 1 $inst
+        continue
+    }
+    if {[string first $::env(SPARE_PREFIX) [$inst getName]] != 0} {
+        continue
+    }
+    set open 1
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set open 0
+        } elseif {[$iterm isInputSignal]} {
+            incr inputs
+            if {[tie_value [$iterm getNet]] eq ""} {
+                set open 0
+            }
+        }
+    }
+    if {$open && $inputs} {
+        dict lappend free $master $inst
+    }
+}
+utl::info FLW 953 "spares: [join [lmap {master insts} $free {string cat "[llength $insts] $master"}] {, }] free"
+
+# net of the nearest tie of a value, for a constant input
+proc tie_net {value place} {
+    lassign $place x y
+    set best ""
+    set best_distance inf
+    foreach tie [dict get $::ties $value] {
+        lassign [centre $tie] tie_x tie_y
+        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $tie
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no tie cell gives the constant $value"
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[$iterm getNet] eq "NULL"} {
+                rewire $iterm [odb::dbNet_create [ord::get_db_block] "[$best getName]_net"]
+            }
+            return [$iterm getNet]
+        }
+    }
+}
+
+# places that each net of the patch will reach: moved inputs now, and the gates of the patch as
+# they are placed
+set reach {}
+foreach move $moves {
+    lassign $move name pin net_name
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        dict lappend reach $net_name [pin_place [$inst findITerm $pin]]
+    }
+}
+
+# Place of a new gate: the mean of the drivers of its inputs and the loads of its output, so
+# that a net with loads all over the core does not pull it away.
+proc gate_place {label master pins} {
+    set block [ord::get_db_block]
+    set places {}
+    foreach pair $pins {
+        lassign $pair pin net_name
+        if {[regexp {^const[01]$} $net_name]} {
+            continue
+        }
+        if {[dict exists $::reach $net_name]} {
+            lappend places {*}[dict get $::reach $net_name]
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[[[[ord::get_db] findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend places [pin_place $iterm]
+                }
+            }
+        } elseif {[$net getFirstOutput] ne "NULL"} {
+            lappend places [pin_place [$net getFirstOutput]]
+        } else {
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend places [list [$box xCenter] [$box yCenter]]
+            }
+        }
+    }
+    if {![llength $places]} {
+        error "$label has no placed pin to be placed by"
+    }
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+# Each spare gate takes the nearest free spare of its kind, from the output end of each tree
+# down, so that the gates of a tree gather by its loads. Only where none is left is a cell added.
+set spare_use {}
+set taken {}
+set added {}
+foreach gate [lreverse $spares] {
+    lassign $gate label master pins
+    lassign [gate_place $label $master $pins] x y
+    set best ""
+    set best_distance inf
+    if {[dict exists $free $master]} {
+        foreach inst [dict get $free $master] {
+            if {[dict exists $taken $inst]} {
+                continue
+            }
+            lassign [centre $inst] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 954 "no free $master spare is left for $label, so a cell is added"
+        lappend added [list $label $master $pins [list $x $y]]
+        continue
+    }
+    dict set taken $best 1
+    dict set spare_use $label [list $best $master [ord::dbu_to_microns $best_distance]]
+    foreach pair $pins {
+        dict lappend reach [lindex $pair 1] [centre $best]
+    }
+}
+foreach cell $listed {
+    lassign $cell label master pins
+    utl::warn FLW 955 "no spare fits $label ($master), so a cell is added"
+    lappend added [list $label $master $pins [gate_place $label $master $pins]]
+}
+
+# nets that the patch's gates drive, made here when a moved input needs them first
+set produced {}
+foreach gate [concat $spares $listed] {
+    foreach pair [lindex $gate 2] {
+        dict set produced [lindex $pair 1] 1
+    }
+}
+
+# Fill comes out only where cells are added. A patch of moved inputs and spare gates leaves every
+# cell where it is, so that the change stays in the metal layers.
 set metal_only [expr {[llength $added] == 0}]
 if {!$metal_only} {
     remove_fillers
 }
 global_route -start_incremental
+
+# Spares, ties and tie nets are kept from repairs, and the database refuses to rewire a kept
+# instance or net, so each is released for its own change and kept again after it.
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set kept [list $inst [$inst isDoNotTouch]]
+    foreach other [list [$iterm getNet] $net] {
+        if {$other ne "NULL" && $other ne ""} {
+            lappend kept $other [$other isDoNotTouch]
+        }
+    }
+    foreach {object flag} $kept {
+        $object setDoNotTouch 0
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne ""} {
+        $iterm connect $net
+    }
+    foreach {object flag} $kept {
+        $object setDoNotTouch $flag
+    }
+}
 
 # moved inputs
 # Every input is checked against the net that the patch expects it on, so that a patch written
@@ -55,30 +268,65 @@ foreach move $moves {
     if {$old eq "NULL" || [$old getName] ne $old_name} {
         error "$name/$pin is not on $old_name"
     }
-    set net [find_net $block $net_name]
-    $iterm disconnect
-    $iterm connect $net
+    if {[regexp {^const([01])$} $net_name -> value]} {
+        set net [tie_net $value [pin_place $iterm]]
+    } else {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" && [dict exists $produced $net_name]} {
+            set net [odb::dbNet_create $block $net_name]
+        }
+        if {$net eq "NULL"} {
+            set net [find_net $block $net_name]
+        }
+    }
+    rewire $iterm $net
     dict set touched [$old getName] 1
-    dict set touched $net_name 1
+    dict set touched [$net getName] 1
 }
 
-# new cells, at the mean place of the pins of their nets
+# pins of a used spare or a new cell onto the patch's nets, constants onto the nearest tie
+proc connect_pins {inst pins} {
+    set block [ord::get_db_block]
+    foreach pair $pins {
+        lassign $pair pin net_name
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {[regexp {^const([01])$} $net_name -> value]} {
+            if {[tie_value $old] eq $value} {
+                continue
+            }
+            set net [tie_net $value [centre $inst]]
+        } else {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+            }
+        }
+        if {$old ne "NULL"} {
+            dict set ::touched [$old getName] 1
+        }
+        rewire $iterm $net
+        dict set ::touched [$net getName] 1
+    }
+}
+
+# spares taken off their ties
+dict for {label use} $spare_use {
+    lassign $use inst master distance
+    connect_pins $inst [lindex [lsearch -inline -index 0 $spares $label] 2]
+}
+
+# new cells where the patch's gates will be, legalized below
 foreach cell $added {
-    lassign $cell name master_name pins
+    lassign $cell name master_name pins place
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "no cell $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
-    foreach pair $pins {
-        lassign $pair pin net_name
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block $net_name]
-        }
-        [$inst findITerm $pin] connect $net
-        dict set touched $net_name 1
-    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+    connect_pins $inst $pins
 }
 
 # gates left without loads
@@ -151,37 +399,10 @@ foreach name [dict keys $touched] {
         dict unset touched $name
     }
 }
-utl::info FLW 951 "patch applied: [llength $moves] inputs moved, [llength $added] cells added, [llength $removed] cells removed, [dict size $spare] left as spares, [llength $gone] nets removed"
+utl::info FLW 951 "patch applied: [llength $moves] inputs moved, [dict size $spare_use] spares used, [llength $added] cells added, [llength $removed] cells removed, [dict size $spare] left as spares, [llength $gone] nets removed"
 
-# new cells next to the pins of their nets, legalized with every other cell locked
+# new cells legalized with every other cell locked
 if {!$metal_only} {
-    foreach cell $added {
-        set inst [$block findInst [lindex $cell 0]]
-        set x 0
-        set y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
-                    lassign [$other getAvgXY] found px py
-                    if {$found} {
-                        incr x $px
-                        incr y $py
-                        incr count
-                    }
-                }
-            }
-        }
-        if {!$count} {
-            error "cell [lindex $cell 0] has no placed neighbour"
-        }
-        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-        $inst setPlacementStatus PLACED
-    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [string first $::env(CELL_PREFIX) [$inst getName]] != 0} {
@@ -243,6 +464,10 @@ puts $listing "metal_only $metal_only"
 foreach move $moves {
     puts $listing "moved [join $move]"
 }
+dict for {label use} $spare_use {
+    lassign $use inst master distance
+    puts $listing [format "used %s %s %s %.2f" $label [$inst getName] $master $distance]
+}
 foreach cell $added {
     puts $listing "added [lindex $cell 0] [lindex $cell 1]"
 }
@@ -255,7 +480,7 @@ dict for {name master} $spare {
 foreach name [lsort -unique $rerouted] {
     puts $listing "rerouted $name"
 }
-puts $listing "end [llength $moves] [llength $added] [llength $removed] [dict size $spare] [llength [lsort -unique $rerouted]]"
+puts $listing "end [llength $moves] [llength $added] [llength $removed] [dict size $spare] [llength [lsort -unique $rerouted]] [dict size $spare_use]"
 close $listing
 
 # views

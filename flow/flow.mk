@@ -79,7 +79,7 @@ $(eval $(call flow_step,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb
 $(eval $(call flow_step,2_floorplan,$(RESULTS)/2_3_floorplan_tapcell.odb,PRE_PDN_TCL|POST_PDN_TCL|PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan,$(SETTINGS_FLOORPLAN)))
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc,PRE_GLOBAL_PLACE_SKIP_IO_TCL|POST_GLOBAL_PLACE_SKIP_IO_TCL,do-3_1_place_gp_skip_io,$(SETTINGS_PLACE)))
 $(eval $(call flow_step,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/2_floorplan.sdc,PRE_IO_PLACEMENT_TCL|POST_IO_PLACEMENT_TCL,do-3_2_place_iop,$(SETTINGS_PLACE)))
-$(eval $(call flow_step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc flow/port_buffers.tcl,PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL,do-3_3_place_gp,$(SETTINGS_PLACE)))
+$(eval $(call flow_step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc flow/port_buffers.tcl flow/spare_cells.tcl,PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL,do-3_3_place_gp,$(SETTINGS_PLACE)))
 $(eval $(call flow_step,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc,PRE_RESIZE_TCL|POST_RESIZE_TCL,do-3_4_place_resized,$(SETTINGS_PLACE)))
 $(eval $(call flow_step,3_place,$(RESULTS)/3_4_place_resized.odb $(RESULTS)/2_floorplan.sdc,PRE_DETAIL_PLACE_TCL|POST_DETAIL_PLACE_TCL,do-3_5_place_dp do-3_place do-3_place.sdc,$(SETTINGS_PLACE)))
 

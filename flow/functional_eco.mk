@@ -18,6 +18,7 @@ ECO_LAYOUT_THREADS ?= 8
 ECO_FINAL = $(ECO_RESULTS)/final
 ECO_HOLD_DIR = $(ECO_RESULTS)/hold
 ECO_PATCH_TIMING = $(ECO_REPORTS)/timing_patch
+ECO_SPARE_PREFIX = spare_
 ECO_FINAL_TIMING = $(ECO_REPORTS)/timing_final
 
 # patched copy of the sources, with a design description whose paths lead into it
@@ -50,7 +51,7 @@ $(ECO_DIFF): $(ECO_STAMPS)/diff.md5
 	mkdir -p $(@D)
 	python3 flow/eco_diff.py --placed $(ECO_START_NETLIST) --synth $(ECO_SYNTH) \
 		--liberty $(filter-out $(MACRO_LIB_FILES),$(SLOW_LIBERTY)) --macro-liberty $(MACRO_LIB_FILES) \
-		--inserted 'scan_out*' --inserted-cells 'scan_lockup_*' --out $@.part > $(ECO_REPORTS)/diff.log 2>&1 || { tail -20 $(ECO_REPORTS)/diff.log; exit 1; }
+		--inserted 'scan_out*' --inserted-cells 'scan_lockup_*' --spare-prefix $(ECO_SPARE_PREFIX) --out $@.part > $(ECO_REPORTS)/diff.log 2>&1 || { tail -20 $(ECO_REPORTS)/diff.log; exit 1; }
 	mv $@.part $@
 	grep -v '^cell ' $(ECO_REPORTS)/diff.log | grep -v '^changed ' ; grep -c '^changed ' $(ECO_REPORTS)/diff.log
 
@@ -63,10 +64,10 @@ $(ECO_STAMPS)/patch.md5: $(ECO_START_ODB) $(ECO_DIFF) flow/eco_patch.tcl FORCE
 $(ECO_RESULTS)/8_patch.odb $(ECO_RESULTS)/8_patch.spef &: $(ECO_STAMPS)/patch.md5
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	LIB_FILES="$(SLOW_LIBERTY)" START_ODB=$(ECO_START_ODB) PATCH=$(ECO_DIFF) REPORT_DIR=$(ECO_REPORTS) \
-	OUT_DIR=$(ECO_RESULTS) CELL_PREFIX=eco_ FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	OUT_DIR=$(ECO_RESULTS) CELL_PREFIX=eco_ SPARE_PREFIX=$(ECO_SPARE_PREFIX) FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 		$(PNR_EXE) -no_init -threads $(ECO_LAYOUT_THREADS) -exit flow/eco_patch.tcl > $(ECO_REPORTS)/patch.log 2>&1 \
 		|| { tail -20 $(ECO_REPORTS)/patch.log; exit 1; }
-	grep 'FLW-095[01]' $(ECO_REPORTS)/patch.log
+	grep 'FLW-095[0-5]' $(ECO_REPORTS)/patch.log
 
 # The hold repair of 1.0 is run again on the patched database, in a folder where that database
 # stands under the name the script reads. It pads the endpoints that the patch left under its
@@ -135,10 +136,42 @@ eco-layout-bad: $(ECO_DIFF) $(ECO_START_ODB)
 	rm -rf $(ECO_LAYOUT_BAD) && mkdir -p $(ECO_LAYOUT_BAD)
 	awk '!done && /^connect / {$$5 = $$5 "_elsewhere"; done = 1} {print}' $(ECO_DIFF) > $(ECO_LAYOUT_BAD)/patch.tcl
 	! LIB_FILES="$(SLOW_LIBERTY)" START_ODB=$(ECO_START_ODB) PATCH=$(ECO_LAYOUT_BAD)/patch.tcl REPORT_DIR=$(ECO_LAYOUT_BAD) \
-	OUT_DIR=$(ECO_LAYOUT_BAD) CELL_PREFIX=eco_ FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	OUT_DIR=$(ECO_LAYOUT_BAD) CELL_PREFIX=eco_ SPARE_PREFIX=$(ECO_SPARE_PREFIX) FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 		$(PNR_EXE) -no_init -threads 1 -exit flow/eco_patch.tcl > $(ECO_LAYOUT_BAD)/patch.log 2>&1
 	grep 'is not on .*_elsewhere' $(ECO_LAYOUT_BAD)/patch.log
 	test ! -e $(ECO_LAYOUT_BAD)/8_patch.odb
+
+# A trial of the path for new gates, on a scratch patch whose enable term the layout lacks, in a
+# build folder of its own. It must take every new gate from the spares and add no cell.
+ECO_TRIAL_PATCH = tests/cases/eco_spare_trial.patch
+ECO_TRIAL_BUILD = build/eco_spare_trial
+spare_trial_check = awk '$$1 == "end" {found = 1; if ($$3 != 0 || $$7 < 1) bad = 1} END {exit !(found && !bad)}' $(1)
+
+.PHONY: eco-spare-trial eco-spare-trial-bad eco-empty-bad
+eco-spare-trial: $(ECO_START_ODB)
+	$(MAKE) --no-print-directory eco-layout ECO_PATCHES=$(ECO_TRIAL_PATCH) ECO_BUILD=$(ECO_TRIAL_BUILD)
+	grep -h '^used \|^added \|^end ' $(ECO_TRIAL_BUILD)/reports/patch.rpt
+	$(call spare_trial_check,$(ECO_TRIAL_BUILD)/reports/patch.rpt)
+
+# the same check must fail when no spare can be found, and the cell that is then added is
+# placed, legalized and routed
+ECO_TRIAL_BAD = $(abspath $(ECO_TRIAL_BUILD))/no_spares
+eco-spare-trial-bad: $(ECO_START_ODB)
+	$(MAKE) --no-print-directory eco-diff ECO_PATCHES=$(ECO_TRIAL_PATCH) ECO_BUILD=$(ECO_TRIAL_BUILD)
+	rm -rf $(ECO_TRIAL_BAD) && mkdir -p $(ECO_TRIAL_BAD)
+	LIB_FILES="$(SLOW_LIBERTY)" START_ODB=$(ECO_START_ODB) PATCH=$(ECO_TRIAL_BUILD)/reports/patch.tcl REPORT_DIR=$(ECO_TRIAL_BAD) \
+	OUT_DIR=$(ECO_TRIAL_BAD) CELL_PREFIX=eco_ SPARE_PREFIX=no_such_cell_ FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+		$(PNR_EXE) -no_init -threads $(ECO_LAYOUT_THREADS) -exit flow/eco_patch.tcl > $(ECO_TRIAL_BAD)/patch.log 2>&1 \
+		|| { tail -20 $(ECO_TRIAL_BAD)/patch.log; exit 1; }
+	grep 'FLW-095[0-5]' $(ECO_TRIAL_BAD)/patch.log
+	! $(call spare_trial_check,$(ECO_TRIAL_BAD)/patch.rpt)
+
+# a patch that changes the text and no function must stop the stage at the difference
+ECO_EMPTY_BUILD = build/eco_empty_bad
+eco-empty-bad:
+	rm -f $(ECO_EMPTY_BUILD)/reports/diff.log
+	! $(MAKE) --no-print-directory eco-diff ECO_PATCHES=tests/cases/eco_no_change.patch ECO_BUILD=$(ECO_EMPTY_BUILD)
+	grep 'nothing to make' $(ECO_EMPTY_BUILD)/reports/diff.log
 
 # equivalence of the ECO's netlist with the patched RTL, as the flow proves the placed netlist
 ECO_EQUIV_DIR = $(realpath $(ECO_WORK))/equiv

@@ -222,3 +222,4 @@ utl::info FLW 916 "scan: $total flops in $chain_count chains, $lockup_count lock
 global_connect
 
 source $::env(FLOW_DIR)/port_buffers.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl

@@ -178,3 +178,16 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 61,466 placed (44,926 synthesized)
      - 10,053
      - `clock trees for 315 ps <r14-clock-tree.rst>`_
+   * - r15 spare cells and the ECO trial
+     - ec990e8 with the spare cells' files
+     - routed, hold ECO, floorplan and placement checks, equivalence, spare list; functional ECO of
+       a scratch patch on one spare (0 cells added), timed and proved equal
+     - worst endpoint at func SS +93.9 (without spares +85.2) from the hold ECO's timing, records
+       not run
+     - 0
+     - +6.6 (shift FF)
+     - not recorded
+     - not run
+     - 61,621 placed, 378 of them spares
+     - 10,056
+     - `spare cells and the ECO trial <r15-spare-cells.rst>`_

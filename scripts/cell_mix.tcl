@@ -88,7 +88,7 @@ proc survey {file {tree {}}} {
     set micron [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set result [dict create core [expr {double([$core dx]) * [$core dy] / ($micron * $micron)}] \
-        cells 0.0 macros 0.0 macro_count 0 routed 0]
+        cells 0.0 macros 0.0 macro_count 0 routed 0 spare_count 0 spare_area 0.0]
     foreach part {logic tree} {
         foreach vt {SLVT LVT RVT} {
             dict set result count $part $vt 0
@@ -113,6 +113,10 @@ proc survey {file {tree {}}} {
         }
         set part [expr {[dict exists $tree [$inst getName]] ? "tree" : "logic"}]
         dict set result cells [expr {[dict get $result cells] + [area $master $micron]}]
+        if {[string match spare_* [$inst getName]]} {
+            dict incr result spare_count
+            dict set result spare_area [expr {[dict get $result spare_area] + [area $master $micron]}]
+        }
         dict set result count $part $vt [expr {[dict get $result count $part $vt] + 1}]
         dict set result area $part $vt [expr {[dict get $result area $part $vt] + [area $master $micron]}]
     }
@@ -157,6 +161,8 @@ puts [format $format figure value verdict]
 puts [format $format "standard cells" $cell_count -]
 puts [format $format "macros" [dict get $final macro_count] -]
 puts [format $format "clock tree cells" [total $final count tree] -]
+puts [format $format "spare cells (spare_*)" [dict get $final spare_count] -]
+puts [format $format "spare share of cell area %" [format %.2f [expr {100.0 * [dict get $final spare_area] / [dict get $final cells]}]] -]
 foreach vt {SLVT LVT RVT} {
     set cell_share [expr {100.0 * [total $final count {logic tree} $vt] / $cell_count}]
     set area_share [expr {100.0 * [total $final area {logic tree} $vt] / [dict get $final cells]}]

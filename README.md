@@ -82,9 +82,11 @@ or by reading, are listed in full on the verification page; the main ones are:
   walker only, and only the probe runs (`make probes`), which stand outside the sign-off bench,
   show that it is still reached. The flow-control path's exact length is checked by those runs
   alone too.
-- The ECO stage's path for patches that need new cells (placement next to the loads, legalization
-  with every other cell locked) has not been run on this design. Its difference search proposes
-  the change by simulation, and only the equivalence proofs that follow make it sure.
+- The layout that the flow builds now carries 42 clusters of spare gates (378 cells, 0.27% of the cell area), and the
+  ECO stage takes a patch's new gates from them ([doc/eco.rst](doc/eco.rst), sections Metal only
+  and Spare cells). That path has been run on a scratch patch only. The difference search
+  proposes the change by simulation and can miss a change that shows under a rare condition
+  alone, and only the equivalence proofs that follow make it sure.
 - The ECO's patched path is now the longest register path of `core_clk` (+76.2 ps at SS), because
   the two `load` nets drive 31 and 30 pins from cells sized for 9 and 8. Resizing them would have
   changed the base layers.
@@ -119,6 +121,8 @@ synthesis, the simulator, the router and the equivalence check.
 | `make vt` | leakage recovery on the hold ECO's database: cells off the clock networks take their RVT twin where setup slack allows, with timing of both modes at SS, TT and FF and power per corner ([doc/leakage.rst](doc/leakage.rst)); `make vt-bad` shows its check failing |
 | `make scan-trace scan-shift` | the final scan chains traced through the hold ECO's database against the report of the stitching after the clock trees, and shifted through in the simulator; `make scan-trace-bad scan-shift-bad` show both failing |
 | `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
+| `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
+| `make spare-list` | the spare cells of the hold ECO's database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
