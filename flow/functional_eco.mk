@@ -12,8 +12,8 @@ ECO_STAMPS = $(ECO_WORK)/stamps
 ECO_SYNTH = $(ECO_WORK)/flow/synth/wezen_ll.v
 ECO_RESULTS = $(ECO_WORK)/results
 ECO_REPORTS = $(ECO_WORK)/reports
-ECO_START_ODB = $(RESULTS)/7_eco.odb
-ECO_START_NETLIST = $(RESULTS)/7_eco.v
+ECO_START_ODB = $(FINAL).odb
+ECO_START_NETLIST = $(FINAL).v
 ECO_LAYOUT_THREADS ?= 8
 ECO_FINAL = $(ECO_RESULTS)/final
 ECO_HOLD_DIR = $(ECO_RESULTS)/hold
@@ -98,15 +98,11 @@ $(ECO_FINAL).spef: $(ECO_HOLD_DIR)/7_eco.spef
 	cp $< $@
 
 # The flow's technology file names its LEFs relative to the flow's results folder, and a DEF
-# streamed from another folder would lose its vias with warnings only. The ECO streams with a copy
-# whose LEF paths are absolute.
-$(ECO_WORK)/klayout.lyt: $(ECO_HOLD_DIR)/7_eco.def
-	$(ORFS) do-klayout_tech do-klayout
-	python3 -c 'import os, re, sys; text = open(sys.argv[1]).read(); \
-		print(re.sub(r"<lef-files>([^<]*)</lef-files>", lambda m: "<lef-files>%s</lef-files>" % \
-		os.path.normpath(os.path.join(sys.argv[2], m.group(1))), text), end="")' \
-		$(ECO_KLAYOUT_TECH) $(RESULTS) > $@
-	! grep -o '<lef-files>[^/][^<]*' $@
+# streamed from another folder would lose its vias with warnings only. The ECO streams with the Vt
+# swap's copy, whose LEF paths are absolute and which lists the RVT cells.
+$(ECO_WORK)/klayout.lyt: $(VT_KLAYOUT_TECH)
+	mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_WORK)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=wezen_ll -rd in_def=$< \
