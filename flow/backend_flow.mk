@@ -45,7 +45,7 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS_FINAL)
 	grep '^SCAN SHIFT FAIL: 1 chains' $(FLOW_WORK)/scan_shift_cut/run.log
 
 # spare cells by kind and region from a database, with every cluster of the settings whole
-SPARE_ODB ?= $(RESULTS)/7_eco.odb
+SPARE_ODB ?= $(FINAL).odb
 SPARE_LIST ?= $(REPORTS)/spare_list.rpt
 SPARE_BAD = $(FLOW_WORK)/spare_bad
 spare_list = SPARE_ODB=$(1) SPARE_SETTINGS=flow/settings_place.mk SPARE_LIST=$(2) $(FLOW_SCRIPT) scripts/spare_list.tcl
@@ -93,6 +93,7 @@ signoff: place-check floorplan-check eco eco-bad vt vt-bad
 	status=0; \
 	$(MAKE) --no-print-directory scan-trace scan-trace-bad scan-shift scan-shift-bad SCAN_DEF=$(FINAL).def \
 		SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory spare-list spare-list-bad SPARE_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
