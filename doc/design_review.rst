@@ -7,7 +7,10 @@ They worked concrete cases through it and reported only faults that they could s
 failing case. Rows 1 to 12 are the findings of that review. Rows 13 to 17 come from a second
 review of the revised plan, and rows 18 to 28 from a review of the signed-off block and its
 records. Rows 29 to 32 are the finding and the cases of release 1.1, which changes the released
-layout by an ECO. Every fix is part of the specification.
+layout by an ECO. Rows 33 to 38 are the findings of a review of the plan for release 2.0, a new
+layout of the same function and abstract with less hold-fix area, insertion delay, leakage and
+power, and rows 39 to 46 are weaknesses found while it was built. Every fix is part of the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +251,9 @@ layout by an ECO. Every fix is part of the specification.
      - serious
      - Every field of the prefetch register loads on a read that no write cancelled. Made on the
        1.0 layout by an ECO in the metal layers (release 1.1).
-     - Bench run tables of the ECO's configuration, which fails when the change is taken out
-       (configured fault); probe run walker_prefetch (``make probes``); run r11.
+     - Bench run tables, which fails when the change is taken out (the configuration's fault);
+       probe run walker_prefetch (``make probes``); run r11. The change is part of the RTL since
+       release 2.0.
    * - 30
      - The reference model applied a limit of high priority of 0 as a bar to every high-table
        grant while a low-table VL waited, where the specification lets one high-table packet
@@ -276,6 +280,115 @@ layout by an ECO. Every fix is part of the specification.
      - A grant in those cycles must name a VL that the tables named before the write or name
        after it.
      - Bench run tables.
+   * - 33
+     - Port delays count from the mean clock arrival, so the plan took the insertion delay to
+       cancel out of port hold, and port hold cells to follow only the spread of the port
+       registers' arrival about that mean. Measured on release 1.1, that spread is 1 to 5 ps,
+       while the inputs' hold cells cover a gap of 38 to 48 ps at SS: the register's late clock
+       against the reference pin's early one, with no common-path credit between them. The gap
+       is about a sixth of the insertion delay at every corner.
+     - moderate
+     - The hold breakdown gives port hold cells by port group with the arrival spread and the
+       gap, and the specification states what the gap follows. The shorter tree of release 2.0
+       narrows it.
+     - Port hold figures per group of runs r12 (release 1.1) and r16 (release 2.0).
+   * - 34
+     - The sign-off command's ``power_mw`` carries about 68 mW of macro charges and its
+       ``cell_area_um2`` includes hold and spare cells, so neither can bound the recovery of
+       standard-cell power and area.
+     - moderate
+     - Own scripts give standard-cell power on the workload's activity by group, leakage at TT
+       and SS and area by class with the macros apart, and ``make signoff`` checks the targets
+       with them.
+     - ``make power-groups area-classes`` and their bad inputs; runs r12 and r16.
+   * - 35
+     - Spare flops would stand off the scan chains and break the scan check.
+     - moderate
+     - The spare set has no flop.
+     - Scan trace at placement (CI) and on the final database (``make signoff``); run r16.
+   * - 36
+     - A patch that only buffers a net changes no register's function, so the ECO stage's
+       difference is empty and the stage could pass having made nothing.
+     - moderate
+     - The stage stops with nothing to make on an empty difference, and ``make signoff`` does
+       not run it while ``eco/`` holds no patch.
+     - ``make eco-empty-bad``; the scratch functional patch of run r15, which needs a new gate
+       and took a spare.
+   * - 37
+     - The lock now holds release 1.1's testbench, so a sign-off run at the commit of release 1.0
+       or 1.1 beside it fails its lock item.
+     - minor
+     - The README's release table says that those releases are rebuilt at their own commits and
+       judged by their own configurations, with the lock item failing for that reason.
+     - Release table; ``signoff lock`` at 7f72353 in run r12 (three testbench files differ).
+   * - 38
+     - The kit's smallest cells in synthesis would move the floorplan's utilization off 54%
+       under the kept outline.
+     - minor
+     - Synthesis keeps its settings and dont-use list, and only the stages after the floorplan
+       take the smallest cells.
+     - Floorplan check on the 2.0 placement. It reads 55.40%, 0.4 points beyond its window, even
+       with synthesis unchanged, because the 1.1 function draws more cells than 1.0's (row 39).
+   * - 39
+     - The floorplan sized the outline from the synthesized netlist, so the fold-in of release
+       1.1's change would have moved the outline and pins (294.84 x 73.71 um) and broken the
+       abstract.
+     - serious
+     - The floorplan takes the die and core of release 1.1 as settings, and the sign-off
+       configuration freezes ports, pins, pin order and outline against 1.1's DEF reduced to its
+       abstract. The utilization item that then misses stands in the pending list with its cause.
+     - The configuration's frozen check; floorplan check; run r16.
+   * - 40
+     - A fresh build of the 1.1 flow read 361.6 ps of insertion delay, not 348.8: the delay lines
+       were sized without the mux's delay, and routing sped up the core tree more than the lane
+       trees.
+     - serious
+     - The tree of row 41, with delay lines sized in shift mode itself.
+     - Own clock report with a limit of 315 ps; runs r14 and r16.
+   * - 41
+     - The clock tree spent 348.8 ps: a BUFx2 on the test clock port, a root far from its mux, a
+       trunk of two buffers, seven buffers down to most registers and the macros below a slow
+       buffer on their leaf.
+     - moderate
+     - A BUFx12f on the port, roots beside their muxes, BUFx16f in the tree's list and the upper
+       nets priced on M6 and M7, and macro buffers fed one level up where that keeps them no
+       later than the registers' mean.
+     - Run r14; own clock report on the final database.
+   * - 42
+     - The hold breakdown counted fan-in from ``scan_en`` and ``test_mode`` as a port cause,
+       which gave 128 um2 of port hold cells in release 1.1 where 115 um2 stand on timed port
+       paths.
+     - minor
+     - Neither input starts a timed path, so neither counts.
+     - Hold breakdown of run r12.
+   * - 43
+     - Chains stitched before the tree existed joined flops on unrelated leaves (6,148 hops), and
+       the scan hops carried 0.49 hold cells per flop.
+     - serious
+     - The chains are stitched again along the built trees before their timing repair.
+     - Run r13; hold breakdown by scan hop of run r16.
+   * - 44
+     - A timing session that holds both modes gave hold slacks 20 to 40 ps away from the sessions
+       of one mode, which could let the Vt swap keep a cell that breaks hold.
+     - moderate
+     - The swap and its check time one mode and corner a session.
+     - ``make vt`` and ``make vt-bad``; run r16.
+   * - 45
+     - The testbench keeps ``test_clk`` toggling during the workload, so the shift-mode delay
+       lines and the muxes' test inputs count toward the functional power.
+     - minor
+     - None: the testbench is locked. Both releases are measured the same way, so the recovery
+       is compared on equal terms.
+     - Power by group of runs r12 and r16.
+   * - 46
+     - The ECO stage's difference search by random simulation missed a change that only a rare
+       condition reaches (a flow-control threshold write gated by the link-disable bit), and
+       once chose a deeper net that matched on every pattern, which the equivalence proof could
+       not decide.
+     - moderate
+     - Register outputs and ports are candidates, shallowest first. The equivalence proof after
+       the ECO stays the only guarantee.
+     - Run r15.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -2,13 +2,14 @@
 Functional ECO
 ==============
 
-Release 1.1 is the layout of release 1.0 with one functional change made in its metal layers. The
-RTL, bench and scripts of 1.0 stay in the repository as they were, so that ``make`` still rebuilds
-the 1.0 database, and the change stands as a patch in ``eco/``. ``make eco-layout`` applies the
-patch to a copy of the sources, synthesizes the copy, finds the difference against the 1.0 netlist
-and makes it on the 1.0 database. ``signoff/wezen_ll_eco.toml`` judges the result with the same
-locked limits as the base configuration, a ``[frozen]`` table against the 1.0 layout and goals of
-its own.
+A functional ECO changes a signed-off layout in its metal layers. The change stands as a patch in
+``eco/``, and ``make eco-layout`` applies it to a copy of the sources, synthesizes the copy, finds
+the difference against the signed-off netlist and makes it on the final database, taking new
+gates from the spare cells. Release 1.1 was made this way on the layout of release 1.0, with a
+sign-off configuration of its own that kept a ``[frozen]`` table against the 1.0 layout and goals
+on the size of the patch. Release 2.0 folds that change into the sources, so ``eco/`` holds no
+patch, no configuration judges an ECO, and the ECO targets stop while the folder is empty. This
+page describes the stage as release 1.1 used it and as it now stands for the next ECO.
 
 The change
 ==========
@@ -46,7 +47,7 @@ Stages
        here when nothing differs
    * - layout
      - ``flow/eco_patch.tcl``
-     - the change on the 1.0 database, spares taken off their ties, the touched nets rerouted,
+     - the change on the final database, spares taken off their ties, the touched nets rerouted,
        parasitics extracted
    * - hold
      - ``flow/eco_hold.tcl``
@@ -199,7 +200,7 @@ count and share of the area.
 Trial of the new-gate path
 ==========================
 
-``make eco-spare-trial`` runs the whole stage in ``build/eco_spare_trial`` on the hold ECO's
+``make eco-spare-trial`` runs the whole stage in ``build/eco_spare_trial`` on the final
 database of the flow's build folder, with ``tests/cases/eco_spare_trial.patch`` in place of
 ``eco/``. The patch is a scratch change, never to be merged: the VL arbiter's round-robin pointer
 holds while the high-priority table is valid, one more term in its enable, which the layout has
@@ -212,15 +213,12 @@ the first run is in the runs table (Spare cells and the ECO trial).
 Sign-off of the ECO
 ===================
 
-``signoff/wezen_ll_eco.toml`` includes the locked limits and the same modes, constraints,
-crossings and power sources as the base configuration (``signoff/wezen_ll_common.toml``). Its
-design, bench and synthesis netlist are those of the patched copy. Its ``[frozen]`` table compares
-the ECO's DEF with the DEF of the 1.0 hold ECO and keeps ports, pin shapes and order, outline,
-clock tree, placement and base layers, with no exception. Its goals follow from the size of the
-patch: no cell added, removed, resized or moved, and at most 20 nets rerouted. The patch changes
-the pins of 10 nets (the nine that gain or lose inputs and the spare's output), and the router may
-move about as many neighbours of them. A configured fault
-takes the RTL change back out of the copy, and the bench must then fail.
-
-The base configuration ``signoff/wezen_ll.toml`` still judges the 1.0 layout. ``make signoff``
-runs both.
+Release 1.1's configuration included the locked limits and the same modes, constraints, crossings
+and power sources as the base configuration (``signoff/wezen_ll_common.toml``). Its design, bench
+and synthesis netlist were those of the patched copy. Its ``[frozen]`` table compared the ECO's
+DEF with the DEF of the 1.0 hold ECO and kept ports, pin shapes and order, outline, clock tree,
+placement and base layers, with no exception. Its goals followed from the size of the patch: no
+cell added, removed, resized or moved, and at most 20 nets rerouted. A configured fault took the
+RTL change back out of the copy, and the bench then had to fail. That configuration stands at the
+1.1 commit. The next ECO gets a configuration of its own in the same form, with its start at the
+final DEF of release 2.0 and goals from the size of its patch.

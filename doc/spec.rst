@@ -962,23 +962,37 @@ M5 to M7. M8 and M9 belong to the top level's power.
 Clock trees and scan
 ====================
 
-Every clock tree starts at its pin and test clock mux on the west edge.
+Every clock tree starts at its pin and test clock mux on the west edge. In shift mode
+``test_clk`` drives all six muxes through one BUFx12f, which the repairs leave alone.
 
-* The core clock runs on an M6 and M7 trunk with a non-default rule to the centre of the block and
-  then as a balanced tree across it. The macros' clock pins hang on this balanced tree rather than
-  on a separate macro tree, to keep them within the skew limit at every corner.
-* Each lane clock runs on a trunk to its own slice.
-* The transmit clock runs along the south band.
+* Each tree's root buffer stands beside its mux, because the mux is a weak driver.
+* The core clock runs from its root on an M6 and M7 trunk with double spacing to the centre of
+  the block and then as a balanced tree of BUFx12f and BUFx16f across it. The clock nets above
+  the leaves are routed on M6 and M7 and are priced there when the tree is built. Most core
+  registers hang six buffers below the mux.
+* The macros' clock pins hang on this tree rather than on a separate macro tree, each macro on a
+  BUFx16f of its own beside its pins. Each is fed from its leaf's input net where the macro then
+  arrives no later than the registers' mean, and otherwise from the net one level up, so the
+  macros are no longer the latest sinks. Macro and lockup latch pins hang only on leaves with no
+  clock gate above them.
+* Each lane clock runs on a trunk to its own registers, and the transmit clock along the south
+  band.
+* In shift mode a line of BUFx2 ahead of each lane and transmit mux's test input delays that tree
+  by what it lacks against the core tree. The line is sized in shift mode itself, with the mux's
+  own delay, and stops at the last buffer that keeps its tree no later than the core tree.
 
-Every domain meets 80 ps of skew and 350 ps of insertion delay in both modes.
+Every domain meets 80 ps of skew and 315 ps of insertion delay in both modes at every corner,
+which leaves 10% of the 350 ps limit for later changes of the tree. Release 1.1 read 348.8 ps
+(``test_clk`` in shift at SS), with a test clock port buffer of 35 ps, a root far from its mux,
+seven buffers down to most registers, macros on a slow buffer below their leaf and delay lines
+sized without the mux. The run records give the figures of each domain, mode and corner.
 
 The macro inputs need 50 ps of hold, or 55 ps with the derate of a view that is typical only, at
 every corner. The registers that drive macro inputs launch on the falling edge of ``core_clk``,
 half a cycle (470 ps) after the rising edge at which the macro checks hold and half a cycle before
 the edge at which it captures. After 55 ps of macro hold and 10 ps of hold uncertainty this leaves
-about 400 ps of hold margin at every corner, and the setup path is a half cycle over a short
-wire. Hold buffers are budgeted only for a macro input that cannot take
-this.
+about 400 ps of hold margin at every corner, so a macro clock that arrives early costs no hold,
+and the setup path is a half cycle over a short wire.
 
 Every flop is on a scan chain. A flop without a set or reset becomes its scan twin (``SDFH`` or
 ``SDFL``). The kit has no scan flop with a set or reset, so a flop with an asynchronous reset keeps
@@ -986,15 +1000,16 @@ its cell and gets a scan multiplexer (``AO22x1``) in front of its D, which takes
 input while ``scan_en`` is high and the functional input while it is low. One inverter gives the
 multiplexers ``scan_en`` low-active. The reset stays released in test mode, because
 ``test_mode`` holds every reset synchronizer's output high. The synchronizers' own flops are
-released by the reset pins, which the tester holds high. The scan insertion lists every flop left
-off a chain with its reason, and the floorplan check traces each chain through the placed netlist
-and fails on a flop that is neither on a chain nor listed.
+released by the reset pins, which the tester holds high.
 
-Eight scan chains are stitched by location within each domain after a first global placement, and
-are balanced to within two flops. A chain changes domain only through a lockup latch, because in
-shift mode the trees may still differ by up to 80 ps. Falling-edge flops, including the flops
-with a reset behind an inverted core clock, head their chain segments. Synchronizer stages are on
-the chains, but no chain ends on the first stage of a synchronizer.
+Eight scan chains are first stitched by location within each domain after a first global
+placement, and are balanced to within two flops. A chain changes domain only through a lockup
+latch, because in shift mode the trees may still differ by up to 80 ps. Falling-edge flops,
+including the flops with a reset behind an inverted core clock, head their chain segments.
+Synchronizer stages are on the chains, but no chain ends on the first stage of a synchronizer.
+The scan insertion lists every flop left off a chain with its reason, and the floorplan check
+traces each of these provisional chains through the placed netlist and fails on a flop that is
+neither on a chain nor listed.
 
 Once the clock trees are built, and before the timing repair that follows them, the chains are
 stitched again along the trees. A hop between flops on unrelated leaves takes the OCV derate on
@@ -1010,12 +1025,92 @@ there. Flops within 3 um of the same distance, and subtrees within 2 ps of the s
 taken nearest first to keep the hops short. A flop with a scan multiplexer opens its leaf where
 there is one, because the multiplexer adds its delay to the hop from the leaf before. Each lockup
 latch moves beside the flop that now precedes it and hangs on that flop's leaf. The report of
-this stitching gives the final order of the chains.
+this stitching gives the final order of the chains. The sign-off build traces the final chains
+through the final database against it and shifts through every one of them.
 
-Hold fixes of all modes and corners together must stay under 8% of standard-cell area, about
-520 um2. The estimate is 145 to 180 um2 for scan hops (about 0.28 buffers per flop), 40 um2 for
-inputs with a minimum input delay of 0, and little for the macro inputs behind falling-edge
-registers. Flops and clock buffers are LVT, and SLVT stays below 35% of the cells.
+Hold fixes of all modes and corners together must stay at or under 3.5% of standard-cell area,
+with the scan hops at or under 0.28 buffers per flop. Release 1.1 had 6.45% and 0.49, because its
+chains were stitched before the trees. With the chains along the trees almost every hop stays on
+one leaf, and the hold cells that remain stand mostly on inputs. An input port's hold cells cover
+the register's late clock against the early clock of the reference pin that the port delays
+count from. The spread of the port registers' arrival about their domain's mean is only 1 to 5
+ps, and the gap is set by the derates on the clock paths, which have no common-path credit
+against the reference pin, so it follows the insertion delay at about a sixth of it.
+
+Cell choice and threshold voltage
+=================================
+
+Synthesis maps to LVT and SLVT cells of the slow corner, keeps every sequential cell LVT and bars
+the kit's smallest cells (``xp`` and ``x1p``), the flops without a scan twin and the scan flops,
+which only the scan swap places. The floorplan keeps that list.
+
+The stages after the floorplan (placement repairs, the clock tree, the routed repairs and the hold
+ECO) allow the ``xp`` and ``x1p`` cells. Their repairs choose them only for light loads and the
+sign-off slew and capacitance limits hold on them, and hold repair then pads with the HB delay
+cells, which give the most delay for their area (an HB1xp67 gives about 9 ps at FF in 0.058 um2,
+against 0.073 um2 for a BUFx2). Those stages keep out the flops without a scan twin, the scan
+flops, the clock gates that the RTL instantiates and every SLVT sequential cell.
+
+After the hold ECO a leakage stage swaps cells from LVT to their RVT twins by setup slack, on the
+routed database without moving a cell or a wire. Logic, buffers, hold cells and flops may take
+RVT, the clock networks of both modes, the port buffers, the spare cells and the lockup latches
+never. Every endpoint keeps at least 60 ps of setup slack at every corner, or what it had if that
+was less, and 5 ps of hold. The 60 ps are the 49 ps that release 1.1's functional ECO took from
+``core_clk`` (+124.9 to +76.2 ps at SS) and the 10 ps that the hold ECO keeps for rerouted wire,
+so a later ECO of that size still meets setup without undoing the swap. SLVT stays at or under
+35% of the cells. The run records give the mix of LVT, RVT and SLVT.
+
+Spare cells
+===========
+
+Spare gates stand in the layout for metal-only ECOs: 42 clusters, each of two INVx1, a BUFx2, a
+BUFx4, a NAND2x1, a NOR2x1 and an AO22x1 with a low and a high tie cell that hold their inputs.
+There are no spare flops, because a flop off the chains would break the scan check. Thirty
+clusters stand on a grid of 10 by 3 over the core, and three more each among the cells of the
+arbiter, the configuration decoder, the transmit credit and the receive credit logic, where
+changes are most likely. They are placed after the scan stitching of the first global placement,
+are dont_touch, and count apart from function and hold in every area figure (378 cells of
+27.6 um2). The integration notes list them.
+
+Power and area recovery
+=======================
+
+Release 2.0 is a new layout of release 1.1's function behind the same abstract. Its targets are
+measured by the project's own scripts against release 1.1's layout as run r12 measured it, from
+the same workload activity and with the macros apart, because the sign-off command's power
+carries about 68 mW of macro charges and its cell area includes hold and spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r12)
+     - target of release 2.0
+   * - hold-fix cells, all modes and corners
+     - 6.45% of cell area
+     - at most 3.5%
+   * - scan hops
+     - 0.49 buffers per flop
+     - at most 0.28
+   * - insertion delay, every domain, mode and corner
+     - 348.8 ps
+     - at most 315 ps, skew within 80 ps
+   * - standard-cell leakage at SS
+     - 775.40 uW
+     - at most 542.78 uW (30% less)
+   * - standard-cell power on the workload at TT
+     - 28.936 mW
+     - at most 27.489 mW (5% less)
+   * - standard-cell area without hold and spare cells
+     - 9,361.28 um2
+     - at most 9,361.28 um2
+   * - standard-cell area in all
+     - 10,006.28 um2
+     - under 10,006.28 um2
+
+Every other target holds unchanged: setup and hold in both modes at SS, TT and FF with OCV, SLVT
+at most 35%, IR drop within the block's 1.5%, routing on M1 to M7, every flop on a chain, and the
+outline, pins, pin order and supply pins of release 1.1.
 
 Power
 =====

@@ -9,11 +9,10 @@ command's checks of coverage, mutants, gate-level simulation and equivalence. Ow
 what the command does not: the four-state run after reset, the scan shift through every chain and
 the probe runs, which bind probes into the design.
 
-This page describes the testbench and model of release 1.1. The committed ``tb``, ``model`` and
-``tests/cases`` are those of release 1.0, and ``eco/release_1_1.patch`` holds the changes of 1.1,
-which ``make eco-source`` applies to a copy in ``build/eco/src`` (Functional ECO page). The sign-off
-configuration of the ECO runs the bench of that copy, and the base configuration still runs the
-1.0 bench against the 1.0 layout.
+This page describes the testbench and model of release 1.1, which release 2.0 keeps. The
+testbench is locked with the specification's limits. The committed ``rtl``, ``tb``, ``model`` and
+``tests/cases`` hold release 1.1's change, which was first made as an ECO (Functional ECO page),
+and the sign-off configuration's fault takes the RTL change back out and must fail the bench.
 
 Testbench runs
 ==============
@@ -329,10 +328,8 @@ were the second of two packets ending in one stripe and 281 followed one of thos
 probes-bad`` applies ``tests/cases/walker_prefetch_undone.patch`` (the 1.0 prefetch) and
 ``tests/cases/fc_stage_bad.patch`` (one more stage between the LPCRC check and the FCCL register)
 to copies of ``rtl`` and ``tb``, and walker_prefetch and tables must fail on the first, grants on
-the second. The first patch names ``build/eco/src/rtl/wl_arb_walker.v``, so that it applies with
-``patch -p1`` at a root holding the ECO's sources in ``build/eco/src`` and with ``patch -p4``
-inside a source root. With the extra stage all 3,515 packets measured were
-a cycle late, while the testbench's own checks passed.
+the second. Both apply with ``patch -p1`` at a source root. With the extra stage all 3,515
+packets measured were a cycle late, while the testbench's own checks passed.
 
 Receive read order
 ------------------
@@ -473,7 +470,8 @@ Known weaknesses
 Scan
 ====
 
-Every flop is on one of the eight scan chains, the flops with a reset behind a scan multiplexer.
+The final database is that of the Vt swap (``8_vt``), whose netlist differs from the hold ECO's
+only in the cells' threshold suffix. Every flop is on one of the eight scan chains, the flops with a reset behind a scan multiplexer.
 The chains are stitched twice, by location after the first global placement and along the clock
 trees after they are built, and each stitching writes its own report. Three checks read them.
 
@@ -489,18 +487,63 @@ trees after they are built, and each stitching writes its own report. Three chec
      - each chain traced from its scan input to its scan output, eight chains within two flops,
        every flop on a chain or listed off with its reason in ``scan_chains.rpt``
    * - ``make scan-trace``
-     - final, in the hold ECO's DEF
+     - final, in the final database's DEF
      - each chain traced as above and equal, element by element, to ``scan_chains_final.rpt``,
        domains changed only after a lockup latch clocked by the domain left, the latches counted
        against the report, eight chains within two flops, every flop on exactly one chain or
        listed off, no chain ending on a synchronizer's first stage
    * - ``make scan-shift``
-     - final, in the hold ECO's netlist
+     - final, in the final database's netlist
      - a pattern shifted through every chain in the simulator with the kit's cell models, each
        chain's latency and inversion taken from ``scan_chains_final.rpt``
 
-``make scan-trace-bad`` bypasses one flop with a reset in a copy of the ECO's database and must see
+``make scan-trace-bad`` bypasses one flop with a reset in a copy of the final database and must see
 the trace fail, and ``make scan-shift-bad`` cuts the scan input of one flop in chain 3 of a copy
 and must see that chain fail. The floorplan check's bad input bypasses a flop in the placed
 database in the same way. No ATPG was run, so the stuck-at coverage of the chains is not
 measured.
+
+Layout checks of release 2.0
+============================
+
+Besides the sign-off command, ``make signoff`` runs these own checks on the final database, each
+with a bad input that it must refuse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - check
+     - what it judges
+     - bad input
+   * - clock report
+     - skew within 80 ps and insertion at most 315 ps in every domain, mode and corner, macros'
+       pins against the registers, the latest sink's path by stage
+     - buffers ahead of one core register and one macro pin
+   * - hold breakdown
+     - hold-fix cells at most 3.5% of cell area and at most 0.28 per flop on the scan hops, by
+       cause, scan hop and port group, with the chains traced from the scan inputs
+     - a hold buffer ahead of every scan input, and a scan input left open
+   * - cell mix
+     - SLVT at most 35% of the cells, the mix of LVT, RVT and SLVT, spare cells apart
+     - every cell swapped to SLVT
+   * - power groups
+     - standard-cell power on the workload at TT at most 27.489 mW and leakage at SS at most
+       542.78 uW, macros apart, from a gate-level run of the workload
+     - an all-SLVT copy, and activity read at the wrong scope
+   * - area classes
+     - area without hold and spare cells at most 9,361.28 um2 and in all under 10,006.28 um2
+     - a copy padded with buffers
+   * - Vt swap check
+     - every endpoint above its margin in both modes at SS, TT and FF, 30% less leakage at SS
+     - the worst path's cells swapped to RVT
+   * - spare list
+     - every spare present, tied and unloaded, by kind and region
+     - one spare removed and one taken off its tie
+   * - scan trace and shift
+     - the final chains, as in the table above
+     - a bypassed flop, and a cut scan input
+
+The sign-off configuration freezes the ports, pins, pin order and outline against release 1.1's
+DEF reduced to its outline, rows, pins and macros (``signoff/wezen_ll_1_1_abstract.def``, written
+by ``scripts/abstract_def.py``).
