@@ -13,6 +13,9 @@ set setup_corner SS
 # The same 5 ps of hold as the hold ECO pads to, at every mode and corner.
 set hold_margin 5.0
 set tolerance 0.01
+# The swap keeps 0.5 ps above each margin, because a fresh session of the check read one endpoint
+# 0.04 ps below the slack that the swap's own session gave it.
+set guard 0.5
 
 # thresholds of the swap rounds, in ps of setup slack at SS in both modes
 set thresholds {400 300 240 200 170 145 125 110 100 90 82 75 70 65 60}
@@ -166,12 +169,12 @@ proc violations {swapped} {
     set old [dict get $::before $mode,$corner]
     set found {}
     foreach {side limit} [list max $::setup_margin min $::hold_margin] {
-        set path_ends [find_timing_paths -path_delay $side -slack_max [expr {$limit - $::tolerance}] \
+        set path_ends [find_timing_paths -path_delay $side -slack_max [expr {$limit + $::guard}] \
             -group_path_count 1000000 -endpoint_path_count 1]
         foreach path_end $path_ends {
             set pin [get_full_name [get_property $path_end endpoint]]
             set slack [get_property $path_end slack]
-            set keep $limit
+            set keep [expr {$limit + $::guard}]
             if {$side eq "max"} {
                 foreach group {setup latch} {
                     if {[dict exists $old $group $pin]} {
