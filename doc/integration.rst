@@ -10,13 +10,11 @@ interface.
 Views
 =====
 
-The chip takes the block from one folder. For release 1.1 it is ``build/eco/handoff/``, which ``make
-signoff`` writes from the database of the functional ECO and its parasitics (``final.odb`` and
-``final.spef`` in ``build/eco/results``). ``make views`` alone writes the views of release 1.0 into
-``build/flow/handoff/``, from the hold ECO's database and parasitics (``7_eco.odb`` and
-``7_eco.spef`` among the flow's results). The make variables ``HANDOFF_ODB``, ``HANDOFF_SPEF`` and
-``HANDOFF_DIR`` name another database, SPEF and folder, and every file of the folder then comes
-from those. Each file is written by a script of the
+The chip takes the block from one folder, ``build/flow/handoff/``, which ``make signoff`` (or
+``make views`` alone) writes from the final database and its parasitics (``8_vt.odb`` and
+``8_vt.spef`` among the flow's results, the layout after its hold ECO and Vt swap). The make
+variables ``HANDOFF_ODB``, ``HANDOFF_SPEF`` and ``HANDOFF_DIR`` name another database, SPEF and
+folder, and every file of the folder then comes from those. Each file is written by a script of the
 project, in a session of the layout tool, or copied from the flow's own result.
 
 .. list-table::
@@ -27,7 +25,7 @@ project, in a session of the layout tool, or copied from the flow's own result.
      - written by
    * - ``wezen_ll.gds``
      - layout, merged with the kit's standard cells
-     - copy of the ECO's stream (``make eco``)
+     - copy of the final stream (``make vt``)
    * - ``wezen_ll.lef``
      - abstract for the floorplan and the router
      - ``flow/handoff_lef.tcl``
@@ -39,7 +37,7 @@ project, in a session of the layout tool, or copied from the flow's own result.
      - ``flow/handoff_sdc.tcl``
    * - ``wezen_ll.v``
      - final netlist with the scan chains stitched, without fill and tap cells
-     - copy of the ECO's netlist
+     - copy of the final netlist
    * - ``wezen_ll.spef``
      - parasitics of the routed block
      - copy of the signed-off SPEF
@@ -96,8 +94,8 @@ gives.
 Timing models
 -------------
 
-Each model is written in a session that loads one corner's Liberty (the kit's LVT and SLVT cells at
-SS, TT or FF, and the macros' typical views at every corner), the database and its SPEF. The mode's
+Each model is written in a session that loads one corner's Liberty (the kit's LVT, RVT and SLVT
+cells at SS, TT or FF, and the macros' typical views at every corner), the database and its SPEF. The mode's
 constraints are read without their driving cells, because the top drives every port with a cell of
 its own. Clocks are propagated, with no source latency, so the top adds its own.
 

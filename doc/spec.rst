@@ -1044,17 +1044,22 @@ Synthesis maps to LVT and SLVT cells of the slow corner, keeps every sequential 
 the kit's smallest cells (``xp`` and ``x1p``), the flops without a scan twin and the scan flops,
 which only the scan swap places. The floorplan keeps that list.
 
-The stages after the floorplan (placement repairs, the clock tree, the routed repairs and the hold
-ECO) allow the ``xp`` and ``x1p`` cells. Their repairs choose them only for light loads and the
-sign-off slew and capacitance limits hold on them, and hold repair then pads with the HB delay
-cells, which give the most delay for their area (an HB1xp67 gives about 9 ps at FF in 0.058 um2,
-against 0.073 um2 for a BUFx2). Those stages keep out the flops without a scan twin, the scan
-flops, the clock gates that the RTL instantiates and every SLVT sequential cell.
+The stages after the floorplan (placement repairs, the clock tree and the routed repairs) allow
+the ``xp`` and ``x1p`` logic cells, which their repairs choose only for light loads and on which
+the sign-off slew and capacitance limits hold. The HB delay cells stay out of those repairs,
+because the repairs also took them as buffers: an HB1xp67 driving 17 fF in the scan enable tree
+reached 398 ps of slew at SS against the limit of 320 ps, on nets that carry a constant in both
+modes and that the flow's own timing therefore does not see. The hold ECO names its delay cells
+itself and pads with them, because they give the most delay for their area (an HB1xp67 gives
+about 9 ps at FF in 0.058 um2, against 0.073 um2 for a BUFx2). Those stages also keep out the
+flops without a scan twin, the scan flops, the clock gates that the RTL instantiates and every
+SLVT sequential cell.
 
 After the hold ECO a leakage stage swaps cells from LVT to their RVT twins by setup slack, on the
 routed database without moving a cell or a wire. Logic, buffers, hold cells and flops may take
-RVT, the clock networks of both modes, the port buffers, the spare cells and the lockup latches
-never. Every endpoint keeps at least 60 ps of setup slack at every corner, or what it had if that
+RVT. The clock networks of both modes, the buffer trees of ``scan_en`` and ``test_mode`` (whose
+constant nets no timing session sees), the port buffers, the spare cells and the lockup latches
+never do. Every endpoint keeps at least 60 ps of setup slack at every corner, or what it had if that
 was less, and 5 ps of hold. The 60 ps are the 49 ps that release 1.1's functional ECO took from
 ``core_clk`` (+124.9 to +76.2 ps at SS) and the 10 ps that the hold ECO keeps for rerouted wire,
 so a later ECO of that size still meets setup without undoing the swap. SLVT stays at or under

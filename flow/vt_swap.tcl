@@ -238,6 +238,30 @@ foreach mode [lreverse $modes] {
     dict set surveys $mode [survey_mode]
 }
 
+# The trees of scan_en and test_mode carry constants in both modes, so no session times their
+# slew, while sign-off judges it. Their buffers and inverters keep their threshold.
+set held {}
+foreach port {scan_en test_mode} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $held [$inst getName]]
+                || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set held [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+
 # cells that may take their RVT twin
 set flops [cell_names [all_registers -edge_triggered -cells]]
 set latches [cell_names [all_registers -level_sensitive -cells]]
@@ -261,6 +285,8 @@ foreach inst [$block getInsts] {
     }
     if {$clocked} {
         dict lappend reasons "clock network" $name
+    } elseif {[dict exists $held $name]} {
+        dict lappend reasons "scan_en or test_mode tree" $name
     } elseif {[$inst isDoNotTouch]} {
         dict lappend reasons "dont touch" $name
     } elseif {$kind ni $kinds} {
