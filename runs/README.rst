@@ -191,3 +191,36 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 61,621 placed, 378 of them spares
      - 10,056
      - `spare cells and the ECO trial <r15-spare-cells.rst>`_
+   * - r16 clean make signoff of release 2.0, first run
+     - cb71360
+     - routed, hold ECO; stopped at the Vt swap's check (one endpoint 0.04 ps under the 60 ps margin)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - `first runs of release 2.0 <r16-r17-first-release-runs.rst>`_
+   * - r17 r16 continued after the Vt swap's guard
+     - 3379a42 (r16's build folder)
+     - Vt swap, views, records, sign-off run: SIGNOFF FAIL (29 passed, electrical failed on 18 slew pins of the scan_en tree); own clock report missed 315 ps (332.7 and 378.1 ps)
+     - registers at SS: core +60.7, tx +185.3, rx +171.3 to +513.9, test +2094.5; TNS 0
+     - 0
+     - +10.9 (FF, ``make records``)
+     - 0
+     - 0
+     - 9,426.7 um2 of standard cells
+     - 9,426.7 (9,245.0 without hold and spare cells)
+     - `first runs of release 2.0 <r16-r17-first-release-runs.rst>`_
+   * - r19 ECO trial with a spare on release 2.0's database
+     - 3bf8cc7 (working build folder)
+     - functional ECO of a scratch patch: 1 spare, 0 cells added, 4 nets rerouted, timing met, equivalence exit 0
+     - func SS worst +54.6 after the ECO
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - as r18
+     - as r18
+     - `ECO trial on release 2.0's database <r19-spare-trial.rst>`_
