@@ -45,6 +45,103 @@ project, in a session of the layout tool, or copied from the flow's own result.
 ``make views-check`` compares the views with the block, and ``make views-check-bad`` shows that the
 same comparison refuses damaged views. Both are described under `Checks of the views`_.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new layout of release 1.1's function, so every view is new. The abstract is
+unchanged for the chip: the sign-off command's frozen check confirms ports, pins, pin order and
+outline against release 1.1's DEF, and the LEF of run r18 equals that of run r11 line for line but
+for two obstruction rectangles over the whole die on the RVT implant layers (``RVTN`` and
+``RVTP``), which the RVT cells bring. Size, pins, pin shapes and the supply pins on M7 are the
+same, and the chip needs no change of its floorplan or power grid.
+
+The clock trees are new (specification, section Clock trees and scan), so the clock tree arcs of
+the models move, and the Vt swap spends setup slack down to its margin, so the blocks' own minimum
+periods rise. The crossbar's clock plan must take the new insertion delays.
+
+.. list-table:: Timing models of release 2.0 (run r18) against release 1.1 (run r11), ps
+   :header-rows: 1
+
+   * - model
+     - clock
+     - clock tree, early, 1.1
+     - clock tree, early, 2.0
+     - clock tree, late, 1.1
+     - clock tree, late, 2.0
+     - minimum period, 1.1
+     - minimum period, 2.0
+   * - ``func`` at SS
+     - ``core_clk``
+     - 250.9
+     - 228.8
+     - 307.0
+     - 278.9
+     - 864.8
+     - 880.5
+   * - ``func`` at SS
+     - ``tx_clk``
+     - 189.5
+     - 200.8
+     - 205.6
+     - 216.2
+     - 785.2
+     - 991.9
+   * - ``func`` at SS
+     - ``rx_clk0`` to ``rx_clk3``
+     - 177.2 to 200.7
+     - 167.2 to 198.4
+     - 199.0 to 224.6
+     - 190.8 to 222.6
+     - 657.8 to 705.1
+     - 772.6 to 948.5
+   * - ``func`` at TT
+     - ``core_clk``
+     - 189.7
+     - 174.6
+     - 231.1
+     - 212.5
+     - 613.0
+     - 648.5
+   * - ``func`` at FF
+     - ``core_clk``
+     - 154.9
+     - 142.1
+     - 188.8
+     - 175.5
+     - 533.7
+     - 551.9
+   * - ``shift`` at SS
+     - ``test_clk``
+     - 265.8
+     - 228.0
+     - 327.6
+     - 283.0
+     - 869.8
+     - 1,043.4
+   * - ``shift`` at TT
+     - ``test_clk``
+     - 198.7
+     - 173.8
+     - 241.7
+     - 212.1
+     - 626.1
+     - 753.4
+   * - ``shift`` at FF
+     - ``test_clk``
+     - 160.7
+     - 141.7
+     - 194.8
+     - 174.6
+     - 535.2
+     - 608.6
+
+The clock tree figures are the models' first table entries, at the smallest input slew. Every
+minimum period stays under its clock's period (941 ps for ``core_clk``, 1,241 ps for the lane and
+transmit clocks, 5 ns for ``test_clk``). Most cells are RVT after the swap, so the models and the
+netlist need the kit's RVT libraries beside the LVT and SLVT ones, and the GDS merges the RVT
+cells. The netlist and GDS also hold the spare cells (section Spare cells). Standard-cell power
+and leakage fall as the section on power gives.
+
 Changes in release 1.1
 ----------------------
 

@@ -436,6 +436,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
+    # nor does one change domain right after one, because the lockup latch would be a second
+    # load of the first stage besides the synchronizer's own second stage
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set here [lindex $members $index]
+        set domain [clock_domain [[$here findITerm CLK] getNet]]
+        if {![string match {*stage1*} [$here getName]]
+                || [clock_domain [[[lindex $members [expr {$index + 1}]] findITerm CLK] getNet]] eq $domain} {
+            continue
+        }
+        for {set before [expr {$index - 1}]} {$before >= 0} {incr before -1} {
+            set flop [lindex $members $before]
+            if {![string match {*stage1*} [$flop getName]] && [flop_edge $flop] eq [flop_edge $here]
+                    && [clock_domain [[$flop findITerm CLK] getNet]] eq $domain} {
+                break
+            }
+        }
+        if {$before < 0} {
+            utl::error FLW 973 "chain $chain can only leave its domain after a synchronizer's first stage, [$here getName]"
+        }
+        set members [linsert [lreplace $members $before $before] $index [lindex $members $before]]
+    }
     if {[flop_edge [lindex $members 0]] eq "L"} {
         utl::error FLW 967 "chain $chain starts on a falling-edge flop, [[lindex $members 0] getName]"
     }
