@@ -9,7 +9,7 @@ review of the revised plan, and rows 18 to 28 from a review of the signed-off bl
 records. Rows 29 to 32 are the finding and the cases of release 1.1, which changes the released
 layout by an ECO. Rows 33 to 38 are the findings of a review of the plan for release 2.0, a new
 layout of the same function and abstract with less hold-fix area, insertion delay, leakage and
-power, and rows 39 to 47 are weaknesses found while it was built. Every fix is part of the
+power, and rows 39 to 48 are weaknesses found while it was built. Every fix is part of the
 specification.
 
 .. list-table::
@@ -291,7 +291,7 @@ specification.
      - The hold breakdown gives port hold cells by port group with the arrival spread and the
        gap, and the specification states what the gap follows. The shorter tree of release 2.0
        narrows it.
-     - Port hold figures per group of runs r12 (release 1.1) and r18 (release 2.0).
+     - Port hold figures per group of runs r12 (release 1.1) and r20 (release 2.0).
    * - 34
      - The sign-off command's ``power_mw`` carries about 68 mW of macro charges and its
        ``cell_area_um2`` includes hold and spare cells, so neither can bound the recovery of
@@ -300,12 +300,12 @@ specification.
      - Own scripts give standard-cell power on the workload's activity by group, leakage at TT
        and SS and area by class with the macros apart, and ``make signoff`` checks the targets
        with them.
-     - ``make power-groups area-classes`` and their bad inputs; runs r12 and r18.
+     - ``make power-groups area-classes`` and their bad inputs; runs r12 and r20.
    * - 35
      - Spare flops would stand off the scan chains and break the scan check.
      - moderate
      - The spare set has no flop.
-     - Scan trace at placement (CI) and on the final database (``make signoff``); run r18.
+     - Scan trace at placement (CI) and on the final database (``make signoff``); run r20.
    * - 36
      - A patch that only buffers a net changes no register's function, so the ECO stage's
        difference is empty and the stage could pass having made nothing.
@@ -337,14 +337,14 @@ specification.
      - The floorplan takes the die and core of release 1.1 as settings, and the sign-off
        configuration freezes ports, pins, pin order and outline against 1.1's DEF reduced to its
        abstract. The utilization item that then misses stands in the pending list with its cause.
-     - The configuration's frozen check; floorplan check; run r18.
+     - The configuration's frozen check; floorplan check; run r20.
    * - 40
      - A fresh build of the 1.1 flow read 361.6 ps of insertion delay, not 348.8: the delay lines
        were sized without the mux's delay, and routing sped up the core tree more than the lane
        trees.
      - serious
      - The tree of row 41, with delay lines sized in shift mode itself.
-     - Own clock report with a limit of 315 ps; runs r14 and r18.
+     - Own clock report with a limit of 315 ps; runs r14 and r20.
    * - 41
      - The clock tree spent 348.8 ps: a BUFx2 on the test clock port, a root far from its mux, a
        trunk of two buffers, seven buffers down to most registers and the macros below a slow
@@ -366,20 +366,20 @@ specification.
        the scan hops carried 0.49 hold cells per flop.
      - serious
      - The chains are stitched again along the built trees before their timing repair.
-     - Run r13; hold breakdown by scan hop of run r18.
+     - Run r13; hold breakdown by scan hop of run r20.
    * - 44
      - A timing session that holds both modes gave hold slacks 20 to 40 ps away from the sessions
        of one mode, which could let the Vt swap keep a cell that breaks hold.
      - moderate
      - The swap and its check time one mode and corner a session.
-     - ``make vt`` and ``make vt-bad``; run r18.
+     - ``make vt`` and ``make vt-bad``; run r20.
    * - 45
      - The testbench keeps ``test_clk`` toggling during the workload, so the shift-mode delay
        lines and the muxes' test inputs count toward the functional power.
      - minor
      - None: the testbench is locked. Both releases are measured the same way, so the recovery
        is compared on equal terms.
-     - Power by group of runs r12 and r18.
+     - Power by group of runs r12 and r20.
    * - 46
      - The ECO stage's difference search by random simulation missed a change that only a rare
        condition reaches (a flow-control threshold write gated by the link-disable bit), and
@@ -397,7 +397,16 @@ specification.
      - serious
      - The repairs keep the HB cells out, and the Vt swap leaves the buffers of the ``scan_en``
        and ``test_mode`` trees at their threshold.
-     - Sign-off electrical check of run r18.
+     - Sign-off electrical check of run r20.
+   * - 48
+     - The chains stitched along the trees put chain 6's lockup latch right after
+       ``u_rx2_reset_sync.stage1``, so the synchronizer's first stage fed a latch besides its own
+       second stage, and the sign-off crossings check failed (run r18). The restitch kept the
+       rule only at a chain's end.
+     - serious
+     - No chain leaves its domain right after a synchronizer's first stage either: the nearest
+       earlier flop of the same domain and edge moves behind it.
+     - Sign-off crossings check of run r20; scan trace of the final chains.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -1006,7 +1006,9 @@ Eight scan chains are first stitched by location within each domain after a firs
 placement, and are balanced to within two flops. A chain changes domain only through a lockup
 latch, because in shift mode the trees may still differ by up to 80 ps. Falling-edge flops,
 including the flops with a reset behind an inverted core clock, head their chain segments.
-Synchronizer stages are on the chains, but no chain ends on the first stage of a synchronizer.
+Synchronizer stages are on the chains, but no chain ends on the first stage of a synchronizer or
+changes domain right after one, so that the first stage feeds no cell but its own second stage
+and the next flop's scan input.
 The scan insertion lists every flop left off a chain with its reason, and the floorplan check
 traces each of these provisional chains through the placed netlist and fails on a flop that is
 neither on a chain nor listed.
