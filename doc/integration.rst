@@ -50,7 +50,7 @@ Changes in release 2.0
 
 Release 2.0 is a new layout of release 1.1's function, so every view is new. The abstract is
 unchanged for the chip: the sign-off command's frozen check confirms ports, pins, pin order and
-outline against release 1.1's DEF, and the LEF of run r18 equals that of run r11 line for line but
+outline against release 1.1's DEF, and the LEF of run r20 equals that of run r11 line for line but
 for two obstruction rectangles over the whole die on the RVT implant layers (``RVTN`` and
 ``RVTP``), which the RVT cells bring. Size, pins, pin shapes and the supply pins on M7 are the
 same, and the chip needs no change of its floorplan or power grid.
@@ -59,7 +59,7 @@ The clock trees are new (specification, section Clock trees and scan), so the cl
 the models move, and the Vt swap spends setup slack down to its margin, so the blocks' own minimum
 periods rise. The crossbar's clock plan must take the new insertion delays.
 
-.. list-table:: Timing models of release 2.0 (run r18) against release 1.1 (run r11), ps
+.. list-table:: Timing models of release 2.0 (run r20) against release 1.1 (run r11), ps
    :header-rows: 1
 
    * - model
@@ -73,67 +73,67 @@ periods rise. The crossbar's clock plan must take the new insertion delays.
    * - ``func`` at SS
      - ``core_clk``
      - 250.9
-     - 228.8
+     - 227.0
      - 307.0
-     - 278.9
+     - 278.3
      - 864.8
-     - 880.5
+     - 880.4
    * - ``func`` at SS
      - ``tx_clk``
      - 189.5
-     - 200.8
+     - 200.0
      - 205.6
-     - 216.2
+     - 215.8
      - 785.2
-     - 991.9
+     - 983.2
    * - ``func`` at SS
      - ``rx_clk0`` to ``rx_clk3``
      - 177.2 to 200.7
-     - 167.2 to 198.4
+     - 166.8 to 197.5
      - 199.0 to 224.6
-     - 190.8 to 222.6
+     - 190.7 to 221.5
      - 657.8 to 705.1
-     - 772.6 to 948.5
+     - 832.2 to 944.6
    * - ``func`` at TT
      - ``core_clk``
      - 189.7
-     - 174.6
+     - 174.2
      - 231.1
-     - 212.5
+     - 212.0
      - 613.0
-     - 648.5
+     - 616.8
    * - ``func`` at FF
      - ``core_clk``
      - 154.9
-     - 142.1
+     - 141.7
      - 188.8
-     - 175.5
+     - 175.1
      - 533.7
-     - 551.9
+     - 522.8
    * - ``shift`` at SS
      - ``test_clk``
      - 265.8
-     - 228.0
+     - 226.2
      - 327.6
-     - 283.0
+     - 282.3
      - 869.8
-     - 1,043.4
+     - 1,036.2
    * - ``shift`` at TT
      - ``test_clk``
      - 198.7
-     - 173.8
+     - 173.4
      - 241.7
-     - 212.1
+     - 211.7
      - 626.1
-     - 753.4
+     - 746.3
    * - ``shift`` at FF
      - ``test_clk``
      - 160.7
-     - 141.7
+     - 141.3
      - 194.8
-     - 174.6
+     - 174.2
      - 535.2
-     - 608.6
+     - 602.4
 
 The clock tree figures are the models' first table entries, at the smallest input slew. Every
 minimum period stays under its clock's period (941 ps for ``core_clk``, 1,241 ps for the lane and

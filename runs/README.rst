@@ -224,3 +224,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - as r18
      - as r18
      - `ECO trial on release 2.0's database <r19-spare-trial.rst>`_
+   * - r18 clean make signoff of 3bf8cc7
+     - 3bf8cc7
+     - routed, hold ECO, Vt swap, views, records, sign-off run: SIGNOFF FAIL (29 passed, crossings failed on a lockup latch behind a synchronizer's first stage); own checks stopped
+     - not recorded
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 9,471.5 um2 of standard cells (sign-off)
+     - not recorded
+     - `a clean run stopped by crossings <r18-crossings.rst>`_
