@@ -3,8 +3,8 @@ Runs
 ====
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
-figures of the last whole sign-off run of each configuration (``wezen_ll`` for release 1.0, ``wezen_ll_eco`` for
-release 1.1), written by ``signoff run --record``. Slack figures are at the slow
+figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
+(run r20, release 2.0; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -235,3 +235,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 9,471.5 um2 of standard cells (sign-off)
      - not recorded
      - `a clean run stopped by crossings <r18-crossings.rst>`_
+   * - r20 release 2.0, clean make signoff
+     - ff04665
+     - routed, hold ECO, Vt swap, views, records, SIGNOFF PASS (30 passed), own checks
+     - registers at SS: core +60.6 (inputs +61.4), tx +257.8, rx +296.4 to +408.8, test +2113.0; TNS 0
+     - 0
+     - +10.0 (sign-off), +10.1 (FF, ``make records``)
+     - 0
+     - 0
+     - 44,916 synthesized
+     - 9,468.0 (sign-off cell area)
+     - `release 2.0 <r20-release-2-0.rst>`_

@@ -115,14 +115,14 @@ synthesis, the simulator, the router and the equivalence check.
 
 | target | what it does |
 |---|---|
-| `make test` | the checks that CI runs (about 30 minutes from a clean clone) |
+| `make test` | the checks that CI runs (about 20 minutes from a clean clone) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
 | `make vt` | leakage recovery on the hold ECO's database: cells off the clock networks take their RVT twin where setup slack allows, with timing of both modes at SS, TT and FF and power per corner ([doc/leakage.rst](doc/leakage.rst)); `make vt-bad` shows its check failing |
-| `make scan-trace scan-shift` | the final scan chains traced through the hold ECO's database against the report of the stitching after the clock trees, and shifted through in the simulator; `make scan-trace-bad scan-shift-bad` show both failing |
+| `make scan-trace scan-shift` | the final scan chains traced through the final database against the report of the stitching after the clock trees, and shifted through in the simulator; `make scan-trace-bad scan-shift-bad` show both failing |
 | `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
 | `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
-| `make spare-list` | the spare cells of the hold ECO's database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
+| `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
