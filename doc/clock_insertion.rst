@@ -69,7 +69,7 @@ The check fails when the stages do not add up to the sink's arrival.
 Release 1.1
 ===========
 
-The figures come from the database of release 1.1 (``build/eco/results/final.odb`` of run r11,
+Run r12 measured the database of release 1.1 (``build/eco/results/final.odb`` of run r11,
 with its extracted parasitics). Every domain meets the skew limit. Two figures miss 315 ps, both at
 SS: ``core_clk`` in func mode, whose latest sink is the read clock of a receive buffer macro, and
 ``test_clk`` in shift mode, whose latest sink is a deskew FIFO flop of lane 1.
@@ -168,6 +168,55 @@ and that gate's own root buffer, and a leaf.
 In func mode the macros' 18 clock pins arrive 11 to 14 ps after the core flops at both ends of
 the range, so the latest sink of ``core_clk`` is a macro at every corner. In shift mode at SS the
 lane 1 tree ends 3 ps after the latest macro.
+
+Release 2.0
+===========
+
+Run r20 gives the figures of the redesigned tree (specification, section Clock trees and scan) on
+the final database. Every domain meets 315 ps in both modes at every corner, and skew stays within
+46 ps. The macros' pins are no longer the latest core sinks.
+
+.. list-table:: Insertion delay by stage of the latest sink at SS, release 2.0 (run r20), ps
+   :header-rows: 1
+
+   * - mode and domain
+     - insertion
+     - port and mux
+     - delay line
+     - trunk
+     - levels
+     - leaf
+   * - func ``core_clk``
+     - 301.0
+     - 54.0
+     - 0
+     - 85.2 (two buffers)
+     - 120.8 (three buffers)
+     - 41.1
+   * - func ``tx_clk``
+     - 235.4
+     - 54.3
+     - 0
+     - 76.3
+     - 55.9
+     - 48.9
+   * - func ``rx_clk0`` to ``rx_clk3``
+     - 209.0 to 241.5
+     - 53.9 to 54.8
+     - 0
+     - 27.9 to 64.8
+     - 94.3 to 100.7
+     - 25.2 to 29.8
+   * - shift ``test_clk``
+     - 305.2
+     - 52.4
+     - 98.0 (five buffers)
+     - 27.8
+     - 100.7
+     - 26.2
+
+At TT the worst is 228.5 ps and at FF 188.3 ps (``core_clk``). The worst skew is 45.7 ps in shift
+mode at SS and 41.6 ps for ``core_clk`` in func mode at SS, macros included.
 
 Bad input
 =========

@@ -160,7 +160,7 @@ every stage that the two paths share stays in the gap.
 Release 1.1
 ===========
 
-The figures come from the database of release 1.1 (``build/eco/results/final.odb`` of run r11,
+Run r12 measured the database of release 1.1 (``build/eco/results/final.odb`` of run r11,
 with its extracted parasitics). It holds 10,006 um2 of standard cells and 13,784 flops, every one
 on one of eight chains, with 12 lockup latches. The hold ECO of run r10 padded no endpoint, and
 the functional ECO of release 1.1 added no hold cell, so every hold cell is the flow's.
@@ -371,11 +371,85 @@ Scan chains along the clock trees
 The figures above come from chains stitched by location before the clock trees existed, so most
 hops joined flops on unrelated leaves and took the derate on the whole non-common part of their
 clock paths. The chains are now stitched again along the built trees (specification, section
-Clock trees and scan), and 12,765 of the 13,776 hops stay on one leaf. In a build of the flow
-with this change the scan hold cells after the hold ECO fell from 6,885 (0.50 per flop) to 400
-(26.0 um2, 0.029 per flop), and all hold cells from 6.34% to 1.66% of the standard-cell area,
-three quarters of it now at the ports. The run record `scan-restitch <../runs/scan-restitch.rst>`_
-gives the figures by stage and by hop.
+Clock trees and scan). Run r13 measured the change on its own, with the flow of release 1.1
+otherwise: the scan hold cells after the hold ECO fell from 6,885 (0.50 per flop) to 400
+(0.029 per flop), and all hold cells from 6.34% to 1.66% of the standard-cell area (`run r13
+<../runs/r13-scan-restitch.rst>`_).
+
+Release 2.0
+===========
+
+Run r20 gives release 2.0's figures on the final database (after the hold ECO and the Vt swap).
+Hold repair after the tree pads with buffers, because the stages after the floorplan keep the
+delay cells out (specification, section Cell choice and threshold voltage).
+
+.. list-table:: Hold-fix cells by cause, release 2.0 (run r20)
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area (um2)
+     - share of cell area
+   * - ports
+     - 1,206
+     - 107.05
+     - 1.13%
+   * - scan
+     - 1,178
+     - 71.25
+     - 0.75%
+   * - other
+     - 158
+     - 10.29
+     - 0.11%
+   * - cross-domain
+     - 56
+     - 4.33
+     - 0.05%
+   * - macro
+     - 0
+     - 0
+     - 0
+   * - total
+     - 2,598
+     - 192.92
+     - 2.04%
+
+.. list-table:: Scan hops by clock relation, release 2.0 (run r20)
+   :header-rows: 1
+
+   * - relation
+     - hops
+     - hold cells
+     - area (um2)
+   * - same leaf
+     - 12,934
+     - 877
+     - 51.34
+   * - neighbouring leaves
+     - 595
+     - 106
+     - 6.33
+   * - other leaves
+     - 235
+     - 177
+     - 12.15
+   * - other domain
+     - 12
+     - 0
+     - 0
+   * - chain input
+     - 8
+     - 14
+     - 1.11
+
+The scan hops carry 0.085 hold cells per flop (1,174 on 13,784 flops), and all hold cells take
+2.04% of the standard-cell area, within both limits. The ports now hold more than half of it: 919
+cells on the crossbar inputs (83.7 um2) and 287 on the lane inputs (23.4 um2). Their registers'
+arrival spreads 2.6 ps (crossbar inputs) and 3.7 ps (lane data) about the mean at SS, and the gap
+that the hold cells cover is 52.8 and 38.4 ps, against 48.0 and 38.2 ps in release 1.1. The
+shorter tree did not narrow it, because the gap comes from the derates on the two clock paths
+without common-path credit, not from the insertion delay alone.
 
 Hold ECO
 ========

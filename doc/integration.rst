@@ -435,15 +435,19 @@ VDD, because the block was checked for static IR drop with feed points where suc
 M8 and M9 over the block are free for the top's power.
 
 The specification splits the 3% drop limit per rail into 1.5% for the block and 1.5% for the
-chip's M8, M9 and bumps, since their drops add. The block reads 1.11% on VDD and 1.22% on VSS at
-the workload's power of 96 mW (run r10). The chip's share holds with M8 straps at least 1.6 um wide
+chip's M8, M9 and bumps, since their drops add. The block reads 1.22% on its worst rail at the
+sign-off command's workload power of 93.9 mW (run r20), of which about 68 mW are macro charges.
+Its standard cells draw 26.5 mW on the workload at TT and leak 25.5 uW at TT and 258.1 uW at SS
+with the macros apart (run r20, against 28.9 mW, 79.1 uW and 775.4 uW in release 1.1), because most
+cells are RVT after the Vt swap; the macros leak 1.29 mW at every corner on their typical-only
+views. The chip's share holds with M8 straps at least 1.6 um wide
 every 10.8 um per net, M9 straps at least 4 um wide every 20 um per net and bumps at most 60 um
 apart per rail over the block, as the specification's IR-drop budget derives.
 
 Spare cells
 ===========
 
-The layout that the flow now builds carries 378 spare cells for ECOs in the metal layers, in 42
+The layout of release 2.0 carries 378 spare cells for ECOs in the metal layers, in 42
 clusters of nine (Functional ECO page, section Spare cells). Their inputs are on tie cells and
 their outputs are open, and none is a flop, so they take no part in the function, the scan chains
 or the timing models. The hand-off netlist holds them as instances with open outputs, so a check
@@ -489,7 +493,7 @@ for any database, with the place and use of every cluster.
      - 27
      - 378
 
-.. list-table:: Cluster places, lower left corner from the block's origin (um)
+.. list-table:: Cluster places in release 2.0 (run r20), lower left corner from the block's origin (um)
    :header-rows: 1
 
    * - region
@@ -497,20 +501,20 @@ for any database, with the place and use of every cluster.
      - places
    * - grid
      - the whole core
-     - x 16 to 17, 46, 75, 104, 133, 161 to 163, 191 to 192, 221, 250 and 280, each at y 13,
-       37 and 61 (57 at x 280)
+     - x 17, 46, 75, 104, 132 to 133, 161 to 163, 191 to 192, 220 to 221, 249 to 250 and 278 to
+       279, each at y 12 to 13, 36 to 37 and 60 to 61 (57 at x 279)
    * - arbiter
      - ``u_tx_core.u_vl_arbiter``
-     - (263.1, 44.6), (272.9, 44.6), (282.4, 41.3)
+     - (257.1, 43.7), (271.4, 42.7), (281.0, 41.6)
    * - decoder
      - ``u_tx_core.u_config_decoder``
-     - (180.7, 27.8), (255.5, 30.2), (281.6, 24.8)
+     - (184.4, 28.1), (255.6, 28.1), (280.3, 24.0)
    * - txcredit
      - ``u_tx_core.u_tx_credit``
-     - (250.1, 61.0), (257.6, 61.3), (266.0, 62.9)
+     - (249.1, 60.2), (255.6, 60.2), (262.1, 62.6)
    * - rxcredit
      - ``u_rx_core.u_rx_credit``
-     - (90.5, 33.5), (107.8, 9.5), (122.4, 8.4)
+     - (90.2, 32.9), (108.1, 9.7), (122.3, 8.1)
 
 Estimates
 =========

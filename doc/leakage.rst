@@ -108,8 +108,11 @@ itself, which saves no leakage.
 Results
 =======
 
-The figures are those of a ``make eco`` and ``make vt`` of this tree. The swap takes about 75 s
-on three threads, and ``make vt`` with the views, timing, power and check about 3.5 minutes.
+The figures of this section come from the development build of the stage, a ``make eco`` and
+``make vt`` of the sources before the chains were stitched along the trees and before the tree's
+redesign, which is not a recorded run. Section Release 2.0 gives those of run r20. The swap takes
+about 75 s on three threads, and ``make vt`` with the views, timing, power and check about 3.5
+minutes.
 
 .. list-table:: Cells by kind
    :header-rows: 1
@@ -247,6 +250,54 @@ not fall by 30%.
      - FF
      - 10.5
      - 11.7
+
+Release 2.0
+===========
+
+Run r20 gives the stage's figures on release 2.0's database. The buffers of the ``scan_en`` and
+``test_mode`` trees keep their threshold, because both modes hold those nets constant and no
+session times their slew (design review, row 47).
+
+.. list-table:: Vt swap of run r20
+   :header-rows: 1
+
+   * - kind
+     - LVT cells
+     - candidates
+     - swapped
+     - taken back
+   * - logic
+     - 26,662
+     - 26,272
+     - 23,845
+     - 2,427
+   * - buffers
+     - 12,132
+     - 9,813
+     - 9,260
+     - 553
+   * - flops
+     - 13,784
+     - 13,784
+     - 13,333
+     - 450
+   * - hold cells
+     - 2,598
+     - 2,598
+     - 2,562
+     - 36
+   * - lockup latches
+     - 12
+     - 0
+     - 0
+     - 0
+
+Kept LVT besides: 1,326 cells of the clock networks, 1,007 dont_touch cells (port buffers and
+spare cells) and 376 cells of the ``scan_en`` and ``test_mode`` trees. Standard-cell leakage at
+default activity fell 65.4% at SS (0.746 to 0.258 mW) and 67.3% at TT, the worst setup slack of
+the functional mode at SS from +96.8 to +60.6 ps, and hold stayed at or above +10.1 ps in every
+mode and corner. The stage took 57 s. The project's power check, on the workload's activity, gives
+the figures of the README's recovery table.
 
 Running
 =======

@@ -123,7 +123,7 @@ limit missed.
 Release 1.1
 ===========
 
-The figures of the final database of release 1.1 (``final.odb`` of run r11, after its ECOs).
+Run r12 measured the final database of release 1.1 (``final.odb`` of run r11, after its ECOs).
 
 .. list-table:: Power at TT on the workload (61,096 standard cells)
    :header-rows: 1
@@ -254,3 +254,67 @@ The macros' Liberty is typical only, so their leakage is the same at every corne
      - 10
      - 2,422.73
      - -
+
+Release 2.0
+===========
+
+Run r20 measured the final database of release 2.0 (``8_vt``, after the hold ECO and the Vt
+swap) on its own gate-level run of the workload, and ``make signoff`` checked its limits.
+
+.. list-table:: Power at TT on the workload, release 2.0 (run r20)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - internal (mW)
+     - switching (mW)
+     - leakage (uW)
+     - total (mW)
+   * - clock tree
+     - 1,343
+     - 2.702
+     - 3.920
+     - 7.95
+     - 6.631
+   * - registers
+     - 13,796
+     - 13.305
+     - 0.757
+     - 5.16
+     - 14.067
+   * - combinational logic
+     - 37,891
+     - 1.535
+     - 3.949
+     - 13.49
+     - 5.497
+   * - hold cells
+     - 2,598
+     - 0.240
+     - 0.095
+     - 0.21
+     - 0.334
+   * - spare cells
+     - 378
+     - 0
+     - 0
+     - 0.31
+     - 0.0003
+   * - standard cells
+     - 56,006
+     - 17.782
+     - 8.720
+     - 27.11
+     - 26.529
+   * - macros (apart)
+     - 10
+     - 51.470
+     - 0.043
+     - 1,289
+     - 52.802
+
+Leakage without activity is 25.53 uW at TT and 258.10 uW at SS for the standard cells, of which
+the clock trees, which keep LVT, take 87.5 uW at SS. Area by class: logic 3,608.9 um2, registers
+5,081.9, clock tree 353.9, hold cells 192.9, repair buffers 153.4, port buffers 49.4 and spare
+cells 27.6 um2, so 9,247.5 um2 without hold and spare cells and 9,468.0 um2 in all, which equals
+the hold breakdown's total.

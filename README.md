@@ -5,32 +5,41 @@ Wezen-LL is the 4x InfiniBand link layer of one port of a 36-port switch, on the
 edge, checks and buffers the packets in eight register-file macros and delivers them to the switch
 crossbar on its north edge, and sends the crossbar's packets back out over four lanes under
 InfiniBand credit flow control and VL arbitration from two table macros. The design is one flat
-level, `wezen_ll`, of about 44,500 synthesized cells, 61,000 after layout, and ten macros, with
+level, `wezen_ll`, of about 44,900 synthesized cells, 56,000 after layout (378 of them spare cells), and ten macros, with
 every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of release 1.1 from run r11, drawn by `make signoff`. The
-placement by unit is in [runs/r11-units.png](runs/r11-units.png).
+The picture is the routed layout of release 2.0 from run r20, drawn by `make signoff`. The
+placement by unit is in [runs/r20-units.png](runs/r20-units.png).
 
-**Status: release 1.1 is signed off; release 2.0, a new layout of the same function and abstract
-with less hold-fix area, insertion delay, leakage and power, is in progress.** The committed RTL,
-testbench, model and cases now hold release 1.1's change (the walker's prefetch register loads its
-row data only on a fetch that no table write cancels, [doc/eco.rst](doc/eco.rst)), so that `make`
-builds the design of 1.1 from the RTL. `signoff/wezen_ll.toml` judges it, and its fault takes the
-change back out and must fail the bench.
+**Status: signed off, release 2.0.** Release 2.0 is a new layout of release 1.1's function behind
+the same abstract (outline, pins, pin order and supply pins), so that the chip can swap it in. It
+recovers hold-fix area, insertion delay, leakage and power against 1.1 at the causes found in run
+r12: the scan chains are stitched again along the built clock trees, the trees are redesigned, the
+stages after the floorplan may use the kit's smallest logic cells, a scripted stage after routing
+swaps cells from LVT to RVT by slack, and spare gates stand in the layout for the next ECO. Run
+r20, one `make signoff` from an empty build folder on a clean checkout of ff04665, gave SIGNOFF
+PASS (30 checks passed), with the frozen check of 1.1's abstract among them, and every own check
+passed with its bad input failing as it must. The release run of the sign-off command
+(`signoff run --release`) on r20's build with its record is given in the release table.
 
-Releases 1.0 and 1.1 stay buildable, each in a checkout of its own commit, where `make signoff`
-judges it by that commit's own configuration. The lock of the specification now also holds the
-testbench of release 1.1, so the lock item of a run at one of those commits fails beside today's
-lock; every other item is judged as it was.
+The committed RTL, testbench, model and cases hold release 1.1's change (the walker's prefetch
+register loads its row data only on a fetch that no table write cancels,
+[doc/eco.rst](doc/eco.rst)), and `signoff/wezen_ll.toml` judges the design built from them. Its
+fault takes the change back out and must fail the bench.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
+| 2.0 | 40c7c66 | r20 | SIGNOFF PASS (30 checks); release run: RELEASE_VERDICT |
 
-A release is named by its commit. Tags are not used.
+A release is named by its commit. Tags are not used. Releases 1.0 and 1.1 stay buildable, each in
+a checkout of its own commit, where `make signoff` judges it by that commit's own configuration
+and limits file. The lock of the specification now also holds the testbench of release 1.1, so
+the lock item of a run at either of those commits fails beside today's lock (run r12 shows it at
+7f72353); every other item is judged as it was.
 
 Figures that rest on the macros' typical-only views (paths through them, power, IR drop) are
 estimates. The RTL of release 1.0 was frozen at 8797f40, with two later changes, each for a failing
@@ -39,64 +48,96 @@ with an op above 1 (aac8618). Release 1.1's change was made as an ECO and is now
 
 ## Targets and results
 
-All figures are those of release 1.1 from run r11: one `make signoff` from an empty build folder on
-a clean checkout of commit 01ec4ee ([runs/r11-walker-eco.rst](runs/r11-walker-eco.rst)), judged by
-the ECO's configuration. Where release 1.0 (run r10) differs, its figure is given too.
+All figures are those of release 2.0 from run r20: one `make signoff` from an empty build folder on
+a clean checkout of commit ff04665 ([runs/r20-release-2-0.rst](runs/r20-release-2-0.rst)). Own
+figures come from the project's scripts that `make signoff` runs on the final database.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 | met at SS, TT, FF in both modes, TNS 0 (sign-off) | r11, 01ec4ee |
-| setup margin by clock at SS, register paths | slack >= 0 | core_clk +76.2 ps (r10: +124.9; inputs +58.4), tx_clk +455.8, rx_clk0-3 +535.9 to +583.2, test_clk +2,114 ps; the lockup latch `scan_lockup_0_1` borrows 114 ps by design | r11 (`make records`), 01ec4ee |
-| hold at SS, TT, FF in both modes | slack >= 0 | +10.0 ps worst (shift FF, sign-off; r10: +9.5); +30.4/+18.6/+11.3 func, +20.6/+16.2/+11.3 shift at SS/TT/FF (`make records`) | r11, 01ec4ee |
-| clock skew, every domain and mode | 80 ps | 62 ps (sign-off), 46 ps worst (own script) | r11, 01ec4ee |
-| clock insertion delay, every domain and mode | 350 ps | 299 ps (sign-off), 348.8 ps worst (own script, shift SS), the tree of 1.0 unchanged | r11, 01ec4ee |
-| hold-fix cells, all modes and corners | under 8% of cell area | 6.45% (scan 75%, ports 20%, cross-domain 3%, macro 0); the functional ECO added none | r11, [doc/hold_fix.rst](doc/hold_fix.rst) |
-| SLVT share | at most 35% of cells | 0.13% | r11 (own script), 01ec4ee |
-| outline and utilization at the floorplan | 4:1, 54%; die at most 21,700 um2 (goal) | 293.8 x 73.4 um, 21,574 um2, 54.96% (60.0% after routing) | r11 (sign-off goals, own script), 01ec4ee |
-| routing layers | M1 to M7 | M2 to M7 used, nothing above | r11 (sign-off routing) |
-| static IR drop per rail | 3% (block's share 1.5%) | 1.11% VDD, 1.22% VSS (estimate, typical-only macro views) | r11 (sign-off), 01ec4ee |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.2 Gb/s | r11 (sign-off bench), 01ec4ee |
-| scan | every flop on a chain | 13,784 of 13,784 on 8 chains of 1,722 to 1,724, shift run passes through every chain of the ECO's netlist | r11, 01ec4ee |
-| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,044 synthesized in 1.0 (44,916 for the patched RTL, used only to find the change), 61,096 after layout | r11, 01ec4ee |
-| coverage, lines and branches | 90% | 98.7%, 98.8% | r11 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r11 (sign-off) |
-| gate-level runs, equivalence, RTL match, crossings | pass | pass | r11 (sign-off) |
-| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's, 48 of 240 windows) | r11 (sign-off) |
-| power on the workload | (no limit) | 96.5 mW at TT (estimate) | r11 (sign-off) |
-| ECO: cells added, removed, resized, moved | 0 each (the ECO's goals) | 0, 0, 0, 0; 89 gate inputs moved, one inverter left as a spare | r11 (sign-off frozen) |
-| ECO: nets rerouted | at most 20 (the ECO's goal) | 12 (the 9 nets whose inputs moved and 3 neighbours) | r11 (sign-off frozen) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 | met at SS, TT, FF in both modes, TNS 0 (sign-off) | r20, ff04665 |
+| setup margin by clock at SS, register paths | slack >= 0 | core_clk +60.6 ps (inputs +61.4), tx_clk +257.8, rx_clk0-3 +296.4 to +408.8, test_clk +2,113 ps; the Vt swap keeps 60 ps; the lockup latch `scan_lockup_0_1` borrows by design | r20 (`make records`), ff04665 |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.0 ps worst (sign-off); +32.4/+19.6/+10.1 ps in both modes at SS/TT/FF (`make records`) | r20, ff04665 |
+| clock skew, every domain and mode | 80 ps | 45.7 ps worst (own script, shift SS); macros within 45.7 ps of the registers | r20, ff04665 |
+| clock insertion delay, every domain, mode and corner | 315 ps (10% under the 350 ps limit) | 305.2 ps worst (own script, shift SS), 301.0 ps func `core_clk` SS | r20, ff04665 |
+| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.04% (ports 55%, scan 37%, other 5%, cross-domain 2%) | r20 (own script), ff04665 |
+| scan hops | at most 0.28 hold cells per flop | 0.085 (1,174 on 13,784 flops) | r20 (own script), ff04665 |
+| standard-cell leakage at SS, macros apart | at most 542.78 uW (30% under 1.1) | 258.10 uW (66.7% under 1.1) | r20 (own script), ff04665 |
+| standard-cell power on the workload at TT, macros apart | at most 27.489 mW (5% under 1.1) | 26.53 mW (8.3% under 1.1) | r20 (own script), ff04665 |
+| standard-cell area without hold and spare cells | at most 9,361.28 um2 | 9,247.48 um2 | r20 (own script), ff04665 |
+| standard-cell area in all | under 10,006.28 um2 | 9,467.96 um2 | r20 (own script), ff04665 |
+| SLVT share | at most 35% of cells | 1.46% (RVT 87.5%, LVT 11.1%) | r20 (own script), ff04665 |
+| outline and abstract | release 1.1's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 1.1 (sign-off), LEF equal but for the RVT implant obstructions | r20, ff04665 |
+| utilization at the floorplan | 54% within one point | 55.40% under the kept outline (pending, see below); 57.4% after routing | r20 (own scripts), ff04665 |
+| routing layers | M1 to M7 | M2 to M7 used, nothing above | r20 (sign-off routing) |
+| static IR drop per rail | 3% (block's share 1.5%) | 1.22% (8.5 mV) worst rail (estimate, typical-only macro views) | r20 (sign-off), ff04665 |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.2 Gb/s | r20 (sign-off bench), ff04665 |
+| scan | every flop on a chain | 13,784 of 13,784 on 8 chains of 1,722 to 1,724, traced on the final database and shifted through every chain | r20, ff04665 |
+| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,916 synthesized | r20, ff04665 |
+| coverage, lines and branches | 90% | 98.7%, 98.8% | r20 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r20 (sign-off) |
+| gate-level runs, equivalence, RTL match, crossings | pass | pass | r20 (sign-off) |
+| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r20 (sign-off) |
+| power on the workload, sign-off's figure | (no limit) | 93.9 mW at TT, of which about 68 mW of macro charges (estimate) | r20 (sign-off) |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
+## Recovery against release 1.1
+
+Release 1.1's figures are those of run r12, which measured the 1.1 database with the same own
+scripts. Power uses each release's own gate-level run of the workload, with the macros apart.
+
+| figure | release 1.1 (r12) | release 2.0 (r20) |
+|---|---|---|
+| hold-fix cells, all causes | 645.0 um2, 6.45% of cell area, 8,737 cells | 192.9 um2, 2.04%, 2,598 cells |
+| of which scan hops | 484.3 um2 (6,799 cells) | 71.3 um2 (1,178 cells) |
+| of which ports | 114.8 um2 (1,350 cells) | 107.1 um2 (1,206 cells) |
+| of which other and cross-domain | 45.9 um2 (588 cells) | 14.6 um2 (214 cells) |
+| scan hops, hold cells per flop | 0.494 | 0.085 |
+| scan hops on unrelated leaves | 6,148 | 235 |
+| insertion delay, worst | 348.8 ps (shift SS) | 305.2 ps (shift SS) |
+| skew, worst (own script) | 46.0 ps | 45.7 ps |
+| standard-cell leakage at SS | 775.40 uW | 258.10 uW |
+| standard-cell leakage at TT | 79.06 uW | 25.53 uW |
+| standard-cell power on the workload at TT | 28.936 mW | 26.529 mW |
+| of which clock tree, registers, combinational, hold | 7.473, 14.557, 6.302, 0.603 mW | 6.631, 14.067, 5.497, 0.334 mW (spare cells 0.0003) |
+| area: logic, registers, clock tree | 3,687.3, 5,081.8, 372.3 um2 | 3,608.9, 5,081.9, 353.9 um2 |
+| area: hold, repair buffers, port buffers, spare cells | 645.0, 170.0, 49.8, 0 um2 | 192.9, 153.4, 49.4, 27.6 um2 |
+| area without hold and spare cells, and in all | 9,361.3 and 10,006.3 um2 | 9,247.5 and 9,468.0 um2 |
+| Vt mix of the cells | LVT 99.87%, SLVT 0.13% | LVT 11.05%, RVT 87.49%, SLVT 1.46% |
+
+Port hold barely moved: the port registers' arrival spreads only 1 to 4 ps about their domain's
+mean, and the hold cells cover the gap between a register's late clock and the early clock of the
+reference pin that the port delays count from (52.8 ps at SS on the crossbar inputs in 2.0, 48.0
+ps in 1.1), which the shorter tree did not narrow. The gap is set by the derates on clock paths
+without common-path credit, not by the insertion delay alone (design review, row 33).
+
 ## Open items and known weaknesses
 
-Nothing is open at sign-off. What the checks leave, and weaknesses found by the bench, by probes
-or by reading, are listed in full on the verification page; the main ones are:
+One own item is open and stands in `signoff/pending`: under the kept outline of release 1.1, the
+netlist of the folded-in RTL reads 55.40% at the floorplan, 0.40 points beyond the floorplan check's
+window of 54 plus or minus 1 (54.44% planned with scan twins; the floorplan's tie and repair cells
+add about one point). Synthesis keeps its settings and nothing is padded or cut to hold it, so the
+floorplan and cell-mix checks print the item as pending. The sign-off command's items are all
+closed. What the checks leave, and weaknesses found by the bench, by probes or by reading, are
+listed in full on the verification page and in the design review; the main ones are:
 
-- Four mutants survive (27 of 30 and 19 of 20 are caught). Two are shown equivalent on the
-  verification page, the clock gate's inverted clock captures the same data half a cycle apart and
-  no port can show it, and the counter's saturation constant needs about 65,000 events.
-- The own script reads 348.8 ps of insertion delay for `test_clk` in shift mode at SS, 1.2 ps
-  inside the specification's 350 ps. The ECO leaves the trees as they were.
+- Four mutants survive (27 of 30 and 19 of 20 are caught), as in release 1.1, with the reasons on
+  the verification page.
+- Port hold cells (107 um2) are now most of the hold-fix area, and the tree did not reduce them.
+- The Vt swap spends setup slack down to 60 ps at SS, so the blocks' own minimum periods rise
+  (integration notes), and a later ECO has that margin. The ECO trial of run r19 left 54.6 ps.
+- The functional ECO stage's timing check compares against the hold ECO's timing, not the Vt
+  swap's, and its difference search is by simulation, made sure only by the equivalence proof.
+- The flow's own timing does not see the slew of nets held constant in both modes (`scan_en`,
+  `test_mode`); the sign-off electrical check does, and the swap keeps those trees' threshold.
+- The testbench keeps `test_clk` toggling during the workload, so the shift-mode delay lines count
+  toward the functional power of both releases.
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
-  walker only, and only the probe runs (`make probes`), which stand outside the sign-off bench,
-  show that it is still reached. The flow-control path's exact length is checked by those runs
-  alone too.
-- The layout that the flow builds now carries 42 clusters of spare gates (378 cells, 0.27% of the cell area), and the
-  ECO stage takes a patch's new gates from them ([doc/eco.rst](doc/eco.rst), sections Metal only
-  and Spare cells). That path has been run on a scratch patch only. The difference search
-  proposes the change by simulation and can miss a change that shows under a rare condition
-  alone, and only the equivalence proofs that follow make it sure.
-- The ECO's patched path is now the longest register path of `core_clk` (+76.2 ps at SS), because
-  the two `load` nets drive 31 and 30 pins from cells sized for 9 and 8. Resizing them would have
-  changed the base layers.
+  walker only, and only the probe runs (`make probes`) show that it is still reached.
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
-- The sign-off analysis charges each macro its Liberty power on top of the specification's
-  macro powers (7.6 mW per buffer macro instead of 1.8), so power and IR drop are pessimistic
-  estimates.
-- ASAP7 has one set of RC rules, so the slow and fast SPEF of the hand-off are one file, and the
-  abstract's M7 obstruction covers the supply pins, which a top landing M8 on them has not tried.
-- DRC ran on 48 of the die's 240 windows, as the command does at this size.
+- ASAP7 has one set of RC rules, so the slow and fast SPEF of the hand-off are one file.
+- Power and IR drop are estimates on the macros' typical-only views, and the sign-off analysis
+  adds each macro's Liberty power to the specification's macro powers.
 
 ## Building and testing
 
