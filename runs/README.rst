@@ -237,7 +237,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - `a clean run stopped by crossings <r18-crossings.rst>`_
    * - r20 release 2.0, clean make signoff
      - ff04665
-     - routed, hold ECO, Vt swap, views, records, SIGNOFF PASS (30 passed), own checks
+     - routed, hold ECO, Vt swap, views, records, SIGNOFF PASS (30 passed), own checks; release run SIGNOFF PASS (31 passed)
      - registers at SS: core +60.6 (inputs +61.4), tx +257.8, rx +296.4 to +408.8, test +2113.0; TNS 0
      - 0
      - +10.0 (sign-off), +10.1 (FF, ``make records``)

@@ -86,3 +86,12 @@ implant layers (``RVTN``, ``RVTP``). ``make signoff`` ended with exit 0.
    * - standard-cell area in all
      - 10,006.28 um2
      - 9,467.96 um2
+
+The release run, ``signoff run signoff/wezen_ll.toml --release`` on a clean checkout of 40c7c66
+(this record) with r20's build, gave::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS wezen_ll: 31 passed; not applicable: antenna, rebuilt, levels
+
+CI (``make test``) passed from a clean clone of 5d822fc with an empty HOME in 19 minutes 53
+seconds.

@@ -22,7 +22,9 @@ swaps cells from LVT to RVT by slack, and spare gates stand in the layout for th
 r20, one `make signoff` from an empty build folder on a clean checkout of ff04665, gave SIGNOFF
 PASS (30 checks passed), with the frozen check of 1.1's abstract among them, and every own check
 passed with its bad input failing as it must. The release run of the sign-off command
-(`signoff run --release`) on r20's build with its record is given in the release table.
+(`signoff run --release`) on a clean checkout of 40c7c66 (r20's record) with r20's build then gave
+SIGNOFF PASS with 31 checks passed and nothing open, the lock, the frozen abstract and the record
+included.
 
 The committed RTL, testbench, model and cases hold release 1.1's change (the walker's prefetch
 register loads its row data only on a fetch that no table write cancels,
@@ -33,7 +35,7 @@ fault takes the change back out and must fail the bench.
 |---|---|---|---|
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
-| 2.0 | 40c7c66 | r20 | SIGNOFF PASS (30 checks); release run: RELEASE_VERDICT |
+| 2.0 | the commit that follows 5d822fc, named in this row by the next | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
 
 A release is named by its commit. Tags are not used. Releases 1.0 and 1.1 stay buildable, each in
 a checkout of its own commit, where `make signoff` judges it by that commit's own configuration
