@@ -35,7 +35,7 @@ fault takes the change back out and must fail the bench.
 |---|---|---|---|
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
-| 2.0 | the commit that follows 5d822fc, named in this row by the next | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
+| 2.0 | f5e8319 | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
 
 A release is named by its commit. Tags are not used. Releases 1.0 and 1.1 stay buildable, each in
 a checkout of its own commit, where `make signoff` judges it by that commit's own configuration
