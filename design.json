@@ -45,8 +45,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "tx_clk",

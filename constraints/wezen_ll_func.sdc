@@ -1,7 +1,13 @@
 # functional mode, times in ps and loads in fF
 
-# core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# core clock of the speed grade: the fast grade's 800 ps, or the period that the grade's
+# variable CORE_PERIOD_PS gives (941 ps for the base grade). One layout serves both grades.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 800
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -72,29 +78,32 @@ set_output_delay {*}$outside -max 420 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # resets
-# the resets are asynchronous and end in reset synchronizers, so only the wire to them is bounded
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
+# the resets are asynchronous and end in reset synchronizers, so only the wire to them is bounded,
+# by the shortest period of the clocks that they reach (the core clock's)
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
 
 # lane clocks and the core clock
 foreach lane {0 1 2 3} {
-    # deskew pointers and lock state reach the core through synchronizers, and the entries are read behind the synchronized pointer
-    set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+    # deskew pointers and lock state reach the core through synchronizers, and the entries are read behind the synchronized pointer;
+    # the faster clock of the pair (the core clock) bounds a pointer's skew
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
     # the clocks are asynchronous, so no hold relation exists
     set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
-    # the core reset reaches the lane through a synchronizer
-    set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+    # the core reset reaches the lane through a synchronizer, bounded by the faster clock of the pair
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
     # the clocks are asynchronous, so no hold relation exists
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }
 
 # transmit clock and the core clock
-# lane fifo pointers and the transmit reset state reach the core through synchronizers
-set_max_delay 941 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# lane fifo pointers and the transmit reset state reach the core through synchronizers; the faster
+# clock of the pair (the core clock) bounds a pointer's skew
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
 # the clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
-# lane fifo entries are read behind the synchronized write pointer
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# lane fifo entries are read behind the synchronized write pointer, bounded by the faster clock of the pair
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # the clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]

@@ -47,7 +47,14 @@ set_output_delay {*}$outside -max 1000 $strobed_outputs
 set_output_delay {*}$outside -min 0 $strobed_outputs
 
 # resets
-# the resets are asynchronous and end in reset synchronizers, so only the wire to them is bounded
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
+# the resets are asynchronous and end in reset synchronizers, so only the wire to them is bounded,
+# by the same bound as in the functional mode: the core clock's period of the fast grade (800 ps),
+# or that of the grade that CORE_PERIOD_PS names
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set reset_bound $::env(CORE_PERIOD_PS)
+} else {
+    set reset_bound 800
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
 # an asynchronous input has no hold relation to the test clock
 set_false_path -hold -from [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
