@@ -61,3 +61,18 @@ $(RECORDS)/units.png: $(RECORDS_DEF) scripts/unit_picture.py
 .PHONY: records records-bad picture unit-picture
 picture: $(PICTURE)
 unit-picture: $(RECORDS)/units.png
+
+# setup slack at SS by clock, class and unit, with the worst paths' stages, on a database of any
+# stage: the placement estimate before routing, or the extracted parasitics when SLACK_SPEF is given
+SLACK_ODB ?= $(RESULTS)/4_1_cts.odb
+SLACK_SPEF ?=
+SLACK_OUT ?= $(REPORTS)/slack_classes
+.PHONY: slack-classes
+slack-classes: $(SLACK_ODB)
+	mkdir -p $(SLACK_OUT)
+	status=0; for mode in func shift; do \
+		ODB=$(SLACK_ODB) SPEF=$(SLACK_SPEF) SDC=constraints/wezen_ll_$$mode.sdc LIBERTY="$(SLOW_LIBERTY)" \
+		SLACK_MODE=$$mode SLACK_REPORT=$(SLACK_OUT)/$$mode.txt PLATFORM_DIR=$(ASAP7_DIR) \
+			$(FLOW_SCRIPT) scripts/slack_classes.tcl > $(SLACK_OUT)/$$mode.log 2>&1 || status=1; \
+		tail -1 $(SLACK_OUT)/$$mode.log; \
+	done; exit $$status
