@@ -108,59 +108,85 @@ module wl_xbar_input (
         end
     end
 
-    // input buffer, written straight from the port
-    reg [127:0] buffer_data [0:1];
-    reg [1:0]   buffer_dwords [0:1];
-    reg [1:0]   buffer_eop;
-    reg [1:0]   buffer_gap;
-    reg         write_pointer;
-    reg         read_pointer;
-    reg [1:0]   buffer_count;
-    wire        buffer_push = xbar_tx_valid & xbar_tx_ready;
-    wire        buffer_pop;
-    wire [1:0]  buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+    // Port stage. The word, its eop and dwords are captured in every cycle without an enable,
+    // and the handshake is registered apart, so xbar_tx_valid drives two flops and no write
+    // enable of the buffer or the next xbar_tx_ready. The buffer behind takes the word a cycle
+    // later from these registers.
+    reg [127:0] port_data;
+    reg [1:0]   port_dwords;
+    reg         port_eop;
+    reg         port_valid;
+    wire        port_push = xbar_tx_valid & xbar_tx_ready;
 
     // a valid gap inside a packet is seen here, at the port, because the buffers
     // behind can hide a short one from the striper
     reg port_in_packet;
     reg port_gap;
+    reg port_gap_word;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_in_packet <= 1'b0;
             port_gap <= 1'b0;
-        end else if (buffer_push) begin
-            port_in_packet <= ~xbar_tx_eop;
-            port_gap <= 1'b0;
-        end else if (port_in_packet && !xbar_tx_valid) begin
-            port_gap <= 1'b1;
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= port_push;
+            if (port_push) begin
+                port_in_packet <= ~xbar_tx_eop;
+                port_gap <= 1'b0;
+            end else if (port_in_packet && !xbar_tx_valid) begin
+                port_gap <= 1'b1;
+            end
         end
     end
 
     always @(posedge clk) begin
+        port_data <= xbar_tx_data;
+        port_dwords <= xbar_tx_dwords;
+        port_eop <= xbar_tx_eop;
+        port_gap_word <= port_gap;
+    end
+
+    // Input buffer of three entries, written from the port stage. xbar_tx_ready is decided a
+    // cycle ahead without knowing whether the crossbar sends in the current cycle, so it counts
+    // a word for every cycle in which ready is high: the buffer, the port stage and that word
+    // stay within three entries, and ready stays high while words leave as fast as they come.
+    reg [127:0] buffer_data [0:2];
+    reg [1:0]   buffer_dwords [0:2];
+    reg [2:0]   buffer_eop;
+    reg [2:0]   buffer_gap;
+    reg [1:0]   write_pointer;
+    reg [1:0]   read_pointer;
+    reg [1:0]   buffer_count;
+    wire        buffer_push = port_valid;
+    wire        buffer_pop;
+    wire [1:0]  buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+    wire [2:0]  held_next = {1'b0, buffer_count_next} + {2'b0, xbar_tx_ready};
+
+    always @(posedge clk) begin
         if (buffer_push) begin
-            buffer_data[write_pointer] <= xbar_tx_data;
-            buffer_dwords[write_pointer] <= xbar_tx_dwords;
-            buffer_eop[write_pointer] <= xbar_tx_eop;
-            buffer_gap[write_pointer] <= port_gap;
+            buffer_data[write_pointer] <= port_data;
+            buffer_dwords[write_pointer] <= port_dwords;
+            buffer_eop[write_pointer] <= port_eop;
+            buffer_gap[write_pointer] <= port_gap_word;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
             buffer_count <= 2'd0;
             xbar_tx_ready <= 1'b0;
         end else begin
             if (buffer_push) begin
-                write_pointer <= ~write_pointer;
+                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
             end
             if (buffer_pop) begin
-                read_pointer <= ~read_pointer;
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
             end
             buffer_count <= buffer_count_next;
-            xbar_tx_ready <= ~abort_stage & (buffer_count_next != 2'd2);
+            xbar_tx_ready <= ~abort_stage & (held_next <= 3'd2);
         end
     end
 
