@@ -29,8 +29,13 @@ module wl_xbar_output (
 
     // source selection, responses only between packets
     wire load = ~xbar_rx_valid | xbar_rx_ready;
-    wire take_resp = load & resp_held & ~in_packet;
-    wire take_queue = load & queue_valid & ~take_resp;
+    wire resp_next = resp_held & ~in_packet;
+    wire take_resp = load & resp_next;
+    wire take_queue = load & queue_valid & ~resp_next;
+
+    // The next word is chosen without the crossbar's ready, which only enables its load. In a
+    // cycle that takes no word the register loads the queue's head while valid falls.
+    wire [127:0] next_data = resp_next ? resp_word : queue_data;
 
     assign queue_pop = take_queue;
 
@@ -41,10 +46,8 @@ module wl_xbar_output (
     end
 
     always @(posedge clk) begin
-        if (take_resp) begin
-            xbar_rx_data <= resp_word;
-        end else if (take_queue) begin
-            xbar_rx_data <= queue_data;
+        if (load) begin
+            xbar_rx_data <= next_data;
         end
     end
 
