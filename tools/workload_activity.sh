@@ -1,10 +1,12 @@
 #!/bin/bash
 # switching activity of every net of a routed netlist over the testbench's workload run, as SAIF
-# usage: tools/workload_activity.sh NETLIST SAIF ; run from the repository root, because the
-# testbench opens its case files by a path relative to the working folder
+# usage: tools/workload_activity.sh NETLIST SAIF [CORE_PERIOD_NS] ; run from the repository root,
+# because the testbench opens its case files by a path relative to the working folder. The core
+# clock's period is the base grade's unless given.
 set -euo pipefail
 netlist=$1
 saif=$2
+period=${3:-0.941}
 out=$(dirname "$saif")
 lib_dir=${FLOW_HOME:?}/platforms/asap7/lib/NLDM
 mkdir -p "$out"
@@ -45,7 +47,7 @@ rm -f "$saif"
 status=0
 poppy sim -f "$list" --top wezen_ll_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps \
     -nospecify --activity "$saif" --activity-scope wezen_ll_tb.dut \
-    +test=workload +period_ns=0.941 > "$log" 2>&1 || status=$?
+    +test=workload +period_ns=$period > "$log" 2>&1 || status=$?
 grep -E "BENCH ERROR|FIGURE|^BENCH|rror" "$log" | head -20
 if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
     echo "workload activity FAILED (exit $status), see $log"
@@ -55,4 +57,4 @@ if ! grep -q '^(DURATION [1-9]' "$saif" 2>/dev/null; then
     echo "workload activity FAILED: $saif holds no activity"
     exit 1
 fi
-echo "workload activity: $saif, $(grep -m1 '^(DURATION' "$saif" | tr -d '()'), $SECONDS s"
+echo "workload activity at $period ns: $saif, $(grep -m1 '^(DURATION' "$saif" | tr -d '()'), $SECONDS s"
