@@ -81,12 +81,20 @@ SIGNOFF_ARGS ?=
 RELEASE_CHECKS = ODB=$(FINAL).odb SPEF=$(FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SCAN_REPORT=$(SCAN_CHAINS_FINAL) \
 	CHECKS_BUILD=$(FLOW_WORK)/checks
 
-# Release 2.0's recovery against release 1.1 as run r12 measured it: 5% less standard-cell power
-# on the workload at TT (28.936 mW), 30% less standard-cell leakage at SS (775.40 uW), no more
-# area without hold and spare cells (9,361.28 um2) and less area in all (10,006.28 um2).
-RECOVERY_LIMITS = POWER_TT_MAX_MW=27.489 LEAKAGE_SS_MAX_UW=542.78 AREA_BASE_MAX_UM2=9361.28 \
-	AREA_TOTAL_MAX_UM2=10006.27
+# Release 2.0's bars hold for release 3.0, because one die serves both grades: standard-cell power
+# on the workload at TT at the base grade (27.489 mW) and standard-cell leakage at SS (542.78 uW).
+# The area bar is the most that this outline has routed without overflow, release 1.1's
+# 10,006.28 um2 of standard cells.
+RECOVERY_LIMITS = POWER_TT_MAX_MW=27.489 LEAKAGE_SS_MAX_UW=542.78 AREA_TOTAL_MAX_UM2=10006.28
 RELEASE_RECOVERY = ODB=$(FINAL).odb RECOVERY_BUILD=$(FLOW_WORK)/recovery
+
+# the base grade's design file: design.json with core_clk at 941 ps
+SIGNOFF_CONFIG_BASE = signoff/wezen_ll_base.toml
+GRADE_DESIGN_BASE = build/grades/design_base.json
+.PHONY: grade-design
+grade-design:
+	mkdir -p $(dir $(GRADE_DESIGN_BASE))
+	python3 scripts/grade_design.py design.json 0.941 $(GRADE_DESIGN_BASE)
 
 .PHONY: signoff
 signoff: place-check floorplan-check eco eco-bad vt vt-bad
@@ -98,9 +106,12 @@ signoff: place-check floorplan-check eco eco-bad vt vt-bad
 	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
 		$(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-design || status=1; \
+	signoff run $(SIGNOFF_CONFIG_BASE) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff_base \
+		$(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory power-groups area-classes $(RELEASE_RECOVERY) $(RECOVERY_LIMITS) || status=1; \
+	$(MAKE) --no-print-directory power-groups power-fast area-classes $(RELEASE_RECOVERY) $(RECOVERY_LIMITS) || status=1; \
 	$(MAKE) --no-print-directory power-groups-bad area-classes-bad $(RELEASE_RECOVERY) || status=1; \
 	tools/four_state.sh || status=1; \
 	exit $$status

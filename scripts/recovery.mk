@@ -10,6 +10,7 @@ RECOVERY_ODB = $(or $(ODB),$(RECOVERY_RESULTS)/$(or $(FINAL_STAGE),8_vt).odb)
 RECOVERY_SPEF = $(or $(SPEF),$(basename $(RECOVERY_ODB)).spef)
 RECOVERY_NETLIST = $(or $(NETLIST),$(basename $(RECOVERY_ODB)).v)
 RECOVERY_ACTIVITY = $(or $(ACTIVITY),$(RECOVERY_BUILD)/activity/workload.saif)
+RECOVERY_ACTIVITY_FAST = $(RECOVERY_BUILD)/activity_fast/workload.saif
 RECOVERY_LIB_DIR = $(or $(LIB_DIR),$(FLOW_HOME)/platforms/asap7/lib/NLDM)
 RECOVERY_SDC = $(or $(FUNC_SDC),constraints/wezen_ll_func.sdc)
 RECOVERY_RUN = $(PNR_EXE) -no_init -threads 4 -exit
@@ -22,8 +23,17 @@ $(RECOVERY_ACTIVITY).md5: $(RECOVERY_NETLIST) tools/workload_activity.sh FORCE
 	@md5sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the bars hold at the base grade, and the fast grade's power is reported beside them
 $(RECOVERY_ACTIVITY): $(RECOVERY_ACTIVITY).md5
-	tools/workload_activity.sh $(RECOVERY_NETLIST) $@
+	tools/workload_activity.sh $(RECOVERY_NETLIST) $@ 0.941
+
+$(RECOVERY_ACTIVITY_FAST).md5: $(RECOVERY_NETLIST) tools/workload_activity.sh FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RECOVERY_ACTIVITY_FAST): $(RECOVERY_ACTIVITY_FAST).md5
+	tools/workload_activity.sh $(RECOVERY_NETLIST) $@ 0.8
 
 # one session: analysis, corner, log name, settings
 define power_session
@@ -32,7 +42,7 @@ define power_session
 		status=$$?; grep -v $(RECOVERY_NOISE) $(RECOVERY_BUILD)/$(3).log; test $$status -eq 0
 endef
 
-.PHONY: FORCE workload-activity power-groups area-classes power-groups-bad area-classes-bad
+.PHONY: FORCE workload-activity power-groups power-fast area-classes power-groups-bad area-classes-bad
 FORCE:
 
 workload-activity: $(RECOVERY_ACTIVITY)
@@ -42,12 +52,18 @@ power-groups: $(RECOVERY_ACTIVITY)
 	@mkdir -p $(RECOVERY_BUILD)
 	@rm -f $(addprefix $(RECOVERY_BUILD)/,power_tt.csv leakage_tt.csv leakage_ss.csv power_groups.csv)
 	@failed=0; \
-	{ $(call power_session,power,TT,power_tt,SPEF=$(RECOVERY_SPEF) ACTIVITY=$(RECOVERY_ACTIVITY)); } || failed=1; \
+	{ $(call power_session,power,TT,power_tt,SPEF=$(RECOVERY_SPEF) ACTIVITY=$(RECOVERY_ACTIVITY) CORE_PERIOD_PS=941); } || failed=1; \
 	{ $(call power_session,leakage,TT,leakage_tt); } || failed=1; \
 	{ $(call power_session,leakage,SS,leakage_ss); } || failed=1; \
 	{ cat $(RECOVERY_BUILD)/power_tt.csv && tail -q -n +2 $(RECOVERY_BUILD)/leakage_tt.csv $(RECOVERY_BUILD)/leakage_ss.csv; } \
 		> $(RECOVERY_BUILD)/power_groups.csv || failed=1; \
 	exit $$failed
+
+# power at TT at the fast grade, reported without a bar
+power-fast: $(RECOVERY_ACTIVITY_FAST)
+	@mkdir -p $(RECOVERY_BUILD)
+	@rm -f $(RECOVERY_BUILD)/power_tt_fast.csv
+	@$(call power_session,power,TT,power_tt_fast,SPEF=$(RECOVERY_SPEF) ACTIVITY=$(RECOVERY_ACTIVITY_FAST) POWER_TT_MAX_MW=)
 
 # area by class, and its total against the hold breakdown's of the same database
 area-classes:

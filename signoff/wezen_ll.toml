@@ -1,4 +1,6 @@
-include = ["signoff/wezen_ll.limits.toml", "signoff/wezen_ll_common.toml"]
+# Release 3.0 at the fast grade (core_clk 800 ps). signoff/wezen_ll_base.toml judges the same
+# build at the base grade (941 ps).
+include = ["signoff/wezen_ll.limits.toml", "signoff/wezen_ll_common.toml", "signoff/grade_fast.toml"]
 design = "design.json"
 
 [vars]
@@ -14,9 +16,9 @@ gds = "$work/results/asap7/wezen_ll/base/8_vt.gds"
 patch = "tests/cases/walker_prefetch_undone.patch"
 fails = "bench"
 
-# The abstract of release 1.1 (outline, pins, pin order, supply pins), kept so that the chip can
-# swap release 2.0 in. The start is that release's routed DEF reduced to its outline and pins.
+# The abstract of release 2.0 (outline, pins, pin order, supply pins), kept so that the chip can
+# swap release 3.0 in. The start is that release's routed DEF reduced to its outline and pins.
 [frozen]
-start = "signoff/wezen_ll_1_1_abstract.def"
+start = "signoff/wezen_ll_2_0_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a new layout of release 1.1's function behind the same abstract"
+reason = "release 3.0 is a new layout of release 2.0's function, at a faster grade, behind the same abstract"

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/wezen_ll_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/wezen_ll_shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macro_models/fakeregfile_128x64.v"]

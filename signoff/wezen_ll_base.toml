@@ -1,0 +1,18 @@
+# Release 3.0 at the base grade (core_clk 941 ps): the same build as signoff/wezen_ll.toml, with
+# the design file that make writes from design.json at that period and the constraints' grade
+# variable.
+include = ["signoff/wezen_ll.limits.toml", "signoff/wezen_ll_common.toml", "signoff/grade_base.toml"]
+design = "build/grades/design_base.json"
+
+[vars]
+work = "build/flow"
+
+[files]
+synth = "$work/results/asap7/wezen_ll/base/1_2_yosys.v"
+def = "$work/results/asap7/wezen_ll/base/8_vt.def"
+gds = "$work/results/asap7/wezen_ll/base/8_vt.gds"
+
+[frozen]
+start = "signoff/wezen_ll_2_0_abstract.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.0 is a new layout of release 2.0's function, at a faster grade, behind the same abstract"
