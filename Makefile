@@ -18,8 +18,17 @@ include flow/flow.mk
 -include scripts/recovery.mk
 -include model/model.mk
 
-# the test command of the README and of CI
-test: function four-state four-state-bad cases-check flow-ci probes probes-bad
+# The test command of the README and of CI. Its three groups run side by side: the sign-off
+# command's function checks on 8 jobs, the flow to placement with its checks on 4 threads, and the
+# simulations on their own.
+test:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target test-function test-flow test-sims
+
+.PHONY: test-function test-flow test-sims
+test-function: function
+test-flow: flow-ci
+test-sims:
+	$(MAKE) --no-print-directory -j 1 four-state four-state-bad cases-check probes probes-bad
 
 # bench, design rules, coverage and mutants of the sign-off command, on the RTL alone
 function:
