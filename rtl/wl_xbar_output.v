@@ -33,8 +33,9 @@ module wl_xbar_output (
     wire take_resp = load & resp_next;
     wire take_queue = load & queue_valid & ~resp_next;
 
-    // The next word is chosen without the crossbar's ready, which only enables its load. In a
-    // cycle that takes no word the register loads the queue's head while valid falls.
+    // The next word and its fields are chosen without the crossbar's ready, which only enables
+    // their load. In a cycle that takes no word the registers load the queue's head while valid
+    // falls.
     wire [127:0] next_data = resp_next ? resp_word : queue_data;
 
     assign queue_pop = take_queue;
@@ -71,20 +72,12 @@ module wl_xbar_output (
                 in_packet <= ~queue_eop;
             end
 
-            if (take_resp) begin
-                xbar_rx_valid <= 1'b1;
-                xbar_rx_vl <= 4'hE;
-                xbar_rx_sop <= 1'b1;
-                xbar_rx_eop <= 1'b1;
-                xbar_rx_dwords <= 2'd3;
-            end else if (take_queue) begin
-                xbar_rx_valid <= 1'b1;
-                xbar_rx_vl <= queue_vl;
-                xbar_rx_sop <= queue_sop;
-                xbar_rx_eop <= queue_eop;
-                xbar_rx_dwords <= queue_dwords;
-            end else if (xbar_rx_ready) begin
-                xbar_rx_valid <= 1'b0;
+            if (load) begin
+                xbar_rx_valid <= resp_next | queue_valid;
+                xbar_rx_vl <= resp_next ? 4'hE : queue_vl;
+                xbar_rx_sop <= resp_next | queue_sop;
+                xbar_rx_eop <= resp_next | queue_eop;
+                xbar_rx_dwords <= resp_next ? 2'd3 : queue_dwords;
             end
         end
     end
