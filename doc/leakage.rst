@@ -2,10 +2,12 @@
 Leakage recovery
 =================
 
-After the hold ECO, the routed database ``7_eco`` is given RVT cells wherever its timing allows.
-Every LVT cell of the ASAP7 library has an RVT twin of the same footprint, whose name ends in
-``_ASAP7_75t_R`` instead of ``_ASAP7_75t_L``. Its LEF differs only in the threshold implant
-layers, so a swap changes neither placement, pins nor wires. With every standard cell in RVT,
+After the hold ECO, the routed database ``7_eco`` is given slower cells wherever its timing
+allows. Every cell of the ASAP7 library comes in three thresholds of the same footprint, whose
+names end in ``_ASAP7_75t_SL`` (SLVT), ``_ASAP7_75t_L`` (LVT) and ``_ASAP7_75t_R`` (RVT). Their
+LEFs differ only in the threshold implant layers, so a swap changes neither placement, pins nor
+wires. LVT cells may take their RVT twin, and SLVT cells their LVT twin or, where the slack
+allows, their RVT twin. With every standard cell in RVT,
 the block's standard cells would leak about a sixth of what they leak in LVT at SS, and its worst
 ``core_clk`` path would be about 300 ps (30%) longer. Most paths keep hundreds of ps of setup
 slack, so most cells can take the slower twin.
@@ -17,7 +19,7 @@ parasitics and the hold ECO's timing of both modes at SS, TT and FF. It writes `
 Swap
 ====
 
-A cell is a candidate when its master is LVT, has an RVT twin and a timing view, and the cell is
+A cell is a candidate when its master is LVT or SLVT, has a slower twin and a timing view, and the cell is
 neither on a clock network, nor marked dont-touch, nor of a kind that stays LVT (see below). A
 cell is on a clock network when one of its outputs carries a clock in either mode, or when it reads
 a clock without being a register or a macro. This takes in the clock buffers and inverters, the
@@ -25,18 +27,20 @@ clock gates, the clock muxes, the shift-mode delay lines ``test_clock_delay_*`` 
 clock buffers ``clkbuf_macro_*``, which are also excluded by name. The dont-touch cells are the
 port buffers (``input*``, ``output*``).
 
-The swap is made in a session of the functional mode at SS, in rounds. Each round gives the RVT
-twin to every candidate whose worst setup slack at SS is at least the round's threshold in both
-modes, from 400 ps down to the margin of 60 ps. The slack of the shift mode is taken once, before
+The swap is made in a session of the functional mode at SS, in rounds. Each round moves every
+candidate whose worst setup slack at SS is at least the round's threshold in both modes one
+threshold voltage up (SLVT to LVT, LVT to RVT), from 400 ps down to the margin of 60 ps. An SLVT
+cell therefore reaches RVT only in a later round that it still passes as LVT. The slack of the shift mode is taken once, before
 the first round. After each round every endpoint is checked. An endpoint under what it may keep
 (next section) takes back the swapped cells that can explain it: the cells on its worst path, the
 swapped loads of that path's nets, whose input capacitance sets the drivers' delays, the swapped
 registers on the clock nets of its start and end registers, and, for a path launched by a lockup
-latch, the cells on the worst path into the latch. A cell taken back is not tried again.
+latch, the cells on the worst path into the latch. A cell taken back returns to the threshold it
+had before the round and is not tried again.
 
 Both modes are then timed at SS, TT and FF, one mode and corner to a session as for the hold
 ECO, and the same check is made in each. Cells that explain an endpoint under its margin go back
-to LVT and every session is timed again, up to four times. On this build no session found
+to their master of ``7_eco`` and every session is timed again, up to four times. On this build no session found
 anything after the rounds.
 
 Margins
@@ -79,8 +83,10 @@ Views
 =====
 
 The database is written after the last session. The DEF, the netlist and the parasitics must
-differ from those of ``7_eco`` by the masters' threshold suffix alone, and ``make vt`` compares
-them so. ``8_vt.spef`` is ``7_eco.spef`` with the master names of its pin connections (``*I ...
+differ from those of ``7_eco`` by the masters' threshold suffix alone, and only towards a slower
+threshold (SLVT to LVT or RVT, LVT to RVT). ``make vt`` compares each pair of files with the
+suffixes blanked, then pairs their suffixes in order and fails on any other change, such as LVT
+to SLVT. ``8_vt.spef`` is ``7_eco.spef`` with the master names of its pin connections (``*I ...
 *D``) brought up to date, because the wires and pin shapes are unchanged and a new extraction
 would differ only by its numerical noise. The GDS is streamed from the DEF as for ``7_eco``, with
 the RVT cells' GDS (``asap7sc7p5t_28_R_220121a.gds``) in the merge and a copy of the flow's
@@ -97,13 +103,50 @@ Check
 ``8_vt`` is timed in both modes at SS, TT and FF by the hold ECO's timing script, and its power
 in the functional mode at each corner, one corner to a session (default activity, which is
 enough for leakage). ``flow/vt_check.tcl`` compares it with ``7_eco``. It fails on any endpoint
-under its margin as above, on a change in the number of endpoints, and on a cut of standard-cell
-leakage at SS of less than 30%. Macro leakage does not depend on the swap and is left out of that
-figure.
+under its margin as above, on a change in the number of endpoints or of standard cells, on a cut
+of standard-cell leakage at SS of less than 30%, and on SLVT above 35% of the standard cells
+(``SLVT_MAX_PCT``). Macro leakage does not depend on the swap and is left out of that figure. Its
+report gives the swaps by kind and by threshold, the mix of LVT, RVT and SLVT cells before and
+after, and the SLVT cells by unit. The unit of a cell is the first two levels of its name (for
+example ``u_tx_core.u_vl_arbiter``). Synthesis leaves most logic cells without a hierarchical
+name, and such a cell takes the commonest unit among the nearest named cells on its nets of at
+most 16 pins.
 
-``make vt-bad`` shows the check failing twice: on a copy of ``8_vt`` in which the LVT cells on the
-worst setup path into a flop take RVT (``tests/cases/vt_slow_path.tcl``), and on ``7_eco``
-itself, which saves no leakage.
+``make vt-bad`` shows the check failing three times: on a copy of ``8_vt`` in which the LVT cells
+on the worst setup path into a flop take RVT (``tests/cases/vt_slow_path.tcl``), on ``7_eco``
+itself, which saves no leakage, and on ``8_vt`` with ``SLVT_MAX_PCT`` set 0.01% under the
+measured share.
+
+SLVT budget
+===========
+
+``make slvt-budget`` counts the standard cells of the clock tree's repaired database
+(``4_1_cts.odb``) by threshold, leaving out taps, fillers and decaps, and fails when the SLVT
+cells exceed a budget derived from the leakage bar. The cells other than SLVT are taken to leak
+what release 2.0's did at SS, and every SLVT cell 81 nW at SS, as runs r12 and r20 measured.
+
+.. list-table:: SLVT budget
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell leakage bar at SS
+     - 542.78 uW
+   * - release 2.0 standard-cell leakage at SS (r20)
+     - 258.10 uW
+   * - release 2.0 SLVT cells (``8_vt`` of r20)
+     - 818 of 56,006 (1.46%)
+   * - leakage without SLVT, 258.10 - 818 x 0.081
+     - 191.842 uW
+   * - budget, floor((542.78 - 191.842) / 0.081)
+     - 4,332 cells
+
+The figures are make variables of ``flow/leakage.mk`` (``SLVT_LEAK_NW``,
+``RELEASE_LEAKAGE_SS_UW``, ``RELEASE_SLVT_CELLS``), and the bar is taken from
+``RECOVERY_LIMITS``. The report is ``4_slvt_budget.rpt`` among the flow's reports. A database
+that is missing or cannot be read fails the check. ``make slvt-budget-bad`` shows it failing with
+the budget forced one cell under the measured count (``SLVT_BUDGET``) and on a missing database.
+``SLVT_BUDGET_ODB`` names another database to count.
 
 Results
 =======
@@ -304,9 +347,11 @@ Running
 
 ::
 
-    make vt        # 8_vt.odb, .def, .v, .spef, .gds, its timing and check
-    make vt-bad    # the check refusing its two bad inputs
+    make vt                # 8_vt.odb, .def, .v, .spef, .gds, its timing and check
+    make vt-bad            # the check refusing its three bad inputs
+    make slvt-budget       # SLVT cells of 4_1_cts against the budget
+    make slvt-budget-bad   # the budget check refusing its bad inputs
 
 ``VT_KINDS`` (default ``logic buffer hold flop``) names the kinds that may be swapped. The
-swap's listing is ``8_vt_swaps.rpt`` and the check's report ``8_vt_check.rpt``, both among the
+swap's listing is ``8_vt_swaps.rpt``, with a ``move`` line for each pair of thresholds and the check's report ``8_vt_check.rpt``, both among the
 flow's reports.

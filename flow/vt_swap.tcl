@@ -7,7 +7,7 @@ set kinds $::env(VT_KINDS)
 
 # A swap must leave 60 ps of setup slack at SS, the 49 ps that the functional ECO of release 1.1
 # took from core_clk and the 10 ps that the hold ECO keeps for its rerouted wire. An endpoint that
-# had less keeps what it had.
+# had less keeps what it had, less the drift below.
 set setup_margin 60.0
 set setup_corner SS
 # The same 5 ps of hold as the hold ECO pads to, at every mode and corner.
@@ -16,6 +16,11 @@ set tolerance 0.01
 # The swap keeps 0.5 ps above each margin, because a fresh session of the check read one endpoint
 # 0.04 ps below the slack that the swap's own session gave it.
 set guard 0.5
+# An endpoint within 1.5 ps of the setup margin, or under it, may lose 1.5 ps. The crossbar ports
+# are timed from the port register whose clock arrives nearest the mean, which a swapped flop can
+# change (0.68 ps later in run r21), and endpoints lost up to 1.2 ps in r22 with no swapped cell on
+# their path or among its loads.
+set drift 1.5
 
 # thresholds of the swap rounds, in ps of setup slack at SS in both modes
 set thresholds {400 300 240 200 170 145 125 110 100 90 82 75 70 65 60}
@@ -55,18 +60,25 @@ proc cell_names {cells} {
     return $names
 }
 
-proc lvt_twin {master} {
-    if {![regsub {_R$} [$master getName] _L name]} {
-        return NULL
+# thresholds from the fastest up, by the suffix of the master's name
+set flavours {SLVT LVT RVT}
+set suffixes {SLVT SL LVT L RVT R}
+
+proc flavour {master} {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> suffix]} {
+        return ""
     }
-    [ord::get_db] findMaster $name
+    dict get [lreverse $::suffixes] $suffix
 }
 
-proc rvt_twin {master} {
-    if {![regsub {_L$} [$master getName] _R name]} {
+# the twin one threshold up or down, or NULL
+proc twin {master step} {
+    set index [expr {[lsearch -exact $::flavours [flavour $master]] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
         return NULL
     }
-    [ord::get_db] findMaster $name
+    set suffix [dict get $::suffixes [lindex $::flavours $index]]
+    [ord::get_db] findMaster [regsub {_(SL|L|R)$} $master _$suffix]
 }
 
 # worst setup slack of each cell's outputs, and the cells on a clock network, in the loaded mode
@@ -178,7 +190,8 @@ proc violations {swapped} {
             if {$side eq "max"} {
                 foreach group {setup latch} {
                     if {[dict exists $old $group $pin]} {
-                        set keep [expr {min($keep, [lindex [dict get $old $group $pin] 0])}]
+                        set had [lindex [dict get $old $group $pin] 0]
+                        set keep [expr {max(min($keep, $had - $::drift), 0.0)}]
                     }
                 }
             } elseif {[dict exists $old hold $pin]} {
@@ -217,14 +230,19 @@ proc violations {swapped} {
     return $found
 }
 
-proc swap_back {names} {
+# One threshold down, as the cells of a round moved, or back to the master of 7_eco.
+proc swap_back {names {to_origin 0}} {
     set block [ord::get_db_block]
     foreach name $names {
         set inst [$block findInst $name]
-        if {![$inst swapMaster [lvt_twin [$inst getMaster]]]} {
-            error "$name cannot take its LVT master back"
+        set origin [dict get $::origin $name]
+        set master [expr {$to_origin ? $origin : [[twin [[$inst getMaster] getName] -1] getName]}]
+        if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            error "$name cannot take $master back"
         }
-        dict unset ::swapped $name
+        if {$master eq $origin} {
+            dict unset ::swapped $name
+        }
     }
 }
 
@@ -262,21 +280,23 @@ foreach port {scan_en test_mode} {
     }
 }
 
-# cells that may take their RVT twin
+# LVT and SLVT cells that may take a slower twin
 set flops [cell_names [all_registers -edge_triggered -cells]]
 set latches [cell_names [all_registers -level_sensitive -cells]]
 set block [ord::get_db_block]
 set candidates {}
 set kind_of {}
+set origin {}
 set reasons {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {![regexp {_L$} [$master getName]] || ![llength [get_lib_cells -quiet */[$master getName]]]} {
+    if {[flavour [$master getName]] ni {SLVT LVT} || ![llength [get_lib_cells -quiet */[$master getName]]]} {
         continue
     }
     set kind [kind_of $inst]
     dict set kind_of $name $kind
+    dict set origin $name [$master getName]
     set clocked [regexp {^(test_clock_delay_|clkbuf_macro_)} $name]
     foreach mode $modes {
         if {[dict exists [lindex [dict get $surveys $mode] 1] $name]} {
@@ -290,14 +310,14 @@ foreach inst [$block getInsts] {
     } elseif {[$inst isDoNotTouch]} {
         dict lappend reasons "dont touch" $name
     } elseif {$kind ni $kinds} {
-        dict lappend reasons "$kind kept LVT" $name
-    } elseif {[rvt_twin $master] eq "NULL"} {
-        dict lappend reasons "no RVT twin" $name
+        dict lappend reasons "$kind not swapped" $name
+    } elseif {[twin [$master getName] 1] eq "NULL"} {
+        dict lappend reasons "no slower twin" $name
     } else {
         dict set candidates $name 1
     }
 }
-utl::info FLW 960 "Vt swap: [dict size $candidates] candidates of [dict size $kind_of] LVT cells"
+utl::info FLW 960 "Vt swap: [dict size $candidates] candidates of [dict size $kind_of] LVT and SLVT cells"
 
 # the slack that a cell keeps in the modes that are not loaded
 set other_slacks {}
@@ -309,7 +329,8 @@ foreach mode [lrange $modes 1 end] {
     }
 }
 
-# rounds from the most slack down, each taken back where it breaks
+# Rounds from the most slack down, each taken back where it breaks. A cell moves one threshold
+# up a round, so an SLVT cell reaches RVT only in a later round that its slack as LVT passes.
 set swapped {}
 set blocked {}
 set rounds {}
@@ -317,7 +338,12 @@ foreach threshold $thresholds {
     set slacks [lindex [survey_mode] 0]
     set batch {}
     foreach name [dict keys $candidates] {
-        if {[dict exists $swapped $name] || [dict exists $blocked $name]} {
+        if {[dict exists $blocked $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set raised [twin [[$inst getMaster] getName] 1]
+        if {$raised eq "NULL"} {
             continue
         }
         set slack [expr {[dict exists $slacks $name] ? [dict get $slacks $name] : "inf"}]
@@ -325,14 +351,14 @@ foreach threshold $thresholds {
             set slack [expr {min($slack, [dict get $other_slacks $name])}]
         }
         if {$slack >= $threshold} {
-            set inst [$block findInst $name]
-            if {![$inst swapMaster [rvt_twin [$inst getMaster]]]} {
-                error "$name cannot take its RVT master"
+            if {![$inst swapMaster $raised]} {
+                error "$name cannot take [$raised getName]"
             }
             dict set swapped $name 1
             dict set batch $name 1
         }
     }
+    set moved [dict size $batch]
     set taken_back 0
     for {set pass 1} {1} {incr pass} {
         set found [violations $batch]
@@ -354,7 +380,7 @@ foreach threshold $thresholds {
         }
         incr taken_back [llength $suspects]
     }
-    lappend rounds [list $threshold [expr {[dict size $batch] + $taken_back}] $taken_back]
+    lappend rounds [list $threshold $moved $taken_back]
     utl::info FLW 961 "Vt swap: round at $threshold ps, [dict size $batch] kept, $taken_back taken back"
 }
 
@@ -389,7 +415,7 @@ for {set attempt 1} {1} {incr attempt} {
         error "$mode at $corner: [llength $found] endpoints under their margin, first [lindex $found 0]"
     }
     utl::warn FLW 962 "Vt swap: $mode at $corner, [llength $found] endpoints under their margin, [llength $suspects] cells taken back"
-    swap_back $suspects
+    swap_back $suspects 1
     foreach name $suspects {
         dict set blocked $name 1
     }
@@ -418,17 +444,28 @@ dict for {kind count} $by_kind {
     puts $listing "kind $kind $count [llength [lmap name [dict keys $candidates] {
         expr {[dict get $kind_of $name] eq $kind ? $name : [continue]}}]]"
 }
-set lvt_count [dict size $kind_of]
+set moves {}
 foreach name [lsort [dict keys $swapped]] {
-    puts $listing "swap $name [dict get $kind_of $name] [[[$block findInst $name] getMaster] getName]"
+    set master [[[$block findInst $name] getMaster] getName]
+    set move "[flavour [dict get $origin $name]] [flavour $master]"
+    dict incr moves $move
+    puts $listing "swap $name [dict get $kind_of $name] $move $master"
+}
+foreach from {SLVT LVT} {
+    foreach to {LVT RVT} {
+        if {$from ne $to} {
+            puts $listing "move $from $to [expr {[dict exists $moves "$from $to"] ? [dict get $moves "$from $to"] : 0}]"
+        }
+    }
 }
 foreach name [lsort [dict keys $blocked]] {
     puts $listing "back $name [dict get $kind_of $name]"
 }
 puts $listing "seconds [expr {[clock seconds] - $started}]"
-puts $listing "end $lvt_count [dict size $candidates] [dict size $swapped] [dict size $blocked]"
+puts $listing "end [dict size $kind_of] [dict size $candidates] [dict size $swapped] [dict size $blocked]"
 close $listing
-utl::info FLW 963 "Vt swap: [dict size $swapped] of $lvt_count LVT cells take RVT, [dict size $blocked] taken back"
+utl::info FLW 963 "Vt swap: [dict size $swapped] of [dict size $kind_of] LVT and SLVT cells slower\
+    ([join [lmap {move count} $moves {string cat "[join $move ->] $count"}] {, }]), [dict size $blocked] taken back"
 
 # views
 write_db $::env(RESULTS_DIR)/8_vt.odb
