@@ -111,14 +111,14 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_WORK)/klayout.lyt
 		|| { tail -20 $(ECO_REPORTS)/gds.log; exit 1; }
 	! grep -m 5 'Invalid via name\|Cannot determine routing layers' $(ECO_REPORTS)/gds.log
 
-# Both modes at SS, TT and FF from the ECO's own parasitics, against the timing of 1.0. Any hold
-# or setup violation fails the stage.
+# Both modes at SS, TT and FF from the ECO's own parasitics, against the timing of the database
+# that the ECO starts from, the Vt swap's. Any hold or setup violation fails the stage.
 $(ECO_FINAL_TIMING)/done: $(ECO_FINAL).odb $(ECO_FINAL).spef $(ECO_SDC_func) $(ECO_SDC_shift) flow/eco_timing.tcl
 	$(call eco_timing,$(ECO_FINAL).odb,$(ECO_FINAL).spef,$(@D),)
 	touch $@
 
-$(ECO_FINAL_TIMING)/pass: $(ECO_FINAL_TIMING)/done $(ECO_TIMING)/after/done $(ECO_REPORTS)/hold_fixes.rpt flow/eco_check.tcl flow/eco_read.tcl
-	ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" ECO_FIXES=$(ECO_REPORTS)/hold_fixes.rpt ECO_BEFORE=$(ECO_TIMING)/after \
+$(ECO_FINAL_TIMING)/pass: $(ECO_FINAL_TIMING)/done $(VT_TIMING)/done $(ECO_REPORTS)/hold_fixes.rpt flow/eco_check.tcl flow/eco_read.tcl
+	ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" ECO_FIXES=$(ECO_REPORTS)/hold_fixes.rpt ECO_BEFORE=$(VT_TIMING) \
 	ECO_AFTER=$(ECO_FINAL_TIMING) ECO_REPORT=$(ECO_REPORTS)/timing.rpt \
 		$(PNR_EXE) -no_init -threads 1 -exit flow/eco_check.tcl > $(ECO_REPORTS)/timing_check.log 2>&1; \
 		status=$$?; tail -1 $(ECO_REPORTS)/timing_check.log; test $$status -eq 0
