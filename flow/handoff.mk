@@ -60,8 +60,18 @@ $(HANDOFF_DIR)/wezen_ll_$(1)_$(2).sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(mode),$(corner)))))
 
+# The views above are of the fast grade. The base grade's constraints differ in the core clock's
+# period and the bounds that follow it, and the timing models serve both grades.
+define handoff_base_sdc
+$(HANDOFF_DIR)/wezen_ll_$(1)_base_$(2).sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_$(1)) flow/handoff_sdc.tcl
+	$$(call handoff_run,CORE_PERIOD_PS=941 VIEW_GRADE=base $(HANDOFF_BLOCK_ENV) LIBERTY_FILES="$(HANDOFF_LIBERTY_$(2))" \
+		MODE_SDC=$(HANDOFF_SDC_$(1)) VIEW_MODE=$(1) VIEW_CORNER=$(2) OUT_SDC=$$@.part,flow/handoff_sdc.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_base_sdc,$(mode),$(corner)))))
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/wezen_ll,.gds .v .spef .lef \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc \
+	_$(mode)_base_$(corner).sdc)))
 
 .PHONY: views views-check views-check-bad
 views: $(HANDOFF_VIEWS)

@@ -210,7 +210,8 @@ proc comments_above {line} {
 
 # writing
 set out [open $::env(OUT_SDC) w]
-puts $out "# $::env(VIEW_MODE) mode of wezen_ll at the [string toupper $::env(VIEW_CORNER)] corner, with port delays resolved on the routed block"
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : "fast"}]
+puts $out "# $::env(VIEW_MODE) mode of wezen_ll at the [string toupper $::env(VIEW_CORNER)] corner, $grade grade (core_clk [get_property [get_clocks core_clk] period] ps), with port delays resolved on the routed block"
 puts $out "set_units -time ps -capacitance fF"
 set cursor 0
 set propagated 0
