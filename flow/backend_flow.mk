@@ -1,5 +1,6 @@
 ROUTE_THREADS ?= 8
-SIGNOFF_JOBS ?= 4
+# both grades' sign-off runs go side by side
+SIGNOFF_GRADE_JOBS ?= 6
 SHIFT_SDC = constraints/wezen_ll_shift.sdc
 
 # clock tree, routing and finishing
@@ -104,11 +105,13 @@ signoff: place-check floorplan-check eco eco-bad vt vt-bad
 	$(MAKE) --no-print-directory spare-list spare-list-bad SPARE_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff \
-		$(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-design || status=1; \
-	signoff run $(SIGNOFF_CONFIG_BASE) -D work=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_WORK)/signoff_base \
-		$(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff \
+		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff_fast.log 2>&1 & fast=$$!; \
+	signoff run $(SIGNOFF_CONFIG_BASE) -D work=$(FLOW_BUILD) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff_base \
+		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff_base.log 2>&1 & base=$$!; \
+	wait $$fast || status=1; cat $(FLOW_WORK)/signoff_fast.log; \
+	wait $$base || status=1; cat $(FLOW_WORK)/signoff_base.log; \
 	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory power-groups power-fast area-classes $(RELEASE_RECOVERY) $(RECOVERY_LIMITS) || status=1; \
