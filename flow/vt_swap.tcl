@@ -384,7 +384,10 @@ foreach threshold $thresholds {
     utl::info FLW 961 "Vt swap: round at $threshold ps, [dict size $batch] kept, $taken_back taken back"
 }
 
-# every mode at every corner, each in a session of its own, until none breaks
+# Every mode at every corner, each in a fresh session, until none breaks. The functional session
+# at SS is loaded afresh too, because the constraints pick the port budgets' reference register
+# when they are read, and after the swap another register can be picked whose clock path shares
+# less with the port registers' (scan_out[3] lost 9 ps of reconvergence credit so in r23).
 set candidate $::env(WORK_DIR)/8_vt_candidate.odb
 set checks {}
 for {set attempt 1} {1} {incr attempt} {
@@ -392,9 +395,7 @@ for {set attempt 1} {1} {incr attempt} {
     set broken {}
     foreach mode $modes {
         foreach corner $corners {
-            if {$attempt > 1 || $mode ne "func" || $corner ne $setup_corner} {
-                load_session $mode $corner $candidate
-            }
+            load_session $mode $corner $candidate
             set found [violations $swapped]
             lappend checks [list $attempt $mode $corner [llength $found]]
             if {[llength $found]} {
