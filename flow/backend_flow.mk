@@ -105,6 +105,7 @@ signoff: place-check floorplan-check eco eco-bad vt vt-bad
 	$(MAKE) --no-print-directory spare-list spare-list-bad SPARE_ODB=$(FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-bad || status=1; \
 	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
+	$(MAKE) --no-print-directory slack-classes SLACK_ODB=$(FINAL).odb SLACK_SPEF=$(FINAL).spef SLACK_CORNERS="SS TT FF" || status=1; \
 	$(MAKE) --no-print-directory grade-design || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff \
 		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff_fast.log 2>&1 & fast=$$!; \

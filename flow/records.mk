@@ -62,17 +62,21 @@ $(RECORDS)/units.png: $(RECORDS_DEF) scripts/unit_picture.py
 picture: $(PICTURE)
 unit-picture: $(RECORDS)/units.png
 
-# setup slack at SS by clock, class and unit, with the worst paths' stages, on a database of any
-# stage: the placement estimate before routing, or the extracted parasitics when SLACK_SPEF is given
+# setup slack by clock, class and unit at each corner, with the worst paths' stages and the
+# crossbar ports' budgets, on a database of any stage: the placement estimate before routing, or
+# the extracted parasitics when SLACK_SPEF is given. Each mode and corner is a session of its own.
 SLACK_ODB ?= $(RESULTS)/4_1_cts.odb
 SLACK_SPEF ?=
 SLACK_OUT ?= $(REPORTS)/slack_classes
+SLACK_CORNERS ?= SS
 .PHONY: slack-classes
 slack-classes: $(SLACK_ODB)
 	mkdir -p $(SLACK_OUT)
-	status=0; for mode in func shift; do \
-		ODB=$(SLACK_ODB) SPEF=$(SLACK_SPEF) SDC=constraints/wezen_ll_$$mode.sdc LIBERTY="$(SLOW_LIBERTY)" \
-		SLACK_MODE=$$mode SLACK_REPORT=$(SLACK_OUT)/$$mode.txt PLATFORM_DIR=$(ASAP7_DIR) \
-			$(FLOW_SCRIPT) scripts/slack_classes.tcl > $(SLACK_OUT)/$$mode.log 2>&1 || status=1; \
-		tail -1 $(SLACK_OUT)/$$mode.log; \
-	done; exit $$status
+	@status=0; for corner in $(SLACK_CORNERS); do for mode in func shift; do \
+		ODB=$(SLACK_ODB) SPEF=$(SLACK_SPEF) SDC=constraints/wezen_ll_$$mode.sdc SLACK_CORNER=$$corner \
+		LIBERTY="$$(case $$corner in SS) echo '$(call kit_liberty,SS)';; TT) echo '$(call kit_liberty,TT)';; FF) echo '$(call kit_liberty,FF)';; esac) $(MACRO_LIB_FILES)" \
+		SLACK_MODE=$$mode SLACK_REPORT=$(SLACK_OUT)/$${mode}_$$corner.txt PLATFORM_DIR=$(ASAP7_DIR) \
+			$(PNR_EXE) -no_init -threads 2 -exit scripts/slack_classes.tcl > $(SLACK_OUT)/$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -q -n 1 $(SLACK_OUT)/*.log; exit $$status

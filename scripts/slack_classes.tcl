@@ -27,17 +27,18 @@ if {![dict exists $domains $mode]} {
     give_up "unknown mode $mode"
 }
 set worst_count [expr {[info exists ::env(SLACK_WORST)] ? $::env(SLACK_WORST) : 20}]
+set corner [expr {[info exists ::env(SLACK_CORNER)] ? $::env(SLACK_CORNER) : "SS"}]
 
 foreach vt {LVT SLVT RVT} {
     foreach kind {SEQ INVBUF SIMPLE AO OA} {
-        if {![llength [lsearch -all -glob $::env(LIBERTY) */asap7sc7p5t_${kind}_${vt}_SS_*]]} {
-            give_up "no $kind $vt Liberty for the slow corner"
+        if {![llength [lsearch -all -glob $::env(LIBERTY) */asap7sc7p5t_${kind}_${vt}_${corner}_*]]} {
+            give_up "no $kind $vt Liberty for corner $corner"
         }
     }
 }
 foreach library $::env(LIBERTY) {
-    if {![regexp {_SS_|/fake} $library]} {
-        give_up "$library is not of the slow corner"
+    if {![regexp "_${corner}_|/fake" $library]} {
+        give_up "$library is not of corner $corner"
     }
     read_liberty $library
 }
@@ -162,7 +163,7 @@ proc class_of {path_end} {
 }
 
 set report [open $::env(SLACK_REPORT) w]
-puts $report "slack classes: mode $mode at SS, parasitics $parasitics, [file tail $::env(ODB)], [file tail $::env(SDC)]"
+puts $report "slack classes: mode $mode at $corner, parasitics $parasitics, [file tail $::env(ODB)], [file tail $::env(SDC)]"
 foreach clock [dict get $domains $mode] {
     puts $report "period $clock [format %.1f [get_property [get_clocks $clock] period]]"
 }
@@ -263,6 +264,39 @@ foreach item [lrange [lsort -real -index 0 $ranked] 0 $worst_count-1] {
         [incr rank] $slack "\"$class\"" [owner [get_property $path_end startpoint]] [owner [get_property $path_end endpoint]] \
         $stages $cell_delay $cell_share $wire_delay [expr {100.0 - $cell_share}] $fanout_max]
 }
+# The crossbar ports' budget inside the block: the period less the outside delay, the
+# uncertainty, the capture's setup time and the gap between the launch clock (the reference
+# register's late arrival) and the capture register's early clock, which has no common path.
+if {$mode eq "func"} {
+    puts $report "\n# crossbar port budgets of the worst path each way: launch clock, capture clock, gap, setup, outside delay, budget inside, used, slack (ps)"
+    foreach {side from to} [list input [get_ports xbar_* -filter "direction == input"] {} \
+            output {} [get_ports xbar_* -filter "direction == output"]] {
+        set arguments [list -path_delay max -digits 2]
+        if {$side eq "input"} {
+            lappend arguments -from $from
+        } else {
+            lappend arguments -to $to
+        }
+        with_output_to_variable text {report_checks {*}$arguments}
+        set latencies [regexp -all -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay} $text]
+        set external [regexp -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]?\s*(input|output) external delay} $text]
+        set setup [regexp -inline {(-?[0-9.]+)\s+-?[0-9.]+\s+library setup time} $text]
+        set slack [regexp -inline {(-?[0-9.]+)\s+slack} $text]
+        if {[llength $latencies] < 2 || ![llength $external] || ![llength $slack]} {
+            give_up "the worst crossbar $side path's report cannot be read"
+        }
+        set launch [lindex $latencies 1]
+        set capture [lindex $latencies 3]
+        set outside [expr {abs([lindex $external 1])}]
+        set setup_time [expr {[llength $setup] ? -[lindex $setup 1] : 0.0}]
+        set period [get_property [get_clocks core_clk] period]
+        set gap [expr {$launch - $capture}]
+        set budget [expr {$period - $outside - 30.0 - $setup_time - $gap}]
+        puts $report [format "budget %-6s launch %.1f capture %.1f gap %.1f setup %.1f outside %.1f inside %.1f used %.1f slack %.1f" \
+            $side $launch $capture $gap $setup_time $outside $budget [expr {$budget - [lindex $slack 1]}] [lindex $slack 1]]
+    }
+}
+
 close $report
 puts "slack classes: [llength $ranked] endpoints of $mode in $::env(SLACK_REPORT)"
 exit 0
