@@ -27,10 +27,11 @@ FINAL = $(RESULTS)/$(FINAL_STAGE)
 include tools/tools.mk
 include flow/dont_use.mk
 
-# the stock flow with this design's settings. DONT_USE_CELLS is given here because the platform
+# the stock flow with this design's settings, one goal at a time, since its goals of one stage
+# are not safe side by side under a parallel make. DONT_USE_CELLS is given here because the platform
 # overwrites it. Synthesis and the floorplan keep the platform's list with the flops that have no
 # scan twin; the stages after the floorplan take the list of flow/dont_use.mk.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) SYNTH_DIR=$(SYNTH_DIR) \
 	NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOL_VARS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFF*_SL DHL*_SL DLL*_SL"
