@@ -9,8 +9,9 @@ review of the revised plan, and rows 18 to 28 from a review of the signed-off bl
 records. Rows 29 to 32 are the finding and the cases of release 1.1, which changes the released
 layout by an ECO. Rows 33 to 38 are the findings of a review of the plan for release 2.0, a new
 layout of the same function and abstract with less hold-fix area, insertion delay, leakage and
-power, and rows 39 to 48 are weaknesses found while it was built. Every fix is part of the
-specification.
+power, and rows 39 to 48 are weaknesses found while it was built. Rows 49 to 54 are the findings
+of a review of the plan for release 3.0, a fast grade of the core clock on the same abstract, and
+rows 55 to 59 are weaknesses found while it was built. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +408,88 @@ specification.
      - No chain leaves its domain right after a synchronizer's first stage either: the nearest
        earlier flop of the same domain and edge moves behind it.
      - Sign-off crossings check of run r20; scan trace of the final chains.
+   * - 49
+     - At the fast grade the block draws more current, and the chip's share of the IR drop on the
+       grid that the integration notes asked for grows from 1.5% to about 1.64%, so the two
+       shares add to about 3.06% of the supply, over the 3% per rail.
+     - serious
+     - The split is derived again at the fast grade's current, and the integration notes state the
+       closer bump pitch that keeps the chip's share within 1.5%.
+     - Sign-off IR drop at the fast grade's activity, run r25; integration notes, section Power.
+   * - 50
+     - The crossbar ports' internal budget at 800 ps is not 800 - 420 - 30 = 350 ps less setup,
+       about 310 ps, but about 260 to 290 ps at SS, because the reference register's late clock
+       and the capturing register's early clock differ by 40 to 55 ps without common-path
+       credit.
+     - serious
+     - The specification derives the budget per corner from the measured gap, and the port
+       stages are sized to it.
+     - Crossbar port budgets and slack per corner from ``make slack-classes``, run r25.
+   * - 51
+     - The specification's ceiling of 35% SLVT cannot coexist with the leakage bar of 542.78 uW
+       at SS, which binds at about 8% of the cells.
+     - moderate
+     - The SLVT budget is derived from the leakage bar and checked after the clock tree's repair,
+       before routing, and the leakage stage checks the bar itself.
+     - ``make slvt-budget`` and ``make slvt-budget-bad``; the leakage check of ``make vt`` and
+       ``make vt-bad``; run r25.
+   * - 52
+     - A goal of 0.800 ns on the period in the shared configuration fails the base grade's run,
+       because included files add up.
+     - moderate
+     - Each grade carries the goal on its own period from a file of its own.
+     - Both grades' SIGNOFF PASS in run r25; the fast grade's goal failing on 941 ps (run r25's
+       record).
+   * - 53
+     - Release 1.1's bars in place of release 2.0's would have relaxed release 2.0's targets of
+       leakage and power, which must hold for the die of both grades.
+     - moderate
+     - ``make signoff`` keeps 2.0's bars of 542.78 uW at SS and 27.489 mW at TT at the base grade.
+     - Own leakage and power checks with their bad inputs, run r25.
+   * - 54
+     - Release 2.0's bar on area without hold and spare cells (9,361.28 um2) belonged to its
+       recovery and leaves 114 um2 for the speed.
+     - minor
+     - The bar for release 3.0 is the area in all that this outline has routed without overflow,
+       release 1.1's 10,006.28 um2, and the growth over 2.0 is reported by class.
+     - Own area check with its bad input, run r25.
+   * - 55
+     - The records at 941 ps expected the walker's row pick (+76 ps in r11) and the half cycle of
+       the macro drivers (+124.9 ps in r10) to fail at 800 ps. Those netlists were synthesized at
+       941 ps. Synthesized at 800 ps, the 2.0 RTL met 800 ps routed (+42.7 ps), and both paths
+       kept about +74 ps.
+     - minor
+     - No change to the walker or the macro drivers. The changes follow the record of run r21.
+     - Run r21.
+   * - 56
+     - With the 2.0 RTL at 800 ps, 141 endpoints ended under the 60 ps margin, 139 of them in the
+       crossbar input buffer and output registers, and their drift stopped the Vt swap (4,901
+       cells, 5.1% less leakage, 734.6 uW at SS against the bar of 542.78).
+     - serious
+     - The input port captures the word every cycle and registers the handshake apart, ahead of a
+       three-entry buffer, and the output port chooses its next word and fields without
+       ``xbar_rx_ready``.
+     - Runs r22 and r23; the locked testbench at both grades; run r25.
+   * - 57
+     - The Vt swap took a round back whole when an endpoint near or under its margin lost 0.02 to
+       1.2 ps with no swapped cell on its path or among its loads (11 of 15 rounds in r22).
+     - serious
+     - Such an endpoint may lose 1.5 ps below the margin or what it had.
+     - ``make vt`` on run r23 and run r25.
+   * - 58
+     - The swap's own session kept the port budgets' reference register that it picked when it
+       read the constraints, and a fresh session picked another: ``scan_out[3]`` read +54.3 ps
+       against the margin of 60 after the swap (run r23).
+     - serious
+     - The swapped database is timed in a fresh session of every mode and corner, the functional
+       one at SS included, before it is kept.
+     - ``make vt`` on run r23 and run r25.
+   * - 59
+     - The test command, run as three groups side by side, let the stock flow run its floorplan
+       goals side by side, and the floorplan's constraints were copied before they were written.
+     - minor
+     - The stock flow runs its goals one at a time.
+     - CI on a clean clone.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -9,8 +9,11 @@ command's checks of coverage, mutants, gate-level simulation and equivalence. Ow
 what the command does not: the four-state run after reset, the scan shift through every chain and
 the probe runs, which bind probes into the design.
 
-This page describes the testbench and model of release 1.1, which release 2.0 keeps. The
-testbench is locked with the specification's limits. The committed ``rtl``, ``tb``, ``model`` and
+This page describes the testbench and model of release 1.1, which releases 2.0 and 3.0 keep. The
+testbench is locked with the specification's limits. It takes the core clock's period from the
+sign-off command (``+period_ns``), so the fast grade's configuration runs it at 0.8 ns and the base
+grade's at 0.941 ns, and every run, the two fixed latencies in core cycles and ``bench_gbps`` are
+judged at both. The committed ``rtl``, ``tb``, ``model`` and
 ``tests/cases`` hold release 1.1's change, which was first made as an ECO (Functional ECO page),
 and the sign-off configuration's fault takes the RTL change back out and must fail the bench.
 
@@ -272,7 +275,8 @@ Probe runs
 ----------
 
 ``tools/probe_runs.sh`` builds the testbench with ``tb/wl_probes.sv``, which binds probes into the
-design, and runs walker_prefetch, grants and tables (``make probes``). Its first argument is a
+design, and runs walker_prefetch, grants and tables (``make probes``), each at both grades' core
+clock (0.8 and 0.941 ns). Its first argument is a
 source root holding ``rtl`` and ``tb``, by default the repository itself, and it runs from the
 repository root because the testbench opens its case files by a relative path. The sign-off command
 accepts no
@@ -503,11 +507,12 @@ and must see that chain fail. The floorplan check's bad input bypasses a flop in
 database in the same way. No ATPG was run, so the stuck-at coverage of the chains is not
 measured.
 
-Layout checks of release 2.0
-============================
+Layout checks
+=============
 
-Besides the sign-off command, ``make signoff`` runs these own checks on the final database, each
-with a bad input that it must refuse.
+Besides the sign-off command, which judges the build once for each grade, ``make signoff`` runs
+these own checks on the final database, each with a bad input that it must refuse. The SLVT budget
+is checked on the clock tree's repaired database before routing.
 
 .. list-table::
    :header-rows: 1
@@ -528,15 +533,21 @@ with a bad input that it must refuse.
      - SLVT at most 35% of the cells, the mix of LVT, RVT and SLVT, spare cells apart
      - every cell swapped to SLVT
    * - power groups
-     - standard-cell power on the workload at TT at most 27.489 mW and leakage at SS at most
-       542.78 uW, macros apart, from a gate-level run of the workload
+     - standard-cell power on the workload at TT at the base grade at most 27.489 mW and leakage
+       at SS at most 542.78 uW, macros apart, from a gate-level run of the workload; the fast
+       grade's power from its own run, reported without a bar
      - an all-SLVT copy, and activity read at the wrong scope
    * - area classes
-     - area without hold and spare cells at most 9,361.28 um2 and in all under 10,006.28 um2
+     - standard-cell area in all at most 10,006.28 um2, by class
      - a copy padded with buffers
+   * - SLVT budget
+     - SLVT cells of the repaired tree within the budget that the leakage bar leaves
+     - a budget one cell under the count, and a database that cannot be read
    * - Vt swap check
-     - every endpoint above its margin in both modes at SS, TT and FF, 30% less leakage at SS
-     - the worst path's cells swapped to RVT
+     - every endpoint above its margin (or what it had) less 1.5 ps in both modes at SS, TT and
+       FF, leakage at SS at most 542.78 uW and below the hold ECO's, SLVT at most 35%
+     - the worst path's cells swapped to RVT, the hold ECO's database, and a ceiling under the
+       measured SLVT share
    * - spare list
      - every spare present, tied and unloaded, by kind and region
      - one spare removed and one taken off its tie
@@ -544,6 +555,11 @@ with a bad input that it must refuse.
      - the final chains, as in the table above
      - a bypassed flop, and a cut scan input
 
-The sign-off configuration freezes the ports, pins, pin order and outline against release 1.1's
-DEF reduced to its outline, rows, pins and macros (``signoff/wezen_ll_1_1_abstract.def``, written
-by ``scripts/abstract_def.py``).
+``make slack-classes`` measures setup by clock, class of path and unit at SS, TT and FF, with the
+worst paths' stages and the crossbar ports' budgets. It is a measurement and fails only when it
+cannot measure.
+
+Both grades' configurations freeze the ports, pins, pin order and outline against release 2.0's
+DEF reduced to its outline, rows, pins and macros (``signoff/wezen_ll_2_0_abstract.def``, written
+by ``scripts/abstract_def.py``), which equals release 1.1's but for the names of the nets on the
+scan outputs.
