@@ -294,7 +294,14 @@ Port timing
      - 0.450
 
 The minimum input delay is 0, so inputs are hold-fixed inside the block. Resets and
-``test_mode`` are asynchronous or static.
+``test_mode`` are asynchronous or static. The delays hold at both speed grades, because they are
+the crossbar's and the PCS's own flop-to-edge and edge-to-flop times. At the fast grade's 800 ps
+a crossbar input therefore keeps about 290 ps inside the block at SS, against 431 ps at the base
+grade (specification, section Crossbar port budgets).
+
+``xbar_tx_ready`` is registered and counts a word for every cycle in which it is high. It falls
+once three words are held and none leaves, and rises in the cycle after one leaves. It stays high
+while words leave as fast as they arrive.
 
 Crossbar transmit stream
 ========================

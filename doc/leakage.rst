@@ -38,20 +38,27 @@ registers on the clock nets of its start and end registers, and, for a path laun
 latch, the cells on the worst path into the latch. A cell taken back returns to the threshold it
 had before the round and is not tried again.
 
-Both modes are then timed at SS, TT and FF, one mode and corner to a session as for the hold
-ECO, and the same check is made in each. Cells that explain an endpoint under its margin go back
-to their master of ``7_eco`` and every session is timed again, up to four times. On this build no session found
-anything after the rounds.
+Both modes are then timed at SS, TT and FF, one mode and corner to a fresh session as for the
+hold ECO, the functional mode at SS included, and the same check is made in each. The swap's own
+session keeps the crossbar ports' reference register that the constraints picked when they were
+read, and a fresh session of the swapped database can pick another whose clock path shares less
+with the port registers' (run r23, ``scan_out[3]``). Cells that explain an endpoint under its
+margin go back to their master of ``7_eco`` and every session is timed again, up to four times.
 
 Margins
 =======
 
 Setup
     Every endpoint keeps at least 60 ps of setup slack at every corner, or what it had before
-    the swap if that was less. The functional ECO of release 1.1 took 49 ps from ``core_clk``
-    (its worst register path went from +124.9 ps in release 1.0 to +76.2 ps), and a hold ECO
-    that follows a functional ECO keeps 10 ps of setup for its rerouted wire. 60 ps lets one
-    more functional ECO of that size be made on the swapped database without new swaps back.
+    the swap if that was less, each less 1.5 ps of drift. The functional ECO of release 1.1 took
+    49 ps from ``core_clk`` (its worst register path went from +124.9 ps in release 1.0 to
+    +76.2 ps), and a hold ECO that follows a functional ECO keeps 10 ps of setup for its
+    rerouted wire. 60 ps lets one more functional ECO of that size be made on the swapped
+    database without new swaps back. At 800 ps endpoints stand near or under the margin, and
+    they lost 0.02 to 1.2 ps in a round with no swapped cell on their path or among its loads
+    (runs r21 to r23), because the crossbar ports are timed from the port register whose clock
+    arrives nearest the mean, which swapped flops move. Without the drift the stage took back
+    11 of 15 rounds whole and swapped 4,030 cells (run r22).
 Hold
     Every endpoint keeps at least 5 ps of hold slack in both modes at every corner, or what it
     had if that was less. This is the hold ECO's own margin. An RVT cell only delays a data
@@ -103,9 +110,11 @@ Check
 ``8_vt`` is timed in both modes at SS, TT and FF by the hold ECO's timing script, and its power
 in the functional mode at each corner, one corner to a session (default activity, which is
 enough for leakage). ``flow/vt_check.tcl`` compares it with ``7_eco``. It fails on any endpoint
-under its margin as above, on a change in the number of endpoints or of standard cells, on a cut
-of standard-cell leakage at SS of less than 30%, and on SLVT above 35% of the standard cells
-(``SLVT_MAX_PCT``). Macro leakage does not depend on the swap and is left out of that figure. Its
+under its margin as above, on a change in the number of endpoints or of standard cells, on
+standard-cell leakage at SS above the specification's 542.78 uW (``LEAKAGE_SS_MAX_UW``) or not
+below that of ``7_eco``, and on SLVT above 35% of the standard cells (``SLVT_MAX_PCT``). Release
+2.0 asked for a 30% cut against ``7_eco``, which says nothing at 800 ps, where ``7_eco`` holds
+more LVT and SLVT cells. Macro leakage does not depend on the swap and is left out of that figure. Its
 report gives the swaps by kind and by threshold, the mix of LVT, RVT and SLVT cells before and
 after, and the SLVT cells by unit. The unit of a cell is the first two levels of its name (for
 example ``u_tx_core.u_vl_arbiter``). Synthesis leaves most logic cells without a hierarchical
