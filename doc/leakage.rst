@@ -121,8 +121,8 @@ example ``u_tx_core.u_vl_arbiter``). Synthesis leaves most logic cells without a
 name, and such a cell takes the commonest unit among the nearest named cells on its nets of at
 most 16 pins.
 
-``make vt-bad`` shows the check failing three times: on a copy of ``8_vt`` in which the LVT cells
-on the worst setup path into a flop take RVT (``tests/cases/vt_slow_path.tcl``), on ``7_eco``
+``make vt-bad`` shows the check failing three times: on a copy of ``8_vt`` in which the LVT and
+SLVT cells on the worst setup path into a flop take RVT (``tests/cases/vt_slow_path.tcl``), on ``7_eco``
 itself, which saves no leakage, and on ``8_vt`` with ``SLVT_MAX_PCT`` set 0.01% under the
 measured share.
 

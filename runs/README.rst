@@ -246,3 +246,36 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 44,916 synthesized
      - 9,468.0 (sign-off cell area)
      - `release 2.0 <r20-release-2-0.rst>`_
+   * - r21 release 2.0's RTL at 800 ps (r21n: SLVT kept out of the repairs)
+     - 4e093c2
+     - routed, hold ECO, Vt swap (check failed: 141 endpoints under margin, leakage 5.1% less)
+     - core_clk +7.0 after the tree's repair (r21n -4.5), +42.7 routed; TNS 0
+     - 0
+     - +10.8 (FF, hold ECO's sessions)
+     - 0
+     - 0
+     - 43,152 synthesized
+     - not recorded
+     - `release 2.0 at the fast grade <r21-fast-grade-measure.rst>`_
+   * - r22 crossbar input stage and output data
+     - working tree of 96b7a83
+     - routed, hold ECO, Vt swap (check failed: 24 endpoints under margin, leakage 3.5% less)
+     - core_clk +14.0 after the tree's repair, +38.0 routed; TNS 0
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 44,440 synthesized
+     - not recorded
+     - `crossbar port stages <r22-r23-crossbar-ports.rst>`_
+   * - r23 and the output's control fields
+     - working tree of b3ebc94, Vt stage of c20611d
+     - routed, hold ECO, Vt swap passed (44,338 cells slower, 307.85 uW at SS), own checks
+     - core_clk +50.4 routed, +52.1 after the swap; TNS 0
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 44,435 synthesized
+     - 9,540.1 (own script)
+     - `crossbar port stages <r22-r23-crossbar-ports.rst>`_

@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 
-# the worst setup path into a flop, whose LVT cells take RVT
+# the worst setup path into a flop, whose LVT and SLVT cells take RVT
 set latches {}
 foreach cell [all_registers -level_sensitive -cells] {
     dict set latches [get_full_name $cell] 1
@@ -34,14 +34,14 @@ foreach point [get_property $worst points] {
         continue
     }
     set inst [sta::sta_to_db_inst [$point_pin instance]]
-    if {[regsub {_L$} [[$inst getMaster] getName] _R twin_name] && [$db findMaster $twin_name] ne "NULL"} {
+    if {[regsub {_(L|SL)$} [[$inst getMaster] getName] _R twin_name] && [$db findMaster $twin_name] ne "NULL"} {
         $inst setDoNotTouch 0
         $inst swapMaster [$db findMaster $twin_name]
         lappend slowed [$inst getName]
     }
 }
 if {[llength $slowed] < 3} {
-    error "only [llength $slowed] LVT cells on the path to $pin"
+    error "only [llength $slowed] LVT or SLVT cells on the path to $pin"
 }
 set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
 puts [format "slowed: %d cells on the path to %s take RVT, setup slack %.1f ps before, %.1f after" \
