@@ -211,7 +211,8 @@ proc comments_above {line} {
 # writing
 set out [open $::env(OUT_SDC) w]
 set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : "fast"}]
-puts $out "# $::env(VIEW_MODE) mode of wezen_ll at the [string toupper $::env(VIEW_CORNER)] corner, $grade grade (core_clk [get_property [get_clocks core_clk] period] ps), with port delays resolved on the routed block"
+set period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 800}]
+puts $out "# $::env(VIEW_MODE) mode of wezen_ll at the [string toupper $::env(VIEW_CORNER)] corner, $grade grade (core_clk $period ps in the functional mode), with port delays resolved on the routed block"
 puts $out "set_units -time ps -capacitance fF"
 set cursor 0
 set propagated 0
