@@ -107,3 +107,8 @@ area-classes-bad:
 		! $(RECOVERY_ENV) ODB=$(RECOVERY_BAD)/area_padded.odb AREA_BASE_MAX_UM2=$$limit \
 		$(RECOVERY_RUN) scripts/area_classes.tcl > $(RECOVERY_BAD)/area_padded.check.log 2>&1
 	grep -q missed $(RECOVERY_BAD)/area_padded.check.log && grep 'missed\|FAIL' $(RECOVERY_BAD)/area_padded.check.log
+	limit=$$(awk -F, '$$1 == "total" { print $$3 }' $(RECOVERY_BAD)/area_classes.csv); \
+		echo "limit: area in all of the undamaged database, $$limit um2"; \
+		! $(RECOVERY_ENV) ODB=$(RECOVERY_BAD)/area_padded.odb AREA_TOTAL_MAX_UM2=$$limit \
+		$(RECOVERY_RUN) scripts/area_classes.tcl > $(RECOVERY_BAD)/area_padded_total.check.log 2>&1
+	grep -q missed $(RECOVERY_BAD)/area_padded_total.check.log && grep 'missed\|FAIL' $(RECOVERY_BAD)/area_padded_total.check.log
