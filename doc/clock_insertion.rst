@@ -218,6 +218,19 @@ the final database. Every domain meets 315 ps in both modes at every corner, and
 At TT the worst is 228.5 ps and at FF 188.3 ps (``core_clk``). The worst skew is 45.7 ps in shift
 mode at SS and 41.6 ps for ``core_clk`` in func mode at SS, macros included.
 
+Release 3.0
+===========
+
+Run r25 keeps the tree of release 2.0, built on the netlist synthesized at 800 ps. Every domain
+meets 315 ps in both modes at every corner, and skew stays within 39.1 ps. The latest core sink is
+now a flop of the crossbar input's port stage, ``u_tx_core.u_xbar_input.port_data[11]``, at
+308.5 ps in func mode at SS: port and mux 53.9 ps, two trunk buffers 79.9 ps, three level
+buffers 136.2 ps and the leaf 38.5 ps. The same flop is latest in shift mode (307.7 ps), because
+``test_clk`` reaches the core tree without a delay line. At TT the worst is 234.0 ps
+and at FF 192.8 ps (``core_clk``). The lane and transmit domains end between 220.5
+and 237.3 ps at SS. The 6.5 ps left under 315 ps at SS is the smallest margin of the release's own
+targets.
+
 Bad input
 =========
 

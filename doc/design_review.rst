@@ -410,11 +410,11 @@ rows 55 to 59 are weaknesses found while it was built. Every fix is part of the 
      - Sign-off crossings check of run r20; scan trace of the final chains.
    * - 49
      - At the fast grade the block draws more current, and the chip's share of the IR drop on the
-       grid that the integration notes asked for grows from 1.5% to about 1.64%, so the two
-       shares add to about 3.06% of the supply, over the 3% per rail.
+       grid that the integration notes asked for grows from 1.5% to about 1.7%, so the two shares
+       add to about 3.1% of the supply, over the 3% per rail.
      - serious
      - The split is derived again at the fast grade's current, and the integration notes state the
-       closer bump pitch that keeps the chip's share within 1.5%.
+       closer bump pitch (at most 52 um per rail) that keeps the chip's share within 1.5%.
      - Sign-off IR drop at the fast grade's activity, run r25; integration notes, section Power.
    * - 50
      - The crossbar ports' internal budget at 800 ps is not 800 - 420 - 30 = 350 ps less setup,

@@ -5,8 +5,8 @@ Hold-fix area
 Hold in ``wezen_ll`` is closed by the flow's hold repair, which inserts buffers and delay cells on
 short paths after the clock tree and after routing, aiming 10 ps above zero in both modes at the
 slow and fast corners, and by a hold ECO on the routed database. Release 1.1 kept these cells,
-over all modes and corners together, under 8% of the standard-cell area. Release 2.0 must keep
-them at or below 3.5%, with at most 0.28 hold cells per flop on the scan chain hops.
+over all modes and corners together, under 8% of the standard-cell area. Releases 2.0 and 3.0
+must keep them at or below 3.5%, with at most 0.28 hold cells per flop on the scan chain hops.
 ``scripts/hold_breakdown.tcl`` measures both on a layout and attributes every hold cell to a
 cause, a scan hop and a port group::
 
@@ -450,6 +450,52 @@ arrival spreads 2.6 ps (crossbar inputs) and 3.7 ps (lane data) about the mean a
 that the hold cells cover is 52.8 and 38.4 ps, against 48.0 and 38.2 ps in release 1.1. The
 shorter tree did not narrow it, because the gap comes from the derates on the two clock paths
 without common-path credit, not from the insertion delay alone.
+
+Release 3.0
+===========
+
+Run r25 gives release 3.0's figures on the final database at the fast grade. The hold cells take
+2.13% of the standard-cell area and the scan hops 0.067 per flop (937 on 14,051 flops), within
+both limits.
+
+.. list-table:: Hold-fix cells by cause, release 3.0 (run r25)
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area (um2)
+     - share of cell area
+   * - ports
+     - 1,457
+     - 124.47
+     - 1.30%
+   * - scan
+     - 940
+     - 57.49
+     - 0.60%
+   * - other
+     - 227
+     - 15.86
+     - 0.17%
+   * - cross-domain
+     - 67
+     - 5.13
+     - 0.05%
+   * - macro
+     - 0
+     - 0
+     - 0
+   * - total
+     - 2,691
+     - 202.95
+     - 2.13%
+
+The crossbar inputs carry 1,191 of the port hold cells (102.45 um2, against 83.7 um2 in release
+2.0), because the input port stage registers every input in its own flops (344 registers behind
+the crossbar inputs, against 480 endpoints of the write-enabled buffer before). Those registers
+arrive 5.4 ps after their domain's mean at SS on average and up to 16.4 ps after, and the gap that
+the hold cells cover is 51.4 ps at SS, 38.1 ps at TT and 30.8 ps at FF. The lane inputs hold 266
+cells (22.0 um2), with a gap of 37.4 ps at SS.
 
 Hold ECO
 ========

@@ -33,7 +33,10 @@ project, in a session of the layout tool, or copied from the flow's own result.
      - timing model, six files (``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``)
      - ``flow/handoff_lib.tcl``
    * - ``wezen_ll_MODE_CORNER.sdc``
-     - stand-alone constraints, six files as above
+     - stand-alone constraints of the fast grade, six files as above
+     - ``flow/handoff_sdc.tcl``
+   * - ``wezen_ll_MODE_base_CORNER.sdc``
+     - stand-alone constraints of the base grade, six files
      - ``flow/handoff_sdc.tcl``
    * - ``wezen_ll.v``
      - final netlist with the scan chains stitched, without fill and tap cells
@@ -44,6 +47,92 @@ project, in a session of the layout tool, or copied from the flow's own result.
 
 ``make views-check`` compares the views with the block, and ``make views-check-bad`` shows that the
 same comparison refuses damaged views. Both are described under `Checks of the views`_.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 closes the block at the fast grade's 800 ps on ``core_clk`` (1.25 GHz), and the same
+layout serves the base grade at 941 ps, so one die is sold in both bins. Every view is new, but
+the abstract is unchanged for the chip: the sign-off command's frozen check confirms ports, pins,
+pin order and outline against release 2.0's DEF, and the LEF of run r25 equals that of run r20
+line for line. The chip needs no change of its floorplan or power grid beyond what section Power
+asks at the fast grade.
+
+The grades differ only in the period of ``core_clk`` and in the bounds that follow it. The
+hand-off constraints come for each grade (``wezen_ll_MODE_CORNER.sdc`` for the fast grade,
+``wezen_ll_MODE_base_CORNER.sdc`` for the base grade). In both, every crossing and every reset
+input is bounded by the period of ``core_clk`` (800 or 941 ps). The port delays are the same in
+both grades. The timing models serve both grades, because their arcs do not depend on the period.
+
+The RTL changes of release 3.0 lie behind the crossbar ports. A transmit word now enters the
+block's buffer a cycle after it is accepted, and ``xbar_tx_ready`` falls once three words are held
+and none leaves (Wezen-LL interface, section Port timing). The cycle rules of the interface hold
+unchanged.
+
+.. list-table:: Timing models of release 3.0 (run r25) against release 2.0 (run r20), ps
+   :header-rows: 1
+
+   * - model
+     - clock
+     - clock tree, early, 2.0
+     - clock tree, early, 3.0
+     - clock tree, late, 2.0
+     - clock tree, late, 3.0
+     - minimum period, 2.0
+     - minimum period, 3.0
+   * - ``func`` at SS
+     - ``core_clk``
+     - 227.0
+     - 234.7
+     - 278.3
+     - 285.4
+     - 880.4
+     - 739.4
+   * - ``func`` at SS
+     - ``tx_clk``
+     - 200.0
+     - 200.6
+     - 215.8
+     - 214.7
+     - 983.2
+     - 919.8
+   * - ``func`` at SS
+     - ``rx_clk0`` to ``rx_clk3``
+     - 166.8 to 197.5
+     - 173.8 to 193.8
+     - 190.7 to 221.5
+     - 201.5 to 216.7
+     - 832.2 to 944.6
+     - 831.1 to 949.2
+   * - ``func`` at TT
+     - ``core_clk``
+     - 174.2
+     - 181.5
+     - 212.0
+     - 217.2
+     - 616.8
+     - 596.3
+   * - ``func`` at FF
+     - ``core_clk``
+     - 141.7
+     - 150.9
+     - 175.1
+     - 179.3
+     - 522.8
+     - 522.4
+   * - ``shift`` at SS
+     - ``test_clk``
+     - 226.2
+     - 233.0
+     - 282.2
+     - 284.6
+     - 1,036.2
+     - 1,032.2
+
+The minimum period of ``core_clk`` at SS is 739.4 ps, within the fast grade's 800 ps, and every
+other clock's stays under its period. The figures are the models' first table entries, at the
+smallest input slew, read by ``scripts/model_figures.py``. The netlist and GDS hold the spare
+cells as in release 2.0 (section Spare cells).
 
 Changes in release 2.0
 ----------------------
@@ -435,7 +524,21 @@ VDD, because the block was checked for static IR drop with feed points where suc
 M8 and M9 over the block are free for the top's power.
 
 The specification splits the 3% drop limit per rail into 1.5% for the block and 1.5% for the
-chip's M8, M9 and bumps, since their drops add. The block reads 1.22% on its worst rail at the
+chip's M8, M9 and bumps, since their drops add.
+
+Release 3.0 reads 1.40% on its worst rail at the fast grade's workload power of 106.8 mW and
+1.22% at the base grade's 94.7 mW (run r25). Both figures take the macro powers that the
+specification states for 1.0625 GHz. Scaled by the clock ratio (941/800) they would add about
+2.7 mW at the fast grade, and the drop would come to about 1.44%, an estimate that scales the
+drop with the block's power. At the fast grade's current the chip's M8, M9 and bumps over the block
+drop about 1.72% with the grid that release 2.0 asked for, so the two shares would add to about
+3.1%. The chip must therefore place its bumps at most 52 um apart per rail over the block, which
+brings its share back to 1.5% (specification, section IR-drop budget), or hold the block's
+neighbourhood to the drop that remains. The M8 and M9 straps stay as below. Its standard cells
+draw 27.26 mW on the workload at TT at the base grade and 30.33 mW at the fast grade, and leak
+31.3 uW at TT and 307.9 uW at SS with the macros apart (run r25).
+
+The figures of release 2.0 follow. The block reads 1.22% on its worst rail at the
 sign-off command's workload power of 93.9 mW (run r20), of which about 68 mW are macro charges.
 Its standard cells draw 26.5 mW on the workload at TT and leak 25.5 uW at TT and 258.1 uW at SS
 with the macros apart (run r20, against 28.9 mW, 79.1 uW and 775.4 uW in release 1.1), because most

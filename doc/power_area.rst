@@ -109,16 +109,16 @@ A limit is given as an environment or make variable. With a limit set, the scrip
    * - ``LEAKAGE_TT_MAX_UW``, ``LEAKAGE_SS_MAX_UW``
      - standard-cell leakage at TT and SS (uW)
    * - ``AREA_BASE_MAX_UM2``
-     - standard-cell area without hold and spare cells (um2)
+     - standard-cell area without hold and spare cells (um2), release 2.0's bar
    * - ``AREA_TOTAL_MAX_UM2``
-     - standard-cell area (um2)
+     - standard-cell area (um2), release 3.0's bar
 
 ``make power-groups-bad`` swaps every LVT and RVT cell of a copy of the database to its SLVT twin
 (``tests/cases/power_all_slvt.tcl``) and shows the SS leakage limit missed, with the undamaged
 database's own figure as the limit. It also reads the SAIF one level too high and shows the
 power session refusing it. ``make area-classes-bad`` adds 3% of wide buffers named as repair
-names its own ahead of flop inputs (``tests/cases/area_padded.tcl``) and shows the base area
-limit missed.
+names its own ahead of flop inputs (``tests/cases/area_padded.tcl``) and shows both area limits
+missed, each with the undamaged database's own figure as the limit.
 
 Release 1.1
 ===========
@@ -318,3 +318,106 @@ the clock trees, which keep LVT, take 87.5 uW at SS. Area by class: logic 3,608.
 5,081.9, clock tree 353.9, hold cells 192.9, repair buffers 153.4, port buffers 49.4 and spare
 cells 27.6 um2, so 9,247.5 um2 without hold and spare cells and 9,468.0 um2 in all, which equals
 the hold breakdown's total.
+
+Release 3.0
+===========
+
+Run r25 measured the final database of release 3.0 on two gate-level runs of the workload, one at
+each grade's core clock. The base grade's run is the one that the bar of 27.489 mW judges, because
+one die serves both grades. The fast grade's is reported beside it.
+
+.. list-table:: Power at TT on the workload, release 3.0 (run r25), mW
+   :header-rows: 1
+
+   * - group
+     - cells
+     - base grade, 941 ps
+     - fast grade, 800 ps
+     - release 2.0 (r20), 941 ps
+   * - clock tree
+     - 1,359
+     - 6.817
+     - 7.774
+     - 6.631
+   * - registers
+     - 14,063
+     - 14.518
+     - 16.338
+     - 14.067
+   * - combinational logic
+     - 37,546
+     - 5.554
+     - 5.845
+     - 5.497
+   * - hold cells
+     - 2,691
+     - 0.373
+     - 0.375
+     - 0.334
+   * - spare cells
+     - 378
+     - 0.0003
+     - 0.0003
+     - 0.0003
+   * - standard cells
+     - 56,037
+     - 27.264
+     - 30.332
+     - 26.529
+   * - macros (apart)
+     - 10
+     - 52.803
+     - 61.880
+     - 52.802
+
+Leakage without activity is 31.29 uW at TT and 307.85 uW at SS for the standard cells (release
+2.0: 25.53 and 258.10 uW). At SS the clock trees take 88.4 uW, the registers 83.4 uW, the
+combinational logic 124.6 uW, the hold cells 8.3 uW and the spare cells 3.2 uW.
+
+.. list-table:: Area by class, release 3.0 (run r25) against release 2.0 (run r20), um2
+   :header-rows: 1
+
+   * - class
+     - release 2.0
+     - release 3.0
+     - change
+   * - logic
+     - 3,608.9
+     - 3,527.5
+     - -81.4
+   * - registers
+     - 5,081.9
+     - 5,179.5
+     - +97.6
+   * - clock tree
+     - 353.9
+     - 358.7
+     - +4.8
+   * - hold cells
+     - 192.9
+     - 203.0
+     - +10.0
+   * - repair buffers
+     - 153.4
+     - 193.2
+     - +39.9
+   * - port buffers
+     - 49.4
+     - 50.6
+     - +1.2
+   * - spare cells
+     - 27.6
+     - 27.6
+     - 0
+   * - without hold and spare cells
+     - 9,247.5
+     - 9,309.6
+     - +62.1
+   * - in all
+     - 9,468.0
+     - 9,540.1
+     - +72.1
+
+The registers grew by the pipeline flops of the crossbar ports (267 flops, from 13,796 to
+14,063), the repair buffers by the buffering that 800 ps asks on long nets, and the logic fell
+as synthesis at 800 ps drew the function in 44,435 cells, against 44,916 at 941 ps. Threshold swaps change no area. The total stays under the bar of 10,006.28 um2.

@@ -1,145 +1,141 @@
 # Wezen-LL
 
-Wezen-LL is the 4x InfiniBand link layer of one port of a 36-port switch, on the ASAP7 PDK at
-1.0625 GHz. It receives four byte-striped 32-bit lanes from the SerDes and PCS macro on its south
-edge, checks and buffers the packets in eight register-file macros and delivers them to the switch
+Wezen-LL is the 4x InfiniBand link layer of one port of a 36-port switch, on the ASAP7 PDK. Its
+core clock runs at 1.25 GHz in the fast grade and 1.0625 GHz in the base grade, and one die serves
+both. It receives four byte-striped 32-bit lanes from the SerDes and PCS macro on its south edge,
+checks and buffers the packets in eight register-file macros and delivers them to the switch
 crossbar on its north edge, and sends the crossbar's packets back out over four lanes under
 InfiniBand credit flow control and VL arbitration from two table macros. The design is one flat
-level, `wezen_ll`, of about 44,900 synthesized cells, 56,000 after layout (378 of them spare cells), and ten macros, with
-every flop on one of eight scan chains.
+level, `wezen_ll`, of about 44,400 synthesized cells, 56,000 after layout (378 of them spare
+cells), and ten macros, with every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of release 2.0 from run r20, drawn by `make signoff`. The
-placement by unit is in [runs/r20-units.png](runs/r20-units.png).
+The picture is the routed layout of release 3.0 from run r25, drawn by `make signoff`. The
+placement by unit is in [runs/r25-units.png](runs/r25-units.png).
 
-**Status: signed off, release 2.0.** Release 2.0 is a new layout of release 1.1's function behind
-the same abstract (outline, pins, pin order and supply pins), so that the chip can swap it in. It
-recovers hold-fix area, insertion delay, leakage and power against 1.1 at the causes found in run
-r12: the scan chains are stitched again along the built clock trees, the trees are redesigned, the
-stages after the floorplan may use the kit's smallest logic cells, a scripted stage after routing
-swaps cells from LVT to RVT by slack, and spare gates stand in the layout for the next ECO. Run
-r20, one `make signoff` from an empty build folder on a clean checkout of ff04665, gave SIGNOFF
-PASS (30 checks passed), with the frozen check of 1.1's abstract among them, and every own check
-passed with its bad input failing as it must. The release run of the sign-off command
-(`signoff run --release`) on a clean checkout of 40c7c66 (r20's record) with r20's build then gave
-SIGNOFF PASS with 31 checks passed and nothing open, the lock, the frozen abstract and the record
-included.
-
-The committed RTL, testbench, model and cases hold release 1.1's change (the walker's prefetch
-register loads its row data only on a fetch that no table write cancels,
-[doc/eco.rst](doc/eco.rst)), and `signoff/wezen_ll.toml` judges the design built from them. Its
-fault takes the change back out and must fail the bench.
+**Status: signed off, release 3.0.** Release 3.0 closes the block with `core_clk` at 800 ps in
+every mode and corner, behind release 2.0's abstract (outline, pins, pin order and supply pins),
+and the same layout is signed off at 941 ps for the base grade. The measurement of release 2.0's
+RTL at 800 ps (run r21) found the crossbar ports holding 139 of the 141 endpoints under the 60 ps
+margin that the specification keeps for a later ECO, and their drift stopped the leakage
+recovery. The crossbar input now registers its word every cycle and its handshake apart, ahead of
+a three-entry buffer, and the crossbar output chooses its next word without `xbar_rx_ready`. The
+leakage stage also moves SLVT cells back, allows 1.5 ps of drift near its margin and times its
+result in fresh sessions, and an SLVT budget derived from the leakage bar is checked before
+routing. Run r25, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build
+folder, gave SIGNOFF PASS for both grades: the fast grade's configuration `signoff/wezen_ll.toml`
+(30 checks passed) and the base grade's `signoff/wezen_ll_base.toml` (29 checks passed), each with
+the frozen check of release 2.0's abstract and a goal on its own period, and every own check
+passed with its bad input failing as it must.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
 | 2.0 | f5e8319 | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
+| 3.0 | RELEASE_COMMIT | r25 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs RELEASE_VERDICT |
 
-A release is named by its commit. Tags are not used. Releases 1.0 and 1.1 stay buildable, each in
-a checkout of its own commit, where `make signoff` judges it by that commit's own configuration
-and limits file. The lock of the specification now also holds the testbench of release 1.1, so
-the lock item of a run at either of those commits fails beside today's lock (run r12 shows it at
-7f72353); every other item is judged as it was.
+A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
+checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
+limits file. The lock of the specification now also holds the testbench of release 1.1, so the
+lock item of a run at 1.0 or 1.1 fails beside today's lock (run r12 shows it at 7f72353); every
+other item is judged as it was.
 
 Figures that rest on the macros' typical-only views (paths through them, power, IR drop) are
-estimates. The RTL of release 1.0 was frozen at 8797f40, with two later changes, each for a failing
-case named in its commit: the parity of table entries (1439d93) and received flow-control packets
-with an op above 1 (aac8618). Release 1.1's change was made as an ECO and is now in the sources.
+estimates. The RTL of release 1.0 was frozen at 8797f40. Later changes each name their reason in
+their commit: the parity of table entries (1439d93), received flow-control packets with an op
+above 1 (aac8618), release 1.1's walker change, made as an ECO and now in the sources, and release
+3.0's crossbar port stages (043b4d6, 5abc520, b3ebc94), each for a path of run r21 or r22.
 
 ## Targets and results
 
-All figures are those of release 2.0 from run r20: one `make signoff` from an empty build folder on
-a clean checkout of commit ff04665 ([runs/r20-release-2-0.rst](runs/r20-release-2-0.rst)). Own
-figures come from the project's scripts that `make signoff` runs on the final database.
+All figures are those of release 3.0 from run r25: one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean checkout of commit c583e73
+([runs/r25-release-3-0.rst](runs/r25-release-3-0.rst)). Own figures come from the project's
+scripts that `make signoff` runs on the final database.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, every mode | slack >= 0 | met at SS, TT, FF in both modes, TNS 0 (sign-off) | r20, ff04665 |
-| setup margin by clock at SS, register paths | slack >= 0 | core_clk +60.6 ps (inputs +61.4), tx_clk +257.8, rx_clk0-3 +296.4 to +408.8, test_clk +2,113 ps; the Vt swap keeps 60 ps; the lockup latch `scan_lockup_0_1` borrows by design | r20 (`make records`), ff04665 |
-| hold at SS, TT, FF in both modes | slack >= 0 | +10.0 ps worst (sign-off); +32.4/+19.6/+10.1 ps in both modes at SS/TT/FF (`make records`) | r20, ff04665 |
-| clock skew, every domain and mode | 80 ps | 45.7 ps worst (own script, shift SS); macros within 45.7 ps of the registers | r20, ff04665 |
-| clock insertion delay, every domain, mode and corner | 315 ps (10% under the 350 ps limit) | 305.2 ps worst (own script, shift SS), 301.0 ps func `core_clk` SS | r20, ff04665 |
-| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.04% (ports 55%, scan 37%, other 5%, cross-domain 2%) | r20 (own script), ff04665 |
-| scan hops | at most 0.28 hold cells per flop | 0.085 (1,174 on 13,784 flops) | r20 (own script), ff04665 |
-| standard-cell leakage at SS, macros apart | at most 542.78 uW (30% under 1.1) | 258.10 uW (66.7% under 1.1) | r20 (own script), ff04665 |
-| standard-cell power on the workload at TT, macros apart | at most 27.489 mW (5% under 1.1) | 26.53 mW (8.3% under 1.1) | r20 (own script), ff04665 |
-| standard-cell area without hold and spare cells | at most 9,361.28 um2 | 9,247.48 um2 | r20 (own script), ff04665 |
-| standard-cell area in all | under 10,006.28 um2 | 9,467.96 um2 | r20 (own script), ff04665 |
-| SLVT share | at most 35% of cells | 1.46% (RVT 87.5%, LVT 11.1%) | r20 (own script), ff04665 |
-| outline and abstract | release 1.1's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 1.1 (sign-off), LEF equal but for the RVT implant obstructions | r20, ff04665 |
-| utilization at the floorplan | 54% within one point | 55.40% under the kept outline (pending, see below); 57.4% after routing | r20 (own scripts), ff04665 |
-| routing layers | M1 to M7 | M2 to M7 used, nothing above | r20 (sign-off routing) |
-| static IR drop per rail | 3% (block's share 1.5%) | 1.22% (8.5 mV) worst rail (estimate, typical-only macro views) | r20 (sign-off), ff04665 |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.2 Gb/s | r20 (sign-off bench), ff04665 |
-| scan | every flop on a chain | 13,784 of 13,784 on 8 chains of 1,722 to 1,724, traced on the final database and shifted through every chain | r20, ff04665 |
-| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,916 synthesized | r20, ff04665 |
-| coverage, lines and branches | 90% | 98.7%, 98.8% | r20 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | r20 (sign-off) |
-| gate-level runs, equivalence, RTL match, crossings | pass | pass | r20 (sign-off) |
-| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r20 (sign-off) |
-| power on the workload, sign-off's figure | (no limit) | 93.9 mW at TT, of which about 68 mW of macro charges (estimate) | r20 (sign-off) |
+| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r25, c583e73 |
+| setup margin by clock at SS, fast grade | slack >= 0 | core_clk registers +60.6 ps, from inputs +52.1, to outputs +65.0; tx_clk +321.2, rx_clk0-3 +291.8 to +409.9, test_clk +2,117.3 ps; the lockup latch `scan_lockup_0_1` borrows by design | r25 (`make records`), c583e73 |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off); +33.7/+20.1/+10.7 ps at SS/TT/FF (`make records`) | r25, c583e73 |
+| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; probes: 5 cycles, 6 behind another packet, at both | r25 (sign-off bench), probes |
+| clock skew, every domain and mode | 80 ps | 39.1 ps worst (own script, core_clk func SS and test_clk shift SS) | r25, c583e73 |
+| clock insertion delay, every domain, mode and corner | 315 ps | 308.5 ps worst (own script, func core_clk SS), 307.7 ps test_clk shift SS | r25, c583e73 |
+| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.13% | r25 (own script), c583e73 |
+| scan hops | at most 0.28 hold cells per flop | 0.067 (937 on 14,051 flops) | r25 (own script), c583e73 |
+| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 1.70% after the Vt stage (RVT 78.8%, LVT 19.5%); 1.93% of 52,970 cells after the tree's repair, budget 4,332 cells | r25 (own scripts), c583e73 |
+| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 307.85 uW | r25 (own script), c583e73 |
+| standard-cell power on the workload at TT, base grade, macros apart | at most 27.489 mW (release 2.0's bar) | 27.264 mW; 30.332 mW at the fast grade (no bar) | r25 (own script), c583e73 |
+| standard-cell area in all | at most 10,006.28 um2 | 9,540.07 um2 (9,309.56 without hold and spare cells) | r25 (own script), c583e73 |
+| outline and abstract | release 2.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 2.0 (sign-off, both grades); LEF equal to 2.0's | r25, c583e73 |
+| utilization at the floorplan | 54% within one point | 55.50% under the kept outline (pending, see below); 57.8% after routing | r25 (own scripts), c583e73 |
+| routing layers | M1 to M7 | M2 to M7 used, nothing above | r25 (sign-off routing) |
+| static IR drop per rail | 3% (block's share 1.5%) | 1.40% (9.8 mV) worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r25 (sign-off), c583e73 |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r25 (sign-off bench), c583e73 |
+| scan | every flop on a chain | 14,051 of 14,051 on 8 chains, traced on the final database and shifted through every chain | r25, c583e73 |
+| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,425 synthesized (sign-off count) | r25, c583e73 |
+| coverage, lines and branches | 90% | 98.7%, 98.9% | r25 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade | r25 (sign-off) |
+| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades | r25 (sign-off) |
+| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r25 (sign-off) |
+| power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r25 (sign-off) |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
-## Recovery against release 1.1
+## Release 3.0 against release 2.0
 
-Release 1.1's figures are those of run r12, which measured the 1.1 database with the same own
-scripts. Power uses each release's own gate-level run of the workload, with the macros apart.
-
-| figure | release 1.1 (r12) | release 2.0 (r20) |
+| figure | release 2.0 (r20) | release 3.0 (r25) |
 |---|---|---|
-| hold-fix cells, all causes | 645.0 um2, 6.45% of cell area, 8,737 cells | 192.9 um2, 2.04%, 2,598 cells |
-| of which scan hops | 484.3 um2 (6,799 cells) | 71.3 um2 (1,178 cells) |
-| of which ports | 114.8 um2 (1,350 cells) | 107.1 um2 (1,206 cells) |
-| of which other and cross-domain | 45.9 um2 (588 cells) | 14.6 um2 (214 cells) |
-| scan hops, hold cells per flop | 0.494 | 0.085 |
-| scan hops on unrelated leaves | 6,148 | 235 |
-| insertion delay, worst | 348.8 ps (shift SS) | 305.2 ps (shift SS) |
-| skew, worst (own script) | 46.0 ps | 45.7 ps |
-| standard-cell leakage at SS | 775.40 uW | 258.10 uW |
-| standard-cell leakage at TT | 79.06 uW | 25.53 uW |
-| standard-cell power on the workload at TT | 28.936 mW | 26.529 mW |
-| of which clock tree, registers, combinational, hold | 7.473, 14.557, 6.302, 0.603 mW | 6.631, 14.067, 5.497, 0.334 mW (spare cells 0.0003) |
-| area: logic, registers, clock tree | 3,687.3, 5,081.8, 372.3 um2 | 3,608.9, 5,081.9, 353.9 um2 |
-| area: hold, repair buffers, port buffers, spare cells | 645.0, 170.0, 49.8, 0 um2 | 192.9, 153.4, 49.4, 27.6 um2 |
-| area without hold and spare cells, and in all | 9,361.3 and 10,006.3 um2 | 9,247.5 and 9,468.0 um2 |
-| Vt mix of the cells | LVT 99.87%, SLVT 0.13% | LVT 11.05%, RVT 87.49%, SLVT 1.46% |
+| core_clk | 941 ps | 800 ps (fast grade) and 941 ps (base grade) |
+| setup at SS, core_clk registers, inputs, outputs | +60.6, +61.4, +120.4 ps at 941 ps | +60.6, +52.1, +65.0 ps at 800 ps |
+| setup at SS, tx_clk and rx_clk0-3 | +257.8; +296.4 to +408.8 ps | +321.2; +291.8 to +409.9 ps |
+| endpoints under +60 ps after routing, before the Vt stage | none at 941 ps; 141 with 2.0's RTL at 800 ps (r21) | 5 (r23, r25) |
+| failing classes fixed | none failed at 941 ps | crossbar input buffer (xbar_tx_valid), crossbar output fields (xbar_rx_ready) |
+| hold-fix cells, scan hops | 2.04%, 0.085 per flop | 2.13%, 0.067 per flop |
+| insertion, skew | 305.2, 45.7 ps | 308.5, 39.1 ps |
+| Vt mix | LVT 11.05%, RVT 87.49%, SLVT 1.46% | LVT 19.51%, RVT 78.79%, SLVT 1.70% |
+| standard-cell leakage at SS, TT | 258.10, 25.53 uW | 307.85, 31.29 uW |
+| standard-cell power at TT, base grade | 26.529 mW | 27.264 mW |
+| standard-cell power at TT, fast grade | (none) | 30.332 mW |
+| area: logic, registers, clock tree | 3,608.9, 5,081.9, 353.9 um2 | 3,527.5, 5,179.5, 358.7 um2 |
+| area: hold, repair buffers, port buffers, spare cells | 192.9, 153.4, 49.4, 27.6 um2 | 203.0, 193.2, 50.6, 27.6 um2 |
+| area without hold and spare cells, in all | 9,247.5, 9,468.0 um2 | 9,309.6, 9,540.1 um2 |
+| IR drop, worst rail | 1.22% | 1.40% (fast grade), 1.22% (base grade) |
 
-Port hold barely moved: the port registers' arrival spreads only 1 to 4 ps about their domain's
-mean, and the hold cells cover the gap between a register's late clock and the early clock of the
-reference pin that the port delays count from (52.8 ps at SS on the crossbar inputs in 2.0, 48.0
-ps in 1.1), which the shorter tree did not narrow. The gap is set by the derates on clock paths
-without common-path credit, not by the insertion delay alone (design review, row 33).
+The registers grew by the 267 pipeline flops of the crossbar ports (+97.6 um2), the repair buffers
+by 39.9 um2 and the hold cells by 10.0 um2, and the logic fell by 81.4 um2. Leakage rose by 50
+uW at SS, because the Vt stage kept more cells LVT on the paths that 800 ps leaves near the margin.
 
 ## Open items and known weaknesses
 
-One own item is open and stands in `signoff/pending`: under the kept outline of release 1.1, the
-netlist of the folded-in RTL reads 55.40% at the floorplan, 0.40 points beyond the floorplan check's
-window of 54 plus or minus 1 (54.44% planned with scan twins; the floorplan's tie and repair cells
-add about one point). Synthesis keeps its settings and nothing is padded or cut to hold it, so the
-floorplan and cell-mix checks print the item as pending. The sign-off command's items are all
-closed. What the checks leave, and weaknesses found by the bench, by probes or by reading, are
-listed in full on the verification page and in the design review; the main ones are:
+One own item is open and stands in `signoff/pending`: under the kept outline of releases 1.1 and
+2.0, the netlist of release 3.0 reads 55.50% at the floorplan, 0.50 points beyond the floorplan
+check's window of 54 plus or minus 1. Synthesis keeps its settings and nothing is padded or cut to
+hold it, so the floorplan and cell-mix checks print the item as pending. The sign-off command's
+items are all closed in both grades. What the checks leave, and weaknesses found by the bench, by
+probes or by reading, are listed in full on the verification page and in the design review; the
+main ones are:
 
-- Four mutants survive (27 of 30 and 19 of 20 are caught), as in release 1.1, with the reasons on
-  the verification page.
-- Port hold cells (107 um2) are now most of the hold-fix area, and the tree did not reduce them.
-- The Vt swap spends setup slack down to 60 ps at SS, so the blocks' own minimum periods rise
-  (integration notes), and a later ECO has that margin. The ECO trial of run r19 left 54.6 ps.
-- The functional ECO stage's timing check compares against the hold ECO's timing, not the Vt
-  swap's, and its difference search is by simulation, made sure only by the equivalence proof.
+- Four mutants survive at the fast grade (27 of 30 and 19 of 20 caught) and three at the base
+  grade; the testbench is locked, and the survivors' reasons are on the verification page.
+- Port hold cells are most of the hold-fix area, and the gap that they cover comes from the
+  derates on clock paths without common-path credit.
+- The Vt stage lets an endpoint near or under its 60 ps margin lose 1.5 ps, because the crossbar
+  ports' reference register moves with the swaps; a later ECO has that margin less 1.5 ps.
+- The chip's share of the IR drop at the fast grade's current needs a closer bump pitch than the
+  one release 2.0 asked for (integration notes, section Power).
 - The flow's own timing does not see the slew of nets held constant in both modes (`scan_en`,
   `test_mode`); the sign-off electrical check does, and the swap keeps those trees' threshold.
 - The testbench keeps `test_clk` toggling during the workload, so the shift-mode delay lines count
-  toward the functional power of both releases.
+  toward the functional power.
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
   walker only, and only the probe runs (`make probes`) show that it is still reached.
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
 - ASAP7 has one set of RC rules, so the slow and fast SPEF of the hand-off are one file.
-- Power and IR drop are estimates on the macros' typical-only views, and the sign-off analysis
-  adds each macro's Liberty power to the specification's macro powers.
+- Power and IR drop are estimates on the macros' typical-only views; the sign-off analysis adds
+  each macro's Liberty power to the specification's macro powers, which are stated for 1.0625 GHz.
 
 ## Building and testing
 
