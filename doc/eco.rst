@@ -54,8 +54,9 @@ Stages
      - the hold repair of 1.0, run again on the patched database
    * - checks
      - ``make eco-layout``
-     - both modes at SS, TT and FF from the ECO's own parasitics, and equivalence with the copy's
-       RTL, each failing the stage on a miss
+     - both modes at SS, TT and FF from the ECO's own parasitics against the timing of the final
+       database that the ECO starts from (the Vt stage's), and equivalence with the copy's RTL,
+       each failing the stage on a miss
    * - views
      - ``build/eco/results/final.*``
      - database, DEF, GDS, SPEF and netlist of release 1.1
