@@ -105,7 +105,9 @@ The arbiter works on the registered request and the eligibility register,
 gives VL15 priority over the data VL, and drives a registered grant. The
 granted count and the eligibility register close in one cycle. A class that
 was granted is masked, at most 2 grants are outstanding, and the end of a
-granted packet may come in any later cycle. The crossbar holds its request
+granted packet may come in any later cycle. That also holds the crossbar input's port stage of
+release 3.0, which ends a grant in the arbiter's count one cycle later than before. The crossbar
+holds its request
 until it is granted and shows the next head, or no request, no later than 2
 cycles after the grant. A link-down flush at either end, in either order,
 restarts the counters of that end and clears the flow-control stages. The far

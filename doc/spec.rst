@@ -185,7 +185,10 @@ next cycle. ``xbar_tx_ready`` is decided a cycle ahead without knowing whether t
 in the current cycle, so it counts one word for every cycle in which it is high. The buffer, the
 port stage and that word then never exceed three entries, and ``xbar_tx_ready`` stays high while
 words leave as fast as they arrive. The port stage adds one cycle between the port and the
-striper, which no fixed latency counts. The striper takes one packet word per cycle, inserts the frame start dword,
+striper, which no fixed latency counts, and the arbiter's count of outstanding grants falls a
+cycle later after an eop word is accepted. The Murphi pipeline model takes the end of a grant in
+any later cycle, so it holds that timing as it stands, and it was run again on release 3.0
+(``make model``, 8 of 8 passed). The striper takes one packet word per cycle, inserts the frame start dword,
 shifts the packet by one dword, adds the VCRC dword from the transmit CRC and writes one stripe per
 cycle into all four transmit lane FIFOs together. It stalls only while the FIFOs are full. The
 lane output reads one entry per lane in every valid ``tx_clk`` cycle and registers it onto the

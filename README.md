@@ -143,33 +143,36 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off command's checks of the RTL and the testbench (lock, design, bench, coverage,
-mutants), the four-state check and its bad input, the reference model's case check, the probe runs
-and their bad inputs, and the flow through global placement with its checks (floorplan and scan targets, each
-chain traced through the placed netlist), the equivalence proof of the placed netlist and the early
-sign-off run. It needs
+It runs three groups side by side: the sign-off command's checks of the RTL and the testbench at
+the fast grade (lock, design, bench, coverage, mutants); the four-state check and its bad input,
+the reference model's case check, and the probe runs at both grades with their bad inputs; and
+the flow through global placement with its checks (floorplan and scan targets, each chain traced
+through the placed netlist), the equivalence proof of the placed netlist and the early sign-off
+run. It needs
 the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform, KLayout, and the
 tools listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step of
 synthesis, the simulator, the router and the equivalence check.
 
 | target | what it does |
 |---|---|
-| `make test` | the checks that CI runs (about 20 minutes from a clean clone) |
+| `make test` | the checks that CI runs (about 11 minutes from a clean clone on 15 cores) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
-| `make vt` | leakage recovery on the hold ECO's database: cells off the clock networks take their RVT twin where setup slack allows, with timing of both modes at SS, TT and FF and power per corner ([doc/leakage.rst](doc/leakage.rst)); `make vt-bad` shows its check failing |
+| `make slvt-budget` | the SLVT cells of the clock tree's repaired database against the budget that the leakage bar leaves, checked before routing; `make slvt-budget-bad` shows it failing |
+| `make vt` | leakage recovery on the hold ECO's database: cells off the clock networks take a slower twin (LVT to RVT, SLVT to LVT or RVT) where setup slack allows, with timing of both modes at SS, TT and FF and power per corner ([doc/leakage.rst](doc/leakage.rst)); `make vt-bad` shows its check failing |
 | `make scan-trace scan-shift` | the final scan chains traced through the final database against the report of the stitching after the clock trees, and shifted through in the simulator; `make scan-trace-bad scan-shift-bad` show both failing |
 | `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
 | `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
-| `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner); `make views-check` compares the models with the block |
+| `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
+| `make slack-classes` | setup by clock, class of path and unit with the worst paths' stages and the crossbar ports' budgets, on any stage's database (`SLACK_ODB`, `SLACK_SPEF`, `SLACK_CORNERS`) |
 | `make workload-activity` | the switching activity of the routed netlist over the testbench's workload run (SAIF, about 8 minutes) |
-| `make power-groups` | standard-cell power at TT on that activity by group (clock tree, registers, combinational logic, hold and spare cells) and leakage at TT and SS, with the macros apart; limits from `POWER_TT_MAX_MW`, `LEAKAGE_TT_MAX_UW` and `LEAKAGE_SS_MAX_UW`; `make power-groups-bad` shows it refusing an all-SLVT copy and activity read at the wrong scope |
+| `make power-groups` | standard-cell power at TT on that activity at the base grade by group (clock tree, registers, combinational logic, hold and spare cells) and leakage at TT and SS, with the macros apart; limits from `POWER_TT_MAX_MW`, `LEAKAGE_TT_MAX_UW` and `LEAKAGE_SS_MAX_UW`; `make power-fast` gives the fast grade's power; `make power-groups-bad` shows it refusing an all-SLVT copy and activity read at the wrong scope |
 | `make area-classes` | cell area by class, and the standard-cell area with and without hold and spare cells; limits from `AREA_BASE_MAX_UM2` and `AREA_TOTAL_MAX_UM2`; `make area-classes-bad` shows it refusing a copy padded with buffers |
 | `make picture unit-picture` | the routed layout and the placement by unit |
-| `make signoff` | everything above from the RTL, the sign-off run and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan shift, four-state), each with its bad input |
+| `make signoff` | everything above from the RTL, the sign-off runs of both grades side by side (`signoff/wezen_ll.toml` and `signoff/wezen_ll_base.toml`, whose design file `make grade-design` writes) and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan shift, power and area, four-state), each with its bad input |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
 | `make model` | the Murphi models of the credit protocol (outside CI, about 4 minutes) |
 | `make cases` | regenerates the reference model's expected streams in `tests/cases/` |
