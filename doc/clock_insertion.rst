@@ -221,7 +221,7 @@ mode at SS and 41.6 ps for ``core_clk`` in func mode at SS, macros included.
 Release 3.0
 ===========
 
-Run r25 keeps the tree of release 2.0, built on the netlist synthesized at 800 ps. Every domain
+Run r27 keeps the tree of release 2.0, built on the netlist synthesized at 800 ps. Every domain
 meets 315 ps in both modes at every corner, and skew stays within 39.1 ps. The latest core sink is
 now a flop of the crossbar input's port stage, ``u_tx_core.u_xbar_input.port_data[11]``, at
 308.5 ps in func mode at SS: port and mux 53.9 ps, two trunk buffers 79.9 ps, three level

@@ -11,7 +11,7 @@ layout by an ECO. Rows 33 to 38 are the findings of a review of the plan for rel
 layout of the same function and abstract with less hold-fix area, insertion delay, leakage and
 power, and rows 39 to 48 are weaknesses found while it was built. Rows 49 to 54 are the findings
 of a review of the plan for release 3.0, a fast grade of the core clock on the same abstract, and
-rows 55 to 59 are weaknesses found while it was built. Every fix is part of the specification.
+rows 55 to 60 are weaknesses found while it was built. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ rows 55 to 59 are weaknesses found while it was built. Every fix is part of the 
      - serious
      - The split is derived again at the fast grade's current, and the integration notes state the
        closer bump pitch (at most 52 um per rail) that keeps the chip's share within 1.5%.
-     - Sign-off IR drop at the fast grade's activity, run r25; integration notes, section Power.
+     - Sign-off IR drop at the fast grade's activity, run r27; integration notes, section Power.
    * - 50
      - The crossbar ports' internal budget at 800 ps is not 800 - 420 - 30 = 350 ps less setup,
        about 310 ps, but about 260 to 290 ps at SS, because the reference register's late clock
@@ -424,7 +424,7 @@ rows 55 to 59 are weaknesses found while it was built. Every fix is part of the 
      - serious
      - The specification derives the budget per corner from the measured gap, and the port
        stages are sized to it.
-     - Crossbar port budgets and slack per corner from ``make slack-classes``, run r25.
+     - Crossbar port budgets and slack per corner from ``make slack-classes``, run r27.
    * - 51
      - The specification's ceiling of 35% SLVT cannot coexist with the leakage bar of 542.78 uW
        at SS, which binds at about 8% of the cells.
@@ -432,27 +432,27 @@ rows 55 to 59 are weaknesses found while it was built. Every fix is part of the 
      - The SLVT budget is derived from the leakage bar and checked after the clock tree's repair,
        before routing, and the leakage stage checks the bar itself.
      - ``make slvt-budget`` and ``make slvt-budget-bad``; the leakage check of ``make vt`` and
-       ``make vt-bad``; run r25.
+       ``make vt-bad``; run r27.
    * - 52
      - A goal of 0.800 ns on the period in the shared configuration fails the base grade's run,
        because included files add up.
      - moderate
      - Each grade carries the goal on its own period from a file of its own.
-     - Both grades' SIGNOFF PASS in run r25; the fast grade's goal failing on 941 ps (run r25's
+     - Both grades' SIGNOFF PASS in run r27; the fast grade's goal failing on 941 ps (run r27's
        record).
    * - 53
      - Release 1.1's bars in place of release 2.0's would have relaxed release 2.0's targets of
        leakage and power, which must hold for the die of both grades.
      - moderate
      - ``make signoff`` keeps 2.0's bars of 542.78 uW at SS and 27.489 mW at TT at the base grade.
-     - Own leakage and power checks with their bad inputs, run r25.
+     - Own leakage and power checks with their bad inputs, run r27.
    * - 54
      - Release 2.0's bar on area without hold and spare cells (9,361.28 um2) belonged to its
        recovery and leaves 114 um2 for the speed.
      - minor
      - The bar for release 3.0 is the area in all that this outline has routed without overflow,
        release 1.1's 10,006.28 um2, and the growth over 2.0 is reported by class.
-     - Own area check with its bad input, run r25.
+     - Own area check with its bad input, run r27.
    * - 55
      - The records at 941 ps expected the walker's row pick (+76 ps in r11) and the half cycle of
        the macro drivers (+124.9 ps in r10) to fail at 800 ps. Those netlists were synthesized at
@@ -469,13 +469,13 @@ rows 55 to 59 are weaknesses found while it was built. Every fix is part of the 
      - The input port captures the word every cycle and registers the handshake apart, ahead of a
        three-entry buffer, and the output port chooses its next word and fields without
        ``xbar_rx_ready``.
-     - Runs r22 and r23; the locked testbench at both grades; run r25.
+     - Runs r22 and r23; the locked testbench at both grades; run r27.
    * - 57
      - The Vt swap took a round back whole when an endpoint near or under its margin lost 0.02 to
        1.2 ps with no swapped cell on its path or among its loads (11 of 15 rounds in r22).
      - serious
      - Such an endpoint may lose 1.5 ps below the margin or what it had.
-     - ``make vt`` on run r23 and run r25.
+     - ``make vt`` on run r23 and run r27.
    * - 58
      - The swap's own session kept the port budgets' reference register that it picked when it
        read the constraints, and a fresh session picked another: ``scan_out[3]`` read +54.3 ps
@@ -483,13 +483,21 @@ rows 55 to 59 are weaknesses found while it was built. Every fix is part of the 
      - serious
      - The swapped database is timed in a fresh session of every mode and corner, the functional
        one at SS included, before it is kept.
-     - ``make vt`` on run r23 and run r25.
+     - ``make vt`` on run r23 and run r27.
    * - 59
      - The test command, run as three groups side by side, let the stock flow run its floorplan
        goals side by side, and the floorplan's constraints were copied before they were written.
      - minor
      - The stock flow runs its goals one at a time.
      - CI on a clean clone.
+   * - 60
+     - At the fast grade the mutant runs miss a stuck bit of the transmit lane FIFO's read pointer
+       (``u_lane_fifo1.read_gray[1]`` stuck at 1), which the same testbench catches at the base
+       grade.
+     - minor
+     - None yet: the testbench is locked, and the cause has not been worked out. The survivor is
+       listed on the verification page.
+     - Mutant runs of both grades in run r27.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -454,11 +454,11 @@ without common-path credit, not from the insertion delay alone.
 Release 3.0
 ===========
 
-Run r25 gives release 3.0's figures on the final database at the fast grade. The hold cells take
+Run r27 gives release 3.0's figures on the final database at the fast grade. The hold cells take
 2.13% of the standard-cell area and the scan hops 0.067 per flop (937 on 14,051 flops), within
 both limits.
 
-.. list-table:: Hold-fix cells by cause, release 3.0 (run r25)
+.. list-table:: Hold-fix cells by cause, release 3.0 (run r27)
    :header-rows: 1
 
    * - cause

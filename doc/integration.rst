@@ -54,7 +54,7 @@ Changes in release 3.0
 Release 3.0 closes the block at the fast grade's 800 ps on ``core_clk`` (1.25 GHz), and the same
 layout serves the base grade at 941 ps, so one die is sold in both bins. Every view is new, but
 the abstract is unchanged for the chip: the sign-off command's frozen check confirms ports, pins,
-pin order and outline against release 2.0's DEF, and the LEF of run r25 equals that of run r20
+pin order and outline against release 2.0's DEF, and the LEF of run r27 equals that of run r20
 line for line. The chip needs no change of its floorplan or power grid beyond what section Power
 asks at the fast grade.
 
@@ -69,7 +69,7 @@ block's buffer a cycle after it is accepted, and ``xbar_tx_ready`` falls once th
 and none leaves (Wezen-LL interface, section Port timing). The cycle rules of the interface hold
 unchanged.
 
-.. list-table:: Timing models of release 3.0 (run r25) against release 2.0 (run r20), ps
+.. list-table:: Timing models of release 3.0 (run r27) against release 2.0 (run r20), ps
    :header-rows: 1
 
    * - model
@@ -527,7 +527,7 @@ The specification splits the 3% drop limit per rail into 1.5% for the block and 
 chip's M8, M9 and bumps, since their drops add.
 
 Release 3.0 reads 1.40% on its worst rail at the fast grade's workload power of 106.8 mW and
-1.22% at the base grade's 94.7 mW (run r25). Both figures take the macro powers that the
+1.22% at the base grade's 94.7 mW (run r27). Both figures take the macro powers that the
 specification states for 1.0625 GHz. Scaled by the clock ratio (941/800) they would add about
 2.7 mW at the fast grade, and the drop would come to about 1.44%, an estimate that scales the
 drop with the block's power. At the fast grade's current the chip's M8, M9 and bumps over the block
@@ -536,7 +536,7 @@ drop about 1.72% with the grid that release 2.0 asked for, so the two shares wou
 brings its share back to 1.5% (specification, section IR-drop budget), or hold the block's
 neighbourhood to the drop that remains. The M8 and M9 straps stay as below. Its standard cells
 draw 27.26 mW on the workload at TT at the base grade and 30.33 mW at the fast grade, and leak
-31.3 uW at TT and 307.9 uW at SS with the macros apart (run r25).
+31.3 uW at TT and 307.9 uW at SS with the macros apart (run r27).
 
 The figures of release 2.0 follow. The block reads 1.22% on its worst rail at the
 sign-off command's workload power of 93.9 mW (run r20), of which about 68 mW are macro charges.
@@ -550,8 +550,10 @@ apart per rail over the block, as the specification's IR-drop budget derives.
 Spare cells
 ===========
 
-The layout of release 2.0 carries 378 spare cells for ECOs in the metal layers, in 42
-clusters of nine (Functional ECO page, section Spare cells). Their inputs are on tie cells and
+The layouts of releases 2.0 and 3.0 carry 378 spare cells for ECOs in the metal layers, in 42
+clusters of nine (Functional ECO page, section Spare cells). On release 3.0's database a scratch
+change took its one new gate from a spare in the arbiter's cluster, added no cell and met timing
+at 800 ps (run r26). Their inputs are on tie cells and
 their outputs are open, and none is a flop, so they take no part in the function, the scan chains
 or the timing models. The hand-off netlist holds them as instances with open outputs, so a check
 of the chip's netlist must accept gates without loads. ``make spare-list`` writes the list below

@@ -322,11 +322,11 @@ the hold breakdown's total.
 Release 3.0
 ===========
 
-Run r25 measured the final database of release 3.0 on two gate-level runs of the workload, one at
+Run r27 measured the final database of release 3.0 on two gate-level runs of the workload, one at
 each grade's core clock. The base grade's run is the one that the bar of 27.489 mW judges, because
 one die serves both grades. The fast grade's is reported beside it.
 
-.. list-table:: Power at TT on the workload, release 3.0 (run r25), mW
+.. list-table:: Power at TT on the workload, release 3.0 (run r27), mW
    :header-rows: 1
 
    * - group
@@ -374,7 +374,7 @@ Leakage without activity is 31.29 uW at TT and 307.85 uW at SS for the standard 
 2.0: 25.53 and 258.10 uW). At SS the clock trees take 88.4 uW, the registers 83.4 uW, the
 combinational logic 124.6 uW, the hold cells 8.3 uW and the spare cells 3.2 uW.
 
-.. list-table:: Area by class, release 3.0 (run r25) against release 2.0 (run r20), um2
+.. list-table:: Area by class, release 3.0 (run r27) against release 2.0 (run r20), um2
    :header-rows: 1
 
    * - class

@@ -1257,7 +1257,7 @@ drop ``J * rho * 10.8 * s9^2 / (8 * w8)``. The chip must therefore provide, over
 This first-order estimate is the chip's budget, not a measurement. The block's figure comes from
 the sign-off run named in the run records.
 
-At the fast grade the block draws 106.8 mW on the workload at TT (run r25), or about 109.4 mW with
+At the fast grade the block draws 106.8 mW on the workload at TT (run r27), or about 109.4 mW with
 the macro powers above scaled by the clock ratio (941/800), since they are stated for 1.0625 GHz.
 J rises by 1.14 to 7.2 uA/um2, and every item of the chip's share with it: 0.97 mV on M8, 6.50 mV
 on M9 and bumps at 60 um, 4.56 mV in vias, bumps and package, 12.0 mV (1.72%) in all. With the

@@ -374,9 +374,14 @@ rose on every read of the row, so these checks fail there.
 Mutants
 =======
 
-The last mutant run caught 27 of 30 mutants over all modules and 19 of 20 in control logic. Three
-further mutants were proved equivalent by the sign-off command. The four survivors, and the
-reason each one stays, are listed below.
+Release 3.0's runs (run r27) caught 27 of 30 mutants over all modules and 19 of 20 in control
+logic at the fast grade, and 28 of 30 and 19 of 20 at the base grade, with two further mutants
+proved equivalent by the sign-off command in each. The survivors at the base grade are the last
+three below. At the fast grade the transmit lane FIFO's read pointer bit (``wl_tx_lane_fifo``,
+``u_lane_fifo1.read_gray[1]`` stuck at 1) survives as well. The same testbench catches it at the
+base grade, and why the fast grade's runs miss it has not been worked out; the testbench is
+locked, so no run was added for it. The survivors of release 2.0, and the reason each one stays,
+are listed below.
 
 * ``wl_link_control``: bit 3 of the sent-TS2 increment inverted, so the count steps by 9 instead
   of 1. The mutant is equivalent. The count is read only through its comparison with 16, both
