@@ -98,7 +98,7 @@ grade-design:
 	python3 scripts/grade_design.py design.json 0.941 $(GRADE_DESIGN_BASE)
 
 .PHONY: signoff
-signoff: place-check floorplan-check eco eco-bad vt vt-bad
+signoff: place-check floorplan-check eco eco-bad vt vt-bad slvt-budget slvt-budget-bad
 	status=0; \
 	$(MAKE) --no-print-directory scan-trace scan-trace-bad scan-shift scan-shift-bad SCAN_DEF=$(FINAL).def \
 		SCAN_NETLIST=$(FINAL).v || status=1; \
