@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(run r20, release 2.0; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(run r27, release 3.0, one block of rows for each grade's configuration; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -279,3 +279,36 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 44,435 synthesized
      - 9,540.1 (own script)
      - `crossbar port stages <r22-r23-crossbar-ports.rst>`_
+   * - r25 clean make signoff of 258a0c0, called again at c583e73
+     - 258a0c0, c583e73
+     - routed, hold ECO, Vt stage, SIGNOFF PASS for both grades (30 and 29 passed); make signoff failed first at the Vt check's bad input, then at the base grade's hand-off constraints of the shift mode
+     - core_clk registers +60.6, inputs +52.1, outputs +65.0; TNS 0
+     - 0
+     - +10.5 (sign-off), +10.7 (FF, ``make records``)
+     - 0
+     - 0
+     - 44,425 (sign-off count)
+     - 9,540.1 (sign-off cell area)
+     - `first clean runs of release 3.0 <r27-release-3-0.rst>`_
+   * - r26 ECO trial with a spare on release 3.0's database
+     - c583e73 (r25's build)
+     - functional ECO of the scratch patch: 1 spare, 0 cells added, 4 nets rerouted, timing against the Vt stage met, equivalence exit 0
+     - func SS worst +26.1 after the ECO
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - as r25
+     - as r25
+     - `ECO trial on release 3.0's database <r26-spare-trial.rst>`_
+   * - r27 release 3.0, clean make signoff
+     - 3491481
+     - routed, hold ECO, Vt stage, views, records, SIGNOFF PASS for the fast grade (30 passed) and the base grade (29 passed), own checks
+     - registers at SS: core +60.6 (inputs +52.1, outputs +65.0), tx +321.2, rx +291.8 to +409.9, test +2117.3; TNS 0
+     - 0
+     - +10.5 (sign-off), +10.7 (FF, ``make records``)
+     - 0
+     - 0
+     - 44,425 (sign-off count)
+     - 9,540.1 (sign-off cell area)
+     - `release 3.0 <r27-release-3-0.rst>`_

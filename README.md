@@ -11,8 +11,8 @@ cells), and ten macros, with every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of release 3.0 from run r25, drawn by `make signoff`. The
-placement by unit is in [runs/r25-units.png](runs/r25-units.png).
+The picture is the routed layout of release 3.0 from run r27, drawn by `make signoff`. The
+placement by unit is in [runs/r27-units.png](runs/r27-units.png).
 
 **Status: signed off, release 3.0.** Release 3.0 closes the block with `core_clk` at 800 ps in
 every mode and corner, behind release 2.0's abstract (outline, pins, pin order and supply pins),
@@ -23,7 +23,7 @@ recovery. The crossbar input now registers its word every cycle and its handshak
 a three-entry buffer, and the crossbar output chooses its next word without `xbar_rx_ready`. The
 leakage stage also moves SLVT cells back, allows 1.5 ps of drift near its margin and times its
 result in fresh sessions, and an SLVT budget derived from the leakage bar is checked before
-routing. Run r25, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build
+routing. Run r27, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build
 folder, gave SIGNOFF PASS for both grades: the fast grade's configuration `signoff/wezen_ll.toml`
 (30 checks passed) and the base grade's `signoff/wezen_ll_base.toml` (29 checks passed), each with
 the frozen check of release 2.0's abstract and a goal on its own period, and every own check
@@ -34,7 +34,7 @@ passed with its bad input failing as it must.
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
 | 2.0 | f5e8319 | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
-| 3.0 | RELEASE_COMMIT | r25 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs RELEASE_VERDICT |
+| 3.0 | RELEASE_COMMIT | r27 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs RELEASE_VERDICT |
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
@@ -50,48 +50,48 @@ above 1 (aac8618), release 1.1's walker change, made as an ECO and now in the so
 
 ## Targets and results
 
-All figures are those of release 3.0 from run r25: one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on a clean checkout of commit c583e73
-([runs/r25-release-3-0.rst](runs/r25-release-3-0.rst)). Own figures come from the project's
+All figures are those of release 3.0 from run r27: one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean checkout of commit 3491481
+([runs/r27-release-3-0.rst](runs/r27-release-3-0.rst)). Own figures come from the project's
 scripts that `make signoff` runs on the final database.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r25, c583e73 |
-| setup margin by clock at SS, fast grade | slack >= 0 | core_clk registers +60.6 ps, from inputs +52.1, to outputs +65.0; tx_clk +321.2, rx_clk0-3 +291.8 to +409.9, test_clk +2,117.3 ps; the lockup latch `scan_lockup_0_1` borrows by design | r25 (`make records`), c583e73 |
-| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off); +33.7/+20.1/+10.7 ps at SS/TT/FF (`make records`) | r25, c583e73 |
-| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; probes: 5 cycles, 6 behind another packet, at both | r25 (sign-off bench), probes |
-| clock skew, every domain and mode | 80 ps | 39.1 ps worst (own script, core_clk func SS and test_clk shift SS) | r25, c583e73 |
-| clock insertion delay, every domain, mode and corner | 315 ps | 308.5 ps worst (own script, func core_clk SS), 307.7 ps test_clk shift SS | r25, c583e73 |
-| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.13% | r25 (own script), c583e73 |
-| scan hops | at most 0.28 hold cells per flop | 0.067 (937 on 14,051 flops) | r25 (own script), c583e73 |
-| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 1.70% after the Vt stage (RVT 78.8%, LVT 19.5%); 1.93% of 52,970 cells after the tree's repair, budget 4,332 cells | r25 (own scripts), c583e73 |
-| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 307.85 uW | r25 (own script), c583e73 |
-| standard-cell power on the workload at TT, base grade, macros apart | at most 27.489 mW (release 2.0's bar) | 27.264 mW; 30.332 mW at the fast grade (no bar) | r25 (own script), c583e73 |
-| standard-cell area in all | at most 10,006.28 um2 | 9,540.07 um2 (9,309.56 without hold and spare cells) | r25 (own script), c583e73 |
-| outline and abstract | release 2.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 2.0 (sign-off, both grades); LEF equal to 2.0's | r25, c583e73 |
-| utilization at the floorplan | 54% within one point | 55.50% under the kept outline (pending, see below); 57.8% after routing | r25 (own scripts), c583e73 |
-| routing layers | M1 to M7 | M2 to M7 used, nothing above | r25 (sign-off routing) |
-| static IR drop per rail | 3% (block's share 1.5%) | 1.40% (9.8 mV) worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r25 (sign-off), c583e73 |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r25 (sign-off bench), c583e73 |
-| scan | every flop on a chain | 14,051 of 14,051 on 8 chains, traced on the final database and shifted through every chain | r25, c583e73 |
-| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,425 synthesized (sign-off count) | r25, c583e73 |
-| coverage, lines and branches | 90% | 98.7%, 98.9% | r25 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade | r25 (sign-off) |
-| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades | r25 (sign-off) |
-| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r25 (sign-off) |
-| power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r25 (sign-off) |
+| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r27, 3491481 |
+| setup margin by clock at SS, fast grade | slack >= 0 | core_clk registers +60.6 ps, from inputs +52.1, to outputs +65.0; tx_clk +321.2, rx_clk0-3 +291.8 to +409.9, test_clk +2,117.3 ps; the lockup latch `scan_lockup_0_1` borrows by design | r27 (`make records`), 3491481 |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off); +33.7/+20.1/+10.7 ps at SS/TT/FF (`make records`) | r27, 3491481 |
+| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; probes: 5 cycles, 6 behind another packet, at both | r27 (sign-off bench), probes |
+| clock skew, every domain and mode | 80 ps | 39.1 ps worst (own script, core_clk func SS and test_clk shift SS) | r27, 3491481 |
+| clock insertion delay, every domain, mode and corner | 315 ps | 308.5 ps worst (own script, func core_clk SS), 307.7 ps test_clk shift SS | r27, 3491481 |
+| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.13% | r27 (own script), 3491481 |
+| scan hops | at most 0.28 hold cells per flop | 0.067 (937 on 14,051 flops) | r27 (own script), 3491481 |
+| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 1.70% after the Vt stage (RVT 78.8%, LVT 19.5%); 848 of 54,666 cells (1.55%) after the tree's repair, budget 4,332 cells | r27 (own scripts), 3491481 |
+| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 307.85 uW | r27 (own script), 3491481 |
+| standard-cell power on the workload at TT, base grade, macros apart | at most 27.489 mW (release 2.0's bar) | 27.264 mW; 30.332 mW at the fast grade (no bar) | r27 (own script), 3491481 |
+| standard-cell area in all | at most 10,006.28 um2 | 9,540.07 um2 (9,309.56 without hold and spare cells) | r27 (own script), 3491481 |
+| outline and abstract | release 2.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 2.0 (sign-off, both grades); LEF equal to 2.0's | r27, 3491481 |
+| utilization at the floorplan | 54% within one point | 55.50% under the kept outline (pending, see below); 57.8% after routing | r27 (own scripts), 3491481 |
+| routing layers | M1 to M7 | M2 to M7 used, nothing above | r27 (sign-off routing) |
+| static IR drop per rail | 3% (block's share 1.5%) | 1.40% (9.8 mV) worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r27 (sign-off), 3491481 |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r27 (sign-off bench), 3491481 |
+| scan | every flop on a chain | 14,051 of 14,051 on 8 chains, traced on the final database and shifted through every chain | r27, 3491481 |
+| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,425 synthesized (sign-off count) | r27, 3491481 |
+| coverage, lines and branches | 90% | 98.7%, 98.9% | r27 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade | r27 (sign-off) |
+| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades | r27 (sign-off) |
+| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r27 (sign-off) |
+| power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r27 (sign-off) |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
 ## Release 3.0 against release 2.0
 
-| figure | release 2.0 (r20) | release 3.0 (r25) |
+| figure | release 2.0 (r20) | release 3.0 (r27) |
 |---|---|---|
 | core_clk | 941 ps | 800 ps (fast grade) and 941 ps (base grade) |
 | setup at SS, core_clk registers, inputs, outputs | +60.6, +61.4, +120.4 ps at 941 ps | +60.6, +52.1, +65.0 ps at 800 ps |
 | setup at SS, tx_clk and rx_clk0-3 | +257.8; +296.4 to +408.8 ps | +321.2; +291.8 to +409.9 ps |
-| endpoints under +60 ps after routing, before the Vt stage | none at 941 ps; 141 with 2.0's RTL at 800 ps (r21) | 5 (r23, r25) |
+| endpoints under +60 ps after routing, before the Vt stage | none at 941 ps; 141 with 2.0's RTL at 800 ps (r21) | 5 (r23, r27) |
 | failing classes fixed | none failed at 941 ps | crossbar input buffer (xbar_tx_valid), crossbar output fields (xbar_rx_ready) |
 | hold-fix cells, scan hops | 2.04%, 0.085 per flop | 2.13%, 0.067 per flop |
 | insertion, skew | 305.2, 45.7 ps | 308.5, 39.1 ps |
