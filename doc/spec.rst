@@ -180,7 +180,7 @@ Transmit pipeline
 
 The arbiter grants in one cycle from registered eligibility. The crossbar input port captures
 the port word in every cycle without an enable and registers the handshake apart, so that
-``xbar_tx_valid`` reaches only two flops. The captured word enters a three-entry buffer in the
+``xbar_tx_valid`` reaches only the port stage's flops of the handshake and the gap detection. The captured word enters a three-entry buffer in the
 next cycle. ``xbar_tx_ready`` is decided a cycle ahead without knowing whether the crossbar sends
 in the current cycle, so it counts one word for every cycle in which it is high. The buffer, the
 port stage and that word then never exceed three entries, and ``xbar_tx_ready`` stays high while
@@ -918,10 +918,12 @@ output loses the same gap the other way. The derates on the data path come out o
      - 137.8
      - +176.6
 
-The port stages are sized to that: an input reaches at most a few gates and the flops that
-register it, and an output leaves a register through its port buffer. At the base grade every
-figure but the period is the same, so each path gains 141 ps. The figures above are those of the
-final database (``make slack-classes``).
+The port stages are sized to that. ``xbar_tx_valid`` and the transmit word reach only the
+port stage's registers, the output registers are chosen without ``xbar_rx_ready``, and every output
+leaves a register through its port buffer. The deepest input path left runs from
+``xbar_rx_ready`` through the queue's pop into the receive queue's count and uses 238.6 ps at SS.
+At the base grade every figure but the period is the same, so each path gains 141 ps. The figures
+above are those of the final database of run r27 (``make slack-classes``).
 
 Throughput budget
 -----------------

@@ -23,11 +23,13 @@ recovery. The crossbar input now registers its word every cycle and its handshak
 a three-entry buffer, and the crossbar output chooses its next word without `xbar_rx_ready`. The
 leakage stage also moves SLVT cells back, allows 1.5 ps of drift near its margin and times its
 result in fresh sessions, and an SLVT budget derived from the leakage bar is checked before
-routing. Run r27, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build
-folder, gave SIGNOFF PASS for both grades: the fast grade's configuration `signoff/wezen_ll.toml`
-(30 checks passed) and the base grade's `signoff/wezen_ll_base.toml` (29 checks passed), each with
-the frozen check of release 2.0's abstract and a goal on its own period, and every own check
-passed with its bad input failing as it must.
+routing. Run r27, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 3491481 with an
+empty build folder, gave SIGNOFF PASS for both grades: the fast grade's configuration
+`signoff/wezen_ll.toml` (30 checks passed) and the base grade's `signoff/wezen_ll_base.toml` (29
+checks passed), each with the frozen check of release 2.0's abstract and a goal on its own
+period, and every own check passed with its bad input failing as it must. The SLVT budget's bad
+input, which `make signoff` did not yet run, was run by hand on r27's build and refused both its
+inputs. CI (`make test`) passed from a clean clone with an empty HOME in 7 min 43 s at 5b2e279.
 
 | release | commit | run | verdict |
 |---|---|---|---|
