@@ -85,3 +85,21 @@ cell-mix-bad:
 	$(call refuse,cell_mix_all_slvt,,cell-mix,missed)
 
 own-checks-bad: clock-report-bad hold-breakdown-bad cell-mix-bad
+
+# transmit lane FIFO alone, at the core clock of both grades
+LANE_FIFO_PERIODS ?= 0.8 0.941
+LANE_FIFO_BAD = build/lane_fifo_bad
+
+.PHONY: lane-fifo lane-fifo-bad
+lane-fifo:
+	LANE_FIFO_PERIODS="$(LANE_FIFO_PERIODS)" tools/lane_fifo_run.sh rtl
+
+# every run must fail with bit 1 of the Gray read pointer stuck at 1
+lane-fifo-bad:
+	rm -rf $(LANE_FIFO_BAD) && mkdir -p $(LANE_FIFO_BAD) && cp -r rtl $(LANE_FIFO_BAD)/rtl
+	patch -s -p1 -d $(LANE_FIFO_BAD) < tests/lane_fifo/read_gray_stuck.patch
+	! LANE_FIFO_OUT=$(LANE_FIFO_BAD)/out LANE_FIFO_PERIODS="$(LANE_FIFO_PERIODS)" tools/lane_fifo_run.sh $(LANE_FIFO_BAD)/rtl
+	@for period in $(LANE_FIFO_PERIODS); do \
+		grep -q '^LANEFIFO FAIL' $(LANE_FIFO_BAD)/out/run_$$period.log \
+			|| { echo "lane-fifo-bad: the run at $$period ns did not fail"; exit 1; }; \
+	done
