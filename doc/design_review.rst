@@ -495,9 +495,11 @@ rows 55 to 60 are weaknesses found while it was built. Every fix is part of the 
        (``u_lane_fifo1.read_gray[1]`` stuck at 1), which the same testbench catches at the base
        grade.
      - minor
-     - None yet: the testbench is locked, and the cause has not been worked out. The survivor is
-       listed on the verification page.
-     - Mutant runs of both grades in run r27.
+     - The lane FIFO's own testbench checks its flags and data at both grades' clocks and fails
+       on this mutant at both. The cause of the miss at chip level is given on the verification
+       page.
+     - ``make lane-fifo`` and ``make lane-fifo-bad`` in ``make test``; mutant runs of both grades
+       in run r27.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -378,10 +378,34 @@ Release 3.0's runs (run r27) caught 27 of 30 mutants over all modules and 19 of 
 logic at the fast grade, and 28 of 30 and 19 of 20 at the base grade, with two further mutants
 proved equivalent by the sign-off command in each. The survivors at the base grade are the last
 three below. At the fast grade the transmit lane FIFO's read pointer bit (``wl_tx_lane_fifo``,
-``u_lane_fifo1.read_gray[1]`` stuck at 1) survives as well. The same testbench catches it at the
-base grade, and why the fast grade's runs miss it has not been worked out; the testbench is
-locked, so no run was added for it. The survivors of release 2.0, and the reason each one stays,
-are listed below.
+``u_lane_fifo1.read_gray[1]`` stuck at 1) survives as well, and the same testbench catches it at
+the base grade.
+
+The four lane FIFOs share their write and read enables, and the other three lanes' flags are
+correct, so the mutant can never overflow or underflow lane 1. Its only effect at the ports is a
+false ``empty`` on lane 1, which stalls all four lanes for a slot. That happens when the read
+pointer is 0 or 8 and the count of words that the read side sees is exactly 3 (or the pointer is
+1 or 9 and the count is 1). The core clock is faster than the lane clock at both grades, so the
+striper keeps the FIFOs as full as their ``full`` flags allow, and the count that the read side
+sees is 8 less the words read during the pointers' round trip through both synchronizers. At
+941 ps that count falls to 3 at every pointer value, and the bench's check of the gearbox gap
+sees the lost slot (75 errors in a run of ``vl15`` with only this FIFO mutated). At 800 ps the
+round trip is about 0.4 ns shorter and the count does not reach 3 at those pointer values.
+Because a gearbox frame holds 32 reads, a multiple of 8, the read pointer is tied to the gearbox
+slot and the low counts never drift onto them.
+
+The locked testbench cannot be changed, so the FIFO has a testbench of its own
+(``tests/lane_fifo/wl_tx_lane_fifo_tb.sv``, run by ``make lane-fifo`` in ``make test``). It drives
+the module with the striper's and the lane output's handshakes at both grades' core clocks
+against the lane clock, at six phases, with full-rate, burst and random traffic, random read
+stalls that stand for the other lanes, and a reset of either side in mid-stream. Its scoreboard
+checks the order of every word, that ``full`` keeps a ninth word out and is never low with eight
+held, that ``empty`` is never low with none held and that ``primed`` means at least four. The
+run must fill and empty the FIFO, or it fails. It passes at 0.8 and 0.941 ns, and ``make
+lane-fifo-bad`` shows it failing at both on the stuck read pointer bit (``empty low with no word
+held``, 9.5 ns into the run at 0.8 ns).
+
+The survivors of release 2.0, and the reason each one stays, are listed below.
 
 * ``wl_link_control``: bit 3 of the sent-TS2 increment inverted, so the count steps by 9 instead
   of 1. The mutant is equivalent. The count is read only through its comparison with 16, both

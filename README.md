@@ -121,7 +121,9 @@ probes or by reading, are listed in full on the verification page and in the des
 main ones are:
 
 - Four mutants survive at the fast grade (27 of 30 and 19 of 20 caught) and three at the base
-  grade; the testbench is locked, and the survivors' reasons are on the verification page.
+  grade; the testbench is locked, and the survivors' reasons are on the verification page. The
+  fast grade's own survivor, a stuck bit of a transmit lane FIFO's read pointer, is caught at
+  both grades by the FIFO's own testbench (`make lane-fifo`).
 - Port hold cells are most of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit.
 - The Vt stage lets an endpoint near or under its 60 ps margin lose 1.5 ps, because the crossbar
@@ -147,7 +149,8 @@ The test command, which CI runs, is:
 
 It runs three groups side by side: the sign-off command's checks of the RTL and the testbench at
 the fast grade (lock, design, bench, coverage, mutants); the four-state check and its bad input,
-the reference model's case check, and the probe runs at both grades with their bad inputs; and
+the reference model's case check, the probe runs and the transmit lane FIFO's own testbench at
+both grades with their bad inputs; and
 the flow through global placement with its checks (floorplan and scan targets, each chain traced
 through the placed netlist), the equivalence proof of the placed netlist and the early sign-off
 run. It needs
@@ -166,6 +169,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
 | `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
+| `make lane-fifo` | the transmit lane FIFO's own testbench at both grades' core clocks; `make lane-fifo-bad` shows it failing on a stuck bit of the Gray read pointer |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
