@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(run r27, release 3.0, one block of rows for each grade's configuration; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(runs r27 and r28, release 3.0, one block of rows for each grade's configuration, the same in both runs; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -312,3 +312,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 44,425 (sign-off count)
      - 9,540.1 (sign-off cell area)
      - `release 3.0 <r27-release-3-0.rst>`_
+   * - r28 release 3.0 rebuilt on a new machine
+     - 2971a60
+     - as r27, SIGNOFF PASS for both grades (30 and 29 passed)
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - 0
+     - as r27
+     - as r27
+     - `rebuild of release 3.0 <r28-rebuild.rst>`_

@@ -136,6 +136,9 @@ main ones are:
   toward the functional power.
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
   walker only, and only the probe runs (`make probes`) show that it is still reached.
+- The sign-off DRC deck runs on 48 of the die's 240 windows, and the RTL match leaves 36 of its
+  43,674 compare points (in the receive CRC checker) on 20,000 random cycles, unproved (run r28's
+  notes).
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
 - ASAP7 has one set of RC rules, so the slow and fast SPEF of the hand-off are one file.
 - Power and IR drop are estimates on the macros' typical-only views; the sign-off analysis adds
