@@ -314,7 +314,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - `release 3.0 <r27-release-3-0.rst>`_
    * - r28 release 3.0 rebuilt on a new machine
      - 2971a60
-     - as r27, SIGNOFF PASS for both grades (30 and 29 passed)
+     - as r27, SIGNOFF PASS for both grades (30 and 29 passed); release runs SIGNOFF PASS with nothing open (31 and 30 passed)
      - as r27
      - 0
      - as r27

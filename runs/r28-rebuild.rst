@@ -55,3 +55,22 @@ Both grades' runs print the same notes:
   43,674 compare points, 36 in the receive CRC checker (``u_rx_front.u_rx_crc``) rest on 20,000
   random cycles and are not proved.
 - The reset inputs are timed by their ``set_max_delay`` alone, with no port budget.
+
+Release runs
+============
+
+The release runs, ``signoff run signoff/wezen_ll.toml -D work=build/flow --release`` and the
+same with ``signoff/wezen_ll_base.toml``, on a clean checkout of 6f73b1b (this record) with
+r28's build, took 60 minutes side by side on six jobs each and gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_gbps=95.1 synth_cells=44425 die_area_um2=21574 core_area_um2=20708 cell_area_um2=9540.1 wire_length_um=3.8549e+05 power_mw=106.75 period_ns=0.8 setup_slack_ns=0 hold_slack_ns=0.010475 timed_endpoints=54817 exceptions=17 excepted_endpoints=1178 max_delays_ns=0.8
+    SIGNOFF PASS wezen_ll: 31 passed; not applicable: antenna, rebuilt, levels
+
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_gbps=95.2 synth_cells=44425 die_area_um2=21574 core_area_um2=20708 cell_area_um2=9540.1 wire_length_um=3.8549e+05 power_mw=94.683 period_ns=0.941 setup_slack_ns=0 hold_slack_ns=0.010475 timed_endpoints=54817 exceptions=17 excepted_endpoints=1178 max_delays_ns=0.941
+    SIGNOFF PASS wezen_ll_base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open in either run. The own pending item of the floorplan's utilization is not one of
+the sign-off command's items, and stays in ``signoff/pending`` and the README.

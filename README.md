@@ -29,14 +29,18 @@ empty build folder, gave SIGNOFF PASS for both grades: the fast grade's configur
 checks passed), each with the frozen check of release 2.0's abstract and a goal on its own
 period, and every own check passed with its bad input failing as it must. The SLVT budget's bad
 input, which `make signoff` did not yet run, was run by hand on r27's build and refused both its
-inputs. CI (`make test`) passed from a clean clone with an empty HOME in 7 min 43 s at 5b2e279.
+inputs. Run r28 rebuilt the same layout with the same call on a new machine at 2971a60, now with
+the SLVT budget's bad input, and wrote the same rows. The release runs (`signoff run ...
+--release`) on a clean checkout of 6f73b1b with r28's build gave SIGNOFF PASS for both grades
+with nothing open (31 and 30 checks passed). CI (`make test`) passed from a clean clone with an
+empty HOME in 10 min 14 s at 4e3bdd2, beside run r28.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
 | 2.0 | f5e8319 | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
-| 3.0 | RELEASE_COMMIT | r27 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs RELEASE_VERDICT |
+| 3.0 | (this commit) | r27, r28 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
