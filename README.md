@@ -40,7 +40,7 @@ empty HOME in 10 min 14 s at 4e3bdd2, beside run r28.
 | 1.0 | ec580a4 | r10 | SIGNOFF PASS (27 checks), release run SIGNOFF PASS (29 checks) |
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
 | 2.0 | f5e8319 | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
-| 3.0 | (this commit) | r27, r28 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
+| 3.0 | c2541f1 | r27, r28 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
