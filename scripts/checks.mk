@@ -89,8 +89,9 @@ own-checks-bad: clock-report-bad hold-breakdown-bad cell-mix-bad
 # transmit lane FIFO alone, at the core clock of both grades
 LANE_FIFO_PERIODS ?= 0.8 0.941
 LANE_FIFO_BAD = build/lane_fifo_bad
+LANE_FIFO_SYNC_BAD = build/lane_fifo_sync_bad
 
-.PHONY: lane-fifo lane-fifo-bad
+.PHONY: lane-fifo lane-fifo-bad lane-fifo-sync-bad
 lane-fifo:
 	LANE_FIFO_PERIODS="$(LANE_FIFO_PERIODS)" tools/lane_fifo_run.sh rtl
 
@@ -102,4 +103,47 @@ lane-fifo-bad:
 	@for period in $(LANE_FIFO_PERIODS); do \
 		grep -q '^LANEFIFO FAIL' $(LANE_FIFO_BAD)/out/run_$$period.log \
 			|| { echo "lane-fifo-bad: the run at $$period ns did not fail"; exit 1; }; \
+	done
+
+# receive lane aligner alone, every lane number, with gaps in rx_valid during training
+LANE_ALIGNER_BAD = build/lane_aligner_bad
+
+.PHONY: lane-aligner lane-aligner-bad
+lane-aligner:
+	tools/lane_aligner_run.sh rtl
+
+# the run must fail when a cycle without valid restarts the count of training words
+lane-aligner-bad:
+	rm -rf $(LANE_ALIGNER_BAD) && mkdir -p $(LANE_ALIGNER_BAD) && cp -r rtl $(LANE_ALIGNER_BAD)/rtl
+	patch -s -p1 -d $(LANE_ALIGNER_BAD) < tests/lane_aligner/training_gap_clear.patch
+	! LANE_ALIGNER_OUT=$(LANE_ALIGNER_BAD)/out tools/lane_aligner_run.sh $(LANE_ALIGNER_BAD)/rtl
+	grep -q '^LANEALIGN FAIL' $(LANE_ALIGNER_BAD)/out/run.log \
+		|| { echo "lane-aligner-bad: the run did not fail on a check"; exit 1; }
+
+# every run must fail with bit 1 of the read pointer's synchronizer into the write domain stuck at 1
+lane-fifo-sync-bad:
+	rm -rf $(LANE_FIFO_SYNC_BAD) && mkdir -p $(LANE_FIFO_SYNC_BAD) && cp -r rtl $(LANE_FIFO_SYNC_BAD)/rtl
+	patch -s -p1 -d $(LANE_FIFO_SYNC_BAD) < tests/lane_fifo/read_sync_stuck.patch
+	! LANE_FIFO_OUT=$(LANE_FIFO_SYNC_BAD)/out LANE_FIFO_PERIODS="$(LANE_FIFO_PERIODS)" tools/lane_fifo_run.sh $(LANE_FIFO_SYNC_BAD)/rtl
+	@for period in $(LANE_FIFO_PERIODS); do \
+		grep -q '^LANEFIFO FAIL' $(LANE_FIFO_SYNC_BAD)/out/run_$$period.log \
+			|| { echo "lane-fifo-sync-bad: the run at $$period ns did not fail"; exit 1; }; \
+	done
+
+# configuration decoder alone, at the core clock of both grades
+CONFIG_DECODER_PERIODS ?= 0.8 0.941
+CONFIG_DECODER_BAD = build/config_decoder_bad
+
+.PHONY: config-decoder config-decoder-bad
+config-decoder:
+	CONFIG_DECODER_PERIODS="$(CONFIG_DECODER_PERIODS)" tools/config_decoder_run.sh rtl
+
+# every run must fail on the low bitmap with the bit of VL7 in row 20 updated without a report
+config-decoder-bad:
+	rm -rf $(CONFIG_DECODER_BAD) && mkdir -p $(CONFIG_DECODER_BAD) && cp -r rtl $(CONFIG_DECODER_BAD)/rtl
+	patch -s -p1 -d $(CONFIG_DECODER_BAD) < tests/config_decoder/low_parity_inverted.patch
+	! CONFIG_DECODER_OUT=$(CONFIG_DECODER_BAD)/out CONFIG_DECODER_PERIODS="$(CONFIG_DECODER_PERIODS)" tools/config_decoder_run.sh $(CONFIG_DECODER_BAD)/rtl
+	@for period in $(CONFIG_DECODER_PERIODS); do \
+		grep -q '^CFGDEC FAIL .*low bitmap' $(CONFIG_DECODER_BAD)/out/run_$$period.log \
+			|| { echo "config-decoder-bad: the run at $$period ns did not fail on the low bitmap"; exit 1; }; \
 	done
