@@ -500,6 +500,17 @@ rows 55 to 60 are weaknesses found while it was built. Every fix is part of the 
        page.
      - ``make lane-fifo`` and ``make lane-fifo-bad`` in ``make test``; mutant runs of both grades
        in run r27.
+   * - 61
+     - A second draw of mutants (seed 2) left six survivors of the locked testbench: a cleared bit
+       of the destriper's count, the lane FIFO's read pointer synchronizer stuck, a bad-entry
+       update of the configuration decoder's low table, the lane aligner's count restarted in a
+       cycle without a word, the framer's flow-control load without its flush term and the
+       transmit CRC's ``word_valid`` without reset.
+     - minor
+     - Three are equivalent, with the argument on the verification page. The other three have own
+       testbenches of their modules that fail on them.
+     - ``make lane-fifo-sync-bad``, ``make config-decoder-bad`` and ``make lane-aligner-bad`` in
+       ``make test``; run r29.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

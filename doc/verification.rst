@@ -455,6 +455,81 @@ Three mutants in the configuration decoder need the tables run as it stands now.
   VL0 in row 4 and inverted for that of VL4 in row 27. The parity steps above use exactly these
   rows and VLs, so the first stops every grant and the second takes VL4 out of the table.
 
+Second draw of mutants
+----------------------
+
+A second draw of the sign-off command (``--seed 2``, fast grade, run r29) caught 28 of 30
+mutants over all modules and 16 of 20 in control logic with the locked testbench. Three of the
+six survivors are equivalent at the ports, and each of the other three is caught by an own
+testbench of its module, which ``make test`` runs with the mutant as its bad input.
+
+.. list-table:: Survivors of the second draw
+   :header-rows: 1
+
+   * - module and change
+     - result
+   * - ``wl_destriper``: bit 8 of ``remaining`` cleared where a flush or a bad frame ends the
+       frame
+     - equivalent
+   * - ``wl_tx_lane_fifo`` (lane 3): bit 1 of the read pointer's synchronizer into the write
+       domain stuck at 1
+     - caught by ``make lane-fifo-sync-bad``
+   * - ``wl_config_decoder``: the report flag inverted in the bad-entry update of the low-table
+       bitmap bit of VL7 in row 20
+     - caught by ``make config-decoder-bad``
+   * - ``wl_lane_aligner`` (lane 1): the hunt restarts its count of training words also in a
+       cycle without a valid word
+     - caught by ``make lane-aligner-bad``
+   * - ``wl_tx_framer``: the ``flush`` term left out of the flow-control load
+     - equivalent
+   * - ``wl_tx_crc``: the asynchronous reset of ``word_valid`` removed
+     - equivalent
+
+* ``wl_destriper``: ``remaining`` is read only through ``long_rest``, ``ending``, the search base
+  and the registered fields of the body, VCRC and flow-control words. Each of these either is
+  gated by ``in_frame`` or feeds a register whose valid is gated by ``continue_long`` or
+  ``continue_end``, which both need ``in_frame``. The mutant changes ``remaining`` only in the
+  branch that clears ``in_frame``, and ``in_frame`` is set again only by a frame start, which
+  loads ``remaining`` in the same cycle. So the changed bit is never read.
+* ``wl_tx_lane_fifo``: the four lane FIFOs share their write and read enables, and the full flags
+  of lanes 0 to 2 are correct, so the mutant can never overflow lane 3. At the ports it can only
+  raise lane 3's ``full`` early and stall the striper for a cycle, and the locked testbench's runs
+  did not show such a stall as an error. The FIFO's own testbench sees ``full`` low with eight
+  words held at both grades (16.4 ns into the run at 0.8 ns).
+* ``wl_config_decoder``: the bit then skips the update when row 20 is reported bad, and takes it
+  in any other cycle in which the report fields name row 20. Those fields can still hold a
+  prefetched row that a row write has made stale. The locked testbench never names VL7 in row 20
+  of the low table. The decoder's own testbench (``tests/config_decoder/``) writes both tables so
+  that four passes name every VL in every row, reports each row bad, with the first bad entry in
+  the low table too, and keeps stale report fields around each report. It then makes 600 random
+  row writes against random reports, some for the row being written. A model checks both bitmaps,
+  the valid flags and the end rows in every cycle, and ``STATUS`` and ``TABLE_PARITY_ERRORS``
+  after each phase. It passes at 0.8 and 0.941 ns and fails at both on the mutant.
+* ``wl_lane_aligner``: a lane word exists only in a cycle with ``rx_validN`` high, so the count of
+  eight own training words in a row must not restart in a cycle without one. The far end leaves
+  one cycle in 33 empty (the gearbox gap), and only 64 empty cycles in a row are lane loss. The
+  partner of the locked testbench sends 1,023 training stripes between markers, so nearly every
+  hunt sees eight words without a gap long before the next marker and locks at the same marker
+  either way. The aligner's own testbench (``tests/lane_aligner/``) runs all four lane numbers
+  with a far-end model, the gearbox gap and random gaps, puts the gap inside the last eight
+  training words before a marker, holds a slow lane with up to three empty cycles after each
+  word, and checks a gap of 63 cycles against one of 64. A model of the lane checks
+  ``write_enable``, ``write_data`` and ``locked`` in every cycle. The mutant fails it 24.8 ns
+  into the run.
+* ``wl_tx_framer``: ``flush`` and ``link_up`` are registers of one block of ``wl_link_control``
+  with the same reset, both reset to 0. While ``link_up`` is high their next values are
+  ``~drop_link`` and ``drop_link``, and otherwise ``flush`` goes to 0, so they are never high
+  together. Both reach the framer as wires, so ``link_up & ~flush`` equals ``link_up`` in every
+  reachable state and the load is unchanged. The invariant was also proved by k-induction on
+  ``wl_link_control`` alone with an open formal tool, outside the project's scripts, which do not
+  repeat the proof.
+* ``wl_tx_crc``: the register still takes its next state at every rising edge of ``core_clk``
+  while its reset is low. During reset its own ``out_valid`` and that of the input stage are held
+  at 0, so each edge loads 0, from an unknown or random start too. In functional mode the stage's
+  reset is released only by registers clocked by ``core_clk``, so the release always comes at an
+  edge that clears it. The only asynchronous release is a rise of ``scan_en``, which the
+  specification allows only in shift mode.
+
 Fault found by the partner
 ==========================
 
@@ -482,8 +557,9 @@ Known weaknesses
 * A core reset releases every undelivered packet, so the scoreboard allows their loss there.
 * Bad table parity is made only through the test bits of a row write, which invert the stored
   parity and leave the VL and the weight as written. A soft error that also changes the VL or the
-  weight of an entry is not simulated, and neither is a bad entry found first in the low-priority
-  table, so the low-table arm of the first-error record in ``STATUS`` is not covered.
+  weight of an entry is not simulated. The locked testbench finds no bad entry first in the
+  low-priority table, and only the configuration decoder's own testbench covers the low-table arm
+  of the first-error record in ``STATUS``.
 * The flow-control bound check of the testbench alone does not catch a path one cycle late. The
   probe runs do, but they are not part of the sign-off command's bench, gate-level runs, coverage
   or mutants.

@@ -323,3 +323,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - as r27
      - as r27
      - `rebuild of release 3.0 <r28-rebuild.rst>`_
+   * - r29 second draw of mutants (seed 2) and of DRC windows (seeds 2 to 5)
+     - 6f73b1b
+     - mutants and DRC only, on r28's build
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - 0 (four further draws of 48 windows)
+     - as r27
+     - as r27
+     - `second draw of mutants and DRC windows <r29-second-draw.rst>`_

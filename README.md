@@ -83,7 +83,7 @@ scripts that `make signoff` runs on the final database.
 | scan | every flop on a chain | 14,051 of 14,051 on 8 chains, traced on the final database and shifted through every chain | r27, 3491481 |
 | cells (planned about 50,000) | 1.5 x 100,000 at most | 44,425 synthesized (sign-off count) | r27, 3491481 |
 | coverage, lines and branches | 90% | 98.7%, 98.9% | r27 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade | r27 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; a second draw (seed 2, fast grade) 28 of 30 and 16 of 20 | r27 (sign-off), r29 (seed 2) |
 | gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades | r27 (sign-off) |
 | DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r27 (sign-off) |
 | power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r27 (sign-off) |
@@ -127,7 +127,9 @@ main ones are:
 - Four mutants survive at the fast grade (27 of 30 and 19 of 20 caught) and three at the base
   grade; the testbench is locked, and the survivors' reasons are on the verification page. The
   fast grade's own survivor, a stuck bit of a transmit lane FIFO's read pointer, is caught at
-  both grades by the FIFO's own testbench (`make lane-fifo`).
+  both grades by the FIFO's own testbench (`make lane-fifo`). A second draw of mutants (run r29)
+  left six survivors: three are equivalent, and the lane FIFO's, the lane aligner's and the
+  configuration decoder's own testbenches catch the other three.
 - Port hold cells are most of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit.
 - The Vt stage lets an endpoint near or under its 60 ps margin lose 1.5 ps, because the crossbar
@@ -140,9 +142,10 @@ main ones are:
   toward the functional power.
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
   walker only, and only the probe runs (`make probes`) show that it is still reached.
-- The sign-off DRC deck runs on 48 of the die's 240 windows, and the RTL match leaves 36 of its
-  43,674 compare points (in the receive CRC checker) on 20,000 random cycles, unproved (run r28's
-  notes).
+- The sign-off DRC deck runs on 48 of the die's 240 windows in a run. Four further draws (seeds 2
+  to 5, run r29) passed too, but the draws overlap and the windows that they cover together were
+  not counted. The RTL match leaves 36 of its 43,674 compare points (in the receive CRC checker)
+  on 20,000 random cycles, unproved (run r28's notes).
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
 - ASAP7 has one set of RC rules, so the slow and fast SPEF of the hand-off are one file.
 - Power and IR drop are estimates on the macros' typical-only views; the sign-off analysis adds
@@ -156,8 +159,9 @@ The test command, which CI runs, is:
 
 It runs three groups side by side: the sign-off command's checks of the RTL and the testbench at
 the fast grade (lock, design, bench, coverage, mutants); the four-state check and its bad input,
-the reference model's case check, the probe runs and the transmit lane FIFO's own testbench at
-both grades with their bad inputs; and
+the reference model's case check, the probe runs at both grades, and the own testbenches of the
+transmit lane FIFO, the receive lane aligner and the configuration decoder, each with its bad
+inputs; and
 the flow through global placement with its checks (floorplan and scan targets, each chain traced
 through the placed netlist), the equivalence proof of the placed netlist and the early sign-off
 run. It needs
@@ -177,6 +181,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make lane-fifo` | the transmit lane FIFO's own testbench at both grades' core clocks; `make lane-fifo-bad` shows it failing on a stuck bit of the Gray read pointer |
+| `make lane-aligner config-decoder` | the receive lane aligner's and the configuration decoder's own testbenches; `make lane-aligner-bad config-decoder-bad lane-fifo-sync-bad` show them and the lane FIFO's failing on the survivors of the second mutant draw |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
