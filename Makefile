@@ -28,7 +28,7 @@ test:
 test-function: function
 test-flow: flow-ci
 test-sims:
-	$(MAKE) --no-print-directory -j 1 four-state four-state-bad cases-check probes probes-bad lane-fifo lane-fifo-bad lane-fifo-sync-bad lane-aligner lane-aligner-bad config-decoder config-decoder-bad
+	$(MAKE) --no-print-directory -j 1 four-state four-state-bad cases-check probes probes-bad lane-fifo lane-fifo-bad lane-fifo-sync-bad lane-aligner lane-aligner-bad config-decoder config-decoder-bad destriper destriper-bad
 
 # bench, design rules, coverage and mutants of the sign-off command, on the RTL alone
 function:

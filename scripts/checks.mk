@@ -147,3 +147,20 @@ config-decoder-bad:
 		grep -q '^CFGDEC FAIL .*low bitmap' $(CONFIG_DECODER_BAD)/out/run_$$period.log \
 			|| { echo "config-decoder-bad: the run at $$period ns did not fail on the low bitmap"; exit 1; }; \
 	done
+
+# destriper alone, from two seeds
+DESTRIPER_BAD = build/destriper_bad
+
+.PHONY: destriper destriper-bad
+destriper:
+	tools/destriper_run.sh rtl
+
+# every run must fail with bit 8 of the frame count stuck at 0
+destriper-bad:
+	rm -rf $(DESTRIPER_BAD) && mkdir -p $(DESTRIPER_BAD) && cp -r rtl $(DESTRIPER_BAD)/rtl
+	patch -s -p1 -d $(DESTRIPER_BAD) < tests/destriper/remaining_bit8_stuck.patch
+	! DESTRIPER_OUT=$(DESTRIPER_BAD)/out tools/destriper_run.sh $(DESTRIPER_BAD)/rtl
+	@for seed in $${DESTRIPER_SEEDS:-1 2}; do \
+		grep -q '^DESTRIPER FAIL' $(DESTRIPER_BAD)/out/run_$$seed.log \
+			|| { echo "destriper-bad: the run from seed $$seed did not fail"; exit 1; }; \
+	done
