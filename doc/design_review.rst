@@ -507,10 +507,12 @@ rows 55 to 60 are weaknesses found while it was built. Every fix is part of the 
        cycle without a word, the framer's flow-control load without its flush term and the
        transmit CRC's ``word_valid`` without reset.
      - minor
-     - Three are equivalent, with the argument on the verification page. The other three have own
-       testbenches of their modules that fail on them.
-     - ``make lane-fifo-sync-bad``, ``make config-decoder-bad`` and ``make lane-aligner-bad`` in
-       ``make test``; run r29.
+     - Two are equivalent, with the argument on the verification page. The other four have own
+       testbenches of their modules that fail on them. The destriper's mutant showed that the
+       locked testbench sends no frame longer than 161 dwords, which the verification page lists
+       as a weakness.
+     - ``make destriper-bad``, ``make lane-fifo-sync-bad``, ``make config-decoder-bad`` and
+       ``make lane-aligner-bad`` in ``make test``; run r29.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -459,8 +459,8 @@ Second draw of mutants
 ----------------------
 
 A second draw of the sign-off command (``--seed 2``, fast grade, run r29) caught 28 of 30
-mutants over all modules and 16 of 20 in control logic with the locked testbench. Three of the
-six survivors are equivalent at the ports, and each of the other three is caught by an own
+mutants over all modules and 16 of 20 in control logic with the locked testbench. Two of the
+six survivors are equivalent at the ports, and each of the other four is caught by an own
 testbench of its module, which ``make test`` runs with the mutant as its bad input.
 
 .. list-table:: Survivors of the second draw
@@ -468,9 +468,8 @@ testbench of its module, which ``make test`` runs with the mutant as its bad inp
 
    * - module and change
      - result
-   * - ``wl_destriper``: bit 8 of ``remaining`` cleared where a flush or a bad frame ends the
-       frame
-     - equivalent
+   * - ``wl_destriper``: bit 8 of the frame count ``remaining`` stuck at 0
+     - caught by ``make destriper-bad``
    * - ``wl_tx_lane_fifo`` (lane 3): bit 1 of the read pointer's synchronizer into the write
        domain stuck at 1
      - caught by ``make lane-fifo-sync-bad``
@@ -485,16 +484,26 @@ testbench of its module, which ``make test`` runs with the mutant as its bad inp
    * - ``wl_tx_crc``: the asynchronous reset of ``word_valid`` removed
      - equivalent
 
-* ``wl_destriper``: ``remaining`` is read only through ``long_rest``, ``ending``, the search base
-  and the registered fields of the body, VCRC and flow-control words. Each of these either is
-  gated by ``in_frame`` or feeds a register whose valid is gated by ``continue_long`` or
-  ``continue_end``, which both need ``in_frame``. The mutant changes ``remaining`` only in the
-  branch that clears ``in_frame``, and ``in_frame`` is set again only by a frame start, which
-  loads ``remaining`` in the same cycle. So the changed bit is never read.
+* ``wl_destriper``: the mutant clears bit 8 on every update of ``remaining`` outside the branch of
+  a flush or a bad frame, which holds it, so the bit stays 0 from reset on. A data frame whose
+  count reaches 256 dwords (PktLen + 1 of about 259 or more, legal at an MTU of 1024 and up) then
+  ends 256 dwords early, and the rest of its payload is parsed as frame starts, which raises
+  ``frame_error`` and takes the link down. The locked testbench sends no frame longer than 161
+  dwords, so its count never reaches bit 8. The destriper's own testbench (``tests/destriper/``)
+  packs data frames of 7 to 1,057 dwords, with the lengths on both sides of every multiple of 256,
+  flow-control frames at every start position, idles, TS2 stripes and gaps in ``stripe_valid``
+  into stripes, brings the link up in training and in mid-traffic, cuts frames by a flush and
+  sends six kinds of bad frame start. Its scoreboard rebuilds every delivered frame from the ports
+  (every body dword, ``body_last``, ``body_end``, VCRC, PktLen and credits, both flow-control
+  words, one ``frame_error`` for each bad start, nothing from a frame started while the link was
+  down). It passes from two seeds and fails from both on the mutant (``frame error with nothing
+  expected``, 399.6 ns into the run from seed 1).
 * ``wl_tx_lane_fifo``: the four lane FIFOs share their write and read enables, and the full flags
   of lanes 0 to 2 are correct, so the mutant can never overflow lane 3. At the ports it can only
-  raise lane 3's ``full`` early and stall the striper for a cycle, and the locked testbench's runs
-  did not show such a stall as an error. The FIFO's own testbench sees ``full`` low with eight
+  raise lane 3's ``full`` early, with 5 or 7 words held, and stall the striper. In the chip the
+  striper offers a stripe in nearly every cycle, so the FIFOs stay topped up and the stall costs no
+  lane slot, and the locked testbench's runs did not show it. A side simulation outside the
+  project's scripts, with bursty offers, lost 1 to 2% of the lane slots and no word. The FIFO's own testbench sees ``full`` low with eight
   words held at both grades (16.4 ns into the run at 0.8 ns).
 * ``wl_config_decoder``: the bit then skips the update when row 20 is reported bad, and takes it
   in any other cycle in which the report fields name row 20. Those fields can still hold a
@@ -554,6 +563,9 @@ Known weaknesses
 * A training stripe with different words on its lanes, sent during training, is not tested. The
   specification asks for 8 consecutive TS2 stripes but names only a TS1 stripe as restarting the
   count, and the design restarts only on TS1.
+* The locked testbench sends no frame longer than 161 dwords (payloads up to 512 bytes), so
+  frames of an MTU of 1024 and up reach only the destriper's own testbench, not the receive
+  buffer, the crossbar output or the credit accounting.
 * A core reset releases every undelivered packet, so the scoreboard allows their loss there.
 * Bad table parity is made only through the test bits of a row write, which invert the stored
   parity and leave the VL and the weight as written. A soft error that also changes the VL or the

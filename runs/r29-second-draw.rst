@@ -16,9 +16,11 @@ Mutants
     pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
     pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
 
-The six survivors were read one by one. Three are equivalent at the ports, and three were shown
-by new own testbenches of their modules, which fail on them and pass on the design (the
-verification page, section Mutants). No RTL was changed.
+The six survivors were read one by one. Two are equivalent at the ports, and four were shown by
+new own testbenches of their modules, which fail on them and pass on the design (the verification
+page, section Mutants). No RTL was changed. The destriper's mutant was first read as a change of
+the held value only, which would have been equivalent. The mutated netlist showed the other input
+of that multiplexer, so that the bit is 0 in every cycle, and its own testbench catches it.
 
 .. list-table:: Survivors of the draw with seed 2
    :header-rows: 1
@@ -26,9 +28,10 @@ verification page, section Mutants). No RTL was changed.
    * - mutant
      - result
      - own check
-   * - ``wl_destriper.v:98``, bit 8 of ``remaining`` cleared with ``in_frame``
-     - equivalent
-     - none
+   * - ``wl_destriper.v:98``, bit 8 of ``remaining`` cleared on every update but the hold of a
+       flush, so stuck at 0
+     - caught: ``frame error with nothing expected`` at 399.6 ns (seed 1) and 295.6 ns (seed 2)
+     - ``make destriper-bad``
    * - ``wl_sync2.v:13``, ``u_lane_fifo3.g_sync[1].u_read_sync.stage2`` stuck at 1
      - caught: ``full low with eight words held`` at 16.4 ns (0.8 ns) and 22.1 ns (0.941 ns)
      - ``make lane-fifo-sync-bad``
@@ -45,7 +48,7 @@ verification page, section Mutants). No RTL was changed.
      - equivalent
      - none
 
-The three own testbenches pass on the design in about a second together, and ``make test`` runs
+The own testbenches pass on the design in about two seconds together, and ``make test`` runs
 them with their bad inputs.
 
 DRC windows

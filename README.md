@@ -128,8 +128,10 @@ main ones are:
   grade; the testbench is locked, and the survivors' reasons are on the verification page. The
   fast grade's own survivor, a stuck bit of a transmit lane FIFO's read pointer, is caught at
   both grades by the FIFO's own testbench (`make lane-fifo`). A second draw of mutants (run r29)
-  left six survivors: three are equivalent, and the lane FIFO's, the lane aligner's and the
-  configuration decoder's own testbenches catch the other three.
+  left six survivors: two are equivalent, and the own testbenches of the destriper, the lane
+  FIFO, the lane aligner and the configuration decoder catch the other four.
+- The locked testbench sends no frame longer than 161 dwords, so frames of an MTU of 1024 and up
+  reach only the destriper's own testbench.
 - Port hold cells are most of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit.
 - The Vt stage lets an endpoint near or under its 60 ps margin lose 1.5 ps, because the crossbar
@@ -160,8 +162,8 @@ The test command, which CI runs, is:
 It runs three groups side by side: the sign-off command's checks of the RTL and the testbench at
 the fast grade (lock, design, bench, coverage, mutants); the four-state check and its bad input,
 the reference model's case check, the probe runs at both grades, and the own testbenches of the
-transmit lane FIFO, the receive lane aligner and the configuration decoder, each with its bad
-inputs; and
+transmit lane FIFO, the destriper, the receive lane aligner and the configuration decoder, each
+with its bad inputs; and
 the flow through global placement with its checks (floorplan and scan targets, each chain traced
 through the placed netlist), the equivalence proof of the placed netlist and the early sign-off
 run. It needs
@@ -181,7 +183,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make lane-fifo` | the transmit lane FIFO's own testbench at both grades' core clocks; `make lane-fifo-bad` shows it failing on a stuck bit of the Gray read pointer |
-| `make lane-aligner config-decoder` | the receive lane aligner's and the configuration decoder's own testbenches; `make lane-aligner-bad config-decoder-bad lane-fifo-sync-bad` show them and the lane FIFO's failing on the survivors of the second mutant draw |
+| `make destriper lane-aligner config-decoder` | the destriper's, the receive lane aligner's and the configuration decoder's own testbenches; `make destriper-bad lane-aligner-bad config-decoder-bad lane-fifo-sync-bad` show them and the lane FIFO's failing on the survivors of the second mutant draw |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
