@@ -33,7 +33,7 @@ inputs. Run r28 rebuilt the same layout with the same call on a new machine at 2
 the SLVT budget's bad input, and wrote the same rows. The release runs (`signoff run ...
 --release`) on a clean checkout of 6f73b1b with r28's build gave SIGNOFF PASS for both grades
 with nothing open (31 and 30 checks passed). CI (`make test`) passed from a clean clone with an
-empty HOME in 10 min 14 s at 4e3bdd2, beside run r28.
+empty HOME in 11 min 17 s at 7cb0ad4, with the own testbenches of the second mutant draw.
 
 | release | commit | run | verdict |
 |---|---|---|---|
