@@ -75,7 +75,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": 5.0,
+      "period_ns": null,
       "target_ns": 5.0
     }
   ],

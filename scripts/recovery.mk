@@ -17,8 +17,9 @@ RECOVERY_RUN = $(PNR_EXE) -no_init -threads 4 -exit
 RECOVERY_ENV = ODB=$(RECOVERY_ODB) LIB_DIR=$(RECOVERY_LIB_DIR) FUNC_SDC=$(RECOVERY_SDC)
 RECOVERY_NOISE = '^read \|^\[\|^generated-by\|^  [A-Za-z0-9]*_ASAP7_75t_[A-Z]*$$'
 
-# the workload run again only when the netlist or the wrapper changes
-$(RECOVERY_ACTIVITY).md5: $(RECOVERY_NETLIST) tools/workload_activity.sh FORCE
+# the workload run again only when the netlist, the testbench or the wrapper changes
+RECOVERY_BENCH = tb/wl_link_partner.sv tb/wl_grant_checker.sv tb/wezen_ll_tb.sv
+$(RECOVERY_ACTIVITY).md5: $(RECOVERY_NETLIST) $(RECOVERY_BENCH) tools/workload_activity.sh FORCE
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -27,7 +28,7 @@ $(RECOVERY_ACTIVITY).md5: $(RECOVERY_NETLIST) tools/workload_activity.sh FORCE
 $(RECOVERY_ACTIVITY): $(RECOVERY_ACTIVITY).md5
 	tools/workload_activity.sh $(RECOVERY_NETLIST) $@ 0.941
 
-$(RECOVERY_ACTIVITY_FAST).md5: $(RECOVERY_NETLIST) tools/workload_activity.sh FORCE
+$(RECOVERY_ACTIVITY_FAST).md5: $(RECOVERY_NETLIST) $(RECOVERY_BENCH) tools/workload_activity.sh FORCE
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) | awk '{print $$1}' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

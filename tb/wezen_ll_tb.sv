@@ -52,7 +52,6 @@ module wezen_ll_tb;
   // clocks, resets and test pins
   real core_period_ns = 0.941;
   real tx_period_ns = 1.241;
-  real test_period_ns = 5.0;
   real rx_lane_period_ns [4] = '{1.241, 1.241, 1.241, 1.241};
 
   logic core_clk = 1'b0;
@@ -228,9 +227,7 @@ module wezen_ll_tb;
     end
   end
 
-  initial begin
-    forever #(test_period_ns / 2.0) test_clk = ~test_clk;
-  end
+  // test_clk is held low in every functional run, as the chip holds it in the functional mode
 
   // packet store
 

@@ -4,6 +4,7 @@ module wl_xcheck_tb;
 
     reg core_clk = 1'b0;
     reg tx_clk = 1'b0;
+    // held low, as in the functional mode
     reg test_clk = 1'b0;
     reg core_rst_n = 1'b0;
     reg tx_rst_n = 1'b0;
@@ -11,7 +12,6 @@ module wl_xcheck_tb;
 
     always #0.4705 core_clk = ~core_clk;
     always #0.6205 tx_clk = ~tx_clk;
-    always #2.5 test_clk = ~test_clk;
 
     wire [31:0] tx_data0;
     wire [31:0] tx_data1;
