@@ -29,7 +29,12 @@ set_timing_derate -late 1.10 -cell_check $typical_only
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# the sign-off command's SDC procedures, from SIGNOFF_SDC_DIR where the environment sets it
+set signoff_sdc_dir /opt/signoff
+if {[info exists ::env(SIGNOFF_SDC_DIR)]} {
+    set signoff_sdc_dir $::env(SIGNOFF_SDC_DIR)
+}
+source $signoff_sdc_dir/sdc.tcl
 set outside [at_mean_arrival test_clk]
 
 # scan chains

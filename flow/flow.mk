@@ -8,7 +8,8 @@ REPORTS = $(FLOW_WORK)/reports/asap7/wezen_ll/base
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/wezen_ll_func.sdc
-SIGNOFF_SDC_DIR = /opt/signoff
+SIGNOFF_SDC_DIR ?= /opt/signoff
+export SIGNOFF_SDC_DIR
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
 MACRO_LIB_FILES = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x28.lib
