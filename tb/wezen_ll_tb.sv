@@ -2235,6 +2235,483 @@ module wezen_ll_tb;
     if (xbar_rate < figure_gbps) figure_gbps = xbar_rate;
   endtask
 
+  // cases at the full MTU of 4096 bytes
+
+  localparam int FULL_MTU_CODE = 5;
+  localparam int FULL_MTU_DWORDS = 1056;
+  localparam int FULL_MTU_PARTITION = 122;
+  // the striper chooses the frame behind a data frame about a transmit FIFO's depth of stripes
+  // before that frame's end reaches the pins
+  localparam real FC_DUE_MARGIN_NS = 50.0;
+  localparam real AT_ONCE_NS = 400.0;
+  localparam int AT_ONCE_GRANT_CYCLES = 8;
+
+  int counts_start [8];
+
+  task automatic counters_start();
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      reg_read(CNT_VCRC + i, value);
+      counts_start[i] = value;
+    end
+  endtask
+
+  // increments from VCRC_ERRORS to LINK_DOWNS since counters_start; a negative value is not checked
+  task automatic check_increments(int expected [8], string what);
+    string names [8];
+    logic [31:0] value;
+    names = '{"VCRC_ERRORS", "LPCRC_ERRORS", "FRAME_ERRORS", "VL15_DROPS", "OVERFLOW_DROPS", "XBAR_GAP_ERRORS", "CONFIG_REFUSED", "LINK_DOWNS"};
+    for (int i = 0; i < 8; i++) begin
+      reg_read(CNT_VCRC + i, value);
+      if (expected[i] >= 0 && int'(value) != counts_start[i] + expected[i])
+        fail($sformatf("%s moved from %0d to %0d in %s, expected %0d more", names[i], counts_start[i], value, what, expected[i]));
+      else
+        note($sformatf("%s moved from %0d to %0d in %s", names[i], counts_start[i], value, what));
+    end
+  endtask
+
+  // MTU 4096 and VL0 on 122 credits, written with the link disabled and the receive buffer idle
+  task automatic set_full_mtu(string what);
+    real deadline;
+    disrupt();
+    reg_write(REG_LINK_CTRL, 1);
+    wait_link(1'b0, 2000.0, what);
+    deadline = $realtime + 5000.0;
+    while (xbar_rx_idle !== 1'b1 && $realtime < deadline) @(negedge core_clk);
+    if (xbar_rx_idle !== 1'b1) fail($sformatf("receive buffer not idle after link disable (%s)", what));
+    for (int v = 0; v < 8; v++) if (dut_partition_size[v] != 0) reg_write(REG_PARTITION + v, 32'h0);
+    reg_write(REG_MTU, FULL_MTU_CODE);
+    reg_write(REG_PARTITION, {16'h0, 8'(FULL_MTU_PARTITION), 8'h0});
+    expect_reg(REG_MTU, FULL_MTU_CODE, "MTU");
+    expect_reg(REG_PARTITION, {16'h0, 8'(FULL_MTU_PARTITION), 8'h0}, "PARTITION 0");
+    dut_partition_size = '{FULL_MTU_PARTITION, 0, 0, 0, 0, 0, 0, 0, 6};
+    for (int v = 0; v < 8; v++) begin
+      partner.partition[v] = dut_partition_size[v];
+      partner.dut_partition[v] = dut_partition_size[v];
+    end
+    gen_min_len[0] = FULL_MTU_DWORDS - 26;
+    gen_max_len[0] = FULL_MTU_DWORDS;
+    reg_write(REG_LINK_CTRL, 0);
+    wait_link(1'b1, 15000.0, what);
+    link_stable = 1'b1;
+  endtask
+
+  function automatic bit large_frame_at(int dwords);
+    return fr_active && fr_type == 1 && fr_length > FULL_MTU_DWORDS - 32 && fr_dwords.size() >= dwords;
+  endfunction
+
+  task automatic wait_large_frame(string what);
+    real deadline;
+    deadline = $realtime + 3000.0;
+    while (!large_frame_at(FULL_MTU_DWORDS / 2) && $realtime < deadline) @(negedge core_clk);
+    if (!large_frame_at(FULL_MTU_DWORDS / 2)) fail($sformatf("no 4 KB frame on the transmit lanes (%s)", what));
+  endtask
+
+  // the far end half way through a data frame of the given packet
+  task automatic wait_partner_frame(int id, string what);
+    real deadline;
+    deadline = $realtime + 3000.0;
+    while (!(partner.current != null && partner.current.kind == wl_partner_pkg::ITEM_DATA && partner.current.id == id
+             && partner.current_index >= FULL_MTU_DWORDS / 2) && $realtime < deadline) @(negedge core_clk);
+    if ($realtime >= deadline) fail($sformatf("far end not inside the frame of packet %0d (%s)", id, what));
+  endtask
+
+  task automatic wait_delivered(int id, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (pk_state[id] != ST_DELIVERED && $realtime < deadline) @(negedge core_clk);
+    if (pk_state[id] != ST_DELIVERED) fail($sformatf("packet %0d not delivered within %.0f ns (%s)", id, timeout_ns, what));
+  endtask
+
+  // a far-end packet with one bit of a dword flipped after its VCRC was computed
+  function automatic int partner_flipped(int length, int index, logic [31:0] mask);
+    int id;
+    wl_partner_pkg::partner_item item;
+    id = new_partner_packet(0, length, 0, 1'b0, 1'b0);
+    item = partner.data_queue[0][partner.data_queue[0].size() - 1];
+    item.dwords[1 + index] = item.dwords[1 + index] ^ mask;
+    pk_must_drop[id] = 1'b1;
+    return id;
+  endfunction
+
+  // a far-end packet sent at once whose LRH packet length lacks bit 10, under a VCRC computed over it
+  function automatic int partner_short_length(int length);
+    int id;
+    logic [15:0] crc;
+    wl_partner_pkg::partner_item item;
+    id = new_partner_packet(0, length, 0, 1'b1, 1'b0);
+    item = partner.data_queue[0][partner.data_queue[0].size() - 1];
+    item.dwords[2][26] = 1'b0;
+    crc = 16'hFFFF;
+    for (int d = 1; d <= length; d++) crc = crc16_dword(crc, item.dwords[d]);
+    item.dwords[length + 1] = {~crc, 16'h0};
+    pk_must_drop[id] = 1'b1;
+    return id;
+  endfunction
+
+  // a far-end flow-control packet with one bit of its body flipped after its LPCRC was computed
+  function automatic void partner_fc_flipped(int fccl, logic [31:0] mask);
+    wl_partner_pkg::partner_item item;
+    partner.send_fc(0, partner.fctbs_of(0), 0, fccl, 1'b1, 0);
+    item = partner.inject_queue[partner.inject_queue.size() - 1];
+    item.dwords[1] = item.dwords[1] ^ mask;
+    item.lpcrc_good = 1'b0;
+  endfunction
+
+  // reads of large VL0 packets and frames on the transmit lanes. A read frees enough credits for a
+  // flow-control packet, so one that falls inside a data frame must put a flow-control frame of
+  // VL0 right behind that frame. The decoder runs on the falling edge of tx_clk and is sampled on
+  // the rising edge.
+  bit fc_order_watch = 1'b0;
+  int fc_order_checks = 0;
+  int large_read_count = 0;
+  real large_reads [$];
+  int watched_credits = 0;
+  int watched_data = 0;
+  int watched_fc = 0;
+  real data_frame_start = 0.0;
+  bit fc_expected = 1'b0;
+  real fc_expected_read = 0.0;
+  longint watched_markers = 0;
+  int markers_in_large_frames = 0;
+
+  // the time a crossbar packet's last word was taken
+  int sent_watch_id = -1;
+  real sent_watch_ns = -1.0;
+
+  always @(negedge core_clk) if (sent_watch_id >= 0 && sent_watch_ns < 0.0 && pk_state[sent_watch_id] >= ST_SENT) sent_watch_ns = $realtime;
+
+  always @(posedge core_clk) begin
+    if (fc_order_watch && credits_delivered[0] - watched_credits >= 16) begin
+      large_reads.push_back($realtime);
+      large_read_count++;
+    end
+    watched_credits = credits_delivered[0];
+  end
+
+  always @(posedge tx_clk) begin
+    if (lane_count[3] != watched_markers && fr_active && fr_type == 1 && fr_length > FULL_MTU_DWORDS - 32) markers_in_large_frames++;
+    watched_markers = lane_count[3];
+    if (data_frames_seen != watched_data) begin
+      if (fc_order_watch) begin
+        if (fc_expected)
+          fail($sformatf("flow-control packet due from the read at %.3f ns went behind the next data frame", fc_expected_read));
+        fc_expected = 1'b0;
+        foreach (large_reads[i]) begin
+          if (large_reads[i] > data_frame_start && large_reads[i] < $realtime - FC_DUE_MARGIN_NS) begin
+            fc_expected = 1'b1;
+            fc_expected_read = large_reads[i];
+          end
+        end
+        if (fc_expected) fc_order_checks++;
+        large_reads.delete();
+      end
+      watched_data = data_frames_seen;
+    end
+    if (fc_seen_count != watched_fc) begin
+      for (int i = watched_fc; i < fc_seen_count; i++) if (fc_vl[i] == 0) fc_expected = 1'b0;
+      watched_fc = fc_seen_count;
+    end
+    if (fr_active && fr_type == 1) data_frame_start = fr_start_ns;
+  end
+
+  // lane_errors: flow-control frames around 4 KB frames, and a lane lost inside one
+  task automatic full_mtu_flow_control();
+    real deadline;
+    int cut;
+    int at_once;
+    int grants_before;
+    int frames_before;
+    real partner_up_ns;
+    counters_start();
+    set_full_mtu("MTU 4096 with the far end");
+
+    // VL0 waits for the far end's credit, which comes with a flow-control frame right behind a 4 KB
+    // frame of the far end
+    note("far-end flow-control packets behind 4 KB frames");
+    partner.hold_reads = 1'b1;
+    start_traffic(8'h01, 1'b0, 1);
+    for (int i = 0; i < 3; i++) begin
+      int carrier;
+      int checks;
+      deadline = $realtime + 3000.0;
+      while (!(pins_head[0] >= 0 && partner.rx_occupied[0] > 0 && !grant_checker.credit_maybe(0, pk_credits(pins_head[0]), $realtime))
+             && $realtime < deadline) @(negedge core_clk);
+      if ($realtime >= deadline) begin
+        fail("VL0 not blocked for credit with the far end's reads held");
+        break;
+      end
+      carrier = new_partner_packet(0, FULL_MTU_DWORDS, 0, 1'b0, 1'b0);
+      wait_partner_frame(carrier, "flow control behind a 4 KB frame");
+      checks = fc_checks;
+      partner.hold_reads = 1'b0;
+      deadline = $realtime + 1500.0;
+      while (fc_checks == checks && $realtime < deadline) @(negedge core_clk);
+      partner.hold_reads = 1'b1;
+      if (fc_checks == checks) fail("VL0 not freed by the far end's flow-control packet behind a 4 KB frame");
+      else if (pk_rx_done[carrier] < 0.0 || fc_armed_time - pk_rx_done[carrier] > 2.0 * tx_period_ns)
+        fail($sformatf("far end's flow-control packet at %.3f ns not right behind its 4 KB frame, which ended at %.3f ns",
+                       fc_armed_time, pk_rx_done[carrier]));
+      else note($sformatf("VL0 freed %.3f ns after the far end's 4 KB frame ended", $realtime - pk_rx_done[carrier]));
+    end
+    partner.hold_reads = 1'b0;
+
+    // a lane of the far end stops inside a 4 KB frame, and the far end sends its next 4 KB packet
+    // as soon as it is up again, without waiting for the block's credit
+    note("lane loss inside a 4 KB frame from the far end");
+    cut = new_partner_packet(0, FULL_MTU_DWORDS, 0, 1'b0, 1'b0);
+    wait_partner_frame(cut, "lane loss");
+    disrupt();
+    partner.lane_stop[1] = 120;
+    grants_before = grants_class[0];
+    wait_link(1'b0, 1000.0, "lane loss inside a 4 KB frame");
+    deadline = $realtime + 2000.0;
+    while (partner.link_up && $realtime < deadline) @(negedge core_clk);
+    if (partner.link_up) fail("far end still up 2000 ns after the block's link went down");
+    at_once = new_partner_packet(0, FULL_MTU_DWORDS, 0, 1'b1, 1'b0);
+    deadline = $realtime + 15000.0;
+    while (!partner.link_up && $realtime < deadline) @(negedge core_clk);
+    partner_up_ns = $realtime;
+    wait_link(1'b1, 15000.0, "after lane loss inside a 4 KB frame");
+    link_stable = 1'b1;
+    wait_ns(AT_ONCE_NS);
+    if (grants_class[0] == grants_before) fail($sformatf("no VL0 grant within %.0f ns of the link coming back", AT_ONCE_NS));
+    wait_delivered(at_once, 1500.0, "sent by the far end as it came up");
+    note($sformatf("far end up at %.3f ns, its 4 KB frame through the lanes at %.3f ns", partner_up_ns, pk_rx_done[at_once]));
+
+    // with the far end's credit open the block sends 4 KB frames back to back, and its reads of
+    // the far end's packets of 17 credits fall due inside them
+    note("flow-control packets due inside 4 KB frames");
+    partner.ample_credit = 1'b1;
+    partner.request_fc();
+    large_reads.delete();
+    fc_expected = 1'b0;
+    fc_order_checks = 0;
+    large_read_count = 0;
+    frames_before = data_frames_seen;
+    fc_order_watch = 1'b1;
+    start_traffic(8'h01, 1'b0, 2);
+    deadline = $realtime + 2500.0;
+    while ($realtime < deadline) begin
+      if (partner.queued_packets(0) < 2) void'(new_partner_packet(0, FULL_MTU_DWORDS / 4, 0, 1'b0, 1'b0));
+      @(negedge core_clk);
+    end
+    fc_order_watch = 1'b0;
+    note($sformatf("%0d data frames sent and %0d packets read, %0d flow-control packets due inside a 4 KB frame",
+                   data_frames_seen - frames_before, large_read_count, fc_order_checks));
+    if (fc_order_checks < 4) fail($sformatf("only %0d flow-control packets fell due inside a 4 KB frame, expected 4", fc_order_checks));
+    drain(8000.0, "4 KB frames");
+    partner.ample_credit = 1'b0;
+    check_increments('{0, 0, 0, 0, 0, 0, 0, 2}, "flow control at 4 KB");
+  endtask
+
+  // crc_errors: link CRCs of 4 KB frames from the far end
+  task automatic full_mtu_crc();
+    int good [$];
+    int bad [$];
+    int carrier;
+    int held;
+    int short_length;
+    logic [31:0] vcrc_before;
+    logic [31:0] vcrc_after;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int granted_before;
+    real deadline;
+    bit done;
+    counters_start();
+    set_full_mtu("MTU 4096 with the far end");
+
+    note("4 KB frames with a bit flipped in the first, a middle and the last dword, and in the VCRC");
+    good.push_back(new_partner_packet(0, FULL_MTU_DWORDS, 0, 1'b0, 1'b0));
+    bad.push_back(partner_flipped(FULL_MTU_DWORDS, 0, 32'h0000_0001));
+    bad.push_back(partner_flipped(FULL_MTU_DWORDS, FULL_MTU_DWORDS / 2, 32'h0000_2000));
+    bad.push_back(partner_flipped(FULL_MTU_DWORDS, FULL_MTU_DWORDS - 1, 32'h8000_0000));
+    bad.push_back(new_partner_packet(0, FULL_MTU_DWORDS, 1, 1'b0, 1'b0));
+    good.push_back(new_partner_packet(0, FULL_MTU_DWORDS - 16, 0, 1'b0, 1'b0));
+    deadline = $realtime + 8000.0;
+    done = 1'b0;
+    while (!done && $realtime < deadline) begin
+      @(negedge core_clk);
+      done = 1'b1;
+      foreach (good[i]) if (pk_state[good[i]] != ST_DELIVERED) done = 1'b0;
+      foreach (bad[i]) if (pk_rx_done[bad[i]] < 0.0) done = 1'b0;
+    end
+    if (!done) fail("4 KB frames with bad VCRCs not all through the lanes, or a good one behind them not delivered");
+
+    // a 4 KB frame with a good VCRC whose LRH gives 32 dwords, which the block admits as 2 credits
+    // and must drop, behind a 4 KB packet held in the receive buffer
+    note("4 KB frame whose LRH packet length lacks bit 10, behind a held 4 KB packet");
+    reg_read(CNT_VCRC, vcrc_before);
+    reg_read(CNT_OVERFLOW, overflow_before);
+    rx_ready_mode = 2;
+    held = new_partner_packet(0, FULL_MTU_DWORDS, 0, 1'b0, 1'b0);
+    deadline = $realtime + 3000.0;
+    while (pk_rx_done[held] < 0.0 && $realtime < deadline) @(negedge core_clk);
+    short_length = partner_short_length(FULL_MTU_DWORDS);
+    deadline = $realtime + 3000.0;
+    while (pk_rx_done[short_length] < 0.0 && $realtime < deadline) @(negedge core_clk);
+    if (pk_rx_done[short_length] < 0.0) fail("far end did not send the frame with the short LRH packet length");
+    wait_ns(100.0);
+    rx_ready_mode = 0;
+    wait_delivered(held, 1000.0, "held while a longer frame than its LRH arrived");
+    partner.request_fc();
+    reg_read(CNT_VCRC, vcrc_after);
+    reg_read(CNT_OVERFLOW, overflow_after);
+    if (vcrc_after != vcrc_before + 1)
+      fail($sformatf("frame longer than its LRH packet length moved VCRC_ERRORS from %0d to %0d, expected 1 more", vcrc_before, vcrc_after));
+    if (overflow_after != overflow_before)
+      fail($sformatf("frame longer than its LRH packet length, which gives 2 credits, moved OVERFLOW_DROPS from %0d to %0d",
+                     overflow_before, overflow_after));
+
+    // VL0 blocked for credit, and bad flow-control packets behind a 4 KB frame that would free it
+    note("bad LPCRCs behind a 4 KB frame while VL0 waits for credit");
+    partner.hold_reads = 1'b1;
+    start_traffic(8'h01, 1'b0, 1);
+    deadline = $realtime + 3000.0;
+    while (!(pins_head[0] >= 0 && partner.rx_occupied[0] > 0 && !grant_checker.credit_maybe(0, pk_credits(pins_head[0]), $realtime))
+           && $realtime < deadline) @(negedge core_clk);
+    if ($realtime >= deadline) fail("VL0 not blocked for credit with the far end's reads held");
+    granted_before = grant_checker.granted[0];
+    carrier = new_partner_packet(0, FULL_MTU_DWORDS, 0, 1'b0, 1'b0);
+    wait_partner_frame(carrier, "bad LPCRCs");
+    partner_fc_flipped((granted_before + 600) % 4096, 32'h0010_0000);
+    partner_fc_flipped((granted_before + 600) % 4096, 32'h0000_0800);
+    partner.send_fc(0, partner.fctbs_of(0), 0, (granted_before + 600) % 4096, 1'b0, 0);
+    deadline = $realtime + 1000.0;
+    while ((partner.injected_items() > 0 || pk_rx_done[carrier] < 0.0) && $realtime < deadline) @(negedge core_clk);
+    wait_ns(2.0 * fc_bound_ns);
+    if (grant_checker.granted[0] != granted_before) fail("VL0 granted after flow-control packets with a bad LPCRC");
+    partner.hold_reads = 1'b0;
+    deadline = $realtime + 1500.0;
+    while (grant_checker.granted[0] == granted_before && $realtime < deadline) @(negedge core_clk);
+    if (grant_checker.granted[0] == granted_before) fail("VL0 not granted once the far end read its buffer");
+    drain(8000.0, "4 KB frames with bad CRCs");
+
+    // every credit of the dropped frames comes back with the far end's next FCTBS
+    partner.request_fc();
+    wait_ns(200.0);
+    partner.arm_settled_check();
+    deadline = $realtime + 2200.0;
+    while (!partner.settled_check_done() && $realtime < deadline) @(negedge core_clk);
+    if (!partner.settled_check_done()) fail("no flow-control packet of VL0 within an FC period (4 KB frames with bad CRCs)");
+    check_increments('{5, 3, 0, 0, 0, 0, 0, 1}, "4 KB frames with bad CRCs");
+  endtask
+
+  // resets: each reset but the core's in the middle of a 4 KB frame, with a committed packet held
+  // in the receive buffer and the next 4 KB packet waiting at the crossbar
+  task automatic full_mtu_resets();
+    string names [6];
+    int discard_checks;
+    names = '{"core", "transmit", "receive lane 0", "receive lane 1", "receive lane 2", "receive lane 3"};
+    counters_start();
+    set_full_mtu("MTU 4096");
+    discard_checks = 0;
+    for (int which = 1; which < 6; which++) begin
+      int held;
+      int cut;
+      int next;
+      int words_left;
+      int grants_before;
+      real deadline;
+      logic [31:0] status;
+      note($sformatf("%s reset inside a 4 KB frame", names[which]));
+      rx_ready_mode = 2;
+      held = new_packet(0, 200, 1'b0);
+      cut = new_packet(0, FULL_MTU_DWORDS, 1'b0);
+      next = new_packet(0, FULL_MTU_DWORDS, 1'b0);
+      wait_large_frame(names[which]);
+      words_left = send_id == cut ? pk_words(cut) - send_word : 0;
+      sent_watch_id = cut;
+      sent_watch_ns = -1.0;
+      grants_before = grants_class[0];
+      disrupt();
+      reset_pulse(which, which >= 2 ? 88.0 + which : 30.0);
+
+      // the crossbar takes the held packet, and asks for a register, from the first cycle after the reset
+      rx_ready_mode = 0;
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b0) fail($sformatf("STATUS shows the link up right after the %s reset", names[which]));
+      wait_delivered(held, 600.0, {"committed before the ", names[which], " reset"});
+
+      // the rest of the cut packet is taken at the crossbar's pace once the link is down
+      if (words_left > 0) begin
+        discard_checks++;
+        deadline = link_down_ns + (words_left + 20) * core_period_ns;
+        if (sent_watch_ns < 0.0 || sent_watch_ns > deadline)
+          fail($sformatf("%0d words of packet %0d left at the %s reset not taken within %0d cycles of the link-down",
+                         words_left, cut, names[which], words_left + 20));
+      end
+      wait_link(1'b1, 15000.0, names[which]);
+      link_stable = 1'b1;
+      wait_ns(AT_ONCE_NS);
+      if (grants_class[0] == grants_before) fail($sformatf("no VL0 grant within %.0f ns of the link coming back after the %s reset", AT_ONCE_NS, names[which]));
+      wait_delivered(next, 1500.0, {"waiting at the ", names[which], " reset"});
+    end
+    note($sformatf("%0d resets with words of the cut packet still at the crossbar", discard_checks));
+    if (discard_checks == 0) fail("no reset found the crossbar inside the cut packet");
+    drain(6000.0, "resets inside 4 KB frames");
+    check_increments('{0, 0, 0, 0, 0, 0, 0, 6}, "resets inside 4 KB frames");
+  endtask
+
+  // abort: a core reset inside a 4 KB frame, with the MTU written again by configuration packets
+  // that the crossbar asks for in the first cycle after abort falls
+  task automatic full_mtu_core_reset();
+    int commands [3];
+    real deadline;
+    real abort_low_ns;
+    int grants_before;
+    set_full_mtu("MTU 4096");
+    start_traffic(8'h01, 1'b0, 2);
+    wait_large_frame("core reset");
+    note($sformatf("core reset inside a 4 KB frame with %0d grants outstanding", granted_list.size()));
+    disrupt();
+    #(0.37);
+    core_rst_n = 1'b0;
+    commands[0] = new_config(1, REG_LINK_CTRL, 32'h1);
+    commands[1] = new_config(1, REG_MTU, FULL_MTU_CODE);
+    commands[2] = new_config(1, REG_LINK_CTRL, 32'h0);
+    #(20.0);
+    core_rst_n = 1'b1;
+    deadline = $realtime + 200.0;
+    while (xbar_tx_abort !== 1'b0 && $realtime < deadline) @(negedge core_clk);
+    abort_low_ns = $realtime;
+    cycles(AT_ONCE_GRANT_CYCLES);
+    if (pk_grant_time[commands[0]] < 0.0) fail($sformatf("configuration packet asked for as abort fell not granted within %0d cycles", AT_ONCE_GRANT_CYCLES));
+    else note($sformatf("configuration packet granted %0d cycles after abort fell", int'((pk_grant_time[commands[0]] - abort_low_ns) / core_period_ns)));
+    deadline = $realtime + 3000.0;
+    while (pk_state[commands[2]] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+    grants_before = grants_class[0];
+    wait_link(1'b1, 15000.0, "after a core reset inside a 4 KB frame");
+    link_stable = 1'b1;
+    wait_ns(AT_ONCE_NS);
+    if (grants_class[0] == grants_before) fail($sformatf("no VL0 grant within %.0f ns of the link coming back after the core reset", AT_ONCE_NS));
+    expect_reg(REG_MTU, FULL_MTU_CODE, "MTU");
+    wait_ns(1500.0);
+    drain(6000.0, "core reset inside a 4 KB frame");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    expect_reg(CNT_LINK_DOWNS, 0, "LINK_DOWNS");
+  endtask
+
+  // skew: lane 3 back 27 words behind lane 0, then the model's 4 KB case
+  task automatic full_mtu_skew();
+    int markers_before;
+    note("lane 3 27 words behind lane 0 again");
+    disrupt();
+    reg_write(REG_LINK_CTRL, 1);
+    wait_link(1'b0, 2000.0, "link disable for the skew");
+    lane_hold[3] = 2 * SKEW_TOLERANCE_WORDS;
+    lane_hold[1] = SKEW_TOLERANCE_WORDS;
+    wait_ns(150.0);
+    reg_write(REG_LINK_CTRL, 0);
+    wait_link(1'b1, 15000.0, "skew of 27 words");
+    link_stable = 1'b1;
+    markers_before = markers_in_large_frames;
+    play_case("mtu_4096");
+    note($sformatf("%0d alignment markers inside 4 KB frames", markers_in_large_frames - markers_before));
+    if (markers_in_large_frames == markers_before) fail("no alignment marker fell inside a 4 KB frame at the largest skew");
+  endtask
+
   task automatic test_workload();
     bring_up();
     play_case("single_vl");
@@ -3382,17 +3859,32 @@ module wezen_ll_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "resets": test_resets();
-      "lane_errors": test_lane_errors();
-      "crc_errors": test_crc_errors();
-      "skew": test_skew();
+      "resets": begin
+        test_resets();
+        full_mtu_resets();
+      end
+      "lane_errors": begin
+        test_lane_errors();
+        full_mtu_flow_control();
+      end
+      "crc_errors": begin
+        test_crc_errors();
+        full_mtu_crc();
+      end
+      "skew": begin
+        test_skew();
+        full_mtu_skew();
+      end
       "ppm": test_ppm();
       "config": test_config();
       "vl15": test_vl15();
       "xbar_gap": test_xbar_gap();
       "grants": test_grants();
       "tables": test_tables();
-      "abort": test_abort();
+      "abort": begin
+        test_abort();
+        full_mtu_core_reset();
+      end
       "walker_prefetch": test_walker_prefetch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
