@@ -17,6 +17,7 @@ FSD_MAGIC = 0x5A
 MIN_PKTLEN = 6
 MAX_PKTLEN = 1056
 HEADER_DWORDS = 6
+GRH_DWORDS = 10
 
 COUNTER_MODULUS = 4096
 CREDIT_WINDOW = 2048
@@ -226,12 +227,13 @@ def packet_length(packet_dwords):
     return ((packet_dwords[1] >> 16) & 0x7FF) if len(packet_dwords) > 1 else 0
 
 
-def make_packet(vl, pktlen, seed):
+def make_packet(vl, pktlen, seed, grh=False):
     """LRH with VL, DLID, PktLen (bytes 4-5) and SLID, then dwords of a xorshift32 sequence."""
     state = seed & 0xFFFFFFFF or 1
     state = xorshift32(state)
     service_level = state >> 28
-    lrh0 = (vl << 28) | (service_level << 20) | (0x2 << 16) | (state & 0xFFFF)
+    lnh = 0x3 if grh else 0x2
+    lrh0 = (vl << 28) | (service_level << 20) | (lnh << 16) | (state & 0xFFFF)
     state = xorshift32(state)
     lrh1 = (pktlen << 16) | (state & 0xFFFF)
     dwords = [lrh0, lrh1]
@@ -422,7 +424,7 @@ class Arbiter:
 # cases
 
 class Packet:
-    def __init__(self, index, vl, pktlen, seed, error, hold, sent):
+    def __init__(self, index, vl, pktlen, seed, error, hold, sent, grh=False):
         self.index = index
         self.vl = vl
         self.pktlen = pktlen
@@ -430,7 +432,7 @@ class Packet:
         self.error = error
         self.hold = hold
         self.sent = sent
-        self.dwords = make_packet(vl, pktlen, seed)
+        self.dwords = make_packet(vl, pktlen, seed, grh)
 
     @property
     def credits(self):
@@ -452,6 +454,7 @@ class Case:
         self.rows = []
         self.corrupt_flow = 0
         self.grant_order = False
+        self.open_credit = False
 
 
 def parse_fields(tokens, line_number):
@@ -482,7 +485,7 @@ def parse_case(text):
 
         if keyword == "packet":
             fields = parse_fields(tokens[1:], line_number)
-            unknown = set(fields) - {"vl", "pktlen", "payload", "seed", "error", "hold", "sent"}
+            unknown = set(fields) - {"vl", "pktlen", "payload", "seed", "error", "hold", "sent", "grh"}
             if unknown:
                 raise CaseError("line %d: unknown field %s" % (line_number, sorted(unknown)[0]))
             vl = number(fields.get("vl", "0"), line_number)
@@ -490,10 +493,13 @@ def parse_case(text):
                 raise CaseError("line %d: VL %d is not a data VL or VL15" % (line_number, vl))
             if ("pktlen" in fields) == ("payload" in fields):
                 raise CaseError("line %d: give exactly one of pktlen and payload" % line_number)
+            grh = number(fields.get("grh", "0"), line_number)
+            if grh not in (0, 1):
+                raise CaseError("line %d: grh=0 or grh=1" % line_number)
             if "pktlen" in fields:
                 pktlen = number(fields["pktlen"], line_number)
             else:
-                pktlen = HEADER_DWORDS + (number(fields["payload"], line_number) + 3) // 4
+                pktlen = HEADER_DWORDS + GRH_DWORDS * grh + (number(fields["payload"], line_number) + 3) // 4
             if not MIN_PKTLEN <= pktlen <= MAX_PKTLEN:
                 raise CaseError("line %d: PktLen %d out of range" % (line_number, pktlen))
             error = fields.get("error")
@@ -510,7 +516,7 @@ def parse_case(text):
             if not 0 <= hold <= 255:
                 raise CaseError("line %d: hold is 0 .. 255 cycles" % line_number)
             seed = number(fields.get("seed", str(len(case.packets) + 1)), line_number)
-            case.packets.append(Packet(len(case.packets), vl, pktlen, seed, error, hold, sent))
+            case.packets.append(Packet(len(case.packets), vl, pktlen, seed, error, hold, sent, bool(grh)))
 
         elif keyword == "partition":
             if len(tokens) != 4:
@@ -557,6 +563,11 @@ def parse_case(text):
             if len(tokens) != 1:
                 raise CaseError("line %d: grant_order takes no value" % line_number)
             case.grant_order = True
+
+        elif keyword == "far_end":
+            if tokens[1:] != ["open"]:
+                raise CaseError("line %d: far_end open" % line_number)
+            case.open_credit = True
 
         elif keyword == "corrupt_fc":
             if len(tokens) != 2 or case.corrupt_flow:
@@ -623,7 +634,7 @@ def check_case(case):
     for (_, end, vl), (start, _, other) in zip(spans, spans[1:]):
         if start < end:
             raise CaseError("partitions of VL%d and VL%d overlap" % (vl, other))
-    if case.grant_order:
+    if case.grant_order and not case.open_credit:
         for vl in range(8):
             total = sum(p.credits for p in case.packets if p.vl == vl)
             if total > case.partitions.get(vl, (0, 0))[1]:
@@ -631,7 +642,10 @@ def check_case(case):
                                 "so the order would depend on the flow-control timing" % (vl, total))
     for packet in case.packets:
         size = case.partitions.get(packet.vl, (0, 0))[1]
-        if packet.credits > size:
+        if packet.error and case.open_credit:
+            raise CaseError("packet %d: errors are injected on the loopback, which a case for the far end "
+                            "does not use" % packet.index)
+        if packet.credits > size and not (case.open_credit and packet.vl != VL15):
             raise CaseError("packet %d needs %d credits, VL%d holds %d"
                             % (packet.index, packet.credits, packet.vl, size))
         if packet.vl != VL15 and 4 * packet.pktlen > mtu_bytes(case.mtu) + 128:
@@ -652,7 +666,9 @@ def configuration(case):
     """Configuration commands of the case, in an order the decoder accepts."""
     commands = []
     changed = sorted(case.partitions_changed)
-    if changed or case.mtu_set:
+    if not changed and case.mtu_set:
+        commands.append(config_word(CMD_WRITE, REG_MTU, case.mtu))
+    if changed:
         commands.append(config_word(CMD_WRITE, REG_LINK_CTRL, 1))
         for vl in changed:
             if vl != VL15:
@@ -669,7 +685,7 @@ def configuration(case):
         command = CMD_HIGH_ROW if table == "high" else CMD_LOW_ROW
         data = (invert << 28) | (entry_bits(*entries[1]) << 14) | entry_bits(*entries[0])
         commands.append(config_word(command, row, data))
-    if changed or case.mtu_set:
+    if changed:
         commands.append(config_word(CMD_WRITE, REG_LINK_CTRL, 0))
     return commands
 
@@ -832,6 +848,11 @@ def self_test():
     order = [arbiter.grant({0, 1}, {0, 1}, {0: 2, 1: 2}) for _ in range(4)]
     if order != [0, 1, 0, 1]:
         failures.append("limit of high priority 0 %s" % order)
+    if (make_packet(1, 20, 3, grh=True)[0] >> 16) & 0x3 != 0x3 or (make_packet(1, 20, 3)[0] >> 16) & 0x3 != 0x2:
+        failures.append("LNH of a packet with and without a GRH")
+    case = parse_case("mtu 5\nhigh_limit 1\n")
+    if [word >> 112 for word in configuration(case)] != [0x1001, 0x1002]:
+        failures.append("settings without a partition change written with the link up")
     for failure in failures:
         print("FAIL: self-test: %s" % failure)
     if not failures:

@@ -470,6 +470,11 @@ module wezen_ll_tb;
   logic [31:0] case_grants [CASE_RECORDS];
   bit case_mode = 1'b0;
   int_queue case_rx_expected [16];
+  // with the far end in place, the packets it receives are checked against the receive file, and
+  // with case_mirror set it also sends every packet of the case to the block
+  int_queue case_far_expected [16];
+  bit case_mirror = 1'b0;
+  bit case_far = 1'b0;
   int_queue case_frame_expected [16];
   int case_rx_left = 0;
   int case_frames_left = 0;
@@ -480,6 +485,7 @@ module wezen_ll_tb;
   initial begin
     for (int v = 0; v < 16; v++) begin
       case_rx_expected[v] = new();
+      case_far_expected[v] = new();
       case_frame_expected[v] = new();
     end
     for (int i = 0; i < 9; i++) case_offsets[i] = 0;
@@ -1110,14 +1116,14 @@ module wezen_ll_tb;
   int resp_address [$];
   logic [31:0] resp_value [$];
 
-  function automatic void case_deliver(int vl, logic [31:0] dwords [$]);
+  function automatic void case_deliver(int vl, logic [31:0] dwords [$], bit far = 1'b0);
     int_queue q;
     int record;
     int total;
-    q = case_rx_expected[vl];
+    q = far ? case_far_expected[vl] : case_rx_expected[vl];
     if (vl == 15 && vl15_in_flight > 0) vl15_in_flight--;
     if (q.items.size() == 0) begin
-      fail($sformatf("packet on VL %0d that the reference case does not expect", vl));
+      fail($sformatf("packet on VL %0d that the reference case does not expect%s", vl, far ? " at the far end" : ""));
       return;
     end
     record = q_pop(q);
@@ -1126,14 +1132,14 @@ module wezen_ll_tb;
     for (int r = record; r < CASE_RECORDS; r++) begin
       for (int j = 0; j <= (case_rx[r][130] ? int'(case_rx[r][129:128]) : 3); j++) begin
         if (total >= dwords.size() || dwords[total] != case_rx[r][127 - 32 * j -: 32]) begin
-          fail($sformatf("VL %0d packet differs from the reference case at dword %0d", vl, total));
+          fail($sformatf("VL %0d packet differs from the reference case at dword %0d%s", vl, total, far ? " at the far end" : ""));
           return;
         end
         total++;
       end
       if (case_rx[r][130]) break;
     end
-    if (total != dwords.size()) fail($sformatf("VL %0d packet of %0d dwords, the reference case has %0d", vl, dwords.size(), total));
+    if (total != dwords.size()) fail($sformatf("VL %0d packet of %0d dwords, the reference case has %0d%s", vl, dwords.size(), total, far ? " at the far end" : ""));
   endfunction
 
   function automatic void deliver(int vl, logic [31:0] dwords [$], int count_dwords);
@@ -1340,6 +1346,11 @@ module wezen_ll_tb;
     int expected;
     bit found;
     int_queue q;
+    if (case_mode && case_far) begin
+      if (!vcrc_good || !length_good) fail($sformatf("case packet reached the far end on VL %0d with a bad %s", vl, vcrc_good ? "length" : "VCRC"));
+      else case_deliver(vl, dwords, 1'b1);
+      return;
+    end
     if (dwords.size() < 6) begin
       if (link_stable) fail($sformatf("far end received a packet of %0d dwords on VL %0d", dwords.size(), vl));
       return;
@@ -1986,6 +1997,13 @@ module wezen_ll_tb;
     return id;
   endfunction
 
+  // the far end's copy of a case packet
+  function automatic void case_mirror_packet(int id);
+    logic [31:0] dwords [$];
+    for (int d = 0; d < pk_len[id]; d++) dwords.push_back(pk_word(id, d / 4)[127 - 32 * (d % 4) -: 32]);
+    partner.send_packet(pk_vl(id), -1, dwords, 0, 1'b0);
+  endfunction
+
   task automatic do_case(string name);
     string path;
     int fd;
@@ -1998,6 +2016,8 @@ module wezen_ll_tb;
     int vl15_ids [$];
     int gap_id;
     int gap_word;
+    bit retrain;
+    int mirror_vl15 [$];
     int counts_before [7];
     int increments [7];
     real deadline;
@@ -2041,12 +2061,19 @@ module wezen_ll_tb;
       index += 2 + case_frames[index + 1][19:8];
     end
 
-    // expected receive packets, per VL
+    // expected receive packets, per VL, at the crossbar and at the far end
     case_rx_left = 0;
+    case_far = partner_active;
     for (int r = 1; r <= case_rx[0]; r++) begin
       if (case_rx[r][131]) begin
-        q_push(case_rx_expected[case_rx[r][135:132]], r);
-        case_rx_left++;
+        if (!case_far || case_mirror) begin
+          q_push(case_rx_expected[case_rx[r][135:132]], r);
+          case_rx_left++;
+        end
+        if (case_far) begin
+          q_push(case_far_expected[case_rx[r][135:132]], r);
+          case_rx_left++;
+        end
       end
     end
 
@@ -2084,8 +2111,24 @@ module wezen_ll_tb;
     note($sformatf("case %s: %0d configuration, %0d data and %0d VL15 packets, %0d delivered, %0d frames expected",
                    name, config_ids.size(), data_ids.size(), vl15_ids.size(), case_rx_left, case_frames_left));
 
-    // settings first, with the link held down while they change
-    if (config_ids.size() > 0) begin
+    // settings first, with the link held down while they change; a case that changes no partition
+    // writes its settings with the link up
+    retrain = 1'b0;
+    foreach (config_ids[i]) begin
+      for (int w = 0; w < pk_word_count[config_ids[i]]; w++) begin
+        logic [127:0] command;
+        command = pk_word(config_ids[i], w);
+        if (command[127:112] == {4'd1, 12'(REG_LINK_CTRL)} && command[0]) retrain = 1'b1;
+      end
+    end
+    if (config_ids.size() > 0 && !retrain) begin
+      foreach (config_ids[i]) cq_push_back(9, config_ids[i]);
+      deadline = $realtime + 5000.0;
+      while (pk_state[config_ids[config_ids.size() - 1]] < ST_SENT && $realtime < deadline) @(negedge core_clk);
+      if (pk_state[config_ids[config_ids.size() - 1]] < ST_SENT) fail($sformatf("case %s: configuration not taken", name));
+      cycles(30);
+    end
+    if (retrain) begin
       link_stable = 1'b0;
       foreach (config_ids[i]) cq_push_back(9, config_ids[i]);
       deadline = $realtime + 5000.0;
@@ -2118,6 +2161,10 @@ module wezen_ll_tb;
 
     case_mode = 1'b1;
     foreach (data_ids[i]) cq_push_back(pk_class[data_ids[i]], data_ids[i]);
+    if (case_far && case_mirror) begin
+      foreach (data_ids[i]) case_mirror_packet(data_ids[i]);
+      mirror_vl15 = vl15_ids;
+    end
     if (gap_id >= 0) begin
       gap_target = gap_id;
       gap_after_word = gap_word;
@@ -2130,9 +2177,16 @@ module wezen_ll_tb;
         vl15_in_flight++;
         cq_push_back(8, vl15_ids.pop_front());
       end
+      if (mirror_vl15.size() > 0 && case_rx_expected[15].items.size() == mirror_vl15.size()) case_mirror_packet(mirror_vl15.pop_front());
       @(negedge core_clk);
     end
     if (case_rx_left > 0) fail($sformatf("case %s: %0d packets not delivered", name, case_rx_left));
+    for (int c = 0; c < 9; c++) begin
+      if (class_queue[c].items.size() > 0)
+        note($sformatf("  class %0d: %0d packets never granted, head %0d credits, granted %0d, FCCL %0d, known %0d", c,
+                       class_queue[c].items.size(), pk_credits(class_queue[c].items[0]), c < 8 ? granted_credits[c] : 0,
+                       c < 8 ? fccl_view[c] : 0, c < 8 ? fccl_known[c] : 0));
+    end
     if (case_frames_left > 0) fail($sformatf("case %s: %0d data frames not seen on the lanes", name, case_frames_left));
     if (grant_checker.order_vl.size() > 0) fail($sformatf("case %s: %0d grants of the model's order not given", name, grant_checker.order_vl.size()));
     cycles(20);
@@ -2141,6 +2195,8 @@ module wezen_ll_tb;
     for (int v = 0; v < 16; v++) begin
       int_queue q;
       q = case_rx_expected[v];
+      q.items.delete();
+      q = case_far_expected[v];
       q.items.delete();
       q = case_frame_expected[v];
       q.items.delete();
@@ -3856,6 +3912,192 @@ module wezen_ll_tb;
     check_counters(0, 0, 0, 0, 0, 0, 0);
   endtask
 
+  // cases at full MTU
+
+  // the far end's buffer and its check of the block's limits follow the partitions of the next case
+  function automatic void far_partitions(int size [8]);
+    for (int v = 0; v < 8; v++) begin
+      dut_partition_size[v] = size[v];
+      partner.partition[v] = size[v];
+      partner.dut_partition[v] = size[v];
+    end
+  endfunction
+
+  // Both receivers stop reading once a case's packets are queued, so that each VL with a size here
+  // fills its partition. The block must then have granted exactly the partition, and with the far
+  // end's copy the far end must have sent exactly the partition, while the next packet of the VL
+  // waits for credit on both sides. Reading resumes after the check.
+  task automatic hold_until_full(int size [8]);
+    real deadline;
+    bit full;
+    bit mirrored;
+    int frames_start;
+    int grants_start;
+    deadline = $realtime + 30000.0;
+    while (!case_mode && $realtime < deadline) @(negedge core_clk);
+    if (!case_mode) begin
+      fail("case data not started within 30000 ns, so no partition was filled");
+      return;
+    end
+    mirrored = case_far && case_mirror;
+    frames_start = case_frames_left;
+    grants_start = 0;
+    for (int c = 0; c <= 8; c++) grants_start += grants_class[c];
+    rx_ready_mode = 2;
+    partner.hold_reads = case_far;
+    deadline = $realtime + 8000.0;
+    full = 1'b0;
+    while (!full && $realtime < deadline) begin
+      @(negedge core_clk);
+      full = granted_list.size() == 0;
+      for (int v = 0; v < 8; v++) begin
+        if (size[v] > 0 && granted_credits[v] < size[v]) full = 1'b0;
+        if (size[v] > 0 && mirrored && partner.fctbs_of(v) < size[v]) full = 1'b0;
+      end
+    end
+    if (!full) fail("partitions not filled within 8000 ns with the receive stream stalled");
+
+    // every granted frame crosses the lanes, and the far end's last frame leaves it
+    deadline = $realtime + 2000.0;
+    while ($realtime < deadline) begin
+      int granted;
+      granted = 0;
+      for (int c = 0; c <= 8; c++) granted += grants_class[c];
+      if (frames_start - case_frames_left == granted - grants_start && (!mirrored || partner.current == null)) break;
+      @(negedge core_clk);
+    end
+    wait_ns(60.0);
+    for (int v = 0; v < 8; v++) begin
+      if (size[v] == 0) continue;
+      if (granted_credits[v] != size[v])
+        fail($sformatf("VL %0d granted %0d credits into a partition of %0d with the far buffer stalled", v, granted_credits[v], size[v]));
+      if (class_queue[v].items.size() == 0) fail($sformatf("no VL %0d packet left waiting for credit at a full partition", v));
+      if (mirrored && partner.fctbs_of(v) != size[v])
+        fail($sformatf("far end sent %0d credits on VL %0d into a partition of %0d with the crossbar stalled", partner.fctbs_of(v), v, size[v]));
+      if (mirrored && partner.queued_packets(v) == 0) fail($sformatf("no VL %0d packet left at the far end waiting for credit", v));
+    end
+    if (xbar_rx_idle !== 1'b0) fail("receive buffer idle with every partition full");
+    note("partitions full to the last credit, next packets held for credit");
+    rx_ready_mode = 0;
+    partner.hold_reads = 1'b0;
+  endtask
+
+  // a case at full MTU against the far end, which sends the same packets back
+  task automatic play_full(string name, int size [8]);
+    far_partitions(size);
+    case_mirror = 1'b1;
+    fork
+      play_case(name);
+      hold_until_full(size);
+    join
+    case_mirror = 1'b0;
+  endtask
+
+  task automatic full_mtu_config();
+    note("far end in place of the loopback");
+    use_partner();
+    partner.fc_threshold = 1;
+    note("MTU 1024 on six VLs of 18 credits");
+    play_full("mtu1024", '{18, 18, 18, 18, 18, 18, 0, 0});
+    expect_reg(REG_MTU, 3, "MTU");
+    expect_reg(REG_FC_THRESHOLD, 1, "FC_THRESHOLD");
+    expect_reg(REG_PARTITION + 5, {16'h0, 8'd18, 8'd90}, "PARTITION 5");
+  endtask
+
+  task automatic full_mtu_vl15();
+    // the dropped VL15 packets of the run never left the bench's count of packets in flight
+    vl15_in_flight = 0;
+    note("far end in place of the loopback");
+    use_partner();
+    partner.fc_threshold = 1;
+    note("MTU 2048 on VL6 and VL7, VL15 at credit 0");
+    play_full("mtu2048", '{0, 0, 0, 0, 0, 0, 34, 68});
+    expect_reg(REG_MTU, 4, "MTU");
+    expect_reg(REG_PARTITION_VL15, {16'h0, 8'd6, 8'd0}, "PARTITION 15");
+  endtask
+
+  // MTU 4096 on each data VL in turn, since only one data VL can hold a 66-credit packet, with the
+  // far end sending every packet back. FC_THRESHOLD 1 on both ends keeps the single packet of a
+  // partition from waiting for the flow-control period.
+  task automatic full_mtu_grants();
+    int first;
+    int second;
+    int third;
+    int fourth;
+    logic [31:0] drops;
+    partner.fc_threshold = 1;
+    for (int vl = 0; vl < 8; vl++) begin
+      int size [8];
+      for (int v = 0; v < 8; v++) size[v] = v != vl ? 0 : vl == 7 ? 122 : 66;
+      note($sformatf("MTU 4096 on VL %0d alone in %0d credits", vl, size[vl]));
+      play_full($sformatf("mtu4096_vl%0d", vl), size);
+    end
+    expect_reg(REG_MTU, 5, "MTU");
+    expect_reg(REG_PARTITION + 7, {16'h0, 8'd122, 8'd0}, "PARTITION 7");
+
+    // past the limit: a 66-credit packet behind one that holds 66 of VL7's 122 credits, and a packet
+    // for VL3, which has no partition, are dropped and counted; the next flow-control packet from the
+    // far end returns the dropped credits through its FCTBS, so a third 66-credit packet follows
+    note("far end past the block's limit at MTU 4096");
+    reg_read(CNT_OVERFLOW, drops);
+    rx_ready_mode = 2;
+    first = new_partner_packet(7, 1056, 0, 1'b0, 1'b0);
+    second = new_partner_packet(7, 1056, 0, 1'b1, 1'b0);
+    third = new_partner_packet(3, 20, 0, 1'b1, 1'b0);
+    pk_must_drop[second] = 1'b1;
+    pk_must_drop[third] = 1'b1;
+    begin
+      real deadline;
+      deadline = $realtime + 3000.0;
+      while (pk_rx_done[third] < 0.0 && $realtime < deadline) @(negedge core_clk);
+      if (pk_rx_done[third] < 0.0) fail("far end did not send the packets past the limit within 3000 ns");
+    end
+    wait_ns(100.0);
+    partner.request_fc();
+    wait_ns(100.0);
+    rx_ready_mode = 0;
+    fourth = new_partner_packet(7, 1056, 0, 1'b0, 1'b0);
+    drain(6000.0, "past the limit at MTU 4096");
+    if (pk_state[first] != ST_DELIVERED || pk_state[fourth] != ST_DELIVERED) fail("66-credit packets within the limit not delivered");
+    expect_reg(CNT_OVERFLOW, drops + 2, "OVERFLOW_DROPS");
+    check_counters(0, 0, 0, 0, -1, 0, 0);
+  endtask
+
+  // the limit of high priority with 4 KB packets, against the model's order of grants, with the far
+  // end's credit open as the tables run leaves it
+  task automatic full_mtu_tables();
+    int size [8];
+    size = '{122, 0, 0, 0, 0, 0, 0, 0};
+    far_partitions(size);
+    note("limit of high priority 1 with 4 KB packets");
+    play_case("high_limit_one");
+    note("limit of high priority 2 with 4 KB packets");
+    play_case("high_limit_two");
+    expect_reg(REG_HIGH_LIMIT, 2, "HIGH_LIMIT");
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // VL0 alone on its 122 credits at MTU 4096, both directions at once against the far end, with
+  // packets from a 2 KB payload and the least headers to a 4 KB payload and 128 bytes of headers
+  task automatic mtu4096_workload();
+    real saved_figure;
+    reg_write(REG_MTU, 5);
+    expect_reg(REG_MTU, 5, "MTU");
+    note("far end in place of the loopback");
+    use_partner();
+    gen_min_len[0] = 518;
+    gen_max_len[0] = 1056;
+    partner_depth[0] = 2;
+    start_traffic(8'h01, 1'b1, 2);
+    saved_figure = figure_gbps;
+    figure_gbps = 1000.0;
+    measure("MTU 4096, both directions", 1000.0, 5000.0);
+    $display("FIGURE gbps_mtu4096 %.1f", figure_gbps);
+    figure_gbps = saved_figure;
+    drain(8000.0, "MTU 4096 workload");
+    check_counters(2, 0, 0, 0, 0, 2, 0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3876,11 +4118,26 @@ module wezen_ll_tb;
         full_mtu_skew();
       end
       "ppm": test_ppm();
-      "config": test_config();
-      "vl15": test_vl15();
-      "xbar_gap": test_xbar_gap();
-      "grants": test_grants();
-      "tables": test_tables();
+      "config": begin
+        test_config();
+        full_mtu_config();
+      end
+      "vl15": begin
+        test_vl15();
+        full_mtu_vl15();
+      end
+      "xbar_gap": begin
+        test_xbar_gap();
+        mtu4096_workload();
+      end
+      "grants": begin
+        test_grants();
+        full_mtu_grants();
+      end
+      "tables": begin
+        test_tables();
+        full_mtu_tables();
+      end
       "abort": begin
         test_abort();
         full_mtu_core_reset();
