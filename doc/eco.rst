@@ -7,12 +7,30 @@ A functional ECO changes a signed-off layout in its metal layers. The change sta
 the difference against the signed-off netlist and makes it on the final database, taking new
 gates from the spare cells. Release 1.1 was made this way on the layout of release 1.0, with a
 sign-off configuration of its own that kept a ``[frozen]`` table against the 1.0 layout and goals
-on the size of the patch. Release 2.0 folds that change into the sources, so ``eco/`` holds no
-patch, no configuration judges an ECO, and the ECO targets stop while the folder is empty. This
-page describes the stage as release 1.1 used it and as it now stands for the next ECO.
+on the size of the patch. Release 2.0 folded that change into the sources. Release 3.1 is made the
+same way on the final layout of release 3.0, with ``eco/release_3_1.patch`` (section Release 3.1).
+The ECO targets stop while ``eco/`` holds no patch.
 
-The change
-==========
+Release 3.1
+===========
+
+A data frame whose length differs from its LRH PktLen plus 1 is dropped and counted in
+``VCRC_ERRORS`` at its end. Admission at the frame start takes the frame's own length, which is
+longer than the LRH's when the LRH understates it. Release 3.0 then refused such a frame for lack
+of credits, counted it in ``OVERFLOW_DROPS`` (or ``VL15_DROPS``), and counted it again in
+``VCRC_ERRORS`` at its end, so one frame moved two counters. The crc_errors run of the testbench
+finds this with a frame of 1,056 dwords whose LRH gives 32, behind a held 4 KB packet (run r30).
+
+In release 3.1 the receive buffer's write side takes the LRH length check of the packet at its
+first word (``rxp_length_good``, from the receive CRC stage, where it is already registered) and
+counts a refusal only when that check passes. The patch adds the signal through the receive
+hierarchy and one AND term in the drop counts' logic. On the layout it is one spare AO22 gate,
+used as a two-input OR of the inverted terms, and one gate input moved, with no cell added
+(section Release 3.1 on the layout). The specification (section Receive buffer) and the interface's
+register map now state that such a frame is counted once.
+
+Release 1.1's change
+====================
 
 In the arbiter's table walker, the prefetch register's data field ``next_data`` loaded on every row
 fetch, while its row number, entry flags and valid bit loaded only on a fetch that no table write
@@ -221,5 +239,12 @@ DEF with the DEF of the 1.0 hold ECO and kept ports, pin shapes and order, outli
 placement and base layers, with no exception. Its goals followed from the size of the patch: no
 cell added, removed, resized or moved, and at most 20 nets rerouted. A configured fault took the
 RTL change back out of the copy, and the bench then had to fail. That configuration stands at the
-1.1 commit. The next ECO gets a configuration of its own in the same form, with its start at the
-final DEF of release 2.0 and goals from the size of its patch.
+1.1 commit.
+
+Release 3.1 is judged in the same form by ``signoff/wezen_ll_eco.toml`` at the fast grade and
+``signoff/wezen_ll_eco_base.toml`` at the base grade, which share ``signoff/eco_common.toml``. The
+``[frozen]`` table compares the ECO's DEF with release 3.0's final DEF (the Vt stage's) and keeps
+ports, pin shapes and order, outline, clock tree, placement and base layers, with no exception.
+The goals follow from the size of the patch. The fast grade's configuration carries the fault
+``tests/cases/length_drop_undone.patch``, which takes the change back out of the copy and must fail
+the crc_errors run, and the faults of the cases at the full MTU (verification page).

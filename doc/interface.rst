@@ -666,10 +666,11 @@ Counters are 16 bits, saturate at ``16'hFFFF``, and are cleared only by core res
      - frame errors (bad frame start dword, non-idle dword after a frame end in the same stripe)
    * - ``0x103``
      - VL15_DROPS
-     - VL15 packets dropped at a full VL15 partition
+     - VL15 packets dropped at a full VL15 partition, except frames with a length mismatch
    * - ``0x104``
      - OVERFLOW_DROPS
-     - data packets dropped at a partition that is empty or lacks the free credits
+     - data packets dropped at a partition that is empty or lacks the free credits, except frames
+       with a length mismatch, which count only in VCRC_ERRORS
    * - ``0x105``
      - XBAR_GAP_ERRORS
      - granted packets whose ``xbar_tx_valid`` dropped before the eop

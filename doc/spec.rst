@@ -208,7 +208,9 @@ bytes, four words, and credit c is words 4c to 4c+3, so the buffer holds 128 cre
 Every data VL and VL15 owns a partition, a contiguous range of credits given by a base credit
 (7 bits) and a size in credits (8 bits, 0 to 128). Each partition is a circular buffer of credits.
 A packet occupies B = ceil(PktLen / 16) credits starting at a credit boundary, where PktLen is the
-packet length in dwords from LRH to ICRC, as the LRH carries it (bits [10:0] of bytes 4 and 5). Packets leave each VL in arrival order.
+packet length in dwords from LRH to ICRC. Admission takes PktLen from the frame start (the frame's
+length less 1), which equals the LRH PktLen (bits [10:0] of bytes 4 and 5) for every frame that is
+not dropped for a length mismatch. Packets leave each VL in arrival order.
 
 After reset VL0 owns credits 0 to 121, VL15 owns credits 122 to 127 and the other data VLs own
 none, so only VL0 carries data, as in InfiniBand. The 6 credits of VL15 hold one 256-byte
@@ -221,6 +223,11 @@ partition has fewer free credits than B, is dropped and counted (``VL15_DROPS`` 
 pointer. At its last word a good VCRC commits it and a bad VCRC rewinds the write pointer to the
 commit point and counts ``VCRC_ERRORS``. The open write counts as occupied until it is committed
 or rewound.
+
+A frame whose length differs from its LRH PktLen plus 1 is counted once, in ``VCRC_ERRORS`` at its
+end, whether it was admitted and rewound or refused at its start. Its refusal is not counted in
+``VL15_DROPS`` or ``OVERFLOW_DROPS``. Release 3.0 counted a refused frame of this kind in both
+counters. Release 3.1 corrects this by a functional ECO (Functional ECO page).
 
 The read scheduler serves VL15 first and then the data VLs in round robin among those with a
 committed packet. A packet is read to its end before another starts. Its credits are released
@@ -982,6 +989,47 @@ little margin. A stream of only 256-byte packets on eight VLs of 15 credits woul
 goal, because the flow-control frames then cost almost as much as the framing. With VL0 alone and
 its 122 credits, ``FC_THRESHOLD`` can be raised to 16 and the flow-control frames take about a
 third as much.
+
+Throughput at MTU 4096
+----------------------
+
+At an MTU of 4096 bytes a data partition needs 66 credits, so beside the 6 credits of VL15 only
+one data VL can have a partition, of at most 122 credits. The receive direction is then limited by
+that VL's credit loop and not by the lanes. A packet is read only after its commit, at one word per
+core cycle. A flow-control packet sent while the next frame is arriving counts the open write as
+occupied, while ABR does not yet count that frame, so it advertises a limit one frame lower. The
+far end can therefore keep at most two packets of up to 61 credits in flight, or one larger packet.
+One loop takes the arrival of its packets, the read-out of the last one, the fixed round trip of
+about 50 ns and about 40 ns for the flow-control frame to wait behind an outgoing data frame.
+
+.. list-table:: Receive rate at MTU 4096, one data VL of 122 credits
+   :header-rows: 1
+
+   * - B (credits)
+     - packets per loop
+     - loop at 941 ps (ns)
+     - rate at 941 ps (Gb/s)
+     - loop at 800 ps (ns)
+     - rate at 800 ps (Gb/s)
+   * - 50
+     - 2
+     - 790
+     - 64.8
+     - 762
+     - 67.2
+   * - 66
+     - 1
+     - 676
+     - 50.0
+     - 639
+     - 52.9
+
+The second workload of the testbench (``bench_gbps_mtu4096``) sends packets of 33 to 66 credits
+on VL0 in both directions at once and reports the lower of the lane and crossbar rates. It should
+therefore lie between the two rows, about 50 to 67 Gb/s, and higher at the fast grade, whose
+read-out is shorter. The transmit direction alone, into a far end that reads at once, runs near
+the line rate. The figure has no limit. A receive rate near 100 Gb/s at this MTU would need a
+second partition of 66 credits, which the 128 credits of the buffer cannot hold beside VL15.
 
 Floorplan
 =========

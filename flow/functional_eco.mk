@@ -33,8 +33,14 @@ $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.md5
 	python3 flow/eco_source.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)
 
 # synthesis of the patched RTL with the release's settings, in a flow folder of its own
-.PHONY: eco-source eco-synth eco-diff eco-layout eco-layout-bad
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-layout-bad grade-design-eco
 eco-source: $(ECO_SOURCE)/design.json
+
+# the base grade's design file of the patched copy
+GRADE_DESIGN_ECO_BASE = build/grades/design_eco_base.json
+grade-design-eco: $(ECO_SOURCE)/design.json
+	mkdir -p $(dir $(GRADE_DESIGN_ECO_BASE))
+	python3 scripts/grade_design.py $(ECO_SOURCE)/design.json 0.941 $(GRADE_DESIGN_ECO_BASE)
 
 eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
