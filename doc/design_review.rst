@@ -11,7 +11,8 @@ layout by an ECO. Rows 33 to 38 are the findings of a review of the plan for rel
 layout of the same function and abstract with less hold-fix area, insertion delay, leakage and
 power, and rows 39 to 48 are weaknesses found while it was built. Rows 49 to 54 are the findings
 of a review of the plan for release 3.0, a fast grade of the core clock on the same abstract, and
-rows 55 to 60 are weaknesses found while it was built. Every fix is part of the specification.
+rows 55 to 61 are weaknesses found while it was built. Rows 62 and 63 are faults that the cases at
+the full MTU of release 3.1 found in release 3.0. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +514,24 @@ rows 55 to 60 are weaknesses found while it was built. Every fix is part of the 
        as a weakness.
      - ``make destriper-bad``, ``make lane-fifo-sync-bad``, ``make config-decoder-bad`` and
        ``make lane-aligner-bad`` in ``make test``; run r29.
+   * - 62
+     - A data frame whose LRH PktLen understates its length is refused at its start for lack of
+       credits, since admission takes the frame's own length, and counted in ``OVERFLOW_DROPS``
+       as well as in ``VCRC_ERRORS`` at its end, so one frame moves two counters. The
+       specification took B from the LRH and did not say how such a frame is counted.
+     - minor
+     - Release 3.1 counts a refusal only when the packet's LRH length check passes, by a
+       functional ECO on release 3.0's layout (one spare gate). The specification now takes B
+       from the frame start and counts such a frame once, in ``VCRC_ERRORS``.
+     - crc_errors run, the frame of 1,056 dwords whose LRH gives 32 (fails on release 3.0, run
+       r30); the configured fault ``length_drop_undone``.
+   * - 63
+     - A VL freed by a flow-control packet while it asks alone is granted through the table walk
+       about 2.3 core cycles later than the flow-control bound with one row read allows, with the
+       high-priority table valid and the walk's current entry on another VL.
+     - open
+     - Under study (verification page, section Cases at the full MTU).
+     - config run, case mtu1024 (fails on release 3.0, run r30).
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

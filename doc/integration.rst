@@ -464,6 +464,11 @@ the block's ``core_clk`` insertion delay, which the timing models give per corne
      - 199 to 242
      - 161 to 195
 
+In the functional mode (``test_mode`` low) the chip must hold ``test_clk`` at a constant level.
+The clock muxes then pass only the functional clocks, and the shift-mode tree and its delay lines
+draw no dynamic power. Every functional simulation of the block holds ``test_clk`` low, and the
+power figures of release 3.1 assume it. ``test_clk`` runs only in the shift mode.
+
 The models give the latency to the registers at the ports. Over all registers the trees stay
 within 62 ps of skew (sign-off) and 349 ps of insertion delay, the latter in shift mode at SS
 against the specification's 350 ps (``make own-checks``, run r10).

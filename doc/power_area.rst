@@ -19,7 +19,8 @@ Workload activity
 
 Switching activity comes from a gate-level simulation of the routed netlist running the
 testbench's workload (``+test=workload``, ``+period_ns=0.941``), which ``tools/workload_activity.sh``
-runs and ``make workload-activity`` calls. The cell models are read from the typical Liberty of
+runs and ``make workload-activity`` calls. From release 3.1 on, ``test_clk`` is held low in the run,
+as the chip holds it in the functional mode. The cell models are read from the typical Liberty of
 the LVT, RVT and SLVT libraries, the clock gates take the testbench's model and the macros their
 behavioural models. The simulator writes a SAIF file of every net and cell pin under
 ``wezen_ll_tb.dut`` over the whole run, from reset through bring-up, the single-VL case, both
@@ -421,3 +422,78 @@ combinational logic 124.6 uW, the hold cells 8.3 uW and the spare cells 3.2 uW.
 The registers grew by the pipeline flops of the crossbar ports (267 flops, from 13,796 to
 14,063), the repair buffers by the buffering that 800 ps asks on long nets, and the logic fell
 as synthesis at 800 ps drew the function in 44,435 cells, against 44,916 at 941 ps. Threshold swaps change no area. The total stays under the bar of 10,006.28 um2.
+
+Release 3.1
+===========
+
+Release 3.0's workload ran ``test_clk`` at 5 ns, so the shift-mode delay lines and the test clock's
+port buffer toggled in the functional power. Release 3.1's testbench holds ``test_clk`` low in
+every functional run. Run r30 measured both runs of the workload on release 3.0's final netlist,
+the same netlist and parasitics for both columns, with ``scripts/saif_toggles.py`` for the
+activity::
+
+    python3 scripts/saif_toggles.py AFTER.saif --before BEFORE.saif --group "test clock tree=test_clk,test_clock_*"
+
+.. list-table:: Workload activity at 941 ps, release 3.0's netlist (run r30)
+   :header-rows: 1
+
+   * - figure
+     - ``test_clk`` at 5 ns
+     - ``test_clk`` low
+   * - run length (us)
+     - 24.215
+     - 24.293
+   * - toggles of all nets of the block
+     - 184,562,412
+     - 185,155,084
+   * - toggles per ns
+     - 7,621.90
+     - 7,621.79
+   * - toggles of the 17 nets of the test clock tree
+     - 164,645
+     - 0
+
+Twenty nets stop toggling: ``test_clk``, its port buffer's output, the 16 nets of the delay lines
+and two logic nets that toggled twice each. The bench starts one process less, so its random draw
+and the workload's traffic move a little, which is why the run is 78 ns longer, those two nets stay
+still and five others toggle twice.
+
+.. list-table:: Power at TT on the workload, release 3.0's netlist (run r30), mW
+   :header-rows: 1
+
+   * - group
+     - base grade, ``test_clk`` at 5 ns
+     - base grade, ``test_clk`` low
+     - fast grade, ``test_clk`` at 5 ns
+     - fast grade, ``test_clk`` low
+   * - clock tree
+     - 6.8174
+     - 6.8131
+     - 7.7741
+     - 7.7698
+   * - registers
+     - 14.5182
+     - 14.5213
+     - 16.3377
+     - 16.3423
+   * - combinational logic
+     - 5.5544
+     - 5.5560
+     - 5.8450
+     - 5.8496
+   * - hold cells
+     - 0.3734
+     - 0.3738
+     - 0.3748
+     - 0.3752
+   * - standard cells
+     - 27.2638
+     - 27.2646
+     - 30.3319
+     - 30.3372
+
+The test clock tree took 4.3 uW of the clock tree's power at both grades. The totals move by less
+than that, and upward, with the workload's traffic. Release 2.0's bar of 27.489 mW at the base grade
+holds either way. The figures of release 3.1's final database are those of the README's table of
+targets.
+

@@ -123,6 +123,117 @@ survivors as in r10).
    * - slips of the elastic buffers in the ppm run, gaps added and gaps taken out
      - 6 and 6
 
+Cases at the full MTU
+---------------------
+
+Release 3.0's bench sent no frame longer than 161 dwords. Release 3.1's bench adds cases at MTUs of
+1024, 2048 and 4096 bytes to ten of the twelve runs, each after the run's own sequence, so that
+every case, check and bound of release 3.0 stays as it was. The cases were written from the
+specification and the interface document, without the RTL. The MTU cases are model cases played
+against the far-end partner, which also sends every packet of the case to the block, so the
+model's receive file is checked at the partner and on the crossbar receive stream at once. In
+each of them the crossbar and the partner stop reading until every listed partition is full, and
+the block must then have granted exactly the partition, and the partner must have sent exactly
+the partition, while the next packet of each VL waits for credit on both sides. At an MTU of 4096
+only one data partition of 66 credits fits beside VL15, so those cases take one data VL at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - cases added
+   * - config
+     - mtu1024: MTU 1024 (code 3), VLs 0 to 5 at 18 credits with a partition end in every bank,
+       ``FC_THRESHOLD`` 1, packets of 6 to 288 dwords with and without a GRH, two VL15 packets
+       that fill its 6 credits
+   * - vl15
+     - mtu2048: MTU 2048 (code 4), VL6 at 34 and VL7 at 68 credits, VL15 moved to credit 0,
+       packets of 6 to 544 dwords that wrap at partition ends in banks 1 and 3, a 96-dword VL15
+       packet that takes all 6 credits
+   * - grants
+     - mtu4096_vl0 to mtu4096_vl7: MTU 4096 (code 5), one data VL at a time (66 credits, 122 for
+       VL7) at bases that put the partition ends in every bank, a packet of 1,056 dwords that
+       fills the partition, a 1-credit packet and a second packet of 1,056 dwords that wraps, 4 KB
+       payloads with and without a GRH, a VL15 packet with a GRH. Then the partner sends a
+       66-credit packet into the 56 free credits of VL7 and a packet for VL3, which has no
+       partition. Both must be dropped and counted in ``OVERFLOW_DROPS``, and a further 66-credit
+       packet must follow once the partner's FCTBS has returned the credits.
+   * - tables
+     - high_limit_one and high_limit_two: ``HIGH_LIMIT`` 1 and 2 with packets of 33 to 66
+       credits, two VLs of weight 1 in each table, the partner's credit open, every grant against
+       the model's order
+   * - xbar_gap
+     - the MTU 4096 workload: MTU 4096 written with the link up, VL0 alone on 122 credits, packets
+       of 518 to 1,056 dwords from the crossbar and the partner at once, sparse VL15. It prints
+       ``FIGURE gbps_mtu4096``, the lower of the lane and crossbar rates, which has no bar
+       (specification, section Throughput at MTU 4096).
+   * - lane_errors
+     - VL0 at 122 credits and MTU 4096, blocked for credit three times and freed by a
+       flow-control frame that the partner sends right behind a 4 KB frame, each grant within the
+       flow-control bound. A lane of the partner then stops inside a 4 KB frame, the link trains
+       again without a frame error, VL0 is granted within 400 ns of the link-up, and a 4 KB packet
+       that the partner sends as it comes up is delivered. Last, the block sends 4 KB frames back
+       to back to a partner with open credit while it reads packets of 17 credits, and a
+       flow-control frame of VL0 that falls due inside a data frame must follow right behind it,
+       at least four times in 2.5 us.
+   * - crc_errors
+     - three 4 KB frames from the partner with one bit flipped in dword 0, 528 and 1,055, and a
+       fourth with a bad VCRC, dropped and counted while the link stays up. A frame of 1,056
+       dwords with a good VCRC whose LRH gives 32 dwords, behind a held 4 KB packet, must be
+       counted once in ``VCRC_ERRORS`` and not in ``OVERFLOW_DROPS``. Three flow-control packets
+       with a bad LPCRC right behind a 4 KB frame, each offering VL0 600 credits, free nothing, and
+       the block's next flow-control packet offers exactly the partition.
+   * - resets
+     - the transmit reset and each lane reset in the middle of a 4 KB frame, with a packet of 200
+       dwords held by a stalled crossbar and the next 4 KB packet waiting. The crossbar reads again
+       from the first cycle after the reset, the held packet must arrive within 600 ns, the rest
+       of the cut packet must be taken within its words plus 20 cycles of the link-down, VL0 must
+       be granted within 400 ns of the link-up, and no counter but ``LINK_DOWNS`` may move.
+   * - abort
+     - a core reset inside a 4 KB frame, with the configuration packets that write ``MTU`` again
+       requested in the first cycle after ``xbar_tx_abort`` falls, the first granted within 8
+       cycles, and ``LINK_DOWNS`` still 0
+   * - skew
+     - the model case mtu_4096 (packets of 64 to 66 credits, one corrupted on the lanes) with lane
+       3 put back 33.2 ns behind lane 0, the largest skew that the deskew depth takes, compared
+       frame by frame, with at least one marker stripe inside a 4 KB frame
+
+The bench's shared parts changed as follows. ``do_case`` can play a case against the partner in
+both directions (``case_mirror``, ``case_far``), skips the retraining when a case changes no
+partition, and names the classes never granted when a case fails. The model accepts ``grh=1``
+(LNH 3, and 10 more dwords for a payload length) and ``far_end open``, which drops the partition
+checks for a far end whose credit is always open, and writes settings that change no partition
+with the link up. The hex files of the six earlier cases are unchanged. The run ppm has no case
+at the full MTU.
+
+The new checks were seen to fail on bad inputs of the bench's own, in scratch copies that were not
+committed: a partition one credit short, a dword changed in a receive file, two grants swapped in a
+grants file, a missing reference file, and thirteen faults in a copy of the bench, of which twelve
+failed as intended. The ``VCRC_ERRORS`` check of the LRH step and the preconditions of the cases
+(a VL not blocked, the partner not inside its frame, the partner still up, the receive buffer not
+idle) were not made to fail.
+
+Release 3.0's RTL fails two of the new cases, at both grades (run r30):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - failing line at 0.8 ns
+   * - crc_errors
+     - ``31327.341 ns BENCH ERROR: frame longer than its LRH packet length, which gives 2 credits,
+       moved OVERFLOW_DROPS from 1 to 2``, and the run's counter check at 34290.541 ns for the same
+       frame
+   * - config
+     - ``22745.741 ns BENCH ERROR: VL 5 freed by an FC packet at 22731.615 ns and not granted
+       within 13.903 ns`` (case mtu1024)
+
+The first is a fault of the design, corrected by release 3.1's functional ECO (Functional ECO page,
+section Release 3.1). The second is an existing check of release 3.0's bench that no earlier run
+had armed in this state of the table walk (section Flow-control bound).
+
 Link partner
 ------------
 
