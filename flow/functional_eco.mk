@@ -1,8 +1,8 @@
 # Functional ECO on the signed-off layout. The patches in eco/ are applied to a copy of the sources
 # under build/, which is synthesized with the release's settings, compared with the placed netlist,
 # and the difference is made on the release's database. Release 1.1 was made this way on the 1.0
-# layout; its patch has since been folded into the sources, so eco/ holds no patch until the next
-# ECO, and every target here then stops rather than pass on an empty difference.
+# layout, and release 3.1 on release 3.0's. With no patch in eco/ every target here stops rather
+# than pass on an empty difference.
 ECO_BUILD ?= build/eco
 ECO_WORK = $(abspath $(ECO_BUILD))
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
