@@ -14,26 +14,32 @@ cells), and ten macros, with every flop on one of eight scan chains.
 The picture is the routed layout of release 3.0 from run r27, drawn by `make signoff`. The
 placement by unit is in [runs/r27-units.png](runs/r27-units.png).
 
-**Status: signed off, release 3.0.** Release 3.0 closes the block with `core_clk` at 800 ps in
-every mode and corner, behind release 2.0's abstract (outline, pins, pin order and supply pins),
-and the same layout is signed off at 941 ps for the base grade. The measurement of release 2.0's
-RTL at 800 ps (run r21) found the crossbar ports holding 139 of the 141 endpoints under the 60 ps
-margin that the specification keeps for a later ECO, and their drift stopped the leakage
-recovery. The crossbar input now registers its word every cycle and its handshake apart, ahead of
-a three-entry buffer, and the crossbar output chooses its next word without `xbar_rx_ready`. The
-leakage stage also moves SLVT cells back, allows 1.5 ps of drift near its margin and times its
-result in fresh sessions, and an SLVT budget derived from the leakage bar is checked before
-routing. Run r27, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 3491481 with an
-empty build folder, gave SIGNOFF PASS for both grades: the fast grade's configuration
-`signoff/wezen_ll.toml` (30 checks passed) and the base grade's `signoff/wezen_ll_base.toml` (29
-checks passed), each with the frozen check of release 2.0's abstract and a goal on its own
-period, and every own check passed with its bad input failing as it must. The SLVT budget's bad
-input, which `make signoff` did not yet run, was run by hand on r27's build and refused both its
-inputs. Run r28 rebuilt the same layout with the same call on a new machine at 2971a60, now with
-the SLVT budget's bad input, and wrote the same rows. The release runs (`signoff run ...
---release`) on a clean checkout of 6f73b1b with r28's build gave SIGNOFF PASS for both grades
-with nothing open (31 and 30 checks passed). CI (`make test`) passed from a clean clone with an
-empty HOME in 11 min 17 s at 7cb0ad4, with the own testbenches of the second mutant draw.
+**Status: release 3.0 is signed off (c2541f1); release 3.1 is under way and not signed off.**
+Release 3.0 closes the block with `core_clk` at 800 ps in every mode and corner, behind release
+2.0's abstract (outline, pins, pin order and supply pins), and the same layout is signed off at
+941 ps for the base grade (runs r27 and r28, SIGNOFF PASS for both grades, release runs with
+nothing open). Its testbench sent no frame longer than 161 dwords. Release 3.1's testbench adds
+cases at MTUs of 1024, 2048 and 4096 bytes to ten of its twelve runs, a second workload at MTU 4096
+with its own figure (`bench_gbps_mtu4096`), and holds `test_clk` low in every functional run
+(verification page, section Cases at the full MTU). On release 3.0's RTL two cases fail at both
+grades (run r30):
+
+- crc_errors: a frame whose LRH understates its length is refused at its start and counted in
+  `OVERFLOW_DROPS` as well as in `VCRC_ERRORS`. Release 3.1 corrects this by a functional ECO on
+  release 3.0's final database (`eco/release_3_1.patch`): one spare AO22 gate and one gate input
+  moved in the metal layers, no cell added, removed, resized or moved. Its sign-off
+  configurations (`signoff/wezen_ll_eco.toml` at the fast grade, `signoff/wezen_ll_eco_base.toml`
+  at the base grade) keep release 3.0's layout frozen and pass every check that the next case
+  leaves open, including setup and hold at SS, TT and FF in both modes, the frozen layout, the
+  goals on the patch's size and the fault that takes the change back out (run r31).
+- config: a VL freed by a flow-control packet while it asks alone is granted through the table
+  walk about 2.3 core cycles past the testbench's bound, because the walk chooses its row three
+  register stages after the eligibility changes, where the specification says the same cycle. The
+  drafted fix removes register stages, which the functional ECO stage cannot make on the routed
+  layout. The case stays in, and `signoff/pending` lists it with the gate-level runs, the coverage
+  and the mutant draws that a failing run stops, so both configurations of release 3.1 read
+  SIGNOFF OPEN. Coverage and mutants were measured on a scratch copy with the drafted fix (run
+  r30).
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -130,8 +136,16 @@ main ones are:
   both grades by the FIFO's own testbench (`make lane-fifo`). A second draw of mutants (run r29)
   left six survivors: two are equivalent, and the own testbenches of the destriper, the lane
   FIFO, the lane aligner and the configuration decoder catch the other four.
-- The locked testbench sends no frame longer than 161 dwords, so frames of an MTU of 1024 and up
-  reach only the destriper's own testbench.
+- Frames of 1,057 dwords reach the receive buffer on one data VL at a time, because at an MTU of
+  4096 only one data partition fits beside VL15, so arbitration among VLs at that MTU is tested
+  only through the transmit side (HIGH_LIMIT cases with the far end's credit open). The run ppm
+  has no case at the full MTU.
+- A VL freed by a flow-control packet while it asks alone is granted through the table walk about
+  2.3 core cycles past the testbench's bound (case mtu1024 of the config run, design review row
+  63). The walk chooses its row three register stages after the eligibility changes, where the
+  specification says the same cycle. The fix, drafted as an RTL patch in run r30, removes register
+  stages, which the functional ECO stage cannot make on the routed layout, so it waits for a new
+  layout, and the case stands in `signoff/pending`.
 - Port hold cells are most of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit.
 - The Vt stage lets an endpoint near or under its 60 ps margin lose 1.5 ps, because the crossbar
@@ -140,8 +154,6 @@ main ones are:
   one release 2.0 asked for (integration notes, section Power).
 - The flow's own timing does not see the slew of nets held constant in both modes (`scan_en`,
   `test_mode`); the sign-off electrical check does, and the swap keeps those trees' threshold.
-- The testbench keeps `test_clk` toggling during the workload, so the shift-mode delay lines count
-  toward the functional power.
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
   walker only, and only the probe runs (`make probes`) show that it is still reached.
 - The sign-off DRC deck runs on 48 of the die's 240 windows in a run. Four further draws (seeds 2
@@ -159,8 +171,10 @@ The test command, which CI runs, is:
 
     make test
 
-It runs three groups side by side: the sign-off command's checks of the RTL and the testbench at
-the fast grade (lock, design, bench, coverage, mutants); the four-state check and its bad input,
+It runs three groups side by side: the sign-off command's checks of the released RTL and the
+testbench at the fast grade (lock, design, bench, coverage, mutants), on the copy of the sources
+with the functional ECO's patch that `make eco-source` writes under `build/eco/src`; the four-state
+check and its bad input,
 the reference model's case check, the probe runs at both grades, and the own testbenches of the
 transmit lane FIFO, the destriper, the receive lane aligner and the configuration decoder, each
 with its bad inputs; and
@@ -192,7 +206,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make power-groups` | standard-cell power at TT on that activity at the base grade by group (clock tree, registers, combinational logic, hold and spare cells) and leakage at TT and SS, with the macros apart; limits from `POWER_TT_MAX_MW`, `LEAKAGE_TT_MAX_UW` and `LEAKAGE_SS_MAX_UW`; `make power-fast` gives the fast grade's power; `make power-groups-bad` shows it refusing an all-SLVT copy and activity read at the wrong scope |
 | `make area-classes` | cell area by class, and the standard-cell area with and without hold and spare cells; limits from `AREA_BASE_MAX_UM2` and `AREA_TOTAL_MAX_UM2`; `make area-classes-bad` shows it refusing a copy padded with buffers |
 | `make picture unit-picture` | the routed layout and the placement by unit |
-| `make signoff` | everything above from the RTL, the sign-off runs of both grades side by side (`signoff/wezen_ll.toml` and `signoff/wezen_ll_base.toml`, whose design file `make grade-design` writes) and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan shift, power and area, four-state), each with its bad input |
+| `make signoff` | everything above from the RTL: release 3.0's layout, release 3.1's functional ECO on it, the sign-off runs of release 3.1 at both grades side by side (`signoff/wezen_ll_eco.toml` and `signoff/wezen_ll_eco_base.toml`, whose design file `make grade-design-eco` writes) and the own checks on the ECO's database (skew and insertion, hold-fix area, Vt mix, scan shift, power and area, four-state on both RTLs), each with its bad input. Release 3.0's own configurations (`signoff/wezen_ll.toml`, `signoff/wezen_ll_base.toml`) judge the layout without the ECO |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
 | `make model` | the Murphi models of the credit protocol (outside CI, about 4 minutes) |
 | `make cases` | regenerates the reference model's expected streams in `tests/cases/` |
@@ -212,5 +226,5 @@ the content of its inputs changes: the settings of each stage stand in a file of
 - [doc/clock_insertion.rst](doc/clock_insertion.rst): insertion delay and skew, and the stages of the latest sink's path
 - [doc/power_area.rst](doc/power_area.rst): standard-cell power, leakage and cell area by class, and release 1.1's figures
 - [doc/leakage.rst](doc/leakage.rst): the Vt swap after the hold ECO, its margins and results
-- [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1 and its sign-off configuration
+- [doc/eco.rst](doc/eco.rst): the functional ECOs of releases 1.1 and 3.1 and their sign-off configurations
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something
