@@ -4,13 +4,16 @@ Verification
 
 The block is verified by a self-checking top-level testbench (``tb/wezen_ll_tb.sv``) written from
 the specification, by a reference model (``model/wezen_ll_model.py``) whose expected streams the
-testbench reads for six cases, by two Murphi models of the credit protocol, and by the sign-off
+testbench reads for nineteen cases, by two Murphi models of the credit protocol, and by the sign-off
 command's checks of coverage, mutants, gate-level simulation and equivalence. Own checks cover
 what the command does not: the four-state run after reset, the scan shift through every chain and
 the probe runs, which bind probes into the design.
 
-This page describes the testbench and model of release 1.1, which releases 2.0 and 3.0 keep. The
-testbench is locked with the specification's limits. It takes the core clock's period from the
+This page describes the testbench and model of release 1.1, which releases 2.0 and 3.0 keep, and
+the cases at the full MTU that release 3.1 adds (section Cases at the full MTU). The lock of the
+specification held the testbench up to release 3.0 and now holds the limits alone. Every case,
+check and bound of release 3.0's testbench stays. The testbench holds ``test_clk`` low in every
+run, as the chip holds it in the functional mode. It takes the core clock's period from the
 sign-off command (``+period_ns``), so the fast grade's configuration runs it at 0.8 ns and the base
 grade's at 0.941 ns, and every run, the two fixed latencies in core cycles and ``bench_gbps`` are
 judged at both. The committed ``rtl``, ``tb``, ``model`` and
@@ -649,6 +652,42 @@ testbench of its module, which ``make test`` runs with the mutant as its bad inp
   reset is released only by registers clocked by ``core_clk``, so the release always comes at an
   edge that clears it. The only asynchronous release is a rise of ``scan_en``, which the
   specification allows only in shift mode.
+
+Draws with the cases at the full MTU
+------------------------------------
+
+Release 3.1's configurations judge no mutant while the config run fails with no mutant on (section
+Cases at the full MTU), so the draws of run r30 used a scratch copy of the sources with the ECO's
+patch and the drafted fix of the table walk, on which all twelve runs pass. The walk's module text
+differs from the release's in the three changed stages only.
+
+.. list-table:: Mutants caught with the cases at the full MTU (run r30, scratch copy)
+   :header-rows: 1
+
+   * - draw
+     - fast grade, all
+     - fast grade, control
+     - base grade, all
+     - base grade, control
+   * - the configuration's
+     - 27 of 30
+     - 19 of 20
+     - 28 of 30
+     - 19 of 20
+   * - seed 2
+     - 29 of 30
+     - 16 of 20
+     - 29 of 30
+     - 16 of 20
+
+The configuration's draw leaves the survivors of release 3.0 at the fast grade: the lane FIFO's
+read pointer bit (caught by ``make lane-fifo-bad``), the inverted clock of a deskew entry's clock
+gate, the constant of the event counter's saturation, and the lane aligner's write with its state
+compare stuck at 1. Of the six survivors of run r29's second draw, the destriper's frame count bit
+8 is now caught by the testbench itself, in the runs with frames of 256 dwords and more. The lane
+FIFO's synchronizer, the configuration decoder's report flag and the lane aligner's training count
+still survive the testbench and are caught only by their own testbenches, and the two equivalent
+mutants survive as before.
 
 Fault found by the partner
 ==========================

@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(runs r27 and r28, release 3.0, one block of rows for each grade's configuration, the same in both runs; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(runs r27 and r28, release 3.0, one block of rows for each grade's configuration, the same in both runs; run r31, release 3.1's ECO configurations of both grades; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -334,3 +334,25 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - as r27
      - as r27
      - `second draw of mutants and DRC windows <r29-second-draw.rst>`_
+   * - r30 cases at the full MTU on release 3.0, planted faults, walk latency diagnosed
+     - 01cbe52 and b816490 (layout), 1c9bcf0 (bench), 4a59c09 (faults)
+     - layout of release 3.0 rebuilt twice to the same files; bench on release 3.0's RTL fails crc_errors and config at both grades; 13 planted faults each fail their run
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - as r27
+     - as r27
+     - as r27
+     - `cases at the full MTU on release 3.0 <r30-full-mtu-bench.rst>`_
+   * - r31 release 3.1's functional ECO on release 3.0
+     - f85c974 (patch)
+     - ECO on 8_vt: 1 spare gate, 1 input moved, 5 nets rerouted; both ECO configurations pass all but the config case and what follows from it
+     - core_clk +13.8 at SS, fast grade (``make eco-layout``)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 43,340 (synthesis of the patched copy), 56,037 placed
+     - 9,540.1 (sign-off cell area)
+     - `functional ECO of release 3.1 <r31-length-drop-eco.rst>`_

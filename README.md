@@ -11,8 +11,9 @@ cells), and ten macros, with every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of release 3.0 from run r27, drawn by `make signoff`. The
-placement by unit is in [runs/r27-units.png](runs/r27-units.png).
+The picture is the routed layout of release 3.1's ECO database from run r31, drawn by `make
+signoff`: release 3.0's layout with one spare gate reconnected in the metal layers. The placement
+by unit of release 3.0 is in [runs/r27-units.png](runs/r27-units.png).
 
 **Status: release 3.0 is signed off (c2541f1); release 3.1 is under way and not signed off.**
 Release 3.0 closes the block with `core_clk` at 800 ps in every mode and corner, behind release
@@ -50,9 +51,10 @@ grades (run r30):
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
-limits file. The lock of the specification now also holds the testbench of release 1.1, so the
-lock item of a run at 1.0 or 1.1 fails beside today's lock (run r12 shows it at 7f72353); every
-other item is judged as it was.
+limits file. The lock of the specification held the testbench of release 1.1 from release 1.1 to
+release 3.0, so the lock item of a run at 1.0 fails beside that lock (run r12 shows it at 7f72353).
+It now holds the limits alone, so that the testbench can grow with the cases at the full MTU;
+every other item is judged as it was.
 
 Figures that rest on the macros' typical-only views (paths through them, power, IR drop) are
 estimates. The RTL of release 1.0 was frozen at 8797f40. Later changes each name their reason in
@@ -96,6 +98,28 @@ scripts that `make signoff` runs on the final database.
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
+## Release 3.1 so far
+
+Release 3.1 is release 3.0's layout with the functional ECO of `eco/release_3_1.patch`. Its
+figures below come from one `make signoff SIGNOFF_ARGS=--record` on the build folder of this
+machine at 5da16be, after runs r30 and r31, and from the scratch copy of run r30 where a failing
+run stops the sign-off command's own count. Every figure of the table above that is not listed
+here is unchanged.
+
+| figure | limit | measured | run, commit |
+|---|---|---|---|
+| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 10 (goals) | 0, 0, 0, 0; 5 (one spare AO22 used, one gate input moved) | r31 (sign-off, both grades), 5da16be |
+| setup at SS, fast grade, worst core path | slack >= 0 | +13.8 ps, through the ECO's spare; +52.1 ps before the ECO | r31 (`make eco-layout`), f85c974 |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off) | r31, 5da16be |
+| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r31 (sign-off bench), 5da16be |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 and 95.2 Gb/s, unchanged | r31 (sign-off bench), 5da16be |
+| standard-cell power on the workload at TT with `test_clk` held low | at most 27.489 mW at the base grade | 27.265 mW at the base grade, 30.338 mW at the fast grade (release 3.0: 27.264 and 30.332 with `test_clk` running) | r31 (own script), 5da16be |
+| power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade | r31 (sign-off), 5da16be |
+| coverage, lines and branches | 90% | 98.7%, 98.8% (scratch copy) | r30 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; seed 2: 29 of 30 and 16 of 20 at both (scratch copy) | r30 |
+| the testbench's runs on the RTL | under 40 s in all | 38.4 s at the fast grade, 33.3 s at the base grade, on a loaded machine | r31 (sign-off) |
+| CI (`make test`) from a clean clone with an empty HOME | 20 minutes | 9 min 10 s at 5da16be, with the mutant check stopped early by the failing run; the same function group with mutants took 10 min 16 s on the scratch copy | r30 |
+
 ## Release 3.0 against release 2.0
 
 | figure | release 2.0 (r20) | release 3.0 (r27) |
@@ -122,20 +146,26 @@ uW at SS, because the Vt stage kept more cells LVT on the paths that 800 ps leav
 
 ## Open items and known weaknesses
 
-One own item is open and stands in `signoff/pending`: under the kept outline of releases 1.1 and
-2.0, the netlist of release 3.0 reads 55.50% at the floorplan, 0.50 points beyond the floorplan
-check's window of 54 plus or minus 1. Synthesis keeps its settings and nothing is padded or cut to
-hold it, so the floorplan and cell-mix checks print the item as pending. The sign-off command's
-items are all closed in both grades. What the checks leave, and weaknesses found by the bench, by
-probes or by reading, are listed in full on the verification page and in the design review; the
-main ones are:
+Two items stand in `signoff/pending`. The config run's case mtu1024 fails on release 3.0 and on
+release 3.1's ECO (next list), with the gate-level runs, coverage and mutants that a failing run
+stops, so release 3.1's configurations read SIGNOFF OPEN. The own item: under the kept outline of
+releases 1.1 and 2.0, the netlist of release 3.0 reads 55.50% at the floorplan, 0.50 points
+beyond the floorplan check's window of 54 plus or minus 1. Synthesis keeps its settings and
+nothing is padded or cut to hold it, so the floorplan and cell-mix checks print the item as
+pending. Release 3.0's own sign-off items are all closed in both grades with its own testbench.
+What the checks leave, and weaknesses found by the bench, by probes or by reading, are listed in
+full on the verification page and in the design review; the main ones are:
 
 - Four mutants survive at the fast grade (27 of 30 and 19 of 20 caught) and three at the base
-  grade; the testbench is locked, and the survivors' reasons are on the verification page. The
-  fast grade's own survivor, a stuck bit of a transmit lane FIFO's read pointer, is caught at
-  both grades by the FIFO's own testbench (`make lane-fifo`). A second draw of mutants (run r29)
-  left six survivors: two are equivalent, and the own testbenches of the destriper, the lane
-  FIFO, the lane aligner and the configuration decoder catch the other four.
+  grade, with the cases at the full MTU as with release 3.0's testbench; the survivors' reasons
+  are on the verification page. The fast grade's own survivor, a stuck bit of a transmit lane
+  FIFO's read pointer, is caught at both grades by the FIFO's own testbench (`make lane-fifo`).
+  The second draw (seed 2) now leaves five survivors at both grades: the cases at the full MTU
+  catch the destriper's, two are equivalent, and the own testbenches of the lane FIFO, the lane
+  aligner and the configuration decoder catch the other three. These draws ran on a scratch copy
+  with the drafted walk fix (run r30).
+- The functional ECO's path through its spare gate has +13.8 ps of setup at SS at the fast grade,
+  against the 60 ps that the specification keeps for a later ECO.
 - Frames of 1,057 dwords reach the receive buffer on one data VL at a time, because at an MTU of
   4096 only one data partition fits beside VL15, so arbitration among VLs at that MTU is tested
   only through the transmit side (HIGH_LIMIT cases with the far end's credit open). The run ppm
