@@ -21,7 +21,18 @@ Bench on release 3.0
             note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
     figures: bench_gbps=95.1 bench_gbps_mtu4096=65.4
 
-The ten other runs pass, and ``bench_gbps`` is unchanged. The two failures repeat at 0.941 ns.
+The ten other runs pass, and ``bench_gbps`` is unchanged. The two failures repeat at 0.941 ns and
+on release 3.0's synthesized and final netlists, from every start, at both grades (at 5776b2d, with
+``signoff/pending`` in place)::
+
+    signoff run signoff/wezen_ll.toml -D work=build/flow --only bench,gatesim -j 5
+    OPEN  bench        19 of 21 items passed, 423 s
+    OPEN  gatesim      20 of 24 items passed, 577 s
+    signoff run signoff/wezen_ll_base.toml -D work=build/flow --only bench,gatesim -j 5
+    OPEN  bench        19 of 21 items passed, 416 s
+    OPEN  gatesim      20 of 24 items passed, 574 s
+
+The four open items of gatesim are crc_errors and config on each netlist.
 
 .. list-table::
    :header-rows: 1
