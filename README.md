@@ -30,9 +30,9 @@ grades (run r30):
   release 3.0's final database (`eco/release_3_1.patch`): one spare AO22 gate and one gate input
   moved in the metal layers, no cell added, removed, resized or moved. Its sign-off
   configurations (`signoff/wezen_ll_eco.toml` at the fast grade, `signoff/wezen_ll_eco_base.toml`
-  at the base grade) keep release 3.0's layout frozen and pass every check that the next case
-  leaves open, including setup and hold at SS, TT and FF in both modes, the frozen layout, the
-  goals on the patch's size and the fault that takes the change back out (run r31).
+  at the base grade) keep release 3.0's layout frozen and pass every check but those that the
+  next case holds open, among them setup and hold at SS, TT and FF in both modes, the frozen
+  layout, the goals on the patch's size and the fault that takes the change back out (run r31).
 - config: a VL freed by a flow-control packet while it asks alone is granted through the table
   walk about 2.3 core cycles past the testbench's bound, because the walk chooses its row three
   register stages after the eligibility changes, where the specification says the same cycle. The
@@ -41,6 +41,11 @@ grades (run r30):
   and the mutant draws that a failing run stops, so both configurations of release 3.1 read
   SIGNOFF OPEN. Coverage and mutants were measured on a scratch copy with the drafted fix (run
   r30).
+
+`make signoff SIGNOFF_ARGS=--record` at 5da16be (run r31, on this machine's build folder, not a
+clean checkout) built the ECO and gave SIGNOFF OPEN for both configurations (26 and 25 checks
+passed), with every own check passing on the ECO's database. CI (`make test`) passed from a clean
+clone with an empty HOME in 9 min 10 s at 5da16be.
 
 | release | commit | run | verdict |
 |---|---|---|---|
