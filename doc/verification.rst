@@ -713,9 +713,19 @@ Known weaknesses
 * A training stripe with different words on its lanes, sent during training, is not tested. The
   specification asks for 8 consecutive TS2 stripes but names only a TS1 stripe as restarting the
   count, and the design restarts only on TS1.
-* The locked testbench sends no frame longer than 161 dwords (payloads up to 512 bytes), so
-  frames of an MTU of 1024 and up reach only the destriper's own testbench, not the receive
-  buffer, the crossbar output or the credit accounting.
+* Up to release 3.0 the testbench sent no frame longer than 161 dwords. The cases at the full
+  MTU of release 3.1 close that, but frames of 1,057 dwords reach the receive buffer on one data
+  VL at a time, because at an MTU of 4096 only one data partition fits beside VL15, so
+  arbitration among VLs at that MTU is tested only through the transmit side with the far end's
+  credit open. The run ppm has no case at the full MTU.
+* The check of a grant after a flow-control packet allows two core cycles for a table's row read
+  and none for the read data to reach the pick, which the specification's prefetch register needs.
+  With the drafted walk fix the config run passes it with 0.49 ns to spare at 0.8 ns and 0.07 ns at
+  0.941 ns, only because the flow-control path takes 5 of the 7 cycles that the bound allows. Some
+  of the new cases' bounds (400 ns to a grant after a link-up, 600 ns to a delivery after a reset,
+  the words of a cut packet plus 20 cycles) are the testbench's own, since the specification gives
+  no figure.
+* ``bench_gbps_mtu4096`` moves by about 3 Gb/s with the length of its window.
 * A core reset releases every undelivered packet, so the scoreboard allows their loss there.
 * Bad table parity is made only through the test bits of a row write, which invert the stored
   parity and leave the VL and the weight as written. A soft error that also changes the VL or the
