@@ -110,6 +110,14 @@ form it would move the inputs of the row mask's gates from eight flops' outputs 
 which the stage can only rebuild from spare gates (about 300 gates against 294 spares). Its timing
 was not run. The case stays in as a listed miss (``signoff/pending``).
 
+As a trial for the next release, the RTL with both patches was laid out anew with ``make vt`` in
+a scratch checkout of 5da16be with a build folder of its own, through the same flow, settings and
+kept floorplan. It reached the Vt stage with no endpoint under its margins: the hold ECO padded
+nothing, and the worst setup at SS of the functional mode at 800 ps was +22.5 ps after the swap
+(+52.1 ps in release 3.0), with hold +32.3, +19.5 and +10.7 ps at SS, TT and FF. Leakage at SS
+was 346.98 uW, SLVT 2.80% of the cells, and the synthesis had 13,975 registers, 76 fewer than
+release 3.0. No sign-off run, own check or gate-level run was made on it.
+
 Planted faults
 ==============
 
