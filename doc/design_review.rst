@@ -530,8 +530,11 @@ the full MTU of release 3.1 found in release 3.0. Every fix is part of the speci
        about 2.3 core cycles later than the flow-control bound with one row read allows, with the
        high-priority table valid and the walk's current entry on another VL.
      - open
-     - Under study (verification page, section Cases at the full MTU).
-     - config run, case mtu1024 (fails on release 3.0, run r30).
+     - None yet. The walk must choose its row in the cycle the eligibility changes, which joins
+       three register stages. On release 3.0's layout the joined logic is a 1,688 ps path against
+       800 and 941 ps (run r32), so no ECO on that database can carry the fix. The fixed RTL laid
+       out anew met the period with +22.5 ps (run r30), so the fix waits for a new layout.
+     - config run, case mtu1024 (fails on release 3.0 and release 3.1, runs r30 and r31).
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

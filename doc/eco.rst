@@ -29,6 +29,15 @@ used as a two-input OR of the inverted terms, and one gate input moved, with no 
 (section Release 3.1 on the layout). The specification (section Receive buffer) and the interface's
 register map now state that such a frame is counted once.
 
+The testbench's second failure on release 3.0, the late grant of the config run's case mtu1024,
+is not part of release 3.1's ECO. The walk must choose its row in the cycle in which the
+eligibility changes, which takes three register stages out of the arbiter and its walkers. On
+release 3.0's layout the logic between those stages, joined, is one path of 1,688 ps at SS
+(``make walk-segments``, run r32), about twice the period of either grade, before the inverters
+that the bypassed flops' inverted outputs would need. Spare gates moved in the metal layers cannot
+restructure that logic, and the ECO stage's difference refuses a patch that removes registers
+(run r30). The fix waits for a new layout, and the case stands in ``signoff/pending``.
+
 Release 1.1's change
 ====================
 

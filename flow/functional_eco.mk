@@ -190,6 +190,18 @@ include tools/eco_equiv.mk
 .PHONY: eco-equiv
 eco-equiv: $(ECO_STAMPS)/equiv.done
 
+# The walk's row choice on the signed-off layout, as the three register segments that the
+# specification's same-cycle choice would join, timed at SS in the functional mode.
+WALK_SEGMENTS = $(ECO_REPORTS)/walk_segments.rpt
+.PHONY: walk-segments
+walk-segments: $(ECO_START_ODB)
+	mkdir -p $(ECO_REPORTS)
+	TIMING_LIBERTY="$(call eco_liberty,SS)" TIMING_ODB=$(ECO_START_ODB) TIMING_SPEF=$(FINAL).spef TIMING_SDC=$(FUNC_SDC) \
+		$(PNR_EXE) -no_init -threads 1 -exit scripts/walk_segments.tcl > $(WALK_SEGMENTS).log 2>&1 \
+		|| { tail -5 $(WALK_SEGMENTS).log; exit 1; }
+	grep '^segment \|^joined ' $(WALK_SEGMENTS).log > $(WALK_SEGMENTS)
+	cat $(WALK_SEGMENTS)
+
 # runs with probes bound into the design, which the sign-off bench cannot hold
 .PHONY: probes probes-bad
 probes:

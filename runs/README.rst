@@ -356,3 +356,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 43,340 (synthesis of the patched copy), 56,037 placed
      - 9,540.1 (sign-off cell area)
      - `functional ECO of release 3.1 <r31-length-drop-eco.rst>`_
+   * - r32 the walk's row choice as an ECO, timed first
+     - c41bbfb (layout of r31's build)
+     - timing only: the three register segments of the row choice joined make a 1,688 ps path at SS, so no ECO on release 3.0's layout can meet the period
+     - as r31
+     - as r31
+     - as r31
+     - 0
+     - as r31
+     - as r31
+     - as r31
+     - `the walk's row choice as an ECO <r32-walk-eco-timing.rst>`_

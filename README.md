@@ -36,8 +36,9 @@ grades (run r30):
 - config: a VL freed by a flow-control packet while it asks alone is granted through the table
   walk about 2.3 core cycles past the testbench's bound, because the walk chooses its row three
   register stages after the eligibility changes, where the specification says the same cycle. The
-  drafted fix removes register stages, which the functional ECO stage cannot make on the routed
-  layout. The case stays in, and `signoff/pending` lists it with the gate-level runs, the coverage
+  drafted fix removes those register stages. On release 3.0's layout the logic that they would join
+  is one path of 1,688 ps at SS against periods of 800 and 941 ps (run r32), so no ECO on that
+  database can carry it, while the same RTL laid out anew met 800 ps (run r30). The case stays in, and `signoff/pending` lists it with the gate-level runs, the coverage
   and the mutant draws that a failing run stops, so both configurations of release 3.1 read
   SIGNOFF OPEN. Coverage and mutants were measured on a scratch copy with the drafted fix (run
   r30).
@@ -179,8 +180,9 @@ full on the verification page and in the design review; the main ones are:
   2.3 core cycles past the testbench's bound (case mtu1024 of the config run, design review row
   63). The walk chooses its row three register stages after the eligibility changes, where the
   specification says the same cycle. The fix, drafted as an RTL patch in run r30, removes register
-  stages, which the functional ECO stage cannot make on the routed layout, so it waits for a new
-  layout, and the case stands in `signoff/pending`.
+  stages. Joined, their logic on release 3.0's layout is a 1,688 ps path at SS (run r32), about
+  twice the period, so no ECO can carry the fix. It waits for a new layout, and the case stands in
+  `signoff/pending`.
 - Port hold cells are most of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit.
 - The Vt stage lets an endpoint near or under its 60 ps margin lose 1.5 ps, because the crossbar
@@ -233,6 +235,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make lane-fifo` | the transmit lane FIFO's own testbench at both grades' core clocks; `make lane-fifo-bad` shows it failing on a stuck bit of the Gray read pointer |
 | `make destriper lane-aligner config-decoder` | the destriper's, the receive lane aligner's and the configuration decoder's own testbenches; `make destriper-bad lane-aligner-bad config-decoder-bad lane-fifo-sync-bad` show them and the lane FIFO's failing on the survivors of the second mutant draw |
+| `make walk-segments` | the walk's row choice on the signed-off layout: the three register segments that a same-cycle choice would join, timed at SS, and their joined length |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
