@@ -51,12 +51,22 @@ Attempts and what each gave
    * - the ECO stage's functional difference (run r30)
      - refused: the patched netlist lacks 228 register endpoints of the placed one; rebuilt from
        the top, the row mask and the row choice take about 300 gates against 294 free spares
+   * - the ECO stage's difference with the three registers allowed to go (this run)
+     - a scratch copy of ``flow/eco_diff.py`` that lets the removed registers' endpoints go (one
+       more pattern list beside the lockup latches), on the patched copy with both patches: 94
+       changed endpoints of the two walkers, 1,063 new gates, 184 of them on 227 spare cells and
+       879 left as new cells, 214 gate inputs and 27 endpoints moved; not laid out
    * - the three registers bypassed on the placed logic (this run)
      - a connected path of 1,688 ps through the existing gates, about twice the period of either
        grade, before inverters and the new loads
    * - the fixed RTL synthesized and laid out anew behind release 3.0's floorplan (run r30)
      - met: +22.5 ps of setup at SS at 800 ps after the Vt stage, nothing padded by the hold ECO;
        this is a new layout, not an ECO on release 3.0's database
+
+The difference rebuilds the walkers' row choice and the logic behind it from the new synthesis:
+for 1,063 gates of the new cones it found no placed net of equal function. That is 3.6 times the
+294 spare gates of the whole die, and 879 new cells placed among the arbiter's cells without timing
+repair would be a new layout of that unit rather than an ECO.
 
 Synthesis meets the period only because it restructures the row mask and the priority choice
 together, which an ECO from spare gates on the placed logic cannot do. The fault therefore stays
@@ -68,6 +78,7 @@ pin order as release 3.0 kept release 2.0's.
 Not run
 =======
 
-No ECO database with the bypass was built or routed, because the joined path exceeds the period
-before any change to the layout. The worst segments need not meet in one register, so the
+No ECO database with the bypass or with the rebuilt gates was built or routed, because the joined
+path exceeds the period before any change to the layout and the rebuilt logic is mostly new cells.
+The scratch difference script is not committed; its one change is described above. The worst segments need not meet in one register, so the
 1,858.1 ps sum is an estimate; the chain's 1,688 ps is one path.
