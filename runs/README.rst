@@ -370,7 +370,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
    * - r34 sign-off of the trial layout with the walk fix, fast grade
      - 1c7ce32 with both patches in ``rtl/`` (scratch checkout, not committed)
      - release 3.0's configuration on the trial layout of r30: 29 checks passed; 3 pins over the slew limit at SS; the record item fails on a different netlist by design
-     - core_clk +0.0 (sign-off's figure with the latches' borrowing); +22.5 at SS before sign-off (r30)
+     - core_clk +22.5 at SS after the Vt stage (r30); `make records` not run
      - 0
      - +10.2 (sign-off)
      - 0
