@@ -235,7 +235,10 @@ Release 3.0's RTL fails two of the new cases, at both grades (run r30):
 
 The first is a fault of the design, corrected by release 3.1's functional ECO (Functional ECO page,
 section Release 3.1). The second is an existing check of release 3.0's bench that no earlier run
-had armed in this state of the table walk (section Flow-control bound).
+had armed in this state of the table walk (section Flow-control bound). Its cause, the walk's row
+choice three register stages after the eligibility, is also a fault of the design, which no ECO
+on release 3.0's layout can fix (run r32). It fails in release 3.1 as in release 3.0 (run r33),
+and passes on a trial layout of the fixed RTL (run r34).
 
 Link partner
 ------------

@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(runs r27 and r28, release 3.0, one block of rows for each grade's configuration, the same in both runs; run r31, release 3.1's ECO configurations of both grades; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(runs r27 and r28, release 3.0, one block of rows for each grade's configuration, the same in both runs; runs r31 and r33, release 3.1's ECO configurations of both grades, the same in both; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -367,6 +367,17 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - as r31
      - as r31
      - `the walk's row choice as an ECO <r32-walk-eco-timing.rst>`_
+   * - r33 release 3.1 from a clean checkout, make signoff
+     - c41bbfb
+     - release 3.0's layout rebuilt byte for byte, the ECO made again; SIGNOFF OPEN at both grades (26 and 25 checks passed), open only the config case and the checks that it stops; every own check passes
+     - core_clk +13.8 at SS, fast grade (``make eco-layout``)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 43,340 (synthesis of the patched copy), 56,037 placed
+     - 9,540.1 (sign-off cell area)
+     - `release 3.1 from a clean checkout <r33-clean-signoff-3-1.rst>`_
    * - r34 sign-off of the trial layout with the walk fix, fast grade
      - 1c7ce32 with both patches in ``rtl/`` (scratch checkout, not committed)
      - release 3.0's configuration on the trial layout of r30: 29 checks passed; 3 pins over the slew limit at SS; the record item fails on a different netlist by design
