@@ -369,7 +369,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - `the walk's row choice as an ECO <r32-walk-eco-timing.rst>`_
    * - r33 release 3.1 from a clean checkout, make signoff
      - c41bbfb
-     - release 3.0's layout rebuilt byte for byte, the ECO made again; SIGNOFF OPEN at both grades (26 and 25 checks passed), open only the config case and the checks that it stops; every own check passes
+     - release 3.0's layout rebuilt byte for byte, the ECO made again; SIGNOFF OPEN at both grades (26 and 25 checks passed), open only the config case and the checks that it stops; every own check passes; release runs SIGNOFF FAIL on the same four items (27 and 26 passed)
      - core_clk +13.8 at SS, fast grade (``make eco-layout``)
      - 0
      - +10.5 (sign-off)

@@ -77,5 +77,13 @@ run r31.
 Release runs
 ============
 
-The release runs of both configurations, ``signoff run ... --release``, were started on this build
-after the run; their verdicts are in the runs table.
+The release runs of both configurations, ``signoff run ... --release`` on the same build, gave:
+
+::
+
+    SIGNOFF FAIL wezen_ll_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+    SIGNOFF FAIL wezen_ll_eco_base (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+A release run allows nothing open, so the four open items of the config case fail it. The record
+item, which compares the figures with ``runs/signoff.csv``, passed at both grades (17 of 17 items at
+the base grade). They took 76 and 55 minutes.

@@ -15,7 +15,7 @@ The picture is the routed layout of release 3.1's ECO database from run r31, dra
 signoff`: release 3.0's layout with one spare gate reconnected in the metal layers. The placement
 by unit of release 3.0 is in [runs/r27-units.png](runs/r27-units.png).
 
-**Status: release 3.0 is signed off (c2541f1); release 3.1 is under way and not signed off.**
+**Status: release 3.0 is signed off (c2541f1); release 3.1 is built and judged but not signed off, because its walk fix needs a new layout.**
 Release 3.0 closes the block with `core_clk` at 800 ps in every mode and corner, behind release
 2.0's abstract (outline, pins, pin order and supply pins), and the same layout is signed off at
 941 ps for the base grade (runs r27 and r28, SIGNOFF PASS for both grades, release runs with
@@ -38,15 +38,21 @@ grades (run r30):
   register stages after the eligibility changes, where the specification says the same cycle. The
   drafted fix removes those register stages. On release 3.0's layout the logic that they would join
   is one path of 1,688 ps at SS against periods of 800 and 941 ps (run r32), so no ECO on that
-  database can carry it, while the same RTL laid out anew met 800 ps (run r30). The case stays in, and `signoff/pending` lists it with the gate-level runs, the coverage
-  and the mutant draws that a failing run stops, so both configurations of release 3.1 read
-  SIGNOFF OPEN. Coverage and mutants were measured on a scratch copy with the drafted fix (run
-  r30).
+  database can carry it, while the same RTL laid out anew met 800 ps (run r30). The case stays in,
+  and `signoff/pending` lists it with the gate-level runs, the coverage and the mutant draws that a
+  failing run stops, so both configurations of release 3.1 read SIGNOFF OPEN. Coverage and mutants
+  were measured on a scratch copy with the drafted fix (run r30).
 
-`make signoff SIGNOFF_ARGS=--record` at 5da16be (run r31, on this machine's build folder, not a
-clean checkout) built the ECO and gave SIGNOFF OPEN for both configurations (26 and 25 checks
-passed), with every own check passing on the ECO's database. CI (`make test`) passed from a clean
-clone with an empty HOME in 9 min 10 s at 5da16be.
+One `make signoff SIGNOFF_ARGS=--record` from a clean clone of c41bbfb with an empty build folder
+(run r33, 2 h 7 min) rebuilt release 3.0's layout byte for byte, made the ECO and gave SIGNOFF
+OPEN for both configurations (26 and 25 checks passed), open only on the config case and the
+checks that it stops, with every own check passing on the ECO's database. The release
+runs (`--release`) on that build gave SIGNOFF FAIL at both grades on the same four items, because a
+release run allows nothing open. Every other check passed, the record included (27 and 26 passed).
+Release 3.1 is therefore not signed off. Its walk fix needs a new layout. The trial layout of both
+changes passed 29 checks of release 3.0's configuration, the config case among them, and failed
+only three slew pins and the record of another netlist (run r34). CI (`make test`) passed from a
+clean clone with an empty HOME in 9 min 10 s at 5da16be.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -54,6 +60,7 @@ clone with an empty HOME in 9 min 10 s at 5da16be.
 | 1.1 | 7f72353 | r11 | SIGNOFF PASS for 1.0 (28 checks) and 1.1 (30 checks), release run of 1.1 SIGNOFF PASS (31 checks) |
 | 2.0 | f5e8319 | r20 | SIGNOFF PASS (30 checks), release run SIGNOFF PASS (31 checks, nothing open) |
 | 3.0 | c2541f1 | r27, r28 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
+| 3.1 (not released) | c41bbfb | r33 | SIGNOFF OPEN at the fast grade (26 checks) and the base grade (25 checks), open only the config case and what it stops; release runs SIGNOFF FAIL on those items (27 and 26 checks passed) |
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
@@ -107,20 +114,20 @@ The design has one level, so flat timing across a hierarchy does not apply.
 ## Release 3.1 so far
 
 Release 3.1 is release 3.0's layout with the functional ECO of `eco/release_3_1.patch`. Its
-figures below come from one `make signoff SIGNOFF_ARGS=--record` on the build folder of this
-machine at 5da16be, after runs r30 and r31, and from the scratch copy of run r30 where a failing
-run stops the sign-off command's own count. Every figure of the table above that is not listed
-here is unchanged.
+figures below come from one `make signoff SIGNOFF_ARGS=--record` from a clean clone of c41bbfb
+(run r33), which gave the same figures as run r31 on this machine's build folder at 5da16be, and
+from the scratch copy of run r30 where a failing run stops the sign-off command's own count. Every
+figure of the table above that is not listed here is unchanged.
 
 | figure | limit | measured | run, commit |
 |---|---|---|---|
-| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 10 (goals) | 0, 0, 0, 0; 5 (one spare AO22 used, one gate input moved) | r31 (sign-off, both grades), 5da16be |
-| setup at SS, fast grade, worst core path | slack >= 0 | +13.8 ps, through the ECO's spare; +52.1 ps before the ECO | r31 (`make eco-layout`), f85c974 |
-| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off) | r31, 5da16be |
-| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r31 (sign-off bench), 5da16be |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 and 95.2 Gb/s, unchanged | r31 (sign-off bench), 5da16be |
-| standard-cell power on the workload at TT with `test_clk` held low | at most 27.489 mW at the base grade | 27.265 mW at the base grade, 30.338 mW at the fast grade (release 3.0: 27.264 and 30.332 with `test_clk` running) | r31 (own script), 5da16be |
-| power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade | r31 (sign-off), 5da16be |
+| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 10 (goals) | 0, 0, 0, 0; 5 (one spare AO22 used, one gate input moved) | r33 (sign-off, both grades), c41bbfb |
+| setup at SS, fast grade, worst core path | slack >= 0 | +13.8 ps, through the ECO's spare; +52.1 ps before the ECO | r33 (`make eco-layout`), c41bbfb |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off) | r33, c41bbfb |
+| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r33 (sign-off bench), c41bbfb |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 and 95.2 Gb/s, unchanged | r33 (sign-off bench), c41bbfb |
+| standard-cell power on the workload at TT with `test_clk` held low | at most 27.489 mW at the base grade | 27.265 mW at the base grade, 30.338 mW at the fast grade (release 3.0: 27.264 and 30.332 with `test_clk` running) | r33 (own script), c41bbfb |
+| power on the workload, sign-off's figure | (no limit) | 106.75 mW at the fast grade, 94.68 mW at the base grade | r33 (sign-off), c41bbfb |
 | coverage, lines and branches | 90% | 98.7%, 98.8% (scratch copy) | r30 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; seed 2: 29 of 30 and 16 of 20 at both (scratch copy) | r30 |
 | the testbench's runs on the RTL | under 40 s in all | 38.4 s at the fast grade, 33.3 s at the base grade, on a loaded machine | r31 (sign-off) |
