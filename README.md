@@ -52,7 +52,7 @@ release run allows nothing open. Every other check passed, the record included (
 Release 3.1 is therefore not signed off. Its walk fix needs a new layout. The trial layout of both
 changes passed 29 checks of release 3.0's configuration, the config case among them, and failed
 only three slew pins and the record of another netlist (run r34). CI (`make test`) passed from a
-clean clone with an empty HOME in 9 min 10 s at 5da16be.
+clean clone with an empty HOME in 9 min 16 s at 4bb5f59.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -131,7 +131,7 @@ figure of the table above that is not listed here is unchanged.
 | coverage, lines and branches | 90% | 98.7%, 98.8% (scratch copy) | r30 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; seed 2: 29 of 30 and 16 of 20 at both (scratch copy) | r30 |
 | the testbench's runs on the RTL | under 40 s in all | 38.4 s at the fast grade, 33.3 s at the base grade, on a loaded machine | r31 (sign-off) |
-| CI (`make test`) from a clean clone with an empty HOME | 20 minutes | 9 min 10 s at 5da16be, with the mutant check stopped early by the failing run; the same function group with mutants took 10 min 16 s on the scratch copy | r30 |
+| CI (`make test`) from a clean clone with an empty HOME | 20 minutes | 9 min 16 s at 4bb5f59 (9 min 10 s at 5da16be), with the mutant check stopped early by the failing run; the same function group with mutants took 10 min 16 s on the scratch copy | r30 |
 
 ## Release 3.0 against release 2.0
 
