@@ -197,6 +197,7 @@ module wezen_ll #(
     wire [6:0] rxp_credits;
     wire [3:0] rxp_vl;
     wire rxp_good;
+    wire rxp_length_good;
     wire fc_valid;
     wire [3:0] fc_op;
     wire [3:0] fc_vl;
@@ -292,6 +293,7 @@ module wezen_ll #(
         .rxp_credits(rxp_credits),
         .rxp_vl(rxp_vl),
         .rxp_good(rxp_good),
+        .rxp_length_good(rxp_length_good),
         .fc_valid(fc_valid),
         .fc_op(fc_op),
         .fc_vl(fc_vl),
@@ -313,6 +315,7 @@ module wezen_ll #(
         .rxp_credits(rxp_credits),
         .rxp_vl(rxp_vl),
         .rxp_good(rxp_good),
+        .rxp_length_good(rxp_length_good),
         .fc_valid(fc_live),
         .fc_op(fc_op),
         .fc_vl(fc_vl),

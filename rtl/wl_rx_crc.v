@@ -24,6 +24,7 @@ module wl_rx_crc (
     output reg  [6:0]   rxp_credits,
     output reg  [3:0]   rxp_vl,
     output reg          rxp_good,
+    output wire         rxp_length_good,
     output reg          vcrc_error,
     output reg          fc_valid,
     output reg  [3:0]   fc_op,
@@ -141,6 +142,9 @@ module wl_rx_crc (
     wire [15:0] crc_next = state_crc ^ stage_data_crc;
     wire vcrc_good = (crc_next == ~stage_vcrc);
     wire packet_good = vcrc_good && length_good;
+
+    // LRH length check of the packet at the receive port, valid with its first word
+    assign rxp_length_good = length_good;
 
     always @(posedge clk) begin
         if (stage_valid) begin

@@ -9,6 +9,7 @@ module wl_rxbuf_write (
     input  wire [6:0]   rxp_credits,
     input  wire [3:0]   rxp_vl,
     input  wire         rxp_good,
+    input  wire         rxp_length_good,
     input  wire [62:0]  base_credit,
     input  wire [62:0]  last_credit,
     input  wire [8:0]   enabled,
@@ -69,6 +70,10 @@ module wl_rxbuf_write (
     wire [8:0] admit_select = {9{fresh_start}} & vl_select & fits;
     wire admit = |admit_select;
     wire refuse = fresh_start & ~|(vl_select & fits);
+
+    // A frame whose LRH length differs from its own is dropped and counted as a VCRC error at
+    // its end, so its refusal is not counted as a drop as well.
+    wire refuse_counted = refuse & rxp_length_good;
     wire body = take & ~rxp_sop & write_open;
     wire finish = body & rxp_eop;
     wire commit = finish & rxp_good;
@@ -193,8 +198,8 @@ module wl_rxbuf_write (
         end else begin
             rewind_select <= {9{abandon}} & write_select;
             rewind_credits <= write_reserved;
-            vl15_drop <= refuse & vl_select[8];
-            overflow_drop <= refuse & ~vl_select[8];
+            vl15_drop <= refuse_counted & vl_select[8];
+            overflow_drop <= refuse_counted & ~vl_select[8];
             abr_valid <= finish & ~write_select[8];
             abr_vl <= {|write_select[7:4], |{write_select[7:6], write_select[3:2]},
                        |{write_select[7], write_select[5], write_select[3], write_select[1]}};
