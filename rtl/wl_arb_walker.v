@@ -12,6 +12,7 @@ module wl_arb_walker (
 
     // data VL state
     input  wire [7:0]   candidate,
+    input  wire [7:0]   row_candidate,
     input  wire [7:0]   available,
     input  wire [55:0]  credits,
     input  wire         take,
@@ -61,24 +62,18 @@ module wl_arb_walker (
         end
     end
 
-    // rows holding a candidate VL
-    reg [31:0] candidate_rows;
-    reg [31:0] useful_rows;
+    // rows holding a candidate VL, taken from the arbiter's candidate before its register so
+    // that the row is chosen in the cycle the eligibility changes
+    reg  [31:0] candidate_rows;
 
     always @(*) begin
         candidate_rows = 32'd0;
         for (bitmap_vl = 0; bitmap_vl < 8; bitmap_vl = bitmap_vl + 1) begin
-            candidate_rows = candidate_rows | (row_bitmap[32*bitmap_vl +: 32] & {32{candidate[bitmap_vl]}});
+            candidate_rows = candidate_rows | (row_bitmap[32*bitmap_vl +: 32] & {32{row_candidate[bitmap_vl]}});
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            useful_rows <= 32'd0;
-        end else begin
-            useful_rows <= candidate_rows & row_limit;
-        end
-    end
+    wire [31:0] useful_rows = candidate_rows & row_limit;
 
     // next useful row after the current one, wrapping
     reg  [4:0]  current_row;
@@ -100,20 +95,9 @@ module wl_arb_walker (
         end
     end
 
-    // the target is registered, so for one cycle after a move it still names the
-    // row just loaded, which only delays the next move
-    reg       target_valid;
-    reg [4:0] target_row;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            target_valid <= 1'b0;
-            target_row <= 5'd0;
-        end else begin
-            target_valid <= table_valid & (|useful_rows);
-            target_row <= (|later_rows) ? first_later : first_useful;
-        end
-    end
+    // row to read or to move to
+    wire       target_valid = table_valid & (|useful_rows);
+    wire [4:0] target_row = (|later_rows) ? first_later : first_useful;
 
     // current row and entry
     reg        current_valid;

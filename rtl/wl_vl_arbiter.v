@@ -64,13 +64,14 @@ module wl_vl_arbiter (
     wire [7:0] available = eligible & ~refresh_mask[7:0] & {8{link_ready}};
     wire       vl15_available = special_pending[0] & ~refresh_mask[8] & link_ready;
     wire       config_available = special_pending[1] & ~refresh_mask[9];
+    wire [7:0] candidate_next = available | (refresh_mask[7:0] & {8{link_ready}});
     reg  [7:0] candidate;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate <= 8'd0;
         end else begin
-            candidate <= available | (refresh_mask[7:0] & {8{link_ready}});
+            candidate <= candidate_next;
         end
     end
 
@@ -107,6 +108,7 @@ module wl_vl_arbiter (
         .write_row(table_write_row),
         .write_data(table_write_data),
         .candidate(candidate),
+        .row_candidate(candidate_next),
         .available(available),
         .credits(request_credits[55:0]),
         .take(high_take),
@@ -144,6 +146,7 @@ module wl_vl_arbiter (
         .write_row(table_write_row),
         .write_data(table_write_data),
         .candidate(candidate),
+        .row_candidate(candidate_next),
         .available(available),
         .credits(request_credits[55:0]),
         .take(low_take),
