@@ -644,10 +644,11 @@ weight 0 and entries for a VL above 7 are skipped. An entry with bad parity is s
 way, as if its weight were 0 (section Entry parity). After the entry that carries the end flag the
 walk returns to entry 0 of row 0.
 
-The walk finds the next useful row from the row bitmap in the same cycle, by masking the bitmap
-with the eligible VLs and picking the first row at or after the current one. It then reads exactly
-that row. The walk therefore never reads rows that hold no eligible VL, and with one eligible VL
-in a 32-row table it still reaches that VL's next entry with a single read.
+The walk chooses the next useful row from the row bitmap in the cycle in which the eligibility
+changes. It masks the bitmap with the VLs that are eligible or still masked after their own grant,
+and takes the first row after the current one, or the first row of the table when none follows.
+It then reads exactly that row. The walk therefore never reads rows that hold no eligible VL, and
+with one eligible VL in a 32-row table it still reaches that VL's next entry with a single read.
 
 The row read ahead of the walk is held in a prefetch register with its row number, its entries'
 VLs and weights and a valid flag for each entry. Every field of the register loads together, on
@@ -657,17 +658,52 @@ so the walk never takes one row's entries under another row's number. (In releas
 weights loaded on every read, also a cancelled one, so that one walk step could use the entries of
 the written row. Release 1.1 corrects this by an ECO, described on the Functional ECO page.)
 
+A VL whose row is neither the current row nor in the prefetch register is granted through a read
+of that row. The table below counts from C0, the first cycle in which the eligibility register
+holds the VL.
+
+.. list-table:: Grant through a row read
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - walk
+   * - C0
+     - the row is chosen from the bitmap and its read is requested
+   * - C1
+     - the macro inputs are loaded on the falling edge, and the macro reads at the rising edge that
+       ends the cycle
+   * - C2
+     - the read data arrives, its parity is checked and it is loaded into the prefetch register
+   * - C3
+     - the prefetch register is loaded into the current row, and the walk's position is set to the
+       VL's entry
+   * - C4
+     - the current entry names the VL, which is picked, and the grant register is loaded
+   * - C5
+     - ``xbar_tx_grant`` is asserted
+
+A VL that the round robin or the walk's current entry serves is picked in C0, so the read adds 4
+cycles. A VL whose row is already the current row or in the prefetch register is picked in C2,
+because the walk sets its position from the registered candidate VLs, which hold the VL from C1 on.
+A prefetch register that holds another row does not delay the read, which replaces that row. The
+row read is therefore the longest path through a walk for a VL that asks alone, provided that no
+other VL was granted in the 3 cycles before C0. A walk whose current entry belongs to such a VL, with
+weight left, stays on that entry until the VL's mask after its grant has ended, which delays the
+grant by up to 3 cycles.
+
 The grant, the weight count and the eligibility update form a loop of one core cycle. A grant in
-cycle g is reflected in the eligibility used in cycle g+1.
+cycle g is reflected in the eligibility used in cycle g+1. The row choice lies outside this loop,
+because the pick in a cycle does not depend on the row chosen in that cycle.
 
 Entry parity
 ------------
 
 The parity of both entries of a row is checked on every read of the row by the walk, when the read
-data arrives two cycles after the read is issued. A bad entry is never granted, and the walk goes on
-with the next entry. The other entries keep their weights, and so does the other table. A VL that
-has a good entry elsewhere loses only the weight of the bad one, and a VL whose only entry is bad is
-no longer granted, as with a weight of 0.
+data arrives two cycles after the row is chosen (C2 in section Table walk). A bad entry is never
+granted, and the walk goes on with the next entry. The other entries keep their weights, and so
+does the other table. A VL that has a good entry elsewhere loses only the weight of the bad one,
+and a VL whose only entry is bad is no longer granted, as with a weight of 0.
 
 In the cycle after the check the configuration decoder acts on each bad entry:
 
@@ -688,8 +724,8 @@ reset.
 
 A walk reads a row only while a VL that the row names is eligible, so a bad entry is found, and
 counted, the first time that the walk reaches its row after the row was written. The bitmap change
-reaches the walk's choice of row two cycles after the count, and until then the walk may still
-read the row and skip the entry again.
+reaches the walk's choice of row in the cycle in which the count changes, two cycles after the
+read data. In the cycle between, the walk may still move into the row and skip the bad entry.
 
 A row write restores normal use of the row. It sets the row's bitmap bits from the new entries
 and clears the row's record of counted entries. A parity report for the row in the cycle of the
@@ -828,8 +864,34 @@ that ends two packets, the second of which started there, so each packet that fo
 wait lasts starts and ends in one stripe, and no stripe can then end two.
 
 That leaves at least 2 cycles of margin. The far end's partitions are sized with the full 8 cycles.
-Both limits are counted in core cycles and hold at both grades. Release 3.0 adds no stage on this
-path, and the arbiter still updates its grant, weight count and eligibility in one cycle.
+Both limits are counted in core cycles and hold at both grades. Releases 3.0 and 3.1 add no stage
+on this path, and the arbiter still updates its grant, weight count and eligibility in one cycle.
+
+The grant follows the eligibility register in the next cycle when the round robin or a walk's
+current entry serves the VL, and 5 cycles after it when the walk must read the VL's row (section
+Table walk). A VL freed by a flow-control packet while it asks alone is therefore granted as below,
+counted from the pop as cycle 1. The grant register is loaded at the end of the cycle given, and
+``xbar_tx_grant`` is asserted in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow-control path
+     - eligibility register
+     - grant register, direct
+     - grant register, through a row read
+   * - the limit above
+     - 8
+     - 9
+     - 13
+   * - the design
+     - 5
+     - 6
+     - 10
+   * - the design, packet decoded a cycle late
+     - 6
+     - 7
+     - 11
 
 Partitions and the credit round trip
 ------------------------------------

@@ -373,7 +373,59 @@ lane words of that stripe is driven on ``rx_dataN``.
      - 1.5 core cycles later
 
 The worst case is 2.5 x 1.241 + 11.5 x 0.941 = 13.9 ns, which the testbench uses where one VL asks
-alone. The grant checker uses the exact time for each packet. After it, a grant beyond the packet's
+alone and no table is in use.
+
+With a valid table the grant can come through a walk that must first read the VL's row, 5 cycles
+after the eligibility register instead of 1 (specification, section Table walk). Added to the
+specification's limit of 8 cycles, those 4 cycles would give 15.5 core cycles (15.503 ns at 0.8 ns
+and 17.688 ns at 0.941 ns). The testbench uses a tighter bound, because the design's own path
+reaches the eligibility register in at most 6 cycles (specification, section Flow-control latency),
+and the 2 cycles that it leaves of the 8 cover half of the walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step, through a walk
+     - core cycles
+   * - write pointer to the pop into the deskew read register
+     - 3
+   * - pop to the eligibility register, packet decoded a cycle late
+     - 5
+   * - eligibility register to the grant register, with the row read
+     - 5
+   * - the testbench's sampling edge
+     - 0.5
+
+With the 2.5 lane cycles this gives 2.5 x 1.241 + 13.5 x 0.8 = 13.903 ns and 2.5 x 1.241 + 13.5 x
+0.941 = 15.806 ns, the 11.5 core cycles above and the 2 of ``FC_BOUND_TABLE_CYCLES``, which is
+the bound that the testbench uses. Case mtu1024 of the config run meets it with no cycle to
+spare. VL5's flow-control packet ends in the stripe that also ends VL4's, so it is decoded a cycle
+late, and its row is not yet read. Only the synchronizer's phase is left, 0.49 ns at 0.8 ns and
+0.07 ns at 0.941 ns.
+
+.. list-table:: Case mtu1024, first grant of VL5 after its flow-control packet
+   :header-rows: 1
+
+   * - core clock (ns)
+     - bound (ns)
+     - grant seen after (ns)
+     - with the row choice of release 3.0
+   * - 0.8
+     - 13.903
+     - 13.41
+     - ``22745.741 ns BENCH ERROR: VL 5 freed by an FC packet at 22731.615 ns and not granted
+       within 13.903 ns``
+   * - 0.941
+     - 15.806
+     - 15.74
+     - ``22795.725 ns BENCH ERROR: VL 5 freed by an FC packet at 22779.045 ns and not granted
+       within 15.806 ns``
+
+The last column is the config run with ``tests/cases/walk_row_choice_undone.patch`` applied to a
+copy of ``rtl``, which puts the three register stages back into the row choice.
+
+The grant checker uses the exact time for each packet. After it, a grant beyond the packet's
 limit fails, and so does a grant that passes over a VL that the packet gave credit while the VL
 asked. In the grants run all eight data VLs ask with packets of one credit while the partner sends
 flow-control packets back to back, one per stripe, some with leading idles so that two of them end
