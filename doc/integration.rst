@@ -46,7 +46,58 @@ project, in a session of the layout tool, or copied from the flow's own result.
      - copy of the signed-off SPEF
 
 ``make views-check`` compares the views with the block, and ``make views-check-bad`` shows that the
-same comparison refuses damaged views. Both are described under `Checks of the views`_.
+same comparison refuses damaged views. Both are described under `Checks of the views`_. ``make
+lef-compare`` checks that the abstract is still release 3.0's (section `Layout and abstract`_).
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 is a new layout of release 3.0's RTL with two corrections. One layout again serves
+both grades, at 800 ps on ``core_clk`` for the fast grade and 941 ps for the base grade. A chip
+that has integrated release 3.0 takes release 3.1 with nothing changed at its boundary. The
+sign-off configurations of both grades freeze ports, pins, pin order and outline against release
+3.0's abstract, and the hand-off LEF must equal release 3.0's line for line apart from comment
+lines (``make lef-compare``), so the supply pins and obstructions stay as well. The chip's
+floorplan, pin connections and power grid remain those built for release 3.0.
+
+Every other view is new, because the layout is. The chip must replace the timing models, the
+hand-off constraints of both grades and the SPEF, and take the new netlist and GDS. The clock
+trees are new, so the crossbar's clock is balanced again against the insertion delays that the new
+models give. In the functional mode the chip must hold ``test_clk`` at a constant level (section
+`Clocks and resets`_).
+
+Two changes of behaviour can be seen by a chip-level test. The cycle rules of the interface hold
+unchanged.
+
+A data frame whose length differs from its LRH PktLen plus 1 is counted once, in ``VCRC_ERRORS``
+at its end, also when it was refused at its start for lack of credits (specification, section
+Receive buffer). Because admission takes the frame's own length, a frame whose LRH understates its
+length can be refused where the LRH alone would fit. Release 3.0 counted that refusal as a drop as
+well, so the one frame moved two counters:
+
+.. list-table:: Counters moved by one refused frame with a length mismatch
+   :header-rows: 1
+
+   * - counter
+     - release 3.0
+     - release 3.1
+   * - ``VCRC_ERRORS`` (``0x100``)
+     - 1
+     - 1
+   * - ``OVERFLOW_DROPS`` (``0x104``), or ``VL15_DROPS`` (``0x103``) for VL15
+     - 1
+     - 0
+
+A VL that is freed by a flow-control packet while it asks alone, with a valid arbitration table
+whose current entry names another VL, is granted through the table walk about three core cycles
+earlier than in release 3.0. The walk now chooses its row in the cycle the eligibility changes
+(specification, section Table walk), where release 3.0 took three register stages for that choice.
+The flow-control packet still reaches the arbiter's eligibility register 5 core cycles after the
+stripe that ends it leaves the deskew FIFOs, or 6 behind another packet, within the specification's
+8 (section Flow-control latency). Where the walk must read the VL's row, the grant register is
+loaded 4 core cycles after the eligibility register holds the VL and ``xbar_tx_grant`` is asserted
+in the cycle after, where release 3.0 loaded it 7 cycles after (specification, section Table walk).
+The grant, the weight count and the eligibility update remain a loop of one core cycle.
 
 Changes in release 3.0
 ----------------------
@@ -277,6 +328,14 @@ obstruction over the whole die, and M8 and M9 are free for the top's power and r
 the supplies from its M8 straps down to the block's M7 pins, at the pitch that the section on power
 gives.
 
+Release 3.1 keeps release 3.0's abstract. Release 3.0's LEF is kept as ``signoff/wezen_ll_3_0.lef``,
+written by ``flow/handoff_lef.tcl`` from release 3.0's final database, and ``make lef-compare``
+compares the hand-off LEF with it. Any difference outside comment lines fails the check, which
+prints the first differing lines and their count, and so does a missing file. Comment lines are
+left out because the first line of a written LEF names the layout tool and its version. ``make
+lef-compare-bad`` shows the same comparison refusing the hand-off LEF with the pin of ``core_clk``
+moved up by one M4 track (48 nm), and a missing LEF.
+
 Timing models
 -------------
 
@@ -464,10 +523,11 @@ the block's ``core_clk`` insertion delay, which the timing models give per corne
      - 199 to 242
      - 161 to 195
 
-In the functional mode (``test_mode`` low) the chip must hold ``test_clk`` at a constant level.
-The clock muxes then pass only the functional clocks, and the shift-mode tree and its delay lines
-draw no dynamic power. Every functional simulation of the block holds ``test_clk`` low, and the
-power figures of release 3.1 assume it. ``test_clk`` runs only in the shift mode.
+In the functional mode (``test_mode`` low) the chip must hold ``test_clk`` at a constant level,
+from release 3.1 on. The clock muxes then pass only the functional clocks, and the shift-mode tree
+and its delay lines draw no dynamic power. Every functional simulation of release 3.1 holds
+``test_clk`` low, and its power figures assume it. Those of release 3.0 in section Power were
+taken with ``test_clk`` running at 5 ns. ``test_clk`` runs only in the shift mode.
 
 The models give the latency to the registers at the ports. Over all registers the trees stay
 within 62 ps of skew (sign-off) and 349 ps of insertion delay, the latter in shift mode at SS

@@ -159,3 +159,43 @@ views-check-bad: $(VIEWS_CHECK_DIR)/func_ss/handoff_ideal.txt $(VIEWS_CHECK_DIR)
 		$(VIEWS_CHECK_SCRIPT) > $(VIEWS_BAD_DIR)/constraints/timing.log 2>&1 || { tail -20 $(VIEWS_BAD_DIR)/constraints/timing.log; exit 1; }
 	! $(call views_compare,$(VIEWS_CHECK_DIR)/func_ss/constraints_driven.txt,$(VIEWS_BAD_DIR)/constraints/handoff_driven.txt,$(VIEWS_SDC_TOLERANCE),constraints without the resets' hold exception,$(VIEWS_BAD_DIR)/constraints/check.log,SDC_REFERENCE=$(VIEWS_CHECK_DIR)/func_ss/constraints_written.sdc SDC_COMPARED=$(VIEWS_BAD_DIR)/constraints/handoff_written.sdc)
 	grep 'FAIL\|^constraints without' $(VIEWS_BAD_DIR)/constraints/check.log
+
+# Release 3.1 keeps release 3.0's abstract, so the hand-off LEF must equal the copy in signoff/ line
+# for line. Comment lines are skipped, because the first line of a written LEF names the layout tool
+# and its version.
+LEF_REFERENCE = signoff/wezen_ll_3_0.lef
+LEF_COMPARE_LOG = $(HANDOFF_WORK)/lef_compare.log
+LEF_BAD_DIR = $(HANDOFF_WORK)/bad/lef
+
+.PHONY: lef-compare lef-compare-bad
+lef-compare:
+	@for lef in $(LEF_REFERENCE) $(HANDOFF_DIR)/wezen_ll.lef; do \
+		test -f $$lef || { echo "lef compare FAIL: $$lef is missing"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(LEF_COMPARE_LOG))
+	@status=0; \
+	diff -I '^[[:space:]]*#' $(LEF_REFERENCE) $(HANDOFF_DIR)/wezen_ll.lef > $(LEF_COMPARE_LOG) || status=$$?; \
+	if [ $$status = 0 ]; then \
+		echo "lef compare PASS: $(HANDOFF_DIR)/wezen_ll.lef equals $(LEF_REFERENCE) but for comment lines"; \
+	elif [ $$status = 1 ]; then \
+		head -20 $(LEF_COMPARE_LOG); \
+		echo "lef compare FAIL: $(HANDOFF_DIR)/wezen_ll.lef differs from $(LEF_REFERENCE), differing lines:" \
+			$$(grep '^[<>]' $(LEF_COMPARE_LOG) | grep -cv '^[<>][[:space:]]*#'); \
+	else \
+		echo "lef compare FAIL: the files could not be compared (diff exit status $$status)"; \
+	fi; \
+	exit $$status
+
+# the same comparison must refuse core_clk's pin moved up one M4 track (48 nm) and a missing LEF
+lef-compare-bad:
+	@mkdir -p $(LEF_BAD_DIR)/moved $(LEF_BAD_DIR)/missing
+	sed '/^  PIN core_clk$$/,/^  END core_clk$$/s/RECT  0 24.816 0.084 24.84 ;/RECT  0 24.864 0.084 24.888 ;/' \
+		$(HANDOFF_DIR)/wezen_ll.lef > $(LEF_BAD_DIR)/moved/wezen_ll.lef
+	! cmp -s $(HANDOFF_DIR)/wezen_ll.lef $(LEF_BAD_DIR)/moved/wezen_ll.lef
+	! $(MAKE) --no-print-directory lef-compare HANDOFF_DIR=$(LEF_BAD_DIR)/moved \
+		LEF_COMPARE_LOG=$(LEF_BAD_DIR)/moved/compare.log > $(LEF_BAD_DIR)/moved/check.log 2>&1
+	grep '^lef compare FAIL: .* differing lines: 2$$' $(LEF_BAD_DIR)/moved/check.log
+	rm -f $(LEF_BAD_DIR)/missing/wezen_ll.lef
+	! $(MAKE) --no-print-directory lef-compare HANDOFF_DIR=$(LEF_BAD_DIR)/missing \
+		LEF_COMPARE_LOG=$(LEF_BAD_DIR)/missing/compare.log > $(LEF_BAD_DIR)/missing/check.log 2>&1
+	grep '^lef compare FAIL: .* is missing' $(LEF_BAD_DIR)/missing/check.log
