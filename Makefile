@@ -30,12 +30,9 @@ test-flow: flow-ci
 test-sims:
 	$(MAKE) --no-print-directory -j 1 four-state four-state-bad cases-check probes probes-bad lane-fifo lane-fifo-bad lane-fifo-sync-bad lane-aligner lane-aligner-bad config-decoder config-decoder-bad destriper destriper-bad
 
-# bench, design rules, coverage and mutants of the sign-off command, on the released RTL alone:
-# release 3.0's sources with the functional ECO's patch, in the copy that make writes under build/eco
-RELEASE_SIGNOFF_CONFIG = signoff/wezen_ll_eco.toml
-function: eco-source
-	signoff run $(RELEASE_SIGNOFF_CONFIG) -D eco=build/eco --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out build/signoff/function
+# bench, design rules, coverage and mutants of the sign-off command, on the RTL alone
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # no control output unknown after reset, in a four-state simulation
 four-state:

@@ -75,23 +75,20 @@ route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
 
-# Release 3.1: release 3.0's layout to its last stage, the functional ECO on it, scan shift, views,
-# records and pictures of the ECO's database, both grades' sign-off runs of the ECO, and the
-# project's own checks on the ECO's database, each with its bad input. Every part runs, and any
-# failure fails the target. The run that lands a release adds SIGNOFF_ARGS=--record.
+# Release 3.1: the layout to its last stage, scan shift, views, records and pictures, the sign-off
+# runs of both grades, and the project's own checks on the final database, each with its bad input.
+# Every part runs, and any failure fails the target. The run that lands a release adds
+# SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
-RELEASE_FINAL = $(ECO_FINAL)
-RELEASE_CHECKS = ODB=$(RELEASE_FINAL).odb SPEF=$(RELEASE_FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
-	SCAN_REPORT=$(SCAN_CHAINS_FINAL) CHECKS_BUILD=$(FLOW_WORK)/checks
-RELEASE_VIEWS = HANDOFF_ODB=$(RELEASE_FINAL).odb HANDOFF_SPEF=$(RELEASE_FINAL).spef
-RELEASE_RECORDS = ODB=$(RELEASE_FINAL).odb SPEF=$(RELEASE_FINAL).spef DEF=$(RELEASE_FINAL).def
+RELEASE_CHECKS = ODB=$(FINAL).odb SPEF=$(FINAL).spef FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SCAN_REPORT=$(SCAN_CHAINS_FINAL) \
+	CHECKS_BUILD=$(FLOW_WORK)/checks
 
 # Release 2.0's bars hold for releases 3.0 and 3.1, because one die serves both grades: standard-cell
 # power on the workload at TT at the base grade (27.489 mW) and standard-cell leakage at SS (542.78
 # uW). The area bar is the most that this outline has routed without overflow, release 1.1's
 # 10,006.28 um2 of standard cells.
 RECOVERY_LIMITS = POWER_TT_MAX_MW=27.489 LEAKAGE_SS_MAX_UW=542.78 AREA_TOTAL_MAX_UM2=10006.28
-RELEASE_RECOVERY = ODB=$(RELEASE_FINAL).odb RECOVERY_BUILD=$(FLOW_WORK)/recovery
+RELEASE_RECOVERY = ODB=$(FINAL).odb RECOVERY_BUILD=$(FLOW_WORK)/recovery
 
 # the base grade's design file: design.json with core_clk at 941 ps
 SIGNOFF_CONFIG_BASE = signoff/wezen_ll_base.toml
@@ -101,25 +98,19 @@ grade-design:
 	mkdir -p $(dir $(GRADE_DESIGN_BASE))
 	python3 scripts/grade_design.py design.json 0.941 $(GRADE_DESIGN_BASE)
 
-# the released configurations, release 3.1 at both grades
-SIGNOFF_RELEASE_FAST = signoff/wezen_ll_eco.toml
-SIGNOFF_RELEASE_BASE = signoff/wezen_ll_eco_base.toml
-SIGNOFF_RELEASE_VARS = -D work=$(FLOW_BUILD) -D eco=$(ECO_BUILD)
-
 .PHONY: signoff
-signoff: place-check floorplan-check eco eco-bad vt vt-bad slvt-budget slvt-budget-bad eco-layout eco-layout-bad
+signoff: place-check floorplan-check eco eco-bad vt vt-bad slvt-budget slvt-budget-bad
 	status=0; \
-	$(MAKE) --no-print-directory scan-trace scan-trace-bad scan-shift scan-shift-bad SCAN_DEF=$(RELEASE_FINAL).def \
-		SCAN_NETLIST=$(RELEASE_FINAL).v || status=1; \
-	$(MAKE) --no-print-directory spare-list spare-list-bad SPARE_ODB=$(RELEASE_FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory views views-check views-check-bad $(RELEASE_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory records records-bad picture unit-picture $(RELEASE_RECORDS) || status=1; \
-	$(MAKE) --no-print-directory slack-classes SLACK_ODB=$(RELEASE_FINAL).odb SLACK_SPEF=$(RELEASE_FINAL).spef \
-		SLACK_CORNERS="SS TT FF" || status=1; \
-	$(MAKE) --no-print-directory grade-design-eco || status=1; \
-	signoff run $(SIGNOFF_RELEASE_FAST) $(SIGNOFF_RELEASE_VARS) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff \
+	$(MAKE) --no-print-directory scan-trace scan-trace-bad scan-shift scan-shift-bad SCAN_DEF=$(FINAL).def \
+		SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory spare-list spare-list-bad SPARE_ODB=$(FINAL).odb || status=1; \
+	$(MAKE) --no-print-directory views views-check views-check-bad lef-compare lef-compare-bad || status=1; \
+	$(MAKE) --no-print-directory records records-bad picture unit-picture || status=1; \
+	$(MAKE) --no-print-directory slack-classes SLACK_ODB=$(FINAL).odb SLACK_SPEF=$(FINAL).spef SLACK_CORNERS="SS TT FF" || status=1; \
+	$(MAKE) --no-print-directory grade-design || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_BUILD) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff \
 		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff_fast.log 2>&1 & fast=$$!; \
-	signoff run $(SIGNOFF_RELEASE_BASE) $(SIGNOFF_RELEASE_VARS) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff_base \
+	signoff run $(SIGNOFF_CONFIG_BASE) -D work=$(FLOW_BUILD) -j $(SIGNOFF_GRADE_JOBS) --out $(FLOW_WORK)/signoff_base \
 		$(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff_base.log 2>&1 & base=$$!; \
 	wait $$fast || status=1; cat $(FLOW_WORK)/signoff_fast.log; \
 	wait $$base || status=1; cat $(FLOW_WORK)/signoff_base.log; \
@@ -128,5 +119,4 @@ signoff: place-check floorplan-check eco eco-bad vt vt-bad slvt-budget slvt-budg
 	$(MAKE) --no-print-directory power-groups power-fast area-classes $(RELEASE_RECOVERY) $(RECOVERY_LIMITS) || status=1; \
 	$(MAKE) --no-print-directory power-groups-bad area-classes-bad $(RELEASE_RECOVERY) || status=1; \
 	tools/four_state.sh || status=1; \
-	tools/four_state.sh $(ECO_SOURCE)/rtl || status=1; \
 	exit $$status

@@ -1,8 +1,8 @@
 # Functional ECO on the signed-off layout. The patches in eco/ are applied to a copy of the sources
 # under build/, which is synthesized with the release's settings, compared with the placed netlist,
 # and the difference is made on the release's database. Release 1.1 was made this way on the 1.0
-# layout, and release 3.1 on release 3.0's. With no patch in eco/ every target here stops rather
-# than pass on an empty difference.
+# layout. Release 3.1 carries its changes in the sources on a new layout, so eco/ holds no patch,
+# and every target here then stops rather than pass on an empty difference.
 ECO_BUILD ?= build/eco
 ECO_WORK = $(abspath $(ECO_BUILD))
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -33,14 +33,8 @@ $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.md5
 	python3 flow/eco_source.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)
 
 # synthesis of the patched RTL with the release's settings, in a flow folder of its own
-.PHONY: eco-source eco-synth eco-diff eco-layout eco-layout-bad grade-design-eco
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-layout-bad
 eco-source: $(ECO_SOURCE)/design.json
-
-# the base grade's design file of the patched copy
-GRADE_DESIGN_ECO_BASE = build/grades/design_eco_base.json
-grade-design-eco: $(ECO_SOURCE)/design.json
-	mkdir -p $(dir $(GRADE_DESIGN_ECO_BASE))
-	python3 scripts/grade_design.py $(ECO_SOURCE)/design.json 0.941 $(GRADE_DESIGN_ECO_BASE)
 
 eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
@@ -168,9 +162,14 @@ eco-spare-trial-bad: $(ECO_START_ODB)
 	grep 'FLW-095[0-5]' $(ECO_TRIAL_BAD)/patch.log
 	! $(call spare_trial_check,$(ECO_TRIAL_BAD)/patch.rpt)
 
-# a patch that changes the text and no function must stop the stage at the difference
+# The stage must stop on an empty eco/ before it copies the sources, and at the difference on a
+# patch that changes the text and no function.
 ECO_EMPTY_BUILD = build/eco_empty_bad
 eco-empty-bad:
+	rm -rf $(ECO_EMPTY_BUILD)/none && mkdir -p $(ECO_EMPTY_BUILD)/none
+	! $(MAKE) --no-print-directory eco-source ECO_PATCHES= ECO_BUILD=$(ECO_EMPTY_BUILD)/none > $(ECO_EMPTY_BUILD)/none/source.log 2>&1
+	grep 'eco/ holds no patch' $(ECO_EMPTY_BUILD)/none/source.log
+	test ! -e $(ECO_EMPTY_BUILD)/none/src
 	rm -f $(ECO_EMPTY_BUILD)/reports/diff.log
 	! $(MAKE) --no-print-directory eco-diff ECO_PATCHES=tests/cases/eco_no_change.patch ECO_BUILD=$(ECO_EMPTY_BUILD)
 	grep 'nothing to make' $(ECO_EMPTY_BUILD)/reports/diff.log
@@ -190,8 +189,10 @@ include tools/eco_equiv.mk
 .PHONY: eco-equiv
 eco-equiv: $(ECO_STAMPS)/equiv.done
 
-# The walk's row choice on the signed-off layout, as the three register segments that the
-# specification's same-cycle choice would join, timed at SS in the functional mode.
+# The walk's row choice on release 3.0's layout, as the three register segments that the
+# specification's same-cycle choice joins, timed at SS in the functional mode (run r32). Release
+# 3.1's RTL has no useful-row or target-row register, so on its layout the script stops at the
+# first missing register. Give FLOW_BUILD a build of release 3.0 to measure again.
 WALK_SEGMENTS = $(ECO_REPORTS)/walk_segments.rpt
 .PHONY: walk-segments
 walk-segments: $(ECO_START_ODB)

@@ -1,5 +1,6 @@
-# Release 3.0 at the fast grade (core_clk 800 ps). signoff/wezen_ll_base.toml judges the same
-# build at the base grade (941 ps).
+# Release 3.1 at the fast grade (core_clk 800 ps): a new layout of the sources, which carry the
+# refused frame's single count and the table walk's same-cycle row choice. signoff/wezen_ll_base.toml
+# judges the same build at the base grade (941 ps).
 include = ["signoff/wezen_ll.limits.toml", "signoff/wezen_ll_common.toml", "signoff/grade_fast.toml"]
 design = "design.json"
 
@@ -11,14 +12,71 @@ synth = "$work/results/asap7/wezen_ll/base/1_2_yosys.v"
 def = "$work/results/asap7/wezen_ll/base/8_vt.def"
 gds = "$work/results/asap7/wezen_ll/base/8_vt.gds"
 
-# taking release 1.1's RTL change back out must fail the bench
+# release changes taken back out
 [[fault]]
 patch = "tests/cases/walker_prefetch_undone.patch"
 fails = "bench"
 
-# The abstract of release 2.0 (outline, pins, pin order, supply pins), kept so that the chip can
-# swap release 3.0 in. The start is that release's routed DEF reduced to its outline and pins.
+[[fault]]
+patch = "tests/cases/length_drop_undone.patch"
+fails = "bench:run/test=crc_errors"
+
+[[fault]]
+patch = "tests/cases/walk_row_choice_undone.patch"
+fails = "bench:run/test=config"
+
+# frames, credits and counts of the full MTU
+[[fault]]
+patch = "tests/cases/mtu_4096_floor_68.patch"
+fails = "bench:run/test=grants"
+
+[[fault]]
+patch = "tests/cases/mtu_largest_frame_refused.patch"
+fails = "bench:run/test=crc_errors"
+
+[[fault]]
+patch = "tests/cases/mtu_tx_last_word_low_bits.patch"
+fails = "bench:run/test=vl15"
+
+[[fault]]
+patch = "tests/cases/mtu_admission_credits_6bit.patch"
+fails = "bench:run/test=grants"
+
+[[fault]]
+patch = "tests/cases/mtu_high_limit_count_6bit.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+patch = "tests/cases/mtu_walker_weight_6bit.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+patch = "tests/cases/mtu_release_credits_bit10.patch"
+fails = "bench:run/test=xbar_gap"
+
+[[fault]]
+patch = "tests/cases/mtu_fctbs_pktlen_bit10.patch"
+fails = "bench:run/test=abort"
+
+[[fault]]
+patch = "tests/cases/mtu_eligible_request_6bit.patch"
+fails = "bench:run/test=lane_errors"
+
+[[fault]]
+patch = "tests/cases/mtu_frame_count_bit8.patch"
+fails = "bench:run/test=crc_errors"
+
+[[fault]]
+patch = "tests/cases/mtu_rewind_credits_6bit.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/mtu_read_capture_index_8bit.patch"
+fails = "bench:run/test=skew"
+
+# Release 3.0's abstract (outline, pins, pin order, supply pins), so that the chip can swap release
+# 3.1 in. The start is that release's routed DEF reduced to its outline and pins.
 [frozen]
-start = "signoff/wezen_ll_2_0_abstract.def"
+start = "signoff/wezen_ll_3_0_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 is a new layout of release 2.0's function, at a faster grade, behind the same abstract"
+reason = "release 3.1 is a new layout of release 3.0's function with two RTL corrections, at the same grades, behind the same abstract"

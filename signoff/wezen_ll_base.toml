@@ -1,4 +1,4 @@
-# Release 3.0 at the base grade (core_clk 941 ps): the same build as signoff/wezen_ll.toml, with
+# Release 3.1 at the base grade (core_clk 941 ps): the same build as signoff/wezen_ll.toml, with
 # the design file that make writes from design.json at that period and the constraints' grade
 # variable.
 include = ["signoff/wezen_ll.limits.toml", "signoff/wezen_ll_common.toml", "signoff/grade_base.toml"]
@@ -13,6 +13,6 @@ def = "$work/results/asap7/wezen_ll/base/8_vt.def"
 gds = "$work/results/asap7/wezen_ll/base/8_vt.gds"
 
 [frozen]
-start = "signoff/wezen_ll_2_0_abstract.def"
+start = "signoff/wezen_ll_3_0_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 is a new layout of release 2.0's function, at a faster grade, behind the same abstract"
+reason = "release 3.1 is a new layout of release 3.0's function with two RTL corrections, at the same grades, behind the same abstract"
