@@ -27,33 +27,3 @@ wezen_ll_base,setup_slack_ns,0
 wezen_ll_base,synth_cells,44425
 wezen_ll_base,timed_endpoints,54817
 wezen_ll_base,wire_length_um,385492
-wezen_ll_eco,bench_gbps,95.1
-wezen_ll_eco,bench_gbps_mtu4096,65.4
-wezen_ll_eco,cell_area_um2,9540.07
-wezen_ll_eco,core_area_um2,20708.3
-wezen_ll_eco,die_area_um2,21573.7
-wezen_ll_eco,excepted_endpoints,1178
-wezen_ll_eco,exceptions,17
-wezen_ll_eco,hold_slack_ns,0.010475
-wezen_ll_eco,max_delays_ns,0.8
-wezen_ll_eco,period_ns,0.8
-wezen_ll_eco,power_mw,106.749
-wezen_ll_eco,setup_slack_ns,0
-wezen_ll_eco,synth_cells,43340
-wezen_ll_eco,timed_endpoints,54817
-wezen_ll_eco,wire_length_um,385622
-wezen_ll_eco_base,bench_gbps,95.2
-wezen_ll_eco_base,bench_gbps_mtu4096,59.1
-wezen_ll_eco_base,cell_area_um2,9540.07
-wezen_ll_eco_base,core_area_um2,20708.3
-wezen_ll_eco_base,die_area_um2,21573.7
-wezen_ll_eco_base,excepted_endpoints,1178
-wezen_ll_eco_base,exceptions,17
-wezen_ll_eco_base,hold_slack_ns,0.010475
-wezen_ll_eco_base,max_delays_ns,0.941
-wezen_ll_eco_base,period_ns,0.941
-wezen_ll_eco_base,power_mw,94.6778
-wezen_ll_eco_base,setup_slack_ns,0
-wezen_ll_eco_base,synth_cells,43340
-wezen_ll_eco_base,timed_endpoints,54817
-wezen_ll_eco_base,wire_length_um,385622
