@@ -240,6 +240,96 @@ choice three register stages after the eligibility, is also a fault of the desig
 on release 3.0's layout can fix (run r32). It fails in release 3.1 as in release 3.0 (run r33),
 and passes on a trial layout of the fixed RTL (run r34).
 
+Planted faults
+--------------
+
+The fast grade's configuration (``signoff/wezen_ll.toml``) plants each fault below in a copy of the
+project, and the named run of the bench must then fail. The first three take a release's change
+back out of the RTL. The others reach only frames, credits and counts of the full MTU, and release
+3.0's bench passed all twelve runs with each of them applied (run r30). The times and lines are
+those of the sign-off command's fault check on the sources at 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 10 53
+
+   * - fault
+     - run
+     - time (ns)
+     - first failing line
+   * - ``walker_prefetch_undone``: the prefetched row loads again on every fetch, as in release 1.0
+     - tables
+     - 44434.541
+     - ``grant checker, cycle 55543: grant of VL 2 (1 credits) fits no walk of the tables, which
+       allow VL 0 1 here``, followed by the walks that were tried
+   * - ``length_drop_undone``: the refusal counted again
+     - crc_errors
+     - 31327.341
+     - ``frame longer than its LRH packet length, which gives 2 credits, moved OVERFLOW_DROPS from
+       1 to 2``
+   * - ``walk_row_choice_undone``: the walk chooses its row three register stages after the
+       eligibility, as in release 3.0
+     - config
+     - 22745.741
+     - ``VL 5 freed by an FC packet at 22731.615 ns and not granted within 13.903 ns`` (case
+       mtu1024)
+   * - ``mtu_4096_floor_68``: MTU 4096 partitions need 68 credits
+     - grants
+     - 49772.141
+     - ``partitions not filled within 8000 ns with the receive stream stalled``
+   * - ``mtu_largest_frame_refused``: a frame of 1,057 dwords taken as a frame error
+     - crc_errors
+     - 27692.141
+     - ``link went down unexpectedly``
+   * - ``mtu_tx_last_word_low_bits``: the transmit input finds the last word from 8 bits
+     - vl15
+     - 12298.310
+     - ``VL 6 frame of case packet 0: dword 32 is 4b8d0000 on the lanes, 2022e5a1 in the reference
+       case``
+   * - ``mtu_admission_credits_6bit``: admission compares 6 bits of B
+     - grants
+     - 63441.741
+     - ``packet 1850 was corrupted on the lanes and still delivered``
+   * - ``mtu_high_limit_count_6bit``: the limit of high priority counts 6 bits a grant
+     - tables
+     - 53834.541
+     - ``grant checker, cycle 67293: grant 3 of the reference case is VL 0 (64 credits), the model
+       gives VL 2 (64 credits)``
+   * - ``mtu_walker_weight_6bit``: the walk charges 6 bits of a grant's credits
+     - tables
+     - 54163.341
+     - ``grant checker, cycle 67704: grant 4 of the reference case is VL 1 (63 credits), the model
+       gives VL 0 (64 credits)``
+   * - ``mtu_release_credits_bit10``: a read releases credits without PktLen bit 10
+     - xbar_gap
+     - 29133.741
+     - ``1 items still queued at the far end (MTU 4096 workload)``
+   * - ``mtu_fctbs_pktlen_bit10``: FCTBS adds B without PktLen bit 10
+     - abort
+     - 15948.091
+     - ``FC frame VL 0 carries FCTBS 2, the lanes carried 66 credits``
+   * - ``mtu_eligible_request_6bit``: eligibility uses 6 bits of the request
+     - lane_errors
+     - 31507.341
+     - ``grant checker, cycle 39384: VL 0 granted 65 credits that no flow-control packet on the
+       pins allows (granted 66)``
+   * - ``mtu_frame_count_bit8``: bit 8 of the receive frame count stuck at 0
+     - crc_errors
+     - 27865.741
+     - ``link went down unexpectedly``
+   * - ``mtu_rewind_credits_6bit``: a rewind returns 6 bits of the reservation
+     - resets
+     - 22468.941
+     - ``no VL0 grant within 400 ns of the link coming back after the transmit reset``
+   * - ``mtu_read_capture_index_8bit``: the read's word index one bit short
+     - skew
+     - 20010.541
+     - ``start of packet inside a packet on the receive stream``
+
+Most of these faults fail other runs as well. Two of them also fail case mtu1024 of config before
+the grant that ``walk_row_choice_undone`` delays: ``mtu_frame_count_bit8`` at 21518.541 ns and
+``mtu_tx_last_word_low_bits`` at 21595.882 ns.
+
 Link partner
 ------------
 
