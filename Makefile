@@ -45,6 +45,7 @@ four-state-bad:
 	! tools/four_state.sh build/four_state_bad/rtl
 
 docs:
+	mkdir -p build
 	python3 -m docutils --halt=warning doc/spec.rst build/spec.html
 	python3 -m docutils --halt=warning doc/interface.rst build/interface.html
 	python3 -m docutils --halt=warning doc/design_review.rst build/design_review.html

@@ -7,12 +7,24 @@ A functional ECO changes a signed-off layout in its metal layers. The change sta
 the difference against the signed-off netlist and makes it on the final database, taking new
 gates from the spare cells. Release 1.1 was made this way on the layout of release 1.0, with a
 sign-off configuration of its own that kept a ``[frozen]`` table against the 1.0 layout and goals
-on the size of the patch. Release 2.0 folded that change into the sources. Release 3.1 is made the
-same way on the final layout of release 3.0, with ``eco/release_3_1.patch`` (section Release 3.1).
-The ECO targets stop while ``eco/`` holds no patch.
+on the size of the patch. Release 2.0 folded that change into the sources. Release 3.1 was first
+attempted as an ECO on the final layout of release 3.0, and is a new layout of the sources instead
+(section Release 3.1). ``eco/`` holds no patch, so ``make eco-layout`` stops before it copies the
+sources, and neither ``make test`` nor ``make signoff`` runs the stage. The next functional ECO is
+made on release 3.1's layout and its spare gates.
 
 Release 3.1
 ===========
+
+Release 3.1 carries two corrections of release 3.0's RTL, both found by the cases at the full MTU
+(run r30). It was first attempted as a functional ECO on release 3.0's final database, with
+``eco/release_3_1.patch`` (commit c41bbfb, runs r31 to r33). The count of a refused frame was made
+that way, but the table walk's row choice could not be (run r32). Release 3.1 is therefore a new
+layout of its sources, which carry both changes (run r35), and the patch has left ``eco/``. The
+attempt is recorded below.
+
+The refused frame's count
+-------------------------
 
 A data frame whose length differs from its LRH PktLen plus 1 is dropped and counted in
 ``VCRC_ERRORS`` at its end. Admission at the frame start takes the frame's own length, which is
@@ -21,22 +33,35 @@ of credits, counted it in ``OVERFLOW_DROPS`` (or ``VL15_DROPS``), and counted it
 ``VCRC_ERRORS`` at its end, so one frame moved two counters. The crc_errors run of the testbench
 finds this with a frame of 1,056 dwords whose LRH gives 32, behind a held 4 KB packet (run r30).
 
-In release 3.1 the receive buffer's write side takes the LRH length check of the packet at its
-first word (``rxp_length_good``, from the receive CRC stage, where it is already registered) and
-counts a refusal only when that check passes. The patch adds the signal through the receive
-hierarchy and one AND term in the drop counts' logic. On the layout it is one spare AO22 gate,
-used as a two-input OR of the inverted terms, and one gate input moved, with no cell added
-(section Release 3.1 on the layout). The specification (section Receive buffer) and the interface's
-register map now state that such a frame is counted once.
+The correction makes the receive buffer's write side take the LRH length check of the packet at
+its first word (``rxp_length_good``, from the receive CRC stage, where it is already registered)
+and count a refusal only when that check passes. The patch added the signal through the receive
+hierarchy and one AND term in the drop counts' logic. On release 3.0's layout it took one spare
+AO22 gate, used as a two-input OR of the inverted terms, and one moved gate input, with no cell
+added and five nets rerouted. Its worst setup path at SS then ran through the spare with +13.8 ps
+at the fast grade (run r31). The sources of release 3.1 carry the same change (specification,
+section Receive buffer).
 
-The testbench's second failure on release 3.0, the late grant of the config run's case mtu1024,
-is not part of release 3.1's ECO. The walk must choose its row in the cycle in which the
-eligibility changes, which takes three register stages out of the arbiter and its walkers. On
-release 3.0's layout the logic between those stages, joined, is one path of 1,688 ps at SS
-(``make walk-segments``, run r32), about twice the period of either grade, before the inverters
-that the bypassed flops' inverted outputs would need. Spare gates moved in the metal layers cannot
-restructure that logic, and the ECO stage's difference refuses a patch that removes registers
-(run r30). The fix waits for a new layout, and the case stands in ``signoff/pending``.
+The table walk's row choice
+---------------------------
+
+The config run's case mtu1024 also failed on release 3.0, with a late grant through the table
+walk. The walk must choose its row in the cycle in which the eligibility changes, which takes three
+register stages out of the arbiter and its walkers. On release 3.0's layout the logic between
+those stages, joined, is one path of 1,688 ps at SS (``make walk-segments`` on a build of release
+3.0, run r32), about twice the period of either grade, before the inverters that the bypassed
+flops' inverted outputs would need. Spare gates moved in the metal layers cannot restructure that
+logic. The ECO stage's difference refuses a patch that removes registers (run r30), and with the
+removed registers allowed it rebuilt 1,063 gates, 879 of them beyond the spares (run r32).
+
+The new layout
+--------------
+
+The walk's correction needs new logic and a new placement, so release 3.1 takes both corrections in
+its RTL and is laid out anew on release 3.0's floorplan, behind release 3.0's abstract. On that
+layout the walk keeps the 60 ps of setup slack that the specification reserves for a later ECO,
+without a change at its cause (run r35). The next functional ECO starts from release 3.1's final
+database, with its own sign-off configuration in the form of section Sign-off of the ECO.
 
 Release 1.1's change
 ====================
@@ -86,7 +111,7 @@ Stages
        each failing the stage on a miss
    * - views
      - ``build/eco/results/final.*``
-     - database, DEF, GDS, SPEF and netlist of release 1.1
+     - database, DEF, GDS, SPEF and netlist of the patched release
 
 The difference
 ==============
@@ -123,7 +148,8 @@ A patch that changes no function leaves the difference empty, for example one th
 net a name of its own or buffers it. The stage then stops at the difference with the message
 ``there is nothing to make``, so that an ECO run on unpatched sources cannot pass.
 ``make eco-empty-bad`` runs the stage on such a patch (``tests/cases/eco_no_change.patch``) and
-passes only if it stops there. The same message follows a change that no pattern shows. A write
+passes only if it stops there. It also runs the stage with no patch at all, which must stop before
+the sources are copied. The same message follows a change that no pattern shows. A write
 of one configuration register that also needs the link-disable bit was such a change: its decoded
 write came up in 51 of the 131,072 patterns and never together with the other conditions. Such a
 patch stops at the difference too, and is not made by the stage as it stands.
@@ -206,9 +232,10 @@ are kept from repairs (dont_touch), so the repairs after placement, clock tree a
 hold ECO and the functional ECO's sweep leave every one of them, on its ties. The stock flow's buffer
 removal runs before global placement and never sees them.
 
-The set is sized from the die and the ECO history. Release 1.1 needed no new gate and the trial
-below needs one. The ECO goals allow at most 20 rerouted nets, and a new gate touches its output
-net, one or two input nets and a tie net, so a metal-only ECO holds about six new gates at most.
+The set is sized from the die and the ECO history. Release 1.1 needed no new gate, the attempt of
+release 3.1 on release 3.0's layout needed one, and so does the trial below. The ECO goals allow at
+most 20 rerouted nets, and a new gate touches its output net, one or two input nets and a tie net,
+so a metal-only ECO holds about six new gates at most.
 The three clusters of each listed unit hold 6 INV, 3 NAND2, 3 NOR2 and 3 AO22, enough for such an
 ECO inside the unit. The grid covers the rest of the core, 291.8 by 71.6 um, at a pitch of 29.2 by
 23.9 um, so no place is farther than 26.5 um (Manhattan) from a cluster. A cluster takes 0.656
@@ -250,10 +277,14 @@ cell added, removed, resized or moved, and at most 20 nets rerouted. A configure
 RTL change back out of the copy, and the bench then had to fail. That configuration stands at the
 1.1 commit.
 
-Release 3.1 is judged in the same form by ``signoff/wezen_ll_eco.toml`` at the fast grade and
-``signoff/wezen_ll_eco_base.toml`` at the base grade, which share ``signoff/eco_common.toml``. The
-``[frozen]`` table compares the ECO's DEF with release 3.0's final DEF (the Vt stage's) and keeps
-ports, pin shapes and order, outline, clock tree, placement and base layers, with no exception.
-The goals follow from the size of the patch. The fast grade's configuration carries the fault
-``tests/cases/length_drop_undone.patch``, which takes the change back out of the copy and must fail
-the crc_errors run, and the faults of the cases at the full MTU (verification page).
+The ECO attempted for release 3.1 was judged in the same form by ``signoff/wezen_ll_eco.toml`` at
+the fast grade and ``signoff/wezen_ll_eco_base.toml`` at the base grade, which shared
+``signoff/eco_common.toml``. The ``[frozen]`` table compared the ECO's DEF with release 3.0's final
+DEF (the Vt stage's) and kept ports, pin shapes and order, outline, clock tree, placement and base
+layers, with no exception. The goals followed from the size of the patch. The fast grade's
+configuration carried the fault ``tests/cases/length_drop_undone.patch``, which took the change
+back out of the copy and had to fail the crc_errors run. These configurations stand at commit
+c41bbfb. Release 3.1's new layout is judged by the release's own configurations, which plant the
+same fault in a copy of the sources (verification page, section Planted faults). The next ECO gets a
+configuration of its own in the same form, with its start at release 3.1's final DEF and goals from
+the size of its patch.

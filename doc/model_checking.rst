@@ -176,6 +176,12 @@ alone takes about 35 s.
      - grant without credit
      - 15 cycles
 
+On the sources of release 3.1, whose ``model/murphi`` is that of release
+3.0, ``make model`` passed 8 of 8 (both models and the six broken variants)
+in 3 min 20 s. Neither model holds the table walk, so release 3.1's change of
+the walk's row choice is outside what they check (section Limits of the
+models).
+
 Rules decided by the models
 ---------------------------
 
@@ -280,9 +286,12 @@ modeled, and the ordering rule above stands for it. Flow-control
 packets may be sent at any time, which covers every period and threshold. The
 pipeline model holds one data VL and VL15 and leaves out the configuration
 class, the arbitration tables and the limit of high priority, which only
-choose among eligible VLs. It allows one flow-control packet in the stages at a
-time, and every packet takes the 6 cycles of a packet decoded behind another,
-so the 5-cycle path is not checked on its own. It counts a packet at the far
+choose among eligible VLs. The table walk's choice of row and the cycles of a
+grant through a row read are therefore not modeled, and the testbench alone
+checks them (verification page, section Flow-control bound). It allows one
+flow-control packet in the stages at a time, and every packet takes the 6
+cycles of a packet decoded behind another, so the 5-cycle path is not checked
+on its own. It counts a packet at the far
 end at its grant with no transit delay, and leaves out the striper and FCTBS,
 which the message model covers. Neither
 model covers the width of the 12-bit counters beyond their modulo arithmetic.

@@ -227,7 +227,8 @@ or rewound.
 A frame whose length differs from its LRH PktLen plus 1 is counted once, in ``VCRC_ERRORS`` at its
 end, whether it was admitted and rewound or refused at its start. Its refusal is not counted in
 ``VL15_DROPS`` or ``OVERFLOW_DROPS``. Release 3.0 counted a refused frame of this kind in both
-counters. Release 3.1 corrects this by a functional ECO (Functional ECO page).
+counters. Release 3.1 corrects this in the RTL, where the write side counts a refusal only when the
+LRH length check of the packet passes.
 
 The read scheduler serves VL15 first and then the data VLs in round robin among those with a
 committed packet. A packet is read to its end before another starts. Its credits are released

@@ -18,7 +18,8 @@ sign-off command (``+period_ns``), so the fast grade's configuration runs it at 
 grade's at 0.941 ns, and every run, the two fixed latencies in core cycles and ``bench_gbps`` are
 judged at both. The committed ``rtl``, ``tb``, ``model`` and
 ``tests/cases`` hold release 1.1's change, which was first made as an ECO (Functional ECO page),
-and the sign-off configuration's fault takes the RTL change back out and must fail the bench.
+and both corrections of release 3.1. The fast grade's sign-off configuration plants a fault that
+takes each of them back out of the RTL, and the bench must then fail (section Planted faults).
 
 Testbench runs
 ==============
@@ -170,7 +171,8 @@ only one data partition of 66 credits fits beside VL15, so those cases take one 
      - the MTU 4096 workload: MTU 4096 written with the link up, VL0 alone on 122 credits, packets
        of 518 to 1,056 dwords from the crossbar and the partner at once, sparse VL15. It prints
        ``FIGURE gbps_mtu4096``, the lower of the lane and crossbar rates, which has no bar
-       (specification, section Throughput at MTU 4096).
+       (specification, section Throughput at MTU 4096). The sign-off command reports it as
+       ``bench_gbps_mtu4096``.
    * - lane_errors
      - VL0 at 122 credits and MTU 4096, blocked for credit three times and freed by a
        flow-control frame that the partner sends right behind a 4 KB frame, each grant within the
@@ -210,6 +212,29 @@ checks for a far end whose credit is always open, and writes settings that chang
 with the link up. The hex files of the six earlier cases are unchanged. The run ppm has no case
 at the full MTU.
 
+Besides these cases, one change reaches every run. ``test_clk`` is held low, where release 3.0's
+testbench ran it at 5 ns, because the chip holds it low in the functional mode (power and area
+page, section Release 3.1). Release 3.1's two corrections of the RTL left the testbench as it was.
+The bound that section Flow-control bound derives for a grant through a row read equals the one
+that the testbench already used, and the crc_errors check of the refused frame is the one that
+release 3.0 fails.
+
+.. list-table:: The testbench on the sources of release 3.1
+   :header-rows: 1
+
+   * - figure
+     - fast grade, 0.8 ns
+     - base grade, 0.941 ns
+   * - runs of the sign-off bench
+     - all twelve pass, config and crc_errors included
+     - all twelve pass, config and crc_errors included
+   * - ``bench_gbps``
+     - 95.1
+     - 95.2
+   * - ``bench_gbps_mtu4096``
+     - 65.4
+     - 59.1
+
 The new checks were seen to fail on bad inputs of the bench's own, in scratch copies that were not
 committed: a partition one credit short, a dword changed in a receive file, two grants swapped in a
 grants file, a missing reference file, and thirteen faults in a copy of the bench, of which twelve
@@ -233,12 +258,13 @@ Release 3.0's RTL fails two of the new cases, at both grades (run r30):
      - ``22745.741 ns BENCH ERROR: VL 5 freed by an FC packet at 22731.615 ns and not granted
        within 13.903 ns`` (case mtu1024)
 
-The first is a fault of the design, corrected by release 3.1's functional ECO (Functional ECO page,
-section Release 3.1). The second is an existing check of release 3.0's bench that no earlier run
-had armed in this state of the table walk (section Flow-control bound). Its cause, the walk's row
-choice three register stages after the eligibility, is also a fault of the design, which no ECO
-on release 3.0's layout can fix (run r32). It fails in release 3.1 as in release 3.0 (run r33),
-and passes on a trial layout of the fixed RTL (run r34).
+The first is a fault of the design. The second is an existing check of release 3.0's bench that no
+earlier run had armed in this state of the table walk (section Flow-control bound). Its cause, the
+walk's row choice three register stages after the eligibility, is also a fault of the design, and
+no ECO on release 3.0's layout could fix it (run r32). Release 3.1's sources correct both
+(specification, sections Receive buffer and Table walk), and on them the crc_errors and config
+runs pass at both grades. The faults ``length_drop_undone`` and ``walk_row_choice_undone`` take
+the corrections back out (section Planted faults).
 
 Planted faults
 --------------
@@ -801,10 +827,12 @@ testbench of its module, which ``make test`` runs with the mutant as its bad inp
 Draws with the cases at the full MTU
 ------------------------------------
 
-Release 3.1's configurations judge no mutant while the config run fails with no mutant on (section
-Cases at the full MTU), so the draws of run r30 used a scratch copy of the sources with the ECO's
-patch and the drafted fix of the table walk, on which all twelve runs pass. The walk's module text
-differs from the release's in the three changed stages only.
+The sign-off command judges no mutant while a run fails with no mutant on, and release 3.0's RTL
+fails two runs (section Cases at the full MTU). The draws of run r30 therefore used a scratch copy
+of the sources with the ECO's patch and the drafted fix of the table walk, on which all twelve runs
+pass. That walk differed from release 3.0's in the three changed stages only, and the copy's
+synthesized netlist equals that of release 3.1's sources (run r35). Coverage and mutants of release
+3.1 are counted on its sources, at both grades, in its sign-off run (run r36).
 
 .. list-table:: Mutants caught with the cases at the full MTU (run r30, scratch copy)
    :header-rows: 1
@@ -865,7 +893,7 @@ Known weaknesses
   credit open. The run ppm has no case at the full MTU.
 * The check of a grant after a flow-control packet allows two core cycles for a table's row read
   and none for the read data to reach the pick, which the specification's prefetch register needs.
-  With the drafted walk fix the config run passes it with 0.49 ns to spare at 0.8 ns and 0.07 ns at
+  With release 3.1's walk the config run passes it with 0.49 ns to spare at 0.8 ns and 0.07 ns at
   0.941 ns, only because the flow-control path takes 5 of the 7 cycles that the bound allows. Some
   of the new cases' bounds (400 ns to a grant after a link-up, 600 ns to a delivery after a reset,
   the words of a cut packet plus 20 cycles) are the testbench's own, since the specification gives
@@ -981,7 +1009,9 @@ is checked on the clock tree's repaired database before routing.
 worst paths' stages and the crossbar ports' budgets. It is a measurement and fails only when it
 cannot measure.
 
-Both grades' configurations freeze the ports, pins, pin order and outline against release 2.0's
-DEF reduced to its outline, rows, pins and macros (``signoff/wezen_ll_2_0_abstract.def``, written
-by ``scripts/abstract_def.py``), which equals release 1.1's but for the names of the nets on the
-scan outputs.
+Both grades' configurations freeze the ports, pins (the supply pins among them), pin order and
+outline against release 3.0's routed DEF reduced to its outline, rows, pins and macros
+(``signoff/wezen_ll_3_0_abstract.def``, written by ``scripts/abstract_def.py`` from run r27's
+DEF). It equals release 2.0's abstract but for the names of the nets on the scan outputs. ``make
+lef-compare`` checks the hand-off LEF against release 3.0's (integration notes, section Layout and
+abstract).

@@ -4,7 +4,7 @@ Functional ECO patches
 Each ``*.patch`` here (``patch -p1`` at the repository root) changes the sources of the signed-off
 release. ``make eco-layout`` applies them to a copy under ``build/eco/src``, synthesizes it, finds
 the changed registers against the signed-off netlist and makes the change on the signed-off
-database (``doc/eco.rst``). The folder holds no patch today, and every target of the stage stops
+database (Functional ECO page). The folder holds no patch today, and every target of the stage stops
 rather than pass on an empty difference (``make eco-empty-bad``).
 
 The last patch here, ``release_3_1.patch`` (commit c41bbfb), made a frame refused at its start whose

@@ -40,7 +40,7 @@ eco-synth: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/flow \
 		RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
 
-# cells that differ, from the placed netlist of 1.0 and the new synthesis
+# cells that differ, from the signed-off placed netlist and the new synthesis
 ECO_DIFF = $(ECO_REPORTS)/patch.tcl
 $(ECO_STAMPS)/diff.md5: eco-synth $(ECO_START_NETLIST) flow/eco_diff.py FORCE
 	@mkdir -p $(@D)
@@ -57,7 +57,7 @@ $(ECO_DIFF): $(ECO_STAMPS)/diff.md5
 
 eco-diff: $(ECO_DIFF)
 
-# the difference made on the 1.0 database, rerouted and extracted
+# the difference made on the signed-off database, rerouted and extracted
 $(ECO_STAMPS)/patch.md5: $(ECO_START_ODB) $(ECO_DIFF) flow/eco_patch.tcl FORCE
 	$(content_stamp)
 

@@ -215,10 +215,9 @@ The test command, which CI runs, is:
 
     make test
 
-It runs three groups side by side: the sign-off command's checks of the released RTL and the
-testbench at the fast grade (lock, design, bench, coverage, mutants), on the copy of the sources
-with the functional ECO's patch that `make eco-source` writes under `build/eco/src`; the four-state
-check and its bad input,
+It runs three groups side by side: the sign-off command's checks of the RTL and the testbench at
+the fast grade (lock, design, bench, coverage, mutants), on the sources as committed; the
+four-state check and its bad input,
 the reference model's case check, the probe runs at both grades, and the own testbenches of the
 transmit lane FIFO, the destriper, the receive lane aligner and the configuration decoder, each
 with its bad inputs; and
@@ -237,12 +236,12 @@ synthesis, the simulator, the router and the equivalence check.
 | `make slvt-budget` | the SLVT cells of the clock tree's repaired database against the budget that the leakage bar leaves, checked before routing; `make slvt-budget-bad` shows it failing |
 | `make vt` | leakage recovery on the hold ECO's database: cells off the clock networks take a slower twin (LVT to RVT, SLVT to LVT or RVT) where setup slack allows, with timing of both modes at SS, TT and FF and power per corner ([doc/leakage.rst](doc/leakage.rst)); `make vt-bad` shows its check failing |
 | `make scan-trace scan-shift` | the final scan chains traced through the final database against the report of the stitching after the clock trees, and shifted through in the simulator; `make scan-trace-bad scan-shift-bad` show both failing |
-| `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; it stops when `eco/` holds no patch; `make eco-layout-bad` shows the stage refusing a patch written for another database |
+| `make eco-layout` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the difference against the signed-off netlist, the change made on the signed-off database, hold repair, timing of both modes at SS, TT and FF and the equivalence proof; `eco/` holds no patch since release 3.1, so it stops before copying the sources; `make eco-layout-bad`, which shows the stage refusing a patch written for another database, stops there too |
 | `make eco-spare-trial` | the functional ECO on a scratch patch (`tests/cases/eco_spare_trial.patch`) in `build/eco_spare_trial`, which must take its new gates from the spare cells and add none; `make eco-spare-trial-bad` shows the check failing when no spare can be found, and `make eco-empty-bad` shows the stage stopping on a patch that changes no function |
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make lane-fifo` | the transmit lane FIFO's own testbench at both grades' core clocks; `make lane-fifo-bad` shows it failing on a stuck bit of the Gray read pointer |
 | `make destriper lane-aligner config-decoder` | the destriper's, the receive lane aligner's and the configuration decoder's own testbenches; `make destriper-bad lane-aligner-bad config-decoder-bad lane-fifo-sync-bad` show them and the lane FIFO's failing on the survivors of the second mutant draw |
-| `make walk-segments` | the walk's row choice on the signed-off layout: the three register segments that a same-cycle choice would join, timed at SS, and their joined length |
+| `make walk-segments` | the walk's row choice on release 3.0's layout (`FLOW_BUILD` set to a build of release 3.0): the three register segments that a same-cycle choice joins, timed at SS, and their joined length; on release 3.1's layout it stops at the first missing register |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
@@ -251,7 +250,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make power-groups` | standard-cell power at TT on that activity at the base grade by group (clock tree, registers, combinational logic, hold and spare cells) and leakage at TT and SS, with the macros apart; limits from `POWER_TT_MAX_MW`, `LEAKAGE_TT_MAX_UW` and `LEAKAGE_SS_MAX_UW`; `make power-fast` gives the fast grade's power; `make power-groups-bad` shows it refusing an all-SLVT copy and activity read at the wrong scope |
 | `make area-classes` | cell area by class, and the standard-cell area with and without hold and spare cells; limits from `AREA_BASE_MAX_UM2` and `AREA_TOTAL_MAX_UM2`; `make area-classes-bad` shows it refusing a copy padded with buffers |
 | `make picture unit-picture` | the routed layout and the placement by unit |
-| `make signoff` | everything above from the RTL: release 3.0's layout, release 3.1's functional ECO on it, the sign-off runs of release 3.1 at both grades side by side (`signoff/wezen_ll_eco.toml` and `signoff/wezen_ll_eco_base.toml`, whose design file `make grade-design-eco` writes) and the own checks on the ECO's database (skew and insertion, hold-fix area, Vt mix, scan shift, power and area, four-state on both RTLs), each with its bad input. Release 3.0's own configurations (`signoff/wezen_ll.toml`, `signoff/wezen_ll_base.toml`) judge the layout without the ECO |
+| `make signoff` | release 3.1 from the RTL: its layout through the hold ECO and the Vt stage, its views with `make lef-compare` against release 3.0's LEF, the sign-off runs of both grades side by side (`signoff/wezen_ll.toml` and `signoff/wezen_ll_base.toml`, whose design file `make grade-design` writes) and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan trace and shift, spare cells, power and area, four-state), each with its bad input; the functional ECO stage is not run |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
 | `make model` | the Murphi models of the credit protocol (outside CI, about 4 minutes) |
 | `make cases` | regenerates the reference model's expected streams in `tests/cases/` |
