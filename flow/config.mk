@@ -29,6 +29,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
+# repair margins, here because timing repair runs from the floorplan on, and every stage's
+# inputs include this file
+# Sign-off's hold slack came out up to 7.4 ps below the flow's own after routing (a shift-mode
+# lane input), so the repairs aim 10 ps above zero and the hold ECO stays a short fix.
+export HOLD_SLACK_MARGIN = 10
+# The repairs aim for the 60 ps of setup slack that the specification keeps for a later ECO, and
+# hold repair then keeps its buffers off paths inside that margin. Aimed at 0 ps, hold buffers
+# on the crossbar receive trunk took 100 ps from 77 of its endpoints (run r35).
+export SETUP_SLACK_MARGIN = 60
+
 # The settings of each stage stand in a file of their own, so that a change reruns the layout
 # from that stage on.
 include $(FLOW_DIR)/settings_floorplan.mk

@@ -8,10 +8,3 @@ export CTS_ARGS = -max_skew 40 -max_sink_slew 50 -apply_ndr none \
     -root_buf BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
-# Sign-off's hold slack came out up to 7.4 ps below the flow's own after routing (a shift-mode
-# lane input), so the repairs aim 10 ps above zero and the hold ECO stays a short fix.
-export HOLD_SLACK_MARGIN = 10
-# The repairs aim for the 60 ps of setup slack that the specification keeps for a later ECO, and
-# hold repair then keeps its buffers off paths inside that margin. Aimed at 0 ps, hold buffers
-# on the crossbar receive trunk took 100 ps from 77 of its endpoints (run r35).
-export SETUP_SLACK_MARGIN = 60
