@@ -12,7 +12,8 @@ layout of the same function and abstract with less hold-fix area, insertion dela
 power, and rows 39 to 48 are weaknesses found while it was built. Rows 49 to 54 are the findings
 of a review of the plan for release 3.0, a fast grade of the core clock on the same abstract, and
 rows 55 to 61 are weaknesses found while it was built. Rows 62 and 63 are faults that the cases at
-the full MTU of release 3.1 found in release 3.0. Every fix is part of the specification.
+the full MTU of release 3.1 found in release 3.0, and rows 64 and 65 are weaknesses found while
+release 3.1's layout was built. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -520,21 +521,46 @@ the full MTU of release 3.1 found in release 3.0. Every fix is part of the speci
        as well as in ``VCRC_ERRORS`` at its end, so one frame moves two counters. The
        specification took B from the LRH and did not say how such a frame is counted.
      - minor
-     - Release 3.1 counts a refusal only when the packet's LRH length check passes, by a
-       functional ECO on release 3.0's layout (one spare gate). The specification now takes B
-       from the frame start and counts such a frame once, in ``VCRC_ERRORS``.
+     - Release 3.1 counts a refusal only when the packet's LRH length check passes (d309a71).
+       It was first made as a functional ECO on release 3.0's layout (one spare gate, run r31),
+       and is now in the sources of release 3.1's own layout. The specification takes B from the
+       frame start and counts such a frame once, in ``VCRC_ERRORS``.
      - crc_errors run, the frame of 1,056 dwords whose LRH gives 32 (fails on release 3.0, run
-       r30); the configured fault ``length_drop_undone``.
+       r30, passes on release 3.1 at both grades on the RTL and both netlists, run r36); the
+       configured fault ``length_drop_undone``.
    * - 63
      - A VL freed by a flow-control packet while it asks alone is granted through the table walk
        about 2.3 core cycles later than the flow-control bound with one row read allows, with the
        high-priority table valid and the walk's current entry on another VL.
-     - open
-     - None yet. The walk must choose its row in the cycle the eligibility changes, which joins
-       three register stages. On release 3.0's layout the joined logic is a 1,688 ps path against
-       800 and 941 ps (run r32), so no ECO on that database can carry the fix. The fixed RTL laid
-       out anew met the period with +22.5 ps (run r30), so the fix waits for a new layout.
-     - config run, case mtu1024 (fails on release 3.0 and release 3.1, runs r30 and r31).
+     - moderate
+     - The walk chooses its row in the cycle the eligibility changes (90eab23). The arbiter hands
+       the walkers its candidate VLs ahead of their register, and the useful rows and the target
+       row are combinational, which removes three register stages. On release 3.0's layout the
+       joined logic was a 1,688 ps path (run r32), so no ECO could carry it, and release 3.1 is a
+       new layout. Its walk's worst endpoint had +69.2 ps at SS before the Vt stage (run r35). The
+       specification gives the grant through a walk cycle by cycle (section Table walk).
+     - config run, case mtu1024 (fails on release 3.0, runs r30 and r33, passes on release 3.1
+       at both grades on the RTL and both netlists, run r36); the configured fault
+       ``walk_row_choice_undone``.
+   * - 64
+     - Three pins of the ``scan_en`` tree broke the slew limit at SS (0.394 ns against 0.32 ns) in
+       the trial layout of release 3.1. The tree carries a constant in both modes, so no mode
+       computed its slew, and the flow's repairs never saw the INVxp33 that the repair after the
+       tree had left on 48 um of wire.
+     - minor
+     - A hook after global routing lifts the case analysis on ``scan_en`` and ``test_mode``,
+       repairs slew and capacitance once more, and sets the cases again (run r35).
+     - sign-off's electrical check at SS in both modes (runs r35 and r36).
+   * - 65
+     - With the repairs aimed at 0 ps of setup, hold repair put four buffers on the crossbar
+       receive trunk from ``xbar_rx_ready`` (about 100 ps), and 84 endpoints of release 3.1's
+       first layout ended under the 60 ps that the specification keeps for a later ECO, 77 of
+       them on the crossbar receive outputs (worst +22.3 ps after the Vt stage).
+     - minor
+     - The repairs aim for 60 ps of setup slack, so hold repair keeps its buffers off paths inside
+       the margin: worst +60.6 ps after the Vt stage, none under +60 ps before it (run r35).
+     - the flow's timing after routing and after the Vt stage, and sign-off's slack check (runs
+       r35 and r36).
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

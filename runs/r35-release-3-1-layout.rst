@@ -55,7 +55,11 @@ Attempt 2: the repairs aim at 60 ps
 
 ``SETUP_SLACK_MARGIN`` is 60 ps for the repairs after the tree and after global routing, and the
 repair after detailed routing takes the same margin. Setup repair then works up to the margin,
-and hold repair keeps its buffers off paths inside it.
+and hold repair keeps its buffers off paths inside it. The margin stood among the tree's settings,
+so the build reran the layout from the tree on and kept attempt 1's floorplan and placement,
+although the floorplan's timing repair takes the margin too. The margins have since moved into
+the flow's configuration, which every stage's inputs include, and release 3.1's clean build (run
+r36) repairs with 60 ps from the floorplan on. Its figures are in run r36.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +105,7 @@ and hold repair keeps its buffers off paths inside it.
      - 27.3069
      - 27.2642
 
-Attempt 2 is release 3.1's layout. Its worst endpoint is +60.6 ps after the Vt stage, on the
+Attempt 2's settings are release 3.1's. Its worst endpoint is +60.6 ps after the Vt stage, on the
 transmit CRC (``u_tx_back.u_crc.word_term[8]``), and the walk's worst is +60.6 ps, both at the Vt
 stage's margin. The power figures come from ``make power-groups`` on each database, with the
 workload simulated on its own final netlist. The Vt mix, cell counts, area by class and every
