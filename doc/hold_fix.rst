@@ -5,7 +5,7 @@ Hold-fix area
 Hold in ``wezen_ll`` is closed by the flow's hold repair, which inserts buffers and delay cells on
 short paths after the clock tree and after routing, aiming 10 ps above zero in both modes at the
 slow and fast corners, and by a hold ECO on the routed database. Release 1.1 kept these cells,
-over all modes and corners together, under 8% of the standard-cell area. Releases 2.0 and 3.0
+over all modes and corners together, under 8% of the standard-cell area. Releases 2.0 to 3.1
 must keep them at or below 3.5%, with at most 0.28 hold cells per flop on the scan chain hops.
 ``scripts/hold_breakdown.tcl`` measures both on a layout and attributes every hold cell to a
 cause, a scan hop and a port group::
@@ -496,6 +496,54 @@ the crossbar inputs, against 480 endpoints of the write-enabled buffer before). 
 arrive 5.4 ps after their domain's mean at SS on average and up to 16.4 ps after, and the gap that
 the hold cells cover is 51.4 ps at SS, 38.1 ps at TT and 30.8 ps at FF. The lane inputs hold 266
 cells (22.0 um2), with a gap of 37.4 ps at SS.
+
+Release 3.1
+===========
+
+Run r36 gives release 3.1's figures on its own final database at the fast grade. The hold cells
+take 2.07% of the standard-cell area and the scan hops 0.088 per flop (1,234 on 13,975 flops),
+within both limits. Release 3.1's repairs aim for 60 ps of setup slack from the floorplan on, and
+hold repair then keeps its buffers off paths inside that margin (design review row 65). The hold
+cells moved from the ports to the scan hops: the crossbar inputs need 1,000 cells where release
+3.0 had 1,191, and the hops, whose short paths a setup margin does not touch, need more.
+
+.. list-table:: Hold-fix cells by cause, release 3.1 (run r36)
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area (um2)
+     - share of cell area
+   * - ports
+     - 1,215
+     - 97.07
+     - 1.03%
+   * - scan
+     - 1,234
+     - 74.50
+     - 0.79%
+   * - other
+     - 256
+     - 16.68
+     - 0.18%
+   * - cross-domain
+     - 97
+     - 7.84
+     - 0.08%
+   * - macro
+     - 0
+     - 0
+     - 0
+   * - total
+     - 2,802
+     - 196.10
+     - 2.07%
+
+The crossbar inputs carry 1,000 of the port hold cells (80.41 um2) on their 344 registers, whose
+clocks arrive 4.5 ps after their domain's mean at SS on average and up to 10.6 ps after. The gap
+that the hold cells cover there is 50.8 ps at SS and 37.4 ps at TT. The lane inputs hold 215 cells
+(16.67 um2), with a gap of 37.1 ps at SS. Of the scan hops, 13,120 stay within one leaf of the
+tree and carry 949 hold cells, and the 243 hops between other leaves carry 172.
 
 Hold ECO
 ========
