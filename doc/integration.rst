@@ -487,7 +487,7 @@ The block takes six functional clocks (``core_clk``, ``tx_clk``, ``rx_clk0`` to 
 needs. Each clock's tree starts at its west pin. The chip balances the crossbar's clock against
 the block's ``core_clk`` insertion delay, which the timing models give per corner:
 
-.. list-table:: Clock latency in the timing models, earliest to latest (ps, run r10, the same in run r11)
+.. list-table:: Clock latency in the timing models, earliest to latest (ps, release 3.1, run r36, rising edge at the tables' smallest input transition)
    :header-rows: 1
 
    * - clock
@@ -495,33 +495,33 @@ the block's ``core_clk`` insertion delay, which the timing models give per corne
      - TT
      - FF
    * - ``core_clk``
-     - 251 to 307
-     - 190 to 231
-     - 155 to 189
+     - 231 to 276
+     - 178 to 211
+     - 147 to 175
    * - ``tx_clk``
-     - 189 to 206
-     - 145 to 157
+     - 186 to 200
+     - 145 to 155
      - 120 to 129
    * - ``rx_clk0``
-     - 190 to 211
-     - 139 to 155
-     - 110 to 123
+     - 191 to 216
+     - 143 to 160
+     - 116 to 129
    * - ``rx_clk1``
-     - 177 to 199
-     - 131 to 145
-     - 104 to 115
+     - 169 to 192
+     - 126 to 142
+     - 102 to 115
    * - ``rx_clk2``
-     - 197 to 219
-     - 147 to 163
-     - 119 to 132
+     - 187 to 211
+     - 140 to 156
+     - 112 to 126
    * - ``rx_clk3``
-     - 201 to 225
-     - 150 to 166
-     - 121 to 133
+     - 192 to 217
+     - 144 to 162
+     - 116 to 131
    * - ``test_clk`` (shift mode)
-     - 266 to 328
-     - 199 to 242
-     - 161 to 195
+     - 230 to 276
+     - 175 to 210
+     - 141 to 173
 
 In the functional mode (``test_mode`` low) the chip must hold ``test_clk`` at a constant level,
 from release 3.1 on. The clock muxes then pass only the functional clocks, and the shift-mode tree
@@ -530,8 +530,8 @@ and its delay lines draw no dynamic power. Every functional simulation of releas
 taken with ``test_clk`` running at 5 ns. ``test_clk`` runs only in the shift mode.
 
 The models give the latency to the registers at the ports. Over all registers the trees stay
-within 62 ps of skew (sign-off) and 349 ps of insertion delay, the latter in shift mode at SS
-against the specification's 350 ps (``make own-checks``, run r10).
+within 33.7 ps of skew and 298.6 ps of insertion delay, both for ``core_clk`` at SS, against the
+specification's 80 and 315 ps (``make own-checks``, run r36).
 
 Each reset pin is asynchronous and active low, and may be asserted at any time. A reset of one
 domain takes the link down and the link retrains once every domain has left reset, as the
@@ -545,7 +545,7 @@ Test
 ====
 
 In shift mode (``test_mode`` and ``scan_en`` high) ``test_clk`` drives all six clock trees through
-their clock muxes, and every one of the 13,784 flops is on one of eight chains from
+their clock muxes, and every one of the 13,975 flops is on one of eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Flops with a reset take the chain through a scan multiplexer in
 front of D, and ``test_mode`` holds every synchronized reset released, so the tester must hold the
 six reset pins high. Each chain starts in the transmit or a lane domain and ends in the core
@@ -553,28 +553,57 @@ domain, and changes domain only through a lockup latch (12 in all). The chains p
 flops' inverting outputs, so a chain's output is its input delayed by its latency and inverted
 where its number of flops is odd.
 
-.. list-table:: Scan chains (run r10)
+.. list-table:: Scan chains (release 3.1, run r36)
    :header-rows: 1
 
    * - chain
      - flops
      - latency in ``test_clk`` cycles
      - first domain
+     - inverts
    * - 0
-     - 1,722
-     - 1,721
+     - 1,746
+     - 1,745
      - ``tx_clk``
-   * - 1, 3, 5, 7
-     - 1,724 each
-     - 1,724
-     - ``rx_clk0`` to ``rx_clk3``
-   * - 2, 4, 6
-     - 1,722 each
-     - 1,722
-     - ``rx_clk0`` to ``rx_clk2``
+     - no
+   * - 1
+     - 1,747
+     - 1,747
+     - ``rx_clk0``
+     - yes
+   * - 2
+     - 1,747
+     - 1,747
+     - ``rx_clk0``
+     - yes
+   * - 3
+     - 1,747
+     - 1,747
+     - ``rx_clk1``
+     - yes
+   * - 4
+     - 1,746
+     - 1,746
+     - ``rx_clk1``
+     - no
+   * - 5
+     - 1,748
+     - 1,748
+     - ``rx_clk2``
+     - no
+   * - 6
+     - 1,746
+     - 1,746
+     - ``rx_clk2``
+     - no
+   * - 7
+     - 1,748
+     - 1,748
+     - ``rx_clk3``
+     - no
 
-Every chain ends in ``core_clk``, no chain ends on a synchronizer's first stage, and with an even
-number of flops no chain inverts.
+Every chain ends in ``core_clk``, and no chain ends on a synchronizer's first stage. Chains 1 to
+3 hold an odd number of flops and invert.
 
 ``scan_in`` and ``scan_out`` are timed against ``test_clk`` with 1 ns on each side in shift mode.
 In the functional mode the scan inputs are held low and ``scan_out`` is timed against
@@ -590,6 +619,12 @@ M8 and M9 over the block are free for the top's power.
 
 The specification splits the 3% drop limit per rail into 1.5% for the block and 1.5% for the
 chip's M8, M9 and bumps, since their drops add.
+
+Release 3.1 reads 1.40% on its worst rail at the fast grade's workload power of 106.3 mW and
+1.22% at the base grade's 94.3 mW (run r36), as release 3.0 did, so the bump pitch below holds for
+it too. Its standard cells draw 26.92 mW on the workload at TT at the base grade and 29.95 mW at
+the fast grade, with ``test_clk`` held low, and leak 37.4 uW at TT and 337.5 uW at SS with the
+macros apart (run r36).
 
 Release 3.0 reads 1.40% on its worst rail at the fast grade's workload power of 106.8 mW and
 1.22% at the base grade's 94.7 mW (run r27). Both figures take the macro powers that the

@@ -831,10 +831,13 @@ The sign-off command judges no mutant while a run fails with no mutant on, and r
 fails two runs (section Cases at the full MTU). The draws of run r30 therefore used a scratch copy
 of the sources with the ECO's patch and the drafted fix of the table walk, on which all twelve runs
 pass. That walk differed from release 3.0's in the three changed stages only, and the copy's
-synthesized netlist equals that of release 3.1's sources (run r35). Coverage and mutants of release
-3.1 are counted on its sources, at both grades, in its sign-off run (run r36).
+synthesized netlist equals that of release 3.1's sources (run r35). Release 3.1's own sign-off run
+(run r36) drew the configuration's mutants on its sources at both grades, and run r37 the draw of
+seed 2. Both gave the same counts and the same survivors as the scratch copy, in the table below.
+Coverage on release 3.1 is 98.7% of lines (1,480 of 1,500) and 98.8% of branches (687 of 695) at
+both grades (run r36).
 
-.. list-table:: Mutants caught with the cases at the full MTU (run r30, scratch copy)
+.. list-table:: Mutants caught with the cases at the full MTU (runs r30, r36 and r37)
    :header-rows: 1
 
    * - draw
