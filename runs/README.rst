@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(runs r27 and r28, release 3.0, one block of rows for each grade's configuration, the same in both runs; runs r31 and r33, release 3.1's ECO configurations of both grades, the same in both; release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(run r36, release 3.1, one block of rows for each grade's configuration; release 3.0's rows of runs r27 and r28 stand at its commit, and those of release 3.1's ECO configurations of runs r31 and r33 at c41bbfb, as release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -389,3 +389,36 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 43,250 (synthesis)
      - 9,437.3 (sign-off cell area)
      - `trial layout with the walk fix <r34-walk-fix-layout-trial.rst>`_
+   * - r35 layout of release 3.1, two attempts
+     - 90eab23 and 27f2d4c with the constant trees' repair (build folders of their own)
+     - ``make vt``; attempt 1: electrical and slack pass (``--only slack,electrical``), 84 endpoints under +60 ps before the Vt stage; attempt 2 (repairs aimed at 60 ps): none
+     - core_clk +22.3 (attempt 1) and +60.6 (attempt 2) at SS after the Vt stage
+     - 0
+     - +31.4 and +23.9 at SS (flow)
+     - 0
+     - not run
+     - 43,250 (synthesis)
+     - not recorded
+     - `layout of release 3.1 <r35-release-3-1-layout.rst>`_
+   * - r36 release 3.1 from a clean checkout, make signoff
+     - 9d85013
+     - SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks); every own check passes, each bad input refused
+     - core_clk +60.5 at SS, fast grade (``make records``)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 43,250 (synthesis), 55,117 placed
+     - 9,453.7 (sign-off cell area)
+     - `release 3.1, new layout, from a clean checkout <r36-release-3-1.rst>`_
+   * - r37 release runs of release 3.1, mutants of seed 2, CI
+     - f769aea (release runs), f45e432 (seed 2), 085c911 (CI)
+     - release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; seed 2: 29 of 30 and 16 of 20 at both grades; CI passed in 11 min 1 s
+     - as r36
+     - 0
+     - as r36
+     - 0
+     - 0
+     - as r36
+     - as r36
+     - `release runs of release 3.1 <r37-release-runs-3-1.rst>`_
