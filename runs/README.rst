@@ -413,7 +413,7 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - `release 3.1, new layout, from a clean checkout <r36-release-3-1.rst>`_
    * - r37 release runs of release 3.1, mutants of seed 2, CI
      - f769aea (release runs), f45e432 (seed 2), 085c911 (CI)
-     - release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; seed 2: 29 of 30 and 16 of 20 at both grades; CI passed in 11 min 1 s
+     - release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; seed 2: 29 of 30 and 16 of 20 at both grades; CI passed in 11 min 1 s (7 min 43 s alone at 6590388)
      - as r36
      - 0
      - as r36

@@ -55,3 +55,5 @@ exit 0), with the mutant check run to its end (27 of 30 and 19 of 20 caught, the
 r36's fast grade). Run r36's layout and a power measurement shared the machine for part of that
 time. The later commits up to the release change the flow's repair margins' place (9a3f547),
 documents and records, and nothing that ``make test`` runs differently.
+The same ``.ci/run`` on a clean clone of 6590388 with an empty HOME, with nothing else running,
+passed in 7 min 43 s.

@@ -30,7 +30,8 @@ the base grade (29 checks), with every own check passing and each bad input refu
 from there to f769aea add the record and change documents only. The release
 runs (`--release`) on a clean checkout of f769aea with that build gave SIGNOFF PASS at both grades
 with nothing open (31 and 30 checks, run r37). CI (`make test`) passed from a clean clone with an empty
-HOME in 11 min 1 s at 085c911, while other runs shared the machine. Release 3.0 stays at c2541f1.
+HOME in 11 min 1 s at 085c911, while other runs shared the machine, and in 7 min 43 s at 6590388
+alone. Release 3.0 stays at c2541f1.
 Before this layout, release 3.1 was attempted as a functional ECO on release 3.0's database
 (c41bbfb, runs r31 to r34). Its walk fix could not be an ECO (run r32), so that attempt was not
 released, and its record stays on the Functional ECO page.
