@@ -56,12 +56,13 @@ module wl_xbar_input (
 
     assign abort_next = abort_stage;
 
-    // request registers
+    // request registers; a request seen while xbar_tx_abort is high is dropped here, ahead of
+    // every register that holds it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request <= 10'd0;
         end else begin
-            request <= xbar_tx_req;
+            request <= xbar_tx_req & {10{~xbar_tx_abort}};
         end
     end
 
