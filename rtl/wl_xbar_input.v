@@ -148,6 +148,30 @@ module wl_xbar_input (
         port_gap_word <= port_gap;
     end
 
+    // Ownership. A word belongs to a grant when it was accepted after the grant was given: in the
+    // cycle after a word is accepted, port_valid holds it, and the grant of the cycle in which it
+    // was accepted is still in grant_delayed, outside the count of grants whose packet has not
+    // begun. A word that starts no granted packet and continues none belongs to no grant.
+    reg       grant_delayed;
+    reg [1:0] grants_unstarted;
+    reg       owned_packet;
+    wire      port_owned = owned_packet | (grants_unstarted != 2'd0);
+    wire      packet_start = port_valid & ~owned_packet & (grants_unstarted != 2'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grant_delayed <= 1'b0;
+            grants_unstarted <= 2'd0;
+            owned_packet <= 1'b0;
+        end else begin
+            grant_delayed <= grant;
+            grants_unstarted <= grants_unstarted + {1'b0, grant_delayed} - {1'b0, packet_start};
+            if (port_valid) begin
+                owned_packet <= port_owned & ~port_eop;
+            end
+        end
+    end
+
     // Input buffer of three entries, written from the port stage. xbar_tx_ready is decided a
     // cycle ahead without knowing whether the crossbar sends in the current cycle, so it counts
     // a word for every cycle in which ready is high: the buffer, the port stage and that word
@@ -156,6 +180,7 @@ module wl_xbar_input (
     reg [1:0]   buffer_dwords [0:2];
     reg [2:0]   buffer_eop;
     reg [2:0]   buffer_gap;
+    reg [2:0]   buffer_owned;
     reg [1:0]   write_pointer;
     reg [1:0]   read_pointer;
     reg [1:0]   buffer_count;
@@ -170,6 +195,7 @@ module wl_xbar_input (
             buffer_dwords[write_pointer] <= port_dwords;
             buffer_eop[write_pointer] <= port_eop;
             buffer_gap[write_pointer] <= port_gap_word;
+            buffer_owned[write_pointer] <= port_owned;
         end
     end
 
@@ -197,7 +223,7 @@ module wl_xbar_input (
     wire [1:0]   head_dwords = buffer_dwords[read_pointer];
     wire         head_eop = buffer_eop[read_pointer];
     wire         head_gap = buffer_gap[read_pointer];
-    wire         queue_empty = queue_count == 2'd0;
+    wire         head_owned = buffer_owned[read_pointer];
     reg          in_packet;
     reg  [1:0]   packet_route;
     reg  [1:0]   first_route;
@@ -206,7 +232,7 @@ module wl_xbar_input (
     wire         head_take;
 
     always @(*) begin
-        if (queue_empty) begin
+        if (!head_owned) begin
             first_route = ROUTE_DROP;
         end else if (queue_class0 == 4'd9) begin
             first_route = ROUTE_CONFIG;
@@ -227,7 +253,7 @@ module wl_xbar_input (
                        (head_route == ROUTE_CONFIG & command_ready) |
                        (head_route == ROUTE_STRIPER & ~skid_valid);
     assign buffer_pop = head_valid & head_take;
-    assign queue_pop = buffer_pop & head_eop & (in_packet | ~queue_empty);
+    assign queue_pop = buffer_pop & head_eop & head_owned;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -236,7 +262,7 @@ module wl_xbar_input (
             grant_done <= 1'b0;
         end else begin
             if (buffer_pop) begin
-                in_packet <= ~head_eop & (in_packet | ~queue_empty);
+                in_packet <= ~head_eop & head_owned;
                 packet_route <= head_route;
             end else if (in_packet) begin
                 packet_route <= middle_route;
