@@ -51,6 +51,7 @@ module wl_rxbuf_write (
     reg [6:0] write_base;
     reg [6:0] write_last;
     reg [1:0] write_word;
+    reg       write_length_good;
 
     reg [62:0] tail;
     reg [62:0] tail_next;
@@ -123,6 +124,7 @@ module wl_rxbuf_write (
             write_base <= 7'd0;
             write_last <= 7'd0;
             write_word <= 2'd0;
+            write_length_good <= 1'b0;
         end else if (admit) begin
             write_open <= 1'b1;
             write_select <= vl_select;
@@ -132,6 +134,7 @@ module wl_rxbuf_write (
             write_base <= start_base;
             write_last <= start_last;
             write_word <= 2'd1;
+            write_length_good <= rxp_length_good;
         end else if (abandon | finish) begin
             write_open <= 1'b0;
         end else if (body) begin
@@ -200,7 +203,9 @@ module wl_rxbuf_write (
             rewind_credits <= write_reserved;
             vl15_drop <= refuse_counted & vl_select[8];
             overflow_drop <= refuse_counted & ~vl_select[8];
-            abr_valid <= finish & ~write_select[8];
+            // a frame whose LRH length differs from its own adds no blocks; the check is kept with
+            // the open write, since the receive port reloads it at the next packet's first word
+            abr_valid <= finish & ~write_select[8] & write_length_good;
             abr_vl <= {|write_select[7:4], |{write_select[7:6], write_select[3:2]},
                        |{write_select[7], write_select[5], write_select[3], write_select[1]}};
             abr_credits <= write_reserved;
