@@ -317,8 +317,10 @@ head packet's credits B (1 to 66, one credit per 16 dwords or part of them) on
 ``xbar_tx_req_credits[7c+6:7c]``. The
 credits of VL15 and configuration are not checked. The block answers with ``xbar_tx_grant`` high
 for one cycle and the class on ``xbar_tx_grant_class``. Grants follow the class priority and the
-VL arbitration of the specification: VL15, then configuration, then the data VLs. Data VLs and
-VL15 are granted only while ``xbar_link_up`` is high, and configuration in every link state.
+VL arbitration of the specification: VL15, then configuration, then the data VLs. A request of
+cycle n takes part in the choice of cycle n+2, whose grant is asserted in cycle n+3. Data VLs and
+VL15 are granted only while ``xbar_link_up`` is high or in the cycle in which it falls, and such a
+packet is accepted and discarded. Configuration is granted in every link state.
 
 For a grant in cycle g the crossbar must present, from cycle g+2 on, the request and credits of
 that class as they stand after the grant: the next head packet, or the request low. The block

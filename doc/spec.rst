@@ -372,9 +372,8 @@ never disagree.
      - Every core register returns to its reset value: link state, configuration registers and
        partitions, counters, table valid flags, credit state and the receive buffer control.
        Packets in the receive buffer are lost. All deskew and transmit FIFOs are cleared and held.
-       No crossbar port accepts a transfer and ``xbar_tx_abort`` is high. The table macros keep
-       their contents, but the valid flags hide them until a row with an end flag is written
-       again.
+       No crossbar port accepts a transfer and ``xbar_tx_abort`` is high. The table macros'
+       contents are undefined after a core reset, so every table row in use is written again.
    * - transmit
      - The transmit lane FIFOs are cleared and held, ``tx_valid0`` to ``tx_valid3`` are low, and
        the core sees the transmitter in reset, so the link goes down through the link-down flush.
@@ -558,9 +557,9 @@ to 0 and restarted at 0 by the link-down flush. The counts are 12 bits wide and 
    * - FCTBS[v]
      - adds B when the striper emits the frame start of that packet
    * - FCCL[v]
-     - set from every good flow-control packet received for v
+     - set from every good flow-control packet received for v while the link is UP
    * - init[v]
-     - set by every good flow-control packet received for v (op 0 or op 1)
+     - set by every good flow-control packet received for v while the link is UP (op 0 or op 1)
 
 A packet of B credits on VL v is eligible when init[v] is set and
 (FCCL[v] - (granted[v] + B)) mod 4096 is at most 2048.
@@ -625,7 +624,8 @@ The crossbar requests up to ten classes: data VLs 0 to 7, VL15 (class 8) and con
 #. the low-priority table.
 
 VL15 and configuration are granted whenever requested, with no credit check. Data VLs and VL15 are
-granted only while the link is UP. Configuration is granted in every link state. A class that was
+granted only while the link is UP or in the cycle in which it goes down, and such a packet is
+accepted and discarded. Configuration is granted in every link state. A class that was
 just granted is masked until its request has refreshed across the registered boundary, and the
 number of outstanding grants is bounded. The interface document gives both figures and the timing
 (section Crossbar transmit stream).
