@@ -1,6 +1,6 @@
-# Release 3.1 at the fast grade (core_clk 800 ps): a new layout of the sources, which carry the
-# refused frame's single count and the table walk's same-cycle row choice. signoff/wezen_ll_base.toml
-# judges the same build at the base grade (941 ps).
+# Release 3.2 at the fast grade (core_clk 800 ps): a new layout of the sources, which carry the
+# crossbar transmit port's request and word ownership rules and ABR's exception for a length
+# mismatch. signoff/wezen_ll_base.toml judges the same build at the base grade (941 ps).
 include = ["signoff/wezen_ll.limits.toml", "signoff/wezen_ll_common.toml", "signoff/grade_fast.toml"]
 design = "design.json"
 
@@ -24,6 +24,18 @@ fails = "bench:run/test=crc_errors"
 [[fault]]
 patch = "tests/cases/walk_row_choice_undone.patch"
 fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/cases/xbar_abort_request_undone.patch"
+fails = "bench:run/test=abort"
+
+[[fault]]
+patch = "tests/cases/xbar_stray_word_undone.patch"
+fails = "bench:run/test=xbar_gap"
+
+[[fault]]
+patch = "tests/cases/abr_length_mismatch_undone.patch"
+fails = "bench:run/test=crc_errors"
 
 # frames, credits and counts of the full MTU
 [[fault]]
@@ -75,8 +87,8 @@ patch = "tests/cases/mtu_read_capture_index_8bit.patch"
 fails = "bench:run/test=skew"
 
 # Release 3.0's abstract (outline, pins, pin order, supply pins), so that the chip can swap release
-# 3.1 in. The start is that release's routed DEF reduced to its outline and pins.
+# 3.2 in. The start is that release's routed DEF reduced to its outline and pins.
 [frozen]
 start = "signoff/wezen_ll_3_0_abstract.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.1 is a new layout of release 3.0's function with two RTL corrections, at the same grades, behind the same abstract"
+reason = "release 3.2 is a new layout of release 3.0's function with five RTL corrections, at the same grades, behind the same abstract"

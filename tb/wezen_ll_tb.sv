@@ -988,6 +988,8 @@ module wezen_ll_tb;
   int grants_class [10];
   int credits_class [10];
   int abort_run = 0;
+  // the crossbar transmit port is driven by a directed check, and the crossbar model leaves it alone
+  bit xbar_direct = 1'b0;
   int abort_cycles_after_reset = 0;
   bit core_reset_seen = 1'b0;
   int since_core_release = -1;
@@ -1476,8 +1478,10 @@ module wezen_ll_tb;
       end
     end
 
-    // grants
-    if (grant) begin
+    // grants; with the port driven by a directed check, that check judges them
+    if (grant && xbar_direct) begin
+      grants_total++;
+    end else if (grant) begin
       int id;
       grants_total++;
       if (grant_class > 9) begin
@@ -1540,7 +1544,9 @@ module wezen_ll_tb;
     end
 
     // transmit stream: the current word, held until taken
-    if (xbar_tx_abort === 1'b1 || !core_rst_n) begin
+    if (xbar_direct) begin
+      send_id = -1;
+    end else if (xbar_tx_abort === 1'b1 || !core_rst_n) begin
       xbar_tx_valid <= 1'b0;
       send_id = -1;
       gap_left = 0;
@@ -1606,7 +1612,7 @@ module wezen_ll_tb;
       if (refresh_wait[c] == 0) pins_head[c] = class_queue[c].items.size() > 0 ? class_queue[c].items[0] : -1;
       if (xbar_tx_abort === 1'b1 || !core_rst_n) pins_head[c] = -1;
     end
-    for (int c = 0; c < 10; c++) begin
+    for (int c = 0; c < 10 && !xbar_direct; c++) begin
       xbar_tx_req[c] <= pins_head[c] >= 0;
       xbar_tx_req_credits[7 * c +: 7] <= pins_head[c] >= 0 ? 7'(pk_class[pins_head[c]] == 9 ? 1 : pk_credits(pins_head[c])) : 7'd0;
     end
@@ -3143,6 +3149,10 @@ module wezen_ll_tb;
     if (!partner.settled_check_done()) fail("no flow-control packet of every VL within an FC period (op above 1)");
     check_counters(vcrc_errors, lpcrc_errors, 0, 0, 1, 0, 0);
     expect_reg(CNT_LINK_DOWNS, 2, "LINK_DOWNS");
+
+    abr_length_mismatch();
+    vcrc_errors++;
+    check_counters(vcrc_errors, lpcrc_errors, 0, 0, 1, 0, 0);
   endtask
 
   // lanes 0 and 1 run fast and slip by added gaps, lanes 2 and 3 run slow and lose gaps
@@ -4098,6 +4108,245 @@ module wezen_ll_tb;
     check_counters(2, 0, 0, 0, 0, 2, 0);
   endtask
 
+  // Directed checks of the crossbar transmit port (interface, sections Requests and grants, Packets,
+  // Reset of one domain). The crossbar model leaves the port while one runs; each cycle starts 0.2 ns
+  // after a falling edge, where what is driven is sampled at the rising edge that ends the cycle and
+  // the block's registered outputs are those of the cycle.
+  task automatic direct_cycle();
+    @(negedge core_clk);
+    #0.2;
+  endtask
+
+  task automatic direct_begin();
+    xbar_direct = 1'b1;
+    direct_cycle();
+    xbar_tx_req = 10'h000;
+    xbar_tx_req_credits = 70'h0;
+    xbar_tx_valid = 1'b0;
+    xbar_tx_sop = 1'b0;
+    xbar_tx_eop = 1'b0;
+  endtask
+
+  task automatic direct_end();
+    xbar_tx_req = 10'h000;
+    xbar_tx_req_credits = 70'h0;
+    xbar_tx_valid = 1'b0;
+    direct_cycle();
+    xbar_direct = 1'b0;
+  endtask
+
+  // A core reset released 0.2 ns after a falling edge. The configuration request is driven in the
+  // cycles first to last of those with xbar_tx_abort high after the release, and no grant may follow
+  // in the 16 cycles after abort falls. Returns the count of those abort-high cycles.
+  task automatic abort_request_trial(int first, int last, output int high_cycles);
+    core_rst_n = 1'b0;
+    repeat (4) direct_cycle();
+    core_rst_n = 1'b1;
+    high_cycles = 0;
+    forever begin
+      direct_cycle();
+      if (xbar_tx_abort !== 1'b1) break;
+      high_cycles++;
+      xbar_tx_req = (high_cycles >= first && high_cycles <= last) ? 10'h200 : 10'h000;
+      xbar_tx_req_credits = (high_cycles >= first && high_cycles <= last) ? {7'd1, 63'h0} : 70'h0;
+      if (high_cycles > 12) begin
+        fail("xbar_tx_abort high 12 cycles after a core reset");
+        break;
+      end
+    end
+    xbar_tx_req = 10'h000;
+    xbar_tx_req_credits = 70'h0;
+    for (int c = 0; c < 16; c++) begin
+      if (xbar_tx_grant === 1'b1)
+        fail($sformatf("grant of class %0d in cycle %0d after abort fell, for a request seen while abort was high (cycles %0d to %0d of %0d)",
+                       xbar_tx_grant_class, c, first, last, high_cycles));
+      direct_cycle();
+    end
+  endtask
+
+  // the first configuration request after abort falls is granted; a request of cycle n takes part in
+  // the choice of cycle n+2, whose grant is asserted in cycle n+3
+  task automatic abort_first_request();
+    int since;
+    core_rst_n = 1'b0;
+    repeat (4) direct_cycle();
+    core_rst_n = 1'b1;
+    do direct_cycle(); while (xbar_tx_abort === 1'b1);
+    since = 0;
+    xbar_tx_req = 10'h200;
+    xbar_tx_req_credits = {7'd1, 63'h0};
+    while (xbar_tx_grant !== 1'b1 && since < 12) begin
+      direct_cycle();
+      since++;
+    end
+    if (xbar_tx_grant !== 1'b1 || xbar_tx_grant_class !== 4'd9) begin
+      fail("configuration request of the first cycle after abort fell not granted");
+      return;
+    end
+    if (since != 3) fail($sformatf("configuration request granted %0d cycles after it was first seen, expected 3", since));
+    else note("configuration request of the first cycle after abort fell granted 3 cycles later");
+    // its packet: a read of the link control register, whose response must come back
+    resp_address.delete();
+    resp_value.delete();
+    direct_cycle();
+    xbar_tx_req = 10'h000;
+    xbar_tx_req_credits = 70'h0;
+    xbar_tx_valid = 1'b1;
+    xbar_tx_data = {4'd4, 12'(REG_LINK_CTRL), 80'h0, 32'h0};
+    xbar_tx_sop = 1'b1;
+    xbar_tx_eop = 1'b1;
+    xbar_tx_dwords = 2'd3;
+    xbar_tx_vl = 4'h0;
+    while (xbar_tx_ready !== 1'b1) direct_cycle();
+    direct_cycle();
+    xbar_tx_valid = 1'b0;
+    for (int c = 0; c < 200 && resp_address.size() == 0; c++) direct_cycle();
+    if (resp_address.size() != 1 || resp_address[0] != REG_LINK_CTRL)
+      fail($sformatf("%0d read responses to the configuration packet of the first grant after abort", resp_address.size()));
+    resp_address.delete();
+    resp_value.delete();
+  endtask
+
+  task automatic abort_requests();
+    int cycles_all;
+    int cycles_one;
+    note("configuration requests while xbar_tx_abort is high after a core reset");
+    disrupt();
+    direct_begin();
+    abort_request_trial(1, 99, cycles_all);
+    note($sformatf("xbar_tx_abort high for %0d cycles after the core reset's release", cycles_all));
+    if (cycles_all < 2) fail($sformatf("xbar_tx_abort high for %0d cycles after a core reset", cycles_all));
+    abort_request_trial(cycles_all, cycles_all, cycles_one);
+    if (cycles_one != cycles_all) fail("xbar_tx_abort high for another count of cycles after the same core reset");
+    abort_request_trial(cycles_all - 1, cycles_all - 1, cycles_one);
+    if (cycles_one != cycles_all) fail("xbar_tx_abort high for another count of cycles after the same core reset");
+    abort_first_request();
+    direct_end();
+    wait_link(1'b1, 15000.0, "after the core resets of the abort requests");
+    link_stable = 1'b1;
+    wait_ns(500.0);
+  endtask
+
+  // A word of no grant accepted in cycle offset from the grant cycle g (-1 or 0), with its eop, and a
+  // VL0 packet of 34 dwords from cycle g+1 on. The stray word must be discarded and the packet sent
+  // as its frame and delivered back through the loopback.
+  task automatic stray_word_trial(int offset);
+    int id;
+    int since;
+    int word;
+    logic [127:0] stray;
+    id = new_packet(0, 34, 1'b0);
+    if (cq_pop_front(0) != id) fail("directed packet not at the head of its class");
+    stray = {32'hFB16_D562, 32'h1000_007A, 32'h0, 32'h0};
+    direct_cycle();
+    xbar_tx_req = 10'h001;
+    xbar_tx_req_credits = 70'(pk_credits(id));
+    since = 0;
+    while (since < 3 + offset) begin
+      direct_cycle();
+      since++;
+      if (xbar_tx_grant === 1'b1) break;
+    end
+    // cycle g + offset: the stray word
+    if (xbar_tx_ready !== 1'b1) fail($sformatf("xbar_tx_ready low in the cycle of the stray word (offset %0d)", offset));
+    xbar_tx_valid = 1'b1;
+    xbar_tx_data = stray;
+    xbar_tx_sop = 1'b1;
+    xbar_tx_eop = 1'b1;
+    xbar_tx_dwords = 2'd3;
+    xbar_tx_vl = 4'h0;
+    if (offset < 0) begin
+      direct_cycle();
+      since++;
+      xbar_tx_valid = 1'b0;
+    end
+    if (since != 3 || xbar_tx_grant !== 1'b1 || xbar_tx_grant_class !== 4'd0) begin
+      fail($sformatf("VL0 request not granted 3 cycles after it was first seen (offset %0d)", offset));
+      xbar_tx_valid = 1'b0;
+      return;
+    end
+    granted_credits[0] = (granted_credits[0] + pk_credits(id)) % 4096;
+    pk_state[id] = ST_GRANTED;
+    pk_grant_time[id] = $realtime;
+    direct_cycle();
+    xbar_tx_req = 10'h000;
+    xbar_tx_req_credits = 70'h0;
+    // the packet from cycle g+1 on, every word taken as offered
+    word = 0;
+    while (word < pk_words(id)) begin
+      xbar_tx_valid = 1'b1;
+      xbar_tx_data = pk_word(id, word);
+      xbar_tx_sop = word == 0;
+      xbar_tx_eop = word == pk_words(id) - 1;
+      xbar_tx_dwords = word == pk_words(id) - 1 ? 2'((pk_len[id] - 1) % 4) : 2'd3;
+      if (xbar_tx_ready === 1'b1) word++;
+      direct_cycle();
+    end
+    xbar_tx_valid = 1'b0;
+    xbar_tx_eop = 1'b0;
+    pk_state[id] = ST_SENT;
+    dq_push_back(0, id);
+    wait_delivered(id, 3000.0, $sformatf("VL0 packet after a stray word at offset %0d from its grant", offset));
+    repeat (8) direct_cycle();
+  endtask
+
+  task automatic stray_words();
+    note("words of no grant accepted in the cycle before a grant and in the grant cycle");
+    direct_begin();
+    stray_word_trial(-1);
+    stray_word_trial(0);
+    direct_end();
+  endtask
+
+  // ABR adds nothing for an admitted frame whose length is longer than its LRH says: after the far
+  // end's flow-control packet sets ABR of VL0, one such frame, and the block's next flow-control
+  // packet for VL0 with its buffer idle offers ABR plus the partition
+  task automatic abr_length_mismatch();
+    int id;
+    int abr;
+    int seen;
+    real deadline;
+    note("ABR and a frame three dwords longer than its LRH, on VL0");
+    partner.manual_fc = 1'b1;
+    wait_ns(500.0);
+    abr = partner.fctbs_of(0);
+    partner.send_fc(0, abr, 0, (grant_checker.granted[0] + 600) % 4096, 1'b1, 0);
+    wait_ns(300.0);
+    id = new_partner_packet(0, 70, 0, 1'b1, 1'b0);
+    begin
+      wl_partner_pkg::partner_item item;
+      logic [15:0] crc;
+      item = partner.data_queue[0][partner.data_queue[0].size() - 1];
+      // three dwords more than the LRH packet length, under a VCRC computed over them
+      for (int d = 0; d < 3; d++) item.dwords.insert(item.dwords.size() - 1, 32'h5A5A_0F0F + 32'(d));
+      item.dwords[0] = partner.start_dword(1, item.dwords.size() - 1);
+      crc = 16'hFFFF;
+      for (int d = 1; d < item.dwords.size() - 1; d++) crc = crc16_dword(crc, item.dwords[d]);
+      item.dwords[item.dwords.size() - 1] = {~crc, 16'h0};
+      item.credits = (item.dwords.size() - 2 + 15) / 16;
+    end
+    pk_must_drop[id] = 1'b1;
+    deadline = $realtime + 3000.0;
+    while (pk_rx_done[id] < 0.0 && $realtime < deadline) @(negedge core_clk);
+    if (pk_rx_done[id] < 0.0) fail("far end did not send the frame longer than its LRH");
+    wait_ns(100.0);
+    seen = fc_vl.size();
+    deadline = $realtime + 6000.0;
+    while ($realtime < deadline) begin
+      @(negedge core_clk);
+      if (fc_vl.size() > seen && fc_vl[fc_vl.size() - 1] != 0) seen = fc_vl.size();
+      if (fc_vl.size() > seen) break;
+    end
+    if (fc_vl.size() <= seen) fail("no flow-control packet for VL0 after the frame longer than its LRH");
+    else if (fc_fccl[seen] != (abr + dut_partition_size[0]) % 4096)
+      fail($sformatf("FC packet for VL0 after a frame longer than its LRH carries FCCL %0d, expected ABR %0d plus %0d credits",
+                     fc_fccl[seen], abr, dut_partition_size[0]));
+    else note($sformatf("FCCL %0d after the frame longer than its LRH: ABR %0d plus the partition", fc_fccl[seen], abr));
+    partner.manual_fc = 1'b0;
+    partner.request_fc();
+    wait_ns(500.0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -4128,6 +4377,7 @@ module wezen_ll_tb;
       end
       "xbar_gap": begin
         test_xbar_gap();
+        stray_words();
         mtu4096_workload();
       end
       "grants": begin
@@ -4140,6 +4390,7 @@ module wezen_ll_tb;
       end
       "abort": begin
         test_abort();
+        abort_requests();
         full_mtu_core_reset();
       end
       "walker_prefetch": test_walker_prefetch();

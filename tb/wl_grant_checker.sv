@@ -481,6 +481,7 @@ module wl_grant_checker (
 
   int outstanding [$];
   bit ready_last = 1'b0;
+  bit grant_last = 1'b0;
   bit link_last = 1'b0;
   bit settle_seen = 1'b0;
 
@@ -520,10 +521,12 @@ module wl_grant_checker (
     if (!rst_n) begin
       reset_all(now);
       ready_last = 1'b0;
+      grant_last = 1'b0;
       link_last = 1'b0;
     end else begin
-      // the word taken at the last rising edge
-      if (tx_valid && ready_last && outstanding.size() > 0) begin
+      // the word taken at the last rising edge, which belongs to a grant given before the cycle in
+      // which it was taken, not to one given in that cycle
+      if (tx_valid && ready_last && outstanding.size() > (grant_last ? 1 : 0)) begin
         if (outstanding[0] == 9) decode_command(tx_data);
         if (tx_eop) void'(outstanding.pop_front());
       end
@@ -577,6 +580,7 @@ module wl_grant_checker (
       end
     end
     ready_last = tx_ready;
+    grant_last = rst_n && grant;
   end
 
   function automatic void judge_grant(int cls, real now);
