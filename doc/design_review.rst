@@ -13,7 +13,9 @@ power, and rows 39 to 48 are weaknesses found while it was built. Rows 49 to 54 
 of a review of the plan for release 3.0, a fast grade of the core clock on the same abstract, and
 rows 55 to 61 are weaknesses found while it was built. Rows 62 and 63 are faults that the cases at
 the full MTU of release 3.1 found in release 3.0, and rows 64 and 65 are weaknesses found while
-release 3.1's layout was built. Every fix is part of the specification.
+release 3.1's layout was built. Rows 66 to 68 are faults of release 3.1 against its own interface
+and specification, at the crossbar transmit port and in the receive credit accounting, each shown
+by a directed check of release 3.2's testbench. Every fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +563,45 @@ release 3.1's layout was built. Every fix is part of the specification.
        the margin: worst +60.6 ps after the Vt stage, none under +60 ps before it (run r35).
      - the flow's timing after routing and after the Vt stage, and sign-off's slack check (runs
        r35 and r36).
+   * - 66
+     - A request seen while ``xbar_tx_abort`` is high was granted: the request register took
+       ``xbar_tx_req`` in every cycle, and the arbiter blocked a pick only while abort or its next
+       value was high, so a request of the last two abort-high cycles reached the pick through the
+       request register and the pending and eligibility registers behind it. A configuration
+       request in the last abort-high cycle was granted in the second cycle after abort fell, for
+       a packet that the crossbar never had; the next packet it sent was then taken for that grant.
+     - serious
+     - The request is masked with ``xbar_tx_abort`` where it is registered, ahead of every register
+       that holds it (d17913e). A request of the first cycle after abort falls is granted three
+       cycles later, as the interface gives (section Requests and grants).
+     - abort run, its directed check of requests in all, the last and the second-last abort-high
+       cycles after a core reset, and of the first request after abort falls; the configured fault
+       ``xbar_abort_request_undone``.
+   * - 67
+     - A word of no grant accepted in the grant cycle or the cycle before joined the granted
+       packet. The route of a word was decided at the head of the input buffer, two cycles after
+       the word was accepted, from the grant queue as it stood then; with its eop the stray word
+       ended the grant, the granted packet was discarded as words of no grant, and a frame was
+       built from the stray word, with a frame start length of up to 2,047 dwords.
+     - serious
+     - Each word is marked at the port stage from the grants given before its acceptance cycle and
+       carries the mark through the buffer; the head's route and the grant queue's pop take the
+       mark (be7c77b). The testbench's grant checker had the same rule for a word of the grant
+       cycle and now follows the interface too.
+     - xbar_gap run, its directed check of a stray word with eop in cycle g-1 and in cycle g
+       before a 34-dword VL0 packet; the configured fault ``xbar_stray_word_undone``.
+   * - 68
+     - ABR counted an admitted frame whose length differs from its LRH, which the specification
+       excepts (section Flow control, Receive side): ``abr_valid`` was set at every admitted
+       frame's last word. The LRH length check is reloaded at each packet's first word, so at the
+       last word it may belong to the next packet. The block then advertised credits that the far
+       end never used until its next flow-control packet resynchronized ABR.
+     - moderate
+     - The length check is kept with the open write at admission and gates the ABR update at the
+       frame's end (1549c73). A frame with a bad VCRC and a good length is still counted.
+     - crc_errors run, its directed check of a VL0 frame three dwords longer than its LRH after a
+       flow-control packet sets ABR, against the FCCL of the block's next flow-control packet for
+       VL0; the configured fault ``abr_length_mismatch_undone``.
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

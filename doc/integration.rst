@@ -49,6 +49,44 @@ project, in a session of the layout tool, or copied from the flow's own result.
 same comparison refuses damaged views. Both are described under `Checks of the views`_. ``make
 lef-compare`` checks that the abstract is still release 3.0's (section `Layout and abstract`_).
 
+Changes in release 3.2
+----------------------
+
+Release 3.2 is a new layout of release 3.1's RTL with three corrections at the crossbar transmit
+port and in the receive credit accounting. As for release 3.1, one layout serves both grades, the
+abstract is release 3.0's (frozen in both sign-off configurations, LEF equal by ``make
+lef-compare``), and every other view is new: the chip replaces the timing models, the hand-off
+constraints of both grades, the SPEF, the netlist and the GDS, and balances the crossbar's clock
+again against the insertion delays of the new models.
+
+Three changes of behaviour can be seen at the ports. Each brings the block to a rule of the
+interface or the specification that release 3.1 broke; no rule changes.
+
+.. list-table:: Behaviour of release 3.1 and release 3.2
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - case
+     - release 3.1
+     - release 3.2
+   * - a request seen while ``xbar_tx_abort`` is high (interface, section Reset of one domain)
+     - a request of the last two abort-high cycles is granted in the second or first cycle after
+       abort falls
+     - ignored; a request of the first cycle after abort falls is granted three cycles later
+   * - a word of no grant accepted in the cycle before a grant or in the grant cycle (interface,
+       section Packets)
+     - taken as the first word of the granted packet; with eop it ends the grant, and the granted
+       packet that follows is discarded
+     - discarded; the granted packet is sent as its frame
+   * - an admitted frame whose length differs from its LRH PktLen plus 1 (specification, section
+       Flow control, Receive side)
+     - ABR adds its credits, so the block's flow-control packets offer them until the far end's
+       next flow-control packet resynchronizes ABR
+     - ABR adds nothing; the frame is still counted in ``VCRC_ERRORS``
+
+A crossbar that requests only once ``xbar_tx_abort`` has fallen and offers no word outside a grant,
+as the interface asks, sees no difference.
+
 Changes in release 3.1
 ----------------------
 

@@ -339,8 +339,9 @@ moves when ``xbar_tx_valid`` and ``xbar_tx_ready`` are both high. The first word
 ``xbar_tx_sop``, the last has ``xbar_tx_eop`` with ``xbar_tx_dwords`` giving its valid dwords
 minus 1. A data or VL15 packet carries PktLen dwords from LRH to ICRC and no VCRC, starting at
 byte 0 of its first word. Its VL (``xbar_tx_vl`` and the LRH) is the granted class, VL15 for class
-8. The crossbar may offer the first word from cycle g+1 on. Words that belong to no grant are
-accepted and discarded.
+8. The crossbar may offer the first word from cycle g+1 on. A word belongs to a grant given before
+the cycle in which it is accepted, never to one given in that cycle. Words that belong to no grant
+are accepted and discarded.
 
 Once the first word of a granted packet is accepted, ``xbar_tx_valid`` must stay high in every
 cycle up to and including the cycle in which the eop word is accepted. ``xbar_tx_ready`` may be

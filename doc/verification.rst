@@ -59,7 +59,8 @@ receive pins, and the order in which the receive buffer is read.
      - loopback, then partner
      - a model case with a bad VCRC, the error threshold, VCRC and LPCRC errors, length
        mismatches, flow-control packets that must be ignored, packets past the limit, the limits
-       once every packet is delivered
+       once every packet is delivered, then a frame three dwords longer than its LRH after a
+       flow-control packet sets ABR, and the FCCL of the block's next flow-control packet for VL0
    * - skew
      - loopback
      - skew inside the tolerance of the chosen depth of 32, then beyond it
@@ -76,7 +77,9 @@ receive pins, and the order in which the receive buffer is read.
      - VL15 back to back at a full partition
    * - xbar_gap
      - loopback
-     - crossbar valid gaps inside granted packets
+     - crossbar valid gaps inside granted packets, then a word of no grant with eop accepted in the
+       cycle before a grant and in the grant cycle, each ahead of a 34-dword VL0 packet (port
+       driven directly)
    * - grants
      - loopback, then partner
      - single-packet queues, held data while flow-control packets fall due, credit-blocked VLs,
@@ -90,12 +93,20 @@ receive pins, and the order in which the receive buffer is read.
        priority at 1 and 0, with credit always open
    * - abort
      - loopback
-     - core resets with grants outstanding
+     - core resets with grants outstanding, then configuration requests in every, the last and the
+       second-last cycle with ``xbar_tx_abort`` high after a core reset, which must not be
+       granted, and one from the first cycle after it falls, which must be granted three cycles
+       later (port driven directly)
    * - walker_prefetch
      - loopback
      - the walker prefetch sequence of tables alone, from power-up: a rewrite of a table row
        swept across the walk's read of that row while another row is prefetched (section Probe
        runs)
+
+In the directed checks of the abort and xbar_gap runs the crossbar model leaves the transmit port,
+and the check drives requests and words cycle by cycle from 0.2 ns after each falling edge of
+``core_clk``. It judges each grant itself and hands the packet it sent to the scoreboard, which
+checks its frame on the lanes and its delivery through the loopback.
 
 A change from the loopback to the partner is seen by the block as a lane or frame error, so the
 counters are checked from the value they have after it. The first twelve runs are the bench of
@@ -270,7 +281,7 @@ Planted faults
 --------------
 
 The fast grade's configuration (``signoff/wezen_ll.toml``) plants each fault below in a copy of the
-project, and the named run of the bench must then fail. The first three take a release's change
+project, and the named run of the bench must then fail. The first six take a release's change
 back out of the RTL. The others reach only frames, credits and counts of the full MTU, and release
 3.0's bench passed all twelve runs with each of them applied (run r30). The times and lines are
 those of the sign-off command's fault check on the sources at 0.8 ns.
@@ -442,7 +453,9 @@ with the time by which the arbiter must use it. From these it knows for each VL 
 whether the head packet surely has credit, may have credit, or has none.
 
 Every grant is judged against the class priority, the credit of the granted packet and the order
-that the arbitration gives.
+that the arbitration gives. A word on the transmit stream belongs to a grant given before the cycle
+in which it was accepted, and a word accepted in a grant's own cycle belongs to no grant, as the
+interface has it (section Packets).
 
 * Before the low-priority table is valid, no VL between the last round-robin grant and the granted
   VL may have been available.
