@@ -34,6 +34,11 @@ scan-trace-bad: $(FINAL).odb $(SCAN_CHAINS_FINAL)
 	grep '^bypassed' $(REPORTS)/scan_trace_bad.log
 	! SCAN_DEF=$(FINAL)_scan_bad.def $(CHECK_SCAN) >> $(REPORTS)/scan_trace_bad.log 2>&1
 	grep '^FAIL  every flop on exactly one chain' $(REPORTS)/scan_trace_bad.log
+	ODB=$(FINAL).odb BAD_DEF=$(FINAL)_scan_bad_pair.def $(FLOW_SCRIPT) tests/cases/scan_bad_pair.tcl \
+		> $(REPORTS)/scan_trace_bad_pair.log 2>&1 || { tail -5 $(REPORTS)/scan_trace_bad_pair.log; exit 1; }
+	grep '^moved into the functional pair' $(REPORTS)/scan_trace_bad_pair.log
+	! SCAN_DEF=$(FINAL)_scan_bad_pair.def $(CHECK_SCAN) >> $(REPORTS)/scan_trace_bad_pair.log 2>&1
+	grep '^FAIL  chain [0-7] from scan_in to scan_out: .* broken after' $(REPORTS)/scan_trace_bad_pair.log
 
 # scan shift through every final chain of the routed netlist, and once through a broken copy
 SCAN_NETLIST ?= $(FINAL).v
@@ -75,7 +80,7 @@ route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 
 
-# Release 3.1: the layout to its last stage, scan shift, views, records and pictures, the sign-off
+# Release 3.2: the layout to its last stage, scan shift, views, records and pictures, the sign-off
 # runs of both grades, and the project's own checks on the final database, each with its bad input.
 # Every part runs, and any failure fails the target. The run that lands a release adds
 # SIGNOFF_ARGS=--record.

@@ -275,6 +275,24 @@ set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sou
 # test_clk clocks the shift mode only and the resets are asynchronous.
 set no_hold_ports {test_mode scan_en test_clk *rst_n*}
 
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+# chain input of each reset flop's scan multiplexer, by its name without escapes
+proc mux_chain_pin {name} {
+    if {![info exists ::mux_chain_pins]} {
+        set ::mux_chain_pins {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match *_scan_mux [$inst getName]]} {
+                dict set ::mux_chain_pins [string map {\\ {}} [$inst getName]] [scan_mux_chain_pin $inst]
+            }
+        }
+    }
+    if {![dict exists $::mux_chain_pins $name]} {
+        give_up "scan multiplexer $name is not in the database"
+    }
+    return [dict get $::mux_chain_pins $name]
+}
+
 proc matches_any {names patterns} {
     foreach name $names {
         foreach pattern $patterns {
@@ -355,10 +373,12 @@ foreach inst $hold_cells {
         incr unreached
     }
 
-    # a chain hop into a flop with a reset ends at its D behind the scan multiplexer's B1
+    # a chain hop into a flop with a reset ends at its D behind the scan multiplexer's chain input
     if {"scan" ni $end_kinds} {
         foreach pin [get_fanout -from [get_pins $output] -trace_arcs all -levels 12] {
-            if {[get_property $pin lib_pin_name] eq "B1" && [string match *_scan_mux [get_full_name [get_property $pin instance]]]} {
+            set mux_name [string map {\\ {}} [get_full_name [get_property $pin instance]]]
+            if {[string match *_scan_mux $mux_name]
+                && [get_property $pin lib_pin_name] eq [mux_chain_pin $mux_name]} {
                 lappend end_kinds scan
                 break
             }
@@ -427,8 +447,8 @@ foreach cause $causes {
 }
 puts [format $format total [llength $hold_cells] [format %.2f $hold_area] [format %.2f $share] 100.0]
 
-# chain elements: scan flops by their SI, flops with a reset by their multiplexer's B1 and
-# lockup latches by their D
+# chain elements: scan flops by their SI, flops with a reset by their multiplexer's chain input
+# (the pin beside the scan enable, B1 as stitched) and lockup latches by their D
 set scan_input_of {}
 set kind_of {}
 foreach inst [$block getInsts] {
@@ -441,7 +461,11 @@ foreach inst [$block getInsts] {
         if {[$block findInst $flop_name] eq "NULL"} {
             give_up "scan multiplexer $name has no flop $flop_name"
         }
-        dict set scan_input_of $flop_name [$inst findITerm B1]
+        set chain_pin [scan_mux_chain_pin $inst]
+        if {$chain_pin eq ""} {
+            give_up "scan multiplexer $name has no pin beside the scan enable"
+        }
+        dict set scan_input_of $flop_name [$inst findITerm $chain_pin]
         dict set kind_of $flop_name flop
     } elseif {[string match scan_lockup_* $name]} {
         dict set scan_input_of $name [$inst findITerm D]

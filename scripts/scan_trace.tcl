@@ -1,3 +1,56 @@
+# Nets of the scan enable: the port's net and every net that buffers drive from it.
+proc scan_enable_nets {} {
+    if {[info exists ::scan_enable_nets]} {
+        return $::scan_enable_nets
+    }
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm scan_en]
+    set found {}
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        set todo [list [$bterm getNet]]
+        while {[llength $todo]} {
+            set net [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            if {[dict exists $found [$net getName]]} {
+                continue
+            }
+            dict set found [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} {
+                        lappend todo $out
+                    }
+                }
+            }
+        }
+    }
+    set ::scan_enable_nets $found
+    return $found
+}
+
+# The chain input of a reset flop's scan multiplexer (AO22: A1 and A2, B1 and B2 each ANDed). It
+# is stitched to B1 beside the scan enable on B2, and the layout's repairs may swap pins inside a
+# pair or swap the pairs, so the chain input is the pin whose partner in its pair carries the scan
+# enable. Returns the pin's name, or "" where no pair or more than one holds the scan enable.
+proc scan_mux_chain_pin {mux} {
+    set enable [scan_enable_nets]
+    set found {}
+    foreach {first second} {A1 A2 A2 A1 B1 B2 B2 B1} {
+        set partner [$mux findITerm $second]
+        set pin [$mux findITerm $first]
+        if {$partner eq "NULL" || $pin eq "NULL" || [$partner getNet] eq "NULL"} {
+            continue
+        }
+        if {[dict exists $enable [[$partner getNet] getName]] && !([$pin getNet] ne "NULL"
+                && [dict exists $enable [[$pin getNet] getName]])} {
+            lappend found $first
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
 # Each chain is traced through the netlist from its scan input to its scan output, across buffers,
 # inverters and delay cells, so the chains are judged on the layout rather than on the report.
 proc chain_step {net} {
@@ -16,7 +69,7 @@ proc chain_step {net} {
         set pin [[$iterm getMTerm] getName]
         if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} {
             lappend next [list $inst [[$inst findITerm QN] getNet]]
-        } elseif {[string match *_scan_mux [$inst getName]] && $pin eq "B1"} {
+        } elseif {[string match *_scan_mux [$inst getName]] && $pin eq [scan_mux_chain_pin $inst]} {
             set flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
             lappend next [list $flop [[$flop findITerm QN] getNet]]
         } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
