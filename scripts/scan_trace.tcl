@@ -1,27 +1,35 @@
-# Nets of the scan enable: the port's net and every net that buffers drive from it.
+# Nets of the scan enable at its own polarity: the port's net and every net that buffers, delay
+# cells or an even number of inverters drive from it. The repairs buffer the tree with pairs of
+# inverters too.
 proc scan_enable_nets {} {
     if {[info exists ::scan_enable_nets]} {
         return $::scan_enable_nets
     }
     set block [ord::get_db_block]
     set bterm [$block findBTerm scan_en]
+    set seen {}
     set found {}
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        set todo [list [$bterm getNet]]
+        set todo [list [list [$bterm getNet] 0]]
         while {[llength $todo]} {
-            set net [lindex $todo 0]
+            lassign [lindex $todo 0] net inverted
             set todo [lrange $todo 1 end]
-            if {[dict exists $found [$net getName]]} {
+            if {[dict exists $seen [$net getName]]} {
                 continue
             }
-            dict set found [$net getName] 1
+            dict set seen [$net getName] $inverted
+            if {!$inverted} {
+                dict set found [$net getName] 1
+            }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                    set out [[$inst findITerm Y] getNet]
-                    if {$out ne "NULL"} {
-                        lappend todo $out
-                    }
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB|INV)} $master]} {
+                    continue
+                }
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend todo [list $out [expr {[string match INV* $master] ? !$inverted : $inverted}]]
                 }
             }
         }
