@@ -366,7 +366,7 @@ obstruction over the whole die, and M8 and M9 are free for the top's power and r
 the supplies from its M8 straps down to the block's M7 pins, at the pitch that the section on power
 gives.
 
-Release 3.1 keeps release 3.0's abstract. Release 3.0's LEF is kept as ``signoff/wezen_ll_3_0.lef``,
+Releases 3.1 and 3.2 keep release 3.0's abstract. Release 3.0's LEF is kept as ``signoff/wezen_ll_3_0.lef``,
 written by ``flow/handoff_lef.tcl`` from release 3.0's final database, and ``make lef-compare``
 compares the hand-off LEF with it. Any difference outside comment lines fails the check, which
 prints the first differing lines and their count, and so does a missing file. Comment lines are
@@ -525,7 +525,7 @@ The block takes six functional clocks (``core_clk``, ``tx_clk``, ``rx_clk0`` to 
 needs. Each clock's tree starts at its west pin. The chip balances the crossbar's clock against
 the block's ``core_clk`` insertion delay, which the timing models give per corner:
 
-.. list-table:: Clock latency in the timing models, earliest to latest (ps, release 3.1, run r36, rising edge at the tables' smallest input transition)
+.. list-table:: Clock latency in the timing models, earliest to latest (ps, release 3.2, run r40, rising edge at the tables' smallest input transition)
    :header-rows: 1
 
    * - clock
@@ -533,43 +533,45 @@ the block's ``core_clk`` insertion delay, which the timing models give per corne
      - TT
      - FF
    * - ``core_clk``
-     - 231 to 276
-     - 178 to 211
-     - 147 to 175
+     - 233 to 280
+     - 179 to 215
+     - 150 to 178
    * - ``tx_clk``
-     - 186 to 200
-     - 145 to 155
-     - 120 to 129
+     - 190 to 204
+     - 147 to 159
+     - 122 to 133
    * - ``rx_clk0``
-     - 191 to 216
-     - 143 to 160
-     - 116 to 129
+     - 188 to 214
+     - 141 to 159
+     - 115 to 130
    * - ``rx_clk1``
-     - 169 to 192
-     - 126 to 142
-     - 102 to 115
+     - 168 to 191
+     - 126 to 143
+     - 102 to 116
    * - ``rx_clk2``
-     - 187 to 211
-     - 140 to 156
-     - 112 to 126
+     - 190 to 214
+     - 142 to 159
+     - 114 to 128
    * - ``rx_clk3``
-     - 192 to 217
+     - 192 to 216
      - 144 to 162
-     - 116 to 131
+     - 117 to 133
    * - ``test_clk`` (shift mode)
-     - 230 to 276
-     - 175 to 210
-     - 141 to 173
+     - 232 to 281
+     - 179 to 214
+     - 144 to 177
 
 In the functional mode (``test_mode`` low) the chip must hold ``test_clk`` at a constant level,
 from release 3.1 on. The clock muxes then pass only the functional clocks, and the shift-mode tree
-and its delay lines draw no dynamic power. Every functional simulation of release 3.1 holds
+and its delay lines draw no dynamic power. Every functional simulation of releases 3.1 and 3.2 holds
 ``test_clk`` low, and its power figures assume it. Those of release 3.0 in section Power were
 taken with ``test_clk`` running at 5 ns. ``test_clk`` runs only in the shift mode.
 
 The models give the latency to the registers at the ports. Over all registers the trees stay
-within 33.7 ps of skew and 298.6 ps of insertion delay, both for ``core_clk`` at SS, against the
-specification's 80 and 315 ps (``make own-checks``, run r36).
+within 38.2 ps of skew and 304.6 ps of insertion delay, both for ``test_clk`` in shift mode at SS
+(36.9 and 303.1 ps for ``core_clk`` in the functional mode), against the specification's 80 and
+315 ps (``make own-checks``, run r40). Each model is written in a session of its own with one
+corner's libraries loaded, so the fast corner's model carries the fast corner's delays.
 
 Each reset pin is asynchronous and active low, and may be asserted at any time. A reset of one
 domain takes the link down and the link retrains once every domain has left reset, as the
@@ -583,7 +585,7 @@ Test
 ====
 
 In shift mode (``test_mode`` and ``scan_en`` high) ``test_clk`` drives all six clock trees through
-their clock muxes, and every one of the 13,975 flops is on one of eight chains from
+their clock muxes, and every one of the 13,983 flops is on one of eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. Flops with a reset take the chain through a scan multiplexer in
 front of D, and ``test_mode`` holds every synchronized reset released, so the tester must hold the
 six reset pins high. Each chain starts in the transmit or a lane domain and ends in the core
@@ -591,7 +593,7 @@ domain, and changes domain only through a lockup latch (12 in all). The chains p
 flops' inverting outputs, so a chain's output is its input delayed by its latency and inverted
 where its number of flops is odd.
 
-.. list-table:: Scan chains (release 3.1, run r36)
+.. list-table:: Scan chains (release 3.2, run r40)
    :header-rows: 1
 
    * - chain
@@ -600,45 +602,45 @@ where its number of flops is odd.
      - first domain
      - inverts
    * - 0
+     - 1,747
      - 1,746
-     - 1,745
      - ``tx_clk``
-     - no
+     - yes
    * - 1
-     - 1,747
-     - 1,747
+     - 1,748
+     - 1,748
      - ``rx_clk0``
-     - yes
+     - no
    * - 2
-     - 1,747
-     - 1,747
+     - 1,748
+     - 1,748
      - ``rx_clk0``
-     - yes
+     - no
    * - 3
+     - 1,748
+     - 1,748
+     - ``rx_clk1``
+     - no
+   * - 4
      - 1,747
      - 1,747
      - ``rx_clk1``
      - yes
-   * - 4
-     - 1,746
-     - 1,746
-     - ``rx_clk1``
-     - no
    * - 5
-     - 1,748
-     - 1,748
+     - 1,749
+     - 1,749
      - ``rx_clk2``
-     - no
+     - yes
    * - 6
-     - 1,746
-     - 1,746
+     - 1,747
+     - 1,747
      - ``rx_clk2``
-     - no
+     - yes
    * - 7
-     - 1,748
-     - 1,748
+     - 1,749
+     - 1,749
      - ``rx_clk3``
-     - no
+     - yes
 
 Every chain ends in ``core_clk``, and no chain ends on a synchronizer's first stage. Chains 1 to
 3 hold an odd number of flops and invert.
@@ -658,11 +660,12 @@ M8 and M9 over the block are free for the top's power.
 The specification splits the 3% drop limit per rail into 1.5% for the block and 1.5% for the
 chip's M8, M9 and bumps, since their drops add.
 
-Release 3.1 reads 1.40% on its worst rail at the fast grade's workload power of 106.3 mW and
-1.22% at the base grade's 94.3 mW (run r36), as release 3.0 did, so the bump pitch below holds for
-it too. Its standard cells draw 26.92 mW on the workload at TT at the base grade and 29.95 mW at
-the fast grade, with ``test_clk`` held low, and leak 37.4 uW at TT and 337.5 uW at SS with the
-macros apart (run r36).
+Release 3.2 reads 1.40% on its worst rail at the fast grade's workload power of 106.7 mW and
+1.22% at the base grade's 94.6 mW (run r40), as releases 3.0 and 3.1 did, so the bump pitch below
+holds for it too. Its standard cells draw 27.20 mW on the workload at TT at the base grade and
+30.29 mW at the fast grade, with ``test_clk`` held low, and leak 35.6 uW at TT and 325.4 uW at SS
+with the macros apart (run r40). Release 3.1's figures were 26.92 and 29.95 mW, 37.4 and 337.5 uW
+(run r36).
 
 Release 3.0 reads 1.40% on its worst rail at the fast grade's workload power of 106.8 mW and
 1.22% at the base grade's 94.7 mW (run r27). Both figures take the macro powers that the
@@ -688,7 +691,7 @@ apart per rail over the block, as the specification's IR-drop budget derives.
 Spare cells
 ===========
 
-The layouts of releases 2.0 and 3.0 carry 378 spare cells for ECOs in the metal layers, in 42
+The layouts of releases 2.0 to 3.2 carry 378 spare cells for ECOs in the metal layers, in 42
 clusters of nine (Functional ECO page, section Spare cells). On release 3.0's database a scratch
 change took its one new gate from a spare in the arbiter's cluster, added no cell and met timing
 at 800 ps (run r26). Their inputs are on tie cells and

@@ -284,7 +284,7 @@ The fast grade's configuration (``signoff/wezen_ll.toml``) plants each fault bel
 project, and the named run of the bench must then fail. The first six take a release's change
 back out of the RTL. The others reach only frames, credits and counts of the full MTU, and release
 3.0's bench passed all twelve runs with each of them applied (run r30). The times and lines are
-those of the sign-off command's fault check on the sources at 0.8 ns.
+those of the sign-off command's fault check on release 3.2's sources at 0.8 ns (run r40).
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ those of the sign-off command's fault check on the sources at 0.8 ns.
        allow VL 0 1 here``, followed by the walks that were tried
    * - ``length_drop_undone``: the refusal counted again
      - crc_errors
-     - 31327.341
+     - 33948.141
      - ``frame longer than its LRH packet length, which gives 2 credits, moved OVERFLOW_DROPS from
        1 to 2``
    * - ``walk_row_choice_undone``: the walk chooses its row three register stages after the
@@ -310,13 +310,29 @@ those of the sign-off command's fault check on the sources at 0.8 ns.
      - 22745.741
      - ``VL 5 freed by an FC packet at 22731.615 ns and not granted within 13.903 ns`` (case
        mtu1024)
+   * - ``xbar_abort_request_undone``: a request seen while ``xbar_tx_abort`` is high is
+       registered, as in release 3.1
+     - abort
+     - 12945.141
+     - ``grant of class 9 in cycle 1 after abort fell, for a request seen while abort was high
+       (cycles 1 to 99 of 3)``
+   * - ``xbar_stray_word_undone``: a word's route is decided at the head of the input buffer from
+       the grant queue, as in release 3.1
+     - xbar_gap
+     - 13696.917
+     - ``data frame length 1``, then a frame start of 1,749 dwords on the lanes
+   * - ``abr_length_mismatch_undone``: ABR counts every admitted frame, as in release 3.1
+     - crc_errors
+     - 28338.541
+     - ``FC packet for VL0 after a frame longer than its LRH carries FCCL 874, expected ABR 854
+       plus 15 credits``
    * - ``mtu_4096_floor_68``: MTU 4096 partitions need 68 credits
      - grants
      - 49772.141
      - ``partitions not filled within 8000 ns with the receive stream stalled``
    * - ``mtu_largest_frame_refused``: a frame of 1,057 dwords taken as a frame error
      - crc_errors
-     - 27692.141
+     - 30312.941
      - ``link went down unexpectedly``
    * - ``mtu_tx_last_word_low_bits``: the transmit input finds the last word from 8 bits
      - vl15
@@ -339,7 +355,7 @@ those of the sign-off command's fault check on the sources at 0.8 ns.
        gives VL 0 (64 credits)``
    * - ``mtu_release_credits_bit10``: a read releases credits without PktLen bit 10
      - xbar_gap
-     - 29133.741
+     - 29259.341
      - ``1 items still queued at the far end (MTU 4096 workload)``
    * - ``mtu_fctbs_pktlen_bit10``: FCTBS adds B without PktLen bit 10
      - abort
@@ -352,7 +368,7 @@ those of the sign-off command's fault check on the sources at 0.8 ns.
        pins allows (granted 66)``
    * - ``mtu_frame_count_bit8``: bit 8 of the receive frame count stuck at 0
      - crc_errors
-     - 27865.741
+     - 30486.541
      - ``link went down unexpectedly``
    * - ``mtu_rewind_credits_6bit``: a rewind returns 6 bits of the reservation
      - resets
@@ -846,11 +862,15 @@ of the sources with the ECO's patch and the drafted fix of the table walk, on wh
 pass. That walk differed from release 3.0's in the three changed stages only, and the copy's
 synthesized netlist equals that of release 3.1's sources (run r35). Release 3.1's own sign-off run
 (run r36) drew the configuration's mutants on its sources at both grades, and run r37 the draw of
-seed 2. Both gave the same counts and the same survivors as the scratch copy, in the table below.
-Coverage on release 3.1 is 98.7% of lines (1,480 of 1,500) and 98.8% of branches (687 of 695) at
-both grades (run r36).
+seed 2. Both gave the same counts and the same survivors as the scratch copy. Release 3.2's
+sign-off run (run r40) and its draw of seed 2 (run r41), with the directed checks of the crossbar
+transmit port and of ABR in the bench, gave the counts in the table below, with the same survivors
+as release 3.1. At the fast grade the sign-off command proved one more control mutant of the
+seed-2 draw equivalent (the framer's flow-control load with its flush term stuck at 0), which
+release 3.1's draw had left as a survivor. Coverage on release 3.2 is 98.7% of lines and 98.9% of
+branches at both grades (run r40).
 
-.. list-table:: Mutants caught with the cases at the full MTU (runs r30, r36 and r37)
+.. list-table:: Mutants caught on release 3.2 (runs r40 and r41; release 3.1's runs r36 and r37 gave the same but for the one proof)
    :header-rows: 1
 
    * - draw
@@ -865,7 +885,7 @@ both grades (run r36).
      - 19 of 20
    * - seed 2
      - 29 of 30
-     - 16 of 20
+     - 17 of 20 (1 more proved equivalent)
      - 29 of 30
      - 16 of 20
 
@@ -936,6 +956,15 @@ Known weaknesses
 * In the 24 cycles after a table write the checker judges a grant only by the VLs that the tables
   name.
 * The ``queued_valid`` branch of ``wl_rx_crc`` is never reached.
+* The directed checks of the crossbar transmit port set the crossbar model aside and drive the
+  port themselves: the abort check releases the core reset at one phase, 0.2 ns after a falling
+  edge, and the stray-word check sends one word of no grant, with eop, before each of two VL0
+  grants. A stray packet of several words, a stray word ahead of a configuration or VL15 grant and
+  a stray word with a grant already outstanding are not sent.
+* The ABR check sends one frame three dwords longer than its LRH on VL0. A frame shorter than its
+  LRH takes the same gate in the design, but no check compares the FCCL that follows it before the
+  far end's next flow-control packet resynchronizes ABR. The far end model counts such a frame in
+  its FCTBS, so the partner's own check of a settled limit holds only after that resynchronization.
 
 Scan
 ====

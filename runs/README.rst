@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(run r36, release 3.1, one block of rows for each grade's configuration; release 3.0's rows of runs r27 and r28 stand at its commit, and those of release 3.1's ECO configurations of runs r31 and r33 at c41bbfb, as release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(run r40, release 3.2, one block of rows for each grade's configuration; release 3.1's rows of run r36 stand at its commit f769aea, release 3.0's rows of runs r27 and r28 at its commit, and those of release 3.1's ECO configurations of runs r31 and r33 at c41bbfb, as release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -422,3 +422,36 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - as r36
      - as r36
      - `release runs of release 3.1 <r37-release-runs-3-1.rst>`_
+   * - r38 release 3.2 from a clean checkout, two attempts
+     - 4da6576, then 129c880
+     - attempt 1: stopped at the floorplan check (utilization 55.46%); attempt 2: SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), own scan trace and hold breakdown failed on a scan multiplexer's swapped pins
+     - core_clk +60.6 at SS, fast grade (``make records``)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 44,602 (synthesis), 55,465 placed
+     - 9,479.5 (sign-off cell area)
+     - `first clean builds of release 3.2 <r38-release-3-2-first.rst>`_
+   * - r39 release 3.2 from a clean checkout, scan trace with the pair rule
+     - b7d9fbc
+     - stopped at the floorplan check: chains broken at placement behind the scan enable's inverter pairs
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - as r38
+     - not reached
+     - `first clean builds of release 3.2 <r38-release-3-2-first.rst>`_
+   * - r40 release 3.2 from a clean checkout, make signoff
+     - c6bc787
+     - SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks); every own check passes but the floorplan utilization (pending), each bad input refused
+     - core_clk +60.6 at SS, fast grade (``make records``)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 44,602 (synthesis), 55,465 placed
+     - 9,479.5 (sign-off cell area)
+     - `release 3.2, new layout, from a clean checkout <r40-release-3-2.rst>`_
