@@ -455,3 +455,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 44,602 (synthesis), 55,465 placed
      - 9,479.5 (sign-off cell area)
      - `release 3.2, new layout, from a clean checkout <r40-release-3-2.rst>`_
+   * - r41 release runs of release 3.2, mutants of seed 2, DRC windows of seeds 2 to 5, CI
+     - c97944e (release runs, CI), c6bc787 (seed 2), r38's build (DRC draws)
+     - release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; seed 2: 29 of 30 and 17 of 20 (fast), 29 of 30 and 16 of 20 (base); DRC draws pass; CI passed in 6 min 27 s at c97944e
+     - as r40
+     - 0
+     - as r40
+     - 0
+     - 0
+     - as r40
+     - as r40
+     - `release runs of release 3.2 <r41-release-runs-3-2.rst>`_

@@ -11,30 +11,33 @@ cells), and ten macros, with every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of release 3.1 from run r36, drawn by `make signoff`. Its
-placement by unit is in [runs/r36-units.png](runs/r36-units.png).
+The picture is the routed layout of release 3.2 from run r40, drawn by `make signoff`. Its
+placement by unit is in [runs/r40-units.png](runs/r40-units.png).
 
-**Status: release 3.1 is signed off (f769aea).**
-Release 3.1 is a new layout of release 3.0's RTL with two corrections that its testbench's cases
-at the full MTU found (design review rows 62 and 63). A frame refused at its start whose LRH
-understates its length is counted once, in `VCRC_ERRORS`, and the table walk chooses its row in
-the cycle the eligibility changes, so that a VL freed by a flow-control packet is granted through
-a walk three core cycles earlier than in release 3.0. The layout stands behind release 3.0's
-abstract (outline, ports, pins, pin order and supply pins frozen in both sign-off configurations,
-LEF equal by `make lef-compare`), and the same layout serves the fast grade (`core_clk` at 800 ps)
-and the base grade (941 ps).
+**Status: release 3.2 is signed off (c97944e).**
+Release 3.2 is a new layout of release 3.1's RTL with three corrections at the crossbar transmit
+port and in the receive credit accounting (design review rows 66 to 68): a request seen while
+`xbar_tx_abort` is high is dropped where it is registered; a word belongs to a grant only if it is
+accepted after the grant cycle, so a word of no grant in the grant cycle or the one before is
+discarded; and ABR adds nothing for an admitted frame whose length differs from its LRH. Each has
+a directed check in the bench that fails on release 3.1 and a planted fault that takes it back
+out. The layout stands behind release 3.0's abstract (outline, ports, pins, pin order and supply
+pins frozen in both sign-off configurations, LEF equal by `make lef-compare`), and the same layout
+serves the fast grade (`core_clk` at 800 ps) and the base grade (941 ps). No ECO was made: the
+flow builds the whole layout from the RTL in about 15 minutes.
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean clone of 9d85013 with an empty build folder
-(run r36, 1 h 50 min) built the layout and gave SIGNOFF PASS at the fast grade (30 checks) and
-the base grade (29 checks), with every own check passing and each bad input refused. The commits
-from there to f769aea add the record and change documents only. The release
-runs (`--release`) on a clean checkout of f769aea with that build gave SIGNOFF PASS at both grades
-with nothing open (31 and 30 checks, run r37). CI (`make test`) passed from a clean clone with an empty
-HOME in 11 min 1 s at 085c911, while other runs shared the machine, and in 7 min 43 s at 6590388
-alone. Release 3.0 stays at c2541f1.
-Before this layout, release 3.1 was attempted as a functional ECO on release 3.0's database
-(c41bbfb, runs r31 to r34). Its walk fix could not be an ECO (run r32), so that attempt was not
-released, and its record stays on the Functional ECO page.
+One `make signoff SIGNOFF_ARGS=--record` from a clean clone of c6bc787 with an empty build folder
+(run r40) built the layout and gave SIGNOFF PASS at the fast grade (30 checks) and the base grade
+(29 checks), with every own check passing but one pending item and each bad input refused: the
+floorplan's utilization is 55.46% under the kept outline, 0.46 points beyond the check's window
+(`signoff/pending`, section Open items). The commits from there to c97944e add the record and
+change documents only. The release runs (`--release`) on a clean checkout of c97944e with that
+build gave SIGNOFF PASS at both grades with nothing open (31 and 30 checks, run r41). CI (`make
+test`) passed from a clean clone of c97944e with an empty HOME in 6 min 27 s, with the machine
+otherwise idle (run r41). Release 3.1 stays at f769aea and release
+3.0 at c2541f1. Release 3.1 was first attempted as a functional ECO on release 3.0's database
+(c41bbfb, runs r31 to r34); that attempt was not released, its ECO patch and configurations run at
+c41bbfb, and its record stays on the Functional ECO page.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -44,6 +47,7 @@ released, and its record stays on the Functional ECO page.
 | 3.0 | c2541f1 | r27, r28 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
 | 3.1, ECO attempt (not released) | c41bbfb | r33 | SIGNOFF OPEN at the fast grade (26 checks) and the base grade (25 checks), open only on the config case and what it stops; release runs SIGNOFF FAIL on those items (27 and 26 checks passed) |
 | 3.1 | f769aea | r36, r37 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
+| 3.2 | c97944e | r40, r41 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; own floorplan utilization pending |
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
@@ -58,117 +62,102 @@ their commit: the parity of table entries (1439d93), received flow-control packe
 above 1 (aac8618), release 1.1's walker change, made as an ECO and now in the sources, release
 3.0's crossbar port stages (043b4d6, 5abc520, b3ebc94), each for a path of run r21 or r22, and
 release 3.1's single count of a refused frame (d309a71) and same-cycle row choice of the walk
-(90eab23), for the two failing cases of run r30.
+(90eab23), for the two failing cases of run r30, and release 3.2's request masked while
+`xbar_tx_abort` is high (d17913e), word ownership decided at the transmit port stage (be7c77b) and
+ABR's exception for a length mismatch (1549c73).
 
 ## Targets and results
 
-All figures are those of release 3.1 from run r36: one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on a clean clone of commit 9d85013
-([runs/r36-release-3-1.rst](runs/r36-release-3-1.rst)). Own figures come from the project's
+All figures are those of release 3.2 from run r40: one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean clone of commit c6bc787
+([runs/r40-release-3-2.rst](runs/r40-release-3-2.rst)). Own figures come from the project's
 scripts that `make signoff` runs on the final database.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r36, 9d85013 |
-| setup margin by clock at SS, fast grade | slack >= 0; 60 ps kept for a later ECO | core_clk registers +60.5 ps, from inputs +60.9, to outputs +63.5; tx_clk +271.4, rx_clk0-3 +252.4 to +399.9, test_clk +2,108.2 ps; the lockup latches borrow by design | r36 (`make records`), 9d85013 |
-| hold at SS, TT, FF in both modes | slack >= 0 | +10.2 ps worst (sign-off, both grades); +35.4/+20.6/+11.0 ps at SS/TT/FF (`make records`) | r36, 9d85013 |
-| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; flow control in 5 cycles, 6 behind another packet, and a grant through a row read in the fifth cycle after the eligibility register holds the VL (specification, section Table walk) | r36 (sign-off bench) |
-| clock skew, every domain and mode | 80 ps | 33.7 ps worst (own script, core_clk func SS and test_clk shift SS) | r36, 9d85013 |
-| clock insertion delay, every domain, mode and corner | 315 ps | 298.6 ps worst (own script, func core_clk SS), 298.4 ps test_clk shift SS | r36, 9d85013 |
-| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.07% | r36 (own script), 9d85013 |
-| scan hops | at most 0.28 hold cells per flop | 0.088 (1,234 on 13,975 flops) | r36 (own script), 9d85013 |
-| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 3.43% after the Vt stage (RVT 80.85%, LVT 15.72%); 1,986 of 53,445 cells (3.72%) after the tree's repair, budget 4,332 cells | r36 (own scripts), 9d85013 |
-| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 337.51 uW | r36 (own script), 9d85013 |
-| standard-cell power on the workload at TT, base grade, macros apart, `test_clk` held low | at most 27.489 mW (release 2.0's bar) | 26.919 mW; 29.951 mW at the fast grade (no bar) | r36 (own script), 9d85013 |
-| standard-cell area in all | at most 10,006.28 um2 | 9,453.70 um2 (9,230.04 without hold and spare cells) | r36 (own script), 9d85013 |
-| outline and abstract | release 3.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 3.0 (sign-off, both grades); LEF equal to 3.0's (`make lef-compare`) | r36, 9d85013 |
-| utilization at the floorplan | 54% within one point | 54.96%; 57.35% after routing | r36 (own scripts), 9d85013 |
-| routing layers | M1 to M7 | M2 to M7 used, nothing above | r36 (sign-off routing) |
-| static IR drop per rail | 3% (block's share 1.5%) | 1.40% worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r36 (sign-off), 9d85013 |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r36 (sign-off bench), 9d85013 |
-| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r36 (sign-off bench), 9d85013 |
-| scan | every flop on a chain | 13,975 of 13,975 on 8 chains, traced on the final database and shifted through every chain | r36, 9d85013 |
-| cells (planned about 50,000) | 1.5 x 100,000 at most | 43,250 synthesized (sign-off count) | r36, 9d85013 |
-| coverage, lines and branches | 90% | 98.7%, 98.8% at both grades | r36 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; a second draw (seed 2) 29 of 30 and 16 of 20 at both | r36 (sign-off), r37 (seed 2) |
-| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades, every run on the synthesized and final netlists | r36 (sign-off) |
-| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r36 (sign-off) |
-| power on the workload, sign-off's figure | (no limit) | 106.33 mW at the fast grade, 94.31 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r36 (sign-off) |
+| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r40, c6bc787 |
+| setup margin by clock at SS, fast grade | slack >= 0; 60 ps kept for a later ECO | core_clk registers +60.6 ps, from inputs +61.7, to outputs +61.3; tx_clk +278.0, rx_clk0-3 +262.8 to +374.7, test_clk +2,156.4 ps; the lockup latches borrow by design | r40 (`make records`), c6bc787 |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off, both grades); +35.1/+21.5/+11.0 ps at SS/TT/FF (`make records`) | r40, c6bc787 |
+| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; flow control in 5 cycles, 6 behind another packet, a grant through a row read in the fifth cycle after the eligibility register holds the VL (specification, section Table walk), and a request's grant in the third cycle after it is first seen (interface, section Requests and grants) | r40 (sign-off bench) |
+| clock skew, every domain and mode | 80 ps | 38.2 ps worst (own script, test_clk shift SS), 36.9 ps core_clk func SS | r40, c6bc787 |
+| clock insertion delay, every domain, mode and corner | 315 ps | 304.6 ps worst (own script, test_clk shift SS), 303.1 ps func core_clk SS | r40, c6bc787 |
+| hold-fix cells, all modes and corners | at most 3.5% of cell area | 1.65% | r40 (own script), c6bc787 |
+| scan hops | at most 0.28 hold cells per flop | 0.041 (570 on 13,983 flops) | r40 (own script), c6bc787 |
+| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 3.40% after the Vt stage (RVT 81.44%, LVT 15.16%); 2,360 cells (4.32%) after the tree's repair, budget 4,332 cells | r40 (own scripts), c6bc787 |
+| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 325.45 uW | r40 (own script), c6bc787 |
+| standard-cell power on the workload at TT, base grade, macros apart, `test_clk` held low | at most 27.489 mW (release 2.0's bar) | 27.203 mW; 30.289 mW at the fast grade (no bar) | r40 (own script), c6bc787 |
+| standard-cell area in all | at most 10,006.28 um2 | 9,479.51 um2 (9,295.07 without hold and spare cells) | r40 (own script), c6bc787 |
+| outline and abstract | release 3.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 3.0 (sign-off, both grades); LEF equal to 3.0's (`make lef-compare`) | r40, c6bc787 |
+| utilization at the floorplan | 54% within one point | **pending**: 55.46% under the kept outline; 57.48% after routing | r40 (own scripts), c6bc787 |
+| routing layers | M1 to M7 | M2 to M7 used, nothing above | r40 (sign-off routing) |
+| static IR drop per rail | 3% (block's share 1.5%) | 1.40% worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r40 (sign-off), c6bc787 |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r40 (sign-off bench), c6bc787 |
+| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r40 (sign-off bench), c6bc787 |
+| scan | every flop on a chain | 13,983 of 13,983 on 8 chains, traced on the final database and shifted through every chain | r40, c6bc787 |
+| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,602 synthesized (sign-off count), 55,465 after layout | r40, c6bc787 |
+| coverage, lines and branches | 90% | 98.7%, 98.9% at both grades | r40 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; a second draw (seed 2) 29 of 30 and 17 of 20 (one more proved equivalent) at the fast grade, 29 of 30 and 16 of 20 at the base grade | r40 (sign-off), r41 (seed 2) |
+| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades, every run on the synthesized and final netlists | r40 (sign-off) |
+| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r40 (sign-off) |
+| power on the workload, sign-off's figure | (no limit) | 106.70 mW at the fast grade, 94.61 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r40 (sign-off) |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
-## Release 3.1 against release 3.0
+## Release 3.2 against release 3.1
 
-| figure | release 3.0 (r27, r33) | release 3.1 (r36) |
+| figure | release 3.1 (r36) | release 3.2 (r40) |
 |---|---|---|
-| setup at SS, core_clk registers, inputs, outputs, 800 ps | +60.6, +52.1, +65.0 ps | +60.5, +60.9, +63.5 ps |
-| setup at SS, tx_clk and rx_clk0-3 | +321.2; +291.8 to +409.9 ps | +271.4; +252.4 to +399.9 ps |
-| endpoints under +60 ps after routing, before the Vt stage | 5 | none (worst +74.4 ps) |
-| table walk's worst endpoint at SS, before the Vt stage | +95.1 ps | +82.4 ps |
-| hold at SS, TT, FF (`make records`); sign-off's worst | +33.7, +20.1, +10.7 ps; +10.5 ps | +35.4, +20.6, +11.0 ps; +10.2 ps |
-| hold-fix cells, scan hops | 2.13%, 0.067 per flop | 2.07%, 0.088 per flop |
-| insertion, skew | 308.5, 39.1 ps | 298.6, 33.7 ps |
-| Vt mix | LVT 19.51%, RVT 78.79%, SLVT 1.70% | LVT 15.72%, RVT 80.85%, SLVT 3.43% |
-| standard-cell leakage at SS, TT | 307.85, 31.29 uW | 337.51, 37.41 uW |
-| standard-cell power at TT, base grade, `test_clk` held low | 27.265 mW | 26.919 mW |
-| standard-cell power at TT, fast grade, `test_clk` held low | 30.338 mW | 29.951 mW |
-| area: logic, registers, clock tree | 3,527.5, 5,179.5, 358.7 um2 | 3,462.7, 5,150.3, 352.2 um2 |
-| area: hold, repair buffers, port buffers, spare cells | 203.0, 193.2, 50.6, 27.6 um2 | 196.1, 214.0, 50.9, 27.6 um2 |
-| area without hold and spare cells, in all | 9,309.6, 9,540.1 um2 | 9,230.0, 9,453.7 um2 |
-| cells synthesized, after layout | 44,425; 56,037 | 43,250; 55,117 |
-| IR drop, worst rail | 1.40% (fast grade), 1.22% (base grade) | 1.40% (fast grade), 1.22% (base grade) |
-| `bench_gbps`, fast and base grade | 95.1, 95.2 Gb/s | 95.1, 95.2 Gb/s |
-| `bench_gbps_mtu4096`, fast and base grade | 65.4, 59.1 Gb/s (release 3.0's RTL, r30) | 65.4, 59.1 Gb/s |
+| registers, cells synthesized, after layout | 13,975; 43,250; 55,117 | 13,983; 44,602; 55,465 |
+| utilization at the floorplan, after routing | 54.96%, 57.35% | 55.46%, 57.48% |
+| setup at SS, core_clk registers, inputs, outputs, 800 ps | +60.5, +60.9, +63.5 ps | +60.6, +61.7, +61.3 ps |
+| setup at SS, tx_clk and rx_clk0-3 | +271.4; +252.4 to +399.9 ps | +278.0; +262.8 to +374.7 ps |
+| hold at SS, TT, FF (`make records`); sign-off's worst | +35.4, +20.6, +11.0 ps; +10.2 ps | +35.1, +21.5, +11.0 ps; +10.5 ps |
+| hold-fix cells, scan hops | 2.07%, 0.088 per flop | 1.65%, 0.041 per flop |
+| insertion, skew (own script, worst) | 298.6, 33.7 ps | 304.6, 38.2 ps |
+| Vt mix | LVT 15.72%, RVT 80.85%, SLVT 3.43% | LVT 15.16%, RVT 81.44%, SLVT 3.40% |
+| standard-cell leakage at SS, TT | 337.51, 37.41 uW | 325.45, 35.60 uW |
+| standard-cell power at TT, base grade and fast grade, `test_clk` held low | 26.919, 29.951 mW | 27.203, 30.289 mW |
+| area: logic, registers, clock tree | 3,462.7, 5,150.3, 352.2 um2 | 3,546.7, 5,153.2, 361.2 um2 |
+| area: hold, repair buffers, port buffers, spare cells | 196.1, 214.0, 50.9, 27.6 um2 | 156.9, 183.1, 50.9, 27.6 um2 |
+| area without hold and spare cells, in all | 9,230.0, 9,453.7 um2 | 9,295.1, 9,479.5 um2 |
+| IR drop, worst rail, fast and base grade | 1.40%, 1.22% | 1.40%, 1.22% |
+| `bench_gbps`, `bench_gbps_mtu4096`, fast and base grade | 95.1, 95.2; 65.4, 59.1 Gb/s | 95.1, 95.2; 65.4, 59.1 Gb/s |
 | mutants, fast grade, base grade | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 |
-| mutants, seed 2 | 28 of 30 and 16 of 20 (fast grade, r29) | 29 of 30 and 16 of 20 at both grades (r37) |
-| coverage, lines and branches | 98.7%, 98.9% | 98.7%, 98.8% |
+| mutants, seed 2 | 29 of 30 and 16 of 20 at both grades (r37) | 29 of 30 and 17 of 20 (one more proved equivalent) at the fast grade, 29 of 30 and 16 of 20 at the base grade (r41) |
+| planted faults, fast grade | 15 of 15 | 18 of 18 |
 
-Release 3.0's power figures with `test_clk` held low are those of run r33, on its rebuilt layout.
-Release 3.1 has 76 registers fewer, the three stages that the walk's row choice no longer takes.
-Its repairs aim for 60 ps of setup slack from the floorplan on (design review row 65), so no
-endpoint ends under that margin before the Vt stage. The Vt stage then has less slack to trade, so
-leakage is 30 uW higher at SS, while the dynamic power at TT is lower. The constant trees of
-`scan_en` and `test_mode` are repaired for slew after global routing (design review row 64).
+Synthesis maps the same logic to 84 um2 more of logic cells than for release 3.1, of which the
+corrections themselves take 8 flops and a few gates (run r38); the utilization at the floorplan
+moved with it. Hold cells fell by 39 um2 and repair buffers by 31 um2, so the cell area in all
+grew by 26 um2. The walk's worst endpoint and the rest of the core keep the 60 ps margin after the
+Vt stage.
 
-## Release 3.0 against release 2.0
-
-| figure | release 2.0 (r20) | release 3.0 (r27) |
-|---|---|---|
-| core_clk | 941 ps | 800 ps (fast grade) and 941 ps (base grade) |
-| setup at SS, core_clk registers, inputs, outputs | +60.6, +61.4, +120.4 ps at 941 ps | +60.6, +52.1, +65.0 ps at 800 ps |
-| setup at SS, tx_clk and rx_clk0-3 | +257.8; +296.4 to +408.8 ps | +321.2; +291.8 to +409.9 ps |
-| endpoints under +60 ps after routing, before the Vt stage | none at 941 ps; 141 with 2.0's RTL at 800 ps (r21) | 5 (r23, r27) |
-| failing classes fixed | none failed at 941 ps | crossbar input buffer (xbar_tx_valid), crossbar output fields (xbar_rx_ready) |
-| hold-fix cells, scan hops | 2.04%, 0.085 per flop | 2.13%, 0.067 per flop |
-| insertion, skew | 305.2, 45.7 ps | 308.5, 39.1 ps |
-| Vt mix | LVT 11.05%, RVT 87.49%, SLVT 1.46% | LVT 19.51%, RVT 78.79%, SLVT 1.70% |
-| standard-cell leakage at SS, TT | 258.10, 25.53 uW | 307.85, 31.29 uW |
-| standard-cell power at TT, base grade | 26.529 mW | 27.264 mW |
-| standard-cell power at TT, fast grade | (none) | 30.332 mW |
-| area: logic, registers, clock tree | 3,608.9, 5,081.9, 353.9 um2 | 3,527.5, 5,179.5, 358.7 um2 |
-| area: hold, repair buffers, port buffers, spare cells | 192.9, 153.4, 49.4, 27.6 um2 | 203.0, 193.2, 50.6, 27.6 um2 |
-| area without hold and spare cells, in all | 9,247.5, 9,468.0 um2 | 9,309.6, 9,540.1 um2 |
-| IR drop, worst rail | 1.22% | 1.40% (fast grade), 1.22% (base grade) |
-
-The registers grew by the 267 pipeline flops of the crossbar ports (+97.6 um2), the repair buffers
-by 39.9 um2 and the hold cells by 10.0 um2, and the logic fell by 81.4 um2. Leakage rose by 50
-uW at SS, because the Vt stage kept more cells LVT on the paths that 800 ps leaves near the margin.
+The comparisons of earlier releases stand in their run records: release 3.1 against 3.0 in
+[runs/r36-release-3-1.rst](runs/r36-release-3-1.rst) and the README at f769aea, release 3.0
+against 2.0 in the README at c2541f1.
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. Every sign-off item of release 3.1 passes at both grades, and the
-floorplan's utilization (54.96%) is inside the own check's window, which release 3.0's netlist
-missed by 0.50 points. What the checks leave, and weaknesses found by the bench, by probes or by
-reading, are listed in full on the verification page and in the design review; the main ones are:
+Every sign-off item of release 3.2 passes at both grades. `signoff/pending` holds one own item:
+
+- `own:floorplan_check:utilization`: the floorplan's utilization is 55.46%, 0.46 points beyond the
+  own check's window of one point around the requirements' 54%. The outline is release 3.0's
+  abstract, kept so that the chip can swap the block in, and synthesis maps the same logic to
+  9,885 to 10,008 um2 of cells across RTL changes of a few gates (run r38): release 3.1's sources
+  gave 54.96%, release 3.0's 55.50%. Synthesis keeps its settings, and nothing is padded or cut to
+  hold the window.
+
+What the checks leave, and weaknesses found by the bench, by probes or by reading, are listed in
+full on the verification page and in the design review; the main ones are:
 
 - Four mutants of the configuration's draw survive at the fast grade (27 of 30 and 19 of 20
-  caught, two more proved equivalent) and three at the base grade, the same as on release 3.0,
-  with the reasons on the verification page. The fast grade's own survivor, a stuck bit of a
-  transmit lane FIFO's read pointer, is caught at both grades by the FIFO's own testbench (`make
-  lane-fifo`). The second draw (seed 2) leaves one survivor of all and four of control at both
-  grades: two are equivalent, and the own testbenches of the lane FIFO, the lane aligner and the
-  configuration decoder catch the other three (run r37). The destriper's survivor of release
-  3.0's second draw is now caught by the cases at the full MTU.
+  caught, two more proved equivalent) and three at the base grade, the same as on releases 3.0
+  and 3.1, with the reasons on the verification page. The fast grade's own survivor, a stuck bit
+  of a transmit lane FIFO's read pointer, is caught at both grades by the FIFO's own testbench
+  (`make lane-fifo`). The second draw (seed 2) leaves one survivor of all at both
+  grades and four of control at the base grade, three at the fast grade, where the sign-off command
+  proved the framer's mutant equivalent: two are equivalent, and the own testbenches of the lane
+  FIFO, the lane aligner and the configuration decoder catch the other three (run r41).
 - Frames of 1,057 dwords reach the receive buffer on one data VL at a time, because at an MTU of
   4096 only one data partition fits beside VL15, so arbitration among VLs at that MTU is tested
   only through the transmit side (HIGH_LIMIT cases with the far end's credit open). The run ppm
@@ -179,10 +168,19 @@ reading, are listed in full on the verification page and in the design review; t
   would fail it. A walk whose current entry belongs to a VL just granted can delay a grant by up
   to three cycles more, which no armed check of the bench meets (specification, section Table
   walk).
-- The walk's worst endpoint keeps 82.4 ps before the Vt stage, and the Vt stage then brings it and
-  every other core endpoint down to the 60 ps margin that the specification keeps for a later
-  ECO; the Vt stage lets an endpoint near or under that margin lose 1.5 ps, because the crossbar
-  ports' reference register moves with the swaps.
+- The Vt stage brings every core endpoint down to the 60 ps margin that the specification keeps
+  for a later ECO (worst +60.6 ps), and lets an endpoint near or under that margin lose 1.5 ps,
+  because the crossbar ports' reference register moves with the swaps.
+- The directed checks of the crossbar transmit port (abort and xbar_gap runs) drive the port with
+  the crossbar model set aside, at one phase of the core reset's release and with VL0 alone; the
+  stray-word check sends one word of no grant before each of two grants, not a stray packet of
+  several words. The ABR check covers a frame longer than its LRH on VL0. A frame shorter than its
+  LRH goes through the same gate, but no check compares the FCCL that follows it before the far
+  end's next flow-control packet resynchronizes ABR.
+- The flow's repairs may swap the pins of a scan multiplexer's AND pair (one of 3,665 in release
+  3.2). The own scan trace and hold breakdown follow the pin beside the scan enable (run r38), but
+  the chain stitching after the clock tree still takes the chain input as B1, which holds only
+  because the swap in release 3.2 came after it.
 - Port hold cells are half of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit.
 - The chip's share of the IR drop at the fast grade's current needs a closer bump pitch than the
@@ -194,8 +192,9 @@ reading, are listed in full on the verification page and in the design review; t
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
   walker only, and only the probe runs (`make probes`) show that it is still reached.
 - The sign-off DRC deck runs on 48 of the die's 240 windows in a run. The draws of other windows
-  for release 3.0 (seeds 2 to 5, run r29) were not repeated on release 3.1's layout. The RTL match
-  leaves 36 of its 43,447 compare points (in the receive CRC checker) on 20,000 random cycles,
+  (seeds 2 to 5) passed on release 3.2's layout as on release 3.0's (runs r41 and r29); they
+  overlap, so the deck has not been shown clean on the whole die. The RTL match
+  leaves 36 of its 43,469 compare points (in the receive CRC checker) on 20,000 random cycles,
   unproved.
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
 - ASAP7 has one set of RC rules, so the slow and fast SPEF of the hand-off are one file.
@@ -225,7 +224,7 @@ synthesis, the simulator, the router and the equivalence check.
 
 | target | what it does |
 |---|---|
-| `make test` | the checks that CI runs (about 11 minutes from a clean clone on 15 cores) |
+| `make test` | the checks that CI runs (about 7 minutes from a clean clone on 15 cores, run r41) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
 | `make slvt-budget` | the SLVT cells of the clock tree's repaired database against the budget that the leakage bar leaves, checked before routing; `make slvt-budget-bad` shows it failing |
@@ -236,7 +235,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make spare-list` | the spare cells of the final database by kind and region, with every cluster checked whole; `make spare-list-bad` shows it failing on a damaged database |
 | `make lane-fifo` | the transmit lane FIFO's own testbench at both grades' core clocks; `make lane-fifo-bad` shows it failing on a stuck bit of the Gray read pointer |
 | `make destriper lane-aligner config-decoder` | the destriper's, the receive lane aligner's and the configuration decoder's own testbenches; `make destriper-bad lane-aligner-bad config-decoder-bad lane-fifo-sync-bad` show them and the lane FIFO's failing on the survivors of the second mutant draw |
-| `make walk-segments` | the walk's row choice on release 3.0's layout (`FLOW_BUILD` set to a build of release 3.0): the three register segments that a same-cycle choice joins, timed at SS, and their joined length; on release 3.1's layout it stops at the first missing register |
+| `make walk-segments` | the walk's row choice on release 3.0's layout (`FLOW_BUILD` set to a build of release 3.0): the three register segments that a same-cycle choice joins, timed at SS, and their joined length; on the layouts of releases 3.1 and 3.2 it stops at the first missing register |
 | `make probes` | the testbench runs with probes bound into the design (walker prefetch, flow-control path); `make probes-bad` shows them failing on their bad inputs |
 | `make views` | the hand-off folder `build/flow/handoff/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner for each grade); `make views-check` compares the models with the block |
 | `make records` | setup slack per clock, latch borrowing, hold per mode and corner and the worst core paths, for the run records |
@@ -245,7 +244,7 @@ synthesis, the simulator, the router and the equivalence check.
 | `make power-groups` | standard-cell power at TT on that activity at the base grade by group (clock tree, registers, combinational logic, hold and spare cells) and leakage at TT and SS, with the macros apart; limits from `POWER_TT_MAX_MW`, `LEAKAGE_TT_MAX_UW` and `LEAKAGE_SS_MAX_UW`; `make power-fast` gives the fast grade's power; `make power-groups-bad` shows it refusing an all-SLVT copy and activity read at the wrong scope |
 | `make area-classes` | cell area by class, and the standard-cell area with and without hold and spare cells; limits from `AREA_BASE_MAX_UM2` and `AREA_TOTAL_MAX_UM2`; `make area-classes-bad` shows it refusing a copy padded with buffers |
 | `make picture unit-picture` | the routed layout and the placement by unit |
-| `make signoff` | release 3.1 from the RTL: its layout through the hold ECO and the Vt stage, its views with `make lef-compare` against release 3.0's LEF, the sign-off runs of both grades side by side (`signoff/wezen_ll.toml` and `signoff/wezen_ll_base.toml`, whose design file `make grade-design` writes) and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan trace and shift, spare cells, power and area, four-state), each with its bad input; the functional ECO stage is not run |
+| `make signoff` | release 3.2 from the RTL: its layout through the hold ECO and the Vt stage, its views with `make lef-compare` against release 3.0's LEF, the sign-off runs of both grades side by side (`signoff/wezen_ll.toml` and `signoff/wezen_ll_base.toml`, whose design file `make grade-design` writes) and the own checks on the final database (skew and insertion, hold-fix area, Vt mix, scan trace and shift, spare cells, power and area, four-state), each with its bad input; the functional ECO stage is not run |
 | `make own-checks ODB=... SPEF=...` | the own checks on a given layout |
 | `make model` | the Murphi models of the credit protocol (outside CI, about 4 minutes) |
 | `make cases` | regenerates the reference model's expected streams in `tests/cases/` |
