@@ -33,10 +33,10 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 # kit cells of the clock muxes and clock gates
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x2_ASAP7_75t_L || ref_name =~ ICGx1_ASAP7_75t_L"]
 
-# The order in which gates are met moves the area by about 2% either way, and a small change of
-# the text draws it anew. Seed 3 gave 9,888 um2 and +95 ps against 9,952 um2 and +124 ps at seed 0
-# after the last RTL change, which keeps the outline under the specification's goal.
-synthesize -effort high -goal speed -seed 3 -stages $env(SYNTH_STAGES)
+# The default goal stops at the clock. The speed goal built for 737 ps under the clock of 800 ps
+# with 1.7% more area, which put the floorplan over its window under the kept outline, while the
+# layout's repairs aim at the 60 ps margin in either case. Seed 3 is kept from earlier builds.
+synthesize -effort high -goal balanced -seed 3 -stages $env(SYNTH_STAGES)
 
 write_netlist $env(SYNTH_OUT)
 
