@@ -330,10 +330,9 @@ by a directed check of release 3.2's testbench. Every fix is part of the specifi
      - The kit's smallest cells in synthesis would move the floorplan's utilization off 54%
        under the kept outline.
      - minor
-     - Synthesis keeps its settings and dont-use list, and only the stages after the floorplan
-       take the smallest cells.
-     - Floorplan check on the 2.0 placement. It reads 55.40%, 0.4 points beyond its window, even
-       with synthesis unchanged, because the 1.1 function draws more cells than 1.0's (row 39).
+     - Synthesis keeps its dont-use list, and only the stages after the floorplan take the
+       smallest cells.
+     - Floorplan check (row 69).
    * - 39
      - The floorplan sized the outline from the synthesized netlist, so the fold-in of release
        1.1's change would have moved the outline and pins (294.84 x 73.71 um) and broken the
@@ -602,6 +601,15 @@ by a directed check of release 3.2's testbench. Every fix is part of the specifi
      - crc_errors run, its directed check of a VL0 frame three dwords longer than its LRH after a
        flow-control packet sets ABR, against the FCCL of the block's next flow-control packet for
        VL0; the configured fault ``abr_length_mismatch_undone``.
+   * - 69
+     - Synthesis at the speed goal freed the period and built for 737 ps under the clock of
+       800 ps, with 1.7% more cell area than at the clock. With release 3.2's corrections this
+       put the floorplan at 55.46% under the kept outline, beyond the check's window of 54% within
+       one point.
+     - minor
+     - Synthesis builds at the default goal, which stops at the clock (d51b4d6). The layout's
+       repairs aim at the 60 ps setup margin as before.
+     - Floorplan check and setup at SS by clock (README, Targets and results).
 
 Rows 10 and 11 were measured on the first routed layout (run r05). Rows 13 and 15 to 17 are also
 covered by directed checks inside the named runs: a payload of marker values and frame start

@@ -1111,8 +1111,8 @@ floorplan takes the die and core as fixed settings. The specification's goal cap
      - area (um2)
    * - standard cells with scan, release 1.0 netlist (13,784 flops, 3,733 with a reset and a multiplexer)
      - 8,765
-   * - the same for the netlist of the 1.1 function (release 2.0)
-     - 8,852
+   * - the same for the netlist of release 3.2
+     - 8,694
    * - 8 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 2,247
    * - 2 x ``fakeram7_64x28`` (14.63 x 6.0 um)
@@ -1122,11 +1122,10 @@ floorplan takes the die and core as fixed settings. The specification's goal cap
    * - die, 293.76 x 73.44 um
      - 21,574
 
-The netlist of the 1.1 function fills 54.44% of the kept core with scan twins. The tie cells and
-the repair at the floorplan add about one point, so the floorplan check reads 55.40%, 0.4 points
-beyond its window of 54 plus or minus 1. Synthesis keeps its settings and nothing is padded or cut,
-so the item stands in the pending list. The utilization after routing grows with the clock trees
-and repair and is reported beside it.
+The tie cells and the repair at the floorplan add about one point to the cells of the table. The
+floorplan check holds the total at 54% within one point of the core, and the README gives its
+figure for the present layout. The utilization after routing grows with the clock trees and
+repair and is reported beside it.
 
 Pins are placed by interface. Clocks, resets and test pins are on the west edge. The lanes are on
 the south edge in the PCS's lane order, lane 0 westmost, with each lane's transmit pins beside its
