@@ -466,3 +466,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - as r40
      - as r40
      - `release runs of release 3.2 <r41-release-runs-3-2.rst>`_
+   * - r42 synthesis at its default goal, two scratch layouts to the Vt stage
+     - 7d83033 with the synthesis goal changed
+     - floorplan 54.72% and 54.69%; layout A (60 ps margin at synthesis) missed the placement check on scan_out[7] (-52.4 ps against -47); layout B passed the checks run, the hold ECO and the Vt stage
+     - core_clk +60.5 at SS, layout B (``make records``)
+     - 0
+     - hold ECO passes
+     - not read
+     - not read
+     - 42,782 (synthesis), layout B
+     - 9,469.5, layout B (area groups)
+     - `synthesis goal and the floorplan utilization <r42-synthesis-goal.rst>`_
