@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something has a record beside this table. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of the configuration, written by ``signoff run --record``
-(run r40, release 3.2, one block of rows for each grade's configuration; release 3.1's rows of run r36 stand at its commit f769aea, release 3.0's rows of runs r27 and r28 at its commit, and those of release 3.1's ECO configurations of runs r31 and r33 at c41bbfb, as release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
+(run r43, release 3.2, one block of rows for each grade's configuration; release 3.2's first layout's rows of run r40 stand at its commit c97944e, release 3.1's rows of run r36 stand at its commit f769aea, release 3.0's rows of runs r27 and r28 at its commit, and those of release 3.1's ECO configurations of runs r31 and r33 at c41bbfb, as release 1.1's ECO configuration and its rows stand at the 1.1 commit). Slack figures are at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placement figures use
 ideal clocks and estimated wires. Area is the standard-cell area without taps and fill. From r08 on
 the WNS column gives the worst register setup slack of each clock from ``make records``, apart from
@@ -477,3 +477,14 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 42,782 (synthesis), layout B
      - 9,469.5, layout B (area groups)
      - `synthesis goal and the floorplan utilization <r42-synthesis-goal.rst>`_
+   * - r43 release 3.2 at the default synthesis goal, from a clean checkout, make signoff
+     - c88bd51
+     - SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks); every own check passes, the floorplan at 54.69%, each bad input refused
+     - core_clk +60.5 at SS, fast grade (``make records``)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 42,772 (synthesis), 54,891 placed
+     - 9,469.4 (sign-off cell area)
+     - `release 3.2 at the default synthesis goal <r43-release-3-2-goal.rst>`_
