@@ -57,7 +57,9 @@ port and in the receive credit accounting. As for release 3.1, one layout serves
 abstract is release 3.0's (frozen in both sign-off configurations, LEF equal by ``make
 lef-compare``), and every other view is new: the chip replaces the timing models, the hand-off
 constraints of both grades, the SPEF, the netlist and the GDS, and balances the crossbar's clock
-again against the insertion delays of the new models.
+again against the insertion delays of the new models. The views are those of release 3.2's
+signed-off layout (run r43). Those of its first layout (c97944e), whose floorplan missed its
+utilization window, are replaced.
 
 Three changes of behaviour can be seen at the ports. Each brings the block to a rule of the
 interface or the specification that release 3.1 broke; no rule changes.
@@ -525,7 +527,7 @@ The block takes six functional clocks (``core_clk``, ``tx_clk``, ``rx_clk0`` to 
 needs. Each clock's tree starts at its west pin. The chip balances the crossbar's clock against
 the block's ``core_clk`` insertion delay, which the timing models give per corner:
 
-.. list-table:: Clock latency in the timing models, earliest to latest (ps, release 3.2, run r40, rising edge at the tables' smallest input transition)
+.. list-table:: Clock latency in the timing models, earliest to latest (ps, release 3.2, run r43, rising edge at the tables' smallest input transition)
    :header-rows: 1
 
    * - clock
@@ -533,33 +535,33 @@ the block's ``core_clk`` insertion delay, which the timing models give per corne
      - TT
      - FF
    * - ``core_clk``
-     - 233 to 280
-     - 179 to 215
-     - 150 to 178
+     - 229 to 281
+     - 177 to 215
+     - 147 to 179
    * - ``tx_clk``
-     - 190 to 204
-     - 147 to 159
-     - 122 to 133
+     - 187 to 204
+     - 144 to 157
+     - 116 to 131
    * - ``rx_clk0``
-     - 188 to 214
-     - 141 to 159
-     - 115 to 130
-   * - ``rx_clk1``
-     - 168 to 191
-     - 126 to 143
+     - 169 to 195
+     - 126 to 144
      - 102 to 116
+   * - ``rx_clk1``
+     - 195 to 219
+     - 146 to 163
+     - 118 to 132
    * - ``rx_clk2``
-     - 190 to 214
-     - 142 to 159
-     - 114 to 128
+     - 172 to 196
+     - 129 to 147
+     - 105 to 121
    * - ``rx_clk3``
-     - 192 to 216
-     - 144 to 162
-     - 117 to 133
+     - 189 to 214
+     - 141 to 158
+     - 114 to 129
    * - ``test_clk`` (shift mode)
-     - 232 to 281
-     - 179 to 214
-     - 144 to 177
+     - 228 to 287
+     - 176 to 215
+     - 147 to 178
 
 In the functional mode (``test_mode`` low) the chip must hold ``test_clk`` at a constant level,
 from release 3.1 on. The clock muxes then pass only the functional clocks, and the shift-mode tree
@@ -568,9 +570,9 @@ and its delay lines draw no dynamic power. Every functional simulation of releas
 taken with ``test_clk`` running at 5 ns. ``test_clk`` runs only in the shift mode.
 
 The models give the latency to the registers at the ports. Over all registers the trees stay
-within 38.2 ps of skew and 304.6 ps of insertion delay, both for ``test_clk`` in shift mode at SS
-(36.9 and 303.1 ps for ``core_clk`` in the functional mode), against the specification's 80 and
-315 ps (``make own-checks``, run r40). Each model is written in a session of its own with one
+within 48.4 ps of skew and 310.4 ps of insertion delay, both for ``test_clk`` in shift mode at SS
+(41.5 and 303.4 ps for ``core_clk`` in the functional mode), against the specification's 80 and
+315 ps (``make own-checks``, run r43). Each model is written in a session of its own with one
 corner's libraries loaded, so the fast corner's model carries the fast corner's delays.
 
 Each reset pin is asynchronous and active low, and may be asserted at any time. A reset of one
@@ -593,7 +595,7 @@ domain, and changes domain only through a lockup latch (12 in all). The chains p
 flops' inverting outputs, so a chain's output is its input delayed by its latency and inverted
 where its number of flops is odd.
 
-.. list-table:: Scan chains (release 3.2, run r40)
+.. list-table:: Scan chains (release 3.2, run r43)
    :header-rows: 1
 
    * - chain
@@ -661,10 +663,10 @@ The specification splits the 3% drop limit per rail into 1.5% for the block and 
 chip's M8, M9 and bumps, since their drops add.
 
 Release 3.2 reads 1.40% on its worst rail at the fast grade's workload power of 106.7 mW and
-1.22% at the base grade's 94.6 mW (run r40), as releases 3.0 and 3.1 did, so the bump pitch below
-holds for it too. Its standard cells draw 27.20 mW on the workload at TT at the base grade and
-30.29 mW at the fast grade, with ``test_clk`` held low, and leak 35.6 uW at TT and 325.4 uW at SS
-with the macros apart (run r40). Release 3.1's figures were 26.92 and 29.95 mW, 37.4 and 337.5 uW
+1.22% at the base grade's 94.7 mW (run r43), as releases 3.0 and 3.1 did, so the bump pitch below
+holds for it too. Its standard cells draw 27.30 mW on the workload at TT at the base grade and
+30.33 mW at the fast grade, with ``test_clk`` held low, and leak 44.0 uW at TT and 380.3 uW at SS
+with the macros apart (run r43). Release 3.1's figures were 26.92 and 29.95 mW, 37.4 and 337.5 uW
 (run r36).
 
 Release 3.0 reads 1.40% on its worst rail at the fast grade's workload power of 106.8 mW and

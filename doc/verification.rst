@@ -863,14 +863,14 @@ pass. That walk differed from release 3.0's in the three changed stages only, an
 synthesized netlist equals that of release 3.1's sources (run r35). Release 3.1's own sign-off run
 (run r36) drew the configuration's mutants on its sources at both grades, and run r37 the draw of
 seed 2. Both gave the same counts and the same survivors as the scratch copy. Release 3.2's
-sign-off run (run r40) and its draw of seed 2 (run r41), with the directed checks of the crossbar
+sign-off runs (runs r40 and r43, on the same RTL and testbench) and its draw of seed 2 (run r41), with the directed checks of the crossbar
 transmit port and of ABR in the bench, gave the counts in the table below, with the same survivors
 as release 3.1. At the fast grade the sign-off command proved one more control mutant of the
 seed-2 draw equivalent (the framer's flow-control load with its flush term stuck at 0), which
 release 3.1's draw had left as a survivor. Coverage on release 3.2 is 98.7% of lines and 98.9% of
-branches at both grades (run r40).
+branches at both grades (runs r40 and r43).
 
-.. list-table:: Mutants caught on release 3.2 (runs r40 and r41; release 3.1's runs r36 and r37 gave the same but for the one proof)
+.. list-table:: Mutants caught on release 3.2 (runs r40, r41 and r43; release 3.1's runs r36 and r37 gave the same but for the one proof)
    :header-rows: 1
 
    * - draw
