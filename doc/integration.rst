@@ -644,8 +644,8 @@ where its number of flops is odd.
      - ``rx_clk3``
      - yes
 
-Every chain ends in ``core_clk``, and no chain ends on a synchronizer's first stage. Chains 1 to
-3 hold an odd number of flops and invert.
+Every chain ends in ``core_clk``, and no chain ends on a synchronizer's first stage. Chains 0
+and 4 to 7 hold an odd number of flops and invert.
 
 ``scan_in`` and ``scan_out`` are timed against ``test_clk`` with 1 ns on each side in shift mode.
 In the functional mode the scan inputs are held low and ``scan_out`` is timed against
