@@ -6,15 +6,15 @@ both. It receives four byte-striped 32-bit lanes from the SerDes and PCS macro o
 checks and buffers the packets in eight register-file macros and delivers them to the switch
 crossbar on its north edge, and sends the crossbar's packets back out over four lanes under
 InfiniBand credit flow control and VL arbitration from two table macros. The design is one flat
-level, `wezen_ll`, of about 43,300 synthesized cells, 55,100 after layout (378 of them spare
+level, `wezen_ll`, of about 42,800 synthesized cells, 54,900 after layout (378 of them spare
 cells), and ten macros, with every flop on one of eight scan chains.
 
 ![Routed layout of wezen_ll, 293.8 x 73.4 um, with the receive buffer and table macros outlined](doc/layout.png)
 
-The picture is the routed layout of release 3.2 from run r40, drawn by `make signoff`. Its
-placement by unit is in [runs/r40-units.png](runs/r40-units.png).
+The picture is the routed layout of release 3.2 from run r43, drawn by `make signoff`. Its
+placement by unit is in [runs/r43-units.png](runs/r43-units.png).
 
-**Status: release 3.2 is signed off (c97944e).**
+**Status: release 3.2 is signed off (a5a8838).**
 Release 3.2 is a new layout of release 3.1's RTL with three corrections at the crossbar transmit
 port and in the receive credit accounting (design review rows 66 to 68): a request seen while
 `xbar_tx_abort` is high is dropped where it is registered; a word belongs to a grant only if it is
@@ -26,18 +26,19 @@ pins frozen in both sign-off configurations, LEF equal by `make lef-compare`), a
 serves the fast grade (`core_clk` at 800 ps) and the base grade (941 ps). No ECO was made: the
 flow builds the whole layout from the RTL in about 15 minutes.
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean clone of c6bc787 with an empty build folder
-(run r40) built the layout and gave SIGNOFF PASS at the fast grade (30 checks) and the base grade
-(29 checks), with every own check passing but one pending item and each bad input refused: the
-floorplan's utilization is 55.46% under the kept outline, 0.46 points beyond the check's window
-(`signoff/pending`, section Open items). The commits from there to c97944e add the record and
-change documents only. The release runs (`--release`) on a clean checkout of c97944e with that
-build gave SIGNOFF PASS at both grades with nothing open (31 and 30 checks, run r41). CI (`make
-test`) passed from a clean clone of c97944e with an empty HOME in 6 min 27 s, with the machine
-otherwise idle (run r41). Release 3.1 stays at f769aea and release
-3.0 at c2541f1. Release 3.1 was first attempted as a functional ECO on release 3.0's database
-(c41bbfb, runs r31 to r34); that attempt was not released, its ECO patch and configurations run at
-c41bbfb, and its record stays on the Functional ECO page.
+One `make signoff SIGNOFF_ARGS=--record` from a clean clone of c88bd51 with an empty build folder
+(run r43) built the layout and gave SIGNOFF PASS at the fast grade (30 checks) and the base grade
+(29 checks), with every own check passing and each bad input refused; `signoff/pending` is empty.
+The commits from there to a5a8838 add the record and the layout pictures, and those after it
+change documents only. The release runs (`--release`) on a clean checkout of a5a8838 with that
+build gave SIGNOFF PASS at both grades with nothing open (31 and 30 checks, run r44).
+
+Release 3.2's first layout (c97944e, runs r40 and r41) is not signed off: it passed the sign-off
+command at both grades, but its floorplan read 55.46% under the kept outline, beyond the own
+check's window of 54% within one point (design review row 69). Release 3.1 stays
+at f769aea and release 3.0 at c2541f1. Release 3.1 was first attempted as a functional ECO on
+release 3.0's database (c41bbfb, runs r31 to r34); that attempt was not released, its ECO patch
+and configurations run at c41bbfb, and its record stays on the Functional ECO page.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -47,7 +48,8 @@ c41bbfb, and its record stays on the Functional ECO page.
 | 3.0 | c2541f1 | r27, r28 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
 | 3.1, ECO attempt (not released) | c41bbfb | r33 | SIGNOFF OPEN at the fast grade (26 checks) and the base grade (25 checks), open only on the config case and what it stops; release runs SIGNOFF FAIL on those items (27 and 26 checks passed) |
 | 3.1 | f769aea | r36, r37 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open |
-| 3.2 | c97944e | r40, r41 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; own floorplan utilization pending |
+| 3.2, first layout (not signed off) | c97944e | r40, r41 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks); not signed off, because the own floorplan check missed its utilization window (55.46%, pending) |
+| 3.2 | a5a8838 | r43, r44 | SIGNOFF PASS at the fast grade (30 checks) and the base grade (29 checks), release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; every own check passes |
 
 A release is named by its commit. Tags are not used. Earlier releases stay buildable, each in a
 checkout of its own commit, where `make signoff` judges it by that commit's own configuration and
@@ -68,69 +70,70 @@ ABR's exception for a length mismatch (1549c73).
 
 ## Targets and results
 
-All figures are those of release 3.2 from run r40: one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on a clean clone of commit c6bc787
-([runs/r40-release-3-2.rst](runs/r40-release-3-2.rst)). Own figures come from the project's
+All figures are those of release 3.2 from run r43: one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean clone of commit c88bd51
+([runs/r43-release-3-2-goal.rst](runs/r43-release-3-2-goal.rst)). Own figures come from the project's
 scripts that `make signoff` runs on the final database.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r40, c6bc787 |
-| setup margin by clock at SS, fast grade | slack >= 0; 60 ps kept for a later ECO | core_clk registers +60.6 ps, from inputs +61.7, to outputs +61.3; tx_clk +278.0, rx_clk0-3 +262.8 to +374.7, test_clk +2,156.4 ps; the lockup latches borrow by design | r40 (`make records`), c6bc787 |
-| hold at SS, TT, FF in both modes | slack >= 0 | +10.5 ps worst (sign-off, both grades); +35.1/+21.5/+11.0 ps at SS/TT/FF (`make records`) | r40, c6bc787 |
-| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; flow control in 5 cycles, 6 behind another packet, a grant through a row read in the fifth cycle after the eligibility register holds the VL (specification, section Table walk), and a request's grant in the third cycle after it is first seen (interface, section Requests and grants) | r40 (sign-off bench) |
-| clock skew, every domain and mode | 80 ps | 38.2 ps worst (own script, test_clk shift SS), 36.9 ps core_clk func SS | r40, c6bc787 |
-| clock insertion delay, every domain, mode and corner | 315 ps | 304.6 ps worst (own script, test_clk shift SS), 303.1 ps func core_clk SS | r40, c6bc787 |
-| hold-fix cells, all modes and corners | at most 3.5% of cell area | 1.65% | r40 (own script), c6bc787 |
-| scan hops | at most 0.28 hold cells per flop | 0.041 (570 on 13,983 flops) | r40 (own script), c6bc787 |
-| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 3.40% after the Vt stage (RVT 81.44%, LVT 15.16%); 2,360 cells (4.32%) after the tree's repair, budget 4,332 cells | r40 (own scripts), c6bc787 |
-| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 325.45 uW | r40 (own script), c6bc787 |
-| standard-cell power on the workload at TT, base grade, macros apart, `test_clk` held low | at most 27.489 mW (release 2.0's bar) | 27.203 mW; 30.289 mW at the fast grade (no bar) | r40 (own script), c6bc787 |
-| standard-cell area in all | at most 10,006.28 um2 | 9,479.51 um2 (9,295.07 without hold and spare cells) | r40 (own script), c6bc787 |
-| outline and abstract | release 3.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 3.0 (sign-off, both grades); LEF equal to 3.0's (`make lef-compare`) | r40, c6bc787 |
-| utilization at the floorplan | 54% within one point | **pending**: 55.46% under the kept outline; 57.48% after routing | r40 (own scripts), c6bc787 |
-| routing layers | M1 to M7 | M2 to M7 used, nothing above | r40 (sign-off routing) |
-| static IR drop per rail | 3% (block's share 1.5%) | 1.40% worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r40 (sign-off), c6bc787 |
-| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r40 (sign-off bench), c6bc787 |
-| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r40 (sign-off bench), c6bc787 |
-| scan | every flop on a chain | 13,983 of 13,983 on 8 chains, traced on the final database and shifted through every chain | r40, c6bc787 |
-| cells (planned about 50,000) | 1.5 x 100,000 at most | 44,602 synthesized (sign-off count), 55,465 after layout | r40, c6bc787 |
-| coverage, lines and branches | 90% | 98.7%, 98.9% at both grades | r40 (sign-off) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; a second draw (seed 2) 29 of 30 and 17 of 20 (one more proved equivalent) at the fast grade, 29 of 30 and 16 of 20 at the base grade | r40 (sign-off), r41 (seed 2) |
-| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades, every run on the synthesized and final netlists | r40 (sign-off) |
-| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r40 (sign-off) |
-| power on the workload, sign-off's figure | (no limit) | 106.70 mW at the fast grade, 94.61 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r40 (sign-off) |
+| setup at 800 ps and at 941 ps, SS, TT and FF, 5% OCV, both modes | slack >= 0 | met in both grades, TNS 0 (sign-off, both configurations) | r43, c88bd51 |
+| setup margin by clock at SS, fast grade | slack >= 0; 60 ps kept for a later ECO | core_clk registers +60.5 ps, from inputs +60.6, to outputs +61.2; tx_clk +318.9, rx_clk0-3 +289.9 to +434.4, test_clk +2,041.4 ps; the lockup latches borrow by design | r43 (`make records`), c88bd51 |
+| hold at SS, TT, FF in both modes | slack >= 0 | +10.8 ps worst (sign-off, both grades); +32.2/+21.6/+11.3 ps at SS/TT/FF (`make records`) | r43, c88bd51 |
+| the two fixed latencies in core cycles (grant 1, flow control within 8) | both grades | bench passes at 0.8 and 0.941 ns; flow control in 5 cycles, 6 behind another packet, a grant through a row read in the fifth cycle after the eligibility register holds the VL (specification, section Table walk), and a request's grant in the third cycle after it is first seen (interface, section Requests and grants) | r43 (sign-off bench) |
+| clock skew, every domain and mode | 80 ps | 48.4 ps worst (own script, test_clk shift SS), 41.5 ps core_clk func SS | r43, c88bd51 |
+| clock insertion delay, every domain, mode and corner | 315 ps | 310.4 ps worst (own script, test_clk shift SS), 303.4 ps func core_clk SS | r43, c88bd51 |
+| hold-fix cells, all modes and corners | at most 3.5% of cell area | 2.46% | r43 (own script), c88bd51 |
+| scan hops | at most 0.28 hold cells per flop | 0.087 (1,220 on 13,983 flops) | r43 (own script), c88bd51 |
+| SLVT share | at most 35% of cells, within the budget of the leakage bar before routing | 4.62% after the Vt stage (RVT 77.64%, LVT 17.74%); 2,799 cells (5.29%) after the tree's repair, budget 4,332 cells | r43 (own scripts), c88bd51 |
+| standard-cell leakage at SS, macros apart | at most 542.78 uW (release 2.0's bar) | 380.29 uW | r43 (own script), c88bd51 |
+| standard-cell power on the workload at TT, base grade, macros apart, `test_clk` held low | at most 27.489 mW (release 2.0's bar) | 27.302 mW; 30.328 mW at the fast grade (no bar) | r43 (own script), c88bd51 |
+| standard-cell area in all | at most 10,006.28 um2 | 9,469.45 um2 (9,208.50 without hold and spare cells) | r43 (own script), c88bd51 |
+| outline and abstract | release 3.0's; die at most 21,700 um2 (goal) | 293.76 x 73.44 um, 21,574 um2; ports, pins, pin order and outline frozen against 3.0 (sign-off, both grades); LEF equal to 3.0's (`make lef-compare`) | r43, c88bd51 |
+| utilization at the floorplan | 54% within one point | 54.69% under the kept outline; 57.43% after routing | r43 (own scripts), c88bd51 |
+| routing layers | M1 to M7 | M2 to M7 used, nothing above | r43 (sign-off routing) |
+| static IR drop per rail | 3% (block's share 1.5%) | 1.40% worst rail at the fast grade's activity, 1.22% at the base grade's (estimate, typical-only macro views) | r43 (sign-off), c88bd51 |
+| throughput of the workload (`bench_gbps`) | at least 95 Gb/s | 95.1 Gb/s at the fast grade, 95.2 at the base grade | r43 (sign-off bench), c88bd51 |
+| throughput at MTU 4096 (`bench_gbps_mtu4096`) | no limit; the specification expects about 50 to 67 Gb/s | 65.4 Gb/s at the fast grade, 59.1 at the base grade | r43 (sign-off bench), c88bd51 |
+| scan | every flop on a chain | 13,983 of 13,983 on 8 chains, traced on the final database and shifted through every chain | r43, c88bd51 |
+| cells (planned about 50,000) | 1.5 x 100,000 at most | 42,772 synthesized (sign-off count), 54,891 after layout | r43, c88bd51 |
+| coverage, lines and branches | 90% | 98.7%, 98.9% at both grades | r43 (sign-off) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at the fast grade, 28 of 30 and 19 of 20 at the base grade; a second draw (seed 2) 29 of 30 and 17 of 20 (one more proved equivalent) at the fast grade, 29 of 30 and 16 of 20 at the base grade | r43 (sign-off), r41 (seed 2, on the same RTL and testbench at c6bc787) |
+| gate-level runs, equivalence, RTL match, crossings | pass | pass in both grades, every run on the synthesized and final netlists | r43 (sign-off) |
+| DRC, LVS, router violations | none | none (ASAP7: no rule beyond a stock block's) | r43 (sign-off) |
+| power on the workload, sign-off's figure | (no limit) | 106.71 mW at the fast grade, 94.69 mW at the base grade, at TT, of which 68 mW of macro charges at the spec's powers for 1.0625 GHz (estimate) | r43 (sign-off) |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
 ## Release 3.2 against release 3.1
 
-| figure | release 3.1 (r36) | release 3.2 (r40) |
-|---|---|---|
-| registers, cells synthesized, after layout | 13,975; 43,250; 55,117 | 13,983; 44,602; 55,465 |
-| utilization at the floorplan, after routing | 54.96%, 57.35% | 55.46%, 57.48% |
-| setup at SS, core_clk registers, inputs, outputs, 800 ps | +60.5, +60.9, +63.5 ps | +60.6, +61.7, +61.3 ps |
-| setup at SS, tx_clk and rx_clk0-3 | +271.4; +252.4 to +399.9 ps | +278.0; +262.8 to +374.7 ps |
-| hold at SS, TT, FF (`make records`); sign-off's worst | +35.4, +20.6, +11.0 ps; +10.2 ps | +35.1, +21.5, +11.0 ps; +10.5 ps |
-| hold-fix cells, scan hops | 2.07%, 0.088 per flop | 1.65%, 0.041 per flop |
-| insertion, skew (own script, worst) | 298.6, 33.7 ps | 304.6, 38.2 ps |
-| Vt mix | LVT 15.72%, RVT 80.85%, SLVT 3.43% | LVT 15.16%, RVT 81.44%, SLVT 3.40% |
-| standard-cell leakage at SS, TT | 337.51, 37.41 uW | 325.45, 35.60 uW |
-| standard-cell power at TT, base grade and fast grade, `test_clk` held low | 26.919, 29.951 mW | 27.203, 30.289 mW |
-| area: logic, registers, clock tree | 3,462.7, 5,150.3, 352.2 um2 | 3,546.7, 5,153.2, 361.2 um2 |
-| area: hold, repair buffers, port buffers, spare cells | 196.1, 214.0, 50.9, 27.6 um2 | 156.9, 183.1, 50.9, 27.6 um2 |
-| area without hold and spare cells, in all | 9,230.0, 9,453.7 um2 | 9,295.1, 9,479.5 um2 |
-| IR drop, worst rail, fast and base grade | 1.40%, 1.22% | 1.40%, 1.22% |
-| `bench_gbps`, `bench_gbps_mtu4096`, fast and base grade | 95.1, 95.2; 65.4, 59.1 Gb/s | 95.1, 95.2; 65.4, 59.1 Gb/s |
-| mutants, fast grade, base grade | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 |
-| mutants, seed 2 | 29 of 30 and 16 of 20 at both grades (r37) | 29 of 30 and 17 of 20 (one more proved equivalent) at the fast grade, 29 of 30 and 16 of 20 at the base grade (r41) |
-| planted faults, fast grade | 15 of 15 | 18 of 18 |
+| figure | release 3.1 (r36) | release 3.2, first layout (r40) | release 3.2 (r43) |
+|---|---|---|---|
+| registers, cells synthesized, after layout | 13,975; 43,250; 55,117 | 13,983; 44,602; 55,465 | 13,983; 42,772; 54,891 |
+| utilization at the floorplan, after routing | 54.96%, 57.35% | 55.46%, 57.48% | 54.69%, 57.43% |
+| setup at SS, core_clk registers, inputs, outputs, 800 ps | +60.5, +60.9, +63.5 ps | +60.6, +61.7, +61.3 ps | +60.5, +60.6, +61.2 ps |
+| setup at SS, tx_clk and rx_clk0-3 | +271.4; +252.4 to +399.9 ps | +278.0; +262.8 to +374.7 ps | +318.9; +289.9 to +434.4 ps |
+| hold at SS, TT, FF (`make records`); sign-off's worst | +35.4, +20.6, +11.0 ps; +10.2 ps | +35.1, +21.5, +11.0 ps; +10.5 ps | +32.2, +21.6, +11.3 ps; +10.8 ps |
+| hold-fix cells, scan hops | 2.07%, 0.088 per flop | 1.65%, 0.041 per flop | 2.46%, 0.087 per flop |
+| insertion, skew (own script, worst) | 298.6, 33.7 ps | 304.6, 38.2 ps | 310.4, 48.4 ps |
+| Vt mix | LVT 15.72%, RVT 80.85%, SLVT 3.43% | LVT 15.16%, RVT 81.44%, SLVT 3.40% | LVT 17.74%, RVT 77.64%, SLVT 4.62% |
+| standard-cell leakage at SS, TT | 337.51, 37.41 uW | 325.45, 35.60 uW | 380.29, 43.96 uW |
+| standard-cell power at TT, base grade and fast grade, `test_clk` held low | 26.919, 29.951 mW | 27.203, 30.289 mW | 27.302, 30.328 mW |
+| area: logic, registers, clock tree | 3,462.7, 5,150.3, 352.2 um2 | 3,546.7, 5,153.2, 361.2 um2 | 3,451.3, 5,153.4, 351.6 um2 |
+| area: hold, repair buffers, port buffers, spare cells | 196.1, 214.0, 50.9, 27.6 um2 | 156.9, 183.1, 50.9, 27.6 um2 | 233.4, 201.0, 51.3, 27.6 um2 |
+| area without hold and spare cells, in all | 9,230.0, 9,453.7 um2 | 9,295.1, 9,479.5 um2 | 9,208.5, 9,469.4 um2 |
+| IR drop, worst rail, fast and base grade | 1.40%, 1.22% | 1.40%, 1.22% | 1.40%, 1.22% |
+| `bench_gbps`, `bench_gbps_mtu4096`, fast and base grade | 95.1, 95.2; 65.4, 59.1 Gb/s | 95.1, 95.2; 65.4, 59.1 Gb/s | 95.1, 95.2; 65.4, 59.1 Gb/s |
+| mutants, fast grade, base grade | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 | 27 of 30 and 19 of 20; 28 of 30 and 19 of 20 |
+| mutants, seed 2 | 29 of 30 and 16 of 20 at both grades (r37) | 29 of 30 and 17 of 20 (one more proved equivalent) at the fast grade, 29 of 30 and 16 of 20 at the base grade (r41) | the same RTL and testbench as the first layout (not run again) |
+| planted faults, fast grade | 15 of 15 | 18 of 18 | 18 of 18 |
 
-Synthesis maps the same logic to 84 um2 more of logic cells than for release 3.1, of which the
-corrections themselves take 8 flops and a few gates (run r38); the utilization at the floorplan
-moved with it. Hold cells fell by 39 um2 and repair buffers by 31 um2, so the cell area in all
-grew by 26 um2. The walk's worst endpoint and the rest of the core keep the 60 ps margin after the
-Vt stage.
+The two layouts of release 3.2 share the RTL and differ in synthesis alone. At its default goal
+synthesis maps the logic to 95 um2 less of logic cells than the speed goal did, which brings the
+floorplan back inside its window. The repairs then spend more SLVT and LVT cells and 18 um2 more
+buffers on the same 60 ps margin, so the leakage at SS rises by 17% and the power at TT by 0.4%.
+Hold cells grew by 77 um2, mostly at the crossbar inputs and on scan hops within one clock leaf,
+for a cause that was not analysed (run r43). The cell area in all is 10 um2 smaller.
 
 The comparisons of earlier releases stand in their run records: release 3.1 against 3.0 in
 [runs/r36-release-3-1.rst](runs/r36-release-3-1.rst) and the README at f769aea, release 3.0
@@ -138,14 +141,8 @@ against 2.0 in the README at c2541f1.
 
 ## Open items and known weaknesses
 
-Every sign-off item of release 3.2 passes at both grades. `signoff/pending` holds one own item:
-
-- `own:floorplan_check:utilization`: the floorplan's utilization is 55.46%, 0.46 points beyond the
-  own check's window of one point around the requirements' 54%. The outline is release 3.0's
-  abstract, kept so that the chip can swap the block in, and synthesis maps the same logic to
-  9,885 to 10,008 um2 of cells across RTL changes of a few gates (run r38): release 3.1's sources
-  gave 54.96%, release 3.0's 55.50%. Synthesis keeps its settings, and nothing is padded or cut to
-  hold the window.
+Every sign-off item and every own check of release 3.2 passes at both grades, and
+`signoff/pending` is empty.
 
 What the checks leave, and weaknesses found by the bench, by probes or by reading, are listed in
 full on the verification page and in the design review; the main ones are:
@@ -169,7 +166,7 @@ full on the verification page and in the design review; the main ones are:
   to three cycles more, which no armed check of the bench meets (specification, section Table
   walk).
 - The Vt stage brings every core endpoint down to the 60 ps margin that the specification keeps
-  for a later ECO (worst +60.6 ps), and lets an endpoint near or under that margin lose 1.5 ps,
+  for a later ECO (worst +60.5 ps), and lets an endpoint near or under that margin lose 1.5 ps,
   because the crossbar ports' reference register moves with the swaps.
 - The directed checks of the crossbar transmit port (abort and xbar_gap runs) drive the port with
   the crossbar model set aside, at one phase of the core reset's release and with VL0 alone; the
@@ -177,12 +174,18 @@ full on the verification page and in the design review; the main ones are:
   several words. The ABR check covers a frame longer than its LRH on VL0. A frame shorter than its
   LRH goes through the same gate, but no check compares the FCCL that follows it before the far
   end's next flow-control packet resynchronizes ABR.
-- The flow's repairs may swap the pins of a scan multiplexer's AND pair (one of 3,665 in release
-  3.2). The own scan trace and hold breakdown follow the pin beside the scan enable (run r38), but
-  the chain stitching after the clock tree still takes the chain input as B1, which holds only
-  because the swap in release 3.2 came after it.
-- Port hold cells are half of the hold-fix area, and the gap that they cover comes from the
-  derates on clock paths without common-path credit.
+- The flow's repairs may swap the pins of a scan multiplexer's AND pair (three of 3,665 in release
+  3.2's layout, run r43). The own scan trace and hold breakdown follow the pin beside the scan
+  enable (run r38), but the chain stitching after the clock tree still takes the chain input as
+  B1. The chains of runs r40 and r43 trace and shift, but nothing makes the stitching follow a
+  swap made before it.
+- Port hold cells are 61% of the hold-fix area, and the gap that they cover comes from the
+  derates on clock paths without common-path credit. Against the first layout of release 3.2 the
+  hold cells grew from 156.9 to 233.4 um2, at the crossbar inputs (959 to 1,369 cells) and on scan
+  hops within one clock leaf (226 to 965); the cause was not analysed.
+- The margins left by the new layout are small in two places: the standard-cell power at TT is
+  0.19 mW under its bar (27.302 against 27.489 mW), and the worst insertion delay is 4.6 ps under
+  the specification's 315 ps (test_clk in shift mode at SS).
 - The chip's share of the IR drop at the fast grade's current needs a closer bump pitch than the
   one release 2.0 asked for (integration notes, section Power).
 - The flow's own timing does not see the slew of nets held constant in both modes (`scan_en`,
@@ -192,8 +195,9 @@ full on the verification page and in the design review; the main ones are:
 - The walker sequence of the tables run reaches the cancelled prefetch once, in the low-priority
   walker only, and only the probe runs (`make probes`) show that it is still reached.
 - The sign-off DRC deck runs on 48 of the die's 240 windows in a run. The draws of other windows
-  (seeds 2 to 5) passed on release 3.2's layout as on release 3.0's (runs r41 and r29); they
-  overlap, so the deck has not been shown clean on the whole die. The RTL match
+  passed on release 3.2's layout (seeds 2 and 3, run r44) as on its first layout and on release
+  3.0's (seeds 2 to 5, runs r41 and r29); they overlap, so the deck has not been shown clean on
+  the whole die. The RTL match
   leaves 36 of its 43,469 compare points (in the receive CRC checker) on 20,000 random cycles,
   unproved.
 - No ATPG was run, so the chains' stuck-at coverage is not measured.
