@@ -488,9 +488,9 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 42,772 (synthesis), 54,891 placed
      - 9,469.4 (sign-off cell area)
      - `release 3.2 at the default synthesis goal <r43-release-3-2-goal.rst>`_
-   * - r44 release runs of release 3.2, DRC windows of seeds 2 and 3
-     - a5a8838 (release runs), r43's build (DRC draws)
-     - release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; DRC draws pass
+   * - r44 release runs of release 3.2, DRC windows of seeds 2 and 3, CI
+     - a5a8838 (release runs), r43's build (DRC draws), c3be6ce (CI)
+     - release runs SIGNOFF PASS at the fast grade (31 checks) and the base grade (30 checks), nothing open; DRC draws pass; CI passed in 6 min 16 s
      - as r43
      - 0
      - as r43

@@ -1,6 +1,6 @@
-====================================================
-r44: release runs of release 3.2, DRC window draws
-====================================================
+========================================================
+r44: release runs of release 3.2, DRC window draws, CI
+========================================================
 
 Release runs
 ============
@@ -61,3 +61,12 @@ Mutants of seed 2
 
 Not run again. The draw of seed 2 in run r41 ran on c6bc787, whose RTL and testbench equal
 a5a8838's; the layout does not enter the mutant check.
+
+CI
+==
+
+CI (``.ci/run``, which calls ``make test``) ran on a clean clone of c3be6ce with an empty HOME,
+with the machine otherwise idle, and passed in 6 min 16 s. Its floorplan check on the placed
+design reads::
+
+    pass  utilization at the floorplan 54.69% (54 within 1)

@@ -31,7 +31,9 @@ One `make signoff SIGNOFF_ARGS=--record` from a clean clone of c88bd51 with an e
 (29 checks), with every own check passing and each bad input refused; `signoff/pending` is empty.
 The commits from there to a5a8838 add the record and the layout pictures, and those after it
 change documents only. The release runs (`--release`) on a clean checkout of a5a8838 with that
-build gave SIGNOFF PASS at both grades with nothing open (31 and 30 checks, run r44).
+build gave SIGNOFF PASS at both grades with nothing open (31 and 30 checks, run r44). CI (`make
+test`) passed from a clean clone of c3be6ce with an empty HOME in 6 min 16 s, with the machine
+otherwise idle (run r44).
 
 Release 3.2's first layout (c97944e, runs r40 and r41) is not signed off: it passed the sign-off
 command at both grades, but its floorplan read 55.46% under the kept outline, beyond the own
@@ -228,7 +230,7 @@ synthesis, the simulator, the router and the equivalence check.
 
 | target | what it does |
 |---|---|
-| `make test` | the checks that CI runs (about 7 minutes from a clean clone on 15 cores, run r41) |
+| `make test` | the checks that CI runs (about 7 minutes from a clean clone on 15 cores, run r44) |
 | `make gds` | the layout from the RTL to the routed GDS |
 | `make eco` | the hold ECO on the routed database, with its own timing of both modes at SS, TT and FF; `make eco-bad` shows its check failing |
 | `make slvt-budget` | the SLVT cells of the clock tree's repaired database against the budget that the leakage bar leaves, checked before routing; `make slvt-budget-bad` shows it failing |
