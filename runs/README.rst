@@ -498,4 +498,4 @@ the lockup latches, which borrow by design and make the sign-off command's setup
      - 0
      - as r43
      - as r43
-     - `release runs of release 3.2 <r44-release-runs-3-2.rst>`_
+     - `release runs of release 3.2 at a5a8838 <r44-release-runs-3-2.rst>`_
