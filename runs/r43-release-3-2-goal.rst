@@ -134,6 +134,9 @@ Against the first layout
 
 The logic is 95 um2 smaller, and the repairs spend 18 um2 more on buffers and more SLVT and LVT
 cells to reach the same 60 ps margin, which raises leakage by 17% and power by 0.4%. The hold
-cells grew by 77 um2, most at the crossbar inputs and on scan hops within one clock leaf; the
-cause of that growth was not analysed. Every figure stays inside its limit, the power at TT by
+cells grew by 77 um2, most at the crossbar inputs and on scan hops within one clock leaf. The
+clock tree's repair inserted about as many hold buffers in both runs (1,270 against 1,221), but
+the repair after global routing found 223 endpoints under its 10 ps hold margin against 51, the
+worst on scan inputs (-4.7 ps against +6.3 ps), and inserted 637 hold buffers against 317. Why
+the hops came out tighter at that stage was not analysed. Every figure stays inside its limit, the power at TT by
 0.19 mW and the insertion delay by 4.6 ps.

@@ -184,7 +184,8 @@ full on the verification page and in the design review; the main ones are:
 - Port hold cells are 61% of the hold-fix area, and the gap that they cover comes from the
   derates on clock paths without common-path credit. Against the first layout of release 3.2 the
   hold cells grew from 156.9 to 233.4 um2, at the crossbar inputs (959 to 1,369 cells) and on scan
-  hops within one clock leaf (226 to 965); the cause was not analysed.
+  hops within one clock leaf (226 to 965), most of it in the repair after global routing (637
+  hold buffers against 317); why the hops came out tighter there was not analysed (run r43).
 - The margins left by the new layout are small in two places: the standard-cell power at TT is
   0.19 mW under its bar (27.302 against 27.489 mW), and the worst insertion delay is 4.6 ps under
   the specification's 315 ps (test_clk in shift mode at SS).
